@@ -1,0 +1,207 @@
+.. ============================================================================
+.. interface.rst            Ports, registers and ordering rules
+.. ============================================================================
+
+==============================
+Chautauqua-SOD interface
+==============================
+
+1. Ports
+========
+
+Every stream input is captured each cycle in a pin register whose D input is
+the pin itself. Every output is driven straight from a flop. An output
+stream's tready drives only the load enable of that stream's output register
+and its two-entry skid buffer. The ports are listed in the following table.
+Budgets count from the mean clock arrival at the port registers.
+
+=====================  =====  ====  ========  =====  ===========================
+Port                   Dir    Bits  Clock     Edge   Function
+=====================  =====  ====  ========  =====  ===========================
+core_clk               in     1              south  pixel clock, 961.5 ps
+core_rst_n             in     1     async     south  core reset, active low
+hclk                   in     1              north  AHB clock, 2.5 ns
+hresetn                in     1     async     north  AHB reset, active low
+state_in_tdata         in     128   core_clk  west   model state word
+state_in_tvalid        in     1     core_clk  west
+state_in_tready        out    1     core_clk  west
+state_in_tuser         in     9     core_clk  west   0: frame start, 8:1: frame
+                                                     number
+state_in_tlast         in     1     core_clk  west   last pixel of a row
+state_out_tdata        out    128   core_clk  west   updated state word
+state_out_tvalid       out    1     core_clk  west
+state_out_tready       in     1     core_clk  west
+state_out_tuser        out    9     core_clk  west   as state_in_tuser
+state_out_tlast        out    1     core_clk  west
+luma_in_tdata          in     8     core_clk  west   luma
+luma_in_tvalid         in     1     core_clk  west
+luma_in_tready         out    1     core_clk  west
+luma_in_tuser          in     9     core_clk  west   as state_in_tuser
+luma_in_tlast          in     1     core_clk  west
+class_out_tdata        out    8     core_clk  east   class byte
+class_out_tvalid       out    1     core_clk  east
+class_out_tready       in     1     core_clk  east
+class_out_tuser        out    9     core_clk  east   as state_in_tuser, on
+                                                     pixel (0, 0)
+class_out_tlast        out    1     core_clk  east   last pixel of a row
+tile_out_tdata         out    64    core_clk  east   tile word
+tile_out_tvalid        out    1     core_clk  east
+tile_out_tready        in     1     core_clk  east
+tile_out_tuser         out    9     core_clk  east   as state_in_tuser, on
+                                                     tile (0, 0)
+tile_out_tlast         out    1     core_clk  east   last tile of a tile row
+ahb_hsel               in     1     hclk      north
+ahb_haddr              in     12    hclk      north  byte address
+ahb_htrans             in     2     hclk      north
+ahb_hwrite             in     1     hclk      north
+ahb_hsize              in     3     hclk      north
+ahb_hwdata             in     32    hclk      north
+ahb_hready             in     1     hclk      north
+ahb_hrdata             out    32    hclk      north
+ahb_hreadyout          out    1     hclk      north
+ahb_hresp              out    1     hclk      north
+scan_en                in     1              south  scan shift enable
+test_mode              in     1              south  test mode
+scan_in                in     16             south  scan chain inputs
+scan_out               out    16             south  scan chain outputs
+=====================  =====  ====  ========  =====  ===========================
+
+The port budgets are given below, as input and output delays.
+
+=========================  ==========  =========================================
+Interface                  Budget      Note
+=========================  ==========  =========================================
+state_in, state_out        625 ps      DMA across the die, unregistered repeaters
+luma_in                    430 ps
+class_out, tile_out        385 ps      adjacent vision DSP
+AHB-Lite                   1.25 ns     against hclk
+scan ports                 4.0 ns      shift mode, 10 ns shift clocks
+=========================  ==========  =========================================
+
+2. Streams
+==========
+
+The streams follow AXI4-Stream. A beat transfers at a rising core_clk edge
+with tvalid and tready high. An output's tvalid, once high, stays high and its
+tdata, tuser and tlast hold until the beat transfers. tready of an input may
+fall and rise at any cycle, and the sources may drop tvalid at any cycle.
+
+The content of the streams and the framing rules are given in sections 2, 7
+and 8 of the specification. In short:
+
+- luma_in and state_in carry the same pixels in raster order. The frame start
+  beat has tuser[0] = 1 and the frame number in tuser[8:1]; every other beat
+  has tuser = 0. tlast is high on the last pixel of each row.
+- state_out returns one word per processed pixel, in order, with the tuser and
+  tlast of the pixel.
+- class_out gives W x H bytes per frame in raster order. Its frame start
+  beat, pixel (0, 0), carries tuser[0] = 1 and the frame number.
+- tile_out gives ceil(W/16) x ceil(H/16) words per frame in raster order of
+  tiles. Its frame start beat, tile (0, 0), carries tuser[0] = 1 and the
+  frame number.
+
+3. Registers
+============
+
+The AHB-Lite slave accepts single 32-bit transfers on word addresses. A
+transfer with ahb_hsize other than 2 or a byte address not a multiple of
+four gets the two-cycle ERROR response and changes nothing. An address that
+no register has reads as zero, and a write to it or to a read-only register is
+ignored, both with OKAY. The slave inserts no wait states. Burst transfers
+are taken as a sequence of single transfers, and IDLE and BUSY transfers get a
+zero-wait OKAY.
+
+The registers are listed in the following table. Reset values are those
+after hresetn.
+
+=======  ============  ======  ===========================  ===============
+Offset   Name          Access  Fields                       Reset
+=======  ============  ======  ===========================  ===============
+0x000    ID            RO      31:0 block identifier        0x50D0_0001
+0x004    STATUS        RO      0 core in reset,             (live)
+                               1 commit busy
+0x008    COMMIT        WO      0 commit the staged set      0
+0x00C    ERROR         RW1C    0 luma framing,              0
+                               1 state framing,
+                               2 frame number mismatch
+0x010    FRAME_COUNT   RO      15:0 frames completed        0
+0x020    GEOMETRY      RW      11:0 width W (8 to 3840),    W 3840, H 2160
+                               27:16 height H (2 to 4095)
+0x024    RATES         RW      3:0 lt_shift (4 to 10),      8, 3
+                               11:8 st_shift (1 to 5)
+0x028    MATCH         RW      7:0 lt_match,                100, 100
+                               15:8 st_match
+0x02C    BACKGROUND    RW      5:0 lt_background,           45, 22
+                               12:8 st_background
+0x030    PERSISTENCE   RW      7:0 static_threshold,        120, 4
+                               11:8 decay
+0x034    EDGE          RW      10:0 frame_edge_threshold,   128, 128
+                               26:16 bg_edge_threshold
+=======  ============  ======  ===========================  ===============
+
+A value written outside a field's range (width, height, lt_shift, st_shift)
+is stored as the nearest value in range and reads back so. Unused bits read as
+zero.
+
+The registers from GEOMETRY to EDGE are staged. A write to COMMIT with bit 0
+set copies the staged registers into the committed set and sends that set to
+the core. If a transfer to the core is still open, the copy waits until it
+has ended and takes the staged values of that moment, and STATUS bit 1 stays
+set until the set has been sent. Firmware must not write the staged registers
+while STATUS bit 1 is set. The core uses a committed set from its next frame
+start on (specification section 8.4). After a core reset the hclk side sends
+the committed set again without a firmware write.
+
+ERROR bits are set by the core's framing check (specification section 7.2)
+and reach hclk with the status crossing, within about 20 core cycles. Writing
+1 to a bit clears it. FRAME_COUNT follows the core with the same delay.
+
+4. Requests that meet
+=====================
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table.
+
+=====================================  =======================================
+Case                                   Outcome
+=====================================  =======================================
+COMMIT and a frame start               A set captured by the core in the same
+                                       cycle as a frame start, or after it,
+                                       is used from the next frame start.
+COMMIT while a transfer is open        The copy waits for the transfer to end
+                                       (STATUS bit 1 set meanwhile).
+AHB write, then read of one register   The read in the next transfer returns
+                                       the written value.
+AHB read and write of ERROR            A bit set by the core in the same hclk
+                                       cycle as a write that clears it stays
+                                       set.
+Core reset during a settings transfer  The core side discards it. The hclk
+                                       side completes the handshake and sends
+                                       the committed set again after the core
+                                       leaves reset.
+Core reset during a status transfer    The status transfer completes or is
+                                       lost; the next one carries the flags
+                                       raised after the reset.
+hclk reset during a settings transfer  The committed set is kept until the
+                                       transfer has ended; the core receives
+                                       it whole.
+hclk reset during a status transfer    The status is lost and the hclk status
+                                       registers return to their resets; the
+                                       core's next transfer carries later
+                                       flags.
+Backpressure on several outputs        The pipeline stalls while any output
+                                       is not ready; the order in which they
+                                       become ready again is free.
+Luma and state beats in one cycle      Free: a state beat is taken only once
+                                       its luma beat has entered.
+=====================================  =======================================
+
+5. Resets
+=========
+
+No port accepts a transfer while the logic behind it is in reset. During a
+core reset every stream tready and tvalid is low. During an hclk reset
+ahb_hreadyout is high, and every transfer selected while the slave is in
+reset, including the synchronizer's release cycles, gets the ERROR response.
+The minimum lengths are 16 core_clk cycles for core_rst_n and 8 hclk cycles for
+hresetn, with both clocks running (specification section 9).

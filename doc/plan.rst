@@ -1,0 +1,524 @@
+.. ============================================================================
+.. plan.rst                 Chautauqua-SOD specification and plan
+.. ============================================================================
+
+================================
+Chautauqua-SOD block specification
+================================
+
+1. Function
+===========
+
+Chautauqua-SOD is the static-object detector pixel pipeline of the
+transit-surveillance SoC. It takes one pixel per core_clk cycle within a line
+at 1.04 GHz. For each pixel it reads a 128-bit model state word from the video
+DMA, updates a long-term and a short-term Gaussian mixture background, counts
+persistence and returns the updated word on a matching stream. Two stored
+lines feed a 3x3 Sobel edge compare on the frame and on the long-term mean.
+The block emits one class byte per pixel and, every 16 lines, one statistics
+word per 16x16 tile. Firmware programs thresholds, learning rates and frame
+geometry over a 32-bit AHB-Lite port on hclk.
+
+The block is one flat level, ``sod``, with top module ``sod_top``. The line
+stores use ten fakeram_256x64 macros and the tile statistics one more. The
+2048x39 macro of the earlier plan is withdrawn from the memory release and is
+never instantiated.
+
+The units are listed in the following table.
+
+=====================  =======================================================
+Unit                   Function
+=====================  =======================================================
+``sod_top``            wiring only
+``stream_input``       pin registers, landing buffers, pairing of luma and
+                       state, framing check and resynchronization
+``mog_update``         one Gaussian mixture (long-term with LT_MODES modes,
+                       short-term with 2 modes): match, update, rank
+``persistence``        foreground flags, persistence counter, class code
+``line_buffer``        two line stores of five banks, pack and unpack, write
+                       queues, bank select
+``edge_compare``       3x3 windows, Sobel, magnitudes, thresholds, static
+                       boundary
+``class_output``       class byte assembly
+``tile_stats``         per-tile sums, read-modify-write of the tile macro,
+                       emission
+``stream_output``      output registers, skid buffers, stall
+``frame_control``      geometry, counters, borders, flush line, input hold,
+                       settings activation
+``ahb_slave``          AHB-Lite slave and register file on hclk
+``settings_sync``      request/acknowledge crossings of settings and status
+``sram_256x64``        wrapper of fakeram_256x64
+``clock_gate``         wrapper of the ICG cell
+``sync_2ff``           two-flop synchronizer
+=====================  =======================================================
+
+2. Data formats
+===============
+
+2.1 State word
+--------------
+
+The 128-bit state word is laid out as shown below. Modes are stored in rank
+order, rank 0 first. All fields are unsigned.
+
+============  ================================================================
+Bits          Field
+============  ================================================================
+127:120       persistence counter P
+119:94        long-term mode 0
+93:68         long-term mode 1
+67:42         long-term mode 2 (zero when LT_MODES = 2)
+41:21         short-term mode 0
+20:0          short-term mode 1
+============  ================================================================
+
+Each mode packs mean, variance and weight, mean in the upper bits.
+
+==========  =============  =================  ============  ===============
+Model       Mean           Variance           Weight        Mode bits
+==========  =============  =================  ============  ===============
+long-term   M, u8.4 (12)   V, 8 bits, x4      W, u0.6 (6)   M 25:14, V 13:6,
+                                                            W 5:0
+short-term  M, u8.2 (10)   V, 6 bits, x16     W, u0.5 (5)   M 20:11, V 10:5,
+                                                            W 4:0
+==========  =============  =================  ============  ===============
+
+The variance in luma units squared is 4V (long-term) or 16V (short-term).
+With LT_MODES = 2 the third long-term slot is ignored at the input and
+returned as zero.
+
+2.2 Class code and class byte
+-----------------------------
+
+Each pixel gets a two-bit class code, which is also what the line stores keep.
+
+======  ===========  ==========================================================
+Code    Class        Condition
+======  ===========  ==========================================================
+0       background   not static, long-term background
+1       moving       not static, long-term and short-term foreground
+2       candidate    not static, long-term foreground, short-term background
+3       static       persistence at or above the static threshold
+======  ===========  ==========================================================
+
+The class byte is laid out as follows.
+
+======  ======================================================================
+Bits    Field
+======  ======================================================================
+1:0     class code
+2       static boundary
+3       frame edge flag
+4       background edge flag
+7:5     zero
+======  ======================================================================
+
+2.3 Tile word
+-------------
+
+The tile word is laid out as follows.
+
+=======  =====================================================================
+Bits     Field
+=======  =====================================================================
+63:58    zero
+57:38    frame edge sum over static-boundary pixels (20 bits)
+37:18    background edge sum over static-boundary pixels (20 bits)
+17:9     static-boundary count (9 bits)
+8:0      static count (9 bits)
+=======  =====================================================================
+
+3. Mixture arithmetic
+=====================
+
+Both mixtures run the same steps on their own fields, settings and dither.
+The symbols of the following table are used below. Y is the pixel's luma.
+
+=========  ==========================  ====================================
+Symbol     Long-term                   Short-term
+=========  ==========================  ====================================
+N          LT_MODES (3 or 2)           2
+F          16 (mean scale)             4
+R          8 (rounding of distance)    2
+S          4 (distance shift)          2
+U          64 (unit weight)            32
+Wmax       63                          31
+Vmax       255                         63
+Vq         2 (variance shift)          4
+Vmin       4                           1
+Vinit      56                          14
+Winit      4                           3
+k          lt_shift, 4 to 10           st_shift, 1 to 5
+L          lt_match (u4.4)             st_match (u4.4)
+B          lt_background (u0.6)        st_background (u0.5)
+=========  ==========================  ====================================
+
+3.1 Dither
+----------
+
+Shifted updates are rounded with a dither, so that every programmable rate
+moves its field on average. The dither comes from a 16-bit Galois LFSR s. At
+the first pixel of each frame, s is loaded with {n, ~n}, where n is the
+frame's 8-bit frame number from tuser. Each later pixel of the frame takes the
+next value, computed as follows.
+
+.. code-block:: text
+
+   next(s) = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0000)
+
+Pixel p of a frame (raster order, p = 0 at the frame start) uses
+s_p = next^p({n, ~n}). The long-term dither is d = s_p[9:0] mod 2^k and the
+short-term dither is d = s_p[15:11] mod 2^k, each with its own k. The same d
+serves every field of every mode of that mixture.
+
+The rounded shift of a signed difference x is defined as
+``step(x) = floor((x + d) / 2^k)``, an arithmetic shift right.
+
+3.2 Match
+---------
+
+For each mode i (in stored order) the distance is taken as an 8-bit
+magnitude, so that each square is an 8x8 product.
+
+.. code-block:: text
+
+   D_i   = |F*Y - M_i|
+   mag_i = (D_i + R) >> S              (never above 255)
+   sq_i  = mag_i * mag_i
+   long-term match_i  = (W_i != 0) and (4 * sq_i <= L * V_i)
+   short-term match_i = (W_i != 0) and (sq_i <= L * V_i)
+
+L is the square of the match threshold in units of 1/16 luma standard
+deviations squared (L = 100 gives 2.5). The first matching mode in stored
+order, j, is the match. hit is true when any mode matches.
+
+3.3 Update
+----------
+
+Every weight moves toward its target, which is U for the matched mode and 0
+for the others.
+
+.. code-block:: text
+
+   W'_i = min(Wmax, W_i + step(target_i - W_i))
+
+The matched mode alone moves its mean and variance. The others keep them.
+
+.. code-block:: text
+
+   M'_j = M_j + step(F*Y - M_j)
+   T    = min(Vmax, (sq_j + 2^(Vq-1)) >> Vq)
+   V'_j = V_j + step(T - V_j)
+
+Every variance is then held at Vmin or above: V'_i = max(V'_i, Vmin).
+
+Without a match, the last stored mode (i = N-1) is replaced after the weight
+update with M' = F*Y, V' = Vinit and W' = Winit.
+
+The means stay in range without saturation, because step() never overshoots
+its target.
+
+3.4 Rank
+--------
+
+Modes are ranked by W'^2 / V' in descending order, and ties keep the stored
+order. The comparison is made by cross products, which need no division,
+because every V' is at least Vmin.
+
+.. code-block:: text
+
+   for i < j:  before(i, j) = W'_i^2 * V'_j >= W'_j^2 * V'_i
+   pos_i = #{ j < i : before(j, i) } + #{ j > i : not before(i, j) }
+
+Mode i is written at rank pos_i. The long-term mixture
+needs three weight squares and six cross products (20 bits each), the
+short-term mixture two and two.
+
+3.5 Background test
+-------------------
+
+After ranking, let r be the rank of the matched mode and C the sum of the
+weights W' at ranks below r (zero when r = 0). The pixel is background to this
+mixture when hit and C <= B, and foreground otherwise.
+
+The long-term background mean is the mean at rank 0 after ranking, rounded to
+8 bits: ``(M' + 8) >> 4``. The line stores keep it with the luma.
+
+4. Persistence and class
+========================
+
+The persistence counter P counts up where the long-term mixture says
+foreground and the short-term mixture says background, and decays otherwise.
+
+.. code-block:: text
+
+   if lt_foreground and not st_foreground:  P' = min(255, P + 1)
+   else:                                    P' = max(0, P - decay)
+   static = P' >= static_threshold
+
+The class code follows section 2.2, static first. The state word returned is
+P', the ranked long-term modes and the ranked short-term modes.
+
+5. Edge compare and class output
+================================
+
+The class byte of pixel (x, r) is built from 3x3 windows of luma, of the
+long-term background mean and of the class code, at rows r-1, r, r+1 and
+columns x-1, x, x+1. A row or column outside the frame is replaced by the
+nearest one inside it (border replication). Row r = H-1 is therefore built
+with itself as the row below, during the flush line (section 8.3).
+
+.. code-block:: text
+
+   Gx = (a[-1][+1] + 2*a[0][+1] + a[+1][+1]) - (a[-1][-1] + 2*a[0][-1] + a[+1][-1])
+   Gy = (a[+1][-1] + 2*a[+1][0] + a[+1][+1]) - (a[-1][-1] + 2*a[-1][0] + a[-1][+1])
+   mag = |Gx| + |Gy|                         (11 bits, at most 2040)
+
+a[dr][dc] is the value at row r+dr and column x+dc. The frame magnitude uses
+luma and sets the frame edge flag when it is at least frame_edge_threshold.
+The background magnitude uses the background mean and sets the background
+edge flag when it is at least bg_edge_threshold. A pixel is a static boundary
+when its code is static and at least one of its eight neighbours (after
+replication) is not.
+
+Class bytes leave in raster order. class_out_tuser carries the frame start
+and frame number on pixel (0, 0) and is zero elsewhere, and class_out_tlast
+is high on the last pixel of each row.
+
+6. Tile statistics
+==================
+
+Tile (tx, ty) covers class rows 16ty to 16ty+15 and columns 16tx to 16tx+15,
+clipped to the frame, so a frame has ceil(W/16) tile columns and ceil(H/16)
+tile rows. Over the static-boundary pixels of the tile, the frame and
+background magnitudes are summed and counted. The static count counts pixels
+with code 3.
+
+Tile words leave in raster order of tiles, one tile row after the other.
+tile_out_tuser carries the frame start and frame number on tile (0, 0) and is
+zero elsewhere, and tile_out_tlast is high on the last tile of each tile
+row.
+
+The tile macro holds one entry per tile column (240 at 3,840 pixels). Sums
+build in registers over 16 pixels of a class row, followed by one read and one
+write of the column's entry. On the first class row of tile row 0 the write
+starts the row and nothing is sent. On the first class row of every later tile
+row the read returns the finished word of the previous tile row, which is
+sent, and the write starts the new row. Tile words of the frame before are
+never sent again.
+
+The last tile row is sent at the end of the frame. When the last class row is
+not the first row of its tile row, the flush line reads each entry, adds the
+row's sums and sends the result in place of a write. When the height is 16n+1,
+the last class row is the only row of its tile row, so the flush line sends
+the previous tile row as above and writes the last one. A readout pass then
+reads and sends the last tile row, one entry a cycle, before the inputs
+reopen. Either way a frame sends exactly ceil(H/16) * ceil(W/16) words.
+
+7. Streams and framing
+======================
+
+7.1 Beats and pixels
+--------------------
+
+The state streams carry one word per luma pixel, in the same raster order.
+tuser is nine bits wide on every stream: bit 0 marks the
+frame start and bits 8:1 carry the frame number n, which the source
+increments from frame to frame of one camera sequence. On beats other than
+the frame start, tuser is zero. tlast marks the last pixel of each row.
+state_out returns the frame start, frame number and tlast of its pixel, and
+class_out and tile_out carry the frame start and number of their frame, so
+that firmware can match each output to its camera frame.
+
+A beat enters when it transfers at a clock edge and leaves when it transfers
+at the output. A state beat is accepted only after the luma beat of its pixel
+has entered, because state_in_tready is registered and driven from the count
+of luma beats not yet paired. A pixel enters when its later beat enters.
+
+7.2 Framing check
+-----------------
+
+At pairing, each beat's frame start and tlast are compared with the position
+that the active geometry expects: frame start at (0, 0) and tlast at
+x = W-1. At a frame start the two frame numbers must also be equal. A
+difference is a framing mismatch. It sets a sticky error flag (luma framing,
+state framing or frame number, section 3 of the interface document), the
+pair is not processed, and the block resynchronizes.
+
+7.3 Resynchronization
+---------------------
+
+Resynchronization follows a framing mismatch and the end of a core reset.
+Each input stream then drops its beats independently until a beat with a
+frame start, which it holds. A beat of the mismatched pair that carries a
+frame start is held at once and not dropped. When both streams hold a frame
+start, their frame numbers are compared. If they are equal, processing
+restarts with that frame. Otherwise the stream that is behind, whose number
+is below the other's by 1 to 127 modulo 256, drops its held beat and goes on
+dropping to its next frame start. Luma of one frame is so never paired with
+the model state of another, however many frames a stream has lost.
+
+A frame held after a mismatch starts only when the pixels paired before the
+mismatch have left the last stage that reads settings, so that a settings
+change at that frame start never reaches them.
+
+The outputs of a frame that a mismatch or a reset cut short end early. What
+has left for it on each output stream is a prefix of what the whole frame
+would have given, and its tile row in progress is not sent.
+
+7.4 Flow control
+----------------
+
+Backpressure on any output stops the whole pipeline through one registered
+stall signal. The output skid buffers (two entries each) take the beat in
+flight. Input tready is registered and falls while the landing buffers could
+overflow. Within a line, with every output ready and the DMA ready, the block
+takes one pixel every cycle.
+
+8. Pipeline and frame control
+=============================
+
+8.1 Stage budget
+----------------
+
+Edge 0 is the entry of pixel (x+1, y), normally the transfer of its state
+beat. The stages are listed in the following table.
+
+=========  ==============================  ====================================
+Edge       State path                      Class path of pixel (x, y-1)
+=========  ==============================  ====================================
+0          pin registers
+1          landing buffers and pairing
+2 to 11    mixture, persistence, class     code and mean of (x+1, y) ready at
+           code (10 stages)                11, line-store reads of column x+1
+12         state output register           window column x+1 loaded
+13         state beat leaves (limit 14)    Sobel sums
+14 to 16                                   magnitudes, thresholds, boundary,
+                                           class byte, class output register
+17                                         class byte leaves (limit 20)
+=========  ==============================  ====================================
+
+The mixture stages are: distances and squares; threshold products and match;
+first-match select; update and replacement; weight squares; two stages of
+cross products; rank positions with cumulative weights; reorder, background
+test and persistence; class code and packing. Every multiply ends in a
+register.
+
+8.2 Latency
+-----------
+
+A state beat enters at edge 0 and leaves at edge 13, so the state latency is
+13 cycles against the limit of 14. The class byte of (x, y-1) leaves at edge
+17 after the entry of (x+1, y). Since a state beat enters at most two cycles
+after its luma beat when the DMA is ready, the class byte leaves at most 19
+cycles after that luma beat, against the limit of 20. For the last column the
+window needs no further pixel, and the byte of (W-1, y-1) leaves 17 cycles
+after (W-1, y) enters.
+
+8.3 Flush line and input hold
+-----------------------------
+
+Class bytes of row y-1 leave while row y enters, so the last row of a frame
+leaves during an internal flush line of W cycles, which replicates row H-1
+through the class path. After the last pixel of a frame has entered, counted
+against the geometry and allowing for the registered tready's lag, both input
+treadies stay low until the flush line and any readout pass of the tile macro
+(section 6) have passed the last stage that reads settings. Only then does
+the pending settings set become active and the next frame's first beats enter.
+No pixel of one frame is so judged with another frame's settings, and no beat
+waits inside the block through the flush.
+
+8.4 Settings activation
+-----------------------
+
+The core holds an active set and a pending set. A set captured from the
+settings crossing goes to the pending set. At a frame start, the pending set
+becomes active and stays so for the whole frame. A set captured in the same
+cycle as a frame start waits for the next frame. After a core reset the core
+has no valid set: both input treadies stay low until the resent set has been
+captured and made active.
+
+8.5 Frame count
+---------------
+
+The frame count increments when the flush line of a frame has passed, and is
+reported to hclk with the error flags by the status crossing.
+
+9. Resets
+=========
+
+Each raw reset (core_rst_n, hresetn, active low) enters a two-flop
+synchronizer of its own domain, and the logic uses only the synchronized
+reset, as a synchronous reset. Assertion also passes the synchronizer, because
+the library's scan flops have no asynchronous clear, so both clocks must run
+during reset. In test mode (test_mode = 1) the raw pins replace the
+synchronized resets.
+
+A core reset clears the pipeline valid bits, buffers, line and tile state,
+and holds every stream tready and tvalid low. The active and pending settings
+are cleared. On release, both inputs resynchronize (section 7.3) and wait
+for the resent settings (section 8.4). The hclk side sees the core's reset as
+a synchronized level and sends the last committed set again on its release.
+
+An hclk reset returns the AHB registers to their defaults and leaves the core
+running on its active settings. The committed set is returned to its defaults
+too, unless a transfer is open, in which case it is kept and the transfer
+completes. The AHB slave drives hreadyout high while hresetn is low. Every
+transfer selected while the slave logic is in reset, including the
+synchronizer's release cycles after hresetn rises, gets the two-cycle ERROR
+response. The few flops that detect the address phase and sequence that
+response load every cycle and are not reset.
+
+The minimum reset lengths are given in the following table. Both clocks must
+run for the whole length.
+
+============  ==================  ===========================================
+Reset         Minimum length      Covers
+============  ==================  ===========================================
+core_rst_n    16 core_clk cycles  own synchronizer (2), the hclk side's view
+                                  of it (3 hclk cycles = 7.5 ns) and the
+                                  acknowledge of a settings transfer
+hresetn       8 hclk cycles       own synchronizer (2) and the core's return
+                                  of an open transfer to idle (about 4 core
+                                  cycles plus 2 hclk cycles)
+============  ==================  ===========================================
+
+Both resets may be asserted together, in either order, and released in
+either order.
+
+10. Memories
+============
+
+10.1 Line stores
+----------------
+
+Each line-store word holds three pixels of 18 bits: luma (7:0), long-term
+background mean (15:8) and class code (17:16), pixel 0 of the word in bits
+17:0, pixel 1 in 35:18 and pixel 2 in 53:36. Bits 63:54 are written as zero.
+A line of 3,840 pixels takes 1,280 words, so each line store has five banks of
+256 words, and bank b holds words 256b to 256b+255.
+
+Line store 0 and line store 1 swap roles each line. While row y enters, the
+store holding row y-2 is read and overwritten with row y, and the store
+holding row y-1 is read. Within each word a store sees one read, on the
+word's first pixel, and one write. Each store's write waits in a two-word
+write queue and is issued in the first cycle in which that store has no read.
+The queue needs two words because a row whose width is 3n+1 ends with a full
+word and a one-pixel word in consecutive cycles, while the next row's first
+read of that store may block both. A word is read again only on the next
+line, so a queued write is never overtaken. Read data pass the five-way bank
+select and are registered at once.
+
+10.2 Tile macro
+---------------
+
+Each entry is one tile word (section 2.3). Section 6 gives the access order.
+
+10.3 Kit
+--------
+
+The macro views come from a run-time kit that a script in the repository
+derives from the installed ASAP7 platform at build time, without
+fakeram7_2048x39. Synthesis reads only that kit and stops with an error naming
+the shape if a withdrawn macro is instantiated. The fakeram_256x64 view has a
+typical timing corner only, so figures on the macro paths are estimates.
