@@ -522,3 +522,118 @@ derives from the installed ASAP7 platform at build time, without
 fakeram7_2048x39. Synthesis reads only that kit and stops with an error naming
 the shape if a withdrawn macro is instantiated. The fakeram_256x64 view has a
 typical timing corner only, so figures on the macro paths are estimates.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a rectangle, 1.4 wide to 1 high, sized for 54% utilization
+(standard-cell and macro area over the core). The planning estimate is about
+5,500 um2 of cells and 7,725 um2 of macros (eleven macros of 16.72 by
+42.0 um, 702.2 um2 each), which gives a core of about 24,500 um2, near 185 by
+132 um. The outline is derived again from the placed netlist at RTL freeze
+and then fixed.
+
+11.2 Regions
+------------
+
+The regions follow the data flow from west to east, as the following table
+shows.
+
+=========================  ====================================================
+Region                     Contents
+=========================  ====================================================
+West, about 60 um, no      state and luma pin registers, pairing, the mixture
+macro                      pipeline as a U (in at the upper west edge, out at
+                           the lower), state output registers
+North macro row            line store 0, banks 0 to 4, against the north core
+                           edge
+South macro row            line store 1, banks 0 to 4, against the south core
+                           edge
+Centre band, 48 um high    line-buffer control and bank selects, edge compare,
+                           class assembly, tile accumulation
+East end of centre band    tile macro, pins facing the tile logic
+East strip, about 10 um    class and tile output registers, under their pins
+North-west corner          AHB slave and settings crossing, under the AHB pins
+=========================  ====================================================
+
+11.3 Macro rows
+---------------
+
+A macro has its pins on one long edge (west in R0). Within a row, macros are
+paired so that their pin edges face each other across a channel of about
+8 um, MY west of the channel and R0 east of it, and the channel holds that
+pair's address, write and read-capture registers. Bank 4 faces a channel of
+its own. The width of a row is derived in the following table.
+
+=================================  ==========
+Item                               Width (um)
+=================================  ==========
+five macros, 16.72 each            83.6
+three pin channels, 8 each         24.0
+two back-to-back gaps and west     6.0
+halo
+row                                113.6
+west region                        60.0
+east strip                         10.0
+total against a 185 um core        183.6
+=================================  ==========
+
+The centre band between the rows is 132 - 2 x 42 = 48 um high and holds the
+42 um tile macro with 2 um halos. If the freeze outline is narrower, the
+channels narrow first. Only R0 and MY are used. Macros are placed by query on
+the manufacturing grid, with halos and placement blockages around them.
+
+11.4 Pins
+---------
+
+Pins are placed by edge: state_in on the upper half of the west edge, luma in
+the middle and state_out on the lower half; class and tile on the east edge;
+AHB-Lite, hclk and hresetn on the north edge; core_clk, core_rst_n and the
+test ports on the south edge. The state ports leave about 300 ps from pin to
+first flop over 256 bits on one edge, so the west region holds no macro.
+
+12. Clocking
+============
+
+core_clk and hclk are asynchronous. Every crossing is a two-flop
+synchronizer (sync_2ff) or data held stable under a request and acknowledge
+whose request passes one. The core_clk tree is rooted at the south pin. Port
+registers on the west and east edges are balanced within 30 ps. The macros'
+clock pins are on their own early branch, which adds margin to the read path
+and covers most of their 50 ps input hold. The offset is sized at the fast
+corner, where it shrinks to about 60% of its slow-corner value, and the rest
+of the hold is fixed by buffers (budgeted at about one per macro input). Clock
+cells are LVT. The hclk tree serves the north-west corner.
+
+The pipeline stages run on a clock gated by the registered stall. Clock gates
+take scan_en as their test enable.
+
+13. Power
+=========
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also
+reach the macros' M4 supply pins, and an M8 and M9 mesh. The SoC feeds the
+block from flip-chip bumps on a 40 um pitch for each rail, the VDD and VSS
+arrays offset by 20 um, with bumps over both macro rows. Each bump is modelled
+as the M9 straps under a 16 um pad, and these points are the power sources of
+the static drop analysis. This feed is the integration assumption of the
+block. Static drop is at most 3% per rail, with each SRAM at 3 mW.
+
+14. Test
+========
+
+Every flop is a scan flop (SDFH, whose output is inverted, so chains invert).
+There are 16 chains, 14 on core_clk of at most 400 flops each and 2 on hclk,
+stitched by placement. No chain crosses domains, and none ends on a
+synchronizer's first stage. Shift runs at 100 MHz with scan_en = 1 and
+test_mode = 1, in which the raw reset pins replace the synchronized resets.
+
+15. Size
+========
+
+LT_MODES is the sizing parameter (3 planned, 2 accepted). The value whose
+placed cell count lies nearest 47,000 is kept. The counts of the first
+synthesis are recorded in runs/.

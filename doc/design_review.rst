@@ -1,0 +1,91 @@
+.. ============================================================================
+.. design_review.rst        Review findings, fixes and covering tests
+.. ============================================================================
+
+=============================
+Chautauqua-SOD design review
+=============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A second
+reading of the plan gave five more cases (R-1 to R-5). Each row below gives
+the failing case, its severity, the fix that the specification now carries
+and the test or run that covers it. Test names are runs of the top-level
+testbench (doc/verification.rst); run names are records in runs/.
+
+2. First review
+===============
+
+The findings of the first review are listed in the following table.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-1   A state beat taken during a     serious   state_in_tready is registered   tests sustained and bubbles:
+       170-cycle luma line gap waits             and follows the count of luma   14- and 20-cycle bounds on
+       183 cycles for its luma beat              beats not yet paired            every beat
+DR-2   The next frame's first pixel    serious   both treadies low after a       test sustained: two frames
+       waits through the flush line              frame's last pixel until the    back to back, latency on
+                                                 flush has drained               every beat
+DR-3   The short-term flag of row      serious   the two stored mask bits are    tests widths and random:
+       y-1 is lost before its class              the four-state class code       class bytes against the
+       byte is built                                                             model
+DR-4   Six macros and three channels   serious   tile macro at the east end of   floorplan stage report and
+       do not fit beside the west                the centre band, five macros    the CI floorplan check
+       region                                    a row
+DR-5   Static IR drop over 3% with     serious   feed per rail at 40 um pitch,   sign-off power and ir on the
+       one shared bump array                     arrays offset by 20 um, each    first routed pass (not run
+                                                 bump the straps under a 16 um   yet)
+                                                 pad
+DR-6   Last write of a row and first   serious   reads on a fixed pixel phase,   tests widths and bubbles at
+       read of the next meet on one              writes queued until a cycle     640, 320, 641, 3840 and
+       macro                                     with no read                    3n, 3n+1, 3n+2 widths
+DR-7   The last row's class bytes      serious   pending settings become active  test commit: each frame
+       use the next frame's                      only after the flush line has   checked under its own
+       thresholds                                drained                         settings
+DR-8   An AHB transfer in the reset    serious   hreadyout high in reset, ERROR  test hclk_reset: an access
+       window is acknowledged and                for every transfer in the       in each cycle of the window
+       lost                                      reset window
+DR-9   A core reset or framing error   serious   tuser and tlast on the state    tests core_reset and framing
+       misaligns the state stream                streams, resynchronization at
+       for good                                  the next frame start
+DR-10  The first line of a frame       minor     tile row 0 writes without       test widths: tile words of
+       sends the last frame's final              sending                         every frame counted and
+       tile row again                                                            checked
+DR-11  A 12-bit difference is squared  minor     differences rounded to an       placed timing at SS on the
+       in one stage                              8-bit magnitude before the      mixture stages (runs/)
+                                                 square
+DR-12  The early macro clock branch    minor     offset sized at the fast        hold at FF after the clock
+       shrinks at the fast corner                corner, remaining hold fixed    tree (not run yet)
+                                                 by buffers
+=====  ==============================  ========  ==============================  ==============================
+
+3. Second review
+================
+
+The cases of the second reading are listed in the following table.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+R-1    After a core reset, luma        serious   frame number in tuser[8:1] of   tests core_reset and framing
+       restarts at frame N+2 while               every stream; after a reset or  (a frame missing from the
+       state restarts at N+1, and                mismatch the stream that is     state stream)
+       the slip is never detected                behind drops whole frames
+R-2    Width 3n+1: a full word and a   serious   two-word write queue per line   test widths with 3n, 3n+1 and
+       one-pixel word meet a blocking            store                           3n+2 widths and lines back to
+       read, and a word is lost                                                  back
+R-3    A frame starts after a core     serious   core reset seen by hclk as a    tests core_reset and
+       reset before the resent                   synchronized level; treadies    both_resets: frames after the
+       settings arrive                           stay low until the resent set   reset use the committed set
+                                                 is active
+R-4    A frame start between two       serious   COMMIT register: staged         test commit
+       register writes activates a               registers are sent as one set
+       partly written set                        only when committed
+R-5    Height 16n+1: two tile rows     minor     the flush line sends the        test widths (heights 17 and
+       are due in the flush line                 previous tile row, a readout    33)
+                                                 pass then sends the last one
+=====  ==============================  ========  ==============================  ==============================
