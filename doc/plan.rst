@@ -183,7 +183,7 @@ magnitude, so that each square is an 8x8 product.
 .. code-block:: text
 
    D_i   = |F*Y - M_i|
-   mag_i = (D_i + R) >> S              (never above 255)
+   mag_i = min(255, (D_i + R) >> S)
    sq_i  = mag_i * mag_i
    long-term match_i  = (W_i != 0) and (4 * sq_i <= L * V_i)
    short-term match_i = (W_i != 0) and (sq_i <= L * V_i)
@@ -242,7 +242,8 @@ weights W' at ranks below r (zero when r = 0). The pixel is background to this
 mixture when hit and C <= B, and foreground otherwise.
 
 The long-term background mean is the mean at rank 0 after ranking, rounded to
-8 bits: ``(M' + 8) >> 4``. The line stores keep it with the luma.
+8 bits and held at 255: ``min(255, (M' + 8) >> 4)``. The line stores keep it
+with the luma.
 
 4. Persistence and class
 ========================
@@ -355,7 +356,8 @@ frame start is held at once and not dropped. When both streams hold a frame
 start, their frame numbers are compared. If they are equal, processing
 restarts with that frame. Otherwise the stream that is behind, whose number
 is below the other's by 1 to 127 modulo 256, drops its held beat and goes on
-dropping to its next frame start. Luma of one frame is so never paired with
+dropping to its next frame start. Numbers exactly 128 apart make both streams
+drop their held beats. Luma of one frame is so never paired with
 the model state of another, however many frames a stream has lost.
 
 A frame held after a mismatch starts only when the pixels paired before the
