@@ -9,6 +9,7 @@
     "rtl/mog_update.v",
     "rtl/persistence.v",
     "rtl/mixture_path.v",
+    "rtl/line_write_queue.v",
     "rtl/line_buffer.v",
     "rtl/edge_compare.v",
     "rtl/class_output.v",
@@ -20,18 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9615, "target_ns": 0.9615},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9615,
+      "target_ns": 0.9615
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "sod_tb",
-    "files": ["tb/sod_tb.sv"],
+    "files": [
+      "tb/sod_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
@@ -51,9 +72,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/sod_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/sod_func.sdc"]},
-  "goal": {"figure": "bench_line_pixels_per_cycle", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": ["Praktikum VHDL Dekrementer, sequentielle Schaltungen", "TU Wien Digital Design Laborskriptum"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/sod_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_pixels_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Praktikum VHDL Dekrementer, sequentielle Schaltungen",
+      "TU Wien Digital Design Laborskriptum"
+    ]
+  }
 }

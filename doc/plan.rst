@@ -414,8 +414,9 @@ A state beat enters at edge 0 and leaves at edge 13, so the state latency is
 17 after the entry of (x+1, y). Since a state beat enters at most two cycles
 after its luma beat when the DMA is ready, the class byte leaves at most 19
 cycles after that luma beat, against the limit of 20. For the last column the
-window needs no further pixel, and the byte of (W-1, y-1) leaves 17 cycles
-after (W-1, y) enters.
+window needs no further pixel, so the bytes of (W-2, y-1) and (W-1, y-1) both
+follow the entry of (W-1, y), and the stream takes one a cycle. The byte of
+(W-1, y-1) leaves 18 cycles after (W-1, y) enters, against the limit of 20.
 
 8.3 Flush line and input hold
 -----------------------------
