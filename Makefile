@@ -1,0 +1,45 @@
+# ============================================================================
+# Makefile                 Build, test and layout of the detector level
+# ============================================================================
+
+.DEFAULT_GOAL := all
+
+SIGNOFF_CONFIG = signoff/sod.toml
+SIGNOFF_OUT    = build/signoff
+
+include tools/flow.mk
+include flow/flow.mk
+include tools/sim.mk
+
+.PHONY: all ci model-test cases check-cases signoff-ci signoff-function
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	python3 tests/model/test_model.py
+
+cases:
+	python3 tests/cases/generate.py
+
+check-cases:
+	python3 tests/cases/generate.py --check
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run in CI
+# ----------------------------------------------------------------------------
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: model-test check-cases test-withdrawn-macro signoff-ci place check-floorplan test-check-floorplan early eqcheck

@@ -1,0 +1,19 @@
+# ============================================================================
+# sod_common.sdc           Port drive, load and derates for every mode
+# ============================================================================
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has one characterized corner, which the slow and fast analyses both
+# use, so it carries a 10% derate in place of the usual 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]

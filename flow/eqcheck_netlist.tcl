@@ -1,0 +1,18 @@
+# ============================================================================
+# eqcheck_netlist.tcl      Placed netlist for the equivalence check
+# ============================================================================
+
+source flow/stage.tcl
+set output $env(EQCHECK_NETLIST)
+read_db $build_dir/6_place.odb
+
+# The RTL ties scan_out low and the layout drives it from the chains, so the
+# comparison leaves these ports out on both sides.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $output

@@ -1,0 +1,177 @@
+# ============================================================================
+# floorplan.tcl            Outline, macros, pins, taps and power grid
+# ============================================================================
+
+source flow/stage.tcl
+set netlist [expr {[info exists env(SYNTH_NETLIST)] ? $env(SYNTH_NETLIST) : "$build_dir/synth/sod_top.v"}]
+
+read_lef build/kit/lef/asap7_tech_1x_201209.lef
+read_lef build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef build/kit/lef/fakeram_256x64.lef
+source flow/kit.tcl
+read_verilog $netlist
+link_design sod_top
+read_sdc constraints/sod_func.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+proc um {value} { return [expr {round($value * [[ord::get_db_block] getDefUnits])}] }
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core is sized for 54% utilization at an aspect of 1.4 to 1. Until RTL
+# freeze the cell area is the plan's estimate; OUTLINE_FROM=netlist derives it
+# from the synthesized cells instead.
+set target_util   0.54
+set aspect        1.4
+set plan_cells_um2 5500.0
+
+set macros {}
+set macro_area 0.0
+set cell_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set outline_from [expr {[info exists env(OUTLINE_FROM)] ? $env(OUTLINE_FROM) : "plan"}]
+set sized_cells [expr {$outline_from eq "netlist" ? $cell_area : $plan_cells_um2}]
+set core_area [expr {($sized_cells + $macro_area) / $target_util}]
+
+# Rows are 0.27 um and the rail pitch 0.54 um; sites are 0.054 um.
+set core_width  [snap [expr {sqrt($core_area * $aspect)}] 0.216]
+set core_height [snap [expr {$core_width / $aspect}] 0.54]
+set margin      2.16
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source build/kit/openroad/make_tracks.tcl
+
+set outline_file [open $report_dir/outline.rpt w]
+puts $outline_file [format "outline_from       %s" $outline_from]
+puts $outline_file [format "netlist_cells_um2  %.1f" $cell_area]
+puts $outline_file [format "sized_cells_um2    %.1f" $sized_cells]
+puts $outline_file [format "macro_area_um2     %.1f" $macro_area]
+puts $outline_file [format "core_um            %.3f x %.3f" $core_width $core_height]
+puts $outline_file [format "netlist_util_pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# fakeram_256x64 has its pins on the west edge (R0). Within a row, pairs face
+# each other across a channel: MY west of the channel, R0 east of it.
+set west_region 60.0
+set east_strip  10.0
+set halo        2.0
+set back_gap    2.0
+set macro_width  16.72
+set macro_height 42.0
+
+# A row is its west halo, five macros, three channels and two back-to-back
+# gaps. On a narrower outline the channels narrow first, down to 4 um.
+set channel [expr {min(8.0, ($core_width - $west_region - $east_strip - $halo \
+    - 5 * $macro_width - 2 * $back_gap) / 3.0)}]
+if {$channel < 4.0} {
+    error [format "core of %.1f um leaves %.1f um channels; the macro rows do not fit" $core_width $channel]
+}
+
+# Banks run west to east; the pattern gives each bank its side of a channel.
+set row_orient {MY R0 MY R0 MY}
+set row_step   [list $channel $back_gap $channel $back_gap]
+
+# Macro origins sit on the M4 track pitch (0.048 um) in y, so the SRAM pins
+# line up with the routing tracks, and on the site pitch in x.
+proc place_sram {inst x y orient} {
+    set name [$inst getName]
+    place_macro -macro_name $name -location [list [snap $x 0.054] [snap $y 0.048]] \
+        -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+set banks {}
+set tile_ram ""
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+        error "unexpected macro [$inst getName] of [[$inst getMaster] getName]"
+    }
+    set name [$inst getName]
+    if {[regexp {u_store([01])_bank([0-4])} $name -> store bank]} {
+        dict set banks $store $bank $inst
+    } elseif {[string match *u_tile_ram* $name]} {
+        set tile_ram $inst
+    } else {
+        error "macro $name is neither a line-store bank nor the tile macro"
+    }
+}
+
+# Line store 0 against the north core edge, line store 1 against the south.
+set row_y [dict create 0 [expr {$core_y1 - $macro_height}] 1 $core_y0]
+puts $outline_file "region             x0 .. x1 (um)"
+foreach store {0 1} {
+    set x [expr {$core_x0 + $west_region + $halo}]
+    for {set bank 0} {$bank < 5} {incr bank} {
+        set inst [dict get $banks $store $bank]
+        place_sram $inst $x [dict get $row_y $store] [lindex $row_orient $bank]
+        set x [expr {$x + $macro_width}]
+        if {$bank < 4} {
+            set x [expr {$x + [lindex $row_step $bank]}]
+        }
+    }
+    set row_end [expr {$x + $channel}]
+    puts $outline_file [format "macro row %d        %.1f .. %.1f" $store [expr {$core_x0 + $west_region}] $row_end]
+}
+
+# Tile macro at the east end of the centre band, pins west towards its logic.
+set band_y0 [expr {$core_y0 + $macro_height}]
+set band_y1 [expr {$core_y1 - $macro_height}]
+set tile_x  [expr {$core_x1 - $east_strip - $macro_width}]
+set tile_y  [expr {($band_y0 + $band_y1 - $macro_height) / 2.0}]
+place_sram $tile_ram $tile_x $tile_y R0
+puts $outline_file [format "west region        %.1f .. %.1f" $core_x0 [expr {$core_x0 + $west_region}]]
+puts $outline_file [format "east strip         %.1f .. %.1f" [expr {$core_x1 - $east_strip}] $core_x1]
+puts $outline_file [format "centre band (y)    %.1f .. %.1f" $band_y0 $band_y1]
+puts $outline_file [format "macro halo         %.1f" $halo]
+puts $outline_file [format "channel            %.1f" $channel]
+
+# Halos are hard placement blockages around every macro.
+foreach inst $macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - [um $halo], [um $core_x0])}] \
+        [expr {max([$box yMin] - [um $halo], [um $core_y0])}] \
+        [expr {min([$box xMax] + [um $halo], [um $core_x1])}] \
+        [expr {min([$box yMax] + [um $halo], [um $core_y1])}]
+    $inst setPlacementStatus LOCKED
+}
+close $outline_file
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source flow/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Taps and power grid
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+source flow/pdn.tcl
+
+save_stage 2_floorplan 1

@@ -1,0 +1,20 @@
+# ============================================================================
+# kit.tcl                  Timing corners of the run-time kit
+# ============================================================================
+
+set kit build/kit
+
+# Corners: setup at SS, hold at FF
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {LVT SLVT} {
+        foreach family {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [glob $kit/lib/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_*]
+        }
+    }
+}
+read_liberty -corner slow $kit/lib/fakeram_256x64.lib
+read_liberty -corner fast $kit/lib/fakeram_256x64_fast.lib
+
+# Wire parasitics before extraction
+source $kit/rcx/setRC.tcl

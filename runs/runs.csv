@@ -1,0 +1,5 @@
+run,commit,stage,lt_modes,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,slvt_pct
+synth_lt3,uncommitted,synthesis,3,-67.1,-4226.1,n/a,n/a,n/a,10993.4,22023,n/a,4.6
+synth_lt2,uncommitted,synthesis,2,-68.5,-8835.8,n/a,n/a,n/a,10553.4,19029,n/a,n/a
+place_lt3,uncommitted,placement,3,59.2,0.0,-9.3,0.099,n/a,11754,22844,48.0,1.5
+place_lt2,uncommitted,placement,2,57.9,0.0,-8.6,0.099,n/a,11250,19854,46.0,1.5

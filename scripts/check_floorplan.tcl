@@ -1,0 +1,423 @@
+# ============================================================================
+# check_floorplan.tcl      Placed design against the floorplan and scan plan
+# ============================================================================
+# openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DEF set
+
+set def_file $env(CHECK_DEF)
+foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
+    read_lef build/kit/lef/$lef.lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDefUnits]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL  $message"
+    incr failures
+}
+
+proc pass {message} {
+    puts "ok    $message"
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+
+set target_util     54.0
+set util_tolerance  6.0
+set west_region     60.0
+set halo            2.0
+set macro_orients   {R0 MY}
+set bank_orients    {MY R0 MY R0 MY}
+set core_chains     14
+set hclk_chains     2
+set max_chain_flops 400
+set top_signal_layer 7
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set used 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        lappend cells $inst
+    }
+}
+set util [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+if {abs($util - $target_util) > $util_tolerance} {
+    fail [format "utilization %.1f%% is outside %.0f +/- %.0f%%" $util $target_util $util_tolerance]
+} else {
+    pass [format "utilization %.1f%%" $util]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Macros sit on the M4 track pitch, so a row may stop one pitch short of
+# the core edge.
+set grid [$tech getManufacturingGrid]
+set track_step [expr {round(0.048 * $dbu)}]
+set west_edge [expr {$core_x0 + round($west_region * $dbu)}]
+set placed_macros 0
+foreach inst $macros {
+    set name   [$inst getName]
+    set orient [$inst getOrient]
+    set box    [$inst getBBox]
+    incr placed_macros
+    if {$orient ni $macro_orients} {
+        fail "$name is in orientation $orient; only R0 and MY are planned"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < $west_edge} {
+        fail "$name lies in the west region"
+    }
+    if {[regexp {u_store([01])_bank([0-4])} $name -> store bank]} {
+        set expected [lindex $bank_orients $bank]
+        if {$orient ne $expected} {
+            fail "$name should be $expected to face its channel, is $orient"
+        }
+        if {$store == 0 && $core_y1 - [$box yMax] > $track_step} {
+            fail "$name of line store 0 is not against the north core edge"
+        }
+        if {$store == 1 && [$box yMin] - $core_y0 > $track_step} {
+            fail "$name of line store 1 is not against the south core edge"
+        }
+    } elseif {[string match *u_tile_ram* $name]} {
+        if {$orient ne "R0"} {
+            fail "$name should face west (R0), is $orient"
+        }
+        if {[$box yMin] <= $core_y0 || [$box yMax] >= $core_y1} {
+            fail "$name is not in the centre band"
+        }
+    } else {
+        fail "$name is not a planned macro"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] \
+                && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+            fail "$name overlaps [$other getName]"
+        }
+    }
+}
+if {$placed_macros != 11} {
+    fail "$placed_macros macros, 11 planned"
+} else {
+    pass "11 macros in R0 and MY, rows against the north and south core edges"
+}
+
+# ----------------------------------------------------------------------------
+# Halos and keep-outs
+# ----------------------------------------------------------------------------
+
+set margin [expr {round($halo * $dbu) - 1}]
+set halo_hits 0
+set blocked 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    foreach cell $cells {
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+            incr halo_hits
+            if {$halo_hits <= 5} {
+                fail "[$cell getName] lies in the halo of [$inst getName]"
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] <= [$box xMin] && [$area xMax] >= [$box xMax] \
+                && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+            incr blocked
+            break
+        }
+    }
+}
+if {$blocked != [llength $macros]} {
+    fail "[expr {[llength $macros] - $blocked}] macros have no placement blockage over their halo"
+}
+if {!$halo_hits && $blocked == [llength $macros]} {
+    pass [format "no cell within the %.1f um halos, each macro under a blockage" $halo]
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+proc pin_side {bterm} {
+    global die
+    set box [$bterm getBBox]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+set sides {
+    state_in_*  west   luma_in_*   west   state_out_* west
+    class_out_* east   tile_out_*  east
+    ahb_*       north  hclk        north  hresetn     north
+    core_clk    south  core_rst_n  south  scan_*      south  test_mode south
+}
+set span {}
+set wrong_side 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set expected $side
+            break
+        }
+    }
+    set side [pin_side $bterm]
+    if {$expected eq ""} {
+        fail "port $name has no planned edge"
+    } elseif {$side ne $expected} {
+        fail "port $name is on the $side edge, planned $expected"
+        incr wrong_side
+    }
+    foreach group {state_in luma_in state_out} {
+        if {[string match ${group}_* $name]} {
+            set y [[$bterm getBBox] yCenter]
+            if {![dict exists $span $group]} {
+                dict set span $group [list $y $y]
+            }
+            lassign [dict get $span $group] low high
+            dict set span $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+        }
+    }
+    if {[string match ahb_* $name] && [[$bterm getBBox] xMax] > $west_edge} {
+        fail "port $name is north but east of the west region"
+    }
+}
+lassign [dict get $span state_out] out_low out_high
+lassign [dict get $span luma_in] luma_low luma_high
+lassign [dict get $span state_in] in_low in_high
+if {!($out_high < $luma_low && $luma_high < $in_low)} {
+    fail "west edge order is not state_out (lower), luma (middle), state_in (upper)"
+} elseif {!$wrong_side} {
+    pass "ports on their planned edges, west edge ordered state_out, luma, state_in"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan flops and ports reached from a net, through buffers and inverters.
+proc chain_loads {net} {
+    set found {}
+    if {$net eq "NULL"} {
+        return $found
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[is_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend found {*}[chain_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The clock port that reaches a clock pin, back through the tree and gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach cell $cells {
+    if {[string match SDF* [[$cell getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+
+set chained {}
+set domain_chains {core_clk 0 hclk 0}
+set chain_ok 1
+for {set chain 0} {$chain < $core_chains + $hclk_chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set flops {}
+    set domains {}
+    set end ""
+    while {1} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            fail "chain $chain forks or breaks after [llength $flops] flops"
+            set chain_ok 0
+            break
+        }
+        lassign [lindex $loads 0] kind item
+        if {$kind eq "port"} {
+            set end $item
+            break
+        }
+        if {[dict exists $chained [$item getName]]} {
+            fail "chain $chain loops at [$item getName]"
+            set chain_ok 0
+            break
+        }
+        dict set chained [$item getName] $chain
+        lappend flops $item
+        dict set domains [clock_port [$item findITerm CLK]] 1
+        set net [[$item findITerm QN] getNet]
+    }
+    if {$end eq ""} {
+        continue
+    }
+    if {$end ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends at $end"
+        set chain_ok 0
+    }
+    set domain [dict keys $domains]
+    set expected [expr {$chain < $core_chains ? "core_clk" : "hclk"}]
+    if {$domain ne $expected} {
+        fail "chain $chain is clocked by {$domain}, planned $expected"
+        set chain_ok 0
+    }
+    if {[llength $flops] > $max_chain_flops} {
+        fail "chain $chain holds [llength $flops] flops, more than $max_chain_flops"
+        set chain_ok 0
+    }
+    if {[llength $flops] && [string match *meta_q* [[lindex $flops end] getName]]} {
+        fail "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+        set chain_ok 0
+    }
+}
+if {[dict size $chained] != $scan_flops} {
+    fail "[expr {$scan_flops - [dict size $chained]}] of $scan_flops scan flops are on no chain"
+    set chain_ok 0
+}
+if {$chain_ok} {
+    pass "16 chains ($core_chains core_clk, $hclk_chains hclk) hold all $scan_flops scan flops, none ends on meta_q"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set layer_ok 1
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} {
+                fail "port [$bterm getName] is on [[$box getTechLayer] getName]"
+                set layer_ok 0
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
+            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+            set layer_ok 0
+            break
+        }
+    }
+}
+
+# The flow's own routing limit
+set channel [open flow/stage.tcl r]
+set settings [read $channel]
+close $channel
+if {![regexp -line {^\s*set_routing_layers\s+-signal\s+M\d+-M(\d+)} $settings -> flow_top] || $flow_top > $top_signal_layer} {
+    fail "the flow does not keep signals at or below M$top_signal_layer"
+    set layer_ok 0
+}
+if {$layer_ok} {
+    pass "signal pins, wires and the flow's routing limit at or below M$top_signal_layer"
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+    puts "check_floorplan: $failures failures in $def_file"
+    exit 1
+}
+puts "check_floorplan: $def_file matches the floorplan and scan plan"
