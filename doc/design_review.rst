@@ -88,4 +88,6 @@ R-4    A frame start between two       serious   COMMIT register: staged        
 R-5    Height 16n+1: two tile rows     minor     the flush line sends the        test widths (heights 17 and
        are due in the flush line                 previous tile row, a readout    33)
                                                  pass then sends the last one
+R-6    6,190 core_clk flops do not     minor     chains of at most 450 flops;    floorplan check in CI (chain
+       fit 14 chains of 400 flops                the port list stays fixed       count, domain and length)
 =====  ==============================  ========  ==============================  ==============================

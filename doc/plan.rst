@@ -629,8 +629,10 @@ block. Static drop is at most 3% per rail, with each SRAM at 3 mW.
 ========
 
 Every flop is a scan flop (SDFH, whose output is inverted, so chains invert).
-There are 16 chains, 14 on core_clk of at most 400 flops each and 2 on hclk,
-stitched by placement. No chain crosses domains, and none ends on a
+There are 16 chains, 14 on core_clk of at most 450 flops each and 2 on hclk,
+stitched by placement. The first placement has about 6,190 core_clk flops,
+so the 400 flops a chain of the first estimate cannot hold with the fixed
+scan ports; a chain of 450 flops shifts in 4.5 us at 100 MHz. No chain crosses domains, and none ends on a
 synchronizer's first stage. Shift runs at 100 MHz with scan_en = 1 and
 test_mode = 1, in which the raw reset pins replace the synchronized resets.
 

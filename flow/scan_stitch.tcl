@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 # Chains by domain: scan_in/scan_out 0 to 13 on core_clk, 14 and 15 on hclk.
 set chain_plan {core_clk {0 13} hclk {14 15}}
-set max_chain_length 400
+set max_chain_length 450
 
 # The clock port behind a clock pin, through clock gates.
 proc clock_source {iterm} {

@@ -41,7 +41,7 @@ set macro_orients   {R0 MY}
 set bank_orients    {MY R0 MY R0 MY}
 set core_chains     14
 set hclk_chains     2
-set max_chain_flops 400
+set max_chain_flops 450
 set top_signal_layer 7
 
 set core [$block getCoreArea]
