@@ -14,6 +14,7 @@
     "rtl/edge_compare.v",
     "rtl/class_output.v",
     "rtl/tile_stats.v",
+    "rtl/skid_buffer.v",
     "rtl/stream_output.v",
     "rtl/ahb_slave.v",
     "rtl/settings_sync.v",
