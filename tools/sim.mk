@@ -1,0 +1,74 @@
+# ============================================================================
+# sim.mk                   Testbench runs in Verilator and Poppy
+# ============================================================================
+
+BENCH_DIR     ?= build/bench
+BENCH_PERIOD  ?= 0.9615
+BENCH_SEED    ?= 1
+BENCH_THREADS ?= 8
+
+BENCH_TB     = tb/sod_tb_source.sv tb/sod_tb_sink.sv tb/sod_tb_ahb.sv tb/sod_tb.sv
+BENCH_MODELS = $(sort $(wildcard tb/models/*.v))
+BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+                 || echo $(sort $(wildcard rtl/*.v)))
+
+# One run per line, as design.json lists them.
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+VERILATOR_BENCH = $(BENCH_DIR)/verilator/sod_tb
+POPPY_SIM       = poppy sim -f $(BENCH_DIR)/poppy/files.f --top sod_tb --seed $(BENCH_SEED) --cache $(BENCH_DIR)/poppy/cache
+
+# Runs every entry with one simulator command, logs each in folder $(1) and
+# prints a line per run with its verdict and time. A run passes when its last
+# line, leaving out the simulator's own report, is BENCH PASS.
+define run_all
+$(BENCH_RUNS) | { failed=0; total=0; \
+  while read -r args; do \
+    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+    start=$$(date +%s.%N); \
+    $(2) $$args +period_ns=$(BENCH_PERIOD) > $(1)/$$name.log 2>&1; \
+    seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); total=$$(awk "BEGIN { print $$total + $$seconds }"); \
+    verdict=$$(grep -v -e '^- ' -e '^$$' $(1)/$$name.log | tail -1); \
+    [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/$$name.log || failed=1; \
+    printf '%-46s %-11s %6.2f s\n' "$$name" "$$verdict" "$$seconds"; \
+  done; \
+  printf '%-46s %-11s %6.2f s\n' "all runs" "" "$$total"; \
+  exit $$failed; }
+endef
+
+.PHONY: bench bench-poppy reset-xcheck
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+
+$(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json
+	@mkdir -p $(BENCH_DIR)/verilator
+	@echo "verilator: building the bench, log in $(BENCH_DIR)/verilator/build.log"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 \
+	    -y rtl --top-module sod_tb -Mdir $(BENCH_DIR)/verilator/obj -o ../sod_tb -j $(BENCH_THREADS) \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench: $(VERILATOR_BENCH)
+	@$(call run_all,$(BENCH_DIR)/verilator,$(VERILATOR_BENCH))
+
+# ----------------------------------------------------------------------------
+# Poppy, four states
+# ----------------------------------------------------------------------------
+
+$(BENCH_DIR)/poppy/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json
+	@mkdir -p $(BENCH_DIR)/poppy
+	@printf '%s\n' --timescale 1ps/1ps -y rtl $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
+
+bench-poppy: $(BENCH_DIR)/poppy/files.f
+	@$(call run_all,$(BENCH_DIR)/poppy,$(POPPY_SIM))
+
+# The core_reset run checks every control output for X and Z from the end
+# of the first reset on, so its pass in four states is the reset check.
+reset-xcheck: $(BENCH_DIR)/poppy/files.f
+	@$(POPPY_SIM) +test=core_reset +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/poppy/reset-xcheck.log 2>&1; \
+	grep -v '^$$' $(BENCH_DIR)/poppy/reset-xcheck.log | tail -1 | grep -qx 'BENCH PASS' \
+	    || { tail -30 $(BENCH_DIR)/poppy/reset-xcheck.log; exit 1; }
+	@echo "reset-xcheck: no control output unknown after reset"
