@@ -48,6 +48,9 @@
   "bench": {
     "top": "sod_tb",
     "files": [
+      "tb/sod_tb_source.sv",
+      "tb/sod_tb_sink.sv",
+      "tb/sod_tb_ahb.sv",
       "tb/sod_tb.sv"
     ],
     "inc": [],
