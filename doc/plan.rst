@@ -332,9 +332,11 @@ class_out and tile_out carry the frame start and number of their frame, so
 that firmware can match each output to its camera frame.
 
 A beat enters when it transfers at a clock edge and leaves when it transfers
-at the output. A state beat is accepted only after the luma beat of its pixel
-has entered, because state_in_tready is registered and driven from the count
-of luma beats not yet paired. A pixel enters when its later beat enters.
+at the output. Outside resynchronization, a state beat is accepted only after
+the luma beat of its pixel has entered, because state_in_tready is registered
+and driven from the count of luma beats not yet paired. During
+resynchronization the state stream drops and holds beats on its own, so a
+held frame start can be ahead of its luma beat. A pixel enters when its later beat enters.
 
 7.2 Framing check
 -----------------

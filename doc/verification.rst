@@ -30,8 +30,9 @@ File                       Content
 core_clk runs at the period given by ``+period_ns`` (0.9615 ns). The bench
 uses a 1 fs time precision, so the 480.75 ps half period is exact. hclk runs
 at 2.5 ns and starts 0.7133 ns after time zero, so its edges drift against
-core_clk. scan_en, test_mode and scan_in are held at zero, and ahb_hready is
-tied to ahb_hreadyout as a single-slave interconnect would do it.
+core_clk. scan_en and scan_in are held at zero, and test_mode is zero except
+in the test-mode part of the core_reset run. ahb_hready is tied to
+ahb_hreadyout as a single-slave interconnect would do it.
 
 Before a case frame is released to the sources, the master writes the
 frame's six staged registers and COMMIT, and polls STATUS until bit 1 clears.
@@ -54,7 +55,8 @@ below.
 A frame counts as cut when a core reset is asserted while it is incomplete
 and some of its input beats had entered, or when a source skipped part of it
 during a reset. A frame none of whose beats had entered when the reset ended
-must come out whole.
+must come out whole. The frames in flight while the core runs on the default
+set after both resets (section 4, both_resets) also count as cut.
 
 2. Checks in every run
 ======================
@@ -66,9 +68,11 @@ Check             Rule
 ================  ============================================================
 Stream hold       An output beat offered and not taken stays offered with the
                   same tdata, tuser and tlast until it transfers. A core reset
-                  may withdraw it.
-Core reset        From the fourth rising edge with core_rst_n low to the third
-                  edge after it rises, every stream tready and tvalid is low.
+                  may withdraw it from the fourth rising edge with core_rst_n
+                  low (the second with test_mode set), not before.
+Core reset        From the fourth rising edge with core_rst_n low (the second
+                  with test_mode set) to the third edge after it rises, every
+                  stream tready and tvalid is low.
 hclk reset        ahb_hreadyout is high from the second rising edge with
                   hresetn low.
 Unknown values    From the fourth edge after the first release of its reset,
@@ -83,14 +87,21 @@ Watchdog          20,000 core cycles without a transfer on any stream or on
 
 The raw reset passes a two-flop synchronizer and then acts at the next edge,
 which is why the core reset check starts at the fourth edge and ends three
-edges after the release. A run passes when its last line is BENCH PASS.
+edges after the release. Until that fourth edge the block must behave as if
+the pin were still high, so a beat waiting at an output stays offered. With
+test_mode set the pin is the reset itself and acts at the first edge. A run
+passes when its last line is BENCH PASS.
 
 3. Latency and throughput
 =========================
 
-In the runs without backpressure and without resets (sustained, bubbles,
-widths, commit, and the first frame of framing) the limits below are checked
-on every beat. A beat enters at the rising edge at which its tvalid and tready
+The limits below are checked on every beat of the runs without backpressure
+(sustained, bubbles, widths, commit and core_reset, and the first frame of
+framing). In commit and core_reset this includes the first frame after each
+core reset. A frame cut by a reset is not timed, and neither is the frame at
+which the DMA lands after it skipped frames during a reset, because its state
+frame start then waits inside the block for its luma beat (specification
+section 7.3). A beat enters at the rising edge at which its tvalid and tready
 are both high, and a pixel enters with the later of its two beats.
 
 =====================  ========================================================
@@ -133,27 +144,42 @@ bubbles         widths        Two passes, pattern rotating per frame: random    
                               two-cycle luma bubbles every seven beats, and the
                               DMA lagging luma by 1 to 24 cycles at each line.
                               Latency on every beat.
-widths          widths        640, 320, 641, 8, 16, 20, 33 and 30 wide, heights  DR-6, DR-10
-                              2 to 33. Three passes: lines back to back, then
-                              with 1 to 3 cycle gaps, then with random
-                              one-cycle bubbles on both inputs. Tile words
-                              counted per frame.
-commit          commit        Three passes: the commit lands at once after the   DR-7
-                              frame before has started, after it has entered
+widths          widths        640, 320, 641, 8, 16, 20, 33, 30 and 8 wide,       DR-6, DR-10
+                              heights 2 to 33 and one frame of 2160 lines.
+                              Three passes: lines back to back, then with 1 to
+                              3 cycle gaps, then with random one-cycle bubbles
+                              on both inputs. Tile words counted per frame.
+commit          commit        Three passes: the commit lands at once after the   DR-7, R-3,
+                              frame before has started, after it has entered     R-4
                               whole (during its flush line), and at a random
                               point. Then two COMMIT writes back to back, with
-                              STATUS bit 1 set until both are sent.
-core_reset      resets        Fourteen core resets in mid-traffic: 16 cycles;    DR-9
-                              16 with luma ahead of a stalled DMA; 40 with the
-                              luma source moving to the next frame; 16 with
-                              the DMA moving two frames ahead; 16 with luma
-                              moving two frames ahead; 24 with the DMA moving
-                              to the next frame; 100 at the end of a frame.
-                              The beats stay offered through each reset. Some
-                              resets follow staged writes without COMMIT. The
-                              next frame must come out whole on the resent
-                              committed set, with no register write, and ERROR
-                              must stay clear where no source skipped a frame.
+                              STATUS bit 1 set until both are sent. Then 21
+                              core resets with a new set staged before each and
+                              COMMIT written 0 to 20 hclk cycles after the
+                              reset starts, which places it during the reset,
+                              during the resend and after it. The frame sent
+                              after each must come out whole on the new set,
+                              within the latency limits.
+core_reset      resets        Fourteen core resets in mid-traffic: 16 cycles     DR-9
+                              with every output stalled and a beat waiting; 16
+                              with luma ahead of a stalled DMA; 40 with the
+                              luma source moving to the next frame; 16 with the
+                              DMA moving two frames ahead; 16 with luma moving
+                              two frames ahead; 24 with the DMA moving to the
+                              next frame; 100 at the end of a frame. The beats
+                              stay offered through each reset. Some resets
+                              follow staged writes without COMMIT. The next
+                              frame must come out whole on the resent committed
+                              set, with no register write, and ERROR must stay
+                              clear where no source skipped a frame. Latency on
+                              every whole frame. Then test_mode is set (scan_en
+                              low): a 16-cycle core reset, and an hclk reset
+                              inside a 150-cycle core reset with a write issued
+                              as hresetn rises, which must get OKAY.
+                              FRAME_COUNT must read zero and STATUS 1 while the
+                              core is still held, and a COMMIT made then must
+                              reach the core. A last core reset follows after
+                              test_mode is cleared.
 hclk_reset      resets        hresetn for 8 cycles in mid-traffic with reads     DR-8
                               under way: the frames keep coming out whole and
                               the registers read their defaults. Then one write
@@ -161,38 +187,53 @@ hclk_reset      resets        hresetn for 8 cycles in mid-traffic with reads    
                               to 7 after hresetn rises: cycles 0 and 1 must get
                               ERROR, cycles 4 to 7 OKAY, never ERROR after
                               OKAY, and a refused write changes nothing.
+                              FRAME_COUNT at the end counts every frame, also
+                              those before the hclk resets.
 both_resets     resets        Both resets at minimum length, together and        DR-8, DR-9
-                              overlapping in four orders. Then a core reset
+                              overlapping in four orders. In the order where
+                              hresetn rises first, the core then runs on the
+                              default set without a COMMIT, and a 64-pixel row
+                              must raise ERROR bits 0 and 1. Then a core reset
                               started in each core cycle, and an hclk reset in
                               each hclk cycle, from the COMMIT write to beyond
                               the end of the handshake. The next frame must
                               come out whole after each.
 random_start    resets        The first part of both_resets from Verilator's     DR-9
                               random initial state
-                              (``+verilator+rand+reset+2``).
-framing         framing       Early and missing luma tlast and a frame missing   DR-9
-                              from the state stream. ERROR must show the luma
-                              framing bit after each tlast error and the frame
-                              number bit after the missing frame. Writing 0 and
-                              the other bits keeps it, writing the bit clears
-                              it. The following frames come out whole.
+                              (``+verilator+rand+reset+2``), without the run on
+                              the default set.
+framing         framing       Early and missing luma tlast, a frame missing      DR-9, R-1
+                              from the state stream, a state row that ends
+                              early, a state frame without its last tlast
+                              followed by a frame with a new set, and five
+                              state frames whose last row ends early. The DMA
+                              pauses 0 to 5 cycles before each frame start, by
+                              frame, so that two frame starts meet at the input
+                              registers in some of them. ERROR must show the
+                              bits of each error frame. Writing 0 and the other
+                              bits keeps them, writing the bits clears them.
+                              After the last error frame an hclk reset must
+                              clear ERROR and leave FRAME_COUNT at the number
+                              of whole frames. The frames after each error
+                              frame come out whole.
 registers       none          Reset values, read and write, unused bits,
                               clamping of width, height and both shifts at and
-                              around every bound, read-only addresses,
-                              unmapped addresses including every register
-                              offset with one of address bits 6 to 11 set,
-                              hsize and alignment errors, a read in the
-                              transfer after a write, IDLE, BUSY, unselected
-                              and SEQ transfers, COMMIT busy, STATUS bit 0
-                              during a core reset.
+                              around every bound, read-only addresses, unmapped
+                              addresses including every register offset with
+                              one of address bits 6 to 11 set, hsize and
+                              alignment errors, a read in the transfer after a
+                              write, IDLE, BUSY, unselected and SEQ transfers,
+                              COMMIT busy, STATUS bit 0 during a core reset.
 random          random        Two passes with random bubbles (15%), frame gaps
                               up to 60 cycles and random backpressure and
                               stalls on every output. ``+seed`` sets the
                               patterns.
 ==============  ============  =================================================  ============
 
-The runs without resets and framing errors end by reading FRAME_COUNT, which
-must equal the number of frames sent, and ERROR, which must be zero.
+The runs without core resets, and commit before its resets, end by reading
+FRAME_COUNT and ERROR. FRAME_COUNT must equal the number of frames that ran
+their flush line, which is every frame sent except in framing, where the cut
+and dropped frames are not counted. ERROR must be zero.
 
 5. Running
 ==========
@@ -216,43 +257,132 @@ are given in the following table, for one run each on this machine.
 =====================  ============  ===================  ==================
 Run                    Core cycles   Verilator (s)        Four-state (s)
 =====================  ============  ===================  ==================
-sustained              31,753        0.21                 0.39
-backpressure           40,885        0.14                 0.33
-bubbles                24,881        0.17                 0.29
-widths                 30,625        0.14                 0.29
-commit                 25,729        0.11                 0.29
-core_reset             17,230        0.09                 0.28
-hclk_reset             6,364         0.04                 0.25
-both_resets            50,468        0.17                 0.39
-random_start           9,640         0.05                 0.25
-framing                2,780         0.04                 0.13
-registers              4,086         0.03                 0.16
-random                 112,065       0.47                 0.45
-total                                1.67                 3.50
+sustained              31,753        0.31                 0.61
+backpressure           112,767       0.63                 0.60
+bubbles                76,917        0.56                 0.69
+widths                 92,689        0.66                 0.67
+commit                 75,996        0.48                 0.63
+core_reset             20,826        0.16                 0.30
+hclk_reset             6,485         0.08                 0.28
+both_resets            50,741        0.29                 0.53
+random_start           9,640         0.06                 0.24
+framing                8,092         0.06                 0.23
+registers              4,086         0.03                 0.09
+random                 112,065       0.57                 0.42
+total                                3.88                 5.30
 =====================  ============  ===================  ==================
 
 The sustained run gives 1.0 pixel per cycle on every line, a state latency of
-13 cycles and a class latency of 18 cycles. Sign-off's mutant check caught 29
-of 30 mutants over all modules and 18 of 20 in control logic. The survivor
-over all modules changes the reset that test mode selects, which these runs
-never enter.
+13 cycles and a class latency of 18 cycles.
 
-7. Not tested
+Sign-off's mutant check was run with its default draw and with seeds 1, 2
+and 3 (``--seed``). The results are given in the following table, in mutants
+caught. One mutant of the default draw and one of seed 1 were set aside by
+the check as RAM pin or scan changes.
+
+=======  ============  ==============  ========================================
+Draw     All modules   Control logic   Survivors
+=======  ============  ==============  ========================================
+default  30 of 30      18 of 20        line_write_queue.v:46, class_output.v:42
+seed 1   28 of 30      20 of 20        line_write_queue.v:23, mog_update.v:164
+seed 2   30 of 30      20 of 20        none
+seed 3   29 of 30      19 of 20        mog_update.v:152, tile_stats.v:167
+=======  ============  ==============  ========================================
+
+Coverage reaches 100% of lines and 457 of 458 branches.
+
+7. Surviving mutants
+====================
+
+Each survivor was traced to the input sequence that would let it change an
+output. Where the specification allows that sequence at the ports, a test was
+added. The mutants that these tests now kill are listed in the following
+table, with the run that catches each.
+
+===============================================  ============================
+Mutant                                           Caught by
+===============================================  ============================
+sod_top.v:84, ``core_rst_n`` stuck at 0 in       core_reset: test mode holds
+``!core_rst_n``                                  the core in reset, so the
+                                                 frame in flight is lost
+sod_top.v:84, ``test_mode`` stuck at 1           core_reset: the raw pin acts
+                                                 at the first edge and drops a
+                                                 waiting output beat
+settings_sync.v:58, ``settings_idle && !hrst``   commit: a COMMIT during the
+stuck at 1                                       resend is dropped
+settings_sync.v:65, constant of                  both_resets: the committed
+``settings_req <= 1'b0`` inverted                set keeps its old value
+                                                 through both resets
+settings_sync.v:79, ``commit_pending`` cleared   commit and core_reset: a
+in every cycle                                   COMMIT during a core reset
+                                                 is dropped
+stream_input.v:242, bit 2 of                     framing: two frame starts
+``luma_pin_number`` stuck at 1                   that meet at the input
+                                                 registers are taken as
+                                                 different
+ahb_slave.v:147, ``status_load`` stuck at 1      core_reset: FRAME_COUNT
+                                                 reads the core's last count
+                                                 while the core is held
+===============================================  ============================
+
+The survivors below change no output under any sequence that the
+specification allows. They stay listed.
+
+``line_write_queue.v:46`` (``load_second_new`` stuck at 1) and
+``line_write_queue.v:23`` (``count == 2'd2`` stuck at 1 in the same term).
+The second queue entry is read only when the queue holds two words, and the
+queue reaches two words only through a push without a pop at one word, which
+loads that entry in the design as well. The mutants therefore differ from the
+design only when a word is pushed into a full queue without a pop. The store
+is read on the first pixel of each word, and the queue pops in every pipeline
+tick without a read. With widths of 8 or more at most two read ticks are
+adjacent (the one-pixel word that ends a 3n+1 row and the first word of the
+next row), so the tick after them pops. A monitor on a copy of the RTL saw no
+push into a full queue in any of the twelve runs.
+
+``class_output.v:42`` (``frame_start`` stuck at 1 as the load condition of
+the threshold latch). The latch then follows the active thresholds in every
+tick. This differs only if the active set changes while a byte other than
+(0, 0) is at the class register. The active set changes only at a frame
+start: after a core reset, with the pipeline empty, with the first beat after
+the flush line has passed the class register, or at a restart, which comes at
+least 31 pipeline ticks after a mismatch, while the last pixel paired before
+it reaches the class register 14 ticks after pairing. The framing case sends
+a new set right after a frame cut at its last pixel, and the bytes of the cut
+frame match the model.
+
+``mog_update.v:152`` (bit 3 of the long-term ``mean_sum`` stuck at 0) and
+``mog_update.v:164`` (bit 1 of the long-term ``fall_sum`` inverted). Both bits
+are shifted out by lt_shift, which the register port clamps to 4 to 10 and
+which is the only source of the core's set.
+
+``tile_stats.v:167`` (``edge_tile_start`` stuck at 1 in the write enable).
+The flush line then also writes back the entries that it sends. Those entries
+are never read again, because a readout pass follows only a height of 16n+1,
+whose flush line writes anyway, and the next frame starts every tile column
+with a write. The extra write takes the slot that the read-modify-write of a
+class row uses, so no other access moves.
+
+8. Not tested
 =============
 
 The following are not covered by these runs.
 
-* The settings sweeps commit the set that is already active. A transfer that
-  mixes old and new values is therefore invisible, and only defaults or a
-  lost set reaching the core would be seen.
-* The state framing bit (ERROR bit 1), because no case has a state-side
-  framing error.
-* A core flag raised in the same hclk cycle as the write that clears it.
+* A core flag raised in the same hclk cycle as the write that clears it
+  (interface document, section 4). This cannot be forced from the ports. A
+  read samples ERROR in its address phase, so the nearest reads around a
+  clearing write sample the cycle before its data phase and the cycle after
+  it. A flag that arrives in the cycle before the data phase is cleared, as
+  the rules require, and gives the same reads as one that arrives with the
+  write and is wrongly cleared. The arrival cycle depends on the status
+  crossing, which no port shows.
+* The sweeps of both_resets commit the set that is already active, so a
+  transfer that mixes old and new values would be seen only in the commit
+  run, whose sweep alternates two sets.
 * The staged values taken by a COMMIT that waits while firmware writes the
   staged registers, which firmware must not do.
-* FRAME_COUNT and ERROR across an hclk reset, and FRAME_COUNT in runs with
-  resets or framing errors.
-* Latency under backpressure, after a reset, and after a framing error.
-* Frames of more than 40 lines, 2160-line frames among them, and the value
-  read from COMMIT.
-* LT_MODES = 2, scan shift and test_mode.
+* FRAME_COUNT after a core reset, which the specification leaves open.
+* Latency under backpressure and after a framing error, where the held frame
+  starts wait inside the block.
+* Full-size frames (3840 x 2160) and the value read from COMMIT.
+* LT_MODES = 2 and scan shift. test_mode is run only with scan_en low.

@@ -74,6 +74,7 @@ module sod_tb;
     logic         ahb_hreadyout;
     logic         ahb_hresp;
     logic [15:0]  scan_out;
+    logic         test_mode = 1'b0;
     logic         core_reset_seen = 1'b1;
 
     initial begin
@@ -138,7 +139,7 @@ module sod_tb;
         .ahb_hreadyout    (ahb_hreadyout),
         .ahb_hresp        (ahb_hresp),
         .scan_en          (1'b0),
-        .test_mode        (1'b0),
+        .test_mode        (test_mode),
         .scan_in          (16'h0000),
         .scan_out         (scan_out)
     );
@@ -640,6 +641,7 @@ module sod_tb;
 
     always @(posedge core_clk) begin
         bit in_window;
+        int reset_acts;
 
         cycle <= cycle + 1;
 
@@ -659,11 +661,15 @@ module sod_tb;
         end
         if (core_released_once && core_high_edges >= 4)
             core_x_check = 1'b1;
-        core_reset_seen <= core_low_edges > 0 || core_high_edges <= 3;
 
         // The synchronizer and the output flop take three edges to act, and
         // the synchronizer holds the reset for three edges after release.
-        in_window = core_low_edges >= 4 || (core_released_once && core_high_edges >= 1 && core_high_edges <= 3);
+        // Until the reset acts the outputs keep the stream rules. In test
+        // mode the raw pin acts at the first edge.
+        reset_acts = test_mode ? 2 : 4;
+        core_reset_seen <= core_low_edges > 0 ? core_low_edges >= reset_acts - 1 : core_high_edges <= 3;
+        in_window = core_low_edges >= reset_acts
+                 || (core_released_once && core_high_edges >= 1 && core_high_edges <= 3);
         if (in_window && !window_reported
             && (luma_in_tready !== 1'b0 || state_in_tready !== 1'b0 || state_out_tvalid !== 1'b0
                 || class_out_tvalid !== 1'b0 || tile_out_tvalid !== 1'b0)) begin
@@ -1029,6 +1035,13 @@ module sod_tb;
                 end
             end
             "commit": commit_mode = pass % 3;
+            "framing": begin
+                // The DMA pauses 0 to 5 cycles before each frame start, so
+                // that after some mismatches both frame starts meet at the
+                // input registers.
+                state_source.frame_gap_min = r % 6;
+                state_source.frame_gap_max = r % 6;
+            end
             default: ;
         endcase
     endtask
@@ -1193,6 +1206,46 @@ module sod_tb;
         expect_write(COMMIT, 32'h0);
         expect_read(STATUS, 32'h0, "COMMIT written with bit 0 clear");
         ahb.release_lock();
+
+        // COMMIT during a core reset, while the resend is open and after it,
+        // one hclk cycle later each time. The next frame must use the new set.
+        for (int delay = 0; delay <= 20; delay++) begin
+            int r;
+            r = delay % 2 == 0 ? 2 : 0;
+            ahb.acquire();
+            write_staged(r);
+            ahb.release_lock();
+            fork
+                pulse_core_reset(16);
+                begin
+                    repeat (delay) @(posedge hclk);
+                    ahb.acquire();
+                    expect_write(COMMIT, 32'h1);
+                    wait_commit_done($sformatf("COMMIT %0d hclk cycles into a core reset", delay));
+                    ahb.release_lock();
+                end
+            join
+            for (int k = 0; k < 6; k++)
+                committed[k] = frame_regs[r][k];
+            send_again(r);
+        end
+    endtask
+
+    // Plays one case frame again on its own, from a later pass of the case.
+    task automatic send_again(input int r);
+        longint pass;
+        longint state_pass;
+        int frames;
+        pass = (luma_source.position + luma_source.count - 1) / luma_source.count;
+        state_pass = (state_source.position + state_source.count - 1) / state_source.count;
+        if (state_pass > pass)
+            pass = state_pass;
+        luma_source.jump(pass * luma_source.count + luma_first[r]);
+        state_source.jump(pass * state_source.count + state_first[r]);
+        frames = whole_frames;
+        release_frame(r, int'(pass), 1'b1);
+        wait_whole(frames + 1, $sformatf("frame %0d sent again", frame_number[r]));
+        check_whole(r);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1212,16 +1265,28 @@ module sod_tb;
                     target = next_start(luma, target);
                 if (luma && target >= 0 && target <= luma_source.limit)
                     luma_source.jump(target);
-                if (!luma && target >= 0 && target <= state_source.limit)
+                // The state stream now holds a frame start that its luma beat
+                // reaches only later, so that frame is not timed.
+                if (!luma && target >= 0 && target <= state_source.limit) begin
                     state_source.jump(target);
+                    for (int r = 0; r < frame_total; r++)
+                        if (sent_state_start[r] == target)
+                            frame_measured[r] = 1'b0;
+                end
             end
         join
+    endtask
+
+    task automatic stall_outputs(input int cycles);
+        state_sink.stall_left = cycles;
+        class_sink.stall_left = cycles;
+        tile_sink.stall_left = cycles;
     endtask
 
     task automatic run_core_reset();
         int writes;
         int frames;
-        latency_on = 1'b0;
+        latency_on = 1'b1;
         fork
             feed(5);
         join_none
@@ -1239,7 +1304,16 @@ module sod_tb;
 
             writes = ahb.writes_done;
             case (k % 7)
-                0: pulse_core_reset(16);
+                0: begin
+                    // Outputs stalled with beats waiting, so that the stream
+                    // rules run into the reset until the synchronizer has
+                    // passed it.
+                    for (int waited = 0; waited < 2000 && class_out_tvalid !== 1'b1; waited++)
+                        @(posedge core_clk);
+                    stall_outputs(pick(8, 30));
+                    repeat (pick(2, 5)) @(posedge core_clk);
+                    pulse_core_reset(16);
+                end
                 1: begin
                     // luma runs ahead of a stalled DMA
                     state_source.hold = 1'b1;
@@ -1282,7 +1356,71 @@ module sod_tb;
                 expect_write(ERROR, 32'h7);
             ahb.release_lock();
         end
+        test_mode_resets();
         drain();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test mode
+    // ------------------------------------------------------------------------
+
+    // With test_mode set and scan_en low the raw pins are the resets. The
+    // ports go quiet from the second edge of a core reset (checked per
+    // edge), and a transfer right after hresetn rises is taken.
+    task automatic test_mode_resets();
+        int frames;
+
+        test_mode = 1'b1;
+
+        // core reset in mid-traffic
+        repeat (pick(150, 400)) @(posedge core_clk);
+        pulse_core_reset(16);
+        frames = whole_frames;
+        wait_whole(frames + 1, "after a core reset in test mode");
+        ahb.acquire();
+        expect_read(STATUS, 32'h0, "STATUS after a core reset in test mode");
+        expect_read(ERROR, 32'h0, "ERROR after a core reset in test mode");
+        ahb.release_lock();
+
+        // An hclk reset inside a long core reset. No status transfer can
+        // arrive while the core is held, so FRAME_COUNT keeps its reset
+        // value, and a COMMIT made then reaches the core on its release.
+        repeat (pick(150, 400)) @(posedge core_clk);
+        fork
+            pulse_core_reset(150);
+            begin
+                int slot;
+                bit error;
+                logic [31:0] value;
+                repeat (4) @(posedge hclk);
+                ahb.acquire();
+                @(negedge hclk);
+                hresetn = 1'b0;
+                repeat (7) @(negedge hclk);
+                @(negedge hclk);
+                hresetn = 1'b1;
+                ahb.push(1'b1, 1'b1, MATCH, 3'd2, 2'b10, 32'h0000_3355, slot);
+                ahb.collect(slot, error, value);
+                if (error)
+                    fail("test mode: a write in the first cycle after hresetn rose got ERROR");
+                expect_read(MATCH, 32'h0000_3355, "MATCH written as hresetn rose in test mode");
+                expect_read(GEOMETRY, 32'h0870_0F00, "GEOMETRY after an hclk reset in test mode");
+                expect_read(FRAME_COUNT, 32'h0, "FRAME_COUNT after an hclk reset while the core is held");
+                expect_read(STATUS, 32'h1, "STATUS while the core is held in test mode");
+                ahb.release_lock();
+                committed_valid = 1'b0;
+                commit_record(last_good);
+            end
+        join
+        frames = whole_frames;
+        wait_whole(frames + 1, "after both resets in test mode");
+        test_mode = 1'b0;
+
+        // one more core reset, to check the resent set after the change
+        repeat (pick(150, 400)) @(posedge core_clk);
+        pulse_core_reset(16);
+        frames = whole_frames;
+        wait_whole(frames + 1, "after leaving test mode");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1372,15 +1510,47 @@ module sod_tb;
         frames = whole_frames;
         wait_whole(frames + 1, "after the hclk reset sweep");
         drain();
+
+        // The core kept counting through every hclk reset.
+        check_frame_count(released_frames);
     endtask
 
     // ------------------------------------------------------------------------
     // Both resets
     // ------------------------------------------------------------------------
 
+    function automatic void mark_unfinished_cut();
+        for (int r = 0; r < frame_total; r++)
+            if (frame_sent[r] && !frame_whole(r))
+                frame_cut[r] = 1'b1;
+    endfunction
+
+    // Without a COMMIT after an hclk reset the core receives the default
+    // set, so every 64-pixel row ends early against a width of 3840.
+    task automatic run_on_defaults();
+        bit error;
+        logic [31:0] value;
+        bit seen;
+        mark_unfinished_cut();
+        luma_source.hold = 1'b0;
+        state_source.hold = 1'b0;
+        seen = 1'b0;
+        ahb.acquire();
+        for (int polls = 0; polls < 400 && !seen; polls++) begin
+            ahb.read(ERROR, value, error);
+            seen = !error && value[1:0] == 2'b11;
+        end
+        ahb.release_lock();
+        if (!seen)
+            fail("after both resets without COMMIT the core did not run on the default width");
+        luma_source.hold = 1'b1;
+        state_source.hold = 1'b1;
+        mark_unfinished_cut();
+    endtask
+
     // The fabric reset returns the committed set to its defaults, so after
     // it the sources wait until firmware has committed again.
-    task automatic both_resets(input int order);
+    task automatic both_resets(input int order, input bit probe);
         int frames;
         luma_source.hold = 1'b1;
         state_source.hold = 1'b1;
@@ -1419,12 +1589,22 @@ module sod_tb;
             join
         endcase
         repeat (6) @(posedge hclk);
+
+        // hresetn rose while the core was still in reset
+        if (probe && order == 2)
+            run_on_defaults();
+
         committed_valid = 1'b0;
         commit_record(last_good);
         luma_source.hold = 1'b0;
         state_source.hold = 1'b0;
         frames = whole_frames;
         wait_whole(frames + 1, $sformatf("after both resets, order %0d", order));
+        if (probe && order == 2) begin
+            ahb.acquire();
+            expect_write(ERROR, 32'h7);
+            ahb.release_lock();
+        end
     endtask
 
     task automatic run_both_resets(input bit sweeps);
@@ -1439,7 +1619,7 @@ module sod_tb;
         join_none
         wait_whole(1, "before the resets");
         for (int order = 0; order < 5; order++)
-            both_resets(order);
+            both_resets(order, sweeps);
 
         if (sweeps) begin
             // handshake length
@@ -1569,11 +1749,42 @@ module sod_tb;
                         @(posedge core_clk);
                     break;
                 end
-            check_error_register(framing_bits(r), $sformatf("ERROR after frame %0d", frame_number[r]));
-            if (next_bad >= 0)
+            if (next_bad >= 0) begin
+                check_error_register(framing_bits(r), $sformatf("ERROR after frame %0d", frame_number[r]));
                 feed_pause[next_bad] = 1'b0;
+            end else begin
+                error_across_hclk_reset(framing_bits(r), $sformatf("ERROR after frame %0d", frame_number[r]));
+            end
         end
         drain();
+
+        // Only frames that ran their flush line are counted.
+        check_frame_count(flushed_frames());
+    endtask
+
+    function automatic int flushed_frames();
+        int count;
+        count = 0;
+        for (int r = 0; r < frame_total; r++)
+            if (frame_sent[r] && (frame_flags[r] & 1) != 0 && frame_whole(r))
+                count++;
+        return count;
+    endfunction
+
+    // An hclk reset drops raised flags, and FRAME_COUNT returns to the
+    // core's count with the next status transfer.
+    task automatic error_across_hclk_reset(input logic [2:0] bits, input string what);
+        repeat (80) @(posedge core_clk);
+        ahb.acquire();
+        expect_read(ERROR, {29'b0, bits}, what);
+        ahb.release_lock();
+        pulse_hclk_reset(8);
+        repeat (12) @(posedge hclk);
+        ahb.acquire();
+        expect_read(ERROR, 32'h0, {what, ", after an hclk reset"});
+        expect_read(FRAME_COUNT, 32'(flushed_frames()), "FRAME_COUNT after an hclk reset");
+        ahb.release_lock();
+        committed_valid = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------

@@ -260,16 +260,19 @@ class Case:
         self.state = []
 
     def add(self, number, settings, wild=0.0, early_row=None,
-            missing_row=None, state_missing=False):
+            missing_row=None, state_missing=False, state_early_row=None,
+            state_missing_row=None):
         lumas, words = make_frame(self.rng, number, settings,
                                    self.lt_shape, wild)
         width, height = settings.width, settings.height
         self.luma += beats(number, lumas, width, height, early_row, missing_row)
         if not state_missing:
-            self.state += beats(number, words, width, height)
+            self.state += beats(number, words, width, height,
+                                state_early_row, state_missing_row)
+        errors = [early_row, missing_row, state_early_row, state_missing_row]
         if state_missing:
             intent = DROPPED
-        elif early_row is not None or missing_row is not None:
+        elif any(row is not None for row in errors):
             intent = CUT
         else:
             intent = WHOLE
@@ -353,7 +356,7 @@ def case_sustained(lt_modes):
 def case_widths(lt_modes):
     case = Case("widths", lt_modes, 202)
     sizes = [(640, 4), (320, 5), (641, 3), (8, 2), (16, 17), (20, 33),
-             (33, 18), (30, 2)]
+             (33, 18), (30, 2), (8, 2160)]
     variants = [
         {},
         {"lt_shift": 10, "st_shift": 5, "static_threshold": 60},
@@ -363,6 +366,7 @@ def case_widths(lt_modes):
         {"lt_background": 10, "st_background": 5, "static_threshold": 200},
         {"decay": 15, "frame_edge_threshold": 300, "bg_edge_threshold": 300},
         {"lt_shift": 7, "st_shift": 2, "static_threshold": 1},
+        {"lt_shift": 9, "st_shift": 4, "decay": 1, "bg_edge_threshold": 90},
     ]
     for number, ((width, height), variant) in enumerate(zip(sizes, variants), 1):
         case.add(number, sm.make_settings(width, height, **variant))
@@ -398,6 +402,25 @@ def case_framing(lt_modes):
     case.add(254, settings)
     case.add(255, settings, state_missing=True)
     case.add(0, settings)
+
+    # State-side errors. Frame 3 loses the tlast of its final pixel, and
+    # frame 4 brings a new set, which must not reach the pixels paired
+    # before the mismatch.
+    case.add(1, settings, state_early_row=1)
+    case.add(2, settings)
+    case.add(3, settings, state_missing_row=3)
+    other = sm.make_settings(48, 5, lt_shift=5, st_shift=2,
+                             static_threshold=60, decay=9,
+                             frame_edge_threshold=40, bg_edge_threshold=400)
+    case.add(4, other)
+
+    # A state row that ends early in the last row leaves the luma stream two
+    # beats to drop, so with the right gap on the state stream both next
+    # frame starts meet at the pin registers. The numbers skip to values
+    # with bit 2 clear, as after lost frames.
+    for bad, good in ((5, 8), (9, 16), (17, 24), (25, 32), (33, 40)):
+        case.add(bad, other, state_early_row=4)
+        case.add(good, other)
     return case
 
 
