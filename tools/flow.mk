@@ -13,19 +13,20 @@ FLOW_CPUS    ?= 0-5
 PINNED        = taskset -c $(FLOW_CPUS)
 
 GATESYN = $(PINNED) gatesyn
-LAYPNR  = $(PINNED) env BUILD_DIR=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) laypnr -exit
+LAYPNR  = $(PINNED) env BUILD_DIR=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
 EQCHECK = $(PINNED) eqcheck
 
 SDC_FILES     = constraints/sod_common.sdc constraints/sod_func.sdc constraints/sod_shift.sdc
 LAYOUT_COMMON = flow/stage.tcl flow/kit.tcl $(SDC_FILES) $(KIT)/kit.md5
 SYNTH_NETLIST = $(BUILD)/synth/sod_top.v
+HOOKS         = $(sort $(wildcard tools/hooks/*.tcl))
 STAMPS        = $(BUILD)/stamps
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: kit synth floorplan place early eqcheck check-floorplan test-withdrawn-macro FORCE
+.PHONY: kit synth floorplan place cts route early eqcheck check-floorplan test-withdrawn-macro FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -121,6 +122,34 @@ $(BUILD)/6_place.odb: $(STAMPS)/place.md5
 
 $(STAMPS)/place.md5: $(BUILD)/5_scan_stitch.odb FORCE
 	$(call content_stamp,$(BUILD)/5_scan_stitch.odb flow/repair.tcl flow/report_place.tcl $(LAYOUT_COMMON))
+
+cts: $(BUILD)/7_shift.odb
+
+route: $(BUILD)/final/sod_top.def
+
+$(BUILD)/7_cts.odb: $(STAMPS)/cts.md5
+	$(LAYPNR) flow/cts.tcl > $(BUILD)/7_cts.log 2>&1 || { tail -20 $(BUILD)/7_cts.log; exit 1; }
+	@cat $(BUILD)/reports/sram_branch.rpt $(BUILD)/reports/7_cts.rpt $(BUILD)/reports/7_cts.summary.rpt
+
+$(STAMPS)/cts.md5: $(BUILD)/6_place.odb FORCE
+	$(call content_stamp,$(BUILD)/6_place.odb flow/cts.tcl $(HOOKS) $(LAYOUT_COMMON))
+
+$(BUILD)/7_shift.odb: $(STAMPS)/shift_hold.md5
+	$(LAYPNR) flow/shift_hold.tcl > $(BUILD)/7_shift.log 2>&1 || { tail -20 $(BUILD)/7_shift.log; exit 1; }
+	@grep "RSZ-00" $(BUILD)/7_shift.log
+
+$(STAMPS)/shift_hold.md5: $(BUILD)/7_cts.odb FORCE
+	$(call content_stamp,$(BUILD)/7_cts.odb flow/shift_hold.tcl $(LAYOUT_COMMON))
+
+# The route stage also fills the rows and writes the final DEF, netlist and
+# SPEF; the router's summary shows how the congestion and DRC passes ended.
+$(BUILD)/final/sod_top.def: $(STAMPS)/route.md5
+	$(LAYPNR) flow/route.tcl > $(BUILD)/8_route.log 2>&1 || { tail -20 $(BUILD)/8_route.log; exit 1; }
+	@grep -E "GRT-0018|DRT-0199" $(BUILD)/8_route.log | tail -2
+	@cat $(BUILD)/reports/8_route.rpt $(BUILD)/reports/8_route.summary.rpt
+
+$(STAMPS)/route.md5: $(BUILD)/7_shift.odb FORCE
+	$(call content_stamp,$(BUILD)/7_shift.odb flow/route.tcl $(HOOKS) $(LAYOUT_COMMON))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

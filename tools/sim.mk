@@ -72,3 +72,48 @@ reset-xcheck: $(BENCH_DIR)/poppy/files.f
 	grep -v '^$$' $(BENCH_DIR)/poppy/reset-xcheck.log | tail -1 | grep -qx 'BENCH PASS' \
 	    || { tail -30 $(BENCH_DIR)/poppy/reset-xcheck.log; exit 1; }
 	@echo "reset-xcheck: no control output unknown after reset"
+
+# ----------------------------------------------------------------------------
+# Scan shift of the final netlist, four states
+# ----------------------------------------------------------------------------
+
+# Cell models come from the typical Liberty files of the kit at run time; the
+# SRAM keeps the kit's own model, without its timing checks.
+SCAN_DIR     = $(BUILD)/scan
+SCAN_NETLIST = $(BUILD)/final/sod_top.v
+SCAN_CHAINS  = $(BUILD)/reports/scan_chains.rpt
+SCAN_LIBS    = $(sort $(wildcard $(KIT)/lib/asap7sc7p5t_*_TT_nldm_*))
+
+.PHONY: scan-sim test-scan-sim
+
+# The route stage writes the netlist beside the final DEF.
+$(SCAN_NETLIST): $(BUILD)/final/sod_top.def ;
+
+# $(1) netlist, $(2) folder; the run's last line says SCAN PASS or SCAN FAIL.
+define scan_shift
+	@mkdir -p $(2)
+	python3 scripts/scan_bench.py $(1) $(SCAN_CHAINS) $(2) $(SCAN_LIBS) > $(2)/chains.txt
+	@printf '%s\n' --timescale 1ns/1ps -nospecify $(2)/cells.v $(KIT)/verilog/fakeram_256x64.v \
+	    $(1) $(2)/scan_tb.sv > $(2)/files.f
+	poppy sim -f $(2)/files.f --top scan_tb --seed $(BENCH_SEED) --cache $(2)/cache > $(2)/sim.log 2>&1; \
+	    status=$$?; grep -E "^scan shift|MISMATCH" $(2)/sim.log | tail -4; exit $$status
+endef
+
+scan-sim: $(SCAN_NETLIST)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR))
+	@grep -qx "SCAN PASS" $(SCAN_DIR)/sim.log && echo "scan-sim: every chain shifts"
+
+# A copy of the netlist with one scan input tied low must fail.
+test-scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)/broken
+	python3 tests/layout/bad_layout.py broken-chain $(SCAN_NETLIST) $(SCAN_DIR)/broken/sod_top.v
+	@if $(MAKE) --no-print-directory scan-broken > $(SCAN_DIR)/broken/make.log 2>&1; then \
+	    echo "FAIL: the scan shift passed a broken chain"; exit 1; \
+	fi
+	@grep -q "SCAN FAIL" $(SCAN_DIR)/broken/sim.log || { echo "FAIL: no scan mismatch was reported"; exit 1; }
+	@grep -E "^scan shift" $(SCAN_DIR)/broken/sim.log
+	@echo "PASS: the scan shift refused a broken chain"
+
+.PHONY: scan-broken
+scan-broken:
+	$(call scan_shift,$(SCAN_DIR)/broken/sod_top.v,$(SCAN_DIR)/broken)
