@@ -23,11 +23,16 @@ proc snap {value step} { return [expr {round($value / $step) * $step}] }
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized for 54% utilization at an aspect of 1.4 to 1. Until RTL
-# freeze the cell area is the plan's estimate; OUTLINE_FROM=netlist derives it
-# from the synthesized cells instead.
-set target_util   0.54
-set aspect        1.4
+# The core is sized for 54% utilization (cells, taps and macros over the
+# core) at an aspect of 1.4 to 1. At RTL freeze the cell area is that of the
+# synthesized netlist, grown by what scan, the clock tree and the repairs
+# added on the first routed pass (3438.5 to 4085.4 um2, a factor of 1.188).
+# Taps take 0.62% of the core. OUTLINE_FROM=plan sizes the core from the
+# plan's estimate of 5,500 um2 instead.
+set target_util    0.54
+set aspect         1.4
+set cell_growth    1.188
+set tap_share      0.0062
 set plan_cells_um2 5500.0
 
 set macros {}
@@ -43,9 +48,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set outline_from [expr {[info exists env(OUTLINE_FROM)] ? $env(OUTLINE_FROM) : "plan"}]
-set sized_cells [expr {$outline_from eq "netlist" ? $cell_area : $plan_cells_um2}]
-set core_area [expr {($sized_cells + $macro_area) / $target_util}]
+set outline_from [expr {[info exists env(OUTLINE_FROM)] ? $env(OUTLINE_FROM) : "netlist"}]
+set sized_cells [expr {$outline_from eq "netlist" ? $cell_area * $cell_growth : $plan_cells_um2}]
+set core_area [expr {($sized_cells + $macro_area) / ($target_util - $tap_share)}]
 
 # Rows are 0.27 um and the rail pitch 0.54 um; sites are 0.054 um.
 set core_width  [snap [expr {sqrt($core_area * $aspect)}] 0.216]
@@ -64,10 +69,12 @@ source build/kit/openroad/make_tracks.tcl
 set outline_file [open $report_dir/outline.rpt w]
 puts $outline_file [format "outline_from       %s" $outline_from]
 puts $outline_file [format "netlist_cells_um2  %.1f" $cell_area]
+puts $outline_file [format "cell_growth        %.3f" $cell_growth]
 puts $outline_file [format "sized_cells_um2    %.1f" $sized_cells]
 puts $outline_file [format "macro_area_um2     %.1f" $macro_area]
 puts $outline_file [format "core_um            %.3f x %.3f" $core_width $core_height]
 puts $outline_file [format "netlist_util_pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $outline_file [format "sized_util_pct     %.1f" [expr {100.0 * ($sized_cells + $macro_area) / ($core_width * $core_height) + 100.0 * $tap_share}]]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -75,19 +82,24 @@ puts $outline_file [format "netlist_util_pct   %.1f" [expr {100.0 * ($cell_area 
 
 # fakeram_256x64 has its pins on the west edge (R0). Within a row, pairs face
 # each other across a channel: MY west of the channel, R0 east of it.
-set west_region 60.0
-set east_strip  10.0
-set halo        2.0
-set back_gap    2.0
+set east_strip   10.0
+set halo         2.0
+set back_gap     2.0
+set channel      5.0
 set macro_width  16.72
 set macro_height 42.0
 
-# A row is its west halo, five macros, three channels and two back-to-back
-# gaps. On a narrower outline the channels narrow first, down to 4 um.
-set channel [expr {min(8.0, ($core_width - $west_region - $east_strip - $halo \
-    - 5 * $macro_width - 2 * $back_gap) / 3.0)}]
-if {$channel < 4.0} {
-    error [format "core of %.1f um leaves %.1f um channels; the macro rows do not fit" $core_width $channel]
+# The rows of five banks lie against the north and south core edges. The
+# centre band between them is too low for the tile macro with its halos, so
+# that macro stands in a column of its own east of the rows' ends, and the
+# east strip of output registers lies beyond it. The west region takes what
+# is left of the width.
+set row_width [expr {$halo + 5 * $macro_width + 3 * $channel + 2 * $back_gap}]
+set tile_column [expr {$halo + $macro_width}]
+set west_region [expr {$core_width - $row_width - $tile_column - $east_strip}]
+set least_west_region 30.0
+if {$west_region < $least_west_region} {
+    error [format "core of %.1f um leaves a west region of %.1f um" $core_width $west_region]
 }
 
 # Banks run west to east; the pattern gives each bank its side of a channel.
@@ -136,12 +148,14 @@ foreach store {0 1} {
     puts $outline_file [format "macro row %d        %.1f .. %.1f" $store [expr {$core_x0 + $west_region}] $row_end]
 }
 
-# Tile macro at the east end of the centre band, pins west towards its logic.
+# Tile macro east of the rows, vertically centred, pins west towards its
+# logic in the centre band.
 set band_y0 [expr {$core_y0 + $macro_height}]
 set band_y1 [expr {$core_y1 - $macro_height}]
 set tile_x  [expr {$core_x1 - $east_strip - $macro_width}]
-set tile_y  [expr {($band_y0 + $band_y1 - $macro_height) / 2.0}]
+set tile_y  [expr {($core_y0 + $core_y1 - $macro_height) / 2.0}]
 place_sram $tile_ram $tile_x $tile_y R0
+puts $outline_file [format "tile column        %.1f .. %.1f" [expr {$tile_x - $halo}] [expr {$tile_x + $macro_width}]]
 puts $outline_file [format "west region        %.1f .. %.1f" $core_x0 [expr {$core_x0 + $west_region}]]
 puts $outline_file [format "east strip         %.1f .. %.1f" [expr {$core_x1 - $east_strip}] $core_x1]
 puts $outline_file [format "centre band (y)    %.1f .. %.1f" $band_y0 $band_y1]

@@ -4,10 +4,16 @@
 
 # Included after tools/flow.mk, which sets BUILD and the layout stages.
 
-.PHONY: early check-floorplan test-check-floorplan layout-image
+.PHONY: early check-floorplan test-check-floorplan layout-image gds layout-picture \
+        check-utilization check-vt-share check-clocks check-layout \
+        test-check-utilization test-check-vt-share test-check-clocks test-layout-checks signoff \
+        bump-sources
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
+FINAL_DEF  = $(BUILD)/final/sod_top.def
+FINAL_GDS  = $(BUILD)/final/sod_top.gds
+BAD_LAYOUT = python3 tests/layout/bad_layout.py
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed layout
@@ -44,3 +50,85 @@ test-check-floorplan: $(BUILD)/6_place.odb
 layout-image: $(BUILD)/6_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(BUILD)/6_place.png \
 	    $(OPENROAD) flow/image.tcl > $(BUILD)/image.log 2>&1
+
+# The README's picture of the routed layout, kept under 300 kB.
+layout-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=runs/layout.png IMAGE_RESOLUTION=0.3 \
+	    $(OPENROAD) flow/image.tcl > $(BUILD)/layout_picture.log 2>&1
+	@ls -l runs/layout.png
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd kit=$(KIT) \
+	    > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/gds.log
+
+# The bump feed of the static drop analysis, written into the sign-off
+# configuration from the M9 straps of the final DEF.
+bump-sources: $(FINAL_DEF)
+	python3 scripts/bump_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Checks of the routed layout
+# ----------------------------------------------------------------------------
+
+# The clock-pin slew check is left out: the SDC sets no
+# set_max_transition -clock_path, so no limit binds the clock tree.
+check-layout: check-utilization check-vt-share check-clocks
+
+check-utilization: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_utilization.tcl > $(BUILD)/check_utilization.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL) " $(BUILD)/check_utilization.log; exit $$status
+
+check-vt-share: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_vt_share.tcl > $(BUILD)/check_vt_share.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL) " $(BUILD)/check_vt_share.log; exit $$status
+
+check-clocks: $(FINAL_DEF)
+	CLOCK_DEF=$(FINAL_DEF) CLOCK_REPORT=$(BUILD)/reports/clocks.rpt $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/check_clocks.log 2>&1; status=$$?; cat $(BUILD)/reports/clocks.rpt; exit $$status
+
+# Each check must refuse a copy of the layout with one fault in it.
+test-layout-checks: test-check-utilization test-check-vt-share test-check-clocks
+
+define expect_failure
+	@mkdir -p $(BUILD)/tests
+	$(BAD_LAYOUT) $(1) $(FINAL_DEF) $(BUILD)/tests/$(1).def
+	@if $(2)=$(BUILD)/tests/$(1).def $(OPENROAD) $(3) > $(BUILD)/tests/$(1).log 2>&1; then \
+	    echo "FAIL: $(3) accepted $(1)"; exit 1; \
+	fi
+	@grep -q "$(4)" $(BUILD)/tests/$(1).log || { echo "FAIL: $(3) did not say '$(4)'"; exit 1; }
+	@grep "^FAIL " $(BUILD)/tests/$(1).log
+	@echo "PASS: $(3) refused $(1)"
+endef
+
+test-check-utilization: $(FINAL_DEF)
+	$(call expect_failure,wide-core,CHECK_DEF,scripts/check_utilization.tcl,is outside 54 +/- 2%)
+
+test-check-vt-share: $(FINAL_DEF)
+	$(call expect_failure,all-slvt,CHECK_DEF,scripts/check_vt_share.tcl,SLVT share 100.00% is over 28%)
+
+test-check-clocks: $(FINAL_DEF)
+	$(call expect_failure,early-port-register,CLOCK_DEF,scripts/clock_report.tcl,port registers spread)
+
+# ----------------------------------------------------------------------------
+# Sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+# The level is built again from nothing: synthesis, every layout stage and
+# the GDS, on the kit as its content stamp gives it. The project's own
+# checks run even where the sign-off command fails, and any failure fails
+# the target.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/sod; echo $$? > $(BUILD)/signoff.status
+	status=$$(cat $(BUILD)/signoff.status); \
+	for check in check-floorplan check-layout scan-sim reset-xcheck; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status

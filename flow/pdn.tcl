@@ -13,9 +13,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 20.0 -offset 4.0
+
+# The upper straps carry the SRAM current sideways to the bumps. M9 has
+# 0.4 ohm a square, so a 1.6 um strap takes 0.25 ohm/um: at a 20 um pitch
+# the first routed pass dropped 3.2% (VDD) and 4.5% (VSS) under the south
+# macro row, so M8 and M9 repeat every 8 um and M7 every 10.8 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.4   -pitch 8.0  -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -7,15 +7,27 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 6}]
 
-# Each stage starts from the database of the one before it.
-proc open_stage {name} {
+# Each stage starts from the database of the one before it, in the
+# functional mode unless another mode's constraints are named.
+proc open_stage {name {sdc constraints/sod_func.sdc}} {
     global build_dir
     read_db $build_dir/$name.odb
     source flow/kit.tcl
-    read_sdc constraints/sod_func.sdc
+    read_sdc $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 
     # Signals and clocks stay on M7 and below; M8 and M9 carry power.
     set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Tool settings that are no OpenROAD commands come from a folder of hooks,
+# which the make rules name.
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel 1 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
 }
 
 proc save_stage {name {def 0}} {
@@ -26,10 +38,14 @@ proc save_stage {name {def 0}} {
     }
 }
 
-proc report_stage {name} {
+# Parasitics: placement or global_routing estimates, or none where the
+# caller has extracted them.
+proc report_stage {name {parasitics placement}} {
     global report_dir
     set file $report_dir/$name.rpt
-    estimate_parasitics -placement
+    if {$parasitics ne "none"} {
+        estimate_parasitics -$parasitics
+    }
     report_worst_slack -max -digits 1 > $file
     report_tns -digits 1 >> $file
     report_worst_slack -min -digits 1 >> $file

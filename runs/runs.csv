@@ -3,3 +3,6 @@ synth_lt3,uncommitted,synthesis,3,-67.1,-4226.1,n/a,n/a,n/a,10993.4,22023,n/a,4.
 synth_lt2,uncommitted,synthesis,2,-68.5,-8835.8,n/a,n/a,n/a,10553.4,19029,n/a,n/a
 place_lt3,uncommitted,placement,3,59.2,0.0,-9.3,0.099,n/a,11754,22844,48.0,1.5
 place_lt2,uncommitted,placement,2,57.9,0.0,-8.6,0.099,n/a,11250,19854,46.0,1.5
+route_plan_outline,uncommitted,route,3,28.9,0.0,-39.1,0,0,11929,24642,48.7,3.6
+route_freeze,uncommitted,route,3,44.3,0.0,4.2,0,0,11952,25548,54.4,4.2
+signoff_freeze_grid,uncommitted,signoff,3,40.7,0.0,5.0,0,0,11952,25539,54.4,3.9

@@ -35,7 +35,7 @@ proc um {value} {
 
 set target_util     54.0
 set util_tolerance  6.0
-set west_region     60.0
+set west_region     30.0
 set halo            2.0
 set macro_orients   {R0 MY}
 set bank_orients    {MY R0 MY R0 MY}
@@ -98,6 +98,7 @@ foreach inst $macros {
     if {[$box xMin] < $west_edge} {
         fail "$name lies in the west region"
     }
+    set macro_west [expr {[info exists macro_west] ? min($macro_west, [$box xMin]) : [$box xMin]}]
     if {[regexp {u_store([01])_bank([0-4])} $name -> store bank]} {
         set expected [lindex $bank_orients $bank]
         if {$orient ne $expected} {
@@ -114,7 +115,7 @@ foreach inst $macros {
             fail "$name should face west (R0), is $orient"
         }
         if {[$box yMin] <= $core_y0 || [$box yMax] >= $core_y1} {
-            fail "$name is not in the centre band"
+            fail "$name is not between the macro rows in height"
         }
     } else {
         fail "$name is not a planned macro"
@@ -222,7 +223,7 @@ foreach bterm [$block getBTerms] {
             dict set span $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
         }
     }
-    if {[string match ahb_* $name] && [[$bterm getBBox] xMax] > $west_edge} {
+    if {[string match ahb_* $name] && [[$bterm getBBox] xMax] > $macro_west} {
         fail "port $name is north but east of the west region"
     }
 }

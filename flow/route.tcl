@@ -1,0 +1,81 @@
+# ============================================================================
+# route.tcl                Global and detailed routing, fill, final views
+# ============================================================================
+
+source flow/stage.tcl
+set clock_tree_built 1
+open_stage 7_shift
+
+set final_dir $build_dir/final
+file mkdir $final_dir
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7 (M1 holds the cell pins only), clocks on M4 and up.
+# A route that still overflows after its congestion passes stops the run,
+# and the congestion report tells where.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_congestion.rpt -verbose
+
+report_stage 8_global_route global_routing
+
+# Antennas, by the technology LEF's rules
+set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt]
+
+# Repair on global routes, then the wires of moved cells again
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_congestion_incremental.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap and filler cells go in ahead of detailed routing, so that the router
+# keeps clear of them; taps stay where they are. Each threshold flavour has
+# its own fill, so that implants stay whole.
+set fill_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $report_dir/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set antenna_detailed [check_antennas -report_file $report_dir/8_antenna.rpt]
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The DEF and database are written before extraction, which drops the
+# router's patches.
+save_stage 8_route
+write_def $final_dir/sod_top.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L DECAP* FILLER*} $final_dir/sod_top.v
+
+# The extraction is read back for each corner, as sign-off times them.
+extract_parasitics -ext_model_file build/kit/rcx/rcx_patterns.rules
+write_spef $final_dir/sod_top.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $final_dir/sod_top.spef
+}
+
+report_stage 8_route none
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/8_route.hold.rpt
+set summary [open $report_dir/8_route.summary.rpt w]
+puts $summary [format "antenna_global_route  %d" $antenna_global]
+puts $summary [format "antenna_detailed      %d" $antenna_detailed]
+close $summary

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bad_layout.py            Faulty copies of the layout for its checks
+# ============================================================================
+"""Write a copy of a DEF or netlist with one fault that a check must catch.
+
+    bad_layout.py wide-core IN.def OUT.def        core a quarter wider, by one
+                                                  more row segment
+    bad_layout.py all-slvt IN.def OUT.def         every cell in its SLVT twin
+    bad_layout.py early-port-register IN.def OUT.def
+                                                  one state_in pin register
+                                                  clocked from the root net
+    bad_layout.py broken-chain IN.v OUT.v         the scan input of one flop
+                                                  tied low
+"""
+
+import re
+import sys
+
+PORT_REGISTER = r"u_stream_input.state_pin\[66\]$_DFF_P_"
+
+
+def wide_core(text):
+    rows = re.findall(r"^ROW \S+ (\S+) (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)
+    site, _, y, orient, _, step = rows[0]
+    left = min(int(row[1]) for row in rows)
+    right = max(int(row[1]) + int(row[4]) * int(row[5]) for row in rows)
+    count = (right - left) // 4 // int(step)
+    extra = "ROW ROW_WIDE %s %d %s %s DO %d BY 1 STEP %s 0 ;\n" % (site, right, y, orient, count, step)
+    first = text.index("\nROW ") + 1
+    return text[:first] + extra + text[first:]
+
+
+def all_slvt(text):
+    start = text.index("\nCOMPONENTS")
+    end = text.index("\nEND COMPONENTS")
+    components = re.sub(r"(_ASAP7_75t_)L ", r"\1SL ", text[start:end])
+    return text[:start] + components + text[end:]
+
+
+def early_port_register(text):
+    pin = "( %s CLK )" % PORT_REGISTER
+    if pin not in text:
+        raise SystemExit("bad_layout: %s is not in the DEF" % pin)
+    text = text.replace(" " + pin, "", 1)
+    root = re.search(r"^\s*- core_clk \( PIN core_clk \)", text, re.M)
+    if not root:
+        raise SystemExit("bad_layout: no root net core_clk in the DEF")
+    return text[:root.end()] + " " + pin + text[root.end():]
+
+
+def broken_chain(text):
+    match = re.search(r"^(\s*SDFH\w+\s+\S+\s*\((?:[^;]*?))\.SI\(([^)]*)\)", text, re.M)
+    if not match:
+        raise SystemExit("bad_layout: no scan flop in the netlist")
+    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
+
+
+FAULTS = {
+    "wide-core": wide_core,
+    "all-slvt": all_slvt,
+    "early-port-register": early_port_register,
+    "broken-chain": broken_chain,
+}
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+        raise SystemExit(__doc__)
+    fault, source, target = sys.argv[1:]
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(FAULTS[fault](text))
+
+
+if __name__ == "__main__":
+    main()
