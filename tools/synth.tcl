@@ -83,6 +83,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # that synthesis can prove constant, and these must survive too.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset selects of the test mode are kit cells too, and must stay one
+# net each so that case analysis on test_mode cuts the raw reset pins.
+set_dont_touch [get_cells -hierarchical {*u_invert *u_select}]
+
 # ----------------------------------------------------------------------------
 # Synthesize and write
 # ----------------------------------------------------------------------------
