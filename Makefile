@@ -13,7 +13,7 @@ include tools/sim.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -36,7 +36,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # ----------------------------------------------------------------------------
 # Continuous integration

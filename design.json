@@ -2,6 +2,7 @@
   "top": "sod_top",
   "files": [
     "rtl/sync_2ff.v",
+    "rtl/reset_select.v",
     "rtl/clock_gate.v",
     "rtl/sram_256x64.v",
     "rtl/stream_input.v",

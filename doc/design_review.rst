@@ -11,7 +11,9 @@ Chautauqua-SOD design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
-reading of the plan gave five more cases (R-1 to R-5). Each row below gives
+reading of the plan gave five more cases (R-1 to R-5), and the changes that
+the first layouts forced on the plan were reviewed the same way (R-6 to
+R-8). Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
 testbench (doc/verification.rst); run names are records in runs/.
@@ -90,4 +92,11 @@ R-5    Height 16n+1: two tile rows     minor     the flush line sends the       
                                                  pass then sends the last one
 R-6    6,190 core_clk flops do not     minor     chains of at most 450 flops;    floorplan check in CI (chain
        fit 14 chains of 400 flops                the port list stays fixed       count, domain and length)
+R-7    At the freeze outline the       serious   the tile macro stands in a      floorplan check in CI; freeze
+       41.3 um centre band cannot                column of its own east of the   layout (runs/freeze_outline)
+       hold the 42 um tile macro                 rows, the west region narrows
+       with its halos
+R-8    A 20 um M8 and M9 pitch drops   serious   8 um mesh pitch; bump rows      sign-off ir on the routed
+       3.2% on VDD and 4.5% on VSS               over each macro row, each pad   layout (runs/power_grid)
+       under the south macro row                 over two straps of its rail
 =====  ==============================  ========  ==============================  ==============================

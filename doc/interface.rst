@@ -18,9 +18,9 @@ Budgets count from the mean clock arrival at the port registers.
 =====================  =====  ====  ========  =====  ===========================
 Port                   Dir    Bits  Clock     Edge   Function
 =====================  =====  ====  ========  =====  ===========================
-core_clk               in     1              south  pixel clock, 961.5 ps
+core_clk               in     1               south  pixel clock, 961.5 ps
 core_rst_n             in     1     async     south  core reset, active low
-hclk                   in     1              north  AHB clock, 2.5 ns
+hclk                   in     1               north  AHB clock, 2.5 ns
 hresetn                in     1     async     north  AHB reset, active low
 state_in_tdata         in     128   core_clk  west   model state word
 state_in_tvalid        in     1     core_clk  west
@@ -60,10 +60,10 @@ ahb_hready             in     1     hclk      north
 ahb_hrdata             out    32    hclk      north
 ahb_hreadyout          out    1     hclk      north
 ahb_hresp              out    1     hclk      north
-scan_en                in     1              south  scan shift enable
-test_mode              in     1              south  test mode
-scan_in                in     16             south  scan chain inputs
-scan_out               out    16             south  scan chain outputs
+scan_en                in     1               south  scan shift enable
+test_mode              in     1               south  test mode
+scan_in                in     16              south  scan chain inputs
+scan_out               out    16              south  scan chain outputs
 =====================  =====  ====  ========  =====  ===========================
 
 The port budgets are given below, as input and output delays.

@@ -2,9 +2,9 @@
 .. plan.rst                 Chautauqua-SOD specification and plan
 .. ============================================================================
 
-================================
+==================================
 Chautauqua-SOD block specification
-================================
+==================================
 
 1. Function
 ===========
@@ -534,62 +534,83 @@ typical timing corner only, so figures on the macro paths are estimates.
 11.1 Outline
 ------------
 
-The outline is a rectangle, 1.4 wide to 1 high, sized for 54% utilization
-(standard-cell and macro area over the core). The planning estimate is about
-5,500 um2 of cells and 7,725 um2 of macros (eleven macros of 16.72 by
-42.0 um, 702.2 um2 each), which gives a core of about 24,500 um2, near 185 by
-132 um. The outline is derived again from the placed netlist at RTL freeze
-and then fixed.
+The RTL is frozen (section 16), and the outline is derived from its
+synthesized netlist. The core is a rectangle, 1.4 wide to 1 high, sized for
+54% utilization (standard-cell, tap and macro area over the core). The
+synthesized cells are grown by the factor seen from synthesis to the routed
+layout on the first routed pass (3,438.5 to 4,085.4 um2, 1.188), since the
+clock tree, hold buffers and repair add cells after the outline is fixed.
+Taps take 0.62% of the core. The derivation is given in the following
+table.
+
+=======================================  ======================
+Item                                     Value
+=======================================  ======================
+synthesized cells                        3,370.3 um2
+grown by 1.188                           4,003.9 um2
+macros, eleven of 16.72 x 42.0 um        7,724.6 um2
+core, (4,003.9 + 7,724.6) / 0.5338       21,973 um2
+core, 1.4 to 1, on the row grid          175.392 x 125.280 um
+die, with 2.16 um margins                179.712 x 129.600 um
+=======================================  ======================
+
+The planning estimate of the first plan (5,500 um2 of cells and a core of
+185 by 132 um) was used until the freeze.
 
 11.2 Regions
 ------------
 
 The regions follow the data flow from west to east, as the following table
-shows.
+shows. x counts from the core's west edge.
 
-=========================  ====================================================
-Region                     Contents
-=========================  ====================================================
-West, about 60 um, no      state and luma pin registers, pairing, the mixture
-macro                      pipeline as a U (in at the upper west edge, out at
-                           the lower), state output registers
-North macro row            line store 0, banks 0 to 4, against the north core
-                           edge
-South macro row            line store 1, banks 0 to 4, against the south core
-                           edge
-Centre band, 48 um high    line-buffer control and bank selects, edge compare,
-                           class assembly, tile accumulation
-East end of centre band    tile macro, pins facing the tile logic
-East strip, about 10 um    class and tile output registers, under their pins
-North-west corner          AHB slave and settings crossing, under the AHB pins
-=========================  ====================================================
+=========================  ==============  ======================================
+Region                     x (um)          Contents
+=========================  ==============  ======================================
+West region, no macro      0 to 42.0       state and luma pin registers, pairing,
+                                           the mixture pipeline, state output
+                                           registers
+North macro row            42.0 to 146.6   line store 0, banks 0 to 4, against
+                                           the north core edge
+South macro row            42.0 to 146.6   line store 1, banks 0 to 4, against
+                                           the south core edge
+Centre band, 41.3 um high  42.0 to 146.6   line-buffer control and bank selects,
+                                           edge compare, class assembly, tile
+                                           accumulation
+Tile column                146.6 to 165.4  tile macro, vertically centred, pins
+                                           facing west to the tile logic
+East strip                 165.4 to 175.4  class and tile output registers,
+                                           under their pins
+North-west corner                          AHB slave and settings crossing,
+                                           under the AHB pins
+=========================  ==============  ======================================
+
+The first plan put the tile macro at the east end of the centre band. At the
+freeze outline the band is 125.3 - 2 x 42.0 = 41.3 um high and no longer
+holds the 42 um macro with its halos, so the macro stands in a column of its
+own east of the rows' ends, which the narrower west region makes room for.
+The real mixture logic needs far less area than the first estimate.
 
 11.3 Macro rows
 ---------------
 
 A macro has its pins on one long edge (west in R0). Within a row, macros are
-paired so that their pin edges face each other across a channel of about
-8 um, MY west of the channel and R0 east of it, and the channel holds that
-pair's address, write and read-capture registers. Bank 4 faces a channel of
-its own. The width of a row is derived in the following table.
+paired so that their pin edges face each other across a channel, MY west of
+the channel and R0 east of it. Bank 4 faces a channel of its own. The width
+of a row is derived in the following table.
 
 =================================  ==========
 Item                               Width (um)
 =================================  ==========
+west halo                          2.0
 five macros, 16.72 each            83.6
-three pin channels, 8 each         24.0
-two back-to-back gaps and west     6.0
-halo
-row                                113.6
-west region                        60.0
-east strip                         10.0
-total against a 185 um core        183.6
+three pin channels, 5.0 each       15.0
+two back-to-back gaps, 2.0 each    4.0
+row                                104.6
 =================================  ==========
 
-The centre band between the rows is 132 - 2 x 42 = 48 um high and holds the
-42 um tile macro with 2 um halos. If the freeze outline is narrower, the
-channels narrow first. Only R0 and MY are used. Macros are placed by query on
-the manufacturing grid, with halos and placement blockages around them.
+The channels were 8 um on the first outline and narrowed first, as planned.
+Only R0 and MY are used. Macros are placed by query on the manufacturing
+grid, with 2 um halos and placement blockages around them.
 
 11.4 Pins
 ---------
@@ -605,27 +626,35 @@ first flop over 256 bits on one edge, so the west region holds no macro.
 
 core_clk and hclk are asynchronous. Every crossing is a two-flop
 synchronizer (sync_2ff) or data held stable under a request and acknowledge
-whose request passes one. The core_clk tree is rooted at the south pin. Port
-registers on the west and east edges are balanced within 30 ps. The macros'
-clock pins are on their own early branch, which adds margin to the read path
-and covers most of their 50 ps input hold. The offset is sized at the fast
-corner, where it shrinks to about 60% of its slow-corner value, and the rest
-of the hold is fixed by buffers (budgeted at about one per macro input). Clock
-cells are LVT. The hclk tree serves the north-west corner.
+whose request passes one. The core_clk tree is rooted at the south pin and
+built of LVT cells. Port registers on the west and east edges are balanced
+within 30 ps. The pipeline stages run on a clock gated by the registered
+stall, and clock gates take scan_en as their test enable. The hclk tree
+serves the north-west corner.
 
-The pipeline stages run on a clock gated by the registered stall. Clock gates
-take scan_en as their test enable.
+The SRAM clock pins are taken off the register net before the tree is built
+and get a branch of their own from the root. After the tree is built, each
+branch that clocks SRAMs alone is moved to an earlier tap, chosen so that
+the SRAMs are clocked about 50 ps before the mean register arrival at the FF
+corner, where the offset is about half its SS value. This adds margin to the
+read path and covers the macros' 50 ps input hold, and the rest of the hold
+is fixed by buffers. A tap of the register tree near each SRAM was tried
+first, but the tree has no early net near the east banks.
 
 13. Power
 =========
 
-Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also
-reach the macros' M4 supply pins, and an M8 and M9 mesh. The SoC feeds the
-block from flip-chip bumps on a 40 um pitch for each rail, the VDD and VSS
-arrays offset by 20 um, with bumps over both macro rows. Each bump is modelled
-as the M9 straps under a 16 um pad, and these points are the power sources of
-the static drop analysis. This feed is the integration assumption of the
-block. Static drop is at most 3% per rail, with each SRAM at 3 mW.
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps on a
+5.4 um pitch that also reach the macros' M4 supply pins, M7 straps on a
+10.8 um pitch, and an M8 and M9 mesh of 1.6 um straps on an 8 um pitch. The
+SoC feeds the block from flip-chip bumps on a 40 um pitch for each rail, the
+VDD and VSS arrays offset by 20 um, with rows of bumps over both macro rows.
+Each bump is modelled as the M9 straps of its rail under a 16 um pad, and
+these points are the power sources of the static drop analysis. This feed is
+the integration assumption of the block. Static drop is at most 3% per rail,
+with each SRAM at 3 mW. The first pitch of 20 um on M8 and M9 dropped 3.2% on
+VDD and 4.5% on VSS, most of it sideways along the straps from a bump to the
+south row, so the mesh was made denser.
 
 14. Test
 ========
@@ -634,13 +663,23 @@ Every flop is a scan flop (SDFH, whose output is inverted, so chains invert).
 There are 16 chains, 14 on core_clk of at most 450 flops each and 2 on hclk,
 stitched by placement. The first placement has about 6,190 core_clk flops,
 so the 400 flops a chain of the first estimate cannot hold with the fixed
-scan ports; a chain of 450 flops shifts in 4.5 us at 100 MHz. No chain crosses domains, and none ends on a
-synchronizer's first stage. Shift runs at 100 MHz with scan_en = 1 and
-test_mode = 1, in which the raw reset pins replace the synchronized resets.
+scan ports, and a chain of 450 flops shifts in 4.5 us at 100 MHz. No chain
+crosses domains, and none ends on a synchronizer's first stage. Shift runs at
+100 MHz with scan_en = 1 and test_mode = 1, in which the raw reset pins
+replace the synchronized resets.
 
 15. Size
 ========
 
-LT_MODES is the sizing parameter (3 planned, 2 accepted). The value whose
-placed cell count lies nearest 47,000 is kept. The counts of the first
-synthesis are recorded in runs/.
+LT_MODES is the sizing parameter (3 planned, 2 accepted). The first
+synthesis gave 22,023 cells with LT_MODES = 3 and 19,029 with 2, and the
+placed counts were 22,844 and 19,854. Both lie far below the 47,000 of the
+first estimate, and three modes lie nearest to it, so LT_MODES is 3. The
+mixture logic came out at about 10,000 cells against the estimate's 26,000.
+
+16. RTL freeze
+==============
+
+The RTL is frozen from the commit that declares it in the README. Later RTL
+changes need a reason from a report, a review or a failing test, and get the
+same review as the plan.

@@ -81,8 +81,22 @@ module sod_top #(
     );
 
     // Test mode takes the raw pins, so scan can hold the logic in reset
-    wire rst  = test_mode ? !core_rst_n : !core_rst_n_sync;
-    wire hrst = test_mode ? !hresetn    : !hresetn_sync;
+    wire rst;
+    wire hrst;
+
+    reset_select u_core_reset_select (
+        .test_mode (test_mode),
+        .raw_n     (core_rst_n),
+        .synced_n  (core_rst_n_sync),
+        .reset     (rst)
+    );
+
+    reset_select u_ahb_reset_select (
+        .test_mode (test_mode),
+        .raw_n     (hresetn),
+        .synced_n  (hresetn_sync),
+        .reset     (hrst)
+    );
 
     // Scan chains are stitched in the layout
     assign scan_out = 16'd0;

@@ -2,9 +2,9 @@
 .. first_signoff.rst        Whole sign-off of the freeze layout
 .. ============================================================================
 
-=================================
+===================================
 Whole sign-off of the freeze layout
-=================================
+===================================
 
 1. Run
 ======

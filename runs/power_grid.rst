@@ -2,9 +2,9 @@
 .. power_grid.rst           Static drop against the bump feed
 .. ============================================================================
 
-================================
+=================================
 Static drop against the bump feed
-================================
+=================================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. sram_clock_branch.rst    Early clock branch of the SRAMs
 .. ============================================================================
 
-=============================
+===============================
 Early clock branch of the SRAMs
-=============================
+===============================
 
 1. Cause
 ========
