@@ -26,7 +26,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: kit synth floorplan place cts route early eqcheck check-floorplan test-withdrawn-macro FORCE
+.PHONY: kit synth floorplan place cts route views early eqcheck check-floorplan test-withdrawn-macro FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -192,5 +192,22 @@ $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 
 $(STAMPS)/eqcheck.md5: $(BUILD)/6_place.odb FORCE
 	$(call content_stamp,$(BUILD)/6_place.odb $(RTL_FILES) flow/eqcheck_netlist.tcl tools/flow.mk,LT_MODES=$(LT_MODES))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view is written in a session of its own.
+views: $(BUILD)/views/sod_top.lef
+
+$(BUILD)/views/sod_top.lef: $(BUILD)/final/sod_top.def flow/views.tcl
+	@mkdir -p $(BUILD)/views
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \
+	done
+	cp constraints/sod_common.sdc constraints/sod_func.sdc constraints/sod_shift.sdc \
+	    $(BUILD)/final/sod_top.v $(BUILD)/final/sod_top.spef $(BUILD)/views/
+	@ls $(BUILD)/views
 
 FORCE:
