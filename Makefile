@@ -13,7 +13,7 @@ include tools/sim.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function
 
-all: gds
+all: gds views
 
 # ----------------------------------------------------------------------------
 # Reference model and cases

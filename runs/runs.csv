@@ -1,8 +1,9 @@
 run,commit,stage,lt_modes,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,slvt_pct
-synth_lt3,uncommitted,synthesis,3,-67.1,-4226.1,n/a,n/a,n/a,10993.4,22023,n/a,4.6
-synth_lt2,uncommitted,synthesis,2,-68.5,-8835.8,n/a,n/a,n/a,10553.4,19029,n/a,n/a
-place_lt3,uncommitted,placement,3,59.2,0.0,-9.3,0.099,n/a,11754,22844,48.0,1.5
-place_lt2,uncommitted,placement,2,57.9,0.0,-8.6,0.099,n/a,11250,19854,46.0,1.5
-route_plan_outline,uncommitted,route,3,28.9,0.0,-39.1,0,0,11929,24642,48.7,3.6
-route_freeze,uncommitted,route,3,44.3,0.0,4.2,0,0,11952,25548,54.4,4.2
-signoff_freeze_grid,uncommitted,signoff,3,40.7,0.0,5.0,0,0,11952,25539,54.4,3.9
+synth_lt3,3c83c30+,synthesis,3,-67.1,-4226.1,n/a,n/a,n/a,10993.4,22023,n/a,4.6
+synth_lt2,3c83c30+,synthesis,2,-68.5,-8835.8,n/a,n/a,n/a,10553.4,19029,n/a,n/a
+place_lt3,3c83c30+,placement,3,59.2,0.0,-9.3,0.099,n/a,11754,22844,48.0,1.5
+place_lt2,3c83c30+,placement,2,57.9,0.0,-8.6,0.099,n/a,11250,19854,46.0,1.5
+route_plan_outline,db45ae8+,route,3,28.9,0.0,-39.1,0,0,11929,24642,48.7,3.6
+route_freeze,db45ae8+,route,3,44.3,0.0,4.2,0,0,11952,25548,54.4,4.2
+signoff_freeze_grid,db45ae8+,signoff,3,40.7,0.0,5.0,0,0,11952,25539,54.4,3.9
+final_signoff,9f1ee9c,signoff,3,31.8,0.0,7.0,0,0,11944,25542,54.4,4.4
