@@ -26,7 +26,13 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: kit synth floorplan place cts route views early eqcheck check-floorplan test-withdrawn-macro FORCE
+.PHONY: tools-present kit synth floorplan place cts route views early equivalence check-floorplan test-withdrawn-macro FORCE
+
+# The installed tools that the rules below and tools/sim.mk call
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -161,7 +167,7 @@ EQ_DIR = $(BUILD)/eqcheck
 EQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT)/lib/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*))) \
           $(KIT)/lib/fakeram_256x64.lib
 
-eqcheck: $(EQ_DIR)/pass
+equivalence: $(EQ_DIR)/pass
 
 $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/lib
@@ -169,7 +175,7 @@ $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/ref/stages
 	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
-	EQCHECK_NETLIST=$(EQ_DIR)/net/sod_place.v $(LAYPNR) flow/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	EQUIVALENCE_NETLIST=$(EQ_DIR)/net/sod_place.v $(LAYPNR) flow/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
 	  echo "  - ['net/sod_place.v', 'ref/ref.v.boxes']"; \
@@ -191,7 +197,7 @@ $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 	touch $@
 
 $(STAMPS)/eqcheck.md5: $(BUILD)/6_place.odb FORCE
-	$(call content_stamp,$(BUILD)/6_place.odb $(RTL_FILES) flow/eqcheck_netlist.tcl tools/flow.mk,LT_MODES=$(LT_MODES))
+	$(call content_stamp,$(BUILD)/6_place.odb $(RTL_FILES) flow/equivalence_netlist.tcl tools/flow.mk,LT_MODES=$(LT_MODES))
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -36,7 +36,7 @@ $(BENCH_RUNS) | { failed=0; total=0; \
   exit $$failed; }
 endef
 
-.PHONY: bench bench-poppy reset-xcheck
+.PHONY: bench bench-four-state reset-xcheck
 
 # ----------------------------------------------------------------------------
 # Verilator
@@ -62,7 +62,7 @@ $(BENCH_DIR)/poppy/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' --timescale 1ps/1ps -y rtl $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
 
-bench-poppy: $(BENCH_DIR)/poppy/files.f
+bench-four-state: $(BENCH_DIR)/poppy/files.f
 	@$(call run_all,$(BENCH_DIR)/poppy,$(POPPY_SIM))
 
 # The core_reset run checks every control output for X and Z from the end
