@@ -42,4 +42,4 @@ signoff-ci:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test check-cases test-withdrawn-macro signoff-ci place check-floorplan test-check-floorplan early eqcheck
+ci: model-test check-cases test-withdrawn-macro signoff-ci place check-floorplan test-check-floorplan early equivalence

@@ -1,9 +1,9 @@
 # ============================================================================
-# eqcheck_netlist.tcl      Placed netlist for the equivalence check
+# equivalence_netlist.tcl  Placed netlist for the equivalence check
 # ============================================================================
 
 source flow/stage.tcl
-set output $env(EQCHECK_NETLIST)
+set output $env(EQUIVALENCE_NETLIST)
 read_db $build_dir/6_place.odb
 
 # The RTL ties scan_out low and the layout drives it from the chains, so the

@@ -106,7 +106,7 @@ Other targets:
 |---|---|
 | `make` | the routed layout, the GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/sod/views` |
 | `make bench` | the twelve testbench runs in Verilator |
-| `make bench-poppy` | the same runs in the four-state simulator |
+| `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
 | `make cases` | regenerate the test cases from the reference model |
 | `make signoff` | the whole level from a clean checkout to GDS, then the whole sign-off and the own checks |
