@@ -42,4 +42,4 @@ signoff-ci:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test check-cases test-withdrawn-macro signoff-ci place check-floorplan test-check-floorplan early equivalence
+ci: model-test check-cases test-withdrawn-macro signoff-ci place check-floorplan test-check-floorplan test-flow-guards early equivalence

@@ -4,7 +4,7 @@
 
 # Included after tools/flow.mk, which sets BUILD and the layout stages.
 
-.PHONY: early check-floorplan test-check-floorplan layout-image gds layout-picture \
+.PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-layout-checks signoff \
         bump-sources
@@ -132,3 +132,13 @@ signoff:
 	for check in check-floorplan check-layout scan-sim reset-xcheck; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Stage guards
+# ----------------------------------------------------------------------------
+
+# A constraint on nothing, an untimed endpoint and a loose supply pin must
+# each stop the stage that meets them.
+test-flow-guards: $(BUILD)/6_place.odb
+	BUILD_DIR=$(BUILD) $(OPENROAD) tests/flow/flow_guards.tcl > $(BUILD)/tests/flow_guards.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL) |^flow guards" $(BUILD)/tests/flow_guards.log; exit $$status

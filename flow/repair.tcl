@@ -17,5 +17,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_constrained
+check_supplies
 
 save_stage 6_place 1

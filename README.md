@@ -95,7 +95,9 @@ figures below). It runs the model self-test, checks that the generated cases are
 shows that synthesis refuses the withdrawn fakeram7_2048x39, runs
 `signoff run signoff/sod.toml --only lock,design,bench,mutants`, takes the
 design through synthesis, floorplan, scan, global placement, stitching and
-repair, holds the placed design to the floorplan and scan plan
+repair (a stage stops on a constraint that matches nothing, an unconstrained
+endpoint, an illegal macro or a supply pin on no net, and
+`make test-flow-guards` shows each refusal once), holds the placed design to the floorplan and scan plan
 (`make check-floorplan`, with its own failing case), runs
 `signoff run --early` on the placed DEF and proves the placed netlist equal
 to the RTL.
