@@ -31,6 +31,13 @@ change had moved. The project's own checks passed in the same build::
     scan shift: 16 chains, 495 cycles, 1627 bits checked, 0 mismatches
     reset-xcheck: no control output unknown after reset
 
+A later ``make signoff`` in the working repository, on commit 69cc1fd
+(stage guards, hand-off views and names, no change to the layout), rebuilt
+the level from the kit on and gave ``SIGNOFF PASS sod: 29 passed``, with
+``record`` now passing against these figures and every project check
+passing. Two more draws of DRC windows (``--only drc --seed 2`` and
+``--seed 3``) on the 9f1ee9c layout were clean.
+
 2. Cause of the change
 ======================
 

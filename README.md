@@ -26,9 +26,11 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 The level is signed off: `signoff run signoff/sod.toml` gave SIGNOFF PASS
 (28 checks passed, none open) on the layout that `make signoff` built from a
-clean checkout of commit 9f1ee9c (run `final_signoff` in [runs/](runs/)).
-Every figure below comes from that run unless the source column names
-another. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV on cells
+clean checkout of commit 9f1ee9c (run `final_signoff` in [runs/](runs/)),
+and `make signoff` on commit 69cc1fd rebuilt the same layout and gave
+SIGNOFF PASS with 29 checks (its figures equal the record in
+`runs/signoff.csv`), with every project check passing. Every figure below
+comes from those runs unless the source column names another. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV on cells
 and nets.
 
 | Target | Limit | Measured | Source |
@@ -57,8 +59,10 @@ and nets.
 | Power | | 82.0 mW, 65.4 mW of it SRAMs (estimate) | sign-off power |
 
 The SRAM view has a typical corner only, so the figures of the SRAM paths and
-the SRAM power are estimates. The DRC deck ran on 47 of the die's 234
-windows, as the command samples large dies.
+the SRAM power are estimates. The command samples the DRC deck on 47 of the
+die's 234 windows a run; two more draws (`--only drc --seed 2` and
+`--seed 3`) on the same layout were clean too, and the rest of the die was
+not checked.
 
 ## Status
 
