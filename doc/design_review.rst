@@ -38,9 +38,9 @@ DR-3   The short-term flag of row      serious   the two stored mask bits are   
 DR-4   Six macros and three channels   serious   tile macro at the east end of   floorplan stage report and
        do not fit beside the west                the centre band, five macros    the CI floorplan check
        region                                    a row
-DR-5   Static IR drop over 3% with     serious   feed per rail at 40 um pitch,   sign-off power and ir on the
-       one shared bump array                     arrays offset by 20 um, each    first routed pass (not run
-                                                 bump the straps under a 16 um   yet)
+DR-5   Static IR drop over 3% with     serious   feed per rail at 40 um pitch,   sign-off ir on the routed
+       one shared bump array                     arrays offset by 20 um, each    layout: 1.12% after R-8
+                                                 bump the straps under a 16 um   (runs/power_grid)
                                                  pad
 DR-6   Last write of a row and first   serious   reads on a fixed pixel phase,   tests widths and bubbles at
        read of the next meet on one              writes queued until a cycle     640, 320, 641, 3840 and
@@ -60,9 +60,10 @@ DR-10  The first line of a frame       minor     tile row 0 writes without      
 DR-11  A 12-bit difference is squared  minor     differences rounded to an       placed timing at SS on the
        in one stage                              8-bit magnitude before the      mixture stages (runs/)
                                                  square
-DR-12  The early macro clock branch    minor     offset sized at the fast        hold at FF after the clock
-       shrinks at the fast corner                corner, remaining hold fixed    tree (not run yet)
-                                                 by buffers
+DR-12  The early macro clock branch    minor     offset sized at the fast        hold at FF after the tree:
+       shrinks at the fast corner                corner, remaining hold fixed    SRAM inputs +23 ps, no hold
+                                                 by buffers                      buffer at an SRAM
+                                                                                 (runs/sram_clock_branch)
 =====  ==============================  ========  ==============================  ==============================
 
 3. Second review
