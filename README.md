@@ -30,8 +30,8 @@ clean checkout of commit 9f1ee9c (run `final_signoff` in [runs/](runs/)),
 and `make signoff` on commit 69cc1fd rebuilt the same layout and gave
 SIGNOFF PASS with 29 checks (its figures equal the record in
 `runs/signoff.csv`), with every project check passing. Every figure below
-comes from those runs unless the source column names another. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV on cells
-and nets.
+comes from those runs unless the source column names another. SS is 0.63 V
+and 100 C, FF 0.77 V and 25 C, with 5% OCV on cells and nets.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -94,17 +94,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about six minutes on this machine (5 min 25 s on the commit of the
-figures below). It runs the model self-test, checks that the generated cases are up to date,
-shows that synthesis refuses the withdrawn fakeram7_2048x39, runs
-`signoff run signoff/sod.toml --only lock,design,bench,mutants`, takes the
-design through synthesis, floorplan, scan, global placement, stitching and
-repair (a stage stops on a constraint that matches nothing, an unconstrained
-endpoint, an illegal macro or a supply pin on no net, and
-`make test-flow-guards` shows each refusal once), holds the placed design to the floorplan and scan plan
-(`make check-floorplan`, with its own failing case), runs
-`signoff run --early` on the placed DEF and proves the placed netlist equal
-to the RTL.
+It took 5 minutes on this machine on commit 69cc1fd. It runs the model
+self-test, checks that the generated cases are up to date, shows that
+synthesis refuses the withdrawn fakeram7_2048x39, and runs
+`signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`. It
+then takes the design through synthesis, floorplan, scan, global placement,
+stitching and repair, where a stage stops on a constraint that matches
+nothing, an unconstrained endpoint, an illegal macro or a supply pin on no
+net (`make test-flow-guards` shows each refusal once). Last, it holds the
+placed design to the floorplan and scan plan (`make check-floorplan`, with
+its own failing case), runs `signoff run --early` on the placed DEF and
+proves the placed netlist equal to the RTL.
 
 Other targets:
 
