@@ -189,7 +189,9 @@ module ahb_slave (
     always @(*) begin
         case (ahb_haddr[11:2])
             ADDR_ID:          read_value = BLOCK_ID;
-            ADDR_STATUS:      read_value = {30'd0, commit_busy, core_in_reset};
+            // A COMMIT in the data phase counts as busy, since the copy
+            // into the committed set lands one cycle later.
+            ADDR_STATUS:      read_value = {30'd0, commit_busy | commit, core_in_reset};
             ADDR_ERROR:       read_value = {29'd0, error_next};
             ADDR_FRAME_COUNT: read_value = {16'd0, frame_count_next};
             ADDR_GEOMETRY:    read_value = {4'd0, height_next, 4'd0, width_next};

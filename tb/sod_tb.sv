@@ -1933,6 +1933,16 @@ module sod_tb;
                                GEOMETRY + 12'(4 * k), value, defaults[k]));
         end
 
+        // STATUS read in the transfer right after COMMIT shows the commit busy
+        @(negedge hclk);
+        ahb.push(1'b1, 1'b1, COMMIT, 3'd2, 2'b10, 32'h1, slot_write);
+        ahb.push(1'b1, 1'b0, STATUS, 3'd2, 2'b10, 32'h0, slot_read);
+        ahb.collect(slot_write, error, value);
+        ahb.collect(slot_read, error, value);
+        if (error || value[1] !== 1'b1)
+            fail($sformatf("STATUS right after COMMIT read %h, expected bit 1 set", value));
+        wait_commit_done("COMMIT before the IDLE checks");
+
         // IDLE, BUSY, unselected and SEQ transfers
         @(negedge hclk);
         ahb.push(1'b1, 1'b1, MATCH, 3'd2, 2'b00, 32'h1111, slot_write);
