@@ -11,9 +11,10 @@ Chautauqua-SOD design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
-reading of the plan gave five more cases (R-1 to R-5), and the changes that
-the first layouts forced on the plan were reviewed the same way (R-6 to
-R-8). Each row below gives
+reading of the plan gave five more cases (R-1 to R-5), the changes that the
+first layouts forced on the plan were reviewed the same way (R-6 to R-8),
+and a review of the RTL against the specification found two more (R-9 and
+R-10). Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
 testbench (doc/verification.rst); run names are records in runs/.
@@ -100,4 +101,11 @@ R-7    At the freeze outline the       serious   the tile macro stands in a     
 R-8    A 20 um M8 and M9 pitch drops   serious   8 um mesh pitch; bump rows      sign-off ir on the routed
        3.2% on VDD and 4.5% on VSS               over each macro row, each pad   layout (runs/power_grid)
        under the south macro row                 over two straps of its rail
+R-9    Luma and state frame numbers    serious   exactly 128 apart counts the    test framing (a stray state
+       exactly 128 apart: dropping               state stream as behind, in the  frame 128 ahead after a cut
+       both streams never resolves a             specification, model and RTL    frame); model self-test
+       fixed offset of 128
+R-10   STATUS read right after COMMIT  minor     a COMMIT in its data phase      test registers (STATUS in the
+       shows bit 1 clear, so a                   reads as busy                   transfer after COMMIT)
+       polling loop ends early
 =====  ==============================  ========  ==============================  ==============================

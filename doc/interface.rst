@@ -153,8 +153,12 @@ start on (specification section 8.4). After a core reset the hclk side sends
 the committed set again without a firmware write.
 
 ERROR bits are set by the core's framing check (specification section 7.2)
-and reach hclk with the status crossing, within about 20 core cycles. Writing
-1 to a bit clears it. FRAME_COUNT follows the core with the same delay.
+and reach hclk with the status crossing, which runs continuously. A flag or
+count reaches hclk within two round trips of its handshake, each about 17
+core_clk cycles. Writing 1 to a bit clears it. FRAME_COUNT follows the core
+with the same delay. STATUS bit 0 follows the core's synchronized reset
+through a two-flop synchronizer on hclk. STATUS bit 1 reads as set from the
+transfer right after a COMMIT write with bit 0 set.
 
 4. Requests that meet
 =====================

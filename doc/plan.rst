@@ -346,7 +346,8 @@ that the active geometry expects: frame start at (0, 0) and tlast at
 x = W-1. At a frame start the two frame numbers must also be equal. A
 difference is a framing mismatch. It sets a sticky error flag (luma framing,
 state framing or frame number, section 3 of the interface document), the
-pair is not processed, and the block resynchronizes.
+pair is not processed, and the block resynchronizes. Frame numbers that
+differ while the block resynchronizes raise no flag.
 
 7.3 Resynchronization
 ---------------------
@@ -358,8 +359,8 @@ frame start is held at once and not dropped. When both streams hold a frame
 start, their frame numbers are compared. If they are equal, processing
 restarts with that frame. Otherwise the stream that is behind, whose number
 is below the other's by 1 to 127 modulo 256, drops its held beat and goes on
-dropping to its next frame start. Numbers exactly 128 apart make both streams
-drop their held beats. Luma of one frame is so never paired with
+dropping to its next frame start. Numbers exactly 128 apart count the state
+stream as behind, so that a fixed offset of 128 still resolves. Luma of one frame is so never paired with
 the model state of another, however many frames a stream has lost.
 
 A frame held after a mismatch starts only when the pixels paired before the
@@ -468,7 +469,8 @@ a synchronized level and sends the last committed set again on its release.
 An hclk reset returns the AHB registers to their defaults and leaves the core
 running on its active settings. The committed set is returned to its defaults
 too, unless a transfer is open, in which case it is kept and the transfer
-completes. The AHB slave drives hreadyout high while hresetn is low. Every
+completes. If that transfer ends after the hclk reset has been released, the
+committed set keeps the transferred values. The AHB slave drives hreadyout high while hresetn is low. Every
 transfer selected while the slave logic is in reset, including the
 synchronizer's release cycles after hresetn rises, gets the two-cycle ERROR
 response. The few flops that detect the address phase and sequence that

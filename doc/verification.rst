@@ -202,7 +202,8 @@ random_start    resets        The first part of both_resets from Verilator's    
                               random initial state
                               (``+verilator+rand+reset+2``), without the run on
                               the default set.
-framing         framing       Early and missing luma tlast, a frame missing      DR-9, R-1
+framing         framing       Early and missing luma tlast, a frame missing      DR-9, R-1,
+                                                                                 R-9
                               from the state stream, a state row that ends
                               early, a state frame without its last tlast
                               followed by a frame with a new set, and five
@@ -215,7 +216,10 @@ framing         framing       Early and missing luma tlast, a frame missing     
                               After the last error frame an hclk reset must
                               clear ERROR and leave FRAME_COUNT at the number
                               of whole frames. The frames after each error
-                              frame come out whole.
+                              frame come out whole. A stray state frame 128
+                              numbers ahead meets the luma frame after a cut
+                              frame, and that luma frame must come out whole
+                              (R-9).
 registers       none          Reset values, read and write, unused bits,
                               clamping of width, height and both shifts at and
                               around every bound, read-only addresses, unmapped
@@ -223,7 +227,9 @@ registers       none          Reset values, read and write, unused bits,
                               one of address bits 6 to 11 set, hsize and
                               alignment errors, a read in the transfer after a
                               write, IDLE, BUSY, unselected and SEQ transfers,
-                              COMMIT busy, STATUS bit 0 during a core reset.
+                              COMMIT busy, STATUS bit 1 in the transfer right
+                              after COMMIT (R-10), STATUS bit 0 during a core
+                              reset.
 random          random        Two passes with random bubbles (15%), frame gaps
                               up to 60 cycles and random backpressure and
                               stalls on every output. ``+seed`` sets the

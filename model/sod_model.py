@@ -495,8 +495,8 @@ def run_frame(number, pairs, settings, lt_shape, whole, stats=None):
 # Pairing, framing check and resynchronization
 # ----------------------------------------------------------------------------
 
-def behind(number, other):
-    return 1 <= (other - number) % 256 <= 127
+def luma_is_behind(luma_number, state_number):
+    return 1 <= (state_number - luma_number) % 256 <= 127
 
 
 def run_streams(luma_beats, state_beats, settings_for, lt_modes=3,
@@ -519,12 +519,10 @@ def run_streams(luma_beats, state_beats, settings_for, lt_modes=3,
             luma_number = frame_number(luma_beats[li])
             state_number = frame_number(state_beats[si])
             if luma_number != state_number:
-                # At 128 apart neither stream is behind. Both drop their beat.
-                luma_behind = behind(luma_number, state_number)
-                state_behind = behind(state_number, luma_number)
-                if luma_behind or not state_behind:
+                # Exactly 128 apart, the state stream counts as behind.
+                if luma_is_behind(luma_number, state_number):
                     li += 1
-                if state_behind or not luma_behind:
+                else:
                     si += 1
                 continue
             resync = False

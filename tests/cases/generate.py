@@ -261,11 +261,13 @@ class Case:
 
     def add(self, number, settings, wild=0.0, early_row=None,
             missing_row=None, state_missing=False, state_early_row=None,
-            state_missing_row=None):
+            state_missing_row=None, state_stray=None):
         lumas, words = make_frame(self.rng, number, settings,
                                    self.lt_shape, wild)
         width, height = settings.width, settings.height
         self.luma += beats(number, lumas, width, height, early_row, missing_row)
+        if state_stray is not None:
+            self.state += beats(state_stray, words, width, height)
         if not state_missing:
             self.state += beats(number, words, width, height,
                                 state_early_row, state_missing_row)
@@ -421,6 +423,12 @@ def case_framing(lt_modes):
     for bad, good in ((5, 8), (9, 16), (17, 24), (25, 32), (33, 40)):
         case.add(bad, other, state_early_row=4)
         case.add(good, other)
+
+    # After the cut frame 41, a stray state frame 170 meets luma frame 42 in
+    # resynchronization, exactly 128 apart. The state stream counts as
+    # behind and drops it, so frame 42 is kept.
+    case.add(41, other, state_early_row=4)
+    case.add(42, other, state_stray=170)
     return case
 
 

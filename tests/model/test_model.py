@@ -236,6 +236,13 @@ check("resync frames", [(r.number, r.whole) for r in results],
 check("resync flag", stats["frame number"], 1)
 check("resync output", len(results[1].state_out), 32)
 
+# Luma 7 meets state 135, exactly 128 apart: the state stream is behind
+luma = frame_beats(7, 8, 4) + frame_beats(8, 8, 4)
+words = state(frame_beats(135, 8, 4) + frame_beats(7, 8, 4) + frame_beats(8, 8, 4))
+results = sm.run_streams(luma, words, lambda n: settings, 3)
+check("128 apart frames", [(r.number, r.whole) for r in results],
+      [(7, True), (8, True)])
+
 # Row 1 two beats short: 13 pixels pair, 4 class bytes have full windows
 luma = frame_beats(1, 8, 4, early_row=1) + frame_beats(2, 8, 4)
 words = state(frame_beats(1, 8, 4) + frame_beats(2, 8, 4))
