@@ -25,10 +25,17 @@ report_stage 8_global_route global_routing
 # Antennas, by the technology LEF's rules
 set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt]
 
-# Repair on global routes, then the wires of moved cells again
+# Repair on global routes, then the wires of moved cells again.
+global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
-global_route -start_incremental
+
+# Slew and capacitance with the test ports free. Held constant by the case
+# analysis, the scan_en tree goes unrepaired, and one inverter was left
+# driving 13 SE pins at 0.36 ns against the 0.32 ns limit at SS.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion_incremental.rpt
 
