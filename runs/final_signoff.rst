@@ -70,7 +70,31 @@ structure                           FAIL (5 unread      PASS (5 listed)
                                     inputs)
 ==================================  ==================  ==================
 
-4. Unchecked
+4. Last rebuild
+===============
+
+After the STATUS change (review table R-10) and the route stage's slew
+repair (runs/scan_enable_slew.rst), ``make signoff`` rebuilt the level from
+a clean build of commit a0d934a and gave ``SIGNOFF PASS sod: 29 passed``,
+with every project check passing. Its figures are those of the README, and
+``runs/signoff.csv`` was recorded again from that layout. The main figures
+are listed below.
+
+==================================  ================================
+Figure                              a0d934a
+==================================  ================================
+Setup slack, func SS / TT / FF      +27.9 / +106.1 / +144.7 ps
+Hold slack, func SS / TT / FF       +21.9 / +12.1 / +7.2 ps
+Hold slack, shift FF                +6.0 ps
+Port-register spread, SS / FF       17.7 / 8.8 ps
+core_clk insertion, SS / FF         277.0 / 167.1 ps
+Placed cells                        25,488
+Utilization, SLVT share             54.37%, 4.34%
+Static drop                         1.12%
+Hold buffers in the netlist         2,117
+==================================  ================================
+
+5. Unchecked
 ============
 
 The DRC deck ran on 47 of the die's 234 windows. Figures on the SRAM paths

@@ -8,3 +8,4 @@ route_freeze,db45ae8+,route,3,44.3,0.0,4.2,0,0,11952,25548,54.4,4.2
 signoff_freeze_grid,db45ae8+,signoff,3,40.7,0.0,5.0,0,0,11952,25539,54.4,3.9
 final_signoff,9f1ee9c,signoff,3,31.8,0.0,7.0,0,0,11944,25542,54.4,4.4
 make_signoff_head,69cc1fd,signoff,3,31.8,0.0,7.0,0,0,11944,25542,54.4,4.4
+make_signoff_final,a0d934a,signoff,3,27.9,0.0,6.0,0,0,11946,25488,54.4,4.3
