@@ -1,7 +1,8 @@
 # sod.limits.toml - sign-off limits of the static-object detector
 kind = "block"
 kit = "asap7"
-cells = 94000                      # ceiling: twice the planned 47,000 placed cells
+cells = 51000                      # ceiling: twice the planned size, corrected to 25,500 placed cells
+                                   # (LT_MODES = 3, full function) from the 47,000 estimate
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
@@ -103,3 +104,9 @@ max = 14
 [[goal]]
 figure = "bench_class_latency_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: 1.4 to 1, 54% utilization of the freeze netlist
+# (core 175.39 x 125.28 um, die 179.71 x 129.60 um = 23,291 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 23300

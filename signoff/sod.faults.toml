@@ -1,0 +1,3 @@
+# ============================================================================
+# sod.faults.toml          Planted faults of the project's own checks
+# ============================================================================
