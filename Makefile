@@ -8,6 +8,7 @@ SIGNOFF_CONFIG = signoff/sod.toml
 SIGNOFF_OUT    = build/signoff
 
 include tools/flow.mk
+include tools/views.mk
 include flow/flow.mk
 include tools/sim.mk
 

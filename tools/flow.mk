@@ -26,7 +26,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: tools-present kit synth floorplan place cts route views early equivalence check-floorplan test-withdrawn-macro FORCE
+.PHONY: tools-present kit synth floorplan place cts route early equivalence check-floorplan test-withdrawn-macro FORCE
 
 # The installed tools that the rules below and tools/sim.mk call
 tools-present:
@@ -198,22 +198,5 @@ $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 
 $(STAMPS)/eqcheck.md5: $(BUILD)/6_place.odb FORCE
 	$(call content_stamp,$(BUILD)/6_place.odb $(RTL_FILES) flow/equivalence_netlist.tcl tools/flow.mk,LT_MODES=$(LT_MODES))
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# Each corner's timing view is written in a session of its own.
-views: $(BUILD)/views/sod_top.lef
-
-$(BUILD)/views/sod_top.lef: $(BUILD)/final/sod_top.def flow/views.tcl
-	@mkdir -p $(BUILD)/views
-	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl > $(BUILD)/views/$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/views/$$corner.log; exit 1; }; \
-	done
-	cp constraints/sod_common.sdc constraints/sod_func.sdc constraints/sod_shift.sdc \
-	    $(BUILD)/final/sod_top.v $(BUILD)/final/sod_top.spef $(BUILD)/views/
-	@ls $(BUILD)/views
 
 FORCE:
