@@ -17,3 +17,9 @@ set_timing_derate -late  1.05 -net_delay
 # use, so it carries a 10% derate in place of the usual 5%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Transition limits, binding at SS. The data limit sits below Liberty's
+# 320 ps so that repair leaves margin on long nets; the clock limit keeps
+# the trees' edges sharp enough for the 30 ps port-register spread.
+set_max_transition 200 [current_design]
+set_max_transition -clock_path 60 [all_clocks]
