@@ -1,0 +1,514 @@
+.. ============================================================================
+.. integration.rst          Integration notes for the SoC team
+.. ============================================================================
+
+================================
+Chautauqua-SOD integration notes
+================================
+
+1. Block
+========
+
+Chautauqua-SOD is the static-object detector pixel pipeline of the
+transit-surveillance SoC, on ASAP7. It takes one pixel per core_clk cycle at
+1.04 GHz from an 8-bit luma stream and a 128-bit model state stream from the
+video DMA, returns the updated state word, and sends a class byte per pixel
+and a statistics word per 16x16 tile to the vision DSP. Firmware programs it
+over AHB-Lite on hclk. The block is the level ``sod`` with top module
+``sod_top``, implemented flat with eleven fakeram_256x64 macros, and it is
+handed over as one hard macro.
+
+The figures in the tables of this document come from ``make signoff`` on a
+clean build of commit a0d934a, which gave SIGNOFF PASS with 29 checks and
+passed all checks of the project, unless a table names another run. The
+release build will move some of them, and the release run refreshes those
+tables.
+
+The size of the block is given in the following table. The outline has been
+fixed since RTL freeze.
+
+=====================  =====================================================
+Item                   Value
+=====================  =====================================================
+Die                    179.712 x 129.600 um (23,291 um2)
+Core                   175.392 x 125.280 um, 2.16 um from each die edge
+Macros                 eleven fakeram_256x64 of 16.72 x 42.0 um
+Placed cells           25,488
+Spare cells            none
+Utilization            54.37%
+SLVT share             4.34% of instances
+=====================  =====================================================
+
+2. Ports and pins
+=================
+
+2.1 Pin placement
+-----------------
+
+Each interface lies on the die edge that faces its partner. The state streams
+and luma are on the west edge, the class and tile streams on the east edge,
+and AHB-Lite with hclk and hresetn on the north edge. core_clk, core_rst_n
+and the test ports are on the south edge. The floorplan places each interface
+within a region of its edge and the pin placer orders the pins inside it.
+Exact positions must be taken from the abstract LEF of the release.
+
+Pins on the west and east edges are on M4 and those on the north and south
+edges on M5. Each pin is a 0.084 by 0.024 um rectangle (0.024 by 0.084 um on
+M5) at the die edge, at least two routing tracks from its neighbour. The
+block has 520 signal pins, 235 inputs and 285 outputs. The supply pins are
+described in section 7.
+
+The pins of the routed layout are grouped by interface in the following
+table. The span is measured from the south-west corner of the die, along y on
+the west and east edges and along x on the north and south edges.
+
+======================  =====  ===  ===  =====  =====  ======================
+Interface               Pins   In   Out  Edge   Layer  Span (um)
+======================  =====  ===  ===  =====  =====  ======================
+state_in_*              140    139  1    west   M4     72.588 to 105.420
+luma_in_*               20     19   1    west   M4     69.420 to 71.244
+state_out_*             140    1    139  west   M4     24.684 to 56.940
+tile_out_*              76     1    75   east   M4     51.852 to 72.972
+class_out_*             20     1    19   east   M4     73.740 to 79.788
+ahb_*, hclk, hresetn    88     54   34   north  M5     4.236 to 42.156
+core_rst_n              1      1         south  M5     36.684
+test_mode               1      1         south  M5     36.780
+core_clk                1      1         south  M5     40.524
+scan_en                 1      1         south  M5     42.156
+scan_in                 16     16        south  M5     4.236 to 5.676
+scan_out                16          16   south  M5     40.620 to 42.060
+======================  =====  ===  ===  =====  =====  ======================
+
+2.2 Boundary conditions
+-----------------------
+
+Each stream input is captured in a pin register with no logic in front of
+it, and each output is driven from a flop through a port buffer. An output
+stream's tready drives only the load enable of its output register and skid
+buffer. The timing of the block assumes that all inputs, the clocks
+included, are driven by BUFx2_ASAP7_75t_L and that each port carries 5 fF.
+The ports, their streams and their budgets are specified in Chautauqua-SOD
+interface, sections 1 and 2.
+
+Backpressure on any output stalls the whole pipeline. The SoC must keep
+state_out, class_out and tile_out ready for the block to hold one pixel per
+cycle. After the last pixel of each frame both inputs stay not ready for at
+least the W cycles of the flush line (Chautauqua-SOD block specification,
+section 8.3).
+
+3. Clocks
+=========
+
+3.1 Clock requirements
+----------------------
+
+The clocks of the two modes are listed in the following table.
+
+==========  =====  ========  ========  ==================  ==================
+Clock       Pin    Mode      Period    Setup uncertainty   Hold uncertainty
+==========  =====  ========  ========  ==================  ==================
+core_clk    south  func      961.5 ps  28.85 ps            8 ps
+hclk        north  func      2.5 ns    75 ps               8 ps
+core_clk    south  shift     10 ns     300 ps              8 ps
+hclk        north  shift     10 ns     300 ps              8 ps
+==========  =====  ========  ========  ==================  ==================
+
+core_clk and hclk are asynchronous. Each crossing between them inside the
+block passes a two-flop synchronizer or a request and acknowledge, and the
+SoC needs no phase or frequency relation between the two clocks. Both clocks
+must run whenever either reset is asserted (section 4). The core_clk tree is
+rooted at the south pin and the hclk tree serves the north-west corner.
+
+The clock pins must be driven no slower than the BUFx2_ASAP7_75t_L that the
+timing assumes. The release constraints limit transitions to 200 ps on data
+paths and 60 ps on clock paths. The reference run was built before these
+limits, under the 320 ps of the Liberty views, and its worst transitions are
+given in the following table.
+
+==========================  ==========================  ====================
+Transition                  Limit in the reference run  Worst (reference)
+==========================  ==========================  ====================
+Data, SS                    320 ps                      173 ps
+Clock pins, TT              60 ps                       26.2 ps
+==========================  ==========================  ====================
+
+3.2 Insertion delay and the budget reference
+--------------------------------------------
+
+The port budgets are input and output delays counted from the mean clock
+arrival at the block's port registers, not from the clock pin. The
+constraint files take that reference from a procedure of the sign-off
+installation (``at_mean_arrival``), which sets it at each corner once the
+clock tree is built. The arrivals of the reference run are given in the
+following table, in ps after the edge at the clock pin. The means come from
+the sign-off clock figures, and the range of the port registers from the
+project's clock report (``make check-clocks``), which covers SS and FF.
+
+==========  ======  ===============  ================  ====================
+Clock       Corner  All registers,   Port registers,   Port registers,
+                    mean             mean              range
+==========  ======  ===============  ================  ====================
+core_clk    SS      277.0            277.0             266.0 to 283.7
+core_clk    TT      207.1            207.1             not measured
+core_clk    FF      167.1            167.1             162.0 to 170.7
+hclk        SS      119.7            119.7             118.9 to 120.6
+hclk        TT      85.5             85.5              not measured
+hclk        FF      66.3             66.3              65.4 to 67.0
+==========  ======  ===============  ================  ====================
+
+core_clk has 405 port registers and hclk 142 in the functional mode. An SoC
+register that launches into a stream or AHB input of the block, or captures
+from one of its outputs, should be clocked at the arrival at the block's
+clock pin plus the port-register mean of its corner. The path between that
+register and the pin then has the budget of the interface. The minimum
+delays are zero from the same reference. An input must therefore not change
+before that edge. An output of the block does not change before it either,
+and the outside path must cover the hold time of the register that captures
+it.
+
+4. Resets
+=========
+
+Both resets are active low and may be asserted asynchronously. Each passes a
+two-flop synchronizer of its own domain, and the logic uses only the
+synchronized reset. Assertion passes the synchronizer too, because the scan
+flops have no asynchronous clear. Both clocks must therefore run for the
+whole length of each reset, and the SoC must not stop either clock while a
+reset is asserted. Either reset may be asserted alone, or both together in
+either order, and they may be released in either order.
+
+The minimum lengths are given in the following table. They cover each
+reset's own synchronizer, the other domain's view of it and the return of an
+open settings transfer to idle (Chautauqua-SOD block specification,
+section 9).
+
+============  ==========  ====================  =============================
+Reset         Domain      Minimum length        Clocks
+============  ==========  ====================  =============================
+core_rst_n    core_clk    16 core_clk cycles    core_clk and hclk running
+hresetn       hclk        8 hclk cycles         core_clk and hclk running
+============  ==========  ====================  =============================
+
+No port accepts a transfer while the logic behind it is in reset. What the
+ports show during and after each reset is given in the following table.
+
+============  ==================================  =============================
+Reset         While asserted                      After release
+============  ==================================  =============================
+core_rst_n    From the fourth rising core_clk     Each input drops beats up to
+              edge with the pin low, every        its next frame start
+              stream tready and tvalid is low.    (tuser[0] = 1). Both inputs
+              A beat offered before that edge     stay not ready until the hclk
+              stays offered until then.           side has sent the committed
+                                                  set again. A frame cut by the
+                                                  reset ends early on each
+                                                  output.
+hresetn       ahb_hreadyout is high. Every        The registers hold their
+              selected transfer gets the          reset values. The core keeps
+              two-cycle ERROR response, also in   running on its active
+              the synchronizer's release cycles   settings.
+              after the pin rises.
+============  ==================================  =============================
+
+With test_mode = 1 the raw pins replace the synchronized resets and act at
+the first rising edge. In the functional mode both reset pins are bounded to
+one period of their clock and carry no hold check, so the SoC may drive them
+from any clock or from an asynchronous source.
+
+5. Register programming
+=======================
+
+The register map, the access rules and the outcome of requests that meet are
+specified in Chautauqua-SOD interface, sections 3 and 4. The slave takes
+single 32-bit transfers on word addresses with no wait states, and a transfer
+of another size or to an unaligned address gets ERROR and changes nothing.
+
+Firmware programs a set of settings in the order given in the following
+table.
+
+====  ======================================  ================================
+Step  Transfer                                Purpose
+====  ======================================  ================================
+1     read ID (0x000)                         expect 0x50D0_0001
+2     write GEOMETRY, RATES, MATCH,           stage the set
+      BACKGROUND, PERSISTENCE and EDGE
+      (0x020 to 0x034)
+3     write COMMIT (0x008) with bit 0 set     copy the staged registers into
+                                              the committed set and send it
+                                              to the core
+4     read STATUS (0x004) until bit 1 is      the core has captured the set
+      clear
+====  ======================================  ================================
+
+STATUS bit 1 reads as set from the transfer right after the COMMIT write, so
+the poll may start at once. The staged registers must not be written while
+bit 1 is set. COMMIT sends the whole staged set, including registers that
+were not written since the last commit. Values outside a field's range are
+stored as the nearest value in range and read back so.
+
+The core uses a set from its first frame start after it has captured the
+set. A set whose poll ended before the first beat of a frame was offered is
+therefore in force for the whole of that frame, and settings do not change
+within a frame.
+
+ERROR (0x00C) holds sticky flags of framing mismatches and is cleared by
+writing 1 to a bit. FRAME_COUNT (0x010) counts completed frames. Both reach
+hclk within two round trips of the status handshake, each about 17 core_clk
+cycles. STATUS bit 0 shows that the core is in reset.
+
+After a core reset no write is needed, because the hclk side sends the
+committed set again. An hclk reset returns the committed set to its defaults
+(unless a transfer to the core was open), while the core keeps running on its
+active set. Firmware should therefore program and commit its set again after
+an hclk reset, or a later core reset brings the core up on the defaults.
+The testbench shows that a transfer started in the first two hclk cycles
+after hresetn rises gets ERROR and one started four or more cycles after it
+gets OKAY, so firmware should wait four hclk cycles after the release or
+repeat a transfer that got ERROR.
+
+6. Scan
+=======
+
+Every flop is a mux-D scan flop (SDFH), and there are 16 chains stitched by
+placement. Chain n runs from scan_in[n] to scan_out[n]. No chain crosses
+between the clock domains, and none ends on the first stage of a
+synchronizer. The SRAMs are not on the chains, and the block contains no
+memory self-test. The chains of the reference run are listed in the
+following table.
+
+==========  ==========  =====================  ==============================
+Chains      Domain      Flops                  Data inverted at scan_out
+==========  ==========  =====================  ==============================
+0 to 12     core_clk    431 each               yes
+13          core_clk    426                    no
+14 and 15   hclk        132 each               no
+==========  ==========  =====================  ==============================
+
+That gives 6,293 scan flops, 6,029 on core_clk and 264 on hclk. The SDFH
+output is inverted, so a chain of odd length inverts the data shifted through
+it. At 100 MHz the longest chain loads in 4.31 us.
+
+The settings of the pins for scan shift are given in the following table.
+
+==================  =========================================================
+Pin                 Shift
+==================  =========================================================
+scan_en             1
+test_mode           1
+core_clk, hclk      10 ns (100 MHz) each, independent of each other
+core_rst_n          1
+hresetn             1
+scan_in             input delay of at most 4.0 ns
+scan_out            output delay of at most 4.0 ns
+==================  =========================================================
+
+With scan_en high each scan flop loads SI and the clock gates are open,
+because they take scan_en as their test enable. test_mode = 1 makes the
+raw reset pins the resets of the logic, in place of the synchronizers. The
+tester budget of 4.0 ns (40% of the shift period) applies to all ports in
+shift and counts from the mean clock arrival at the port registers, as in the
+functional mode. The shift simulation holds both reset pins high.
+
+The shift results of the reference run are given in the following table.
+
+=================================  ===========================================
+Result                             Reference run
+=================================  ===========================================
+Setup slack, shift, SS             +5.06 ns
+Hold slack, shift, FF              +6.0 ps (scan_in[13] to an SI pin)
+Shift simulation                   16 chains, 495 cycles, 1,627 bits checked,
+                                   0 mismatches (``make scan-sim`` on the
+                                   final netlist)
+=================================  ===========================================
+
+Capture (scan_en = 0 with test_mode = 1) is not a mode of the sign-off. Its
+data paths are those of the functional mode, and the raw reset paths that
+test_mode selects are timed only in shift. The release contains no test
+patterns.
+
+7. Power
+========
+
+7.1 Grid and supply pins
+------------------------
+
+The block has one supply, VDD, with VSS as its return. Its grid has M1 and M2
+rails, M5 and M6 straps on a 5.4 um pitch that also reach the SRAM supply
+pins on M4, M7 straps on a 10.8 um pitch, and a mesh of 1.6 um straps on an
+8 um pitch for each rail on M8 (east to west) and M9 (north to south). VDD
+and VSS straps alternate 4 um apart on both mesh layers. Signals of the block
+use M1 to M7.
+
+M8 and M9 over the whole block belong to the block. The SoC routes no signal
+and no other grid over the block on these layers, and feeds the mesh from
+its bumps. The supply pins are the M9 straps, 21 for each rail, running
+from y = 2.15 um to y = 127.45 um. VDD straps lie from x = 10.16 um to
+170.16 um and VSS straps from x = 14.16 um to 174.16 um, each rail on an 8 um
+pitch.
+
+7.2 Bump feed
+-------------
+
+The static drop of the block was measured with the SoC feeding it from
+flip-chip bumps on a 40 um pitch for each rail, the VSS array offset from the
+VDD array by 20 um in x and in y. The VDD rows lie 10 um below the centre of
+the south macro row and the VSS rows 10 um above it, and the VDD array starts
+midway between the first two VDD straps. Each 16 um pad thus spans two
+straps of its rail. Each bump is modelled as the M9 straps of its rail under
+its pad, fed at points 4 um apart, and these points are the power sources of
+the analysis. This feed is the integration assumption of the block. Another
+bump pattern needs the drop to be analysed again.
+
+The bump centres are given in the following table, from the south-west corner
+of the die.
+
+====  ==============================  ======================  =====  ======
+Rail  x (um)                          y (um)                  Bumps  Points
+====  ==============================  ======================  =====  ======
+VDD   14.16, 54.16, 94.16, 134.16,    13.16, 53.16, 93.16     15     135
+      174.16
+VSS   34.16, 74.16, 114.16, 154.16    33.16, 73.16, 113.16    12     120
+====  ==============================  ======================  =====  ======
+
+7.3 Power and drop per rail
+---------------------------
+
+Power was taken on the sustained testbench run (30.5 us at one pixel per
+cycle) on the final netlist at TT in the functional mode. Activity comes from
+a simulation without cell delays, which leaves glitch power out. Each SRAM
+is taken at 3 mW at full access rate, the assumption of the sign-off limits,
+which sign-off adds to the power that the SRAM's Liberty view gives. The SRAM
+figures are estimates, because the SRAM view is typical only. The drop is
+static, with ideal sources at the bumps, against a 0.70 V supply. The
+results are given in the following table.
+
+====  ===============  =================  =====================================
+Rail  Power            Static drop        Worst point
+====  ===============  =================  =====================================
+VDD   81.9 mW          1.12% (7.87 mV)    clkbuf_leaf_0_sram_clk at
+                                          (146.4, 127.2) um
+VSS   return of VDD    1.09% (7.61 mV)    u_line_buffer.u_store1_bank2.u_macro
+                                          at (95.0, 22.9) um
+====  ===============  =================  =====================================
+
+The power of the reference run splits as given in the following table.
+
+==============================================  ==========
+Group                                           Power (mW)
+==============================================  ==========
+SRAMs, 3 mW each from the limits                33.0
+SRAMs, from their Liberty view                  32.4
+Sequential cells                                9.9
+Clock tree                                      3.7
+Combinational cells                             2.9
+Total                                           81.9
+Of which leakage                                1.5
+==============================================  ==========
+
+The drop limit of the block is 3% per rail with ideal bumps. The drop of the
+SoC grid up to the bumps adds to that of the block, and the two must fit
+within the drop budget of the SoC.
+
+8. Hand-off views
+=================
+
+``make views`` writes the hand-off views of the routed layout into
+``build/sod/views/``, and ``make`` builds them after the GDS. They are listed
+in the following table.
+
+=========================  ===================================================
+View                       Content
+=========================  ===================================================
+Abstract LEF               outline, signal pins on M4 and M5, supply pins on
+                           M9, and obstructions over the block on each layer
+                           that it uses
+Liberty, SS, TT and FF     timing model of the routed block, one file a
+                           corner, written from the routed database and its
+                           parasitics
+Netlist                    the final netlist, with the physical cells (taps
+                           and fill) for layout checks and without them for
+                           simulation and timing
+SPEF                       parasitics of the routed block, one file for all
+                           corners because ASAP7 has one set of extraction
+                           rules
+DEF                        the routed layout
+GDS                        the merged layout
+SDC                        the constraints of each mode (func and shift) and
+                           the common file that both read
+Scan description           each chain with its domain, scan_in, scan_out,
+                           length and inversion
+Manifest                   each file of the views with its SHA-256
+=========================  ===================================================
+
+9. Known limitations
+====================
+
+9.1 SRAM views
+--------------
+
+The fakeram_256x64 view has a typical timing corner only. The slow and fast
+analyses both use it, with a 10% derate in place of the usual 5%. Figures on
+the SRAM paths and the SRAM power are therefore estimates. The platform has
+no SRAM layout, and the GDS holds the SRAM as a cell with only the outline
+and pins of its LEF. The SoC merges the layout of the memory release in its
+place. Sign-off took the SRAM as a black box in DRC and LVS. ASAP7 has no
+LVS deck. The metal and vias of the GDS were traced to the cell pins instead,
+and no device was extracted.
+
+9.2 Sampled DRC
+---------------
+
+Each sign-off run applies the DRC deck to 47 of the die's 234 windows. The
+draw of the reference run was clean, and on the layout of commit 9f1ee9c two
+further draws (seeds 2 and 3) were clean too. The rest of the die has not
+been checked, and the full-chip DRC of the SoC is the first to cover it. The
+38,027 markers in the 14 rules that stock blocks also break are not judged.
+
+9.3 Hold margin at FF
+---------------------
+
+The worst hold slacks of the reference run are given in the following
+table. Both worst paths at FF end on an SI pin.
+
+=======  ==========  ==========  ==========
+Mode     SS (ps)     TT (ps)     FF (ps)
+=======  ==========  ==========  ==========
+func     +21.9       +12.1       +7.2
+shift    +17.2       +12.1       +6.0
+=======  ==========  ==========  ==========
+
+A flat analysis at the top can read hold inside a block a few ps worse than
+the block alone. Hold at the SoC level should therefore be timed flat with
+the block's netlist and SPEF, and a miss inside the block goes back to the
+block for repair.
+
+9.4 Exceptions missing from the timing models
+---------------------------------------------
+
+The Liberty views are written from the routed database with the functional
+constraints, and exceptions given with -through or -to are not carried into
+them. In this block these are the bounds and hold false paths to scan_out and
+those of the paths between core_clk and hclk. Where such a path reaches a
+port, the views time it as an ordinary path and can be tighter than the
+block. Shift-mode timing and these paths need the netlist, the SPEF and the
+SDC of the mode.
+
+9.5 Test modes
+--------------
+
+Capture with scan_en = 0 and test_mode = 1 is not a sign-off mode
+(section 6). The testbench runs test_mode only with scan_en low.
+
+9.6 Blob grouping
+-----------------
+
+The block reports per-tile edge sums and counts. Grouping tiles into blobs,
+and separating left objects from removed ones and ghosts, is done by the
+firmware, outside the block.
+
+9.7 Power feed
+--------------
+
+The bump feed of section 7.2 is an assumption, not a measured SoC grid.
+Current density in the grid has not been judged, because ASAP7 gives no
+limit.
