@@ -2,10 +2,13 @@
 # sod_common.sdc           Port drive, load and derates for every mode
 # ============================================================================
 
-# Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_outputs]
-set_load 5 [all_inputs]
+# Port drive and load. The block's timing models leave them to the level
+# above, which drives and loads the ports with its own cells and wires.
+if {![info exists ::skip_port_environment]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 5 [all_outputs]
+    set_load 5 [all_inputs]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
