@@ -121,13 +121,20 @@ $(BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.md5
 $(STAMPS)/scan_stitch.md5: $(BUILD)/4_global_place.odb FORCE
 	$(call content_stamp,$(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON))
 
+$(BUILD)/5_spares.odb: $(STAMPS)/spares.md5
+	$(LAYPNR) flow/spares.tcl > $(BUILD)/5_spares.log 2>&1 || { tail -20 $(BUILD)/5_spares.log; exit 1; }
+	@grep "^spares:" $(BUILD)/5_spares.log
+
+$(STAMPS)/spares.md5: $(BUILD)/5_scan_stitch.odb FORCE
+	$(call content_stamp,$(BUILD)/5_scan_stitch.odb flow/spares.tcl $(LAYOUT_COMMON))
+
 $(BUILD)/6_place.odb: $(STAMPS)/place.md5
 	$(LAYPNR) flow/repair.tcl > $(BUILD)/6_place.log 2>&1 || { tail -20 $(BUILD)/6_place.log; exit 1; }
 	$(LAYPNR) flow/report_place.tcl > $(BUILD)/6_place_report.log 2>&1 || { tail -20 $(BUILD)/6_place_report.log; exit 1; }
 	@cat $(BUILD)/reports/6_place.rpt
 
-$(STAMPS)/place.md5: $(BUILD)/5_scan_stitch.odb FORCE
-	$(call content_stamp,$(BUILD)/5_scan_stitch.odb flow/repair.tcl flow/report_place.tcl $(LAYOUT_COMMON))
+$(STAMPS)/place.md5: $(BUILD)/5_spares.odb FORCE
+	$(call content_stamp,$(BUILD)/5_spares.odb flow/repair.tcl flow/report_place.tcl $(LAYOUT_COMMON))
 
 cts: $(BUILD)/7_shift.odb
 
