@@ -27,8 +27,9 @@ proc snap {value step} { return [expr {round($value / $step) * $step}] }
 # core) at an aspect of 1.4 to 1. At RTL freeze the cell area is that of the
 # synthesized netlist, grown by what scan, the clock tree and the repairs
 # added on the first routed pass (3438.5 to 4085.4 um2, a factor of 1.188).
-# Taps take 0.62% of the core. OUTLINE_FROM=plan sizes the core from the
-# plan's estimate of 5,500 um2 instead.
+# Taps take 0.62% of the core. OUTLINE_FROM=netlist derives the core from
+# the current netlist, and OUTLINE_FROM=plan from the plan's estimate of
+# 5,500 um2; the default is the outline frozen with the RTL.
 set target_util    0.54
 set aspect         1.4
 set cell_growth    1.188
@@ -48,13 +49,20 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set outline_from [expr {[info exists env(OUTLINE_FROM)] ? $env(OUTLINE_FROM) : "netlist"}]
-set sized_cells [expr {$outline_from eq "netlist" ? $cell_area * $cell_growth : $plan_cells_um2}]
+set outline_from [expr {[info exists env(OUTLINE_FROM)] ? $env(OUTLINE_FROM) : "freeze"}]
+set sized_cells [expr {$outline_from eq "plan" ? $plan_cells_um2 : $cell_area * $cell_growth}]
 set core_area [expr {($sized_cells + $macro_area) / ($target_util - $tap_share)}]
 
 # Rows are 0.27 um and the rail pitch 0.54 um; sites are 0.054 um.
 set core_width  [snap [expr {sqrt($core_area * $aspect)}] 0.216]
 set core_height [snap [expr {$core_width / $aspect}] 0.54]
+
+# From RTL freeze on, the core is the one derived from the freeze netlist,
+# whatever later synthesis runs give, so that the die area goal holds.
+if {$outline_from eq "freeze"} {
+    set core_width  175.392
+    set core_height 125.280
+}
 set margin      2.16
 set core_x0 $margin
 set core_y0 $margin
