@@ -12,6 +12,8 @@
                                                   clocked from the root net
     bad_layout.py broken-chain IN.v OUT.v         the scan input of one flop
                                                   tied low
+    bad_layout.py missing-spare IN.def OUT.def    the NAND2 of the first spare
+                                                  group removed
 """
 
 import re
@@ -56,11 +58,21 @@ def broken_chain(text):
     return text[:match.start(2)] + "1'b0" + text[match.end(2):]
 
 
+def missing_spare(text):
+    component = re.search(r"^\s*- (spare_\w+_nand2) [^;]*;\n", text, re.M)
+    if not component:
+        raise SystemExit("bad_layout: no spare NAND2 in the DEF")
+    name = component.group(1)
+    text = text[:component.start()] + text[component.end():]
+    return re.sub(r" \( %s \w+ \)" % re.escape(name), "", text)
+
+
 FAULTS = {
     "wide-core": wide_core,
     "all-slvt": all_slvt,
     "early-port-register": early_port_register,
     "broken-chain": broken_chain,
+    "missing-spare": missing_spare,
 }
 
 

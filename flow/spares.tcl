@@ -1,0 +1,150 @@
+# ============================================================================
+# spares.tcl               Spare-cell groups for metal-only changes
+# ============================================================================
+
+source flow/stage.tcl
+open_stage 5_scan_stitch
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+# Group contents
+# The kit has no mux cell: AO22x1 with one of the group's inverters on its
+# select makes the 2-input mux.
+set group_cells {
+    tielo   TIELOx1_ASAP7_75t_L
+    inv0    INVx2_ASAP7_75t_L
+    inv1    INVx2_ASAP7_75t_L
+    buf0    BUFx2_ASAP7_75t_L
+    buf1    BUFx2_ASAP7_75t_L
+    nand2   NAND2x1_ASAP7_75t_L
+    nor2    NOR2x1_ASAP7_75t_L
+    aoi21   AOI21x1_ASAP7_75t_L
+    oai21   OAI21x1_ASAP7_75t_L
+    mux2    AO22x1_ASAP7_75t_L
+    dff     DFFHQNx1_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
+# Grid over the logic regions
+# ----------------------------------------------------------------------------
+
+# Region bounds from the floorplan (um from the die origin); the macro rows,
+# the tile column and their halos hold no group.
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set west_x1  [expr {$core_x0 + 42.0}]
+set band_y0  [expr {$core_y0 + 44.0}]
+set band_y1  [expr {$core_y1 - 44.0}]
+set band_x1  [expr {$core_x0 + 146.6}]
+set east_x0  [expr {$core_x1 - 10.0}]
+
+# {name x y clock}: two columns of five in the west region, five columns of
+# two in the centre band, three in the east strip, and one in the AHB corner
+# on hclk.
+set sites {}
+set index 0
+foreach column {0.25 0.75} {
+    foreach row {0.1 0.3 0.5 0.7 0.9} {
+        set x [expr {$core_x0 + $column * ($west_x1 - $core_x0)}]
+        set y [expr {$core_y0 + $row * ($core_y1 - $core_y0)}]
+        lappend sites [list [format west%02d $index] $x $y core_clk]
+        incr index
+    }
+}
+set index 0
+foreach column {0.1 0.3 0.5 0.7 0.9} {
+    foreach row {0.3 0.7} {
+        set x [expr {$west_x1 + $column * ($band_x1 - $west_x1)}]
+        set y [expr {$band_y0 + $row * ($band_y1 - $band_y0)}]
+        lappend sites [list [format centre%02d $index] $x $y core_clk]
+        incr index
+    }
+}
+set index 0
+foreach row {0.15 0.5 0.85} {
+    set x [expr {($east_x0 + $core_x1) / 2.0}]
+    set y [expr {$core_y0 + $row * ($core_y1 - $core_y0)}]
+    lappend sites [list [format east%02d $index] $x $y core_clk]
+    incr index
+}
+
+# The AHB group sits at the centre of the hclk registers.
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || ![llength [$clock_net getBTerms]]} {
+        continue
+    }
+    if {[[lindex [$clock_net getBTerms] 0] getName] ne "hclk"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    incr count
+}
+if {!$count} {
+    error "no hclk register found for the AHB spare group"
+}
+lappend sites [list ahb00 [expr {$sum_x / $count}] [expr {$sum_y / $count}] hclk]
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# Inputs hang on the group's tie cell and outputs stay open. The gates are
+# dont_touch so that repair keeps them; the flop is left free, since the tree
+# builder stops on a dont_touch sink, and its clock pin is on the region's
+# clock so that a register taken into use needs no clock wiring.
+set spare_cells 0
+foreach site $sites {
+    lassign $site group x y clock
+    set tie_net [odb::dbNet_create $block spare_${group}_lo]
+    set column 0
+    foreach {kind master_name} $group_cells {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "no master $master_name"
+        }
+        set inst [odb::dbInst_create $block $master spare_${group}_$kind]
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin ne "CLK"} {
+                $iterm connect $tie_net
+            }
+        }
+        if {$kind eq "tielo"} {
+            [$inst findITerm L] connect $tie_net
+        }
+        if {$kind eq "dff"} {
+            [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+        }
+
+        # Side by side on the grid point; the legalization after repair settles
+        # them among the placed cells.
+        set width [$master getWidth]
+        $inst setLocation [expr {round($x * $dbu) + $column}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set column [expr {$column + $width}]
+        if {$kind ne "dff"} {
+            $inst setDoNotTouch 1
+        }
+        incr spare_cells
+    }
+    $tie_net setDoNotTouch 1
+}
+global_connect
+puts "spares: [llength $sites] groups, $spare_cells cells"
+
+save_stage 5_spares
