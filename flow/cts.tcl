@@ -225,6 +225,28 @@ dict for {top members} $groups {
 }
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock input buffers
+# ----------------------------------------------------------------------------
+
+# The clock ports carry the SDC's BUFx2 drive, which cannot move the wire to
+# the roots of the trees within the clock-path transition limit (180 ps at
+# SS on core_clk). A strong buffer at each clock pin takes that wire; it
+# delays the register trees and the SRAM branch alike.
+foreach port {core_clk hclk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name ${port}_input -net_name ${port}_input
+}
+
+# The SRAM branch starts at the root of the trees, about 140 um from the
+# core_clk pin; a wire that long needs a repeater to keep its edge within
+# the limit.
+repair_clock_nets -max_wire_length 70
+estimate_parasitics -placement
+
 set report [open $report_dir/sram_branch.rpt w]
 puts $report [format "registers_ps  slow %.1f  fast %.1f" [register_arrival slow] [register_arrival fast]]
 puts $report [format "%-40s %-28s %9s %9s %9s" sram tap "ss_ps" "ff_ps" "ff_over_ss"]
@@ -245,6 +267,13 @@ read_sdc constraints/sod_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 7_cts_before_repair
+
+# Electrical repair to the SDC's transition limits, test nets included
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_test_nets 7_cts before
+repair_design -slew_margin 10 -cap_margin 10
+report_test_nets 7_cts after
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5

@@ -5,14 +5,15 @@
 # Included after tools/flow.mk, which sets BUILD and the layout stages.
 
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
-        check-utilization check-vt-share check-clocks check-layout \
-        test-check-utilization test-check-vt-share test-check-clocks test-layout-checks signoff \
-        bump-sources
+        check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
+        test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
+        test-check-spares test-layout-checks signoff bump-sources
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
 FINAL_DEF  = $(BUILD)/final/sod_top.def
 FINAL_GDS  = $(BUILD)/final/sod_top.gds
+FINAL_SPEF = $(BUILD)/final/sod_top.spef
 BAD_LAYOUT = python3 tests/layout/bad_layout.py
 
 # ----------------------------------------------------------------------------
@@ -77,9 +78,7 @@ bump-sources: $(FINAL_DEF)
 # Checks of the routed layout
 # ----------------------------------------------------------------------------
 
-# The clock-pin slew check is left out: the SDC sets no
-# set_max_transition -clock_path, so no limit binds the clock tree.
-check-layout: check-utilization check-vt-share check-clocks
+check-layout: check-utilization check-vt-share check-clocks check-clock-slew check-spares
 
 check-utilization: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(OPENROAD) scripts/check_utilization.tcl > $(BUILD)/check_utilization.log 2>&1; \
@@ -93,8 +92,31 @@ check-clocks: $(FINAL_DEF)
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_REPORT=$(BUILD)/reports/clocks.rpt $(OPENROAD) scripts/clock_report.tcl \
 	    > $(BUILD)/check_clocks.log 2>&1; status=$$?; cat $(BUILD)/reports/clocks.rpt; exit $$status
 
+# Slew at every clock-tree pin against the SDC's -clock_path limit, in each
+# mode at each corner, one session each, six side by side.
+CLOCK_SLEW_RUNS = func-SS func-TT func-FF shift-SS shift-TT shift-FF
+
+check-clock-slew: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/clock_slew
+	@status=0; pids=""; \
+	for run in $(CLOCK_SLEW_RUNS); do \
+	    SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(FINAL_SPEF) SLEW_MODE=$${run%-*} SLEW_CORNER=$${run#*-} \
+	        $(OPENROAD) scripts/clock_slew.tcl > $(BUILD)/clock_slew/$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E "^(clock_slew|FAIL) " $(addprefix $(BUILD)/clock_slew/,$(addsuffix .log,$(CLOCK_SLEW_RUNS))); \
+	runs=$$(cat $(addprefix $(BUILD)/clock_slew/,$(addsuffix .log,$(CLOCK_SLEW_RUNS))) | grep -c "^clock_slew "); \
+	if [ "$$runs" -ne 6 ]; then echo "FAIL only $$runs of 6 clock slew sessions reported"; status=1; fi; \
+	exit $$status
+
+# Every spare group complete, tied and placed; the list is for the ECO team.
+check-spares: $(FINAL_DEF)
+	SPARES_DEF=$(FINAL_DEF) SPARES_LIST=$(BUILD)/reports/spares.rpt $(OPENROAD) scripts/list_spares.tcl \
+	    > $(BUILD)/check_spares.log 2>&1; status=$$?; grep -E "^(spares|FAIL) " $(BUILD)/check_spares.log; exit $$status
+
 # Each check must refuse a copy of the layout with one fault in it.
-test-layout-checks: test-check-utilization test-check-vt-share test-check-clocks
+test-layout-checks: test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
+                    test-check-spares
 
 define expect_failure
 	@mkdir -p $(BUILD)/tests
@@ -115,6 +137,23 @@ test-check-vt-share: $(FINAL_DEF)
 
 test-check-clocks: $(FINAL_DEF)
 	$(call expect_failure,early-port-register,CLOCK_DEF,scripts/clock_report.tcl,port registers spread)
+
+test-check-spares: $(FINAL_DEF)
+	$(call expect_failure,missing-spare,SPARES_DEF,scripts/list_spares.tcl,has no nand2)
+
+# A clock-path limit of 10 ps, which no tree meets, must fail at SS.
+test-check-clock-slew: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/tests
+	sed 's/-clock_path [0-9.]*/-clock_path 10/' constraints/sod_common.sdc > $(BUILD)/tests/tight_clock_slew.sdc
+	@if SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(FINAL_SPEF) SLEW_MODE=func SLEW_CORNER=SS \
+	        SLEW_LIMITS=$(BUILD)/tests/tight_clock_slew.sdc $(OPENROAD) scripts/clock_slew.tcl \
+	        > $(BUILD)/tests/tight_clock_slew.log 2>&1; then \
+	    echo "FAIL: clock_slew.tcl accepted a 10 ps limit"; exit 1; \
+	fi
+	@grep -q "over the -clock_path limit of 10.0 ps" $(BUILD)/tests/tight_clock_slew.log \
+	    || { echo "FAIL: clock_slew.tcl did not name a pin over 10 ps"; exit 1; }
+	@grep -m3 "^FAIL " $(BUILD)/tests/tight_clock_slew.log
+	@echo "PASS: clock_slew.tcl refused a 10 ps limit"
 
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI

@@ -30,11 +30,12 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 
-# Slew and capacitance with the test ports free. Held constant by the case
-# analysis, the scan_en tree goes unrepaired, and one inverter was left
-# driving 13 SE pins at 0.36 ns against the 0.32 ns limit at SS.
+# Slew and capacitance with the test ports free, as at placement and after
+# the tree, since the case analysis would hide the scan_en tree's slew.
 unset_case_analysis [get_ports {scan_en test_mode}]
+report_test_nets 8_route before
 repair_design -slew_margin 15 -cap_margin 15
+report_test_nets 8_route after
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion_incremental.rpt

@@ -130,3 +130,90 @@ proc report_stage {name {parasitics placement}} {
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 > $report_dir/$name.paths.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Test nets
+# ----------------------------------------------------------------------------
+
+# Nets of the scan_en and test_mode buffer trees, from the ports through
+# buffers and inverters
+proc test_nets {} {
+    set block [ord::get_db_block]
+    set found {}
+    set pending {}
+    foreach port {scan_en test_mode} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+            continue
+        }
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Net of a reported pin, or "" for a port
+proc pin_net {pin} {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+        return ""
+    }
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "reported pin $pin names no instance"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Slew, capacitance and fanout misses on the test nets and in the whole
+# design, one line a call; the step "before" starts the stage's report. The caller frees the test ports from the case
+# analysis first, else the timer gives their nets no slew.
+proc report_test_nets {stage step} {
+    global report_dir
+    set nets [test_nets]
+    set figures {}
+    foreach kind {max_slew max_capacitance max_fanout} {
+        sta::redirect_string_begin
+        report_check_types -$kind -violators -no_line_splits
+        set text [sta::redirect_string_end]
+        set test 0
+        set all 0
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+                continue
+            }
+            incr all
+            if {[dict exists $nets [pin_net $pin]]} {
+                incr test
+            }
+        }
+        lappend figures $test $all
+    }
+    set file $report_dir/test_nets_$stage.rpt
+    if {$step eq "before"} {
+        set channel [open $file w]
+        puts $channel [format "%-14s %-7s %5s %10s %9s %9s %8s %10s %9s" stage step nets \
+            test_slew all_slew test_cap all_cap test_fan all_fanout]
+    } else {
+        set channel [open $file a]
+    }
+    lassign $figures test_slew all_slew test_cap all_cap test_fanout all_fanout
+    puts $channel [format "%-14s %-7s %5d %10d %9d %9d %8d %10d %9d" $stage $step [dict size $nets] \
+        $test_slew $all_slew $test_cap $all_cap $test_fanout $all_fanout]
+    close $channel
+}
