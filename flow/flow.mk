@@ -165,7 +165,7 @@ test-check-clock-slew: $(FINAL_DEF)
 # the target.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/sod; echo $$? > $(BUILD)/signoff.status
 	status=$$(cat $(BUILD)/signoff.status); \
 	for check in check-floorplan check-layout scan-sim reset-xcheck; do \
