@@ -41,6 +41,19 @@ says    = "port registers spread"
 needs   = ["build/kit/lib/*"]
 release = true
 
+[[fault]]
+patch   = "tests/faults/clock_path_limit_10ps.patch"
+command = "make check-clock-slew BUILD=$build -o $build/final/sod_top.def"
+says    = "over the -clock_path limit of 10.0 ps"
+needs   = ["$build/final/sod_top.spef", "build/kit/lib/*"]
+release = true
+
+[[fault]]
+name    = "spare_input_floating"
+build   = "sed -i '0,/_nand2 B )/s/ ( spare_[a-z0-9]*_nand2 B )//' $build/final/sod_top.def"
+command = "make check-spares BUILD=$build -o $build/final/sod_top.def"
+says    = "/B is on -, not spare_"
+
 # ----------------------------------------------------------------------------
 # Scan shift and reset
 # ----------------------------------------------------------------------------
