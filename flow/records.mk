@@ -1,0 +1,92 @@
+# ============================================================================
+# records.mk               Worst paths and risk figures of the final layout
+# ============================================================================
+
+# Included after tools/flow.mk, which sets BUILD and FLOW_CPUS.
+
+.PHONY: closure-record closure-reports test-closure-record test-path-record
+
+RECORD_DIR     ?= $(BUILD)/records
+RECORD_COMMIT  ?= $(shell git rev-parse --short HEAD)
+RECORD_CPUS    ?= $(FLOW_CPUS)
+RECORD_JOBS    ?= 2
+RECORD_THREADS ?= 2
+RECORD_LAYOUT   = $(BUILD)/final/sod_top.def
+RECORD_SPEF     = $(RECORD_DIR)/sod_top.spef
+RECORD_SESSION  = taskset -c $(RECORD_CPUS) env RECORD_SPEF=$(RECORD_SPEF) RECORD_THREADS=$(RECORD_THREADS) \
+                  openroad -no_init -exit
+
+PATH_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(RECORD_DIR)/paths_$(mode)_$(corner).rpt))
+RISK_REPORTS = $(RECORD_DIR)/risks_func_SS.rpt $(RECORD_DIR)/risks_func_FF.rpt
+RECORD_FILES = runs/worst_paths.rst doc/closure_record.rst
+
+record_mode   = $(word 1,$(subst _, ,$(1)))
+record_corner = $(word 2,$(subst _, ,$(1)))
+
+# ----------------------------------------------------------------------------
+# Records
+# ----------------------------------------------------------------------------
+
+# The layout is taken as it stands and every session runs again. The
+# records do not depend on the layout rules, which would rebuild it.
+closure-record:
+	@test -f $(RECORD_LAYOUT) || { echo "no final layout in $(BUILD)"; exit 1; }
+	rm -rf $(RECORD_DIR)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(RECORD_JOBS) closure-reports
+	python3 scripts/closure_record.py --reports $(RECORD_DIR) --commit $(RECORD_COMMIT) \
+	    --worst-paths runs/worst_paths.rst --closure-record doc/closure_record.rst
+
+closure-reports: $(PATH_REPORTS) $(RISK_REPORTS)
+
+$(RECORD_SPEF):
+	@mkdir -p $(RECORD_DIR)
+	EXTRACT_DEF=$(RECORD_LAYOUT) EXTRACT_SPEF=$@ taskset -c $(RECORD_CPUS) openroad -no_init -exit flow/extract.tcl \
+	    > $(RECORD_DIR)/extract.log 2>&1 || { tail -20 $(RECORD_DIR)/extract.log; exit 1; }
+
+$(RECORD_DIR)/paths_%.rpt: $(RECORD_SPEF)
+	RECORD_DEF=$(RECORD_LAYOUT) RECORD_MODE=$(call record_mode,$*) RECORD_CORNER=$(call record_corner,$*) \
+	    RECORD_REPORT=$@ $(RECORD_SESSION) scripts/path_record.tcl > $(RECORD_DIR)/paths_$*.log 2>&1 \
+	    || { rm -f $@; grep -E "^(path_record|Error)|no path found" $(RECORD_DIR)/paths_$*.log; exit 1; }
+	@grep "^path_record:" $(RECORD_DIR)/paths_$*.log
+
+$(RECORD_DIR)/risks_%.rpt: $(RECORD_SPEF)
+	RECORD_DEF=$(RECORD_LAYOUT) RECORD_MODE=$(call record_mode,$*) RECORD_CORNER=$(call record_corner,$*) \
+	    RECORD_REPORT=$@ $(RECORD_SESSION) scripts/risk_record.tcl > $(RECORD_DIR)/risks_$*.log 2>&1 \
+	    || { rm -f $@; grep -E "^(risk_record|Error)" $(RECORD_DIR)/risks_$*.log; exit 1; }
+	@grep "^risk_record:" $(RECORD_DIR)/risks_$*.log
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+
+# The generator must refuse a set of reports with one group taken out.
+test-closure-record:
+	@test -f $(RECORD_DIR)/paths_func_SS.rpt || { echo "no reports in $(RECORD_DIR); run make closure-record"; exit 1; }
+	@rm -rf $(RECORD_DIR)/tests && mkdir -p $(RECORD_DIR)/tests
+	cp $(PATH_REPORTS) $(RISK_REPORTS) $(RECORD_DIR)/tests/
+	sed -i -e '/^setup  *sram\.read /d' $(RECORD_DIR)/tests/paths_func_SS.rpt
+	@if python3 scripts/closure_record.py --reports $(RECORD_DIR)/tests --commit $(RECORD_COMMIT) \
+	        --worst-paths $(RECORD_DIR)/tests/worst_paths.rst --closure-record $(RECORD_DIR)/tests/closure_record.rst \
+	        > $(RECORD_DIR)/tests/missing_group.log 2>&1; then \
+	    echo "FAIL: closure_record.py accepted reports without the sram.read group"; exit 1; \
+	fi
+	@grep -q "no setup row for group sram.read" $(RECORD_DIR)/tests/missing_group.log \
+	    || { echo "FAIL: the missing group was not named"; cat $(RECORD_DIR)/tests/missing_group.log; exit 1; }
+	@cat $(RECORD_DIR)/tests/missing_group.log
+	@echo "PASS: closure_record.py refused reports without the sram.read group"
+
+# A layout whose SRAM clock pins are left open has no SRAM path, and the
+# path record must name both SRAM groups and fail.
+test-path-record: $(RECORD_SPEF)
+	@mkdir -p $(RECORD_DIR)/tests
+	sed -e 's/ ( [^ ]*\.u_macro clk )//g' $(RECORD_LAYOUT) > $(RECORD_DIR)/tests/open_sram_clock.def
+	@if RECORD_DEF=$(RECORD_DIR)/tests/open_sram_clock.def RECORD_MODE=func RECORD_CORNER=SS \
+	        RECORD_REPORT=$(RECORD_DIR)/tests/open_sram_clock.rpt $(RECORD_SESSION) scripts/path_record.tcl \
+	        > $(RECORD_DIR)/tests/open_sram_clock.log 2>&1; then \
+	    echo "FAIL: path_record.tcl accepted a layout without SRAM clocks"; exit 1; \
+	fi
+	@grep -q "sram.read .*no path found" $(RECORD_DIR)/tests/open_sram_clock.log \
+	    && grep -q "sram.write .*no path found" $(RECORD_DIR)/tests/open_sram_clock.log \
+	    || { echo "FAIL: the empty SRAM groups were not named"; tail -20 $(RECORD_DIR)/tests/open_sram_clock.log; exit 1; }
+	@grep -E "no path found|^path_record:" $(RECORD_DIR)/tests/open_sram_clock.log
+	@echo "PASS: path_record.tcl refused a layout without SRAM clocks"
