@@ -10,6 +10,7 @@ SIGNOFF_OUT    = build/signoff
 include tools/flow.mk
 include tools/views.mk
 include flow/flow.mk
+include flow/records.mk
 include tools/sim.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function
