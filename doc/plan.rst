@@ -623,6 +623,35 @@ AHB-Lite, hclk and hresetn on the north edge; core_clk, core_rst_n and the
 test ports on the south edge. The state ports leave about 300 ps from pin to
 first flop over 256 bits on one edge, so the west region holds no macro.
 
+11.5 Spare cells
+----------------
+
+Spare cells allow a later functional fix to be made in the metal layers
+alone. They are placed after global placement in 24 groups on a regular grid
+over the logic regions, as the following table shows.
+
+=====================  ======  ===============================================
+Region                 Groups  Grid
+=====================  ======  ===============================================
+West region            10      two columns of five
+Centre band            10      five columns of two
+East strip             3       one column
+AHB corner             1       at the centre of the hclk registers
+=====================  ======  ===============================================
+
+Each group contains one TIELOx1, two INVx2, two BUFx2, NAND2x1, NOR2x1,
+AOI21x1, OAI21x1, AO22x1 and DFFHQNx1, 264 cells in all (about 1% of the
+placed cells). The kit has no mux cell, so AO22x1 with one of the group's
+inverters on its select serves as the 2-input mux. Every input is tied to
+the group's tie cell and every output is left open. The flop is in no chain
+and its clock pin is on the region's clock (hclk in the AHB corner), so that
+a flop taken into use needs no clock wiring. Instances are named
+spare_GROUP_KIND (for example spare_centre03_nand2) and the gates and tie
+nets are dont_touch, so that repair, legalization and fill keep them. The
+flop is not dont_touch, because the clock tree builder stops on a
+dont_touch sink. `make check-spares` lists each spare with its cell and
+location for ECO work.
+
 12. Clocking
 ============
 
@@ -642,6 +671,14 @@ corner, where the offset is about half its SS value. This adds margin to the
 read path and covers the macros' 50 ps input hold, and the rest of the hold
 is fixed by buffers. A tap of the register tree near each SRAM was tried
 first, but the tree has no early net near the east banks.
+
+The SDC of each mode limits transitions to 200 ps on data paths and 60 ps
+on the clock trees (set_max_transition and its -clock_path form), binding
+at SS. The tree builder aims at the clock limit and every repair builds to
+the data limit. The clock ports carry the BUFx2 drive of the port budgets,
+which cannot drive the wire to the tree roots within 60 ps, so each clock
+pin has a BUFx12f input buffer beside it. A repeater is placed on the wire
+from the core_clk input buffer to the SRAM branch root in the centre band.
 
 13. Power
 =========
@@ -678,6 +715,11 @@ synthesis gave 22,023 cells with LT_MODES = 3 and 19,029 with 2, and the
 placed counts were 22,844 and 19,854. Both lie far below the 47,000 of the
 first estimate, and three modes lie nearest to it, so LT_MODES is 3. The
 mixture logic came out at about 10,000 cells against the estimate's 26,000.
+
+The planned size is therefore 25,500 placed cells, the count of the routed
+freeze netlist (25,488 in the sign-off run of commit a0d934a), and the cell
+ceiling is twice that, 51,000. No logic was added or cut to move the count
+toward the first estimate of 47,000.
 
 16. RTL freeze
 ==============
