@@ -112,7 +112,7 @@ check-clock-slew: $(FINAL_DEF)
 # Every spare group complete, tied and placed; the list is for the ECO team.
 check-spares: $(FINAL_DEF)
 	SPARES_DEF=$(FINAL_DEF) SPARES_LIST=$(BUILD)/reports/spares.rpt $(OPENROAD) scripts/list_spares.tcl \
-	    > $(BUILD)/check_spares.log 2>&1; status=$$?; grep -E "^(spares|FAIL) " $(BUILD)/check_spares.log; exit $$status
+	    > $(BUILD)/check_spares.log 2>&1; status=$$?; grep -E "^(spares:|FAIL) " $(BUILD)/check_spares.log; exit $$status
 
 # Each check must refuse a copy of the layout with one fault in it.
 test-layout-checks: test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
