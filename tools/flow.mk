@@ -145,7 +145,7 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts.md5
 	@cat $(BUILD)/reports/sram_branch.rpt $(BUILD)/reports/7_cts.rpt $(BUILD)/reports/7_cts.summary.rpt
 
 $(STAMPS)/cts.md5: $(BUILD)/6_place.odb FORCE
-	$(call content_stamp,$(BUILD)/6_place.odb flow/cts.tcl $(HOOKS) $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/6_place.odb flow/cts.tcl flow/scan_reorder.tcl $(HOOKS) $(LAYOUT_COMMON))
 
 $(BUILD)/7_shift.odb: $(STAMPS)/shift_hold.md5
 	$(LAYPNR) flow/shift_hold.tcl > $(BUILD)/7_shift.log 2>&1 || { tail -20 $(BUILD)/7_shift.log; exit 1; }
