@@ -21,26 +21,16 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins off the register net
 # ----------------------------------------------------------------------------
 
-# The SRAM clock pins leave the register net before the tree is built and
-# get a branch of their own from the root. The tree builder balances that
-# branch with the registers, and it is moved to an earlier tap below.
-set sram_net [odb::dbNet_create $block sram_clk]
-$sram_net setSigType CLOCK
-set root_net [[$block findBTerm core_clk] getNet]
-set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] sram_clk_root]
-[$sram_root findITerm A] connect $root_net
-[$sram_root findITerm Y] connect $sram_net
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-$sram_root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
-$sram_root setPlacementStatus PLACED
+# The SRAM clock pins leave the register net before the tree is built, so
+# that the builder neither clocks nor balances them; their branch is built
+# by hand below.
+set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set clock_pin [$inst findITerm clk]
-        $clock_pin disconnect
-        $clock_pin connect $sram_net
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
     }
 }
-global_connect
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -52,6 +42,11 @@ set cts_args [list -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40]
 run_hook pre_cts
 clock_tree_synthesis {*}$cts_args
+
+# Chains again along the tree, so that a flop's scan input comes from a flop
+# on its own or a sibling leaf; links across the tree took most hold buffers.
+source flow/scan_reorder.tcl
+reorder_scan_chains
 
 set ::clock_tree_built 1
 read_sdc constraints/sod_func.sdc
@@ -103,17 +98,157 @@ proc driver {net} {
     return ""
 }
 
-# The offset is sized at FF, where it is smallest, to the SRAM input hold
-# of 50 ps. The taps lie one buffer apart (about 30 ps), so the offset
-# reached differs from the target, and hold repair pads what is left.
-set target_offset 50.0
+# ----------------------------------------------------------------------------
+# Clock input buffers
+# ----------------------------------------------------------------------------
 
-set srams {}
+# The clock ports carry the SDC's BUFx2 drive, which cannot move the wire to
+# the roots of the trees within the clock-path transition limit (180 ps at
+# SS on core_clk). A strong buffer at each clock pin takes that wire.
+foreach port {core_clk hclk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name ${port}_input -net_name ${port}_input
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM branch
+# ----------------------------------------------------------------------------
+
+# A trunk buffer drives a buffer for each macro row and one for the tile
+# macro, and each of these a leaf in every pin channel of its row, beside
+# the clock pins (at the macros' north-west corners in R0, so at the top of
+# the north row). The builder's own branch for eleven sinks was four levels
+# deep and zigzagged across the die, which left the SRAMs no earlier than
+# the registers.
+proc pin_centre {iterms} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc place_buffer {name master net_in net_out location} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $net_in
+    [$inst findITerm Y] connect $net_out
+    lassign $location x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    return $inst
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc mean_place {places} {
+    set x 0.0
+    set y 0.0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0] / [llength $places]}]
+        set y [expr {$y + [lindex $place 1] / [llength $places]}]
+    }
+    return [list $x $y]
+}
+
+set trunk_net [clock_net sram_clk]
+set row_places {}
+foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
+    set pins {}
+    foreach sram $srams {
+        if {[string match $pattern [$sram getName]]} {
+            set iterm [$sram findITerm clk]
+            lappend pins [list {*}[pin_centre [list $iterm]] $iterm]
+        }
+    }
+    if {![llength $pins]} {
+        error "no SRAM matches $pattern"
+    }
+
+    # Pins that face one channel lie within a few um in x.
+    set channels {}
+    set channel {}
+    set last_x ""
+    foreach pin [lsort -real -index 0 $pins] {
+        if {$last_x ne "" && [lindex $pin 0] - $last_x > 8.0} {
+            lappend channels $channel
+            set channel {}
+        }
+        lappend channel $pin
+        set last_x [lindex $pin 0]
+    }
+    lappend channels $channel
+
+    set row_net [clock_net sram_clk_$row]
+    set leaf_places {}
+    set index 0
+    foreach channel $channels {
+        set leaf_net [clock_net sram_clk_${row}_$index]
+        set iterms [lmap pin $channel { lindex $pin 2 }]
+        foreach iterm $iterms {
+            $iterm connect $leaf_net
+        }
+        set place [pin_centre $iterms]
+        lappend leaf_places $place
+        place_buffer sram_clk_leaf_${row}_$index BUFx8_ASAP7_75t_L $row_net $leaf_net $place
+        incr index
+    }
+    set row_place [mean_place $leaf_places]
+    lappend row_places $row_place
+    place_buffer sram_clk_row_$row BUFx12f_ASAP7_75t_L $trunk_net $row_net $row_place
+}
+set leaf_places $row_places
+
+# The trunk sits at the centre of the leaves and first takes the register
+# tree's net whose driver lies nearest to it.
+set trunk_x 0.0
+set trunk_y 0.0
+foreach place $leaf_places {
+    set trunk_x [expr {$trunk_x + [lindex $place 0] / [llength $leaf_places]}]
+    set trunk_y [expr {$trunk_y + [lindex $place 1] / [llength $leaf_places]}]
+}
+set nearest ""
+set nearest_distance 1e9
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend srams $inst
+    if {![string match clkbuf_*_core_clk [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+    if {$distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
     }
 }
+if {$nearest eq ""} {
+    error "the core_clk tree has no buffer to tap"
+}
+set trunk [place_buffer sram_clk_trunk BUFx16f_ASAP7_75t_L [[$nearest findITerm Y] getNet] $trunk_net \
+    [list $trunk_x $trunk_y]]
+global_connect
+estimate_parasitics -placement
+
+# The offset is sized at FF, where it is smallest, to the SRAM input hold
+# of 50 ps. The trunk moves up the register tree from its first tap, one
+# buffer (about 15 ps at FF) a step, to the net that brings the mean FF offset
+# nearest that target; hold repair pads what is left.
+set target_offset 50.0
 
 proc mean_offset {srams corner} {
     set sum 0.0
@@ -123,127 +258,39 @@ proc mean_offset {srams corner} {
     return [expr {$sum / [llength $srams]}]
 }
 
-# Loads of a net, other than its driver
-proc loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend found $iterm
-        }
+set input [$trunk findITerm A]
+set chain {}
+set net [$input getNet]
+while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    lappend chain $net
+    set above [driver $net]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+        break
     }
-    return $found
+    set net [[$above findITerm A] getNet]
 }
 
-# Whether a buffer clocks SRAMs and nothing else
-proc sram_only {buffer} {
-    foreach iterm [loads [[$buffer findITerm Y] getNet]] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        if {![string match BUF* [[$inst getMaster] getName]] || ![sram_only $inst]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# The top of an SRAM branch is its first buffer that clocks SRAMs alone; the
-# builder may make more than one such branch. Below a top it may lay a chain
-# of single loads for delay, down to the branch point, the first buffer
-# that fans out.
-proc branch_top {sram} {
-    set top [driver [[$sram findITerm clk] getNet]]
-    while {1} {
-        set above [driver [[$top findITerm A] getNet]]
-        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]] || ![sram_only $above]} {
-            return $top
-        }
-        set top $above
-    }
-}
-
-set groups {}
-foreach sram $srams {
-    dict lappend groups [branch_top $sram] $sram
-}
-
-set taps {}
-dict for {top members} $groups {
-    set branch $top
-    while {[llength [loads [[$branch findITerm Y] getNet]]] == 1} {
-        set next [[lindex [loads [[$branch findITerm Y] getNet]] 0] getInst]
-        if {[[$next getMaster] isBlock]} {
-            break
-        }
-        set branch $next
-    }
-
-    # Candidate taps, from the branch point's own input up to the root net
-    set input [$branch findITerm A]
-    set chain {}
-    set net [$input getNet]
-    while {$net ne "NULL"} {
-        lappend chain $net
-        set above [driver $net]
-        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
-            break
-        }
-        set net [[$above findITerm A] getNet]
-    }
-
-    # The branch point goes on the tap that brings the mean FF offset of its
-    # SRAMs nearest the target; the buffers it skips are removed.
-    set tap [lindex $chain 0]
-    set gap [expr {abs([mean_offset $members fast] - $target_offset)}]
-    foreach net [lrange $chain 1 end] {
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set new_gap [expr {abs([mean_offset $members fast] - $target_offset)}]
-        if {$new_gap < $gap} {
-            set gap $new_gap
-            set tap $net
-        }
-    }
+set tap [lindex $chain 0]
+set gap [expr {abs([mean_offset $srams fast] - $target_offset)}]
+foreach net [lrange $chain 1 end] {
     $input disconnect
-    $input connect $tap
+    $input connect $net
     estimate_parasitics -placement
-    foreach net $chain {
-        if {$net eq $tap} {
-            break
-        }
-        if {![llength [loads $net]]} {
-            set skipped [driver $net]
-            odb::dbInst_destroy $skipped
-            odb::dbNet_destroy $net
-        }
-    }
-    foreach sram $members {
-        dict set taps $sram [$tap getName]
+    set new_gap [expr {abs([mean_offset $srams fast] - $target_offset)}]
+    if {$new_gap < $gap} {
+        set gap $new_gap
+        set tap $net
     }
 }
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Clock input buffers
-# ----------------------------------------------------------------------------
-
-# The clock ports carry the SDC's BUFx2 drive, which cannot move the wire to
-# the roots of the trees within the clock-path transition limit (180 ps at
-# SS on core_clk). A strong buffer at each clock pin takes that wire; it
-# delays the register trees and the SRAM branch alike.
-foreach port {core_clk hclk} {
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
-        -location [list $x $y] -buffer_name ${port}_input -net_name ${port}_input
+$input disconnect
+$input connect $tap
+set taps {}
+foreach sram $srams {
+    dict set taps $sram [$tap getName]
 }
 
-# The SRAM branch starts at the root of the trees, about 140 um from the
-# core_clk pin; a wire that long needs a repeater to keep its edge within
-# the limit.
+# The wire from the tap to the trunk can be long; a repeater keeps its edge
+# within the limit.
 repair_clock_nets -max_wire_length 70
 estimate_parasitics -placement
 
@@ -276,7 +323,13 @@ report_test_nets 7_cts after
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 repair_timing -setup -setup_margin 5
+
+# Hold repair may use the kit's delay cells, which give one cell the delay
+# of a string of buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -28,7 +28,10 @@ set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt
 # Repair on global routes, then the wires of moved cells again.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 
 # Slew and capacitance with the test ports free, as at placement and after
 # the tree, since the case analysis would hide the scan_en tree's slew.

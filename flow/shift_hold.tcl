@@ -15,7 +15,10 @@ estimate_parasitics -placement
 # this session leaves them out and pads the port paths alone. Sign-off read
 # these paths up to 15 ps worse than the placement estimate, hence the margin.
 set_false_path -hold -from [all_registers -clock_pins]
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 20
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 
