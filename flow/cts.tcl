@@ -119,8 +119,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # A trunk buffer drives a buffer for each macro row and one for the tile
-# macro, and each of these a leaf in every pin channel of its row, beside
-# the clock pins (at the macros' north-west corners in R0, so at the top of
+# macro, and each of these a leaf for every macro of its row, beside its
+# clock pin (at the macros' north-west corners in R0, so at the top of
 # the north row). The builder's own branch for eleven sinks was four levels
 # deep and zigzagged across the die, which left the SRAMs no earlier than
 # the registers.
@@ -149,6 +149,80 @@ proc place_buffer {name master net_in net_out location} {
     return $inst
 }
 
+# A locked spot for a leaf near a pin: on a row within 2 um of the pin's
+# height, in the free stretch nearest the pin between the macros' placement blockages.
+# The pin channels are about 1 um wide and full of bank-select cells, so the
+# legalizer would move an unlocked leaf tens of um away; a locked one makes
+# the channel's cells give way instead.
+proc locked_spot {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set width [[$inst getMaster] getWidth]
+    set target_x [expr {round($x * $dbu)}]
+    set target_y [expr {round($y * $dbu)}]
+    set best ""
+    set best_distance 1e12
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_distance [expr {$target_y < [$box yMin] ? [$box yMin] - $target_y : \
+            ($target_y >= [$box yMax] ? $target_y - [$box yMax] : 0)}]
+        if {$row_distance > 2 * $dbu} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set free [list [list [$box xMin] [$box xMax]]]
+        set obstacles [lmap blockage [$block getBlockages] { $blockage getBBox }]
+        foreach other [$block getInsts] {
+            if {[$other getPlacementStatus] in {FIRM LOCKED COVER} || [$other isFixed]} {
+                lappend obstacles [$other getBBox]
+            }
+        }
+        foreach area $obstacles {
+            if {[$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} {
+                continue
+            }
+            set next {}
+            foreach span $free {
+                lassign $span low high
+                if {[$area xMax] <= $low || [$area xMin] >= $high} {
+                    lappend next $span
+                    continue
+                }
+                if {[$area xMin] > $low} {
+                    lappend next [list $low [$area xMin]]
+                }
+                if {[$area xMax] < $high} {
+                    lappend next [list [$area xMax] $high]
+                }
+            }
+            set free $next
+        }
+        foreach span $free {
+            lassign $span low high
+            set origin [$box xMin]
+            set left [expr {$origin + int(ceil(($low - $origin) / double($site))) * $site}]
+            set right [expr {$origin + int(floor(($high - $width - $origin) / double($site))) * $site}]
+            if {$right < $left} {
+                continue
+            }
+            set place [expr {$origin + round(($target_x - $width / 2 - $origin) / double($site)) * $site}]
+            set place [expr {min(max($place, $left), $right)}]
+            set distance [expr {abs($place + $width / 2 - $target_x) + $row_distance}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $place [$box yMin] [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no free spot for [$inst getName] near $x $y"
+    }
+    lassign $best place_x place_y orient
+    $inst setOrient $orient
+    $inst setLocation $place_x $place_y
+    $inst setPlacementStatus LOCKED
+}
+
 proc clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
@@ -165,6 +239,9 @@ proc mean_place {places} {
     return [list $x $y]
 }
 
+# Centre band between the macro rows' blockages, from the floorplan
+set band_low  [expr {2.16 + 44.0 + 0.5}]
+set band_high [expr {2.16 + 125.28 - 44.0 - 0.5}]
 set trunk_net [clock_net sram_clk]
 set row_places {}
 foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
@@ -179,37 +256,26 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
         error "no SRAM matches $pattern"
     }
 
-    # Pins that face one channel lie within a few um in x.
-    set channels {}
-    set channel {}
-    set last_x ""
-    foreach pin [lsort -real -index 0 $pins] {
-        if {$last_x ne "" && [lindex $pin 0] - $last_x > 8.0} {
-            lappend channels $channel
-            set channel {}
-        }
-        lappend channel $pin
-        set last_x [lindex $pin 0]
-    }
-    lappend channels $channel
-
+    # One leaf a macro, locked beside its clock pin; a macro's clock pin
+    # takes 25 fF.
     set row_net [clock_net sram_clk_$row]
     set leaf_places {}
-    set index 0
-    foreach channel $channels {
-        set leaf_net [clock_net sram_clk_${row}_$index]
-        set iterms [lmap pin $channel { lindex $pin 2 }]
-        foreach iterm $iterms {
-            $iterm connect $leaf_net
-        }
-        set place [pin_centre $iterms]
-        lappend leaf_places $place
-        place_buffer sram_clk_leaf_${row}_$index BUFx8_ASAP7_75t_L $row_net $leaf_net $place
-        incr index
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin x y iterm
+        set sram [[$iterm getInst] getName]
+        set name [string map {. _} [lindex [split $sram .] end-1]]
+        set leaf_net [clock_net sram_clk_$name]
+        $iterm connect $leaf_net
+        lappend leaf_places [list $x $y]
+        set leaf [place_buffer sram_clk_leaf_$name BUFx8_ASAP7_75t_L $row_net $leaf_net [list $x $y]]
+        locked_spot $leaf $x $y
     }
-    set row_place [mean_place $leaf_places]
+
+    # The row buffer stands in the centre band, level with its leaves.
+    lassign [mean_place $leaf_places] row_x row_y
+    set row_place [list $row_x [expr {min(max($row_y, $band_low), $band_high)}]]
     lappend row_places $row_place
-    place_buffer sram_clk_row_$row BUFx12f_ASAP7_75t_L $trunk_net $row_net $row_place
+    place_buffer sram_clk_row_$row BUFx16f_ASAP7_75t_L $trunk_net $row_net $row_place
 }
 set leaf_places $row_places
 

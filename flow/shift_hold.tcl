@@ -13,11 +13,12 @@ estimate_parasitics -placement
 
 # Register paths shift as they do in function, where they were repaired, so
 # this session leaves them out and pads the port paths alone. Sign-off read
-# these paths up to 15 ps worse than the placement estimate, hence the margin.
+# the scan-in paths up to 18 ps worse than the placement estimate once the
+# route stage had resized cells for function, hence the margin.
 set_false_path -hold -from [all_registers -clock_pins]
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 30
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
