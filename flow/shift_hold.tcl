@@ -9,17 +9,38 @@ open_stage 7_cts constraints/sod_shift.sdc
 # The functional constraints bound scan_in by a maximum delay alone, so its
 # hold into the first flop of each chain is repaired here, in its own mode.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* ICG* DHL* DLL*}
-estimate_parasitics -placement
+
+# The port paths run long wires from the pins to the chains' first flops,
+# which the placement estimate priced at three times their routed delay
+# (scan_in[4]: 35.6 ps against 11.7 ps extracted), so hold looked met by
+# 35 ps and was met by 3. Hold is repaired on global routes instead.
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 
 # Register paths shift as they do in function, where they were repaired, so
-# this session leaves them out and pads the port paths alone. Sign-off read
-# the scan-in paths up to 18 ps worse than the placement estimate once the
-# route stage had resized cells for function, hence the margin.
+# this session leaves them out and pads the port paths alone.
 set_false_path -hold -from [all_registers -clock_pins]
+set block [ord::get_db_block]
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 30
+repair_timing -hold -hold_margin 20
 set_dont_use $hold_cells
+
+# The route stage repairs in function, where the scan-in paths carry no hold
+# check and these buffers look like plain delay, so they are dont_touch from
+# here on.
+set kept 0
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "shift_hold: $kept new buffers kept dont_touch"
 detailed_placement
 check_placement -verbose
 
