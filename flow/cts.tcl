@@ -396,6 +396,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+
 detailed_placement
 check_placement -verbose
 

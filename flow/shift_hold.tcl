@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "shift_hold: $kept new buffers kept dont_touch"
+
+# The test nets on global routes, with the test ports free. The placement
+# estimate of the tree stage, which repaired them, read 12 scan_en pins
+# under the limit that global routes put at 217 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_test_nets 7_shift before
+repair_design -slew_margin 10 -cap_margin 10
+report_test_nets 7_shift after
+set_case_analysis 1 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
