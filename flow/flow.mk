@@ -159,14 +159,14 @@ test-check-clock-slew: $(FINAL_DEF)
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-# The level is built again from nothing: synthesis, every layout stage and
-# the GDS, on the kit as its content stamp gives it. The project's own
-# checks run even where the sign-off command fails, and any failure fails
-# the target.
+# The level is built again from nothing: synthesis, every layout stage, the
+# GDS and the hand-off views, on the kit as its content stamp gives it, and
+# judged with the release bars. The project's own checks run even where the
+# sign-off command fails, and any failure fails the target.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/sod; echo $$? > $(BUILD)/signoff.status
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/sod; echo $$? > $(BUILD)/signoff.status
 	status=$$(cat $(BUILD)/signoff.status); \
 	for check in check-floorplan check-layout scan-sim reset-xcheck; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
