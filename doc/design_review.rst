@@ -13,8 +13,9 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
 reading of the plan gave five more cases (R-1 to R-5), the changes that the
 first layouts forced on the plan were reviewed the same way (R-6 to R-8),
-and a review of the RTL against the specification found two more (R-9 and
-R-10). Each row below gives
+a review of the RTL against the specification found two more (R-9 and
+R-10), and the closure of the signed-off layout turned up R-11 to R-17.
+Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
 testbench (doc/verification.rst); run names are records in runs/.
@@ -108,4 +109,45 @@ R-9    Luma and state frame numbers    serious   exactly 128 apart counts the   
 R-10   STATUS read right after COMMIT  minor     a COMMIT in its data phase      test registers (STATUS in the
        shows bit 1 clear, so a                   reads as busy                   transfer after COMMIT)
        polling loop ends early
+=====  ==============================  ========  ==============================  ==============================
+
+4. Closure review
+=================
+
+The findings of the closure work on the layout of a0d934a, with the new
+transition limits and spare cells, are listed in the following table.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+R-11   The clock ports' BUFx2 drive    serious   a BUFx12f input buffer beside   clock-pin slew check at every
+       puts 174 to 183 ps on the tree            each clock pin, a repeater on   corner and mode
+       roots at SS, over the 60 ps               long clock wires                (runs/transition_limits)
+       clock-path limit
+R-12   The tree builder's SRAM branch  serious   SRAM branch built by hand:      hold count by cause, SRAM
+       is four levels deep and                   trunk, row buffers, a leaf      offsets after the tree
+       zigzags, so the SRAMs are                 locked beside each clock pin    (runs/hold_buffers)
+       clocked no earlier than the
+       registers (460 hold buffers
+       at SRAM inputs)
+R-13   Chains stitched by location     minor     chains restitched along the     hold count by cause; scan
+       bands cross between the gated             tree after it is built          shift simulation and chain
+       and free-running trees: 1,133                                             description of the routed
+       hold buffers on far SI links                                              layout
+R-14   The placement estimate prices   serious   shift-mode port hold repaired   sign-off slack, shift at FF
+       the scan-in wires at three                on global routes, its buffers   (+8.7 ps)
+       times their routed delay:                 dont_touch
+       shift hold looks met by 35 ps
+       and holds by 3
+R-15   A NOR2xp33 from synthesis       minor     every repair builds to the      sign-off electrical with the
+       drives two SRAM ce_in pins at             SDC's 200 ps data limit         SDC limits
+       363 ps at SS
+R-16   Timing repair under the case    minor     test nets checked and repaired  test net reports of each
+       analysis hides the scan_en                with the case analysis lifted   stage (runs/test_nets)
+       tree: 12 pins at 217 ps on                in every stage, the shift
+       global routes that placement              stage on global routes
+       read as met
+R-17   A synthesis run after an SDC    minor     the outline frozen with the     floorplan check in CI;
+       edit would move the outline               RTL is kept by default          die_area_um2 goal
+       derived from the netlist
 =====  ==============================  ========  ==============================  ==============================

@@ -241,18 +241,74 @@ description of the routed layout (6,293 flops in 16 chains, each whole and
 in its own domain) and the scan shift simulation of the routed netlist (16
 chains, 495 cycles, 0 mismatches).
 
-7. Figures of the next full build
-=================================
+7. Figures of the full build
+============================
 
-This section is reserved for the counts of the first full build with the
-scan order in the tree stage. No such build has been run yet.
+Both changes went into the tree stage, with three more that the first full
+build showed to be needed, in this order:
+
+* The clock ports got a BUFx12f input buffer each (the port's BUFx2 drive
+  left 174 to 183 ps on the tree roots at SS, over the new 60 ps clock-path
+  limit). This made the register trees 31 ps earlier at SS and left the
+  builder's SRAM branch, already at the root net, with FF offsets of -7.8
+  to +14 ps: the SRAM class rose to 460 in the trials above.
+* The SRAM branch is built by hand after the tree: a trunk on the earliest
+  clock net, a buffer for each macro row and the tile macro in the centre
+  band, and a BUFx8 leaf locked beside each macro's clock pin (in the north
+  row the pins lie at the top edge, in the 1 um pin channels). The
+  builder's own branch had been four levels deep and zigzagged across the
+  die. After the tree the SRAM class falls from 460 to 136, and the FF
+  offsets are 11 to 37 ps in place of the plan's 50 ps (north row -7 to
+  14 ps, because of its 44 um channel wires).
+* The shift stage repairs port hold on global routes. On the placement
+  estimate the scan-in wires read three times their routed delay, so
+  ``scan_in[4]`` looked met by 35 ps and held by 3.2 ps at sign-off. Its new
+  buffers are kept dont_touch through the route stage.
+
+The full build of the flow at commit d8bc64a (the layout of the closure sign-off,
+runs/closure_signoff) was counted with the same command on ``build/sod``. The count is
+given in the following table, beside a0d934a.
+
+=======  ============================  =======  =====  =====  =====  =====  =====  =====
+Class    Cause                         a0d934a  Final  place  tree   shift  route  um2
+=======  ============================  =======  =====  =====  =====  =====  =====  =====
+port     input port to register            601    211      2    166     31     12  19.27
+si_same  SI, driver on the same leaf        27      0      0      0      0      0   0.00
+si_near  SI, driver on a sibling leaf       16      0      0      0      0      0   0.00
+si_far   SI, driver on a far leaf        1,133      3      0      1      0      2   0.17
+sram     SRAM input                          6    399      2    136      0    261  23.47
+reg      register to register              334    276      0     45      3    228  16.10
+total                                    2,117    889      4    348     34    503  59.02
+=======  ============================  =======  =====  =====  =====  =====  =====  =====
+
+The hold buffers fall from 2,117 to 889 (8.3% to 3.5% of the cells) and
+from 175.6 to 59.0 um2. Sign-off on the two layouts gave the slacks in the
+following table.
+
+===========================  =======  =======
+Figure                       a0d934a  Final
+===========================  =======  =======
+setup, func SS (ps)            +27.9    +53.1
+hold, func FF (ps)              +7.2     +8.7
+hold, shift FF (ps)             +6.0     +8.7
+===========================  =======  =======
+
+The count stays above the plan's 800. Of the route stage's 503 buffers,
+about 440 come from the router stage's own padding of ends that already
+meet the 5 ps margin, which it does against coupling and variation. A
+trial with a margin just under zero at the route stage, which drops that
+padding, left 493 buffers in all but sign-off hold of +3.7 ps, below the
+4 to 6 ps that a flat analysis at the top can take off a block. It was left
+out, and the padding stays. The SRAM class is the largest left: a deeper
+offset needs the SRAMs earlier than the earliest clock net allows with
+this branch, or the registers later.
 
 8. Unchecked
 ============
 
-The trials ran the current tree, shift and route stages on the a0d934a
-placement, not a full build, and only sign-off's slack check was run on
-them. DRC, LVS, slew and the clock checks were not. The route stage's
+The trials of sections 3 to 5 ran the tree, shift and route stages on the
+a0d934a placement, not a full build, and only sign-off's slack check was run
+on them; the full build of section 7 went through the whole sign-off. DRC, LVS, slew and the clock checks were not. The route stage's
 padding of ends that already meet the margin (435 of the 515 route-stage
 buffers in the combined trial), the shift margin, the port buffer, the
 port-register skew and the SRAM branch were not tried. The SRAM figures
