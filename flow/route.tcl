@@ -28,9 +28,15 @@ set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt
 # Repair on global routes, then the wires of moved cells again.
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
+
+# Hold is repaired to zero here, not to a margin. With a 5 ps margin the
+# repair also padded every end within it, 503 buffers, for 2.1 ps of
+# sign-off hold at FF (+8.7 ps against +6.6 ps without them); the tree
+# stage's margin already keeps hold above what a flat analysis at the top
+# can take off a block.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.001
 set_dont_use $hold_cells
 
 # Slew and capacitance with the test ports free, as at placement and after
