@@ -663,22 +663,31 @@ within 30 ps. The pipeline stages run on a clock gated by the registered
 stall, and clock gates take scan_en as their test enable. The hclk tree
 serves the north-west corner.
 
-The SRAM clock pins are taken off the register net before the tree is built
-and get a branch of their own from the root. After the tree is built, each
-branch that clocks SRAMs alone is moved to an earlier tap, chosen so that
-the SRAMs are clocked about 50 ps before the mean register arrival at the FF
-corner, where the offset is about half its SS value. This adds margin to the
-read path and covers the macros' 50 ps input hold, and the rest of the hold
-is fixed by buffers. A tap of the register tree near each SRAM was tried
-first, but the tree has no early net near the east banks.
+The SRAM clock pins are taken off the register net before the tree is built,
+and their branch is built by hand once the register trees stand: a trunk
+buffer, a buffer for each macro row and one for the tile macro in the
+centre band, and a BUFx8 leaf beside each macro's clock pin (25 fF), locked
+in place so that the pin channels' cells make room for it. The trunk takes
+the register tree's net that brings the mean SRAM offset at FF nearest
+50 ps (SRAMs clocked before the mean register arrival), which covers the
+macros' 50 ps input hold and adds margin to the read path; hold repair
+fixes the rest. The tree builder's own branch was four levels deep and
+clocked the SRAMs no earlier than the registers. Even on the earliest net,
+behind the core_clk input buffer, the offsets at FF reach only -3 to 37 ps,
+the north row least because its clock pins lie at the top edge, 44 um up
+the pin channels.
+
+After the tree the scan chains are stitched again along it, each flop's
+scan input from a flop on its own or a sibling clock leaf, so that shift
+paths need no hold buffers across the tree.
 
 The SDC of each mode limits transitions to 200 ps on data paths and 60 ps
 on the clock trees (set_max_transition and its -clock_path form), binding
 at SS. The tree builder aims at the clock limit and every repair builds to
 the data limit. The clock ports carry the BUFx2 drive of the port budgets,
 which cannot drive the wire to the tree roots within 60 ps, so each clock
-pin has a BUFx12f input buffer beside it. A repeater is placed on the wire
-from the core_clk input buffer to the SRAM branch root in the centre band.
+pin has a BUFx12f input buffer beside it. Repeaters are placed on the wire
+from the core_clk input buffer to the SRAM trunk in the centre band.
 
 13. Power
 =========

@@ -244,8 +244,8 @@ chains, 495 cycles, 0 mismatches).
 7. Figures of the full build
 ============================
 
-Both changes went into the tree stage, with three more that the first full
-build showed to be needed, in this order:
+Both changes went into the tree stage, with four more that the full builds
+showed to be needed, in this order:
 
 * The clock ports got a BUFx12f input buffer each (the port's BUFx2 drive
   left 174 to 183 ps on the tree roots at SS, over the new 60 ps clock-path
@@ -258,50 +258,56 @@ build showed to be needed, in this order:
   row the pins lie at the top edge, in the 1 um pin channels). The
   builder's own branch had been four levels deep and zigzagged across the
   die. After the tree the SRAM class falls from 460 to 136, and the FF
-  offsets are 11 to 37 ps in place of the plan's 50 ps (north row -7 to
-  14 ps, because of its 44 um channel wires).
+  offsets on the final layout are -3 to 37 ps in place of the plan's 50 ps
+  (north row -3 to 15 ps, because of its 44 um channel wires).
 * The shift stage repairs port hold on global routes. On the placement
   estimate the scan-in wires read three times their routed delay, so
   ``scan_in[4]`` looked met by 35 ps and held by 3.2 ps at sign-off. Its new
   buffers are kept dont_touch through the route stage.
+* The route stage repairs hold to zero. With its 5 ps margin it had also
+  padded every end within the margin, 503 buffers on the build of commit
+  d8bc64a, against coupling and variation.
 
-The full build of the flow at commit d8bc64a (the layout of the closure sign-off,
-runs/closure_signoff) was counted with the same command on ``build/sod``. The count is
-given in the following table, beside a0d934a.
+The full builds of the flow at commit d8bc64a (route stage with a 5 ps hold
+margin, run ``record``) and at commit 06c2473 (hold repaired to zero at the
+route stage, runs ``try6`` and ``record2``) were counted with the same
+command on ``build/sod``. The counts are given in the following table,
+beside a0d934a.
 
-=======  ============================  =======  =====  =====  =====  =====  =====  =====
-Class    Cause                         a0d934a  Final  place  tree   shift  route  um2
-=======  ============================  =======  =====  =====  =====  =====  =====  =====
-port     input port to register            601    211      2    166     31     12  19.27
-si_same  SI, driver on the same leaf        27      0      0      0      0      0   0.00
-si_near  SI, driver on a sibling leaf       16      0      0      0      0      0   0.00
-si_far   SI, driver on a far leaf        1,133      3      0      1      0      2   0.17
-sram     SRAM input                          6    399      2    136      0    261  23.47
-reg      register to register              334    276      0     45      3    228  16.10
-total                                    2,117    889      4    348     34    503  59.02
-=======  ============================  =======  =====  =====  =====  =====  =====  =====
+=======  ============================  =======  =======  =====  =====  =====  =====  =====  =====
+Class    Cause                         a0d934a  d8bc64a  Final  place  tree   shift  route  um2
+=======  ============================  =======  =======  =====  =====  =====  =====  =====  =====
+port     input port to register            601      211    199      2    166     31      0  18.57
+si_same  SI, driver on the same leaf        27        0      0      0      0      0      0   0.00
+si_near  SI, driver on a sibling leaf       16        0      0      0      0      0      0   0.00
+si_far   SI, driver on a far leaf        1,133        3      1      0      1      0      0   0.06
+sram     SRAM input                          6      399    138      2    136      0      0   8.25
+reg      register to register              334      276     48      0     45      3      0   2.80
+total                                    2,117      889    386      4    348     34      0  29.68
+=======  ============================  =======  =======  =====  =====  =====  =====  =====  =====
 
-The hold buffers fall from 2,117 to 889 (8.3% to 3.5% of the cells) and
-from 175.6 to 59.0 um2. Sign-off on the two layouts gave the slacks in the
-following table.
+The stage columns and the area are those of the final build. The hold
+buffers fall from 2,117 to 386 (8.3% to 1.6% of the cells) and from 175.6
+to 29.7 um2, under the plan's budget of about 800. Sign-off on the three
+layouts gave the slacks in the following table.
 
-===========================  =======  =======
-Figure                       a0d934a  Final
-===========================  =======  =======
-setup, func SS (ps)            +27.9    +53.1
-hold, func FF (ps)              +7.2     +8.7
-hold, shift FF (ps)             +6.0     +8.7
-===========================  =======  =======
+===========================  =======  =======  =======
+Figure                       a0d934a  d8bc64a  Final
+===========================  =======  =======  =======
+hold buffers                   2,117      889      386
+setup, func SS (ps)            +27.9    +50.0    +48.9
+hold, func FF (ps)              +7.2     +8.7     +6.6
+hold, shift FF (ps)             +6.0     +8.7     +6.6
+===========================  =======  =======  =======
 
-The count stays above the plan's 800. Of the route stage's 503 buffers,
-about 440 come from the router stage's own padding of ends that already
-meet the 5 ps margin, which it does against coupling and variation. A
-trial with a margin just under zero at the route stage, which drops that
-padding, left 493 buffers in all but sign-off hold of +3.7 ps, below the
-4 to 6 ps that a flat analysis at the top can take off a block. It was left
-out, and the padding stays. The SRAM class is the largest left: a deeper
-offset needs the SRAMs earlier than the earliest clock net allows with
-this branch, or the registers later.
+The route stage's padding bought 2.1 ps of hold at FF for 503 buffers. An
+earlier build without it (run ``hmt``, on the flow before the SRAM leaves
+were locked) had left func hold at FF unchanged (+8.7 against +8.8 ps), so
+the padding was dropped: hold stays above the 6.0 ps of a0d934a and the
+4 to 6 ps that a flat analysis at the top can take off a block. The SRAM
+class is the largest left. A deeper offset needs the SRAMs clocked earlier
+than the earliest clock net allows with this branch, or the registers
+later.
 
 8. Unchecked
 ============
