@@ -9,3 +9,6 @@ signoff_freeze_grid,db45ae8+,signoff,3,40.7,0.0,5.0,0,0,11952,25539,54.4,3.9
 final_signoff,9f1ee9c,signoff,3,31.8,0.0,7.0,0,0,11944,25542,54.4,4.4
 make_signoff_head,69cc1fd,signoff,3,31.8,0.0,7.0,0,0,11944,25542,54.4,4.4
 make_signoff_final,a0d934a,signoff,3,27.9,0.0,6.0,0,0,11946,25488,54.4,4.3
+closure_first,5255176,signoff,3,56.0,0.0,7.7,0,0,11946,26586,54.9,n/a
+closure_d8bc64a,d8bc64a,signoff,3,50.0,0.0,8.7,0,0,11825,25280,54.3,n/a
+closure_final,06c2473,signoff,3,48.9,0.0,6.6,0,0,11796,24777,54.2,3.5
