@@ -18,11 +18,12 @@ over AHB-Lite on hclk. The block is the level ``sod`` with top module
 ``sod_top``, implemented flat with eleven fakeram_256x64 macros, and it is
 handed over as one hard macro.
 
-The figures in the tables of this document come from ``make signoff`` on a
-clean build of commit a0d934a, which gave SIGNOFF PASS with 29 checks and
-passed all checks of the project, unless a table names another run. The
-release build will move some of them, and the release run refreshes those
-tables.
+The figures of this document come from the closure sign-off of the layout
+that the flow of commit 06c2473 builds, unless a table names another run.
+That layout gave SIGNOFF PASS in run try6 (31 checks passed) and again in
+run record2 (30 passed, with the record check not applicable because that
+run writes the record), and the project's own checks were run on the same
+layout. The release run will confirm these figures.
 
 The size of the block is given in the following table. The outline has been
 fixed since RTL freeze.
@@ -33,11 +34,15 @@ Item                   Value
 Die                    179.712 x 129.600 um (23,291 um2)
 Core                   175.392 x 125.280 um, 2.16 um from each die edge
 Macros                 eleven fakeram_256x64 of 16.72 x 42.0 um
-Placed cells           25,488
-Spare cells            none
-Utilization            54.37%
-SLVT share             4.34% of instances
+Placed cells           24,777
+Spare cells            264 in 24 groups (1.07% of the placed cells)
+Hold buffers           386 (29.7 um2, 1.6% of the placed cells)
+Utilization            54.20%
+SLVT share             3.47% of instances
 =====================  =====================================================
+
+The spare cells are listed with their location and pins in the spare-cell
+report of the build (``make check-spares``), for metal-only changes.
 
 2. Ports and pins
 =================
@@ -65,14 +70,14 @@ the west and east edges and along x on the north and south edges.
 ======================  =====  ===  ===  =====  =====  ======================
 Interface               Pins   In   Out  Edge   Layer  Span (um)
 ======================  =====  ===  ===  =====  =====  ======================
-state_in_*              140    139  1    west   M4     72.588 to 105.420
+state_in_*              140    139  1    west   M4     72.588 to 98.796
 luma_in_*               20     19   1    west   M4     69.420 to 71.244
-state_out_*             140    1    139  west   M4     24.684 to 56.940
-tile_out_*              76     1    75   east   M4     51.852 to 72.972
-class_out_*             20     1    19   east   M4     73.740 to 79.788
+state_out_*             140    1    139  west   M4     30.636 to 52.140
+tile_out_*              76     1    75   east   M4     51.564 to 72.972
+class_out_*             20     1    19   east   M4     73.068 to 80.076
 ahb_*, hclk, hresetn    88     54   34   north  M5     4.236 to 42.156
-core_rst_n              1      1         south  M5     36.684
-test_mode               1      1         south  M5     36.780
+core_rst_n              1      1         south  M5     38.124
+test_mode               1      1         south  M5     38.220
 core_clk                1      1         south  M5     40.524
 scan_en                 1      1         south  M5     42.156
 scan_in                 16     16        south  M5     4.236 to 5.676
@@ -117,43 +122,58 @@ core_clk and hclk are asynchronous. Each crossing between them inside the
 block passes a two-flop synchronizer or a request and acknowledge, and the
 SoC needs no phase or frequency relation between the two clocks. Both clocks
 must run whenever either reset is asserted (section 4). The core_clk tree is
-rooted at the south pin and the hclk tree serves the north-west corner.
+rooted at the south pin and the hclk tree serves the north-west corner. Each
+clock pin has a BUFx12f input buffer beside it.
+
+The SRAM clock pins are fed by a branch built by hand from the earliest
+core_clk net, so that the macros are clocked ahead of the registers. At FF
+their offsets from the mean register arrival are -3.4 to +36.0 ps, where the
+specification aims at 50 ps (Chautauqua-SOD closure record, section 3.1).
+These offsets rest on the typical-only SRAM view and are estimates.
 
 The clock pins must be driven no slower than the BUFx2_ASAP7_75t_L that the
-timing assumes. The release constraints limit transitions to 200 ps on data
-paths and 60 ps on clock paths. The reference run was built before these
-limits, under the 320 ps of the Liberty views, and its worst transitions are
-given in the following table.
+timing assumes. The constraints limit transitions to 200 ps on data paths
+and 60 ps on clock paths in both modes. The worst transitions of the final
+layout are given in the following table, in ps. The data figures come from
+the electrical check of run try6 and the clock figures from the project's
+clock-pin check (``make check-clock-slew``), which reads every pin of the
+trees (buffers, clock gates and the clock pins of registers and macros) in
+each mode at each corner. Both modes give the same figures.
 
-==========================  ==========================  ====================
-Transition                  Limit in the reference run  Worst (reference)
-==========================  ==========================  ====================
-Data, SS                    320 ps                      173 ps
-Clock pins, TT              60 ps                       26.2 ps
-==========================  ==========================  ====================
+==========================  ======  ======  ======  ======
+Transition                  Limit   SS      TT      FF
+==========================  ======  ======  ======  ======
+Data pins                   200     147.4   104.1   81.9
+Clock-tree pins             60      49.7    33.1    29.2
+==========================  ======  ======  ======  ======
+
+At SS and TT the worst clock pin is the input of the core_clk input buffer,
+whose slew comes from the BUFx2 drive at the clock port. At the register
+clock pins sign-off read at most 27.9 ps at TT.
 
 3.2 Insertion delay and the budget reference
 --------------------------------------------
 
 The port budgets are input and output delays counted from the mean clock
 arrival at the block's port registers, not from the clock pin. The
-constraint files take that reference from a procedure of the sign-off
-installation (``at_mean_arrival``), which sets it at each corner once the
-clock tree is built. The arrivals of the reference run are given in the
-following table, in ps after the edge at the clock pin. The means come from
-the sign-off clock figures, and the range of the port registers from the
-project's clock report (``make check-clocks``), which covers SS and FF.
+constraint files take that reference from ``at_mean_arrival``, a procedure
+of the sign-off installation, which picks at each corner the register whose
+clock arrives nearest the mean once the clock tree is built. The arrivals of
+the final layout are given in the following table, in ps after the edge at
+the clock pin. The means come from the sign-off clock figures of run try6,
+and the range of the port registers from the project's clock report
+(``make check-clocks``), which covers SS and FF.
 
 ==========  ======  ===============  ================  ====================
 Clock       Corner  All registers,   Port registers,   Port registers,
                     mean             mean              range
 ==========  ======  ===============  ================  ====================
-core_clk    SS      277.0            277.0             266.0 to 283.7
-core_clk    TT      207.1            207.1             not measured
-core_clk    FF      167.1            167.1             162.0 to 170.7
-hclk        SS      119.7            119.7             118.9 to 120.6
-hclk        TT      85.5             85.5              not measured
-hclk        FF      66.3             66.3              65.4 to 67.0
+core_clk    SS      278.1            278.1             275.3 to 279.7
+core_clk    TT      202.2            202.2             not measured
+core_clk    FF      159.4            159.4             156.7 to 161.3
+hclk        SS      133.0            133.0             131.8 to 133.2
+hclk        TT      97.7             97.7              not measured
+hclk        FF      77.6             77.6              76.3 to 78.1
 ==========  ======  ===============  ================  ====================
 
 core_clk has 405 port registers and hclk 142 in the functional mode. An SoC
@@ -165,6 +185,27 @@ delays are zero from the same reference. An input must therefore not change
 before that edge. An output of the block does not change before it either,
 and the outside path must cover the hold time of the register that captures
 it.
+
+The hand-off copies of the constraints (``sod_func.sdc`` and
+``sod_shift.sdc``) still source the sign-off installation's
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A top that reads them
+needs that installation, or must replace the procedure in one of two ways.
+The first is ``-clock CLK -reference_pin PIN`` with the clock pin of the
+register in the following table, under the block's instance. The second is
+``-clock CLK`` alone, with the mean of the table above added to every input
+delay and subtracted from every output delay, the minimum delays included.
+The reference registers of run try6 are the same in both modes.
+
+==========  ======  ========================================================
+Clock       Corner  Reference register (its CLK pin)
+==========  ======  ========================================================
+core_clk    SS      ``u_stream_input.join_state[119]$_DFF_P_``
+core_clk    TT      ``u_mixture_path.u_persistence.state_q[43]$_DFF_P_``
+core_clk    FF      ``u_line_buffer.u_queue1.entry1[23]$_DFFE_PP_``
+hclk        SS      ``u_settings_sync.committed[47]$_DFFE_PP_``
+hclk        TT      ``u_ahb_slave.error_q[2]$_SDFF_PP0_``
+hclk        FF      ``u_settings_sync.committed[36]$_DFFE_PP_``
+==========  ======  ========================================================
 
 4. Resets
 =========
@@ -269,18 +310,20 @@ repeat a transfer that got ERROR.
 6. Scan
 =======
 
-Every flop is a mux-D scan flop (SDFH), and there are 16 chains stitched by
-placement. Chain n runs from scan_in[n] to scan_out[n]. No chain crosses
-between the clock domains, and none ends on the first stage of a
-synchronizer. The SRAMs are not on the chains, and the block contains no
-memory self-test. The chains of the reference run are listed in the
-following table.
+Every flop is a mux-D scan flop (SDFH), and there are 16 chains. They are
+stitched again after the clock tree is built, along the tree, so that each
+flop takes its scan input from a flop on its own or a sibling clock leaf.
+Chain n runs from scan_in[n] to scan_out[n]. No chain crosses between the
+clock domains, and none ends on the first stage of a synchronizer. The SRAMs
+are not on the chains, and the block contains no memory self-test. The
+chains of the final layout, as the scan description of the hand-off views
+traces them, are listed in the following table.
 
 ==========  ==========  =====================  ==============================
 Chains      Domain      Flops                  Data inverted at scan_out
 ==========  ==========  =====================  ==============================
-0 to 12     core_clk    431 each               yes
-13          core_clk    426                    no
+0 to 8      core_clk    431 each               yes
+9 to 13     core_clk    430 each               no
 14 and 15   hclk        132 each               no
 ==========  ==========  =====================  ==============================
 
@@ -309,16 +352,19 @@ tester budget of 4.0 ns (40% of the shift period) applies to all ports in
 shift and counts from the mean clock arrival at the port registers, as in the
 functional mode. The shift simulation holds both reset pins high.
 
-The shift results of the reference run are given in the following table.
+The shift results of the final layout are given in the following table.
 
 =================================  ===========================================
-Result                             Reference run
+Result                             Final layout
 =================================  ===========================================
-Setup slack, shift, SS             +5.06 ns
-Hold slack, shift, FF              +6.0 ps (scan_in[13] to an SI pin)
-Shift simulation                   16 chains, 495 cycles, 1,627 bits checked,
-                                   0 mismatches (``make scan-sim`` on the
-                                   final netlist)
+Setup slack, shift, SS             +5.02 ns (hresetn to a settings register,
+                                   run try6)
+Hold slack, shift, FF              +6.6 ps at an SRAM data input (run try6).
+                                   The scan_in paths hold by +13.9 ps
+                                   (Worst paths of the final layout,
+                                   section 2).
+Shift simulation                   not yet run on this netlist. The release
+                                   run runs ``make scan-sim`` on it.
 =================================  ===========================================
 
 Capture (scan_en = 0 with test_mode = 1) is not a mode of the sign-off. Its
@@ -341,10 +387,10 @@ use M1 to M7.
 
 M8 and M9 over the whole block belong to the block. The SoC routes no signal
 and no other grid over the block on these layers, and feeds the mesh from
-its bumps. The supply pins are the M9 straps, 21 for each rail, running
-from y = 2.15 um to y = 127.45 um. VDD straps lie from x = 10.16 um to
-170.16 um and VSS straps from x = 14.16 um to 174.16 um, each rail on an 8 um
-pitch.
+its bumps. The supply pins are the M9 straps, running from y = 2.15 um to
+y = 127.45 um on an 8 um pitch for each rail. There are 21 VDD straps from
+x = 10.16 um to 170.16 um and 22 VSS straps from x = 5.36 um to 174.16 um.
+The abstract adds the M8 straps to these pins.
 
 7.2 Bump feed
 -------------
@@ -373,25 +419,25 @@ VSS   34.16, 74.16, 114.16, 154.16    33.16, 73.16, 113.16    12     120
 7.3 Power and drop per rail
 ---------------------------
 
-Power was taken on the sustained testbench run (30.5 us at one pixel per
-cycle) on the final netlist at TT in the functional mode. Activity comes from
-a simulation without cell delays, which leaves glitch power out. Each SRAM
-is taken at 3 mW at full access rate, the assumption of the sign-off limits,
-which sign-off adds to the power that the SRAM's Liberty view gives. The SRAM
-figures are estimates, because the SRAM view is typical only. The drop is
-static, with ideal sources at the bumps, against a 0.70 V supply. The
-results are given in the following table.
+Power was taken in run try6 on the sustained testbench run (30.5 us at one
+pixel per cycle) on the final netlist at TT in the functional mode. Activity
+comes from a simulation without cell delays, which leaves glitch power out.
+Each SRAM is taken at 3 mW at full access rate, the assumption of the
+sign-off limits, which sign-off adds to the power that the SRAM's Liberty
+view gives. The SRAM figures are estimates, because the SRAM view is typical
+only. The drop is static, with ideal sources at the bumps, against a 0.70 V
+supply. The results are given in the following table.
 
 ====  ===============  =================  =====================================
 Rail  Power            Static drop        Worst point
 ====  ===============  =================  =====================================
-VDD   81.9 mW          1.12% (7.87 mV)    clkbuf_leaf_0_sram_clk at
-                                          (146.4, 127.2) um
-VSS   return of VDD    1.09% (7.61 mV)    u_line_buffer.u_store1_bank2.u_macro
+VDD   81.6 mW          1.08% (7.56 mV)    u_line_buffer.u_store0_bank1.u_macro
+                                          at (76.3, 106.6) um
+VSS   return of VDD    1.09% (7.64 mV)    u_line_buffer.u_store1_bank2.u_macro
                                           at (95.0, 22.9) um
 ====  ===============  =================  =====================================
 
-The power of the reference run splits as given in the following table.
+The power of run try6 splits as given in the following table.
 
 ==============================================  ==========
 Group                                           Power (mW)
@@ -399,9 +445,9 @@ Group                                           Power (mW)
 SRAMs, 3 mW each from the limits                33.0
 SRAMs, from their Liberty view                  32.4
 Sequential cells                                9.9
-Clock tree                                      3.7
-Combinational cells                             2.9
-Total                                           81.9
+Clock tree                                      3.6
+Combinational cells                             2.7
+Total                                           81.6
 Of which leakage                                1.5
 ==============================================  ==========
 
@@ -420,8 +466,8 @@ in the following table.
 View                       Content
 =========================  ===================================================
 Abstract LEF               outline, signal pins on M4 and M5, supply pins on
-                           M9, and obstructions over the block on each layer
-                           that it uses
+                           M8 and M9, and obstructions over the block on
+                           each layer that it uses
 Liberty, SS, TT and FF     timing model of the routed block, one file a
                            corner, written from the routed database and its
                            parasitics
@@ -439,6 +485,15 @@ Scan description           each chain with its domain, scan_in, scan_out,
                            length and inversion
 Manifest                   each file of the views with its SHA-256
 =========================  ===================================================
+
+The views of the final layout were written by the build of the flow of
+commit 06c2473, and its manifest (``sod_top.sha256``) checks with
+``sha256sum -c``. The abstract and the three Liberty files are also kept in
+``views/`` of the repository. They equal the files of the manifest, and the
+sign-off check of rebuilt views passed on them in run record2. A second
+build of the same layout repeated every view but the GDS, which records the
+time of its merge. The SDC copies need the sign-off installation for their
+budget reference, as section 3.2 describes.
 
 9. Known limitations
 ====================
@@ -459,22 +514,26 @@ and no device was extracted.
 ---------------
 
 Each sign-off run applies the DRC deck to 47 of the die's 234 windows. The
-draw of the reference run was clean, and on the layout of commit 9f1ee9c two
-further draws (seeds 2 and 3) were clean too. The rest of the die has not
-been checked, and the full-chip DRC of the SoC is the first to cover it. The
-38,027 markers in the 14 rules that stock blocks also break are not judged.
+draws of runs try6 and record2 on the final layout were clean. The count of
+four more draws on this layout (seeds 11 to 14) is given in the run record
+of the DRC draws. The rest of the die has not been checked, and the
+full-chip DRC of the SoC is the first to cover it. The 38,569 markers in the
+15 rules that stock blocks also break are not judged.
 
 9.3 Hold margin at FF
 ---------------------
 
-The worst hold slacks of the reference run are given in the following
-table. Both worst paths at FF end on an SI pin.
+The worst hold slacks of run try6 are given in the following table. At SS
+and TT the worst path of both modes ends on the SI pin of a mixture register
+(``u_mixture_path.u_long_term.e2_dither[3]``). At FF it ends on data input
+``wd_in[28]`` of ``u_line_buffer.u_store0_bank4.u_macro``, so that figure
+rests on the typical-only SRAM view and is an estimate.
 
 =======  ==========  ==========  ==========
 Mode     SS (ps)     TT (ps)     FF (ps)
 =======  ==========  ==========  ==========
-func     +21.9       +12.1       +7.2
-shift    +17.2       +12.1       +6.0
+func     +23.5       +13.5       +6.6
+shift    +23.5       +13.5       +6.6
 =======  ==========  ==========  ==========
 
 A flat analysis at the top can read hold inside a block a few ps worse than
