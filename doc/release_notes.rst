@@ -16,22 +16,34 @@ fakeram_256x64 macros. Its two line stores are rebanked onto ten of these
 macros from the withdrawn 2048x39 macro, with the latency and throughput of
 the original banking, and the eleventh holds the tile statistics.
 
-The release is the commit on which a clean ``make signoff`` gives SIGNOFF
-PASS with all checks of the project passing. The fields of that run are
-filled in after it, as the following table shows. Until then, the figures
-of this document come from ``make signoff`` on a clean build of commit
-a0d934a, the reference run.
+The release is the commit on which a clean ``make signoff``, which judges
+the level with the release bars of the sign-off command (``--release``),
+gives SIGNOFF PASS with all checks of the project passing. The fields of
+that run are filled in after it. Until then, the figures of this document
+come from the closure sign-off of the layout that the flow of commit 06c2473
+builds, runs try6 and record2, and the release run will confirm them. The
+fields known so far are given in the following table.
 
 =====================  ===================================  ===================
-Field                  Reference run                        Release run
+Field                  Closure sign-off                     Release run
 =====================  ===================================  ===================
-Commit                 a0d934a                              *to be filled*
-Sign-off verdict       SIGNOFF PASS, 29 checks passed,      *to be filled*
-                       none open
+Commit                 layout of the flow of 06c2473        *to be filled*
+Sign-off verdict       try6: SIGNOFF PASS, 31 checks        *to be filled*
+                       passed, 3 not applicable.
+                       record2: SIGNOFF PASS, 30 passed,
+                       and the record written.
+Release bars           not applied, so the 2 faults that    *to be filled*
+                       are planted only at a release were
+                       not run
 Sign-off version       1.6d                                 *to be filled*
-Project checks         floorplan, layout, scan shift and    *to be filled*
-                       reset X check passed
-Views manifest         not written                          *to be filled*
+Project checks         utilization, SLVT share,             *to be filled*
+                       port-register spread, clock-pin
+                       slew and spare cells passed. The
+                       floorplan, scan shift and reset X
+                       checks are left to the release run.
+Views manifest         written by ``make views`` on this    *to be filled*
+                       layout. The committed abstract and
+                       Liberty files equal it (record2).
 =====================  ===================================  ===================
 
 2. Contents
@@ -57,28 +69,38 @@ Constraints         constraints/            functional mode, shift mode and
                                             the common file that both read
 Flow                flow/, tools/,          kit derivation, synthesis,
                     Makefile                floorplan and pins, power grid,
-                                            scan, placement, clock trees,
-                                            routing, GDS merge and views
+                                            scan, spare cells, placement,
+                                            clock trees with the SRAM branch
+                                            and the scan reorder, routing,
+                                            GDS merge and views
+Hand-off views      views/                  abstract LEF and the SS, TT and
+                                            FF timing models of the final
+                                            layout
 Sign-off            signoff/, design.json   configuration of the level, its
                                             locked limits and the planted
                                             faults file
 Project checks      scripts/, tests/        floorplan and scan plan,
                                             utilization, SLVT share, clock
-                                            report, scan shift, bump feed,
-                                            and the faulty inputs that each
-                                            check must refuse
+                                            report, clock-pin slew, spare
+                                            cells, hold buffers by cause,
+                                            scan shift, scan description,
+                                            bump feed, closure records, and
+                                            the faulty inputs that each check
+                                            must refuse
 CI                  .ci/                    entry point of continuous
                                             integration, ``make ci``
 Documents           doc/, runs/, README     specification, interface, design
                                             review, verification, integration
-                                            notes, these notes, and a record
-                                            of each run that decided something
+                                            notes, closure record, these
+                                            notes, and a record of each run
+                                            that decided something
 ==================  ======================  ==================================
 
 The documents are Chautauqua-SOD block specification, Chautauqua-SOD
 interface, Chautauqua-SOD design review, Chautauqua-SOD verification,
-Chautauqua-SOD integration notes and these notes. The tools that run each
-step and their versions are given in Chautauqua-SOD tools, under ``tools/``.
+Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
+notes. The tools that run each step and their versions are given in
+Chautauqua-SOD tools, under ``tools/``.
 
 3. Rebuilding
 =============
@@ -88,44 +110,67 @@ sign-off command, OpenROAD and KLayout, Verilator, Tcl and Python 3. The
 ASAP7 platform of OpenROAD-flow-scripts is found under ``$FLOW_HOME``, from
 which the build derives its own kit in ``build/kit`` without the withdrawn
 macro. The layout stages run six threads on cores 0 to 5 by default, and
-FLOW_CPUS and FLOW_THREADS on the make command line change that.
+FLOW_CPUS and FLOW_THREADS on the make command line change that. At that
+thread count the flow is deterministic, and two rebuilds of the final layout
+gave the same routed DEF.
 
 The make targets of a rebuild are listed in the following table.
 
-==================  ==========================================================
-Command             Result
-==================  ==========================================================
-``make``            kit, synthesis, every layout stage, the GDS and the
-                    views, in ``build/sod``
-``make signoff``    removes ``build/sod``, rebuilds it up to the GDS, runs the
-                    whole sign-off into ``build/signoff/sod``, then the
-                    floorplan, layout, scan shift and reset checks, and fails
-                    if any of them fails
-``make views``      the hand-off views of the routed layout, in
-                    ``build/sod/views``
-``make ci``         the checks of continuous integration
-``make bench``      the twelve testbench runs
-==================  ==========================================================
+======================  ======================================================
+Command                 Result
+======================  ======================================================
+``make``                kit, synthesis, every layout stage, the GDS and the
+                        views, in ``build/sod``
+``make signoff``        removes ``build/sod``, rebuilds it up to the GDS and
+                        the views, runs the whole sign-off with the release
+                        bars into ``build/signoff/sod``, then the floorplan,
+                        layout, scan shift and reset checks, and fails if any
+                        of them fails
+``make check-layout``   utilization, SLVT share, clock report, clock-pin slew
+                        and spare cells of the routed layout
+``make views``          the hand-off views of the routed layout, in
+                        ``build/sod/views``
+``make ci``             the checks of continuous integration
+``make bench``          the twelve testbench runs
+======================  ======================================================
 
-A release build runs ``make signoff`` and then ``make views`` in the same
-tree, because ``make signoff`` builds no views. A clean build of commit
-9f1ee9c to the GDS took 9.5 minutes on six pinned threads (run record Whole
-sign-off of the frozen RTL).
+``make signoff`` builds the views itself, so a release needs no further
+build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
+six pinned threads (run record Whole sign-off of the frozen RTL).
 
-4. Changes after the reference run
-==================================
+4. Changes since the sign-off of a0d934a
+========================================
 
-The commits from a0d934a to 4386d85 change no RTL. They are listed in the
-following table, with a row for the commits that follow up to the release.
+The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
+commits since then change no RTL. The main ones are listed in the following
+table, with a row for the commits that follow up to the release.
 
 =========  ===================================================================
 Commit     Change
 =========  ===================================================================
-b672399    README and run record of the reference run
+b672399    README and run record of the sign-off of a0d934a
 11eb4e1    limits with a cell ceiling of 51,000 and a die area goal of
            23,300 um2, and the faults file included in the configuration
-09366b0    hand-off view rules in a make include of their own
 4386d85    transition limits of 200 ps on data paths and 60 ps on clock paths
+fdcf2bb    24 spare-cell groups of 11 cells, tied low and kept
+1321507    outline kept at the freeze, whatever later synthesis runs give
+5255176    test nets repaired in every stage, clock input buffers, and the
+           clock-pin slew check in each mode at SS, TT and FF
+e1db458    hand-off timing models, and an abstract with supply pins on M8
+           and M9
+37ca643    scan description traced from the routed layout
+0a3a715    SHA-256 manifest of the hand-off views
+eb1bf3a    specification of the spare cells, the transition limits, the
+           clock input buffers and the planned size of 25,500 placed cells
+d8b82b1    count of hold buffers by cause
+99d528e    scan chains stitched again along the clock tree, SRAM clock
+           branch built by hand, delay cells freed for hold repair
+9bb43ad    SRAM branch leaves locked beside each macro clock pin
+6c0596a    shift-mode port hold repaired on global routes
+d8bc64a    test nets checked and repaired on global routes in the shift stage
+e45b128    ``make signoff`` builds the views and runs with the release bars
+06c2473    route stage repairs hold to zero, without padding
+2fff0e1    hand-off views of the final layout
 later      *to be filled from the log up to the release commit*
 =========  ===================================================================
 
@@ -140,62 +185,97 @@ Item                   Evidence
 Specification          Chautauqua-SOD block specification and Chautauqua-SOD
                        interface, from which the testbench and the model were
                        written
-Review findings        22 findings (DR-1 to DR-12 and R-1 to R-10), each with
+Review findings        29 findings (DR-1 to DR-12 and R-1 to R-17), each with
                        its fix and a covering test or run (Chautauqua-SOD
                        design review)
 RTL                    frozen from commit 9f1ee9c, with one change since for a
                        failing test (commit 8e0a147, R-10)
 Testbench              twelve runs pass in Verilator and in the four-state
-                       simulator (Chautauqua-SOD verification, section 6)
-Whole sign-off         SIGNOFF PASS with 29 checks on the reference run
-Targets                met on the reference run (README, Targets and results)
-Project checks         floorplan and scan plan, utilization, SLVT share,
-                       port-register skew, scan shift and reset X pass on the
-                       reference run. The floorplan, layout and scan shift
-                       checks each have a test target that shows them
-                       refusing a faulty input.
+                       simulator (Chautauqua-SOD verification, section 6).
+                       In run try6 they pass on the RTL and on the
+                       synthesized and final netlists.
+Whole sign-off         SIGNOFF PASS on the final layout in runs try6 (31
+                       checks) and record2 (30 checks and the record)
+Targets                met in run try6 (its goals, slack, clocks, electrical
+                       and ir checks)
+Project checks         utilization, SLVT share, port-register spread,
+                       clock-pin slew and spare cells pass on the final
+                       layout. Each has a test target that shows it refusing
+                       a faulty input, and the faults check of run try6
+                       planted seven faults, each of which was refused.
+Clock-pin transitions  ``make check-clock-slew`` reads every pin of the clock
+                       trees in both modes at SS, TT and FF. The worst is
+                       49.7 ps at SS against 60 ps.
+Test nets              every stage that repairs slew lifts the case analysis
+                       of scan_en and test_mode first, and the route stage
+                       finds no miss on their trees (run record scan_en and
+                       test_mode trees at every stage)
+Hold buffers           386 (29.7 um2, 1.6% of 24,777 cells), under the
+                       plan's budget of about 800 (run record Hold buffers by
+                       cause, scan order and delay cells, section 7)
+Hand-off views         built by ``make views`` from the final layout, with
+                       their manifest. The committed abstract and timing
+                       models passed the sign-off check of rebuilt views in
+                       run record2.
 Withdrawn macro        synthesis stops with an error naming fakeram7_2048x39
                        (``make test-withdrawn-macro``, in CI)
 Equivalence            the placed netlist is proved equal to the RTL in CI
 =====================  =======================================================
 
+The hold buffers of the final layout are counted by cause and by the stage
+that added them in the following table (``scripts/hold_buffers.tcl``).
+
+===========================  =======  =====  =====  =====  =====
+Cause                        Buffers  place  tree   shift  route
+===========================  =======  =====  =====  =====  =====
+input port to register           199      2    166     31      0
+SI, driver on a far leaf           1      0      1      0      0
+SRAM input                       138      2    136      0      0
+register to register              48      0     45      3      0
+total                            386      4    348     34      0
+===========================  =======  =====  =====  =====  =====
+
 6. Figures
 ==========
 
-The main figures of the reference run are listed in the following table,
-with a column for the release run. Slews are given against the limits in
-force in each build.
+The main figures of the final layout are listed in the following table,
+with the run or check that gave each and a column for the release run.
+Figures of run try6 were the same in run record2. Slews are given against
+the limits of the constraints.
 
-==================================  ====================  ====================
-Figure                              Reference run         Release run
-==================================  ====================  ====================
-Setup slack, func, SS               +27.9 ps              *to be filled*
-Hold slack, func, FF                +7.2 ps               *to be filled*
-Hold slack, shift, FF               +6.0 ps               *to be filled*
-core_clk insertion, SS              277.0 ps              *to be filled*
-core_clk insertion, TT              207.1 ps              *to be filled*
-core_clk insertion, FF              167.1 ps              *to be filled*
-hclk insertion, SS                  119.7 ps              *to be filled*
-Port-register spread, SS            17.7 ps               *to be filled*
-Worst data transition, SS           173 ps (320 ps)       *to be filled*
-                                                          (200 ps)
-Worst clock-pin transition          26.2 ps at TT         *to be filled*
-                                    (60 ps)               (60 ps)
-Placed cells                        25,488                *to be filled*
-Spare cells                         none                  *to be filled*
-Hold buffers                        2,117                 *to be filled*
-Utilization                         54.37%                *to be filled*
-SLVT share                          4.34%                 *to be filled*
-Power at TT                         81.9 mW               *to be filled*
-SRAM power (estimate)               65.4 mW               *to be filled*
-Static drop, VDD                    1.12%                 *to be filled*
-Static drop, VSS                    1.09%                 *to be filled*
-Line coverage                       100%                  *to be filled*
-Branch coverage                     453 of 454            *to be filled*
-Mutants caught, all and control     30 of 30, 18 of 20    *to be filled*
-Throughput                          1.0 pixel per cycle   *to be filled*
-State and class latency             13 and 18 cycles      *to be filled*
-==================================  ====================  ====================
+===============================  ===================  =================  ==============
+Figure                           Final layout         Source             Release run
+===============================  ===================  =================  ==============
+Setup slack, func, SS            +48.9 ps             try6               *to be filled*
+Hold slack, func, FF             +6.6 ps (estimate,   try6               *to be filled*
+                                 SRAM input)
+Hold slack, shift, FF            +6.6 ps (estimate,   try6               *to be filled*
+                                 SRAM input)
+core_clk insertion, SS           278.1 ps             try6               *to be filled*
+core_clk insertion, TT           202.2 ps             try6               *to be filled*
+core_clk insertion, FF           159.4 ps             try6               *to be filled*
+hclk insertion, SS               133.0 ps             try6               *to be filled*
+Port-register spread, core_clk   4.4 ps at SS,        check-clocks       *to be filled*
+                                 4.6 ps at FF
+Worst data transition, SS        147.4 ps (200 ps)    try6               *to be filled*
+Worst clock-pin transition       49.7 ps at SS        check-clock-slew   *to be filled*
+                                 (60 ps)
+Placed cells                     24,777               try6               *to be filled*
+Spare cells                      264 in 24 groups     check-spares       *to be filled*
+Hold buffers                     386                  hold count         *to be filled*
+Utilization                      54.20%               check-utilization  *to be filled*
+SLVT share                       3.47%                check-vt-share     *to be filled*
+Power at TT                      81.6 mW              try6               *to be filled*
+SRAM power (estimate)            65.4 mW              try6               *to be filled*
+Static drop, VDD                 1.08%                try6               *to be filled*
+Static drop, VSS                 1.09%                try6               *to be filled*
+Line coverage                    100%                 try6               *to be filled*
+Branch coverage                  453 of 454           try6               *to be filled*
+Mutants caught, all and control  30 of 30, 18 of 20   try6               *to be filled*
+Throughput                       1.0 pixel per cycle  try6               *to be filled*
+State and class latency          13 and 18 cycles     try6               *to be filled*
+RTL points on random runs        62 of 19,973         try6               *to be filled*
+===============================  ===================  =================  ==============
 
 7. Open items
 =============
@@ -205,15 +285,15 @@ The following items are open for the release run itself.
 =============================  ===============================================
 Item                           State
 =============================  ===============================================
-Clock-pin transitions          The reference run had no clock-path limit, and
-                               sign-off read the clock pins at TT only. The
-                               release constraints set 60 ps, which must be
-                               measured at each corner and mode on the final
-                               layout, with ``make signoff`` failing where a
-                               pin is over.
-Hand-off views                 The views of the release and their manifest
-                               come from ``make views`` after the release run
-                               (Chautauqua-SOD integration notes, section 8).
+Release commit and verdict     to be filled from ``make signoff`` on the
+                               release commit (section 1)
+Project checks on the netlist  the floorplan check, the scan shift simulation
+                               and the reset X check have not been run on the
+                               netlist of the final layout, and
+                               ``make signoff`` runs them
+Faults of the release          the sign-off command plants 2 more faults
+                               only at a release, so they are first run in
+                               the release run
 =============================  ===============================================
 
 The known limitations below stay after the release. Each is recorded where
@@ -226,32 +306,47 @@ Two control mutants survive    line_write_queue.v:46 and class_output.v:42.
                                No legal port sequence reaches them, and the
                                bars pass (Chautauqua-SOD verification,
                                section 7).
-Cell count                     25,488 placed cells against the first estimate
-                               of 47,000, with LT_MODES = 3 (Chautauqua-SOD
-                               block specification, section 15).
-Hold buffers                   2,117 against the plan's budget of about 800,
-                               most on input ports and scan-in paths, none at
-                               an SRAM input (README, Status).
-Scan chain length              up to 450 flops against the first plan's 400
+Cell count                     24,777 placed cells against the planned size
+                               of 25,500 and the ceiling of 51,000, with
+                               LT_MODES = 3. The first estimate of 47,000 is
+                               not reached, and no logic was added toward it
+                               (Chautauqua-SOD block specification,
+                               section 15).
+SRAM clock offsets             -3.4 to +36.0 ps at FF, against the 50 ps that
+                               the specification aims at (Chautauqua-SOD
+                               closure record, section 3.1). The SRAM inputs
+                               hold 138 of the hold buffers, and the worst
+                               hold of the block at FF (+6.6 ps) is at an
+                               SRAM data input.
+Scan chain length              up to 431 flops against the first plan's 400
                                (Chautauqua-SOD design review, R-6).
 SRAM views                     typical corner only, so SRAM path figures and
                                SRAM power are estimates. The GDS holds the
                                SRAM as an empty cell with the LEF's outline
                                and pins.
-DRC coverage                   the deck ran on 47 of the die's 234 windows.
-                               Two more draws on the layout of 9f1ee9c were
-                               clean, and the rest of the die is unchecked.
+DRC coverage                   the deck ran on 47 of the die's 234 windows in
+                               each of runs try6 and record2, clean in both.
+                               The count of four more draws (seeds 11 to 14)
+                               is given in the run record DRC windows drawn
+                               on the final layout. The rest of the die is
+                               unchecked.
 LVS                            ASAP7 has no LVS deck. The metal was traced to
                                the cell pins, and no device was extracted.
-Equivalence with the RTL       59 of 19,973 compare points rest on 64 random
-                               runs of 20,000 cycles rather than a proof.
+Equivalence with the RTL       62 of 19,973 compare points rest on 64 random
+                               runs of 20,000 cycles rather than a proof (runs
+                               try6 and record2). Their causes are given in
+                               the run record RTL compare points left to
+                               random runs, which counted 59 on the layout of
+                               a0d934a.
+Budget reference of the SDC    the hand-off SDC copies source the sign-off
+                               installation's ``/opt/signoff/sdc.tcl`` for
+                               ``at_mean_arrival``. A top without it must
+                               replace the procedure by the reference pin or
+                               the mean arrival given in Chautauqua-SOD
+                               integration notes, section 3.2.
 Test modes                     the command does not search the crossings of
                                the shift mode, and capture (scan_en = 0 with
                                test_mode = 1) is not a sign-off mode.
-Repair in the test mode        the placement and clock-tree stages repair
-                               under the functional case analysis, and only
-                               the route stage frees the test ports (run
-                               record Slew on the scan_en tree after routing).
 Timing views                   exceptions with -through or -to are not
                                carried into the Liberty views
                                (Chautauqua-SOD integration notes, section 9.4).
@@ -259,7 +354,7 @@ Testbench gaps                 the cases of Chautauqua-SOD verification,
                                section 8, among them full-size frames,
                                LT_MODES = 2 and scan shift in the testbench.
 Branch coverage                one branch (mog_update.v:103) is not covered
-                               in the reference run.
+                               in run try6.
 Power feed                     the bump feed is the integration assumption,
                                not a measured SoC grid. Current density is
                                not judged, because ASAP7 gives no limit.
