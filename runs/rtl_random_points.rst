@@ -87,3 +87,24 @@ The cone sizes above were counted in the synthesized netlist of a0d934a.
 The check was not run again with a larger conflict limit, and how much of
 the operand space of the two products the random runs reach was not
 measured.
+
+5. Final layout
+===============
+
+The release run (``make signoff`` on commit dbbc87b) left 62 of 19,973
+points on the random runs, with the same two causes. Its synthesized
+netlist differs from that of a0d934a (21,711 cells against 21,655, after
+the constraint files gained the transition limits), and the prover's limit
+falls on slightly different bits, as the following table shows.
+
+======================================================  ===========
+Registers                                               Change
+======================================================  ===========
+``u_edge_compare.frame_gx[3]``, ``frame_gy[3]``         now open
+``u_mixture_path.u_short_term.e3_limit[20]``, ``[24]``  now open
+``u_mixture_path.u_short_term.e3_limit[6]``             now proved
+======================================================  ===========
+
+The four new points are a lower Sobel bit and two middle product bits of
+the short-term limit, of the kinds in section 2. They rest on the random
+runs, which found no difference.
