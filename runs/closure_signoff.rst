@@ -39,12 +39,12 @@ try6, record2   06c2473  route-stage hold repaired to zero         +48.9   +6.6 
 Setup is the worst at SS and hold the worst at FF, in ps, over both modes.
 Every FAIL above was the ``record`` check alone, whose figures still came
 from a0d934a. The project's own checks found more: the layout of try2
-failed the clock-pin slew check (88 ps at the SRAM branch leaves,
-runs/transition_limits), and try2 and try3 held scan-in paths of the shift
+failed the clock-pin slew check (88 ps at the SRAM branch leaves, run record *SDC
+transition limits on data and clock paths*), and try2 and try3 held scan-in paths of the shift
 mode by under 3.3 ps at FF. Commit 9bb43ad raised the shift-stage margin to
 30 ps on the belief that routing had resized those paths; try3 showed no
 gain, and the cause was the placement estimate of the scan-in wires
-(runs/hold_buffers, section 7), which 6c0596a fixed, with the margin back
+(run record *Hold buffers by cause, scan order and delay cells*, section 7), which 6c0596a fixed, with the margin back
 at 20 ps. The run ``record`` on the layout of d8bc64a
 wrote runs/signoff.csv (SIGNOFF PASS, 30 checks), and ``record2`` wrote it
 again from the final layout.

@@ -41,7 +41,7 @@ passing. Two more draws of DRC windows (``--only drc --seed 2`` and
 2. Cause of the change
 ======================
 
-The first whole sign-off (runs/first_signoff.rst) failed ``crossings``
+The first whole sign-off (run record *Whole sign-off of the freeze layout*) failed ``crossings``
 because the raw core_rst_n reached 280 flops in the functional mode.
 Synthesis had merged the test-mode select of the raw reset pin into each
 flop's reset logic, where case analysis on test_mode no longer cuts the
@@ -74,7 +74,7 @@ structure                           FAIL (5 unread      PASS (5 listed)
 ===============
 
 After the STATUS change (review table R-10) and the route stage's slew
-repair (runs/scan_enable_slew.rst), ``make signoff`` rebuilt the level from
+repair (run record *Slew on the scan_en tree after routing*), ``make signoff`` rebuilt the level from
 a clean build of commit a0d934a and gave ``SIGNOFF PASS sod: 29 passed``,
 with every project check passing. Its figures are those of the README, and
 ``runs/signoff.csv`` was recorded again from that layout. The main figures

@@ -12,7 +12,7 @@ scan_en and test_mode trees at every stage
 The functional constraints hold scan_en and test_mode by case analysis, so
 the timer gives their nets no slew and repair leaves them alone. Until
 a0d934a only the route stage repaired them, with the case analysis lifted
-(runs/scan_enable_slew). Now every stage that repairs slew and capacitance
+(run record *Slew on the scan_en tree after routing*). Now every stage that repairs slew and capacitance
 lifts the case analysis of the two ports first and sets it again after:
 placement (where ``repair_design`` builds the scan_en tree), the tree
 stage, the shift stage and the route stage. Each writes
@@ -42,8 +42,8 @@ route         after          236          0         0         0         0
 
 No fanout limit binds (neither Liberty nor the SDC sets one). The placement
 and tree stages repair on placement estimates, on which the test trees meet
-the limit. The shift stage now works on global routes (runs/hold_buffers,
-section 7), and there 12 pins under one scan_en buffer read 217 ps; a
+the limit. The shift stage now works on global routes (run record *Hold buffers
+by cause, scan order and delay cells*, section 7), and there 12 pins under one scan_en buffer read 217 ps; a
 session that reopened the tree stage's database read them at 232 ps on the
 placement estimate, while the tree stage's own session, after its repair,
 had read none. The shift stage repairs them with one buffer, and the route

@@ -48,7 +48,7 @@ led to three changes, each measured on a full build:
   which hung on the core_clk port net behind the SDC's BUFx2 drive. Each
   clock pin got a BUFx12f input buffer beside it: 64.3 ps.
 * A repeater on the 140 um wire to the SRAM branch root: 49.5 ps.
-* The SRAM branch built by hand (runs/hold_buffers, section 7) first read
+* The SRAM branch built by hand (run record *Hold buffers by cause, scan order and delay cells*, section 7) first read
   88 ps at its leaves, BUFx8 cells that the legalizer had moved 20 to 40 um
   from their macros' clock pins (25 fF each). The leaves are now locked
   beside the pins, in the 1 um pin channels where needed: 49.7 ps.
@@ -79,6 +79,6 @@ pins at TT in the closure build, against its own 60 ps bar.
 ============
 
 The clock-slew sessions read the SPEF of the route stage, whose extraction
-gave about 10% more net capacitance than sign-off's (runs/views_manifest),
+gave about 10% more net capacitance than sign-off's (run record *Hand-off views and their manifest*),
 so their figures lean high. No limit on fanout or capacitance was added to
 the SDC.
