@@ -23,7 +23,9 @@ that the flow of commit 06c2473 builds, unless a table names another run.
 That layout gave SIGNOFF PASS in run try6 (31 checks passed) and again in
 run record2 (30 passed, with the record check not applicable because that
 run writes the record), and the project's own checks were run on the same
-layout. The release run will confirm these figures.
+layout. The release run, ``make signoff`` on commit dbbc87b, rebuilt the
+same layout (equal route DEF), gave SIGNOFF PASS with the release bars and
+repeated these figures.
 
 The size of the block is given in the following table. The outline has been
 fixed since RTL freeze.
@@ -515,8 +517,8 @@ and no device was extracted.
 
 Each sign-off run applies the DRC deck to 47 of the die's 234 windows. The
 draws of runs try6 and record2 on the final layout were clean. The count of
-four more draws on this layout (seeds 11 to 14) is given in the run record
-of the DRC draws. The rest of the die has not been checked, and the
+further draws on this layout is given in the run record *DRC windows drawn
+on the final layout*. The rest of the die has not been checked, and the
 full-chip DRC of the SoC is the first to cover it. The 38,569 markers in the
 15 rules that stock blocks also break are not judged.
 

@@ -16,35 +16,35 @@ fakeram_256x64 macros. Its two line stores are rebanked onto ten of these
 macros from the withdrawn 2048x39 macro, with the latency and throughput of
 the original banking, and the eleventh holds the tile statistics.
 
-The release is the commit on which a clean ``make signoff``, which judges
-the level with the release bars of the sign-off command (``--release``),
-gives SIGNOFF PASS with all checks of the project passing. The fields of
-that run are filled in after it. Until then, the figures of this document
-come from the closure sign-off of the layout that the flow of commit 06c2473
-builds, runs try6 and record2, and the release run will confirm them. The
-fields known so far are given in the following table.
+The release is commit dbbc87b. A clean ``make signoff`` on it rebuilt the
+level from synthesis to GDS and views, judged it with the release bars of
+the sign-off command (``--release``) and gave SIGNOFF PASS with all checks
+of the project passing. Its route DEF equals that of the closure sign-off
+runs try6 and record2, whose figures it repeats (only the simulation time
+differs), so the figures of this document hold for the release. The fields
+of both are given in the following table.
 
-=====================  ===================================  ===================
+=====================  ===================================  ===================================
 Field                  Closure sign-off                     Release run
-=====================  ===================================  ===================
-Commit                 layout of the flow of 06c2473        *to be filled*
-Sign-off verdict       try6: SIGNOFF PASS, 31 checks        *to be filled*
-                       passed, 3 not applicable.
-                       record2: SIGNOFF PASS, 30 passed,
-                       and the record written.
-Release bars           not applied, so the 2 faults that    *to be filled*
+=====================  ===================================  ===================================
+Commit                 layout of the flow of 06c2473        dbbc87b
+Sign-off verdict       try6: SIGNOFF PASS, 31 checks        SIGNOFF PASS, 31 checks passed,
+                       passed, 3 not applicable;            frozen, antenna and levels not
+                       record2: SIGNOFF PASS, 30 passed,    applicable
+                       the record written
+Release bars           not applied, so the 2 faults that    applied; all 9 faults caught
                        are planted only at a release were
                        not run
-Sign-off version       1.6d                                 *to be filled*
-Project checks         utilization, SLVT share,             *to be filled*
-                       port-register spread, clock-pin
-                       slew and spare cells passed. The
-                       floorplan, scan shift and reset X
-                       checks are left to the release run.
-Views manifest         written by ``make views`` on this    *to be filled*
-                       layout. The committed abstract and
-                       Liberty files equal it (record2).
-=====================  ===================================  ===================
+Sign-off version       1.6d                                 1.6d
+Project checks         utilization, SLVT share,             all passed: floorplan and scan
+                       port-register spread, clock-pin      plan, utilization, SLVT share,
+                       slew and spare cells passed          port-register spread, clock-pin
+                                                            slew, spare cells, scan shift,
+                                                            reset X
+Views manifest         written by ``make views`` on this    written in the release build; the
+                       layout; the committed abstract and   committed abstract and Liberty
+                       Liberty files equal it (record2)     files equal it (rebuilt check)
+=====================  ===================================  ===================================
 
 2. Contents
 ===========
@@ -171,7 +171,7 @@ d8bc64a    test nets checked and repaired on global routes in the shift stage
 e45b128    ``make signoff`` builds the views and runs with the release bars
 06c2473    route stage repairs hold to zero, without padding
 2fff0e1    hand-off views of the final layout
-later      *to be filled from the log up to the release commit*
+dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
 5. Closed
@@ -246,55 +246,44 @@ the limits of the constraints.
 ===============================  ===================  =================  ==============
 Figure                           Final layout         Source             Release run
 ===============================  ===================  =================  ==============
-Setup slack, func, SS            +48.9 ps             try6               *to be filled*
-Hold slack, func, FF             +6.6 ps (estimate,   try6               *to be filled*
+Setup slack, func, SS            +48.9 ps             try6               same
+Hold slack, func, FF             +6.6 ps (estimate,   try6               same
                                  SRAM input)
-Hold slack, shift, FF            +6.6 ps (estimate,   try6               *to be filled*
+Hold slack, shift, FF            +6.6 ps (estimate,   try6               same
                                  SRAM input)
-core_clk insertion, SS           278.1 ps             try6               *to be filled*
-core_clk insertion, TT           202.2 ps             try6               *to be filled*
-core_clk insertion, FF           159.4 ps             try6               *to be filled*
-hclk insertion, SS               133.0 ps             try6               *to be filled*
-Port-register spread, core_clk   4.4 ps at SS,        check-clocks       *to be filled*
-                                 4.6 ps at FF
-Worst data transition, SS        147.4 ps (200 ps)    try6               *to be filled*
-Worst clock-pin transition       49.7 ps at SS        check-clock-slew   *to be filled*
+core_clk insertion, SS           278.1 ps             try6               same
+core_clk insertion, TT           202.2 ps             try6               same
+core_clk insertion, FF           159.4 ps             try6               same
+hclk insertion, SS               133.0 ps             try6               same
+Port-register spread, core_clk   4.4 ps at SS,        check-clocks       3.5 ps at SS,
+                                 4.6 ps at FF                            5.4 ps at FF
+Worst data transition, SS        147.4 ps (200 ps)    try6               same
+Worst clock-pin transition       49.7 ps at SS        check-clock-slew   same
                                  (60 ps)
-Placed cells                     24,777               try6               *to be filled*
-Spare cells                      264 in 24 groups     check-spares       *to be filled*
-Hold buffers                     386                  hold count         *to be filled*
-Utilization                      54.20%               check-utilization  *to be filled*
-SLVT share                       3.47%                check-vt-share     *to be filled*
-Power at TT                      81.6 mW              try6               *to be filled*
-SRAM power (estimate)            65.4 mW              try6               *to be filled*
-Static drop, VDD                 1.08%                try6               *to be filled*
-Static drop, VSS                 1.09%                try6               *to be filled*
-Line coverage                    100%                 try6               *to be filled*
-Branch coverage                  453 of 454           try6               *to be filled*
-Mutants caught, all and control  30 of 30, 18 of 20   try6               *to be filled*
-Throughput                       1.0 pixel per cycle  try6               *to be filled*
-State and class latency          13 and 18 cycles     try6               *to be filled*
-RTL points on random runs        62 of 19,973         try6               *to be filled*
+Placed cells                     24,777               try6               same
+Spare cells                      264 in 24 groups     check-spares       same
+Hold buffers                     386                  hold count         same
+Utilization                      54.20%               check-utilization  same
+SLVT share                       3.47%                check-vt-share     same
+Power at TT                      81.6 mW              try6               same
+SRAM power (estimate)            65.4 mW              try6               same
+Static drop, VDD                 1.08%                try6               same
+Static drop, VSS                 1.09%                try6               same
+Line coverage                    100%                 try6               same
+Branch coverage                  453 of 454           try6               same
+Mutants caught, all and control  30 of 30, 18 of 20   try6               same
+Throughput                       1.0 pixel per cycle  try6               same
+State and class latency          13 and 18 cycles     try6               same
+RTL points on random runs        62 of 19,973         try6               same
 ===============================  ===================  =================  ==============
 
 7. Open items
 =============
 
-The following items are open for the release run itself.
-
-=============================  ===============================================
-Item                           State
-=============================  ===============================================
-Release commit and verdict     to be filled from ``make signoff`` on the
-                               release commit (section 1)
-Project checks on the netlist  the floorplan check, the scan shift simulation
-                               and the reset X check have not been run on the
-                               netlist of the final layout, and
-                               ``make signoff`` runs them
-Faults of the release          the sign-off command plants 2 more faults
-                               only at a release, so they are first run in
-                               the release run
-=============================  ===============================================
+The release run closed the items that were open for it: the verdict
+(section 1), the floorplan check, the scan shift simulation and the reset X
+check on the netlist of the final layout, and the two faults that the
+sign-off command plants only at a release.
 
 The known limitations below stay after the release. Each is recorded where
 the table says.
