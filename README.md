@@ -122,12 +122,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 5 minutes on this machine on commit 69cc1fd. It runs the model
+It took 4 minutes 50 seconds on this machine through `.ci/run` in a clean clone of commit 4517e5d, with an empty HOME. It runs the model
 self-test, checks that the generated cases are up to date, shows that
 synthesis refuses the withdrawn fakeram7_2048x39, and runs
 `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`. It
 then takes the design through synthesis, floorplan, scan, global placement,
-stitching and repair, where a stage stops on a constraint that matches
+stitching, spare cells and repair, where a stage stops on a constraint that matches
 nothing, an unconstrained endpoint, an illegal macro or a supply pin on no
 net (`make test-flow-guards` shows each refusal once). Last, it holds the
 placed design to the floorplan and scan plan (`make check-floorplan`, with
