@@ -314,11 +314,10 @@ SRAM views                     typical corner only, so SRAM path figures and
                                SRAM as an empty cell with the LEF's outline
                                and pins.
 DRC coverage                   the deck ran on 47 of the die's 234 windows in
-                               each of runs try6 and record2, clean in both.
-                               The count of four more draws (seeds 11 to 14)
-                               is given in the run record DRC windows drawn
-                               on the final layout. The rest of the die is
-                               unchecked.
+                               each sign-off run, and nine draws on the final
+                               layout covered 117 windows, all clean (run
+                               record DRC windows drawn on the final layout).
+                               The other 117 windows are unchecked.
 LVS                            ASAP7 has no LVS deck. The metal was traced to
                                the cell pins, and no device was extracted.
 Equivalence with the RTL       62 of 19,973 compare points rest on 64 random

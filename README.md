@@ -64,8 +64,8 @@ that commit.
 
 The SRAM view has a typical corner only, so the figures of the SRAM paths and
 the SRAM power are estimates. The drc check samples 47 of the die's 234
-windows a run; with four further seeds on the same layout (route DEF equal
-to the release build's), 101 windows were run through the deck, all clean
+windows a run; with eight further seeds on the same layout (route DEF equal
+to the release build's), 117 windows were run through the deck, all clean
 (run record [DRC windows drawn on the final layout](runs/drc_draws.rst)). The rest of the die was not checked.
 
 The hand-off views (`make views`, under `build/sod/views`) are the abstract
@@ -107,7 +107,7 @@ Open and noted:
 - In the rtl check, 62 of 19,973 compare points rest on random cycles: middle
   bits of the match-limit products and upper Sobel bits, every register kept
   (run record [RTL compare points left to random runs](runs/rtl_random_points.rst)).
-- 133 of the 234 DRC windows of the final layout were not run.
+- 117 of the 234 DRC windows of the final layout were not run.
 - The sign-off structure check flags nothing on the spare cells, so they
   have no allowance entry; an entry naming them fails (run record [Spare-cell groups for metal-only changes](runs/spare_cells.rst)).
 - The placed cell count (24,777) lies below the first estimate of 47,000;
