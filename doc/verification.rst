@@ -295,7 +295,8 @@ seed 2   30 of 30      20 of 20        none
 seed 3   29 of 30      19 of 20        mog_update.v:152, tile_stats.v:167
 =======  ============  ==============  ========================================
 
-Coverage reaches 100% of lines and 457 of 458 branches.
+Coverage reaches 100% of lines (774 of 774) and 453 of 454 branches in the
+release run (commit dbbc87b); the branch left is rtl/mog_update.v:103.
 
 7. Surviving mutants
 ====================
