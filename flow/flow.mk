@@ -110,9 +110,14 @@ check-clock-slew: $(FINAL_DEF)
 	exit $$status
 
 # Every spare group complete, tied and placed; the list is for the ECO team.
+# An ECO layout lists the spares that it took beside its DEF, and those must
+# have left their tie nets.
+SPARES_USED ?= $(wildcard $(BUILD)/reports/spares_used.txt)
+
 check-spares: $(FINAL_DEF)
-	SPARES_DEF=$(FINAL_DEF) SPARES_LIST=$(BUILD)/reports/spares.rpt $(OPENROAD) scripts/list_spares.tcl \
-	    > $(BUILD)/check_spares.log 2>&1; status=$$?; grep -E "^(spares:|FAIL) " $(BUILD)/check_spares.log; exit $$status
+	SPARES_DEF=$(FINAL_DEF) SPARES_LIST=$(BUILD)/reports/spares.rpt SPARES_USED=$(SPARES_USED) \
+	    $(OPENROAD) scripts/list_spares.tcl > $(BUILD)/check_spares.log 2>&1; \
+	    status=$$?; grep -E "^(spares:|FAIL) " $(BUILD)/check_spares.log; exit $$status
 
 # Each check must refuse a copy of the layout with one fault in it.
 test-layout-checks: test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
@@ -120,7 +125,7 @@ test-layout-checks: test-check-utilization test-check-vt-share test-check-clocks
 
 define expect_failure
 	@mkdir -p $(BUILD)/tests
-	$(BAD_LAYOUT) $(1) $(FINAL_DEF) $(BUILD)/tests/$(1).def
+	$(BAD_LAYOUT) $(1) $(FINAL_DEF) $(BUILD)/tests/$(1).def $(5)
 	@if $(2)=$(BUILD)/tests/$(1).def $(OPENROAD) $(3) > $(BUILD)/tests/$(1).log 2>&1; then \
 	    echo "FAIL: $(3) accepted $(1)"; exit 1; \
 	fi
@@ -138,8 +143,20 @@ test-check-vt-share: $(FINAL_DEF)
 test-check-clocks: $(FINAL_DEF)
 	$(call expect_failure,early-port-register,CLOCK_DEF,scripts/clock_report.tcl,port registers spread)
 
+# A missing spare, a spare taken without a line in the list, and a line for
+# a spare that is still tied must each fail, on 1.0 or on an ECO layout.
 test-check-spares: $(FINAL_DEF)
-	$(call expect_failure,missing-spare,SPARES_DEF,scripts/list_spares.tcl,has no nand2)
+	$(call expect_failure,missing-spare,SPARES_USED=$(SPARES_USED) SPARES_DEF,scripts/list_spares.tcl,has no nand2)
+	$(call expect_failure,unlisted-spare,SPARES_USED=$(SPARES_USED) SPARES_DEF,scripts/list_spares.tcl,_nand2/A is on ,$(SPARES_USED))
+	$(BAD_LAYOUT) tied-spare-listed $(FINAL_DEF) $(BUILD)/tests/tied-spare-listed.txt $(SPARES_USED)
+	@if SPARES_DEF=$(FINAL_DEF) SPARES_USED=$(BUILD)/tests/tied-spare-listed.txt $(OPENROAD) scripts/list_spares.tcl \
+	        > $(BUILD)/tests/tied-spare-listed.log 2>&1; then \
+	    echo "FAIL: scripts/list_spares.tcl accepted tied-spare-listed"; exit 1; \
+	fi
+	@grep -q "is listed as used but is still tied" $(BUILD)/tests/tied-spare-listed.log \
+	    || { echo "FAIL: scripts/list_spares.tcl did not name the tied spare"; exit 1; }
+	@grep "^FAIL " $(BUILD)/tests/tied-spare-listed.log
+	@echo "PASS: scripts/list_spares.tcl refused tied-spare-listed"
 
 # A clock-path limit of 10 ps, which no tree meets, must fail at SS.
 test-check-clock-slew: $(FINAL_DEF)

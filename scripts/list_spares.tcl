@@ -5,6 +5,7 @@
 
 set def_file $env(SPARES_DEF)
 set list_file [expr {[info exists env(SPARES_LIST)] ? $env(SPARES_LIST) : ""}]
+set used_file [expr {[info exists env(SPARES_USED)] ? $env(SPARES_USED) : ""}]
 foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
     read_lef build/kit/lef/$lef.lef
 }
@@ -31,7 +32,34 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Spares taken by an ECO
+# ----------------------------------------------------------------------------
+
+# One line per used spare: instance, cell, function.
 set failures {}
+set used {}
+if {$used_file ne ""} {
+    set channel [open $used_file]
+    foreach line [split [read $channel] "\n"] {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(\S+)\s+(.+)$} $line -> name listed_cell function]} {
+            lappend failures "$used_file: '$line' needs instance, cell and function"
+        } elseif {![regexp {^spare_([a-z]+[0-9]+)_([a-z0-9]+)$} $name -> group kind] || \
+                  ![dict exists $groups $group $kind]} {
+            lappend failures "$name is listed as used but is no spare of the layout"
+        } elseif {[dict exists $used $name]} {
+            lappend failures "$name is listed as used twice"
+        } else {
+            dict set used $name [list $listed_cell $function]
+        }
+    }
+    close $channel
+}
+
 set lines {}
 lappend lines [format "%-26s %-22s %9s %9s  %s" instance cell x_um y_um "inputs / output"]
 foreach group [lsort [dict keys $groups]] {
@@ -42,17 +70,26 @@ foreach group [lsort [dict keys $groups]] {
             continue
         }
         set inst [dict get $members $kind]
+        set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {![string match ${cell}_ASAP7_75t_* $master]} {
-            lappend failures "[$inst getName] is $master, not $cell"
+        set function ""
+        if {[dict exists $used $name]} {
+            lassign [dict get $used $name] listed_cell function
+            if {$listed_cell ne $master && ![string match ${listed_cell}_ASAP7_75t_* $master]} {
+                lappend failures "$name is listed as $listed_cell but is $master"
+            }
+        } elseif {![string match ${cell}_ASAP7_75t_* $master]} {
+            lappend failures "$name is $master, not $cell"
         }
         if {![$inst isPlaced]} {
-            lappend failures "[$inst getName] is not placed"
+            lappend failures "$name is not placed"
         }
 
         # Inputs on the group's tie net (clock pins on a clock), outputs open
         set tie_net "spare_${group}_lo"
         set wiring ""
+        set untied {}
+        set driving 0
         foreach iterm [$inst getITerms] {
             set type [[$iterm getMTerm] getSigType]
             if {$type eq "POWER" || $type eq "GROUND"} {
@@ -63,22 +100,37 @@ foreach group [lsort [dict keys $groups]] {
             set net_name [expr {$net eq "NULL" ? "-" : [$net getName]}]
             if {$kind eq "tielo"} {
                 if {$net_name ne $tie_net} {
-                    lappend failures "[$inst getName]/$pin drives $net_name, not $tie_net"
+                    lappend untied "$name/$pin drives $net_name, not $tie_net"
                 }
             } elseif {$pin eq "CLK"} {
                 if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-                    lappend failures "[$inst getName]/CLK is on $net_name, no clock net"
+                    lappend failures "$name/CLK is on $net_name, no clock net"
                 }
             } elseif {[$iterm isInputSignal] && $net_name ne $tie_net} {
-                lappend failures "[$inst getName]/$pin is on $net_name, not $tie_net"
+                lappend untied "$name/$pin is on $net_name, not $tie_net"
             } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-                lappend failures "[$inst getName]/$pin drives $net_name"
+                lappend untied "$name/$pin drives $net_name"
+                set driving 1
             }
             append wiring "$pin=$net_name "
         }
-        set box [$inst getBBox]
-        lappend lines [format "%-26s %-22s %9.3f %9.3f  %s" [$inst getName] $master \
-            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [string trim $wiring]]
+
+        # A used spare must have left its tie net and drive a load.
+        set row [format "%-26s %-22s %9.3f %9.3f  %s" $name $master \
+            [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}] \
+            [string trim $wiring]]
+        if {$function ne ""} {
+            if {!$driving || [llength $untied] < 2} {
+                lappend failures "$name is listed as used but is still tied"
+            }
+            append row "  used: $function"
+        } else {
+            set failures [concat $failures $untied]
+            if {[llength $untied] && $used_file ne ""} {
+                lappend failures "$name is used but not listed in $used_file"
+            }
+        }
+        lappend lines $row
     }
 }
 
@@ -103,6 +155,9 @@ if {[dict size $groups] < $least_groups} {
 }
 set share [expr {100.0 * $count / max($cells, 1)}]
 lappend lines [format "spares: %d groups, %d cells, %.2f%% of %d placed cells" [dict size $groups] $count $share $cells]
+if {$used_file ne ""} {
+    lappend lines [format "spares: %d used, as listed in %s" [dict size $used] $used_file]
+}
 foreach failure $failures {
     lappend lines "FAIL $failure"
 }

@@ -14,6 +14,15 @@
                                                   tied low
     bad_layout.py missing-spare IN.def OUT.def    the NAND2 of the first spare
                                                   group removed
+    bad_layout.py unlisted-spare IN.def OUT.def [USED]
+                                                  the first spare NAND2 that
+                                                  USED does not list moved
+                                                  from its tie net to the
+                                                  first signal net
+    bad_layout.py tied-spare-listed IN.def OUT.txt [USED]
+                                                  USED, or an empty list, with
+                                                  the first spare NOR2 that it
+                                                  does not list added as used
 """
 
 import re
@@ -67,23 +76,59 @@ def missing_spare(text):
     return re.sub(r" \( %s \w+ \)" % re.escape(name), "", text)
 
 
+def read_used(used_file):
+    if not used_file:
+        return ""
+    with open(used_file) as handle:
+        return handle.read()
+
+
+def unused_spares(text, kind, used_list):
+    used = {line.split("#")[0].split()[0] for line in used_list.splitlines() if line.split("#")[0].strip()}
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    names = [name for name in re.findall(r"^\s*- (spare_\w+_%s) " % kind, components, re.M) if name not in used]
+    if not names:
+        raise SystemExit("bad_layout: every spare %s is listed as used" % kind)
+    return names
+
+
+def unlisted_spare(text, used_file=None):
+    names = unused_spares(text, "nand2", read_used(used_file))
+    pin = " ( %s A )" % names[0]
+    if pin not in text:
+        raise SystemExit("bad_layout:%s is on no net" % pin)
+    text = text.replace(pin, "", 1)
+    start = text.index("\nNETS ")
+    net = re.compile(r"^\s*- (?!spare_)\S+", re.M).search(text, start)
+    return text[:net.end()] + pin + text[net.end():]
+
+
+def tied_spare_listed(text, used_file=None):
+    used_list = read_used(used_file)
+    name = unused_spares(text, "nor2", used_list)[0]
+    head = used_list.rstrip("\n") + "\n" if used_list.strip() else ""
+    return head + "%s NOR2x1 spare left tied\n" % name
+
+
 FAULTS = {
     "wide-core": wide_core,
     "all-slvt": all_slvt,
     "early-port-register": early_port_register,
     "broken-chain": broken_chain,
     "missing-spare": missing_spare,
+    "unlisted-spare": unlisted_spare,
+    "tied-spare-listed": tied_spare_listed,
 }
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
+    if len(sys.argv) not in (4, 5) or sys.argv[1] not in FAULTS:
         raise SystemExit(__doc__)
-    fault, source, target = sys.argv[1:]
+    fault, source, target, *more = sys.argv[1:]
     with open(source) as handle:
         text = handle.read()
     with open(target, "w") as handle:
-        handle.write(FAULTS[fault](text))
+        handle.write(FAULTS[fault](text, *more))
 
 
 if __name__ == "__main__":
