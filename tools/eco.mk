@@ -1,0 +1,103 @@
+# ============================================================================
+# eco.mk                   Revision 1.1 change on the routed 1.0 layout
+# ============================================================================
+
+# Included after tools/flow.mk. The 1.0 build stays in SOD_BUILD; the
+# revision has a folder of its own, whatever BUILD says.
+
+SOD_BUILD  ?= build/sod
+ECO_BUILD  ?= build/sod_eco1
+ECO_SRC     = $(ECO_BUILD)/src
+ECO_PATCH  ?= eco/sod_eco1.patch
+ECO_STAMPS  = $(ECO_BUILD)/stamps
+ECO_COPIED  = rtl model tests tb design.json
+ECO_LAYPNR  = $(PINNED) env BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
+
+.PHONY: eco-src eco-synth eco-base eco eco-gds eco-equivalence eco-paths
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# The 1.0 sources are copied and patched; the copy's design description and
+# bench name the copy's own files and cases.
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(ECO_PATCH))
+	@test -z "$$(find $(ECO_SRC) -name '*.rej')" || { echo "the patch left rejects"; exit 1; }
+	@grep -c "build/sod_eco1/src/" $@ > /dev/null || { echo "$@ does not name the patched copy"; exit 1; }
+	touch $@
+
+$(ECO_STAMPS)/src.md5: FORCE
+	$(call content_stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort),)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The revision's netlist is the 1.0 one changed by hand; this one is the
+# reference that sign-off compares it with.
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.v | sort | tr '\n' ' ')"
+
+# ----------------------------------------------------------------------------
+# Change on the routed database
+# ----------------------------------------------------------------------------
+
+eco-base:
+	$(MAKE) --no-print-directory route BUILD=$(SOD_BUILD)
+
+eco: $(ECO_BUILD)/final/sod_top.def
+
+$(ECO_BUILD)/final/sod_top.def: $(ECO_STAMPS)/eco.md5
+	@mkdir -p $(ECO_BUILD)
+	ECO_START=$(SOD_BUILD)/8_route.odb $(ECO_LAYPNR) flow/eco1.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	@grep -E "^eco:|DRT-0199|ANT-000" $(ECO_BUILD)/eco.log | tail -4
+
+$(ECO_STAMPS)/eco.md5: eco-base FORCE
+	$(call content_stamp,$(SOD_BUILD)/8_route.odb flow/eco1.tcl $(LAYOUT_COMMON),)
+
+eco-gds: $(ECO_BUILD)/final/sod_top.gds
+
+$(ECO_BUILD)/final/sod_top.gds: $(ECO_BUILD)/final/sod_top.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd kit=$(KIT) \
+	    > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/gds.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of the revision's netlist with the patched RTL
+# ----------------------------------------------------------------------------
+
+ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
+
+eco-equivalence: $(ECO_EQ_DIR)/pass
+
+$(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final/sod_top.def eco-src flow/eco1_netlist.tcl tools/eco.mk
+	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/ref $(ECO_EQ_DIR)/net $(ECO_EQ_DIR)/lib
+	cp $(EQ_LIBS) $(ECO_EQ_DIR)/lib/
+	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(ECO_EQ_DIR)/ref/findings.txt -o $(ECO_EQ_DIR)/ref/ref.v \
+	    $$(ls $(ECO_SRC)/rtl/*.v | sort)
+	EQUIVALENCE_NETLIST=$(ECO_EQ_DIR)/net/sod_eco1.v $(ECO_LAYPNR) flow/eco1_netlist.tcl > $(ECO_EQ_DIR)/netlist.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/sod_eco1.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'sod_top'"; \
+	  echo "verilog_design2_top: 'sod_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'lib/$(notdir $(lib))')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(ECO_EQ_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config job.yaml
+	touch $@
