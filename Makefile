@@ -12,6 +12,7 @@ include tools/views.mk
 include flow/flow.mk
 include flow/records.mk
 include tools/sim.mk
+include tools/eco.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function
 
