@@ -111,7 +111,7 @@ ignored, both with OKAY. The slave inserts no wait states. Burst transfers
 are taken as a sequence of single transfers, and IDLE and BUSY transfers get a
 zero-wait OKAY.
 
-The registers are listed in the following table. Reset values are those
+The registers of release 1.0 are listed in the following table. Reset values are those
 after hresetn.
 
 =======  ============  ======  ===========================  ===============
@@ -159,6 +159,27 @@ core_clk cycles. Writing 1 to a bit clears it. FRAME_COUNT follows the core
 with the same delay. STATUS bit 0 follows the core's synchronized reset
 through a two-flop synchronizer on hclk. STATUS bit 1 reads as set from the
 transfer right after a COMMIT write with bit 0 set.
+
+3.1 Revision 1.1
+----------------
+
+Revision 1.1 changes two registers, listed in the following table. Every
+other register is as in release 1.0.
+
+=======  ============  ======  ===========================  ===============
+Offset   Name          Access  Fields                       Reset
+=======  ============  ======  ===========================  ===============
+0x000    ID            RO      31:0 block identifier        0x50D0_0002
+0x030    PERSISTENCE   RW      7:0 static_threshold,        120, 4, 0
+                               11:8 decay,
+                               12 occlusion_hold
+=======  ============  ======  ===========================  ===============
+
+occlusion_hold is staged and committed with the other settings. Set, it holds
+the persistence count of a pixel that matches no mode of either mixture
+(specification section 17.1). Release 1.0 reads bit 12 as zero and ignores a
+write to it, so firmware that reads the ID first can use the option on
+revision 1.1 alone.
 
 4. Requests that meet
 =====================

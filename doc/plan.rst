@@ -736,3 +736,60 @@ toward the first estimate of 47,000.
 The RTL is frozen from the commit that declares it in the README. Later RTL
 changes need a reason from a report, a review or a failing test, and get the
 same review as the plan.
+
+17. Revision 1.1
+================
+
+Revision 1.1 adds a firmware option to the persistence rule and a new block
+identifier. It is made as a functional ECO on the routed database of release
+1.0, whose RTL, flow and constraints stay as they are, so that release 1.0 can
+still be built. The revision is the sign-off level ``sod_eco1``, with the
+modes, clocks, ports and limits of ``sod``.
+
+17.1 Occlusion hold
+-------------------
+
+A pixel that matches no mode of either mixture (long-term hit 0 and
+short-term hit 0) shows something that neither background has seen, most
+often a person or a vehicle passing in front of the scene. Under the rule of
+section 4 the counter of a static object decays in every frame in which it
+is covered, so an object left in a busy place can lose its static class
+behind the traffic. With PERSISTENCE bit 12 (occlusion_hold) set, the counter
+is held where neither mixture matches:
+
+.. code-block:: text
+
+   if lt_foreground and not st_foreground:            P' = min(255, P + 1)
+   elif occlusion_hold and not lt_hit and not st_hit:  P' = P
+   else:                                              P' = max(0, P - decay)
+   static = P' >= static_threshold
+
+With both hits 0 the short-term mixture reports foreground, so the count-up
+branch is never taken there and only the decay changes. The hardware gates the
+decay to zero ahead of the subtractor. With the option clear, the rule is
+exactly that of section 4.
+
+The option resets to 0 and is staged and committed like the other settings
+(interface section 3). It is carried in bit 93 of the staged, committed,
+pending and active sets and takes effect at the next frame start (section
+8.4).
+
+17.2 Identification
+-------------------
+
+The ID register reads 0x50D0_0002 in revision 1.1 and 0x50D0_0001 in release
+1.0, so that firmware can tell the two apart before it uses the option.
+
+17.3 Implementation
+-------------------
+
+The four new register bits are scan flops placed in free sites near their
+loads, clocked from their domain's clock leaf and stitched after their
+sibling bit into that bit's chain. The decay gate and the read-data changes
+use spare cells where a group is within 25 um of the loads, and new cells
+elsewhere. Only the persistence logic's loads of the decay bits move to the
+gated bits; the registers' hold paths and scan inputs stay on the original
+nets. No cell of release 1.0 is moved or removed, and ports, pins and outline
+are unchanged. Only the touched nets are routed again. The change is made by
+flow/eco1.tcl, and the patch of the RTL, model, cases and testbench is
+eco/sod_eco1.patch.
