@@ -13,7 +13,7 @@ ECO_STAMPS  = $(ECO_BUILD)/stamps
 ECO_COPIED  = rtl model tests tb design.json
 ECO_LAYPNR  = $(PINNED) env BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
 
-.PHONY: eco-src eco-synth eco-base eco eco-gds eco-equivalence eco-paths
+.PHONY: eco-src eco-synth eco-base eco eco-gds eco-equivalence test-eco-equivalence
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -101,3 +101,16 @@ $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final/sod_top.def eco-src flow/eco1_netlist.tcl
 	  echo "log_file: 'eqcheck.log'"; } > $(ECO_EQ_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config job.yaml
 	touch $@
+
+# The revision's netlist against the 1.0 RTL must be refused, at hrdata[0].
+test-eco-equivalence: $(ECO_EQ_DIR)/pass
+	@rm -rf $(ECO_EQ_DIR)_old && mkdir -p $(ECO_EQ_DIR)_old/ref
+	cp -r $(ECO_EQ_DIR)/lib $(ECO_EQ_DIR)/net $(ECO_EQ_DIR)/job.yaml $(ECO_EQ_DIR)_old/
+	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(ECO_EQ_DIR)_old/ref/findings.txt -o $(ECO_EQ_DIR)_old/ref/ref.v $(RTL_FILES)
+	@if cd $$(realpath $(ECO_EQ_DIR)_old) && $(EQCHECK) --config job.yaml > run.log 2>&1; then \
+	    echo "FAIL: eqcheck took the revision's netlist for the 1.0 RTL"; exit 1; \
+	fi
+	@grep -q "Verdict: NOT-EQUIVALENT" $(ECO_EQ_DIR)_old/run.log || { echo "FAIL: no difference was reported"; exit 1; }
+	@grep -m1 "Found difference" $(ECO_EQ_DIR)_old/run.log
+	@echo "PASS: the revision's netlist differs from the 1.0 RTL"
