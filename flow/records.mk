@@ -90,3 +90,36 @@ test-path-record: $(RECORD_SPEF)
 	    || { echo "FAIL: the empty SRAM groups were not named"; tail -20 $(RECORD_DIR)/tests/open_sram_clock.log; exit 1; }
 	@grep -E "no path found|^path_record:" $(RECORD_DIR)/tests/open_sram_clock.log
 	@echo "PASS: path_record.tcl refused a layout without SRAM clocks"
+
+# ----------------------------------------------------------------------------
+# Revision 1.1
+# ----------------------------------------------------------------------------
+
+# Slack of the paths that the revision touches, on the 1.0 layout and on the
+# revision's, in each mode at SS and FF, one session each, side by side.
+ECO_RECORD_RUNS = $(foreach layout,before after,$(foreach mode,func shift,$(foreach corner,SS FF,$(layout)_$(mode)_$(corner))))
+
+.PHONY: eco-record
+eco-record:
+	@test -f build/sod/final/sod_top.def -a -f build/sod_eco1/final/sod_top.def || { echo "build both layouts first"; exit 1; }
+	@rm -rf build/sod_eco1/records && mkdir -p build/sod_eco1/records
+	for layout in sod sod_eco1; do \
+	    EXTRACT_DEF=build/$$layout/final/sod_top.def EXTRACT_SPEF=build/sod_eco1/records/$$layout.spef \
+	        taskset -c $(RECORD_CPUS) openroad -no_init -exit flow/extract.tcl > build/sod_eco1/records/extract_$$layout.log 2>&1 & \
+	done; wait
+	@status=0; pids=""; \
+	for run in $(ECO_RECORD_RUNS); do \
+	    set -- $$(echo $$run | tr _ ' '); \
+	    layout=$$( [ $$1 = before ] && echo sod || echo sod_eco1 ); \
+	    RECORD_DEF=build/$$layout/final/sod_top.def RECORD_SPEF=build/sod_eco1/records/$$layout.spef \
+	    RECORD_MODE=$$2 RECORD_CORNER=$$3 RECORD_NEW_BITS=$$( [ $$1 = after ] && echo 1 || echo 0 ) \
+	    RECORD_REPORT=build/sod_eco1/records/eco_paths_$$run.rpt RECORD_THREADS=$(RECORD_THREADS) \
+	        taskset -c $(RECORD_CPUS) openroad -no_init -exit scripts/eco_paths.tcl \
+	        > build/sod_eco1/records/eco_paths_$$run.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(ECO_RECORD_RUNS); do \
+	    grep -q "^eco_paths:" build/sod_eco1/records/eco_paths_$$run.log || { echo "FAIL session $$run"; status=1; }; \
+	    echo "## $$run"; cat build/sod_eco1/records/eco_paths_$$run.rpt; \
+	done > build/sod_eco1/records/eco_paths.rpt; \
+	cat build/sod_eco1/records/eco_paths.rpt; exit $$status

@@ -25,7 +25,9 @@ set decay      [registers {u_frame_control.active[67]* u_frame_control.active[68
 set hits       [registers {u_mixture_path.u_long_term.e10_hit* u_mixture_path.u_short_term.e10_hit*}]
 set persist    [registers {u_mixture_path.u_persistence.*}]
 set option     [registers {u_ahb_slave.occlusion_hold_q* u_settings_sync.committed[93]* u_frame_control.pending[93]* u_frame_control.active[93]*}]
-set read_bits  [registers {u_ahb_slave.hrdata_q[0]* u_ahb_slave.hrdata_q[1]* u_ahb_slave.hrdata_q[12]*}]
+set id_bits    [registers {u_ahb_slave.hrdata_q[0]* u_ahb_slave.hrdata_q[1]*}]
+set bit12      [registers {u_ahb_slave.hrdata_q[12]*}]
+set address    [get_ports {ahb_haddr*}]
 
 # Path groups: name and the arguments of the search
 set searches [list \
@@ -33,7 +35,8 @@ set searches [list \
     persistence.hits   [list -from [clock_pins $hits] -to [data_pins $persist]] \
     option.from        [list -from [clock_pins $option]] \
     option.to          [list -to [data_pins $option]] \
-    read.id_and_option [list -to [data_pins $read_bits]] \
+    read.id            [list -from $address -to [data_pins $id_bits]] \
+    read.bit12         [list -to [data_pins $bit12]] \
     all                {}]
 
 set channel [open $report_file w]
@@ -47,6 +50,9 @@ foreach check $checks {
             if {![llength $objects]} {
                 set empty 1
             }
+        }
+        if {$empty && [info exists env(RECORD_NEW_BITS)] && $env(RECORD_NEW_BITS)} {
+            error "no registers for the group $group in a layout of revision 1.1"
         }
         if {$empty} {
             puts $channel [format "%-20s %-6s %9s  %s" $group $check - "no such registers in this layout"]
