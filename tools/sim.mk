@@ -7,13 +7,18 @@ BENCH_PERIOD  ?= 0.9615
 BENCH_SEED    ?= 1
 BENCH_THREADS ?= 8
 
-BENCH_TB     = tb/sod_tb_source.sv tb/sod_tb_sink.sv tb/sod_tb_ahb.sv tb/sod_tb.sv
-BENCH_MODELS = $(sort $(wildcard tb/models/*.v))
-BENCH_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
-                 || echo $(sort $(wildcard rtl/*.v)))
+# A patched copy runs with DESIGN set to its own description, whose files
+# and cases lie in the copy.
+DESIGN ?= design.json
 
-# One run per line, as design.json lists them.
-BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_TB     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN) 2>/dev/null)
+BENCH_RTL    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null \
+                 || echo $(sort $(wildcard rtl/*.v)))
+BENCH_MODELS = $(sort $(wildcard $(dir $(lastword $(BENCH_TB)))models/*.v))
+RTL_DIR      = $(patsubst %/,%,$(dir $(lastword $(BENCH_RTL))))
+
+# One run per line, as the design description lists them.
+BENCH_RUNS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN)
 
 VERILATOR_BENCH = $(BENCH_DIR)/verilator/sod_tb
 POPPY_SIM       = poppy sim -f $(BENCH_DIR)/poppy/files.f --top sod_tb --seed $(BENCH_SEED) --cache $(BENCH_DIR)/poppy/cache
@@ -42,12 +47,12 @@ endef
 # Verilator
 # ----------------------------------------------------------------------------
 
-$(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json
+$(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(DESIGN)
 	@mkdir -p $(BENCH_DIR)/verilator
 	@echo "verilator: building the bench, log in $(BENCH_DIR)/verilator/build.log"
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
 	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 \
-	    -y rtl --top-module sod_tb -Mdir $(BENCH_DIR)/verilator/obj -o ../sod_tb -j $(BENCH_THREADS) \
+	    -y $(RTL_DIR) --top-module sod_tb -Mdir $(BENCH_DIR)/verilator/obj -o ../sod_tb -j $(BENCH_THREADS) \
 	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
@@ -58,9 +63,9 @@ bench: $(VERILATOR_BENCH)
 # Poppy, four states
 # ----------------------------------------------------------------------------
 
-$(BENCH_DIR)/poppy/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) design.json
+$(BENCH_DIR)/poppy/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) $(DESIGN)
 	@mkdir -p $(BENCH_DIR)/poppy
-	@printf '%s\n' --timescale 1ps/1ps -y rtl $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
+	@printf '%s\n' --timescale 1ps/1ps -y $(RTL_DIR) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $@
 
 bench-four-state: $(BENCH_DIR)/poppy/files.f
 	@$(call run_all,$(BENCH_DIR)/poppy,$(POPPY_SIM))
