@@ -7,7 +7,7 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff bump-sources
+        test-check-spares test-layout-checks signoff bump-sources bump-sources-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -73,6 +73,10 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 # configuration from the M9 straps of the final DEF.
 bump-sources: $(FINAL_DEF)
 	python3 scripts/bump_sources.py $(FINAL_DEF) $(SIGNOFF_CONFIG)
+
+# Revision 1.1 keeps the 1.0 grid, and its feed comes from its own layout.
+bump-sources-eco1:
+	python3 scripts/bump_sources.py $(ECO_BUILD)/final/sod_top.def signoff/sod_eco1.toml
 
 # ----------------------------------------------------------------------------
 # Checks of the routed layout

@@ -13,8 +13,9 @@ the row two pitches up 10 um from the centre of the north row as well. In x
 the VDD array starts midway between the first two VDD straps of M9, so that
 each pad spans two straps of its rail. A bump is modelled as the M9 straps
 of its rail that lie wholly under a 16 um pad, each fed at points 4 um
-apart. The lines replace everything from the marker below to the end of the
-file.
+apart. The lines replace the block that the marker below opens, from the
+marker to the last list of sources (a marker and an empty [power] table
+will do), and go at the end of a file without one.
 """
 
 import re
@@ -120,10 +121,15 @@ def main():
 
     with open(toml_file) as handle:
         text = handle.read()
-    if MARKER in text:
-        text = text[:text.index(MARKER)]
+    block = "\n".join(lines) + "\n"
+    old = re.search(re.escape(MARKER) + r"[^\n]*\n(?:#[^\n]*\n)*\[power\]\n(?:sources\.\w+ = \[\n(?: {4}[^\n]*\n)*\]\n)*",
+                    text)
+    if old:
+        text = text[:old.start()] + block + text[old.end():]
+    else:
+        text = text.rstrip("\n") + "\n\n" + block
     with open(toml_file, "w") as handle:
-        handle.write(text.rstrip("\n") + "\n\n" + "\n".join(lines) + "\n")
+        handle.write(text)
 
 
 if __name__ == "__main__":

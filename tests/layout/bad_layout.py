@@ -126,9 +126,9 @@ def main():
         raise SystemExit(__doc__)
     fault, source, target, *more = sys.argv[1:]
     with open(source) as handle:
-        text = handle.read()
+        text = FAULTS[fault](handle.read(), *more)
     with open(target, "w") as handle:
-        handle.write(FAULTS[fault](text, *more))
+        handle.write(text)
 
 
 if __name__ == "__main__":
