@@ -7,6 +7,7 @@
 .PHONY: views test-scan-chains
 
 VIEW_DIR    = $(BUILD)/views
+VIEW_DB    ?= $(BUILD)/8_route.odb
 VIEW_MODELS = $(foreach corner,SS TT FF,$(VIEW_DIR)/sod_top_$(corner).lib)
 VIEW_LAYOUT = $(VIEW_DIR)/sod_top.lef $(VIEW_DIR)/sod_top_physical.v
 VIEW_COPIES = $(addprefix $(VIEW_DIR)/sod_top.,v def gds) \
@@ -37,7 +38,7 @@ $(VIEW_DIR)/sod_top.spef: $(BUILD)/final/sod_top.def flow/extract.tcl
 $(VIEW_MODELS) $(VIEW_LAYOUT) &: $(VIEW_DIR)/sod_top.spef flow/views.tcl flow/stage.tcl \
                                  constraints/sod_views.sdc $(SDC_FILES)
 	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(LAYPNR) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) $(LAYPNR) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	done
 	@grep -h "LPN-0006" $(BUILD)/views_SS.log
