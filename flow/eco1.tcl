@@ -298,6 +298,7 @@ proc add_register_bit {name sibling old_source new_source purpose} {
     [$flop findITerm QN] connect [dict get $map [$own getName]]
     foreach pin {CLK SE} {
         [$flop findITerm $pin] connect [pin_net $sibling $pin]
+        touch [pin_net $sibling $pin]
     }
     set index 0
     foreach old_name $copied {

@@ -123,3 +123,11 @@ eco-record:
 	    echo "## $$run"; cat build/sod_eco1/records/eco_paths_$$run.rpt; \
 	done > build/sod_eco1/records/eco_paths.rpt; \
 	cat build/sod_eco1/records/eco_paths.rpt; exit $$status
+
+# The run record of the change, from the stage's reports and the sessions above
+.PHONY: eco-run-record
+eco-run-record:
+	python3 scripts/eco_record.py --before build/sod/final/sod_top.def --after build/sod_eco1/final/sod_top.def \
+	    --cells build/sod_eco1/reports/eco_cells.rpt --paths build/sod_eco1/records/eco_paths.rpt \
+	    --clocks-before build/sod/reports/clocks.rpt --clocks-after build/sod_eco1/reports/clocks.rpt \
+	    --commit $(RECORD_COMMIT) --out runs/eco1_change.rst
