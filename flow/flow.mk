@@ -7,7 +7,7 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff bump-sources bump-sources-eco1
+        test-check-spares test-layout-checks signoff bump-sources bump-sources-eco1 views-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -77,6 +77,21 @@ bump-sources: $(FINAL_DEF)
 # Revision 1.1 keeps the 1.0 grid, and its feed comes from its own layout.
 bump-sources-eco1:
 	python3 scripts/bump_sources.py $(ECO_BUILD)/final/sod_top.def signoff/sod_eco1.toml
+
+# ----------------------------------------------------------------------------
+# Revision 1.1 layout
+# ----------------------------------------------------------------------------
+
+# The revision's checks and views run in a make of their own with BUILD set
+# to its folder. There its layout files are marked old (-o), so that the
+# 1.0 rules for the same paths never build them.
+ECO_LAYOUT = BUILD=$(ECO_BUILD) PLACED_DEF=$(ECO_BUILD)/final/sod_top.def \
+             -o $(ECO_BUILD)/final/sod_top.def -o $(ECO_BUILD)/final/sod_top.gds -o $(ECO_BUILD)/6_place.odb
+
+# Views that -o would leave stale are removed first.
+views-eco1: eco eco-gds
+	rm -rf $(ECO_BUILD)/views
+	$(MAKE) --no-print-directory views $(ECO_LAYOUT) VIEW_DB=$(ECO_BUILD)/8_eco.odb
 
 # ----------------------------------------------------------------------------
 # Checks of the routed layout

@@ -26,8 +26,10 @@ proc mark_generated {file open_comment close_comment} {
 # ----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, a fast view takes the slow
-# clock-to-output and hides hold misses at the level above.
-read_db $build_dir/8_route.odb
+# clock-to-output and hides hold misses at the level above. An ECO names
+# its own database in VIEW_DB.
+set view_db [expr {[info exists env(VIEW_DB)] ? $env(VIEW_DB) : "$build_dir/8_route.odb"}]
+read_db $view_db
 foreach flavour {LVT SLVT} {
     foreach family {SEQ INVBUF SIMPLE AO OA} {
         read_liberty [glob build/kit/lib/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
