@@ -2,8 +2,9 @@
 # sod_eco1.faults.toml     Planted faults of the revision's own checks
 # ============================================================================
 
-# As for release 1.0, each command hands make the layout with -o, so that
-# the check reads the copied files and no stage is built again.
+# As for release 1.0, each command hands make its input with -o (the layout,
+# or the patched copy), so that the check reads the copied files as they
+# stand and no stage is built again.
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -35,5 +36,5 @@ needs   = ["$build/final/sod_top.v", "build/kit/lib/*"]
 [[fault]]
 name    = "run_mode_unreset"
 build   = "patch -d $build/src -p1 < tests/faults/run_mode_unreset.patch"
-command = "make reset-xcheck DESIGN=$build/src/design.json BENCH_DIR=$build/bench"
+command = "make reset-xcheck DESIGN=$build/src/design.json BENCH_DIR=$build/bench -o $build/src/design.json"
 says    = "unknown control output"
