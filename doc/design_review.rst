@@ -15,6 +15,9 @@ reading of the plan gave five more cases (R-1 to R-5), the changes that the
 first layouts forced on the plan were reviewed the same way (R-6 to R-8),
 a review of the RTL against the specification found two more (R-9 and
 R-10), and the closure of the signed-off layout turned up R-11 to R-17.
+Revision 1.1 was reviewed as first drafted, an unconditional occlusion hold
+made in the metal layers alone, by working cases through the 1.0 RTL,
+netlist, DEF and spare list (DR-13 to DR-17); its change turned up DR-18.
 Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
@@ -151,3 +154,47 @@ R-17   A synthesis run after an SDC    minor     the outline frozen with the    
        edit would move the outline               RTL is kept by default          die_area_um2 goal
        derived from the netlist
 =====  ==============================  ========  ==============================  ==============================
+
+5. Revision 1.1 review
+======================
+
+The findings on revision 1.1 (specification section 17) are listed in the
+following table. The registers run is that of the patched testbench.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-13  An unconditional hold keeps     serious   the hold is the option          registers run: the occlusion
+       P = 50 where both hits are 0,             occlusion_hold (PERSISTENCE     case at option 0 (decays) and
+       while the rule of section 4               bit 12, reset 0, staged and     1 (held), write, read-back,
+       decays it to 50 - decay                   committed), which needs four    reset and a COMMIT swept over
+                                                 new flops, so the change is     the frame start; the case at
+                                                 functional                      1 fails on the 1.0 RTL
+                                                                                 (make test-occlusion-on-1.0)
+DR-14  A gate on the whole QN net of   serious   only the persistence logic's    eqcheck of the revision's
+       active[70:67] also clears the             loads move to the gated bits;   netlist with the patched RTL
+       register's own hold path and              the change stage traces each    (make eco-equivalence) and
+       breaks the chain through its              load and stops on one that      sign-off equiv and rtl; scan
+       SI pins                                   reaches other registers         shift of every chain of the
+                                                                                 revision's netlist
+DR-15  The reroute can take the 1.0    minor     only touched nets are routed    runs/eco1_change sections 3
+       hold margin of +6.6 ps at FF              again; hold at FF and the       to 5: 69 nets rerouted against
+                                                 port-register spread are timed  59 touched, hold at FF +6.6 ps
+                                                 again on the revision           before and after, spread
+                                                                                 within 5.4 ps
+DR-16  The patched bench reads the     minor     the patch points the copy's     test-occlusion-on-1.0 and the
+       1.0 cases from tests/cases                bench and design description    registers run of the copy
+                                                 at build/sod_eco1/src           under sign-off
+DR-17  The spare listing fails every   minor     the listing takes the change    check-spares on both layouts
+       spare that the change uses                stage's list of used spares     and the planted faults of
+                                                 and still checks the others     signoff/sod_eco1.faults.toml
+                                                 are tied
+DR-18  The read-back term of the      minor     the term is searched only on    eqcheck and sign-off equiv of
+       option, taken as any load of              the net into the reset gate     the revision
+       the sibling's copied next-state           (decay_next[3]), whose one
+       cells outside the register,               other load is the PERSISTENCE
+       also finds committed[70]: the             read term
+       inverted decay_q[3] feeds the
+       hold path and the committed set
+=====  ==============================  ========  ==============================  ==============================
+
