@@ -7,7 +7,7 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff bump-sources bump-sources-eco1 views-eco1
+        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 bump-sources bump-sources-eco1 views-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -195,11 +195,19 @@ test-check-clock-slew: $(FINAL_DEF)
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-# The level is built again from nothing: synthesis, every layout stage, the
-# GDS and the hand-off views, on the kit as its content stamp gives it, and
-# judged with the release bars. The project's own checks run even where the
-# sign-off command fails, and any failure fails the target.
+# Every level is built again from nothing and judged with the release bars,
+# release 1.0 first and then revision 1.1 on the 1.0 routed database. The
+# project's own checks run even where a build or the sign-off command fails,
+# and any failure fails the target.
 signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-sod || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+# Release 1.0: synthesis, every layout stage, the GDS and the hand-off views,
+# on the kit as its content stamp gives it.
+signoff-sod:
 	rm -rf $(BUILD)
 	$(MAKE) --no-print-directory gds views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/sod; echo $$? > $(BUILD)/signoff.status
@@ -207,6 +215,22 @@ signoff:
 	for check in check-floorplan check-layout scan-sim reset-xcheck; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
+
+# Revision 1.1: the patched copy and its synthesis, the change on the 1.0
+# routed database, its GDS, equivalence and views. Its own checks read the
+# revision's layout, and reset-xcheck the patched RTL.
+ECO_CHECKS = check-floorplan check-layout scan-sim
+
+signoff-eco1:
+	rm -rf $(ECO_BUILD)
+	status=0; \
+	$(MAKE) --no-print-directory eco-src eco-synth eco eco-gds eco-equivalence views-eco1 || status=1; \
+	signoff run signoff/sod_eco1.toml -D build=$(ECO_BUILD) --release --out $(SIGNOFF_OUT)/sod_eco1 || status=1; \
+	for check in $(ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_LAYOUT) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory reset-xcheck DESIGN=$(ECO_BUILD)/src/design.json BENCH_DIR=$(ECO_BUILD)/bench || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Stage guards

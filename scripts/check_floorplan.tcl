@@ -55,11 +55,16 @@ set core_y1 [$core yMax]
 # Utilization
 # ----------------------------------------------------------------------------
 
+# Fillers and decaps of a routed layout are left out, so that the routed
+# layout of an ECO can be held to the same target.
 set used 0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         lappend macros $inst
@@ -384,6 +389,10 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# Wire decoder opcodes: path, junction, short, virtual wire, point,
+# extended point and rectangle carry a layer; 12 ends the wire.
+set wire_steps {0 1 2 3 4 5 8}
+set wire_end   12
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -392,9 +401,11 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
-            fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $wire_end} {
+        if {$opcode in $wire_steps && [[$decoder getLayer] getRoutingLevel] > $top_signal_layer} {
+            fail "net [$net getName] is routed on [[$decoder getLayer] getName]"
             set layer_ok 0
             break
         }
