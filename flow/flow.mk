@@ -221,11 +221,13 @@ signoff-sod:
 # revision's layout, and reset-xcheck the patched RTL.
 ECO_CHECKS = check-floorplan check-layout scan-sim
 
+# The sign-off command has a line of its own, which make -n leaves out.
 signoff-eco1:
-	rm -rf $(ECO_BUILD)
+	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)
+	$(MAKE) --no-print-directory eco-src eco-synth eco eco-gds eco-equivalence views-eco1; echo $$? > $(ECO_BUILD)/build.status
+	signoff run signoff/sod_eco1.toml -D build=$(ECO_BUILD) --release --out $(SIGNOFF_OUT)/sod_eco1; echo $$? > $(ECO_BUILD)/signoff.status
 	status=0; \
-	$(MAKE) --no-print-directory eco-src eco-synth eco eco-gds eco-equivalence views-eco1 || status=1; \
-	signoff run signoff/sod_eco1.toml -D build=$(ECO_BUILD) --release --out $(SIGNOFF_OUT)/sod_eco1 || status=1; \
+	grep -qx 0 $(ECO_BUILD)/build.status && grep -qx 0 $(ECO_BUILD)/signoff.status || status=1; \
 	for check in $(ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_LAYOUT) || status=1; \
 	done; \
