@@ -14,7 +14,7 @@ include flow/records.mk
 include tools/sim.mk
 include tools/eco.mk
 
-.PHONY: all ci model-test cases check-cases signoff-ci signoff-function
+.PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function
 
 all: gds views
 
@@ -41,8 +41,12 @@ signoff-function:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
+# Revision 1.1 on its patched copy of the sources
+signoff-eco1-function: eco-src
+	signoff run signoff/sod_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test check-cases test-withdrawn-macro signoff-ci place check-floorplan test-check-floorplan test-flow-guards early equivalence
+ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function place check-floorplan test-check-floorplan test-flow-guards early equivalence
