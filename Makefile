@@ -14,7 +14,7 @@ include flow/records.mk
 include tools/sim.mk
 include tools/eco.mk
 
-.PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function
+.PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function test-occlusion-on-1.0
 
 all: gds views
 
@@ -45,8 +45,30 @@ signoff-ci:
 signoff-eco1-function: eco-src
 	signoff run signoff/sod_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
 
+# The patched bench and cases against the 1.0 RTL: the registers run must
+# fail on the ID and on the occlusion case with the option set.
+OLD_RTL_BENCH = build/sod_eco1/bench_1v0
+
+test-occlusion-on-1.0: eco-src
+	@rm -rf $(OLD_RTL_BENCH) && mkdir -p $(OLD_RTL_BENCH)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
+	    -Mdir $(OLD_RTL_BENCH)/obj -o ../sod_tb -j 3 \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["bench"]["files"]))') \
+	    > $(OLD_RTL_BENCH)/build.log 2>&1 || { tail -20 $(OLD_RTL_BENCH)/build.log; exit 1; }
+	-$(OLD_RTL_BENCH)/sod_tb +test=registers +period_ns=0.9615 > $(OLD_RTL_BENCH)/registers.log 2>&1
+	@grep -v -e '^- ' -e '^$$' $(OLD_RTL_BENCH)/registers.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the registers run passed on the 1.0 RTL"; exit 1; }
+	@grep -q 'of case occlusion' $(OLD_RTL_BENCH)/registers.log \
+	    || { echo "FAIL: no occlusion case output was refused"; exit 1; }
+	@grep -q 'ID: 0x000 read 50d00001' $(OLD_RTL_BENCH)/registers.log \
+	    || { echo "FAIL: the 1.0 ID was not refused"; exit 1; }
+	@grep -m2 -e 'of case occlusion' -e 'ID: 0x000' $(OLD_RTL_BENCH)/registers.log
+	@echo "PASS: the patched bench refuses the 1.0 RTL"
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function place check-floorplan test-check-floorplan test-flow-guards early equivalence
+ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence
