@@ -52,6 +52,10 @@ eco-base:
 
 eco: $(ECO_BUILD)/final/sod_top.def
 
+# With BUILD set to the revision's folder (its own checks), the 1.0 rules
+# name the same files; the checks then take them as built (-o).
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+
 $(ECO_BUILD)/final/sod_top.def: $(ECO_STAMPS)/eco.md5
 	@mkdir -p $(ECO_BUILD)
 	ECO_START=$(SOD_BUILD)/8_route.odb $(ECO_LAYPNR) flow/eco1.tcl > $(ECO_BUILD)/eco.log 2>&1 \
@@ -68,6 +72,8 @@ $(ECO_BUILD)/final/sod_top.gds: $(ECO_BUILD)/final/sod_top.def flow/gds.py
 	    > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@tail -1 $(ECO_BUILD)/gds.log
 
+endif
+
 # ----------------------------------------------------------------------------
 # Equivalence of the revision's netlist with the patched RTL
 # ----------------------------------------------------------------------------
@@ -76,6 +82,7 @@ ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
 
 eco-equivalence: $(ECO_EQ_DIR)/pass
 
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final/sod_top.def eco-src flow/eco1_netlist.tcl tools/eco.mk
 	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/ref $(ECO_EQ_DIR)/net $(ECO_EQ_DIR)/lib
 	cp $(EQ_LIBS) $(ECO_EQ_DIR)/lib/
@@ -101,6 +108,7 @@ $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final/sod_top.def eco-src flow/eco1_netlist.tcl
 	  echo "log_file: 'eqcheck.log'"; } > $(ECO_EQ_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config job.yaml
 	touch $@
+endif
 
 # The revision's netlist against the 1.0 RTL must be refused, at hrdata[0].
 test-eco-equivalence: $(ECO_EQ_DIR)/pass
