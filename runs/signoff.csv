@@ -16,3 +16,20 @@ sod,setup_slack_ns,0.048934
 sod,synth_cells,21711
 sod,timed_endpoints,27140
 sod,wire_length_um,167849
+sod_eco1,bench_class_latency_cycles,18
+sod_eco1,bench_line_pixels_per_cycle,1
+sod_eco1,bench_state_latency_cycles,13
+sod_eco1,cell_area_um2,4073.99
+sod_eco1,core_area_um2,21973.1
+sod_eco1,die_area_um2,23290.7
+sod_eco1,excepted_endpoints,608
+sod_eco1,exceptions,24
+sod_eco1,hold_slack_ns,0.006639
+sod_eco1,max_delays_ns,13.4615
+sod_eco1,period_ns,0.9615
+sod_eco1,pixel_rate_gpix_s,1.04004
+sod_eco1,power_mw,81.5927
+sod_eco1,setup_slack_ns,0.048672
+sod_eco1,synth_cells,21759
+sod_eco1,timed_endpoints,27156
+sod_eco1,wire_length_um,168326
