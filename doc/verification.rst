@@ -393,3 +393,54 @@ The following are not covered by these runs.
   starts wait inside the block.
 * Full-size frames (3840 x 2160) and the value read from COMMIT.
 * LT_MODES = 2 and scan shift. test_mode is run only with scan_en low.
+
+9. Revision 1.1
+===============
+
+Revision 1.1 (specification section 17) is tested on a patched copy of the
+sources. ``make eco-src`` copies the 1.0 RTL, model, cases, testbench and
+design description to ``build/sod_eco1/src`` and applies
+``eco/sod_eco1.patch``. The copy's design description and testbench name the
+copy's own files and cases, so that sign-off's level ``sod_eco1`` judges the
+revision and never the 1.0 cases.
+
+The patch adds the case ``occlusion``: ten 32x3 frames in which a static
+object is covered in frames 2 to 4 by pixels that match no mode of either
+mixture and is seen again in frame 5. Frames 1 to 5 run with the option
+clear, where the object decays to moving and then to candidate, and frames 6
+to 10 repeat the scene with the option set, where it stays static through the
+cover and after it. Four covered columns match exactly one mixture, so they
+decay in both halves. Frames 3 and 8 carry a second expected output for the
+other setting, which the commit sweep below needs.
+
+The registers run carries the new checks, listed in the following table. The
+other eleven runs are unchanged, and hclk_reset expects the new ID.
+
+==========================  ===================================================
+Check                       What the registers run does
+==========================  ===================================================
+ID                          reads 0x50D0_0002
+Option register             writes bit 12 alone and cleared, reads it back,
+                            commits it, reads its reset value 0 and 0 again
+                            after an hclk reset
+Occlusion case              three passes of the case, with the COMMIT placed
+                            as in the commit run
+COMMIT at a frame start     a COMMIT 0 to 23 cycles after a frame's first beat
+                            (48 frames) must leave that frame on the old
+                            setting and take the new one from the next frame;
+                            a COMMIT 0 to 27 cycles before the frame is let in,
+                            both ways (112 frames), must give each frame whole
+                            on one setting, with both outcomes seen
+==========================  ===================================================
+
+``make test-occlusion-on-1.0`` builds the patched testbench with the 1.0 RTL
+and requires the registers run to fail, on the ID read and on the occlusion
+case with the option set. It fails there with 32 errors (frames 7 to 9 of
+the case refused on all three streams, frames 1 to 5 passing), and the run
+also ends on the watchdog. On the patched copy all twelve runs pass in
+Verilator and in the four-state simulator.
+
+Sign-off of ``sod_eco1`` (build/signoff/eco_func) gave 100% of lines (778 of
+778) and 457 of 458 branches (the branch left is again
+rtl/mog_update.v:103), and caught 30 of 30 mutants and 18 of 20 in control
+logic. The two survivors are the two of the 1.0 default draw (section 7).
