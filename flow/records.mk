@@ -131,3 +131,12 @@ eco-run-record:
 	    --cells build/sod_eco1/reports/eco_cells.rpt --paths build/sod_eco1/records/eco_paths.rpt \
 	    --clocks-before build/sod/reports/clocks.rpt --clocks-after build/sod_eco1/reports/clocks.rpt \
 	    --commit $(RECORD_COMMIT) --out runs/eco1_change.rst
+
+# Picture of the revision's layout with its new cells (red) and the spares it
+# uses (blue) marked, kept under 300 kB
+.PHONY: eco-picture
+eco-picture:
+	klayout -zz -r scripts/eco_image.py -rd gds=build/sod_eco1/final/sod_top.gds \
+	    -rd cells=build/sod_eco1/reports/eco_cells.rpt -rd png=runs/layout_eco1.png \
+	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+	@ls -l runs/layout_eco1.png
