@@ -573,3 +573,37 @@ firmware, outside the block.
 The bump feed of section 7.2 is an assumption, not a measured SoC grid.
 Current density in the grid has not been judged, because ASAP7 gives no
 limit.
+
+10. Revision 1.1
+================
+
+Revision 1.1 (level ``sod_eco1``) is the same block with one firmware option
+more and a new ID. Its pins, pin order, outline and LEF are those of release
+1.0, and its views are in ``views/rev1.1``. What changes for the integration
+is listed in the following table.
+
+==================  ==========================================================
+Item                Change in revision 1.1
+==================  ==========================================================
+ID                  reads 0x50D0_0002, so step 1 of section 5 expects
+                    0x50D0_0002 on this revision
+PERSISTENCE         bit 12 occlusion_hold (RW, reset 0) holds the
+                    persistence count of pixels that match no mode; it is
+                    written before COMMIT with the other fields and is in
+                    force from the next frame start (interface section 3.1)
+Scan chains         chain 3 holds 433 flops (inverting), chains 14 and 15
+                    hold 133 each and now invert at scan_out; 6,297 scan
+                    flops, 6,031 on core_clk and 266 on hclk; the longest
+                    chain loads in 4.33 us at 100 MHz
+Port registers      143 on hclk (the option's staging register loads from
+                    ahb_hwdata[12]); spread 2.6 ps at SS
+Timing models       views/rev1.1/sod_top_{SS,TT,FF}.lib, written from the
+                    revision's layout as for 1.0, one corner a session;
+                    the top must read these in place of 1.0's
+Power, drop         81.6 mW on the sustained workload, 1.09% static drop
+==================  ==========================================================
+
+Firmware that must run on both revisions reads the ID first and writes bit
+12 only on revision 1.1, although release 1.0 ignores the bit. Every
+limitation of section 9 applies to the revision as well.
+

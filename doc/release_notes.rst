@@ -1,12 +1,59 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of release 1.0
+.. release_notes.rst        Contents and status of releases 1.0 and 1.1
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
+functional ECO on the routed database of release 1.0. It adds the firmware
+option occlusion_hold (PERSISTENCE bit 12), which holds the persistence count
+of a pixel that matches no mode of either mixture, and changes the ID to
+0x50D0_0002 (specification section 17). Release 1.0 is unchanged and is still
+built by the same commands.
+
+The release is commit a68076f. A clean ``make signoff`` on it rebuilt release
+1.0 and then the revision, ran the sign-off command with the release bars on
+both levels and every project check on both layouts, and gave
+SIGNOFF PASS at both levels (sod 30 checks passed, sod_eco1 31 with the
+frozen check judged; lock not applicable in the clone, which lies outside
+the folder that holds the locked limits, and passing in the work tree). The changes that firmware and the SoC see are listed in the
+following table.
+
+======================  ==================================================
+Seen by                 Change in 1.1
+======================  ==================================================
+Firmware                ID reads 0x50D0_0002. PERSISTENCE bit 12 is
+                        occlusion_hold (RW, reset 0), staged and
+                        committed like the other settings and in force
+                        from the next frame start. Release 1.0 reads the
+                        bit as 0 and ignores it.
+SoC pins and outline    unchanged: same ports, pins, pin order, die and
+                        LEF (views/rev1.1/sod_top.lef equals 1.0's)
+Timing models           views/rev1.1, written from the revision's layout;
+                        setup +48.7 ps and hold +6.6 ps inside the block
+                        as in 1.0
+Scan                    6,297 scan flops: chain 3 holds 433 flops, chains
+                        14 and 15 hold 133 each and now invert; test
+                        patterns must be made again
+Power                   81.6 mW on the sustained workload, static drop
+                        1.09%, as in 1.0
+======================  ==================================================
+
+The change adds four scan flops and seven gates and uses ten spare gates, and
+moves or removes no cell of release 1.0. The run record Revision 1.1 change
+on the 1.0 layout lists them with the 69 rerouted nets and the slack of the
+touched paths before and after. The patch of the sources is
+``eco/sod_eco1.patch``, which ``make eco-src`` applies to a copy under
+``build/sod_eco1/src``. Every open item of release 1.0 (section 8) stays
+open, and the option path from the active set to the decay gate is the lowest
+of the touched paths at +85.0 ps at SS.
+
+2. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -46,7 +93,7 @@ Views manifest         written by ``make views`` on this    written in the relea
                        Liberty files equal it (record2)     files equal it (rebuilt check)
 =====================  ===================================  ===================================
 
-2. Contents
+3. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -102,7 +149,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-3. Rebuilding
+4. Rebuilding
 =============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -138,7 +185,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-4. Changes since the sign-off of a0d934a
+5. Changes since the sign-off of a0d934a
 ========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -174,7 +221,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-5. Closed
+6. Closed
 =========
 
 The work closed for this release is listed in the following table.
@@ -235,7 +282,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-6. Figures
+7. Figures
 ==========
 
 The main figures of the final layout are listed in the following table,
@@ -277,11 +324,11 @@ State and class latency          13 and 18 cycles     try6               same
 RTL points on random runs        62 of 19,973         try6               same
 ===============================  ===================  =================  ==============
 
-7. Open items
+8. Open items
 =============
 
 The release run closed the items that were open for it: the verdict
-(section 1), the floorplan check, the scan shift simulation and the reset X
+(section 2), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 

@@ -22,6 +22,82 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the test plan in
 [doc/verification.rst](doc/verification.rst).
 
+## Release 1.1
+
+Revision 1.1 (level `sod_eco1`) adds the firmware option occlusion_hold
+(PERSISTENCE bit 12), which holds the persistence count of a pixel that
+matches no mode of either mixture, and the ID 0x50D0_0002
+([doc/plan.rst](doc/plan.rst) section 17,
+[doc/interface.rst](doc/interface.rst) section 3.1). It is a functional ECO
+on the routed database of release 1.0, which stays as it is and is still
+built by `make`.
+
+Release 1.1 is commit a68076f. `make signoff` in a clean clone of it rebuilt
+release 1.0, then the revision: the patched copy of the sources
+(`eco/sod_eco1.patch` on the 1.0 RTL, model, cases and testbench), its
+synthesis, the change stage on the 1.0 routed database, the GDS, the
+equivalence of the revision's netlist with the patched RTL and the views. It
+ran `signoff run --release` on both levels and every project check on both
+layouts, in 19 minutes 53 seconds: **SIGNOFF PASS** at both levels with the
+release bars (sod 30 checks passed, sod_eco1 31; frozen judged and passing
+for sod_eco1; lock not applicable in the clone, which lies outside the
+folder that holds the locked limits, and passing in the work tree), with
+every project check passing on both layouts. The revision's route DEF equals
+that of the change stage's earlier runs (sha256 11f91214...), and release
+1.0's equals the release build's (e2d34b2f...). Only documents, records and
+the picture script have changed since that commit. The figures below come from that run unless a row
+names another.
+
+![Revision 1.1 on the 1.0 layout: new cells in red, spares used in blue](runs/layout_eco1.png)
+
+How the change was made: the change stage (`flow/eco1.tcl`, `make eco`)
+finds every cell and net by name pattern and connectivity. The four new
+register bits are scan flops that copy the next-state cells of their sibling
+bit 92 (decay_q[3] for the staging register), placed in fill near their
+loads, clocked from the sibling's clock leaf and stitched after it in its
+chain (chain 3 now holds 433 flops, chains 14 and 15 hold 133). Only the
+persistence logic's loads of the decay bits move to the gated bits. The decay
+gate, the hit test and the ID bits take ten spare gates from four groups; the
+read-back of bit 12 and the copied next-state cells are new cells. The
+touched nets were routed again in place. The run record
+[Revision 1.1 change on the 1.0 layout](runs/eco1_change.rst) lists each
+cell, spare and rerouted net and the slack of the touched paths before and
+after.
+
+| Target | Limit | Measured (1.1) | Source |
+|---|---|---|---|
+| core_clk period | 961.5 ps (1.04 GHz) | setup slack +48.7 ps at SS (1.0: +48.9) | sign-off slack |
+| Hold, func and shift | not negative; 1.0's +6.6 ps kept | +6.6 ps at FF | sign-off slack |
+| Persistence path | met | +198.6 ps at SS (1.0: +261.1), option bit to class code +85.0 ps | run record, section 4 |
+| Option and ID paths, hold | met | +16.6 ps (option bits), +39.8 ps (ID bits) at FF | run record, section 4 |
+| Port-register spread | 30 ps | core_clk 3.5 ps SS, 5.4 ps FF; hclk 2.6 ps SS, 2.2 ps FF | `make check-clocks`, run record section 5 |
+| Cells moved, removed | 0 (goal) | 0, 0 | sign-off frozen, goals |
+| Cells added | recorded | 11 (4 flops, 7 gates) and 10 spares used | sign-off frozen, run record |
+| Nets rerouted | recorded | 69: 21 new, 38 touched, 10 neighbours moved | sign-off frozen, run record |
+| Ports, pins, pin order, outline, clock tree | unchanged | unchanged, the four new flops excepted from the clock tree | sign-off frozen |
+| Equivalence | revision netlist equal to the patched RTL | proved (eqcheck), refused against the 1.0 RTL | `make eco-equivalence`, `make test-eco-equivalence` |
+| Occlusion case | holds at option 1, decays at 0 | passes on 1.1, fails on 1.0 | registers run, `make test-occlusion-on-1.0` |
+| Throughput, latencies | 1 pixel a cycle, 14 and 20 cycles | 1.0, 13, 18 | bench sustained |
+| Coverage | 90% lines and branches | 100% lines (778), 99.8% branches (457 of 458) | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% | sign-off mutants |
+| Utilization, die | 54 +/- 2%, 23,300 um2 | 54.21%, 23,291 um2 | `make check-utilization`, sign-off goals |
+| Static IR drop | 3% per rail | 1.09% | sign-off ir |
+| DRC, LVS, routing | clean | clean, 0 router violations | sign-off drc, lvs, routing |
+| Scan | 16 chains, each shifts | 16 chains, 0 mismatches | `make scan-sim` |
+| Power | | 81.6 mW | sign-off power |
+
+The views of the revision (`make views-eco1`, under `build/sod_eco1/views`)
+are committed in `views/rev1.1/` beside those of 1.0; the LEF equals 1.0's.
+[doc/release_notes.rst](doc/release_notes.rst) and
+[doc/integration.rst](doc/integration.rst) give what firmware and the SoC
+see change.
+
+Open and noted for 1.1: the two control mutants of 1.0 still survive; the
+option path from the active set to the decay gate runs about 31 um to the
+spare group and is the lowest of the touched paths (+85.0 ps at SS); the
+scan chains changed length, so test patterns must be made again; every item
+open for 1.0 below stays open.
+
 ## Release 1.0
 
 Release 1.0 is commit dbbc87b. `make signoff` on a clean build of that
@@ -84,6 +160,9 @@ puts the three known risks on record with figures of the final layout.
 
 ## Status
 
+Release 1.1 (revision `sod_eco1`) is closed as given in its section above;
+the status below is that of release 1.0, which it keeps.
+
 The RTL is frozen from commit 9f1ee9c. One change has come since, for a
 failing test from a review of the RTL (commit 8e0a147, review table R-10).
 The closure work changed no RTL.
@@ -132,7 +211,10 @@ nothing, an unconstrained endpoint, an illegal macro or a supply pin on no
 net (`make test-flow-guards` shows each refusal once). Last, it holds the
 placed design to the floorplan and scan plan (`make check-floorplan`, with
 its own failing case), runs `signoff run --early` on the placed DEF and
-proves the placed netlist equal to the RTL.
+proves the placed netlist equal to the RTL. For revision 1.1 it makes the
+patched copy of the sources, runs `signoff run signoff/sod_eco1.toml --only
+lock,design,bench` on it, and shows that the patched testbench refuses the 1.0
+RTL (`make test-occlusion-on-1.0`).
 
 Other targets:
 
@@ -143,7 +225,9 @@ Other targets:
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
 | `make cases` | regenerate the test cases from the reference model |
-| `make signoff` | the whole level from a clean checkout to GDS and views, then the whole sign-off with the release bars and the own checks |
+| `make signoff` | both levels from a clean checkout: release 1.0 to GDS and views, then revision 1.1 through its copy, synthesis, change stage, GDS, equivalence and views, each with the whole sign-off at the release bars and every own check on its layout |
+| `make eco-src`, `eco-synth`, `eco`, `eco-gds`, `eco-equivalence`, `views-eco1` | the steps of revision 1.1 under `build/sod_eco1` |
+| `make eco-record eco-run-record eco-picture` | the slack sessions, run record and picture of the change |
 | `make check-layout` | utilization, SLVT share, port-register skew, clock-pin slew and the spare-cell list on the routed layout |
 | `make closure-record` | the worst paths by group and the record of the three known risks, from the routed layout |
 
