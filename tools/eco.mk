@@ -90,22 +90,7 @@ $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final/sod_top.def eco-src flow/eco1_netlist.tcl
 	    --remove-port scan_out --findings $(ECO_EQ_DIR)/ref/findings.txt -o $(ECO_EQ_DIR)/ref/ref.v \
 	    $$(ls $(ECO_SRC)/rtl/*.v | sort)
 	EQUIVALENCE_NETLIST=$(ECO_EQ_DIR)/net/sod_eco1.v $(ECO_LAYPNR) flow/eco1_netlist.tcl > $(ECO_EQ_DIR)/netlist.log 2>&1
-	{ echo "input_paths:"; \
-	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/sod_eco1.v', 'ref/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'sod_top'"; \
-	  echo "verilog_design2_top: 'sod_top'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'lib/$(notdir $(lib))')))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [core_clk, hclk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "budget_wall_s: 1800"; \
-	  echo "threads: $(FLOW_THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(ECO_EQ_DIR)/job.yaml
+	$(call eqcheck_job,net/sod_eco1.v,,$(ECO_EQ_DIR)/job.yaml)
 	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config job.yaml
 	touch $@
 endif

@@ -174,18 +174,12 @@ EQ_DIR = $(BUILD)/eqcheck
 EQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT)/lib/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*))) \
           $(KIT)/lib/fakeram_256x64.lib
 
-equivalence: $(EQ_DIR)/pass
-
-$(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/lib
-	cp $(EQ_LIBS) $(EQ_DIR)/lib/
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/ref/stages
-	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
-	EQUIVALENCE_NETLIST=$(EQ_DIR)/net/sod_place.v $(LAYPNR) flow/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+# Job file of an equivalence run: $(1) the netlist under the run's folder,
+# $(2) an extra line (or none), $(3) the file
+define eqcheck_job
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
-	  echo "  - ['net/sod_place.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['$(1)', 'ref/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'sod_top'"; \
 	  echo "verilog_design2_top: 'sod_top'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'lib/$(notdir $(lib))')))]"; \
@@ -195,11 +189,23 @@ $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 	  echo "clock: [core_clk, hclk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['ref/stages']"; \
+	  $(if $(2),echo "$(2)";) \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
+	  echo "log_file: 'eqcheck.log'"; } > $(3)
+endef
+
+equivalence: $(EQ_DIR)/pass
+
+$(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/lib
+	cp $(EQ_LIBS) $(EQ_DIR)/lib/
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/ref/stages
+	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES)
+	EQUIVALENCE_NETLIST=$(EQ_DIR)/net/sod_place.v $(LAYPNR) flow/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	$(call eqcheck_job,net/sod_place.v,hints: ['ref/stages'],$(EQ_DIR)/job.yaml)
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
 	touch $@
 
