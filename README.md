@@ -88,6 +88,8 @@ after.
 
 The views of the revision (`make views-eco1`, under `build/sod_eco1/views`)
 are committed in `views/rev1.1/` beside those of 1.0; the LEF equals 1.0's.
+Two builds of the revision (the work tree and the clean clone) gave the same
+manifest but for the GDS, whose writer dates its records.
 [doc/release_notes.rst](doc/release_notes.rst) and
 [doc/integration.rst](doc/integration.rst) give what firmware and the SoC
 see change.
@@ -201,7 +203,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 4 minutes 50 seconds on this machine through `.ci/run` in a clean clone of commit 4517e5d, with an empty HOME. It runs the model
+It took 5 minutes 23 seconds on this machine through `.ci/run` in a clean clone of commit 568bd31, with an empty HOME. It runs the model
 self-test, checks that the generated cases are up to date, shows that
 synthesis refuses the withdrawn fakeram7_2048x39, and runs
 `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`. It
