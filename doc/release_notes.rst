@@ -16,7 +16,7 @@ of a pixel that matches no mode of either mixture, and changes the ID to
 0x50D0_0002 (specification section 17). Release 1.0 is unchanged and is still
 built by the same commands.
 
-The release is commit a68076f. A clean ``make signoff`` on it rebuilt release
+The release is commit 3a5bc62. A clean ``make signoff`` on it rebuilt release
 1.0 and then the revision, ran the sign-off command with the release bars on
 both levels and every project check on both layouts, and gave
 SIGNOFF PASS at both levels (sod 30 checks passed, sod_eco1 31 with the

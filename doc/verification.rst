@@ -440,7 +440,7 @@ the case refused on all three streams, frames 1 to 5 passing), and the run
 also ends on the watchdog. On the patched copy all twelve runs pass in
 Verilator and in the four-state simulator.
 
-The release run of ``sod_eco1`` (commit a68076f) gave 100% of lines (778 of
+The release run of ``sod_eco1`` (commit 3a5bc62) gave 100% of lines (778 of
 778) and 457 of 458 branches (the branch left is again
 rtl/mog_update.v:103), and caught 30 of 30 mutants and 18 of 20 in control
 logic. The two survivors are the two of the 1.0 default draw (section 7).

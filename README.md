@@ -32,20 +32,21 @@ matches no mode of either mixture, and the ID 0x50D0_0002
 on the routed database of release 1.0, which stays as it is and is still
 built by `make`.
 
-Release 1.1 is commit a68076f. `make signoff` in a clean clone of it rebuilt
+Release 1.1 is commit 3a5bc62. `make signoff` in a clean clone of it rebuilt
 release 1.0, then the revision: the patched copy of the sources
 (`eco/sod_eco1.patch` on the 1.0 RTL, model, cases and testbench), its
 synthesis, the change stage on the 1.0 routed database, the GDS, the
 equivalence of the revision's netlist with the patched RTL and the views. It
 ran `signoff run --release` on both levels and every project check on both
-layouts, in 19 minutes 53 seconds: **SIGNOFF PASS** at both levels with the
+layouts, in 18 minutes 44 seconds: **SIGNOFF PASS** at both levels with the
 release bars (sod 30 checks passed, sod_eco1 31; frozen judged and passing
 for sod_eco1; lock not applicable in the clone, which lies outside the
 folder that holds the locked limits, and passing in the work tree), with
-every project check passing on both layouts. The revision's route DEF equals
-that of the change stage's earlier runs (sha256 11f91214...), and release
-1.0's equals the release build's (e2d34b2f...). Only documents, records and
-the picture script have changed since that commit. The figures below come from that run unless a row
+every project check passing on both layouts. The same run on commit a68076f
+gave the same verdicts and figures. The revision's route DEF equals that of
+the change stage's earlier runs (sha256 11f91214...), and release 1.0's
+equals the release build's (e2d34b2f...). Only documents have changed since
+3a5bc62. The figures below come from that run unless a row
 names another.
 
 ![Revision 1.1 on the 1.0 layout: new cells in red, spares used in blue](runs/layout_eco1.png)
