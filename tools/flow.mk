@@ -13,10 +13,14 @@ FLOW_CPUS    ?= 0-5
 PINNED        = taskset -c $(FLOW_CPUS)
 
 GATESYN = $(PINNED) gatesyn
-LAYPNR  = $(PINNED) env BUILD_DIR=$(BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
+LAYPNR  = $(PINNED) env BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
 EQCHECK = $(PINNED) eqcheck
 
-SDC_FILES     = constraints/sod_common.sdc constraints/sod_func.sdc constraints/sod_shift.sdc
+# A speed grade names its own functional and view constraints.
+FUNC_SDC  ?= constraints/sod_func.sdc
+VIEWS_SDC ?= constraints/sod_views.sdc
+
+SDC_FILES     = constraints/sod_common.sdc $(FUNC_SDC) constraints/sod_shift.sdc
 LAYOUT_COMMON = flow/stage.tcl flow/kit.tcl $(SDC_FILES) $(KIT)/kit.md5
 SYNTH_NETLIST = $(BUILD)/synth/sod_top.v
 HOOKS         = $(sort $(wildcard tools/hooks/*.tcl))
@@ -69,7 +73,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 	@mkdir -p $(BUILD)/synth
 	LT_MODES=$(LT_MODES) SYNTH_THREADS=$(FLOW_THREADS) \
-	    $(GATESYN) tools/synth.tcl $(BUILD)/synth constraints/sod_func.sdc $(RTL_FILES) \
+	    $(GATESYN) tools/synth.tcl $(BUILD)/synth $(FUNC_SDC) $(RTL_FILES) \
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep "FLOW-040" $(BUILD)/synth/synth.log
 

@@ -36,9 +36,9 @@ $(VIEW_DIR)/sod_top.spef: $(BUILD)/final/sod_top.def flow/extract.tcl
 # netlist with physical cells. LPN-0006 names the exceptions that the
 # models leave out.
 $(VIEW_MODELS) $(VIEW_LAYOUT) &: $(VIEW_DIR)/sod_top.spef flow/views.tcl flow/stage.tcl \
-                                 constraints/sod_views.sdc $(SDC_FILES)
+                                 $(VIEWS_SDC) $(SDC_FILES)
 	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) $(LAYPNR) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEW_DB=$(VIEW_DB) VIEWS_SDC=$(VIEWS_SDC) $(LAYPNR) flow/views.tcl > $(BUILD)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/views_$$corner.log; exit 1; }; \
 	done
 	@grep -h "LPN-0006" $(BUILD)/views_SS.log
