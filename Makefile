@@ -13,6 +13,7 @@ include flow/flow.mk
 include flow/records.mk
 include tools/sim.mk
 include tools/eco.mk
+include flow/grade.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function test-occlusion-on-1.0
 

@@ -49,7 +49,7 @@ source flow/scan_reorder.tcl
 reorder_scan_chains
 
 set ::clock_tree_built 1
-read_sdc constraints/sod_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -376,7 +376,7 @@ close $report
 
 # Port budgets follow the tree through at_mean_arrival, so the constraints
 # are read again now that the clocks are propagated.
-read_sdc constraints/sod_func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 7_cts_before_repair

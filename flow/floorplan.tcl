@@ -12,7 +12,7 @@ read_lef build/kit/lef/fakeram_256x64.lef
 source flow/kit.tcl
 read_verilog $netlist
 link_design sod_top
-read_constraints constraints/sod_func.sdc
+read_constraints $func_sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -21,7 +21,7 @@ BAD_LAYOUT = python3 tests/layout/bad_layout.py
 # ----------------------------------------------------------------------------
 
 early: $(BUILD)/6_place.odb
-	signoff run signoff/sod.toml --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan plan

@@ -7,10 +7,17 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 6}]
 
+# Functional constraints of the grade being built: the 1.04 GHz file unless
+# the make rules name another grade's.
+set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/sod_func.sdc"}]
+
 # Each stage starts from the database of the one before it, in the
 # functional mode unless another mode's constraints are named.
-proc open_stage {name {sdc constraints/sod_func.sdc}} {
-    global build_dir
+proc open_stage {name {sdc ""}} {
+    global build_dir func_sdc
+    if {$sdc eq ""} {
+        set sdc $func_sdc
+    }
     read_db $build_dir/$name.odb
     source flow/kit.tcl
     read_constraints $sdc

@@ -40,7 +40,7 @@ read_liberty build/kit/lib/fakeram_256x64.lib
 # The ports carry no drive or load here, and one extraction serves every
 # corner, as in sign-off.
 set clock_tree_built 1
-read_constraints constraints/sod_views.sdc
+read_constraints [expr {[info exists env(VIEWS_SDC)] ? $env(VIEWS_SDC) : "constraints/sod_views.sdc"}]
 set_propagated_clock [all_clocks]
 read_spef $view_dir/sod_top.spef
 

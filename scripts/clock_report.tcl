@@ -12,7 +12,7 @@ read_def $def_file
 source flow/kit.tcl
 
 set ::clock_tree_built 1
-read_sdc constraints/sod_func.sdc
+read_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/sod_func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Extracted wires on a routed layout, estimated ones before routing

@@ -8,7 +8,7 @@ set def_file  $env(SLEW_DEF)
 set spef_file $env(SLEW_SPEF)
 set mode      $env(SLEW_MODE)
 set corner    $env(SLEW_CORNER)
-set sdc_file  constraints/sod_$mode.sdc
+set sdc_file  [expr {$mode eq "func" && [info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/sod_$mode.sdc"}]
 set limit_file [expr {[info exists env(SLEW_LIMITS)] ? $env(SLEW_LIMITS) : "constraints/sod_common.sdc"}]
 
 foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
