@@ -171,12 +171,13 @@ DR-13  An unconditional hold keeps     serious   the hold is the option         
                                                  new flops, so the change is     the frame start; the case at
                                                  functional                      1 fails on the 1.0 RTL
                                                                                  (make test-occlusion-on-1.0)
-DR-14  A gate on the whole QN net of   serious   only the persistence logic's    eqcheck of the revision's
-       active[70:67] also clears the             loads move to the gated bits;   netlist with the patched RTL
-       register's own hold path and              the change stage traces each    (make eco-equivalence) and
-       breaks the chain through its              load and stops on one that      sign-off equiv and rtl; scan
-       SI pins                                   reaches other registers         shift of every chain of the
-                                                                                 revision's netlist
+DR-14  A gate on the whole QN net of   serious   only the persistence logic's    the equivalence check of the
+       active[70:67] also clears the             loads move to the gated bits;   revision's netlist with the
+       register's own hold path and              the change stage traces each    patched RTL (make
+       breaks the chain through its              load and stops on one that      eco-equivalence) and sign-off
+       SI pins                                   reaches other registers         equiv and rtl; scan shift of
+                                                                                 every chain of the revision's
+                                                                                 netlist
 DR-15  The reroute can take the 1.0    minor     only touched nets are routed    runs/eco1_change sections 3
        hold margin of +6.6 ps at FF              again; hold at FF and the       to 5: 69 nets rerouted against
                                                  port-register spread are timed  59 touched, hold at FF +6.6 ps
@@ -189,12 +190,13 @@ DR-17  The spare listing fails every   minor     the listing takes the change   
        spare that the change uses                stage's list of used spares     and the planted faults of
                                                  and still checks the others     signoff/sod_eco1.faults.toml
                                                  are tied
-DR-18  The read-back term of the      minor     the term is searched only on    eqcheck and sign-off equiv of
-       option, taken as any load of              the net into the reset gate     the revision
-       the sibling's copied next-state           (decay_next[3]), whose one
-       cells outside the register,               other load is the PERSISTENCE
-       also finds committed[70]: the             read term
-       inverted decay_q[3] feeds the
-       hold path and the committed set
+DR-18  The read-back term of the       minor     the term is searched only on    the equivalence check of the
+       option, taken as any load of              the net into the reset gate     revision (make
+       the sibling's copied                      (decay_next[3]), whose one      eco-equivalence) and sign-off
+       next-state cells outside the              other load is the PERSISTENCE   equiv
+       register, also finds                      read term
+       committed[70]: the inverted
+       decay_q[3] feeds the hold path
+       and the committed set
 =====  ==============================  ========  ==============================  ==============================
 

@@ -76,7 +76,7 @@ after.
 | Cells added | recorded | 11 (4 flops, 7 gates) and 10 spares used | sign-off frozen, run record |
 | Nets rerouted | recorded | 69: 21 new, 38 touched, 10 neighbours moved | sign-off frozen, run record |
 | Ports, pins, pin order, outline, clock tree | unchanged | unchanged, the four new flops excepted from the clock tree | sign-off frozen |
-| Equivalence | revision netlist equal to the patched RTL | proved (eqcheck), refused against the 1.0 RTL | `make eco-equivalence`, `make test-eco-equivalence` |
+| Equivalence | revision netlist equal to the patched RTL | proved by the equivalence check, refused against the 1.0 RTL | `make eco-equivalence`, `make test-eco-equivalence` |
 | Occlusion case | holds at option 1, decays at 0 | passes on 1.1, fails on 1.0 | registers run, `make test-occlusion-on-1.0` |
 | Throughput, latencies | 1 pixel a cycle, 14 and 20 cycles | 1.0, 13, 18 | bench sustained |
 | Coverage | 90% lines and branches | 100% lines (778), 99.8% branches (457 of 458) | sign-off coverage |
