@@ -17,7 +17,8 @@ persistence and returns the updated word on a matching stream. Two stored
 lines feed a 3x3 Sobel edge compare on the frame and on the long-term mean.
 The block emits one class byte per pixel and, every 16 lines, one statistics
 word per 16x16 tile. Firmware programs thresholds, learning rates and frame
-geometry over a 32-bit AHB-Lite port on hclk.
+geometry over a 32-bit AHB-Lite port on hclk. A second speed grade runs
+core_clk at 1.10 GHz (section 18).
 
 The block is one flat level, ``sod``, with top module ``sod_top``. The line
 stores use ten fakeram_256x64 macros and the tile statistics one more. The
@@ -484,14 +485,16 @@ Reset         Minimum length      Covers
 ============  ==================  ===========================================
 core_rst_n    16 core_clk cycles  own synchronizer (2), the hclk side's view
                                   of it (3 hclk cycles = 7.5 ns) and the
-                                  acknowledge of a settings transfer
-hresetn       8 hclk cycles       own synchronizer (2) and the core's return
-                                  of an open transfer to idle (about 4 core
-                                  cycles plus 2 hclk cycles)
+                                  acknowledge of a settings transfer (4)
+hresetn       8 hclk cycles       own synchronizer (2) and the core's
+                                  acknowledge of a request that the reset
+                                  drops, seen on the hclk side (4 core
+                                  cycles plus 3 hclk cycles)
 ============  ==================  ===========================================
 
 Both resets may be asserted together, in either order, and released in
-either order.
+either order. Section 18.4 derives both lengths at the clock ratios of both
+speed grades.
 
 10. Memories
 ============
@@ -793,3 +796,173 @@ nets. No cell of release 1.0 is moved or removed, and ports, pins and outline
 are unchanged. Only the touched nets are routed again. The change is made by
 flow/eco1.tcl, and the patch of the RTL, model, cases and testbench is
 eco/sod_eco1.patch.
+
+18. Speed grade 1.10 GHz
+========================
+
+A second speed grade of the block runs core_clk at 1.10 GHz (909.0 ps), for
+SoC parts that take seventeen 1080p30 cameras instead of sixteen. Seventeen
+cameras give 17 x 1920 x 1080 x 30 = 1.058 Gpix/s, and the same 4% for line
+and frame turnaround raises the pixel rate to 1.10 Gpix/s. The grade
+implements the function of revision 1.1 from synthesis to GDS, on the patched
+copy of the sources that ``make eco-src`` writes, with no change to the RTL.
+Its ports, registers and ID (0x50D0_0002) are those of revision 1.1. Releases
+1.0 and 1.1 stay as they are and rebuild to the same routed databases. The
+grade is the sign-off level ``sod_1g10``, with the modes, clocks, port groups
+and figures of ``sod``.
+
+18.1 Targets
+------------
+
+The targets of the two grades are compared in the following table.
+
+================================  ========================  ===================
+Target                            1.04 GHz (sod, sod_eco1)  1.10 GHz (sod_1g10)
+================================  ========================  ===================
+core_clk period                   961.5 ps                  909.0 ps
+Setup uncertainty (3% of period)  28.85 ps                  27.27 ps
+Hold uncertainty                  8 ps                      8 ps
+State streams, in and out         625 ps                    625 ps
+Luma stream                       430 ps                    430 ps
+Class and tile streams            385 ps                    385 ps
+AHB-Lite, hclk 400 MHz            1.25 ns                   1.25 ns
+Scan ports, shift at 100 MHz      4.0 ns                    4.0 ns
+Pixel rate                        1.04 Gpix/s               1.10 Gpix/s
+State and class latency           14 and 20 cycles          14 and 20 cycles
+SRAM power at full access rate    3.0 mW per macro          3.18 mW per macro
+SLVT share of instances           at most 28%               at most 28%
+Static IR drop                    3% per rail               3% per rail
+Die outline                       179.71 x 129.60 um        179.71 x 129.60 um
+================================  ========================  ===================
+
+The port budgets stay in picoseconds (design review, DR-19), because the far
+side of each interface does not get faster with the block. The DMA's repeater
+run across the die is a wire delay, and the luma source and the vision DSP
+keep their own timing. The time taken off the period is therefore taken off
+the block's side of each port path, and the state budget grows from 65% to 69%
+of the period. The latencies are counted in cycles, so they become shorter in
+time. The SRAM power scales with the access rate
+(3.0 mW x 1.10 / 1.04 = 3.17 mW, rounded up).
+
+The grade's constraints differ from those of the 1.04 GHz grade only in the
+core_clk period, its setup uncertainty and the bounds of one core_clk period
+(the core_rst_n input, the core_clk scan ports and the crossing from hclk to
+core_clk).
+
+18.2 Outline
+------------
+
+The grade is a drop-in replacement for release 1.0 in the SoC floorplan. It
+keeps the die, the pins and their order, the macro placement and the power
+grid of 1.0, so that its abstract view (LEF) equals that of 1.0. A macro or
+region moves only where a path or congestion report of the grade gives the
+reason. Pins never move.
+
+18.3 Closure plan
+-----------------
+
+Every core_clk path of the 1.0 final layout loses the period change less the
+change of the setup uncertainty, 52.5 - 1.58 = 50.9 ps, whether it ends at a
+port or at a register. The hclk paths keep their slack. The four lowest
+core_clk groups are given in the following table, with their setup slack at
+SS on the 1.0 final layout (run record Worst paths of the final layout,
+section 3.1) and that slack less 50.9 ps.
+
+============  ========  =============  ========================================
+Group         1.0 (ps)  909.0 ps (ps)  Worst path of the 1.0 layout
+============  ========  =============  ========================================
+in.state      +48.9     -2.0           state_out_tready to the load enables of
+                                       the state skid buffer, already SLVT
+reg.core_clk  +50.8     -0.1           background gradient of the edge compare,
+                                       a ripple adder of 19 cells, 18 of them
+                                       LVT
+out.state     +134.8    +83.9          state output registers to their pins
+in.stream     +147.4    +96.5          tile_out_tready to the tile skid buffer
+============  ========  =============  ========================================
+
+Two groups thus land at about zero. The reg.core_clk path is recovered by
+SLVT on its adder cells. The in.state path is already SLVT, and its 37.0 ps of
+derate and 16.2 ps of skew lie mostly on the clock path to the skid
+registers. It is fixed on the clock side instead, with a shorter and later
+clock branch to those registers and a placed, split tready fan-out, within
+the 30 ps spread allowed at the port registers.
+
+The grade keeps LVT as the base and assigns SLVT where setup needs it, within
+the cap of 28% of instances. Clock cells and hold buffers stay LVT. SLVT also
+speeds the short branches of a path, so hold at FF is repaired after the Vt
+assignment, and leakage and IR drop are measured again. The clock structure,
+the early SRAM branch, the 60 ps limit on clock-pin slew, the scan chains and
+the spare groups are those of release 1.0.
+
+18.4 Reset lengths
+------------------
+
+The minimum reset lengths of section 9 are given in cycles of each reset's
+own clock, but part of what they cover runs on the other clock. At 1.10 GHz
+an hclk cycle takes 2.75 core_clk cycles instead of 2.60, so each term is
+derived again from the RTL at both ratios. A level that crosses a two-flop
+synchronizer (sync_2ff) is counted as three cycles of the receiving clock: up
+to one until the first sampling edge, one more where that sample is
+metastable, and the second flop. The synchronizers are u_core_reset_sync and
+u_ahb_reset_sync in sod_top, and in settings_sync the one that gives
+core_reset_hclk, u_settings_req_sync and u_settings_ack_sync.
+
+A core reset must last until the hclk side has seen it, and then until the
+last settings transfer that the hclk side started before seeing it has reached
+the core. This transfer starts at the edge at which core_reset_hclk rises,
+because send_start still reads the old value there. Its request crosses into
+the core, and settings_ack rises at the next edge. rst must still be asserted
+in that cycle, so that settings_load stays low and the core takes its first
+set from the resend (section 8.4). The terms are given in the following table,
+in core_clk cycles from the first rising edge with core_rst_n low.
+
+============================================  ==========  ========  ========
+Term                                          Length      1.04 GHz  1.10 GHz
+============================================  ==========  ========  ========
+own synchronizer, until rst acts              2 core_clk  2.00      2.00
+hclk side's view, until send_start is held    3 hclk      7.80      8.25
+last transfer's request and settings_ack      4 core_clk  4.00      4.00
+total                                                     13.80     14.25
+minimum length                                            16        16
+============================================  ==========  ========  ========
+
+The synchronizer also delays the release of rst by two cycles, so its two
+cycles in the total are margin for a pin that changes between edges. A status
+request that the reset clears (status_req) has its acknowledge back in the
+core within 6 core_clk and 2 hclk cycles of the first edge (11.20 and 11.50
+core_clk cycles), so the first status transfer after the release never starts
+while the hclk side still answers the old one. This term lies inside the
+total.
+
+An hclk reset alone lets an open settings transfer complete. With the core
+also in reset, hrst clears settings_req at once. A request sent shortly
+before may then still be on its way through the core, which acknowledges it
+even in reset, and until that acknowledge reaches the hclk side the handshake
+looks idle. hrst must hold send_start off until then. The terms are given in
+the following table, in hclk cycles from the first rising edge with hresetn
+low.
+
+============================================  ==========  ========  ========
+Term                                          Length      1.04 GHz  1.10 GHz
+============================================  ==========  ========  ========
+own synchronizer, until hrst acts             2 hclk      2.00      2.00
+request into the core and settings_ack        4 core_clk  1.54      1.45
+settings_ack back on the hclk side            3 hclk      3.00      3.00
+total                                                     6.54      6.45
+minimum length                                            8         8
+============================================  ==========  ========  ========
+
+Both minimum lengths of section 9 thus still cover the grade. At 1.10 GHz, 16
+core_clk cycles leave 1.75 cycles to spare (2.20 at 1.04 GHz), and 8 hclk
+cycles leave 1.55 (1.46 at 1.04 GHz). The core reset loses margin because its
+hclk term grows in core_clk cycles as core_clk gets faster.
+
+The testbench counts each reset in cycles of its own clock. It changes a reset
+at a falling edge and holds it for a given number of falling edges, so that
+the reset is seen low at exactly that many rising edges, and core_clk runs at
+the period given by ``+period_ns``. The reset cases of the core_reset, commit,
+hclk_reset, both_resets and random_start runs apply exactly 16 core_clk or 8
+hclk cycles, and the other cases longer resets. At 0.909 ns the bench applies
+16 core_clk cycles (14.54 ns) against the 14.25 cycles (12.95 ns) that the
+grade needs, and 8 hclk cycles (20 ns) against 6.45, so it tests the grade at
+the specified minimum lengths.
