@@ -78,6 +78,31 @@ AHB-Lite                   1.25 ns     against hclk
 scan ports                 4.0 ns      shift mode, 10 ns shift clocks
 =========================  ==========  =========================================
 
+1.1 Speed grade 1.10 GHz
+------------------------
+
+The 1.10 GHz grade (specification section 18) has the pins, abstract view
+(LEF), function and ID (0x50D0_0002) of revision 1.1, with its register map
+(section 3.1). Only the core_clk timing differs, as the following table
+shows.
+
+============================  ====================  ====================
+Clock or interface            1.04 GHz              1.10 GHz
+============================  ====================  ====================
+core_clk period               961.5 ps              909.0 ps
+core_clk setup uncertainty    28.85 ps              27.27 ps
+hold uncertainty              8 ps                  8 ps
+hclk                          2.5 ns, 75 ps setup   2.5 ns, 75 ps setup
+state and luma budgets        625 ps, 430 ps        625 ps, 430 ps
+class and tile budgets        385 ps                385 ps
+AHB-Lite budget               1.25 ns               1.25 ns
+scan shift                    10 ns, 4.0 ns budget  10 ns, 4.0 ns budget
+============================  ====================  ====================
+
+The far side of each interface keeps its timing, so the port budgets stay in
+picoseconds. The minimum reset lengths of section 5 hold for both grades
+(specification section 18.4).
+
 2. Streams
 ==========
 
