@@ -444,3 +444,66 @@ The release run of ``sod_eco1`` (commit 3a5bc62) gave 100% of lines (778 of
 778) and 457 of 458 branches (the branch left is again
 rtl/mog_update.v:103), and caught 30 of 30 mutants and 18 of 20 in control
 logic. The two survivors are the two of the 1.0 default draw (section 7).
+
+10. Speed grade 1.10 GHz
+========================
+
+The 1.10 GHz grade (specification section 18) has the function of revision 1.1
+and is tested on the patched copy of section 9. It has its own design
+description, ``design_1g10.json``, which ``scripts/grade_files.py`` writes
+from the copy's description with core_clk at 0.909 ns. Sign-off passes that
+period to every run as ``+period_ns``, so the testbench, the gate-level runs
+and the reset cases run at the grade's clocks, 2.75 core_clk cycles to an hclk
+cycle against 2.6. The half period of 454.5 ps is exact at the bench's 1 fs
+precision. The testbench counts each reset in cycles of its own clock, so its
+reset cases apply the minimum lengths of 16 core_clk and 8 hclk cycles at the
+grade as well. Eleven core_clk cycles at 0.909 ns are 1 ps shorter than four
+hclk cycles, so the edges of the two clocks still drift against each other, by
+a whole hclk cycle in 25 us of simulated time.
+
+The same script writes the grade's constraints,
+``constraints/sod_1g10_func.sdc`` and ``constraints/sod_1g10_views.sdc``, from
+the 1.04 GHz files. Only the core_clk period, the bounds of one core_clk
+period and the setup uncertainty change. ``make check-grade-files`` fails
+when a committed file differs from what the script would write, or when the
+count of replaced numbers is not the expected one.
+
+The grade is signed off as the level ``sod_1g10`` (``signoff/sod_1g10.toml``,
+which includes the locked ``signoff/sod_1g10.limits.toml``) with the release
+bars, and every own check of ``sod`` runs on its layout. ``make grade-RULE``
+runs a rule of the block for the grade, in ``build/sod_1g10`` with the
+grade's files. The tests are listed in the following table, where an option
+stands for a run of the sign-off command on the grade's level.
+
+============================  ============  ===================================
+Test                          Run by        What it shows
+============================  ============  ===================================
+``make check-grade-files``    CI            the grade's constraints and design
+                                            description are those that the
+                                            script writes
+``--only lock,design,bench``  CI            the locked limits, the description
+                                            at 0.909 ns and the twelve runs at
+                                            the grade's clocks
+``make grade-place``          CI            the flow through global placement
+                                            stops on an unconstrained endpoint,
+                                            a constraint that matches nothing,
+                                            an illegal macro or an unconnected
+                                            supply
+``--early``                   CI            constraints and taps on the placed
+                                            DEF
+equivalence                   CI            the placed netlist equals the
+                                            patched RTL
+``--release``                 make signoff  every check at the grade's limits,
+                                            with bench and gatesim at 0.909 ns
+own layout checks             make signoff  floorplan, utilization, SLVT share,
+                                            clocks and port-register spread,
+                                            clock-pin slew, spares and scan
+                                            shift on the grade's layout
+``make grade-reset-xcheck``   make signoff  no control output unknown after
+                                            reset, at the grade's clocks
+============================  ============  ===================================
+
+The testbench and the revision's testbench, which the patch carries, are
+locked, and the grade changes neither. A run that fails on the grade is
+listed in ``signoff/pending`` with its figure and cause, and is never made to
+pass by a change to the bench.
