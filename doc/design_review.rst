@@ -18,6 +18,9 @@ R-10), and the closure of the signed-off layout turned up R-11 to R-17.
 Revision 1.1 was reviewed as first drafted, an unconditional occlusion hold
 made in the metal layers alone, by working cases through the 1.0 RTL,
 netlist, DEF and spare list (DR-13 to DR-17); its change turned up DR-18.
+The 1.10 GHz grade was reviewed as first drafted, at 1.15 GHz with port
+budgets that followed the period, by working its budgets through the worst
+paths of the 1.0 final layout (DR-19 to DR-21).
 Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
@@ -200,3 +203,45 @@ DR-18  The read-back term of the       minor     the term is searched only on   
        and the committed set
 =====  ==============================  ========  ==============================  ==============================
 
+6. Speed grade 1.10 GHz
+=======================
+
+The findings on the 1.10 GHz grade (specification section 18) are listed in
+the following table. Its budgets were worked through the worst paths of the
+1.0 final layout.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-19  A draft grade at 1.15 GHz cut   serious   every port budget stays in ps   sign-off slack of sod_1g10 at
+       the state budget with the                 (625, 430 and 385 ps, 1.25      SS; the in.state group before
+       period, to 65% of 869.5 ps                ns), and the grade runs at      and after the clock-side fix
+       (565.2 ps), although the DMA's            1.10 GHz, where the same path   in the grade's run record
+       repeater run is a wire delay              lands at -2.0 ps with its       (runs/grade_instate)
+       that still needs 625 ps. With             derate and skew on the clock
+       625 ps the worst state path,              side (specification section
+       state_out_tready to the skid              18.3)
+       buffer's load enables and
+       already SLVT, gets 195.5 ps
+       for the 235.8 ps it needs,
+       -40.3 ps that no Vt change
+       recovers and only an RTL
+       change could
+DR-20  Taken over from the patched     minor     the grade has its own           the locked testbench and its
+       copy, the design description              description, design_1g10.json,  reset cases on
+       states core_clk at 0.9615 ns,             with core_clk at 0.909 ns, and  design_1g10.json; bench and
+       so every bench, gate-level and            the minimum reset lengths are   gatesim of sign-off level
+       reset run of the grade would              derived again at its clock      sod_1g10
+       see 2.6 core_clk cycles an                ratio (specification section
+       hclk cycle instead of 2.75,               18.4)
+       and the 16-cycle core reset
+       would never be tried at the
+       shorter cycle
+DR-21  The margins were counted from   minor     each core_clk group loses the   the grade's worst paths by
+       the period change alone,                  period change less the          group against those of 1.0
+       without the smaller setup                 uncertainty change, 50.9 ps at  (runs/grade_first_placement)
+       uncertainty of the shorter                1.10 GHz, and the plan names
+       period, and one common margin             the two groups that land at
+       was assumed for every group,              zero and the lowest of the
+       which out.state did not have              rest
+=====  ==============================  ========  ==============================  ==============================
