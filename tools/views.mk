@@ -4,16 +4,25 @@
 
 # Included after tools/flow.mk, which sets BUILD, SDC_FILES, PINNED and LAYPNR.
 
-.PHONY: views test-scan-chains
+.PHONY: views test-scan-chains test-view-sdc
 
 VIEW_DIR    = $(BUILD)/views
 VIEW_DB    ?= $(BUILD)/8_route.odb
 VIEW_MODELS = $(foreach corner,SS TT FF,$(VIEW_DIR)/sod_top_$(corner).lib)
 VIEW_LAYOUT = $(VIEW_DIR)/sod_top.lef $(VIEW_DIR)/sod_top_physical.v
-VIEW_COPIES = $(addprefix $(VIEW_DIR)/sod_top.,v def gds) \
-              $(addprefix $(VIEW_DIR)/,$(notdir $(SDC_FILES)))
+VIEW_COPIES = $(addprefix $(VIEW_DIR)/sod_top.,v def gds) $(VIEW_SDC)
 VIEW_FILES  = $(VIEW_MODELS) $(VIEW_LAYOUT) $(VIEW_COPIES) \
               $(VIEW_DIR)/sod_top.spef $(VIEW_DIR)/sod_top_scan.txt
+
+# The constraints go with the views as copies of the mode files, or, with
+# VIEW_SDC_WRITTEN set (a speed grade), as each mode's SDC written by the
+# timer from the routed layout, which stands alone.
+VIEW_SDC_MODES = func shift
+ifeq ($(VIEW_SDC_WRITTEN),1)
+VIEW_SDC = $(foreach mode,$(VIEW_SDC_MODES),$(VIEW_DIR)/sod_top_$(mode).sdc)
+else
+VIEW_SDC = $(addprefix $(VIEW_DIR)/,$(notdir $(SDC_FILES)))
+endif
 
 views: $(VIEW_DIR)/sod_top.sha256
 
@@ -64,6 +73,40 @@ test-scan-chains: $(BUILD)/final/sod_top.def
 	    || { echo "FAIL: the broken chain was not named"; exit 1; }
 	@grep "^FAIL " $(BUILD)/tests/open_scan_input.log
 	@echo "PASS: scan_chains refused a chain with an open scan input"
+
+# ----------------------------------------------------------------------------
+# Written constraints
+# ----------------------------------------------------------------------------
+
+# The mode's constraints are read on the routed layout with its parasitics,
+# as sign-off reads them, so that each port delay names the register clock
+# pin that it counts from. The written file must source nothing and give
+# every port delay its reference pin.
+view_sdc_source = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/sod_$(1).sdc)
+
+$(VIEW_DIR)/sod_top_%.sdc: $(VIEW_DIR)/sod_top.spef flow/view_sdc.tcl scripts/check_view_sdc.tcl $(SDC_FILES)
+	VIEW_SDC_MODE=$* VIEW_SDC_SOURCE=$(call view_sdc_source,$*) VIEW_SDC_FILE=$@.next \
+	    VIEW_DEF=$(BUILD)/final/sod_top.def VIEW_SPEF=$< $(PINNED) openroad -no_init -exit flow/view_sdc.tcl \
+	    > $(BUILD)/views_sdc_$*.log 2>&1 || { tail -20 $(BUILD)/views_sdc_$*.log; exit 1; }
+	tclsh scripts/check_view_sdc.tcl $@.next
+	mv -f $@.next $@
+
+# A written file with a source line, and one with a port delay that lost
+# its reference pin, must each be refused.
+test-view-sdc: $(VIEW_DIR)/sod_top_func.sdc
+	@mkdir -p $(BUILD)/tests
+	{ cat $<; echo "source constraints/sod_common.sdc"; } > $(BUILD)/tests/sourcing.sdc
+	sed -e '0,/^set_input_delay /s/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(BUILD)/tests/no_reference_pin.sdc
+	@for case in sourcing no_reference_pin; do \
+	    if tclsh scripts/check_view_sdc.tcl $(BUILD)/tests/$$case.sdc > $(BUILD)/tests/$$case.log 2>&1; then \
+	        echo "FAIL: check_view_sdc.tcl accepted $$case.sdc"; exit 1; \
+	    fi; \
+	    grep "^FAIL " $(BUILD)/tests/$$case.log; \
+	done
+	@grep -q "sources another file" $(BUILD)/tests/sourcing.log \
+	    && grep -q "1 of [0-9]* port delays have no reference pin" $(BUILD)/tests/no_reference_pin.log \
+	    || { echo "FAIL: check_view_sdc.tcl did not name the faults"; exit 1; }
+	@echo "PASS: check_view_sdc.tcl refused both files"
 
 # ----------------------------------------------------------------------------
 # Copies and manifest
