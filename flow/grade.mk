@@ -15,7 +15,8 @@ GRADE       = BUILD=$(GRADE_BUILD) \
               SIGNOFF_CONFIG=signoff/sod_1g10.toml \
               DESIGN=design_1g10.json \
               BENCH_DIR=$(GRADE_BUILD)/bench \
-              BENCH_PERIOD=0.909
+              BENCH_PERIOD=0.909 \
+              VIEW_SDC_WRITTEN=1
 
 .PHONY: grade-files check-grade-files
 
