@@ -13,15 +13,17 @@ FLOW_CPUS    ?= 0-5
 PINNED        = taskset -c $(FLOW_CPUS)
 
 GATESYN = $(PINNED) gatesyn
-LAYPNR  = $(PINNED) env BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
+LAYPNR  = $(PINNED) env BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
 EQCHECK = $(PINNED) eqcheck
 
-# A speed grade names its own functional and view constraints.
-FUNC_SDC  ?= constraints/sod_func.sdc
-VIEWS_SDC ?= constraints/sod_views.sdc
+# A speed grade names its own functional and view constraints, and may
+# name a file of layout settings that the stage scripts read.
+FUNC_SDC      ?= constraints/sod_func.sdc
+VIEWS_SDC     ?= constraints/sod_views.sdc
+FLOW_SETTINGS ?=
 
 SDC_FILES     = constraints/sod_common.sdc $(FUNC_SDC) constraints/sod_shift.sdc
-LAYOUT_COMMON = flow/stage.tcl flow/kit.tcl $(SDC_FILES) $(KIT)/kit.md5
+LAYOUT_COMMON = flow/stage.tcl flow/kit.tcl $(SDC_FILES) $(KIT)/kit.md5 $(FLOW_SETTINGS)
 SYNTH_NETLIST = $(BUILD)/synth/sod_top.v
 HOOKS         = $(sort $(wildcard tools/hooks/*.tcl))
 STAMPS        = $(BUILD)/stamps
