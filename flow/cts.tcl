@@ -13,6 +13,24 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* 
 # test controls, which carry buffer trees, are left out by the command.
 buffer_ports -inputs -outputs
 
+# Setup repair may take a port's buffer into a rebuffered tree and leave
+# logic on the pin. A grade that keeps the port buffers marks the nets
+# between the pins and their buffers dont_touch.
+if {$keep_port_buffers} {
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        if {[string match BUF* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "cts: $kept port nets kept dont_touch"
+}
+
 # Clock wires are estimated with the resistance of M5 (19 ohm/um), since the
 # platform's 51 ohm/um lies far above that of any clock layer.
 set_wire_rc -clock -layer M5
@@ -369,6 +387,33 @@ dict for {sram tap} $taps {
     puts $report [format "%-40s %-28s %9.1f %9.1f %9.2f" [$sram getName] $tap $slow $fast [expr {$fast / $slow}]]
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Later branch for the stream skid registers
+# ----------------------------------------------------------------------------
+
+# The skid registers' input paths start at the reference register of the
+# port budgets and carry the derate of both clock paths, so a grade may
+# clock them one buffer later than the leaves they sit on. Each leaf's skid
+# sinks get their own buffer, placed at their centre.
+set late_sinks {}
+foreach pattern $late_branch_registers {
+    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        dict lappend late_sinks [[$iterm getNet] getName] [get_full_name $pin]
+    }
+}
+set late_index 0
+dict for {leaf pins} $late_sinks {
+    set iterms [lmap pin $pins { $block findITerm $pin }]
+    insert_buffer -net $leaf -load_pins [get_pins $pins] -buffer_cell $late_branch_buffer \
+        -location [pin_centre $iterms] -buffer_name late_branch_$late_index -net_name late_branch_$late_index
+    incr late_index
+}
+if {$late_index} {
+    puts "cts: [llength [concat {*}[dict values $late_sinks]]] registers moved to $late_index later branches"
+    estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair with the tree in place

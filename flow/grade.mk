@@ -16,6 +16,7 @@ GRADE       = BUILD=$(GRADE_BUILD) \
               DESIGN=design_1g10.json \
               BENCH_DIR=$(GRADE_BUILD)/bench \
               BENCH_PERIOD=0.909 \
+              FLOW_SETTINGS=flow/sod_1g10_settings.tcl \
               VIEW_SDC_WRITTEN=1
 
 .PHONY: grade-files check-grade-files

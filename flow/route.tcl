@@ -27,6 +27,29 @@ set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt
 
 # Repair on global routes, then the wires of moved cells again.
 global_route -start_incremental
+
+# Hold buffers that the tree stage put on setup-critical paths, where the
+# global routes now leave hold slack to spare, are taken out before repair.
+# Hold repair below puts back whatever hold still needs. The shift mode's
+# buffers are dont_touch and stay.
+if {$hold_rollback_setup > 0} {
+    set rollback {}
+    foreach inst [get_cells hold*] {
+        if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
+            continue
+        }
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        if {[get_property $output slack_max] < $hold_rollback_setup && [get_property $output slack_min] > 40.0} {
+            lappend rollback [get_full_name $inst]
+        }
+    }
+    if {[llength $rollback]} {
+        remove_buffers {*}$rollback
+    }
+    puts "route: [llength $rollback] hold buffers on setup-critical paths removed"
+    estimate_parasitics -global_routing
+}
+
 repair_timing -setup -setup_margin 5
 
 # Hold is repaired to zero here, not to a margin. With a 5 ps margin the

@@ -11,6 +11,19 @@ set_thread_count [expr {[info exists env(FLOW_THREADS)] ? $env(FLOW_THREADS) : 6
 # the make rules name another grade's.
 set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/sod_func.sdc"}]
 
+# ----------------------------------------------------------------------------
+# Settings of a grade
+# ----------------------------------------------------------------------------
+
+# Release 1.0's values; a grade's file in FLOW_SETTINGS sets its own.
+set keep_port_buffers     0
+set late_branch_registers {}
+set late_branch_buffer    BUFx4_ASAP7_75t_L
+set hold_rollback_setup   0.0
+if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
+    source $env(FLOW_SETTINGS)
+}
+
 # Each stage starts from the database of the one before it, in the
 # functional mode unless another mode's constraints are named.
 proc open_stage {name {sdc ""}} {
