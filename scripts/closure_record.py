@@ -20,6 +20,15 @@ MODE_TEXT = {"func": "functional", "shift": "shift"}
 BUDGETS = ("state", "luma", "stream", "ahb")
 CROSSINGS = ("cross.core_clk.hclk", "cross.hclk.core_clk")
 
+# Worst shift slack of each check, and its group, on the layout of dbbc87b
+# from the sessions that still read the clock gate's conditional arc
+SHIFT_BEFORE_GATE_FIX = {
+    ("SS", "setup"): (5302.7, "in.stream"),
+    ("TT", "setup"): (5420.9, "in.stream"),
+    ("TT", "hold"): (17.0, "reg.core_clk"),
+    ("FF", "hold"): (9.2, "reg.core_clk"),
+}
+
 GROUP_TEXT = {
     "in.state": "state stream inputs to their registers",
     "in.luma": "luma stream inputs",
@@ -374,6 +383,39 @@ def excerpt(row):
     return lines + [""]
 
 
+def worst_in(paths, mode, corner, check):
+    return min((row["slack"], group) for (kind, group), row in paths[(mode, corner)].items() if kind == check)
+
+
+def gate_in_shift(paths, section):
+    lines = title("%d.3 Clock gate in shift" % section, "-")
+    slack, group = worst_in(paths, "shift", "FF", "hold")
+    row = paths[("shift", "FF")][("hold", group)]
+    lines += para("The worst shift hold at FF is %s ps, in %s from %s to %s. In the release sign-off run of "
+                  "3a5bc62, sign-off reports this path with +6.6 ps in shift at FF (hold_slack_shift_FF_ns). "
+                  "The launching register is clocked through the clock gate u_stream_output.u_pipe_gate.u_icg."
+                  % (signed(slack), group, row["start"], row["end"]))
+    lines += para("The kit's clock gates time the fall of GCLK under the condition ENA + !ENA*SE, beside an "
+                  "unconditional CLK to GCLK arc that carries the rise. In shift, SE is held at 1, the "
+                  "condition is true and the timer then switches the unconditional arc off, so no rising edge "
+                  "leaves the gate and none of the registers behind it is timed. The sessions read the "
+                  "sequential libraries from a copy without that condition, and stop if a constant still cuts "
+                  "the clock arc of a gate. Before this correction the worst shift hold at FF read +9.2 ps, on "
+                  "a scan connection between two registers outside the gate, and sram.write read +88.4 ps.")
+    lines += para("Most shift figures of core_clk moved with the correction. The worst paths of sram.write, "
+                  "sram.read, out.scan and reg.core_clk now start or end at gated registers. The port groups "
+                  "moved by up to 3 ps, because the port budgets count from the mean register clock arrival, "
+                  "which now includes the gated registers. The functional figures and those of hclk did not "
+                  "change. The worst slack of each shift check before and after the correction is given in the "
+                  "following table.")
+    rows = []
+    for (corner, check), (before, before_group) in SHIFT_BEFORE_GATE_FIX.items():
+        after, after_group = worst_in(paths, "shift", corner, check)
+        rows.append(["%s at %s" % (check, corner), signed(before), before_group, signed(after), after_group])
+    lines += table(["Check", "Before", "Group before", "After", "Group after"], rows)
+    return lines
+
+
 def worst_paths(paths, commit, layout):
     lines = banner("worst_paths.rst", "Worst path of every group, both modes")
     lines += generated(commit)
@@ -453,6 +495,8 @@ def worst_paths(paths, commit, layout):
                 row = found[(check, group)]
                 lines += para("``%s``, %s ps. %s" % (group, signed(row["slack"]), advice(check, row)))
                 lines += excerpt(row)
+        if mode == "shift":
+            lines += gate_in_shift(paths, section)
         section += 1
 
     lines += title("%d. Unchecked" % section)

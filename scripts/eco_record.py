@@ -57,6 +57,10 @@ def read_paths(path):
                 continue
             fields = line.split()
             if run and len(fields) >= 3 and fields[1] in ("setup", "hold"):
+                # The group's registers are in the layout, so a search that
+                # finds nothing means the session lost them.
+                if fields[2] == "-" and "no path" in line:
+                    fail("the session %s found no %s path for %s" % ("_".join(run), fields[1], fields[0]))
                 slacks[run + (fields[0], fields[1])] = fields[2]
     if not slacks:
         fail("no slack rows in %s" % path)
@@ -213,6 +217,14 @@ def main():
                 "layouts, one mode and corner a session, is listed in the following table.")
     text.append("")
     text.append(table(("Paths", "Mode", "Corner", "Check", "1.0", "1.1"), rows))
+    text.append("")
+    text.append("The shift sessions read the sequential libraries without the condition on the clock gate's "
+                "gate-open arc, for the reason given in the worst-path record (runs/worst_paths.rst, section "
+                "4.3). Before that correction the registers behind u_stream_output.u_pipe_gate.u_icg were not "
+                "timed in shift. The shift rows of the persistence paths were then missing, the shift setup "
+                "from the option bits read +9424.7 ps, and the shift hold of the whole design read +9.2 ps on "
+                "both layouts, where sign-off gives +6.6 ps. A group in which a session finds no path now "
+                "stops this record.")
     text.append("")
     clocks_before = read_clocks(args.clocks_before)
     clocks_after = read_clocks(args.clocks_after)

@@ -24,9 +24,28 @@ foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_
 
 # One corner a session, as sign-off times them. The SRAM view is the
 # typical one at every corner, with the constraints' 10% derate.
+#
+# The kit's clock gates give their gate-open fall arc the condition
+# ENA + !ENA*SE. In shift, SE is held high, the condition is true and the
+# timer then drops the unconditional CLK to GCLK arc, which is the only one
+# with a rise, so no register behind a gate is clocked. The sequential
+# libraries are read from a copy without that condition.
 foreach flavour {LVT SLVT} {
     foreach family {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [glob build/kit/lib/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
+        set library [glob build/kit/lib/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
+        if {$family ne "SEQ"} {
+            read_liberty $library
+            continue
+        }
+        set channel [open $library r]
+        set text [read $channel]
+        close $channel
+        regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*} $text {\1} text
+        set channel [file tempfile copy]
+        puts -nonewline $channel $text
+        close $channel
+        read_liberty $copy
+        file delete $copy
     }
 }
 read_liberty build/kit/lib/fakeram_256x64.lib
@@ -39,6 +58,16 @@ read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc constraints/sod_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# Clock gates that pass no rising edge
+sta::redirect_string_begin
+report_disabled_edges
+set disabled [sta::redirect_string_end]
+set closed_gates [regexp -all -inline -line {^\S+ CLK GCLK constant.*$} $disabled]
+if {[llength $closed_gates]} {
+    error "[llength $closed_gates] clock gates have their CLK to GCLK arc cut by a constant in $mode\
+        ([lindex $closed_gates 0]), so the registers behind them are not clocked"
+}
 
 # ----------------------------------------------------------------------------
 # Checks of the corner
