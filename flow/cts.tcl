@@ -23,7 +23,8 @@ if {$keep_port_buffers} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
             continue
         }
-        if {[string match BUF* [[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {[string match BUF* [[$driver getMaster] getName]]} {
             $net setDoNotTouch 1
             incr kept
         }

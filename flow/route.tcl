@@ -29,25 +29,39 @@ set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt
 global_route -start_incremental
 
 # Hold buffers that the tree stage put on setup-critical paths, where the
-# global routes now leave hold slack to spare, are taken out before repair.
-# Hold repair below puts back whatever hold still needs. The shift mode's
-# buffers are dont_touch and stay.
+# global routes now leave their hold slack above their own fast delay, are
+# taken out one at a time, worst setup first. The shift mode's buffers are
+# dont_touch and stay. Hold repair below puts back whatever hold still needs.
+proc fast_delay {inst} {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    return [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+}
+
 if {$hold_rollback_setup > 0} {
-    set rollback {}
+    set candidates {}
     foreach inst [get_cells hold*] {
         if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
             continue
         }
-        set output [get_pins -of_objects $inst -filter "direction == output"]
-        if {[get_property $output slack_max] < $hold_rollback_setup && [get_property $output slack_min] > 40.0} {
-            lappend rollback [get_full_name $inst]
+        set setup [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_max]
+        if {$setup < $hold_rollback_setup} {
+            lappend candidates [list $setup [get_full_name $inst]]
         }
     }
-    if {[llength $rollback]} {
-        remove_buffers {*}$rollback
+    set removed 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set inst [get_cells [lindex $candidate 1]]
+        set hold [get_property [get_pins -of_objects $inst -filter "direction == output"] slack_min]
+        if {$hold - [fast_delay $inst] < 2.0} {
+            continue
+        }
+        remove_buffers [get_full_name $inst]
+        estimate_parasitics -global_routing
+        incr removed
     }
-    puts "route: [llength $rollback] hold buffers on setup-critical paths removed"
-    estimate_parasitics -global_routing
+    puts "route: $removed of [llength $candidates] hold buffers on setup-critical paths removed"
 }
 
 repair_timing -setup -setup_margin 5

@@ -20,6 +20,13 @@ estimate_parasitics -global_routing
 # Register paths shift as they do in function, where they were repaired, so
 # this session leaves them out and pads the port paths alone.
 set_false_path -hold -from [all_registers -clock_pins]
+
+# A grade may leave the functional ports to the functional repair as well,
+# so that this session pads the scan inputs alone and puts no buffer on a
+# functional port's setup path.
+if {$shift_hold_scan_only} {
+    set_false_path -hold -from [get_ports -filter "direction == input" {state_* luma_* class_* tile_* ahb_* core_rst_n hresetn}]
+}
 set block [ord::get_db_block]
 set existing {}
 foreach inst [$block getInsts] {
@@ -27,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin $shift_hold_margin
 set_dont_use $hold_cells
 
 # The route stage repairs in function, where the scan-in paths carry no hold

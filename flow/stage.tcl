@@ -20,6 +20,8 @@ set keep_port_buffers     0
 set late_branch_registers {}
 set late_branch_buffer    BUFx4_ASAP7_75t_L
 set hold_rollback_setup   0.0
+set shift_hold_margin     20.0
+set shift_hold_scan_only  0
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
     source $env(FLOW_SETTINGS)
 }
