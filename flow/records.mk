@@ -13,7 +13,7 @@ RECORD_JOBS    ?= 2
 RECORD_THREADS ?= 2
 RECORD_LAYOUT   = $(BUILD)/final/sod_top.def
 RECORD_SPEF     = $(RECORD_DIR)/sod_top.spef
-RECORD_SESSION  = taskset -c $(RECORD_CPUS) env RECORD_SPEF=$(RECORD_SPEF) RECORD_THREADS=$(RECORD_THREADS) \
+RECORD_SESSION  = taskset -c $(RECORD_CPUS) env RECORD_SPEF=$(RECORD_SPEF) FUNC_SDC=$(FUNC_SDC) RECORD_THREADS=$(RECORD_THREADS) \
                   openroad -no_init -exit
 
 PATH_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(RECORD_DIR)/paths_$(mode)_$(corner).rpt))

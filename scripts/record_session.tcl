@@ -51,13 +51,28 @@ foreach flavour {LVT SLVT} {
 read_liberty build/kit/lib/fakeram_256x64.lib
 
 read_def $def_file
-read_spef $spef_file
+
+# A placed layout (RECORD_SPEF empty) has ideal clocks and estimated wires.
+set placed [expr {$spef_file eq ""}]
+if {$placed} {
+    source build/kit/rcx/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $spef_file
+}
 
 # The port budgets count from the mean register clock arrival, which the
-# constraints measure on the propagated tree.
-set ::clock_tree_built 1
-read_sdc constraints/sod_$mode.sdc
-set_propagated_clock [all_clocks]
+# constraints measure on the propagated tree. A speed grade names its own
+# functional constraints in FUNC_SDC.
+set sdc_file constraints/sod_$mode.sdc
+if {$mode eq "func" && [info exists env(FUNC_SDC)]} {
+    set sdc_file $env(FUNC_SDC)
+}
+set ::clock_tree_built [expr {!$placed}]
+read_sdc $sdc_file
+if {!$placed} {
+    set_propagated_clock [all_clocks]
+}
 
 # Clock gates that pass no rising edge
 sta::redirect_string_begin
