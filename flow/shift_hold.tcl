@@ -21,11 +21,11 @@ estimate_parasitics -global_routing
 # this session leaves them out and pads the port paths alone.
 set_false_path -hold -from [all_registers -clock_pins]
 
-# A grade may leave the functional ports to the functional repair as well,
-# so that this session pads the scan inputs alone and puts no buffer on a
-# functional port's setup path.
-if {$shift_hold_scan_only} {
-    set_false_path -hold -from [get_ports -filter "direction == input" {state_* luma_* class_* tile_* ahb_* core_rst_n hresetn}]
+# A grade may leave the stream and AHB ports to the functional repair as
+# well, so that this session pads the scan inputs and the reset pins alone
+# and puts no buffer on a functional port's setup path.
+if {!$shift_hold_data_ports} {
+    set_false_path -hold -from [get_ports -filter "direction == input" {state_* luma_* class_* tile_* ahb_*}]
 }
 set block [ord::get_db_block]
 set existing {}

@@ -9,18 +9,19 @@
 # Port buffers kept out of setup repair's rebuffering
 set keep_port_buffers 1
 
-# The state skid registers, on which the state_out_tready paths end, one
-# buffer later than their leaves
-set late_branch_registers {}
-set late_branch_buffer    BUFx4_ASAP7_75t_L
+# The registers that state_out_tready reaches on leaves of their own, a
+# weaker buffer from each leaf's input net
+set late_branch_ports  {state_out_tready}
+set late_branch_buffer BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Shift hold stage
 # ----------------------------------------------------------------------------
 
-# Only the scan inputs padded in shift, at the margin of the global routes
-set shift_hold_scan_only 1
-set shift_hold_margin    5.0
+# Only the scan inputs and reset pins padded in shift, at the margin of the
+# global routes
+set shift_hold_data_ports 0
+set shift_hold_margin     5.0
 
 # ----------------------------------------------------------------------------
 # Route stage
