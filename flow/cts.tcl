@@ -390,50 +390,6 @@ dict for {sram tap} $taps {
 close $report
 
 # ----------------------------------------------------------------------------
-# Own leaves for the registers of a ready input
-# ----------------------------------------------------------------------------
-
-# The paths from a ready input start at the reference register of the port
-# budgets and carry the derate of both clock paths. A grade may take the
-# registers that the input reaches off their leaves: each leaf's share gets
-# a weaker buffer of its own, driven from the leaf's input net, which
-# arrives a few ps after the leaf it replaces.
-set late_sinks {}
-foreach port $late_branch_ports {
-    foreach path [find_timing_paths -from [get_ports $port] -group_path_count 100000 -endpoint_path_count 1] {
-        set register [get_cells -of_objects [get_property $path endpoint]]
-        set name "[get_full_name $register]/CLK"
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL"} {
-            dict set late_sinks [[$iterm getNet] getName] $name $iterm
-        }
-    }
-}
-set late_index 0
-set late_count 0
-dict for {leaf iterms} $late_sinks {
-    set iterms [dict values $iterms]
-    set leaf_driver [driver [$block findNet $leaf]]
-    if {![string match BUF* [[$leaf_driver getMaster] getName]]} {
-        error "the leaf $leaf of a ready input's registers has no buffer driver"
-    }
-    set parent [[$leaf_driver findITerm A] getNet]
-    set net [clock_net late_leaf_$late_index]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    place_buffer late_leaf_$late_index $late_branch_buffer $parent $net [pin_centre $iterms]
-    incr late_index
-    incr late_count [llength $iterms]
-}
-if {$late_index} {
-    global_connect
-    puts "cts: $late_count registers moved to $late_index own leaves"
-    estimate_parasitics -placement
-}
-
-# ----------------------------------------------------------------------------
 # Timing repair with the tree in place
 # ----------------------------------------------------------------------------
 

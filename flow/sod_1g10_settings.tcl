@@ -9,11 +9,6 @@
 # Port buffers kept out of setup repair's rebuffering
 set keep_port_buffers 1
 
-# The registers that state_out_tready reaches on leaves of their own, a
-# weaker buffer from each leaf's input net
-set late_branch_ports  {state_out_tready}
-set late_branch_buffer BUFx4_ASAP7_75t_L
-
 # ----------------------------------------------------------------------------
 # Shift hold stage
 # ----------------------------------------------------------------------------

@@ -17,8 +17,6 @@ set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/
 
 # Release 1.0's values; a grade's file in FLOW_SETTINGS sets its own.
 set keep_port_buffers     0
-set late_branch_ports     {}
-set late_branch_buffer    BUFx4_ASAP7_75t_L
 set hold_rollback_setup   0.0
 set shift_hold_margin     20.0
 set shift_hold_data_ports 1
