@@ -7,7 +7,8 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 bump-sources bump-sources-eco1 views-eco1
+        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 bump-sources bump-sources-eco1 \
+        bump-sources-1g10 views-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -77,6 +78,10 @@ bump-sources: $(FINAL_DEF)
 # Revision 1.1 keeps the 1.0 grid, and its feed comes from its own layout.
 bump-sources-eco1:
 	python3 scripts/bump_sources.py $(ECO_BUILD)/final/sod_top.def signoff/sod_eco1.toml
+
+# So does the 1.10 GHz grade.
+bump-sources-1g10:
+	python3 scripts/bump_sources.py $(GRADE_BUILD)/final/sod_top.def signoff/sod_1g10.toml
 
 # ----------------------------------------------------------------------------
 # Revision 1.1 layout
