@@ -201,13 +201,15 @@ test-check-clock-slew: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 
 # Every level is built again from nothing and judged with the release bars,
-# release 1.0 first and then revision 1.1 on the 1.0 routed database. The
-# project's own checks run even where a build or the sign-off command fails,
-# and any failure fails the target.
+# release 1.0 first, then revision 1.1 on the 1.0 routed database, then the
+# 1.10 GHz grade from revision 1.1's patched copy. The project's own checks
+# run even where a build or the sign-off command fails, and any failure
+# fails the target.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-sod || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1g10 || status=1; \
 	exit $$status
 
 # Release 1.0: synthesis, every layout stage, the GDS and the hand-off views,
@@ -237,6 +239,24 @@ signoff-eco1:
 	    $(MAKE) --no-print-directory $$check $(ECO_LAYOUT) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory reset-xcheck DESIGN=$(ECO_BUILD)/src/design.json BENCH_DIR=$(ECO_BUILD)/bench || status=1; \
+	exit $$status
+
+# The 1.10 GHz grade: synthesis of the patched copy at the grade's period,
+# every layout stage, the GDS and the views, all with the grade's settings
+# (flow/grade.mk). Its own checks are those of release 1.0 on its layout,
+# and reset-xcheck runs the patched RTL at the grade's period.
+GRADE_CHECKS = check-floorplan check-layout scan-sim reset-xcheck
+
+signoff-1g10:
+	rm -rf $(GRADE_BUILD) && mkdir -p $(GRADE_BUILD)
+	$(MAKE) --no-print-directory eco-src && $(MAKE) --no-print-directory gds views $(GRADE); \
+	    echo $$? > $(GRADE_BUILD)/build.status
+	signoff run signoff/sod_1g10.toml -D build=$(GRADE_BUILD) --release --out $(SIGNOFF_OUT)/sod_1g10; echo $$? > $(GRADE_BUILD)/signoff.status
+	status=0; \
+	grep -qx 0 $(GRADE_BUILD)/build.status && grep -qx 0 $(GRADE_BUILD)/signoff.status || status=1; \
+	for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(GRADE) || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
