@@ -15,7 +15,8 @@ include tools/sim.mk
 include tools/eco.mk
 include flow/grade.mk
 
-.PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function test-occlusion-on-1.0
+.PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
+        test-occlusion-on-1.0
 
 all: gds views
 
@@ -46,6 +47,10 @@ signoff-ci:
 signoff-eco1-function: eco-src
 	signoff run signoff/sod_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
 
+# The 1.10 GHz grade on the same copy, at its own period
+signoff-1g10-function: eco-src
+	signoff run signoff/sod_1g10.toml --only lock,design,bench --out $(SIGNOFF_OUT)/1g10_function
+
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
 OLD_RTL_BENCH = build/sod_eco1/bench_1v0
@@ -72,4 +77,5 @@ test-occlusion-on-1.0: eco-src
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence
+ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
+    check-grade-files signoff-1g10-function grade-place grade-check-floorplan grade-early grade-equivalence
