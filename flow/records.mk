@@ -4,7 +4,7 @@
 
 # Included after tools/flow.mk, which sets BUILD and FLOW_CPUS.
 
-.PHONY: closure-record closure-reports test-closure-record test-path-record
+.PHONY: closure-record closure-reports test-closure-record test-path-record vt-record
 
 RECORD_DIR     ?= $(BUILD)/records
 RECORD_COMMIT  ?= $(shell git rev-parse --short HEAD)
@@ -140,3 +140,28 @@ eco-picture:
 	    -rd cells=build/sod_eco1/reports/eco_cells.rpt -rd png=runs/layout_eco1.png \
 	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 	@ls -l runs/layout_eco1.png
+
+# ----------------------------------------------------------------------------
+# Placed layout
+# ----------------------------------------------------------------------------
+
+# Worst path of every group on the placed layout at SS, with ideal clocks
+# and estimated wires, as the grade's first placement was judged.
+.PHONY: placement-record
+placement-record: $(BUILD)/6_place.odb
+	@mkdir -p $(BUILD)/records_place
+	RECORD_DEF=$(PLACED_DEF) RECORD_SPEF= RECORD_MODE=func RECORD_CORNER=SS \
+	    RECORD_REPORT=$(BUILD)/records_place/paths_func_SS.rpt FUNC_SDC=$(FUNC_SDC) RECORD_THREADS=$(RECORD_THREADS) \
+	    taskset -c $(RECORD_CPUS) openroad -no_init -exit scripts/path_record.tcl \
+	    > $(BUILD)/records_place/paths_func_SS.log 2>&1 \
+	    || { grep -E "^(path_record|Error)|no path found" $(BUILD)/records_place/paths_func_SS.log; exit 1; }
+	@sed -n '5,20p' $(BUILD)/records_place/paths_func_SS.rpt
+
+# Threshold flavours on the paths named in the closure plan and by unit, on
+# the final layout at SS
+.PHONY: vt-record
+vt-record: $(RECORD_SPEF)
+	RECORD_DEF=$(RECORD_LAYOUT) RECORD_MODE=func RECORD_CORNER=SS RECORD_REPORT=$(RECORD_DIR)/vt_paths.rpt \
+	    $(RECORD_SESSION) scripts/vt_paths.tcl > $(RECORD_DIR)/vt_paths.log 2>&1 \
+	    || { grep -E "^(vt_paths|Error)" $(RECORD_DIR)/vt_paths.log; exit 1; }
+	@cat $(RECORD_DIR)/vt_paths.rpt
