@@ -413,7 +413,7 @@ repair_timing -setup -setup_margin 5
 # of a string of buffers.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}[hold_setup_guard]
 set_dont_use $hold_cells
 
 detailed_placement

@@ -28,6 +28,27 @@ proc pin_region {patterns edge from to} {
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
 }
 
+# A grade that drops into 1.0's place takes every signal pin from 1.0's
+# abstract, so that the pins never move.
+if {$pins_from ne ""} {
+    set channel [open $pins_from r]
+    set text [read $channel]
+    close $channel
+    set placed 0
+    foreach {match name layer x0 y0 x1 y1} [regexp -all -inline \
+            {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (M[45]) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text] {
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    set signals [llength [lmap bterm [$block getBTerms] { if {[$bterm getSigType] in {POWER GROUND}} continue; set bterm }]]
+    if {$placed != $signals} {
+        error "$pins_from places $placed of the $signals signal pins"
+    }
+    puts "pins: $placed signal pins placed as in $pins_from"
+    return
+}
+
 # West: the state streams take the upper and lower thirds, luma the middle,
 # beside the pin registers of the west region.
 pin_region {state_in_*}  left [expr {0.56 * $die_h}] [expr {$die_h - 2}]

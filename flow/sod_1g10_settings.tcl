@@ -3,11 +3,22 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Signal pins where release 1.0 has them
+set pins_from views/sod_top.lef
+
+# ----------------------------------------------------------------------------
 # Clock tree stage
 # ----------------------------------------------------------------------------
 
 # Port buffers kept out of setup repair's rebuffering
 set keep_port_buffers 1
+
+# Functional hold repair, here and at the route stage, leaves 20 ps of
+# setup slack on the paths it pads
+set hold_setup_margin 20.0
 
 # ----------------------------------------------------------------------------
 # Shift hold stage

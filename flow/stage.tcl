@@ -16,10 +16,12 @@ set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/
 # ----------------------------------------------------------------------------
 
 # Release 1.0's values; a grade's file in FLOW_SETTINGS sets its own.
+set pins_from             ""
 set keep_port_buffers     0
 set hold_rollback_setup   0.0
 set shift_hold_margin     20.0
 set shift_hold_data_ports 1
+set hold_setup_margin     0.0
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
     source $env(FLOW_SETTINGS)
 }
@@ -100,6 +102,11 @@ proc check_supplies {} {
             error "supply $net is not connected: $connected"
         }
     }
+}
+
+# Setup slack that functional hold repair must leave, where a grade sets one
+proc hold_setup_guard {} {
+    return [expr {$::hold_setup_margin > 0 ? [list -setup_margin $::hold_setup_margin] : {}}]
 }
 
 # Tool settings that are no OpenROAD commands come from a folder of hooks,
