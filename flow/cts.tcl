@@ -59,6 +59,9 @@ foreach inst [$block getInsts] {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_args [list -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40]
+if {$cts_buffer_distance > 0} {
+    lappend cts_args -distance_between_buffers $cts_buffer_distance
+}
 run_hook pre_cts
 clock_tree_synthesis {*}$cts_args
 

@@ -13,6 +13,10 @@ set pins_from views/sod_top.lef
 # Clock tree stage
 # ----------------------------------------------------------------------------
 
+# Long tree wires buffered by the tree builder, which balances them, rather
+# than by the repeaters placed after it
+set cts_buffer_distance 60
+
 # Port buffers kept out of setup repair's rebuffering
 set keep_port_buffers 1
 

@@ -18,6 +18,7 @@ set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/
 # Release 1.0's values; a grade's file in FLOW_SETTINGS sets its own.
 set pins_from             ""
 set keep_port_buffers     0
+set cts_buffer_distance   0
 set hold_rollback_setup   0.0
 set shift_hold_margin     20.0
 set shift_hold_data_ports 1
