@@ -207,8 +207,11 @@ DR-18  The read-back term of the       minor     the term is searched only on   
 =======================
 
 The findings on the 1.10 GHz grade (specification section 18) are listed in
-the following table. Its budgets were worked through the worst paths of the
-1.0 final layout.
+the following table. DR-19 to DR-21 came from working its budgets through
+the worst paths of the 1.0 final layout, and DR-22 to DR-26 from building
+and closing it. DR-22, DR-24 and DR-25 are present in the release 1.0
+flow as well, where they are left as released (34 shift hold buffers, one
+rebuffered port with a single buffer on it, and a tree skew of 8.2 ps).
 
 =====  ==============================  ========  ==============================  ==============================
 ID     Failing case                    Severity  Fix                             Covered by
@@ -244,4 +247,40 @@ DR-21  The margins were counted from   minor     each core_clk group loses the  
        period, and one common margin             the two groups that land at
        was assumed for every group,              zero and the lowest of the
        which out.state did not have              rest
+DR-22  The shift hold stage padded     serious   the grade's shift stage pads    trials 2 to 4 of
+       every port path in shift at a             the scan inputs and reset pins  runs/grade_instate; sign-off
+       20 ps margin, 164 buffers in              alone, at 5 ps on global        hold in shift at SS, TT and FF
+       the grade, and left them                  routes; the functional ports    of sod_1g10
+       dont_touch. Two sat on the                keep their functional repair
+       state_out_tready fan-out, with
+       37 to 41 ps of hold slack once
+       routed, and took the state
+       input path to -12.5 ps
+DR-23  The pin placer placed the       serious   the grade takes every signal    sign-off rebuilt of sod_1g10:
+       grade's pins from its own                 pin from 1.0's committed        the grade's LEF equals
+       netlist and put 447 of 520                abstract (views/sod_top.lef)    views/sod_top.lef
+       elsewhere than 1.0, so the                and stops if one is missing
+       grade's abstract was no
+       drop-in
+DR-24  Setup repair in the tree stage  minor     the nets between the ports and  sign-off electrical
+       took the input buffers of                 their buffers are dont_touch    (port_buffers) of sod_1g10
+       ahb_hwdata[3] and [9] into a              after buffer_ports in the
+       rebuffered tree and left logic            grade
+       on the pins
+DR-25  The repeaters placed after the  minor     the grade's tree builder        make check-clocks on sod_1g10:
+       tree (70 um wire limit) put a             buffers wires over 60 um        skew 9.3 ps, port-register
+       BUFx3 on one 70 um branch of              itself and balances them        spread 6.0 ps at SS
+       the gated tree, 36.6 ps on one
+       side, and the core_clk skew
+       rose from 4.2 to 38.1 ps at SS
+DR-26  The kit's clock gate times its  minor     the record sessions read the    worst-path record section 4.3
+       fall under ENA + !ENA*SE. With            sequential libraries without    (shift hold +6.6 ps at FF and
+       SE held at 1 in shift the                 that condition and stop when a  +13.5 ps at TT, as sign-off)
+       timer drops the gate's rising             constant cuts a gate's clock
+       arc, so the record sessions               arc
+       left the 4,097 registers
+       behind u_pipe_gate unclocked
+       and read +9.2 ps of shift
+       hold, where sign-off gives
+       +6.6 ps at wd_in[28]
 =====  ==============================  ========  ==============================  ==============================

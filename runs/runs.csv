@@ -12,3 +12,8 @@ make_signoff_final,a0d934a,signoff,3,27.9,0.0,6.0,0,0,11946,25488,54.4,4.3
 closure_first,5255176,signoff,3,56.0,0.0,7.7,0,0,11946,26586,54.9,n/a
 closure_d8bc64a,d8bc64a,signoff,3,50.0,0.0,8.7,0,0,11825,25280,54.3,n/a
 closure_final,06c2473,signoff,3,48.9,0.0,6.6,0,0,11796,24777,54.2,3.5
+grade_first_place,35f69aa,placement,3,41.9,0.0,-9.4,n/a,n/a,11805,23630,n/a,5.9
+grade_first_route,35f69aa,signoff_timing,3,12.1,0.0,4.2,0,0,11946,25153,n/a,6.4
+grade_shift_hold_fix,6fb2086,signoff_timing,3,23.0,0.0,4.6,0,0,11922,n/a,n/a,5.9
+grade_pins_of_1v0,c0b79e5,signoff,3,23.4,0.0,4.9,0,0,11922,n/a,n/a,5.8
+grade_final,888576e,signoff,3,22.6,0.0,4.6,0,0,11926,24891,54.28,6.2
