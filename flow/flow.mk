@@ -54,10 +54,12 @@ layout-image: $(BUILD)/6_place.odb
 	    $(OPENROAD) flow/image.tcl > $(BUILD)/image.log 2>&1
 
 # The README's picture of the routed layout, kept under 300 kB.
+LAYOUT_PNG ?= runs/layout.png
+
 layout-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=runs/layout.png IMAGE_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(LAYOUT_PNG) IMAGE_RESOLUTION=0.3 \
 	    $(OPENROAD) flow/image.tcl > $(BUILD)/layout_picture.log 2>&1
-	@ls -l runs/layout.png
+	@ls -l $(LAYOUT_PNG)
 
 # ----------------------------------------------------------------------------
 # GDS
