@@ -23,6 +23,7 @@ set hold_rollback_setup   0.0
 set shift_hold_margin     20.0
 set shift_hold_data_ports 1
 set hold_setup_margin     0.0
+set route_hold_margin     -0.001
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
     source $env(FLOW_SETTINGS)
 }
