@@ -51,6 +51,8 @@ Trial  Commit     Change                                              Slack
                                                                       +23.43 (sign-off)
 8      888576e    trial 7 with long tree wires buffered by the tree   +19.6,
                   builder (60 um)                                     +22.58 (sign-off)
+9      d677654    trial 8 with hold repaired to 5 ps on global        +19.6,
+                  routes                                              see 3.
 =====  =========  ==================================================  =========
 
 Trial 1 moved the capture 30 ps later at SS, and the tree stage's hold
@@ -100,27 +102,32 @@ the tree (``repair_clock_nets -max_wire_length 70``) had put a BUFx3 on a
 tree builder itself buffer wires over 60 um, so that it balances them, and
 leaves the repeater step only the SRAM tap. Skew fell to 9.3 ps and the
 spread to 6.0 ps. The state input path lost 0.8 ps at sign-off, and the
-worst core_clk register path gained 1.3 ps (+35.0 to +36.3 ps). Trial 8
-is the final layout.
+worst core_clk register path gained 1.3 ps (+35.0 to +36.3 ps).
+
+Trial 8 left the functional input ports, which the shift stage no longer
+pads, at +4.6 ps of hold at FF (``ahb_hwrite`` to ``write_q``), below
+1.0's +6.6 ps. Trial 9 repairs hold on global routes to a 5 ps margin
+instead of zero, with the 20 ps setup guard of trial 7. It took 643 hold
+buffers and gave +8.0 ps of hold at FF. Trial 9 is the final layout.
 
 3. Before and after
 ===================
 
-The first route and the final layout (trial 8) are compared in the
+The first route and the final layout (trial 9) are compared in the
 following table, as the record sessions time them (setup at SS, hold at
 FF, ps).
 
 ==========================  ===========  =========
 Figure                      First route  Final
 ==========================  ===========  =========
-in.state setup slack        +12.1        +22.6
-Cell delay of the path      169.9        165.1
+in.state setup slack        +12.1        +25.1
+Cell delay of the path      169.9        164.7
 Hold buffers on the path    1            0
-Skew                        -16.0        -17.0
-Derate                      36.2         35.5
-in.state hold slack (FF)    +20.6        +9.3
+Skew                        -16.0        -15.2
+Derate                      36.2         35.3
+in.state hold slack (FF)    +20.6        +20.6
 Shift hold buffers          171          14
-Port-register spread (SS)   5.0          6.0
+Port-register spread (SS)   5.0          6.6
 ==========================  ===========  =========
 
 The skew and derate did not change. They are the cost of timing a port

@@ -16,4 +16,5 @@ grade_first_place,35f69aa,placement,3,41.9,0.0,-9.4,n/a,n/a,11805,23630,n/a,5.9
 grade_first_route,35f69aa,signoff_timing,3,12.1,0.0,4.2,0,0,11946,25153,n/a,6.4
 grade_shift_hold_fix,6fb2086,signoff_timing,3,23.0,0.0,4.6,0,0,11922,n/a,n/a,5.9
 grade_pins_of_1v0,c0b79e5,signoff,3,23.4,0.0,4.9,0,0,11922,n/a,n/a,5.8
-grade_final,888576e,signoff,3,22.6,0.0,4.6,0,0,11926,24891,54.28,6.2
+grade_tree_wires,888576e,signoff,3,22.6,0.0,4.6,0,0,11926,24891,54.28,6.2
+grade_final,d677654,signoff,3,25.1,0.0,8.0,0,0,11962,25534,n/a,6.0

@@ -19,20 +19,20 @@ sod,wire_length_um,167849
 sod_1g10,bench_class_latency_cycles,18
 sod_1g10,bench_line_pixels_per_cycle,1
 sod_1g10,bench_state_latency_cycles,13
-sod_1g10,cell_area_um2,4088.39
+sod_1g10,cell_area_um2,4124.08
 sod_1g10,core_area_um2,21973.1
 sod_1g10,die_area_um2,23290.7
 sod_1g10,excepted_endpoints,608
 sod_1g10,exceptions,24
-sod_1g10,hold_slack_ns,0.004638
+sod_1g10,hold_slack_ns,0.007951
 sod_1g10,max_delays_ns,13.409
 sod_1g10,period_ns,0.909
 sod_1g10,pixel_rate_gpix_s,1.10011
-sod_1g10,power_mw,86.323
-sod_1g10,setup_slack_ns,0.022576
+sod_1g10,power_mw,86.3456
+sod_1g10,setup_slack_ns,0.025109
 sod_1g10,synth_cells,21850
 sod_1g10,timed_endpoints,27156
-sod_1g10,wire_length_um,163769
+sod_1g10,wire_length_um,164331
 sod_eco1,bench_class_latency_cycles,18
 sod_eco1,bench_line_pixels_per_cycle,1
 sod_eco1,bench_state_latency_cycles,13
