@@ -607,3 +607,43 @@ Firmware that must run on both revisions reads the ID first and writes bit
 12 only on revision 1.1, although release 1.0 ignores the bit. Every
 limitation of section 9 applies to the revision as well.
 
+
+11. Speed grade 1.10 GHz
+========================
+
+The 1.10 GHz grade (level ``sod_1g10``, specification section 18) has the
+function, registers and ID of revision 1.1 and drops into the same place:
+its pins, pin order, outline, macro placement, power grid and LEF are those
+of release 1.0 (the grade's abstract equals ``views/sod_top.lef``). What
+changes for the integration is listed in the following table.
+
+==================  ==========================================================
+Item                Change in the 1.10 GHz grade
+==================  ==========================================================
+core_clk            909.0 ps with 27.27 ps of setup uncertainty; hclk, the
+                    port budgets in ps and the shift mode as for 1.0
+                    (interface section 1.1)
+Clock insertion     core_clk 269.0 ps at SS and 156.3 ps at FF from the
+                    pin to the mean register, hclk 121.9 and 70.0 ps; the
+                    port budgets count from the register nearest that mean
+Timing models       views/1g10/sod_top_{SS,TT,FF}.lib, written from the
+                    grade's layout one corner a session; the top must read
+                    these for this grade
+SDC                 the views carry the SDC of each mode as the timer
+                    writes it from the routed layout, with the reference
+                    pin of every port delay named, so nothing is sourced
+                    from outside the views
+Scan chains         6,297 scan flops in 16 chains: chains 0 to 10 hold
+                    431 flops and invert, 11 to 13 hold 430 and do not,
+                    14 and 15 (hclk) hold 133 and invert; the chains differ
+                    from those of 1.0 and 1.1, so test patterns are the
+                    grade's own
+Power, drop         86.3 mW on the sustained workload at 1.10 GHz, 1.15%
+                    static drop
+Resets              the minimum lengths of section 4 (16 core_clk and
+                    8 hclk cycles) hold at the grade's clock ratio
+                    (specification section 18.4)
+==================  ==========================================================
+
+Firmware written for revision 1.1 runs unchanged on the grade. Every
+limitation of section 9 applies to the grade as well.
