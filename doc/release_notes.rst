@@ -1,12 +1,58 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 and 1.1
+.. release_notes.rst        Contents and status of releases 1.0 to 1.2
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
+parts that take seventeen 1080p30 cameras (specification section 18). It is
+a new build, synthesis to GDS, of revision 1.1's function, with revision
+1.1's ports, registers and ID (0x50D0_0002). Releases 1.0 and 1.1 are
+unchanged and are still built by the same commands, to the same route DEFs.
+
+The release is commit 7611ba1. A clean ``make signoff`` on it rebuilt
+releases 1.0 and 1.1 and the grade, ran the sign-off command with the
+release bars on each level and every project check on each layout, and gave
+SIGNOFF PASS at all three levels (sod 31 checks passed, sod_eco1 32, sod_1g10
+31). The route DEFs of 1.0 and 1.1 equal their release builds. The changes
+that firmware and the SoC see are listed in the following table.
+
+======================  ==================================================
+Seen by                 1.10 GHz grade
+======================  ==================================================
+Firmware                as revision 1.1: ID 0x50D0_0002, PERSISTENCE bit
+                        12 occlusion_hold
+SoC pins and outline    unchanged: same ports, pins, pin order, die, macro
+                        placement, grid and LEF (equal to
+                        views/sod_top.lef)
+Clocks and budgets      core_clk 909.0 ps with 27.27 ps of setup
+                        uncertainty; hclk, shift and the port budgets in
+                        ps as for 1.0
+Timing models           views/1g10, written from the grade's layout;
+                        setup +25.1 ps and hold +8.0 ps inside the block
+SDC of the views        written from the routed layout, with every
+                        reference pin named and nothing sourced
+Scan                    6,297 scan flops in chains of 431, 430 and 133
+                        flops, other orders than 1.0's and 1.1's, so
+                        test patterns are the grade's own
+Power                   86.3 mW on the sustained workload, static drop
+                        1.15%
+======================  ==================================================
+
+The grade reads its layout settings from ``flow/sod_1g10_settings.tcl``,
+whose defaults in ``flow/stage.tcl`` are release 1.0's, and its constraints
+and design description from files that ``scripts/grade_files.py`` writes
+from the 1.04 GHz ones. The run records of the grade (first placement,
+threshold assignment, state input path, final sign-off) give how it was
+closed. Every open item of releases 1.1 and 1.0 stays open, and the plan's
+clock-side fix of the state input path is not in the grade.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -49,11 +95,11 @@ moves or removes no cell of release 1.0. The run record Revision 1.1 change
 on the 1.0 layout lists them with the 69 rerouted nets and the slack of the
 touched paths before and after. The patch of the sources is
 ``eco/sod_eco1.patch``, which ``make eco-src`` applies to a copy under
-``build/sod_eco1/src``. Every open item of release 1.0 (section 8) stays
+``build/sod_eco1/src``. Every open item of release 1.0 (section 9) stays
 open, and the option path from the active set to the decay gate is the lowest
 of the touched paths at +85.0 ps at SS.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -93,7 +139,7 @@ Views manifest         written by ``make views`` on this    written in the relea
                        Liberty files equal it (record2)     files equal it (rebuilt check)
 =====================  ===================================  ===================================
 
-3. Contents
+4. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -149,7 +195,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-4. Rebuilding
+5. Rebuilding
 =============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -185,7 +231,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-5. Changes since the sign-off of a0d934a
+6. Changes since the sign-off of a0d934a
 ========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -221,7 +267,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-6. Closed
+7. Closed
 =========
 
 The work closed for this release is listed in the following table.
@@ -282,7 +328,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-7. Figures
+8. Figures
 ==========
 
 The main figures of the final layout are listed in the following table,
@@ -324,11 +370,11 @@ State and class latency          13 and 18 cycles     try6               same
 RTL points on random runs        62 of 19,973         try6               same
 ===============================  ===================  =================  ==============
 
-8. Open items
+9. Open items
 =============
 
 The release run closed the items that were open for it: the verdict
-(section 2), the floorplan check, the scan shift simulation and the reset X
+(section 3), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 

@@ -1,7 +1,8 @@
 # Chautauqua-SOD
 
 Chautauqua-SOD is the static-object detector pixel pipeline of a
-transit-surveillance SoC, on ASAP7 at 1.04 GHz (core_clk 961.5 ps). It takes
+transit-surveillance SoC, on ASAP7 at 1.04 GHz (core_clk 961.5 ps), with a
+second speed grade at 1.10 GHz (909.0 ps). It takes
 one pixel a cycle, updates a long-term (three modes) and a short-term (two
 modes) Gaussian mixture background from a 128-bit state word per pixel,
 counts persistence, and returns the updated word. Two line stores of five
@@ -9,7 +10,8 @@ fakeram_256x64 banks each feed a 3x3 Sobel compare on the frame and on the
 long-term mean. The block sends a class byte per pixel and one statistics word
 per 16x16 tile, and takes its settings over AHB-Lite on hclk (400 MHz). It is
 one flat level, `sod`, with top module `sod_top` and eleven fakeram_256x64
-macros.
+macros. Revision 1.1 is the level `sod_eco1` and the 1.10 GHz grade the level
+`sod_1g10`.
 
 ![Routed layout of release 1.0, 179.7 x 129.6 um](runs/layout.png)
 
@@ -21,6 +23,92 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst) and the test plan in
 [doc/verification.rst](doc/verification.rst).
+
+## Release 1.2
+
+Release 1.2 adds a second speed grade, level `sod_1g10`, which runs core_clk
+at 1.10 GHz (909.0 ps) for SoC parts with seventeen 1080p30 cameras
+([doc/plan.rst](doc/plan.rst) section 18,
+[doc/interface.rst](doc/interface.rst) section 1.1). It is a new build,
+synthesis to GDS, of revision 1.1's function from the patched copy of the
+sources, with the same ports, registers and ID (0x50D0_0002). It drops into
+1.0's place: same die, pins, pin order, macro placement and power grid, and
+an abstract equal to 1.0's. The port budgets stay in ps, as the far sides of
+the interfaces do not speed up with the block. Releases 1.0 and 1.1 are built
+as before and give the same route DEFs.
+
+Release 1.2 is commit 7611ba1. `make signoff` in a clean clone of it
+rebuilt release 1.0, revision 1.1 and the grade, ran `signoff run --release`
+on each level and every project check on each layout, in 35 minutes 9
+seconds: **SIGNOFF PASS** at all three levels with the release bars (sod 31
+checks passed, sod_eco1 32 with frozen judged, sod_1g10 31, lock passing at
+each), with every project check passing on all three layouts. The route DEFs of 1.0 and 1.1 equal their release builds
+(sha256 e2d34b2f... and 11f91214...), and the grade's equals that of the
+work-tree build of d677654 (f7756557...); the two builds' views agree but
+for the GDS, whose writer dates its records. Later commits change only
+documents and a CI test. The figures below come from that
+run unless a row names another.
+
+![Routed layout of the 1.10 GHz grade, 179.7 x 129.6 um](runs/layout_1g10.png)
+
+| Target | 1.04 GHz (sod, sod_eco1) | 1.10 GHz limit | Measured (sod_1g10) | Source |
+|---|---|---|---|---|
+| core_clk period | 961.5 ps | 909.0 ps | setup +25.1 ps at SS (TT +83.7, FF +118.7) | sign-off slack |
+| Setup uncertainty | 28.85 ps | 27.27 ps | in the SDC | sign-off sdc |
+| Hold, func and shift | 8 ps uncertainty | 8 ps uncertainty | +8.0 ps at FF (1.0: +6.6) | sign-off slack |
+| Port budgets | state 625, luma 430, class and tile 385 ps, AHB 1.25 ns | the same | in the SDC; in.state +25.1 ps, in.stream +119.1 ps at SS | sign-off slack, run records |
+| Port-register spread | 30 ps | 30 ps | core_clk 6.6 ps SS, 4.1 ps FF; hclk 2.2 and 2.0 ps | `make check-clocks` |
+| Clock-pin transition | 60 ps | 60 ps | 49.6 ps SS, 35.5 ps TT, 32.4 ps FF, both modes | `make check-clock-slew` |
+| Pixel rate | 1.04 Gpix/s | 1.10 Gpix/s | 1.100 Gpix/s, 1 pixel a cycle | bench sustained, sign-off goals |
+| Latency, state and class | 14 and 20 cycles | the same | 13 and 18 cycles | bench sustained |
+| SLVT share | 28% | 28% | 6.0% (1.0: 3.47%) | `make check-vt-share` |
+| Utilization | 54 +/- 2% | the same | 54.44% | `make check-utilization` |
+| Outline | 179.71 x 129.60 um | the same | the same; LEF equal to views/sod_top.lef | sign-off goals, rebuilt |
+| Spare cells | about 1% | about 1% | 264 in 24 groups, 1.03% | `make check-spares` |
+| Static IR drop | 3% per rail | 3% per rail | 1.15% (8.1 mV) | sign-off ir |
+| SRAM power | 3.0 mW a macro | 3.18 mW a macro | 86.3 mW in all (1.0: 81.6 mW) | sign-off power |
+| Cells | ceiling 51,000 | the same | 25,534 placed, 21,850 after synthesis | sign-off placement, size |
+| DRC, LVS, routing | clean | clean | 0 markers judged, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| Function | | revision 1.1's | bench 12/12 and gatesim at 0.909 ns, netlist equal to the patched RTL | sign-off bench, gatesim, equiv |
+| Coverage, mutants | 90%; 85% and 70% | the same | 100% lines, 99.8% branches; 100% and 90% | sign-off coverage, mutants |
+| Scan, reset | each chain shifts; no X after reset | the same | 16 chains, 0 mismatches; none unknown at 0.909 ns | `make scan-sim`, `make reset-xcheck` |
+
+How the grade was closed. Synthesis at 909.0 ps with LVT first and SLVT
+where the period needs it rebuilt the deep register paths, so that the
+gradient path that the plan put at zero ended at +58.0 ps with nine of its
+22 cells in SLVT, and the worst register path is a mean update at +36.5 ps
+(run record [Threshold assignment of the 1.10 GHz grade](runs/grade_vt.rst)).
+The first route gave +12.1 ps on the state input path, as the plan expected
+for its clock side (run record
+[First placement of the 1.10 GHz grade](runs/grade_first_placement.rst)).
+Its cause on this layout lay in hold padding: the shift hold stage padded
+every port path at a 20 ps margin, and two of its buffers sat on the
+state_out_tready fan-out. The grade pads only the scan inputs and reset pins
+in shift, lets functional hold repair pad only paths that keep 20 ps of
+setup, takes back tree-stage hold buffers that the global routes no longer
+need, and repairs hold to 5 ps on global routes. Two forms of a later clock
+for the skid registers, the plan's clock-side fix, were tried and lost
+slack, because the shortest tready paths end on the same registers (run
+record [State input path of the 1.10 GHz grade](runs/grade_instate.rst)).
+Building the grade also found that the pin placer had moved 447 of 520 pins
+for the grade's netlist (the grade now takes them from 1.0's abstract), that
+setup repair had taken two AHB port buffers into a rebuffered tree, and that
+repeaters placed after the tree had raised its skew to 38 ps; each has its
+fix in the grade's settings, `flow/sod_1g10_settings.tcl`, and a row in the
+review table (DR-22 to DR-26). Release 1.0's values of every setting are the
+defaults in `flow/stage.tcl`.
+
+The grade's views (`make grade-views`, under `build/sod_1g10/views`) are
+those of 1.0 and 1.1, with timing models at SS, TT and FF committed in
+`views/1g10/` and SDC files of each mode written from the routed layout,
+which name every reference pin and source nothing.
+
+Open and noted for 1.2: the plan's clock-side fix of the state input path is
+not in the grade (tried twice, see its run record), and the path keeps its
+15 ps of skew and 35 ps of derate; hold at FF rests on the typical-only SRAM
+view for SRAM paths; the shift hold stage of releases 1.0 and 1.1 still pads
+their functional ports, which is left as released; every item open for 1.1
+and 1.0 below stays open.
 
 ## Release 1.1
 
@@ -163,8 +251,9 @@ puts the three known risks on record with figures of the final layout.
 
 ## Status
 
-Release 1.1 (revision `sod_eco1`) is closed as given in its section above;
-the status below is that of release 1.0, which it keeps.
+Release 1.2 (the 1.10 GHz grade, `sod_1g10`) and release 1.1 (revision
+`sod_eco1`) are closed as given in their sections above; the status below
+is that of release 1.0, which both keep.
 
 The RTL is frozen from commit 9f1ee9c. One change has come since, for a
 failing test from a review of the RTL (commit 8e0a147, review table R-10).
@@ -204,7 +293,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 5 minutes 23 seconds on this machine through `.ci/run` in a clean clone of commit 568bd31, with an empty HOME. It runs the model
+It took 9 minutes 51 seconds on this machine through `.ci/run` in a clean clone of commit 7611ba1, with an empty HOME and an emptied environment. It runs the model
 self-test, checks that the generated cases are up to date, shows that
 synthesis refuses the withdrawn fakeram7_2048x39, and runs
 `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`. It
@@ -217,7 +306,12 @@ its own failing case), runs `signoff run --early` on the placed DEF and
 proves the placed netlist equal to the RTL. For revision 1.1 it makes the
 patched copy of the sources, runs `signoff run signoff/sod_eco1.toml --only
 lock,design,bench` on it, and shows that the patched testbench refuses the 1.0
-RTL (`make test-occlusion-on-1.0`).
+RTL (`make test-occlusion-on-1.0`). For the 1.10 GHz grade it checks that the
+generated constraints and design description are current
+(`make check-grade-files`), runs `signoff run signoff/sod_1g10.toml --only
+lock,design,bench`, takes the grade through placement with its floorplan
+check, runs the early sign-off on its placed DEF and proves its placed
+netlist equal to the patched RTL.
 
 Other targets:
 
@@ -228,7 +322,9 @@ Other targets:
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
 | `make cases` | regenerate the test cases from the reference model |
-| `make signoff` | both levels from a clean checkout: release 1.0 to GDS and views, then revision 1.1 through its copy, synthesis, change stage, GDS, equivalence and views, each with the whole sign-off at the release bars and every own check on its layout |
+| `make signoff` | all three levels from a clean checkout: release 1.0 to GDS and views, revision 1.1 through its copy, synthesis, change stage, GDS, equivalence and views, and the 1.10 GHz grade to GDS and views, each with the whole sign-off at the release bars and every own check on its layout |
+| `make grade-RULE` | any rule above for the 1.10 GHz grade, in `build/sod_1g10` with its constraints, settings and design description (for example `make grade-route`, `grade-views`, `grade-check-layout`) |
+| `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 | `make eco-src`, `eco-synth`, `eco`, `eco-gds`, `eco-equivalence`, `views-eco1` | the steps of revision 1.1 under `build/sod_eco1` |
 | `make eco-record eco-run-record eco-picture` | the slack sessions, run record and picture of the change |
 | `make check-layout` | utilization, SLVT share, port-register skew, clock-pin slew and the spare-cell list on the routed layout |
@@ -245,8 +341,9 @@ Stages redo when the content of their inputs changes.
 
 The project needs these installed tools:
 
-- `signoff`, the sign-off command, configured in `signoff/sod.toml` with the
-  locked limits in `signoff/sod.limits.toml`;
+- `signoff`, the sign-off command, configured in `signoff/sod.toml`,
+  `signoff/sod_eco1.toml` and `signoff/sod_1g10.toml`, with the locked
+  limits in the `*.limits.toml` files beside them;
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
   one runs;
