@@ -21,6 +21,9 @@ netlist, DEF and spare list (DR-13 to DR-17); its change turned up DR-18.
 The 1.10 GHz grade was reviewed as first drafted, at 1.15 GHz with port
 budgets that followed the period, by working its budgets through the worst
 paths of the 1.0 final layout (DR-19 to DR-21).
+The low-power implementation was reviewed as first drafted, by working its
+SRAM and register clock gates through the kit's macro and cell Liberty
+views, the reset rules and the locked testbench (DR-27 to DR-32).
 Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
@@ -283,4 +286,86 @@ DR-26  The kit's clock gate times its  minor     the record sessions read the   
        and read +9.2 ps of shift
        hold, where sign-off gives
        +6.6 ps at wd_in[28]
+=====  ==============================  ========  ==============================  ==============================
+
+7. Low-power implementation
+===========================
+
+The findings on the low-power implementation (specification section 19) are
+listed in the following table. No run of the level exists yet, so every
+covering test or run is marked to be run.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-27  The draft put the wrapper's     serious   the flow resizes every SRAM     make check-clock-slew on the
+       ICGx1 at each macro's 25 fF               gate to ICGx8DC at its macro's  sod_lp layout at every corner
+       clock pin. Its transition                 clock pin (about 38 ps of       and mode; hold at the SRAM
+       there is 291 to 314 ps at SS              delay and 44 ps of transition   inputs at FF and their hold
+       (133 to 144 ps at FF), over               at SS, 18 to 20 ps of delay at  buffers against 1.0's 138 (to
+       the 60 ps clock-pin limit and             FF), and the branch taps are    be run)
+       the macro's own 227 ps, and               chosen again with that delay
+       its delay of 141 to 154 ps at             in them (specification section
+       SS (66 to 71 ps at FF) exceeds            19.6)
+       the whole offset of the early
+       SRAM branch (72 to 100 ps at
+       SS, 35 to 54 ps at FF), so all
+       814 SRAM inputs would need
+       about 70 ps more hold at FF
+DR-28  Firmware sets PERSISTENCE bit   serious   every register gate is enabled  the bench's reset cases on the
+       12, then hresetn is held for              by its group's load or its      sod_lp copy, and the
+       its minimum length with hclk              domain's synchronized reset,    RTL-to-RTL proof of DR-29 seen
+       running. Every transfer in                and a group that cannot be      to fail on a gate enabled by
+       reset gets ERROR, so the write            gated so stays ungated          its load alone (to be run)
+       strobe and with it the gate               (specification section 19.3)
+       stay low, the reset value is
+       never clocked in, and a read
+       after release returns bit 12
+       set where revision 1.1 returns
+       0. The next core reset carries
+       the stale option into the
+       core, and at power-up the
+       register file is never clocked
+       and stays X
+DR-29  A gate whose enable is tied     serious   the level's patch adds to its   the monitor on the sustained
+       high clocks its macro every               own bench copy, changing no     run, seen to fail on a gate
+       cycle as revision 1.1 does, so            existing check, a monitor that  enable tied high; the
+       every port value is unchanged             fails when a macro clock rises  RTL-to-RTL proof, seen to fail
+       and the locked bench passes. A            with ce and scan_en low or      on a register gate enabled by
+       gate whose test enable is                 misses a cycle with ce high.    its load alone; mutants on the
+       replaced by a constant is                 Revision 1.1's RTL and the      gates (to be run)
+       never exercised in functional             level's RTL are proved equal
+       runs. The proof of the level's            with each gate modelled as a
+       netlist against its own RTL               load enable, and surviving
+       cannot find DR-28, since both             mutants on the test enables
+       contain the same gate                     are listed with their reason
+DR-30  The draft counted both line     minor     expected SRAM share from the    sign-off power of sod_lp by
+       stores as read and written                view 4.8 mW and total about 54  group against 1.0's (to be
+       every three pixels (1.33                  mW. The 60 mW goal includes     run)
+       accesses a pixel cycle over               the fixed 33 mW, which leaves
+       ten macros) and left out the              27 mW for everything else
+       macros' leakage and other pin             (specification section 19.5)
+       power. The store of row y-1 is
+       only read, so the line stores
+       take one access a pixel cycle,
+       and 1.42 mW of leakage and
+       about 0.2 mW of other pin
+       power remain
+DR-31  The draft said a macro does     minor     the specification states the    the locked bench and the
+       nothing on an edge with ce                condition on which the gating   gate-level runs of sod_lp (to
+       low. The kit's model drives               is transparent (section 19.4)   be run)
+       rd_out to X on that edge, so
+       the gated and ungated designs
+       differ on rd_out. They agree
+       only because rd_out is
+       registered in the cycle after
+       a read and never otherwise
+DR-32  The draft named a release that  minor     the patch applies to a copy of  make signoff at all four
+       the plan never defines and                its own, and the specification  levels, with the route DEFs of
+       applied the patch to revision             names the levels that stay as   sod, sod_eco1 and sod_1g10
+       1.1's patched copy in place.              they are (section 19)           equal to their release builds
+       sod_1g10 would then synthesize                                            (to be run)
+       gated RTL, and sod_eco1's
+       equivalence of its netlist
+       with that copy would fail
 =====  ==============================  ========  ==============================  ==============================

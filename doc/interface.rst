@@ -103,6 +103,18 @@ The far side of each interface keeps its timing, so the port budgets stay in
 picoseconds. The minimum reset lengths of section 5 hold for both grades
 (specification section 18.4).
 
+1.2 Low-power implementation
+----------------------------
+
+The low-power implementation, level ``sod_lp`` (specification section 19),
+changes nothing at the ports or registers. It has the pins, abstract view
+(LEF), timing targets, function and ID (0x50D0_0002) of revision 1.1, with
+the register map of section 3.1, and runs core_clk at 961.5 ps. Its clock
+gates lie inside the block and are not seen at the ports. The SRAM clocks
+are gated by each macro's access in the functional mode and run every cycle
+in shift (scan_en = 1), as every gated clock of the block does. Its scan
+chains and their order are the level's own.
+
 2. Streams
 ==========
 

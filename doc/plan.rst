@@ -966,3 +966,198 @@ hclk cycles, and the other cases longer resets. At 0.909 ns the bench applies
 16 core_clk cycles (14.54 ns) against the 14.25 cycles (12.95 ns) that the
 grade needs, and 8 hclk cycles (20 ns) against 6.45, so it tests the grade at
 the specified minimum lengths.
+
+19. Low-power implementation (level sod_lp)
+===========================================
+
+A low-power implementation of the 1.04 GHz block serves SoC parts whose power
+budget is tighter than the sixteen-camera rate needs. It is a new build,
+synthesis to GDS, of the function of revision 1.1 at core_clk 961.5 ps, with
+the ports, registers, ID (0x50D0_0002), latencies and throughput of revision
+1.1. It adds a clock gate to each SRAM macro and to register groups that
+seldom load. The RTL change is a patch in ``eco/`` applied to a copy of its
+own, made from revision 1.1's patched copy, so that the copies of
+``sod_eco1`` and ``sod_1g10`` do not change and ``rtl/`` stays frozen.
+Releases 1.0, 1.1 and 1.2 stay as they are and rebuild to the same routed
+databases. The level is the sign-off level ``sod_lp``, with the modes,
+clocks, port groups and figures of ``sod``, and its design description states
+core_clk at 0.9615 ns and names the level's own bench copy.
+
+19.1 Power of release 1.0
+-------------------------
+
+The sign-off of release 1.0's layout (route DEF sha256 e2d34b2f..., the
+sustained workload in the functional mode at TT, on the final netlist with
+extracted parasitics) gives 81.6 mW, split by group as the following table
+shows.
+
+==============================================  ==========
+Group                                           Power (mW)
+==============================================  ==========
+SRAMs, 3.0 mW each added by the limits          33.0
+SRAMs, from their Liberty view                  32.4
+Sequential cells                                9.9
+Clock tree                                      3.6
+Combinational cells                             2.7
+Total                                           81.6
+Leakage, contained in the groups above          1.5
+==============================================  ==========
+
+The report gives the SRAMs as one figure of 65.4 mW, of which 33.0 mW is the
+limits' allowance of 3 mW a macro at full access rate and the rest comes
+from the macro's view. The view has a typical corner only, so the SRAM
+figures are estimates.
+
+19.2 SRAM clock power
+---------------------
+
+The Liberty view of fakeram_256x64 gives its clock pin (25 fF) an internal
+energy of 1.345 pJ for each rise and each fall, with no condition on ce_in.
+Every macro therefore takes the same clock power whether it is selected or
+not. The view's share of the SRAM power is derived in the following table.
+
+==================================================  ==========
+Item                                                Value
+==================================================  ==========
+energy a cycle, rise and fall, 2 x 1.345 pJ         2.690 pJ
+clock power a macro at 961.5 ps (1.04 GHz)          2.80 mW
+clock power of eleven macros                        30.8 mW
+leakage, 11 x 128.9 uW                              1.42 mW
+other pins, the rest of 32.4 mW                     0.2 mW
+==================================================  ==========
+
+A gate on the macro clock removes the clock power of the cycles in which the
+macro is not accessed. The leakage and the power of the other pins stay.
+
+The duty of each macro on the sustained workload follows from the access
+order of sections 6 and 10.1, as the following table shows. The duties are
+derived from the design and are to be confirmed by the access counts of the
+bench's SRAM clock monitor.
+
+==============================================  ====================  ================
+Macros                                          Accesses              Share of cycles
+==============================================  ====================  ================
+store holding row y-2, bank of the column       a read and a write    2/3, in 1 bank
+                                                every three pixels    of 5
+store holding row y-1, bank of the column       a read every three    1/3, in 1 bank
+                                                pixels                of 5
+ten line-store macros together                                        1 access a pixel
+                                                                      cycle
+tile macro                                      a read and a write     2 in 16
+                                                every 16 pixels
+==============================================  ====================  ================
+
+The stores swap roles each line, so each line-store macro is clocked in about
+one cycle in ten. The ten line-store macros together take the clock power of
+one macro clocked every cycle.
+
+19.3 Clock gates
+----------------
+
+Every clock gate is an instance of the clock gate wrapper and takes scan_en
+as its test enable, so the gated clocks run open in shift (scan_en = 1). The
+gates are listed in the following table.
+
+=================  ==========================  ==============================  ===============================
+Gate               Placed in                   Enable                          Applied to
+=================  ==========================  ==============================  ===============================
+SRAM gate          SRAM wrapper, one a macro   the macro's ce                  every macro
+Register gate      the group's module          the group's load, or the        groups that load in under a
+                                               domain's synchronized reset     quarter of the cycles of the
+                                                                               sustained workload and hold at
+                                                                               least 32 flops
+Pipeline gate      as in release 1.0           registered stall                kept as it is
+=================  ==========================  ==============================  ===============================
+
+The SRAM gate stands in the SRAM wrapper, so that the line buffer and the
+tile statistics keep their structure. The resets are synchronous, so a
+register gate enabled by its load alone would never clock the reset value in
+(design review, DR-28). Its enable therefore takes the domain's synchronized
+reset as well, and a group whose reset cannot be added to its enable stays
+ungated. The active settings set, which loads at frame start, and the AHB
+register file are examples of gated groups. Each gate is justified by its
+group's load duty and saving, taken from the workload's activity, and the
+groups are listed with both in the run record of the register gates
+(``runs/lp_register_gates.rst``).
+
+19.4 Transparency of the SRAM gates
+-----------------------------------
+
+On a clock edge with ce low the kit's model of the macro drives rd_out to X,
+while a gated macro sees no edge and holds rd_out at its last word. The two
+differ only on rd_out in the cycles after an edge with ce low. The design
+registers rd_out only in the cycle after a read, so no register takes a
+different value with the gate (design review, DR-31). A later change that
+samples rd_out in any other cycle would break this condition.
+
+19.5 Expected power
+-------------------
+
+The expected figures on the sustained workload are derived from the groups
+of section 19.1 and the duties of section 19.2 in the following table. The
+saving of the register gates is not counted.
+
+=========================================  ========  ===============  ==============
+Group                                      1.0 (mW)  Expected (mW)    Measured
+=========================================  ========  ===============  ==============
+SRAMs, added by the limits                 33.0      33.0             to be measured
+SRAM clock, ten line-store macros          28.0      2.80             to be measured
+SRAM clock, tile macro                     2.80      0.35             to be measured
+SRAM leakage and other pins                1.6       1.6              to be measured
+sequential, clock tree and combinational   16.2      16.2             to be measured
+total                                      81.6      about 54         to be measured
+=========================================  ========  ===============  ==============
+
+The SRAMs' share from their view thus falls from 32.4 to about 4.8 mW. The
+goal of at most 60 mW (power_mw) includes the 33 mW that the limits add at
+full access rate, which no gate can reduce, so it leaves 27 mW for
+everything else (design review, DR-30). The expected 4.8 mW of the SRAM
+view and 16.2 mW of the other groups take 21.0 mW of it.
+
+19.6 Gate drive and the SRAM branch
+-----------------------------------
+
+The ICGx1 cell of the clock gate wrapper drives the 25 fF macro clock pin
+with about 300 ps of transition at SS and 141 to 154 ps of delay, far over
+the 60 ps clock-pin limit (design review, DR-27). The flow therefore resizes
+every SRAM gate to ICGx8DC and places it at its macro's clock pin. There the
+kit's tables give about 38 ps of delay and 44 ps of transition at SS, and 18
+to 20 ps of delay at FF.
+
+The macros sit on the early SRAM branch of section 12. The gate's delay comes
+out of the branch's offset ahead of the register clock, which was 35 to 54 ps at FF
+on the freeze outline (run record Early clock branch of the SRAMs) and -3.4
+to 36.0 ps at FF on the final layout of release 1.0 (closure record, section
+3.1). The branch taps are therefore chosen again with the sized gate in
+them, about 20 ps earlier at FF and 38 ps at SS. The gate's enable is timed
+against the early clock at the gate.
+
+19.7 Hold
+---------
+
+Hold is met at FF with 8 ps of uncertainty in both modes. The macros' inputs
+need 50 ps of hold, and the hold buffers at SRAM inputs must stay at or below
+the 138 of release 1.0 (run record Hold buffers by cause, scan order and
+delay cells, section 7).
+
+Route hold margin. Release 1.0 repairs hold to zero on global routes and met
+hold at FF by +6.6 ps once routed. The 1.10 GHz grade, whose shift stage no
+longer pads the functional ports, ended at +4.6 ps with the same repair, and
+repairing to a 5 ps margin on global routes raised it to +8.0 ps at the cost
+of 643 hold buffers (run record State input path of the 1.10 GHz grade,
+trial 9). Like the grade, the level pads only the scan inputs and reset pins
+in shift and leaves the functional ports to the functional repair, so it
+repairs hold to a margin on global routes as well. Every hold buffer adds
+power, so the margin is kept small. Its value is to be set by the first
+route.
+
+19.8 Outline
+------------
+
+The level is a drop-in replacement for release 1.0 in the SoC floorplan. It
+keeps the die of 179.71 x 129.60 um, takes its signal pins from 1.0's
+committed abstract (``views/sod_top.lef``) in 1.0's order, and keeps the
+macro placement and power grid of 1.0, so that its abstract equals 1.0's.
+Pins never move. The targets are those of ``sod`` with the power goal of
+section 19.5, and the same 3 mW a macro is added for power and IR drop. The
+verification document gives how the gates are tested.

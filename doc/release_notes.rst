@@ -1,26 +1,104 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.2
+.. release_notes.rst        Contents and status of releases 1.0 to 1.3
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.2
+1. Release 1.3 (low-power implementation, sod_lp)
+=================================================
+
+Release 1.3 is planned as a low-power implementation of revision 1.1, the
+level ``sod_lp``, for SoC parts whose power budget is tighter than the
+sixteen-camera rate needs (specification section 19). It is a new build,
+synthesis to GDS, of revision 1.1's function at core_clk 961.5 ps, from a
+copy of its own: revision 1.1's patched copy of the sources with
+``eco/sod_lp.patch`` applied on top. The patch puts a clock gate on each
+SRAM macro's clock, enabled by that macro's ce, and a clock gate on every
+register group that loads on under a quarter of the cycles of the sustained
+workload and holds at least 32 flops. Every gate takes scan_en as its test
+enable, so the SRAM clocks are gated in the functional mode and run open in
+shift (scan_en = 1).
+
+The level has revision 1.1's ports, pins, pin order, registers, function and
+ID (0x50D0_0002), and its abstract (LEF) is planned to equal 1.0's. Releases
+1.0, 1.1 and 1.2 stay as they are and rebuild to the same route DEFs. The
+level is being built, and no sign-off run has been made on it. Its planned
+content and figures are listed in the following table.
+
+======================  ==================================================
+Seen by                 Low-power implementation
+======================  ==================================================
+Firmware                as revision 1.1: ID 0x50D0_0002, PERSISTENCE bit
+                        12 occlusion_hold
+SoC pins and outline    planned unchanged: same ports, pins, pin order,
+                        die, macro placement, grid and LEF (equal to
+                        views/sod_top.lef); to be measured
+Clocks and budgets      as release 1.0: core_clk 961.5 ps, hclk 2.5 ns,
+                        shift 10 ns, the same port budgets
+SRAM clocks             gated by ce in the functional mode, open in shift
+Timing models           to be measured
+Scan                    chains and orders to be measured; test patterns
+                        are the level's own
+Power                   goal at most 60 mW on the sustained workload, with
+                        3 mW a macro added by the limits; about 54 mW
+                        expected; to be measured
+======================  ==================================================
+
+The level's targets are those of ``sod`` with the power goal added. The
+figures that its sign-off is to give are listed in the following table.
+
+==============================  ============================  ================
+Figure                          Limit or aim                  Measured
+==============================  ============================  ================
+Setup slack, func, SS           not negative at 961.5 ps      to be measured
+Hold slack, func and shift, FF  not negative, 8 ps            to be measured
+                                uncertainty
+Power, sustained workload, TT   at most 60 mW                 to be measured
+SRAM power from the view        about 4.8 mW (expected)       to be measured
+Hold buffers at SRAM inputs     at most 138 (1.0's count)     to be measured
+Clock-pin transition            60 ps at every corner         to be measured
+Pixel rate, latencies           1.04 Gpix/s, 14 and 20        to be measured
+                                cycles
+Abstract                        equal to views/sod_top.lef    to be measured
+SRAM clock monitor              no fault in any run           to be measured
+Revision 1.1 RTL against the    equal, each gate as a load    to be measured
+level's RTL                     enable
+Sign-off, release bars          SIGNOFF PASS                  to be measured
+==============================  ============================  ================
+
+Chautauqua-SOD verification, section 11, gives how the gates are tested,
+and Chautauqua-SOD design review, section 7, gives the findings that shaped
+them (DR-27 to DR-32).
+
+2. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
 parts that take seventeen 1080p30 cameras (specification section 18). It is
 a new build, synthesis to GDS, of revision 1.1's function, with revision
-1.1's ports, registers and ID (0x50D0_0002). Releases 1.0 and 1.1 are
+1.1's ports, registers and ID (0x50D0_0002). It drops into 1.0's place with
+the same die, pins, pin order, macro placement and power grid, and an
+abstract equal to 1.0's. The port budgets stay in ps, as the far sides of
+the interfaces do not speed up with the block. Releases 1.0 and 1.1 are
 unchanged and are still built by the same commands, to the same route DEFs.
+
+.. figure:: ../runs/layout_1g10.png
+
+   Routed layout of the 1.10 GHz grade, 179.7 x 129.6 um
 
 The release is commit 7611ba1. A clean ``make signoff`` on it rebuilt
 releases 1.0 and 1.1 and the grade, ran the sign-off command with the
-release bars on each level and every project check on each layout, and gave
-SIGNOFF PASS at all three levels (sod 31 checks passed, sod_eco1 32, sod_1g10
-31). The route DEFs of 1.0 and 1.1 equal their release builds. The changes
-that firmware and the SoC see are listed in the following table.
+release bars on each level and every project check on each layout in 35
+minutes 9 seconds, and gave SIGNOFF PASS at all three levels (sod 31 checks
+passed, sod_eco1 32 with frozen judged, sod_1g10 31, lock passing at each).
+The route DEFs of 1.0 and 1.1 equal their release builds (sha256
+e2d34b2f... and 11f91214...), and the grade's equals that of the work-tree
+build of d677654 (f7756557...). The two builds' views agree but for the
+GDS, whose writer dates its records. Later commits change only documents and
+a CI test. The changes that firmware and the SoC see are listed in the
+following table.
 
 ======================  ==================================================
 Seen by                 1.10 GHz grade
@@ -44,15 +122,84 @@ Power                   86.3 mW on the sustained workload, static drop
                         1.15%
 ======================  ==================================================
 
-The grade reads its layout settings from ``flow/sod_1g10_settings.tcl``,
-whose defaults in ``flow/stage.tcl`` are release 1.0's, and its constraints
-and design description from files that ``scripts/grade_files.py`` writes
-from the 1.04 GHz ones. The run records of the grade (first placement,
-threshold assignment, state input path, final sign-off) give how it was
-closed. Every open item of releases 1.1 and 1.0 stays open, and the plan's
-clock-side fix of the state input path is not in the grade.
+The grade's targets and results are listed in the following table. The
+figures come from the release run unless the source names another.
 
-2. Release 1.1
+=======================  ========================  ======================================  ====================
+Target                   Limit                     Measured (sod_1g10)                     Source
+=======================  ========================  ======================================  ====================
+core_clk period          909.0 ps                  setup +25.1 ps at SS (TT +83.7,         sign-off slack
+                                                   FF +118.7)
+Setup uncertainty        27.27 ps                  in the SDC                              sign-off sdc
+Hold, func and shift     8 ps uncertainty          +8.0 ps at FF (1.0: +6.6)               sign-off slack
+Port budgets             as 1.0                    in the SDC; in.state +25.1 ps,          sign-off slack, run
+                                                   in.stream +119.1 ps at SS               records
+Port-register spread     30 ps                     core_clk 6.6 ps SS, 4.1 ps FF; hclk     check-clocks
+                                                   2.2 and 2.0 ps
+Clock-pin transition     60 ps                     49.6 ps SS, 35.5 ps TT, 32.4 ps FF,     check-clock-slew
+                                                   both modes
+Pixel rate               1.10 Gpix/s               1.100 Gpix/s, 1 pixel a cycle           bench sustained,
+                                                                                           sign-off goals
+Latency, state, class    14 and 20 cycles          13 and 18 cycles                        bench sustained
+SLVT share               28%                       6.0% (1.0: 3.47%)                       check-vt-share
+Utilization              54 +/- 2%                 54.44%                                  check-utilization
+Outline                  179.71 x 129.60 um        the same; LEF equal to                  sign-off goals,
+                                                   views/sod_top.lef                       rebuilt
+Spare cells              about 1%                  264 in 24 groups, 1.03%                 check-spares
+Static IR drop           3% per rail               1.15% (8.1 mV)                          sign-off ir
+Power                    3.18 mW a macro added     86.3 mW (1.0: 81.6 mW), SRAMs 69.2 mW   sign-off power
+                                                   (estimate)
+Cells                    ceiling 51,000            25,534 placed, 21,850 after synthesis   sign-off placement,
+                                                                                           size
+DRC, LVS, routing        clean                     0 markers judged, LVS clean, 0 router   sign-off drc, lvs,
+                                                   violations                              routing
+Function                 revision 1.1's            bench 12/12 and gatesim at 0.909 ns,    sign-off bench,
+                                                   netlist equal to the patched RTL        gatesim, equiv
+Coverage, mutants        90%; 85% and 70%          100% lines, 99.8% branches; 100% and    sign-off coverage,
+                                                   90%                                     mutants
+Scan, reset              each chain shifts; no X   16 chains, 0 mismatches; none unknown   scan-sim,
+                         after reset               at 0.909 ns                             reset-xcheck
+=======================  ========================  ======================================  ====================
+
+Synthesis at 909.0 ps with LVT first and SLVT where the period needs it
+rebuilt the deep register paths, so that the gradient path that the plan put
+at zero ended at +58.0 ps with nine of its 22 cells in SLVT, and the worst
+register path is a mean update at +36.5 ps (run record Threshold assignment
+of the 1.10 GHz grade). The first route gave +12.1 ps on the state input
+path, as the plan expected for its clock side (run record First placement of
+the 1.10 GHz grade). Its cause on this layout lay in hold padding. The shift
+hold stage padded every port path at a 20 ps margin, and two of its buffers
+sat on the state_out_tready fan-out. The grade pads only the scan inputs and
+reset pins in shift, lets functional hold repair pad only paths that keep
+20 ps of setup, takes back tree-stage hold buffers that the global routes no
+longer need, and repairs hold to 5 ps on global routes. Two forms of a later
+clock for the skid registers, the plan's clock-side fix, were tried and lost
+slack, because the shortest tready paths end on the same registers (run
+record State input path of the 1.10 GHz grade).
+
+Building the grade also found that the pin placer had moved 447 of 520 pins
+for the grade's netlist (the grade now takes them from 1.0's abstract), that
+setup repair had taken two AHB port buffers into a rebuffered tree, and that
+repeaters placed after the tree had raised its skew to 38 ps. Each has its
+fix in the grade's settings, ``flow/sod_1g10_settings.tcl``, and a row in the
+design review (DR-22 to DR-26). Release 1.0's values of every setting are the
+defaults in ``flow/stage.tcl``. The grade's constraints and design
+description are written by ``scripts/grade_files.py`` from the 1.04 GHz
+ones.
+
+The grade's views (``make grade-views``, under ``build/sod_1g10/views``) are
+those of 1.0 and 1.1, with timing models at SS, TT and FF committed in
+``views/1g10/`` and SDC files of each mode written from the routed layout,
+which name every reference pin and source nothing.
+
+Open for 1.2: the plan's clock-side fix of the state input path is not in
+the grade (tried twice, see its run record), and the path keeps its 15 ps of
+skew and 35 ps of derate. Hold at FF rests on the typical-only SRAM view for
+SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
+functional ports, which is left as released. Every open item of releases 1.1
+and 1.0 stays open.
+
+3. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -63,12 +210,19 @@ of a pixel that matches no mode of either mixture, and changes the ID to
 built by the same commands.
 
 The release is commit 3a5bc62. A clean ``make signoff`` on it rebuilt release
-1.0 and then the revision, ran the sign-off command with the release bars on
-both levels and every project check on both layouts, and gave
-SIGNOFF PASS at both levels (sod 30 checks passed, sod_eco1 31 with the
-frozen check judged; lock not applicable in the clone, which lies outside
-the folder that holds the locked limits, and passing in the work tree). The changes that firmware and the SoC see are listed in the
-following table.
+1.0 and then the revision: the patched copy of the sources
+(``eco/sod_eco1.patch`` on the 1.0 RTL, model, cases and testbench), its
+synthesis, the change stage on the 1.0 routed database, the GDS, the
+equivalence of the revision's netlist with the patched RTL and the views. It
+ran the sign-off command with the release bars on both levels and every
+project check on both layouts in 18 minutes 44 seconds, and gave SIGNOFF
+PASS at both levels (sod 30 checks passed, sod_eco1 31 with the frozen check
+judged; lock not applicable in the clone, which lies outside the folder that
+holds the locked limits, and passing in the work tree). The same run on
+commit a68076f gave the same verdicts and figures. The revision's route DEF
+equals that of the change stage's earlier runs (sha256 11f91214...), and
+release 1.0's equals the release build's (e2d34b2f...). The changes that
+firmware and the SoC see are listed in the following table.
 
 ======================  ==================================================
 Seen by                 Change in 1.1
@@ -90,16 +244,80 @@ Power                   81.6 mW on the sustained workload, static drop
                         1.09%, as in 1.0
 ======================  ==================================================
 
-The change adds four scan flops and seven gates and uses ten spare gates, and
-moves or removes no cell of release 1.0. The run record Revision 1.1 change
-on the 1.0 layout lists them with the 69 rerouted nets and the slack of the
-touched paths before and after. The patch of the sources is
-``eco/sod_eco1.patch``, which ``make eco-src`` applies to a copy under
-``build/sod_eco1/src``. Every open item of release 1.0 (section 9) stays
-open, and the option path from the active set to the decay gate is the lowest
-of the touched paths at +85.0 ps at SS.
+.. figure:: ../runs/layout_eco1.png
 
-3. Release 1.0
+   Revision 1.1 on the 1.0 layout: new cells in red, spares used in blue
+
+The change stage (``flow/eco1.tcl``, ``make eco``) finds every cell and net
+by name pattern and connectivity. The four new register bits are scan flops
+that copy the next-state cells of their sibling bit 92 (decay_q[3] for the
+staging register), placed in fill near their loads, clocked from the
+sibling's clock leaf and stitched after it in its chain (chain 3 now holds
+433 flops, chains 14 and 15 hold 133). Only the persistence logic's loads of
+the decay bits move to the gated bits. The decay gate, the hit test and the
+ID bits take ten spare gates from four groups, and the read-back of bit 12
+and the copied next-state cells are new cells. The change adds four scan
+flops and seven gates, and moves or removes no cell of release 1.0. The
+touched nets were routed again in place. The run record Revision 1.1 change
+on the 1.0 layout lists each cell, spare and rerouted net and the slack of
+the touched paths before and after. ``make eco-src`` applies the patch to a
+copy under ``build/sod_eco1/src``.
+
+The revision's targets and results are listed in the following table. The
+figures come from the release run unless the source names another.
+
+============================  ========================  ===================================  ====================
+Target                        Limit                     Measured (1.1)                       Source
+============================  ========================  ===================================  ====================
+core_clk period               961.5 ps (1.04 GHz)       setup +48.7 ps at SS (1.0: +48.9)    sign-off slack
+Hold, func and shift          not negative; 1.0's       +6.6 ps at FF                        sign-off slack
+                              +6.6 ps kept
+Persistence path              met                       +198.6 ps at SS (1.0: +261.1),       run record,
+                                                        option bit to class code +85.0 ps    section 4
+Option and ID paths, hold     met                       +16.6 ps (option bits), +39.8 ps     run record,
+                                                        (ID bits) at FF                      section 4
+Port-register spread          30 ps                     core_clk 3.5 ps SS, 5.4 ps FF; hclk  check-clocks, run
+                                                        2.6 ps SS, 2.2 ps FF                 record section 5
+Cells moved, removed          0 (goal)                  0, 0                                 sign-off frozen,
+                                                                                             goals
+Cells added                   recorded                  11 (4 flops, 7 gates) and 10 spares  sign-off frozen, run
+                                                        used                                 record
+Nets rerouted                 recorded                  69: 21 new, 38 touched, 10           sign-off frozen, run
+                                                        neighbours moved                     record
+Ports, pins, pin order,       unchanged                 unchanged, the four new flops        sign-off frozen
+outline, clock tree                                     excepted from the clock tree
+Equivalence                   revision netlist equal    proved, refused against the 1.0 RTL  eco-equivalence,
+                              to the patched RTL                                             test-eco-equivalence
+Occlusion case                holds at option 1,        passes on 1.1, fails on 1.0          registers run,
+                              decays at 0                                                    test-occlusion-on-1.0
+Throughput, latencies         1 pixel a cycle, 14 and   1.0, 13, 18                          bench sustained
+                              20 cycles
+Coverage                      90% lines and branches    100% lines (778), 99.8% branches     sign-off coverage
+                                                        (457 of 458)
+Mutants                       85% of 30, 70% of 20 in   100%, 90%                            sign-off mutants
+                              control
+Utilization, die              54 +/- 2%, 23,300 um2     54.21%, 23,291 um2                   check-utilization,
+                                                                                             sign-off goals
+Static IR drop                3% per rail               1.09%                                sign-off ir
+DRC, LVS, routing             clean                     clean, 0 router violations           sign-off drc, lvs,
+                                                                                             routing
+Scan                          16 chains, each shifts    16 chains, 0 mismatches              scan-sim
+Power                                                   81.6 mW                              sign-off power
+============================  ========================  ===================================  ====================
+
+The views of the revision (``make views-eco1``, under
+``build/sod_eco1/views``) are committed in ``views/rev1.1/`` beside those of
+1.0, and the LEF equals 1.0's. Two builds of the revision (the work tree and
+the clean clone) gave the same manifest but for the GDS, whose writer dates
+its records.
+
+Open for 1.1: the two control mutants of 1.0 still survive. The option path
+from the active set to the decay gate runs about 31 um to the spare group
+and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
+changed length, so test patterns must be made again. Every open item of
+release 1.0 (section 10) stays open.
+
+4. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -109,13 +327,22 @@ fakeram_256x64 macros. Its two line stores are rebanked onto ten of these
 macros from the withdrawn 2048x39 macro, with the latency and throughput of
 the original banking, and the eleventh holds the tile statistics.
 
+.. figure:: ../runs/layout.png
+
+   Routed layout of release 1.0, 179.7 x 129.6 um
+
+The two rows of five line-store banks lie against the north and south edges,
+the tile macro stands in its own column at the east end, and the mixture
+pipeline fills the west region.
+
 The release is commit dbbc87b. A clean ``make signoff`` on it rebuilt the
 level from synthesis to GDS and views, judged it with the release bars of
-the sign-off command (``--release``) and gave SIGNOFF PASS with all checks
-of the project passing. Its route DEF equals that of the closure sign-off
-runs try6 and record2, whose figures it repeats (only the simulation time
-differs), so the figures of this document hold for the release. The fields
-of both are given in the following table.
+the sign-off command (``--release``) and gave SIGNOFF PASS (31 checks passed;
+frozen, antenna and levels not applicable) with all checks of the project
+passing. Its route DEF equals that of the closure sign-off runs try6 and
+record2, whose figures it repeats (only the simulation time differs), so the
+figures of this document hold for the release. The fields of both are given
+in the following table.
 
 =====================  ===================================  ===================================
 Field                  Closure sign-off                     Release run
@@ -139,7 +366,19 @@ Views manifest         written by ``make views`` on this    written in the relea
                        Liberty files equal it (record2)     files equal it (rebuilt check)
 =====================  ===================================  ===================================
 
-4. Contents
+The hand-off views (``make views``, under ``build/sod/views``) are the
+abstract LEF with the M8 and M9 supply pins, timing models at SS, TT and FF
+written one corner a session from constraints without port drive and load,
+the netlist with and without physical cells, SPEF, DEF, GDS, the SDC of each
+mode, a scan description and a SHA-256 manifest. The LEF and the three
+models are committed in ``views/``, and the sign-off's rebuilt check holds
+them to the build. The models leave out exceptions given with ``-to`` (the
+scan_out bounds and the clock-crossing bounds), and the SDC copies source
+the sign-off installation's ``sdc.tcl`` for the budget reference. The integration
+notes give what the top must do about both, and the closure record puts the
+three known risks on record with figures of the final layout.
+
+5. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -195,7 +434,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-5. Rebuilding
+6. Rebuilding
 =============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -217,8 +456,9 @@ Command                 Result
 ``make signoff``        removes ``build/sod``, rebuilds it up to the GDS and
                         the views, runs the whole sign-off with the release
                         bars into ``build/signoff/sod``, then the floorplan,
-                        layout, scan shift and reset checks, and fails if any
-                        of them fails
+                        layout, scan shift and reset checks, and does the
+                        same for each later level in its own folder. It
+                        fails if any of them fails.
 ``make check-layout``   utilization, SLVT share, clock report, clock-pin slew
                         and spare cells of the routed layout
 ``make views``          the hand-off views of the routed layout, in
@@ -231,7 +471,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-6. Changes since the sign-off of a0d934a
+7. Changes since the sign-off of a0d934a
 ========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -267,7 +507,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-7. Closed
+8. Closed
 =========
 
 The work closed for this release is listed in the following table.
@@ -328,7 +568,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-8. Figures
+9. Figures
 ==========
 
 The main figures of the final layout are listed in the following table,
@@ -370,11 +610,43 @@ State and class latency          13 and 18 cycles     try6               same
 RTL points on random runs        62 of 19,973         try6               same
 ===============================  ===================  =================  ==============
 
-9. Open items
-=============
+The release run also gave the figures in the following table, which the
+closure runs did not record.
+
+=================================  ==========================================  ==================
+Figure                             Release run (dbbc87b)                       Source
+=================================  ==========================================  ==================
+Setup slack, func, TT and FF       +118.6 ps and +151.7 ps                     sign-off slack
+Hold slack, func, SS and TT        +23.5 ps and +13.5 ps                       sign-off slack
+Setup slack, shift                 +5.02 ns                                    sign-off slack
+hclk period, 2.5 ns                met                                         sign-off slack
+Port budgets                       in the SDC, met at every corner             sign-off sdc, slack
+Port-register spread, core_clk     1.8 ps at SS and 3.0 ps at FF in func,      sign-off clocks (a
+                                   4.1 ps at SS in shift                       later run, same DEF)
+Clock-pin transition, TT and FF    33.1 ps and 29.2 ps; 27.9 ps at register    check-clock-slew,
+                                   pins at TT                                  sign-off clocks
+Pixel rate                         1.040 Gpix/s                                sign-off goals
+Die area                           23,291 um2 (179.71 x 129.60 um)             sign-off goals
+Cells after synthesis              21,711                                      sign-off size
+Spare share                        1.07% of placed cells                       check-spares
+Static drop                        7.6 mV                                      sign-off ir
+Layers                             signals M1 to M7, power on M8 and M9        sign-off routing,
+                                                                               check-floorplan
+DRC, LVS, routing                  0 markers judged, LVS clean, 0 router       sign-off drc, lvs,
+                                   violations                                  routing
+Scan shift                         16 chains, 0 mismatches                     scan-sim
+Reset X check                      no control output unknown after reset       reset-xcheck
+=================================  ==========================================  ==================
+
+The spread that the sign-off clocks check gives by mode is read from a later
+sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
+release run's figures.
+
+10. Open items
+==============
 
 The release run closed the items that were open for it: the verdict
-(section 3), the floorplan check, the scan shift simulation and the reset X
+(section 4), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 
@@ -439,4 +711,36 @@ Branch coverage                one branch (mog_update.v:103) is not covered
 Power feed                     the bump feed is the integration assumption,
                                not a measured SoC grid. Current density is
                                not judged, because ASAP7 gives no limit.
+Spare-cell allowance           the sign-off structure check flags nothing on
+                               the spare cells, so they have no allowance
+                               entry, and an entry naming them fails (run
+                               record Spare-cell groups for metal-only
+                               changes).
+=============================  ===============================================
+
+The items that later releases add are listed in the following table. Every
+item above stays open for them.
+
+=============================  ===============================================
+Limitation                     Record
+=============================  ===============================================
+Option path (1.1)              the path from the active set to the decay gate
+                               runs about 31 um to its spare group and is the
+                               lowest touched path, +85.0 ps at SS (run
+                               record Revision 1.1 change on the 1.0 layout).
+Scan patterns (1.1, 1.2)       the chains of each level differ from 1.0's
+                               (chain 3 of 1.1 holds 433 flops), so test
+                               patterns are made for each level.
+State input path (1.2)         the planned clock-side fix is not in the
+                               grade. Two forms were tried and lost slack,
+                               and the path keeps 15 ps of skew and 35 ps of
+                               derate (run record State input path of the
+                               1.10 GHz grade).
+Shift hold padding (1.0, 1.1)  the shift hold stage pads the functional
+                               ports, which the grade no longer does, and is
+                               left as released (Chautauqua-SOD design
+                               review, DR-22).
+Low-power level (1.3)          not built. Its figures, its table of register
+                               gates and its surviving mutants on the gates
+                               are to be measured.
 =============================  ===============================================

@@ -507,3 +507,55 @@ The testbench and the revision's testbench, which the patch carries, are
 locked, and the grade changes neither. A run that fails on the grade is
 listed in ``signoff/pending`` with its figure and cause, and is never made to
 pass by a change to the bench.
+
+11. Low-power implementation
+============================
+
+The low-power implementation (specification section 19) has the function of
+revision 1.1 and is tested on its own copy of the sources, which its patch
+makes from the copy of section 9. Its clock gates change no port value, so
+the locked testbench cannot see an SRAM gate that stays open, nor a register
+gate that keeps a reset value out, and a gate's test enable is never
+exercised with scan_en held low (design review, DR-29). The patch therefore
+adds an SRAM clock monitor to the level's bench copy and changes or removes
+no existing check. The testbench and the revision 1.1 patch stay locked.
+
+The monitor fails a run when a macro's clock rises while its ce and scan_en
+are low, or when it does not rise in a cycle in which ce is high. It also
+counts each macro's clocked cycles, which confirm or correct the access
+duties of specification section 19.2.
+
+Revision 1.1's RTL and the level's RTL are proved equal by the equivalence
+checker, with each clock gate modelled as a load enable of the registers
+behind it. The proof of the level's netlist against its own RTL cannot find
+a gate that blocks a reset, since both contain the same gate, so this proof
+is the one that covers the reset enables. The reset cases of the bench
+(core_reset, hclk_reset, both_resets, random_start and commit, at the minimum
+lengths of interface section 5) run on the level's copy as well.
+
+The monitor, the proof and the reset cases must each be seen to fail on a
+planted fault. The tests are listed in the following table.
+
+============================  ==========================  ======================  ==============
+Test                          What it shows               Planted fault           Result
+============================  ==========================  ======================  ==============
+SRAM clock monitor, every     each macro is clocked       an SRAM gate's enable   to be run
+run                           exactly in the cycles of    tied high
+                              its accesses
+RTL-to-RTL proof              revision 1.1's RTL equals   a register gate         to be run
+                              the level's, each gate as   enabled by its load
+                              a load enable               alone
+Reset cases on the copy       every gated group takes     the same fault as for   to be run
+                              its reset value             the proof
+                              its reset value
+Locked bench and gate-level   rd_out is registered only   none                    to be run
+runs of the level             in the cycle after a read,
+                              so gating it changes no
+                              output (DR-31)
+Placed netlist against the    the flow keeps the gates    none                    to be run
+level's RTL                   and their enables
+============================  ==========================  ======================  ==============
+
+Mutants that survive on the gates are listed here with the reason each
+changes no output under a sequence that the specification allows. They are
+to be listed from the level's first sign-off run.
