@@ -14,6 +14,7 @@ include flow/records.mk
 include tools/sim.mk
 include tools/eco.mk
 include flow/grade.mk
+include flow/lp.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         test-occlusion-on-1.0

@@ -42,12 +42,26 @@ set_wire_rc -clock -layer M5
 
 # The SRAM clock pins leave the register net before the tree is built, so
 # that the builder neither clocks nor balances them; their branch is built
-# by hand below.
+# by hand below. Where a clock gate drives the macro, its clock pin leaves
+# instead, and the gate is sized to drive the macro's 25 fF clock pin.
 set srams {}
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend srams $inst
-        [$inst findITerm clk] disconnect
+        set gate ""
+        foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq ""} {
+            [$inst findITerm clk] disconnect
+        } else {
+            [$gate findITerm CLK] disconnect
+            $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+            dict set sram_gates $inst $gate
+        }
     }
 }
 
@@ -133,6 +147,17 @@ foreach port {core_clk hclk} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
         -location [list $x $y] -buffer_name ${port}_input -net_name ${port}_input
+}
+
+# Buffers between core_clk's input buffer and its register tree delay the
+# registers alone, so that the SRAM branch can tap ahead of them where the
+# macros' clock gates take the lead that the input buffer leaves.
+set box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+for {set stage 0} {$stage < $register_root_buffers} {incr stage} {
+    set input_buffer [[lindex [[[$block findBTerm core_clk] getNet] getITerms] 0] getInst]
+    insert_buffer -net [[$input_buffer findITerm Y] getNet] -buffer_cell BUFx12f_ASAP7_75t_L \
+        -location $root_place -buffer_name core_clk_register_root$stage -net_name core_clk_register_root$stage
 }
 estimate_parasitics -placement
 
@@ -279,16 +304,22 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
     }
 
     # One leaf a macro, locked beside its clock pin; a macro's clock pin
-    # takes 25 fF.
+    # takes 25 fF. A macro's clock gate takes the leaf's place.
     set row_net [clock_net sram_clk_$row]
     set leaf_places {}
     foreach pin [lsort -real -index 0 $pins] {
         lassign $pin x y iterm
+        lappend leaf_places [list $x $y]
+        if {[dict exists $sram_gates [$iterm getInst]]} {
+            set gate [dict get $sram_gates [$iterm getInst]]
+            [$gate findITerm CLK] connect $row_net
+            locked_spot $gate $x $y
+            continue
+        }
         set sram [[$iterm getInst] getName]
         set name [string map {. _} [lindex [split $sram .] end-1]]
         set leaf_net [clock_net sram_clk_$name]
         $iterm connect $leaf_net
-        lappend leaf_places [list $x $y]
         set leaf [place_buffer sram_clk_leaf_$name BUFx8_ASAP7_75t_L $row_net $leaf_net [list $x $y]]
         locked_spot $leaf $x $y
     }

@@ -8,7 +8,7 @@
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
         test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 bump-sources bump-sources-eco1 \
-        bump-sources-1g10 views-eco1
+        bump-sources-1g10 bump-sources-lp views-eco1 signoff-lp
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -84,6 +84,9 @@ bump-sources-eco1:
 # So does the 1.10 GHz grade.
 bump-sources-1g10:
 	python3 scripts/bump_sources.py $(GRADE_BUILD)/final/sod_top.def signoff/sod_1g10.toml
+
+bump-sources-lp:
+	python3 scripts/bump_sources.py $(LP_BUILD)/final/sod_top.def signoff/sod_lp.toml
 
 # ----------------------------------------------------------------------------
 # Revision 1.1 layout
@@ -204,14 +207,15 @@ test-check-clock-slew: $(FINAL_DEF)
 
 # Every level is built again from nothing and judged with the release bars,
 # release 1.0 first, then revision 1.1 on the 1.0 routed database, then the
-# 1.10 GHz grade from revision 1.1's patched copy. The project's own checks
-# run even where a build or the sign-off command fails, and any failure
-# fails the target.
+# 1.10 GHz grade and the low-power level, each built from a copy of revision
+# 1.1's sources. The project's own checks run even where a build or the
+# sign-off command fails, and any failure fails the target.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-sod || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g10 || status=1; \
+	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	exit $$status
 
 # Release 1.0: synthesis, every layout stage, the GDS and the hand-off views,
@@ -258,6 +262,23 @@ signoff-1g10:
 	grep -qx 0 $(GRADE_BUILD)/build.status && grep -qx 0 $(GRADE_BUILD)/signoff.status || status=1; \
 	for check in $(GRADE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(GRADE) || status=1; \
+	done; \
+	exit $$status
+
+# The low-power level: its patched copy, synthesis, every layout stage, the
+# GDS and the views with its settings (flow/lp.mk). Its own checks are those
+# of release 1.0 on its layout, and reset-xcheck runs its patched RTL.
+LP_CHECKS = check-floorplan check-layout scan-sim reset-xcheck
+
+signoff-lp:
+	rm -rf $(LP_BUILD) && mkdir -p $(LP_BUILD)
+	$(MAKE) --no-print-directory lp-src && $(MAKE) --no-print-directory gds views $(LP); \
+	    echo $$? > $(LP_BUILD)/build.status
+	signoff run signoff/sod_lp.toml -D build=$(LP_BUILD) --release --out $(SIGNOFF_OUT)/sod_lp; echo $$? > $(LP_BUILD)/signoff.status
+	status=0; \
+	grep -qx 0 $(LP_BUILD)/build.status && grep -qx 0 $(LP_BUILD)/signoff.status || status=1; \
+	for check in $(LP_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(LP) || status=1; \
 	done; \
 	exit $$status
 

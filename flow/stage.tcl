@@ -24,6 +24,8 @@ set shift_hold_margin     20.0
 set shift_hold_data_ports 1
 set hold_setup_margin     0.0
 set route_hold_margin     -0.001
+set sram_gate_cell        ICGx8DC_ASAP7_75t_L
+set register_root_buffers 0
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
     source $env(FLOW_SETTINGS)
 }

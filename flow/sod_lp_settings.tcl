@@ -1,0 +1,41 @@
+# ============================================================================
+# sod_lp_settings.tcl      Layout settings of the low-power implementation
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Signal pins where release 1.0 has them
+set pins_from views/sod_top.lef
+
+# ----------------------------------------------------------------------------
+# Clock tree stage
+# ----------------------------------------------------------------------------
+
+# Long tree wires buffered by the tree builder, which balances them, rather
+# than by the repeaters placed after it
+set cts_buffer_distance 60
+
+# Two buffers ahead of the register tree, which the SRAM branch taps above,
+# for the delay of the macros' clock gates
+set register_root_buffers 3
+
+# Port buffers kept out of setup repair's rebuffering
+set keep_port_buffers 1
+
+# ----------------------------------------------------------------------------
+# Shift hold stage
+# ----------------------------------------------------------------------------
+
+# Only the scan inputs and reset pins padded in shift, at the margin of the
+# global routes
+set shift_hold_data_ports 0
+set shift_hold_margin     5.0
+
+# ----------------------------------------------------------------------------
+# Route stage
+# ----------------------------------------------------------------------------
+
+# Hold buffers taken back from paths under 30 ps of setup slack
+set hold_rollback_setup 30.0
