@@ -48,3 +48,63 @@ $(LP_STAMPS)/src.md5: eco-src FORCE
 # Any rule of the block for this level: make lp-place, lp-route, ...
 lp-%: lp-src
 	$(MAKE) --no-print-directory $* $(LP)
+
+# ----------------------------------------------------------------------------
+# SRAM clock monitor
+# ----------------------------------------------------------------------------
+
+# The monitor watches each macro's clock pin and ce_in inside the design, which
+# the sign-off command's bench may not do, so it is left out of the copy's
+# bench list and runs here, in the bench of the copy's description, on the
+# sustained run. Its last lines give each macro's clock pulses and ce cycles.
+LP_MONITOR     = $(LP_SRC)/tb/sod_tb_sram_clock.sv
+LP_MONITOR_DIR = $(LP_BUILD)/monitor
+LP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(LP_SRC)/design.json 2>/dev/null)
+
+.PHONY: lp-sram-monitor test-lp-sram-monitor
+
+# $(1) folder, $(2) RTL files; the sustained run's log is $(1)/sustained.log
+define lp_monitor_run
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
+	    -Mdir $(1)/obj -o ../sod_tb -j 3 $(2) $(LP_SRC)/tb/models/*.v $(LP_BENCH_FILES) $(LP_MONITOR) \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+	-$(1)/sod_tb +test=sustained +period_ns=0.9615 > $(1)/sustained.log 2>&1
+endef
+
+lp-sram-monitor: lp-src
+	@rm -rf $(LP_MONITOR_DIR) && mkdir -p $(LP_MONITOR_DIR)
+	$(call lp_monitor_run,$(LP_MONITOR_DIR),$$(ls $(LP_SRC)/rtl/*.v | sort))
+	@grep -v -e '^- ' -e '^$$' $(LP_MONITOR_DIR)/sustained.log | tail -1 | grep -qx 'BENCH PASS' \
+	    || { grep -m5 -e ERROR -e FAIL $(LP_MONITOR_DIR)/sustained.log; echo "FAIL: the sustained run with the SRAM clock monitor failed"; exit 1; }
+	@grep "^- sram clock" $(LP_MONITOR_DIR)/sustained.log > $(LP_MONITOR_DIR)/pulses.txt; \
+	    test $$(wc -l < $(LP_MONITOR_DIR)/pulses.txt) -eq 11 || { echo "FAIL: pulse counts of 11 macros expected"; exit 1; }
+	@cat $(LP_MONITOR_DIR)/pulses.txt
+	@echo "PASS: every macro clock pulses in exactly its ce cycles"
+
+# A copy of the level's RTL gives the tile RAM a gate with its enable tied
+# high, which clocks that macro every cycle as revision 1.1 does. The ports
+# do not change, so the sustained run must fail on the monitor alone, and
+# its messages must name that macro and no other.
+LP_OPEN_GATE  = $(LP_BUILD)/tests/open_gate
+LP_OPEN_MACRO = u_tile_stats.u_tile_ram.u_macro
+LP_OPEN_LOG   = $(LP_OPEN_GATE)/sustained.log
+
+test-lp-sram-monitor: lp-src
+	@rm -rf $(LP_OPEN_GATE) && mkdir -p $(LP_OPEN_GATE)
+	cp -r $(LP_SRC)/rtl $(LP_OPEN_GATE)/rtl
+	sed -e 's/^module sram_256x64 /module sram_256x64_open /' -e "s/\(\.enable *(\)[^)]*)/\11'b1)/" \
+	    $(LP_SRC)/rtl/sram_256x64.v > $(LP_OPEN_GATE)/rtl/sram_256x64_open.v
+	sed -i 's/^\( *\)sram_256x64 u_tile_ram /\1sram_256x64_open u_tile_ram /' $(LP_OPEN_GATE)/rtl/tile_stats.v
+	@grep -q "\.enable *(1'b1)" $(LP_OPEN_GATE)/rtl/sram_256x64_open.v && grep -q "sram_256x64_open u_tile_ram" $(LP_OPEN_GATE)/rtl/tile_stats.v \
+	    || { echo "FAIL: the gate enable of the tile RAM was not tied"; exit 1; }
+	$(call lp_monitor_run,$(LP_OPEN_GATE),$(LP_OPEN_GATE)/rtl/*.v)
+	@grep -v -e '^- ' -e '^$$' $(LP_OPEN_LOG) | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the sustained run passed with the tile RAM gate open"; exit 1; }
+	@grep -q "SRAM clock of .*$(LP_OPEN_MACRO) rose with ce_in and scan_en low" $(LP_OPEN_LOG) \
+	    || { echo "FAIL: no monitor message names $(LP_OPEN_MACRO)"; exit 1; }
+	@! grep "SRAM clock of" $(LP_OPEN_LOG) | grep -v -F "$(LP_OPEN_MACRO) " \
+	    || { echo "FAIL: the monitor blamed a macro whose gate is intact"; exit 1; }
+	@grep -m1 "SRAM clock of" $(LP_OPEN_LOG)
+	@grep -F "$(LP_OPEN_MACRO):" $(LP_OPEN_LOG)
+	@echo "PASS: the monitor refuses an open SRAM gate"
