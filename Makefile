@@ -18,7 +18,7 @@ include flow/lp.mk
 include tools/lp_proof.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
-        test-occlusion-on-1.0
+        signoff-lp-function test-occlusion-on-1.0
 
 all: gds views
 
@@ -53,6 +53,11 @@ signoff-eco1-function: eco-src
 signoff-1g10-function: eco-src
 	signoff run signoff/sod_1g10.toml --only lock,design,bench --out $(SIGNOFF_OUT)/1g10_function
 
+# The low-power level on its own patched copy, with the bench's SRAM clock
+# monitor
+signoff-lp-function: lp-src
+	signoff run signoff/sod_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp_function
+
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
 OLD_RTL_BENCH = build/sod_eco1/bench_1v0
@@ -80,4 +85,5 @@ test-occlusion-on-1.0: eco-src
 # ----------------------------------------------------------------------------
 
 ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
-    check-grade-files test-check-grade-files signoff-1g10-function grade-place grade-check-floorplan grade-early grade-equivalence
+    check-grade-files test-check-grade-files signoff-1g10-function grade-place grade-check-floorplan grade-early grade-equivalence \
+    signoff-lp-function lp-sram-monitor test-lp-sram-monitor lp-rtl-proof test-lp-rtl-proof lp-place lp-check-floorplan lp-early lp-equivalence

@@ -350,6 +350,7 @@ set chains {}
 set buffers {}
 set areas {}
 set counted 0
+set member_lines {}
 foreach inst $holds {
     if {![chain_head $inst]} {
         continue
@@ -384,6 +385,7 @@ foreach inst $holds {
             continue
         }
         dict incr buffers "$class [dict get $stage_of $name]"
+        lappend member_lines "$name $class [dict get $stage_of $name]"
         dict incr buffers "$class all"
         dict incr buffers "all [dict get $stage_of $name]"
         dict set areas $class [expr {([dict exists $areas $class] ? [dict get $areas $class] : 0.0) + [area $member]}]
@@ -443,6 +445,13 @@ if {[llength $failures]} {
     lappend lines "hold_buffers: [llength $failures] failures in $def_file"
 } else {
     lappend lines "hold_buffers: every hold buffer classified in $def_file"
+}
+
+# Each buffer with its class and stage, for the power record
+if {[info exists env(HOLD_MEMBERS)]} {
+    set channel [open $env(HOLD_MEMBERS) w]
+    puts $channel [join $member_lines "\n"]
+    close $channel
 }
 
 if {$report_file ne ""} {
