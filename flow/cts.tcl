@@ -304,7 +304,9 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
     }
 
     # One leaf a macro, locked beside its clock pin; a macro's clock pin
-    # takes 25 fF. A macro's clock gate takes the leaf's place.
+    # takes 25 fF. A macro's clock gate takes the leaf's place, at the mouth
+    # of the pin's channel on the centre band, since the 1 um between the
+    # halos takes no ICG of 2.6 um.
     set row_net [clock_net sram_clk_$row]
     set leaf_places {}
     foreach pin [lsort -real -index 0 $pins] {
@@ -313,7 +315,7 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
         if {[dict exists $sram_gates [$iterm getInst]]} {
             set gate [dict get $sram_gates [$iterm getInst]]
             [$gate findITerm CLK] connect $row_net
-            locked_spot $gate $x $y
+            locked_spot $gate $x [expr {min(max($y, $band_low), $band_high)}]
             continue
         }
         set sram [[$iterm getInst] getName]
@@ -328,7 +330,7 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
     lassign [mean_place $leaf_places] row_x row_y
     set row_place [list $row_x [expr {min(max($row_y, $band_low), $band_high)}]]
     lappend row_places $row_place
-    place_buffer sram_clk_row_$row BUFx16f_ASAP7_75t_L $trunk_net $row_net $row_place
+    place_buffer sram_clk_row_$row $sram_row_buffer $trunk_net $row_net $row_place
 }
 set leaf_places $row_places
 

@@ -17,9 +17,13 @@ set pins_from views/sod_top.lef
 # than by the repeaters placed after it
 set cts_buffer_distance 60
 
-# Two buffers ahead of the register tree, which the SRAM branch taps above,
+# A buffer ahead of the register tree, which the SRAM branch taps above,
 # for the delay of the macros' clock gates
-set register_root_buffers 3
+set register_root_buffers 1
+
+# Row buffers of the SRAM branch strong enough for five gate clock pins
+# of 5.7 fF each within the 60 ps clock-pin limit at SS
+set sram_row_buffer BUFx24_ASAP7_75t_L
 
 # Port buffers kept out of setup repair's rebuffering
 set keep_port_buffers 1
