@@ -43,3 +43,6 @@ set shift_hold_margin     5.0
 
 # Hold buffers taken back from paths under 30 ps of setup slack
 set hold_rollback_setup 30.0
+
+# Hold repaired to 5 ps on global routes, for the level above
+set route_hold_margin 5.0

@@ -50,3 +50,20 @@ sod_eco1,setup_slack_ns,0.048672
 sod_eco1,synth_cells,21759
 sod_eco1,timed_endpoints,27156
 sod_eco1,wire_length_um,168326
+sod_lp,bench_class_latency_cycles,18
+sod_lp,bench_line_pixels_per_cycle,1
+sod_lp,bench_state_latency_cycles,13
+sod_lp,cell_area_um2,4108.4
+sod_lp,core_area_um2,21973.1
+sod_lp,die_area_um2,23290.7
+sod_lp,excepted_endpoints,608
+sod_lp,exceptions,24
+sod_lp,hold_slack_ns,0.006247
+sod_lp,max_delays_ns,13.4615
+sod_lp,period_ns,0.9615
+sod_lp,pixel_rate_gpix_s,1.04004
+sod_lp,power_mw,51.2906
+sod_lp,setup_slack_ns,0.057394
+sod_lp,synth_cells,22010
+sod_lp,timed_endpoints,27208
+sod_lp,wire_length_um,165947
