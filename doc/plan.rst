@@ -1031,8 +1031,8 @@ macro is not accessed. The leakage and the power of the other pins stay.
 
 The duty of each macro on the sustained workload follows from the access
 order of sections 6 and 10.1, as the following table shows. The duties are
-derived from the design and are to be confirmed by the access counts of the
-bench's SRAM clock monitor.
+derived from the design. The bench's SRAM clock monitor counts the accesses
+on the sustained run (section 19.9).
 
 ==============================================  ====================  ================
 Macros                                          Accesses              Share of cycles
@@ -1050,6 +1050,14 @@ tile macro                                      a read and a write     2 in 16
 The stores swap roles each line, so each line-store macro is clocked in about
 one cycle in ten. The ten line-store macros together take the clock power of
 one macro clocked every cycle.
+
+On the sustained run of the testbench (31,753 core_clk cycles, 23,040
+pixels) the monitor counted 3,072 clocked cycles on each bank of store 0
+(9.67%), 2,560 on each bank of store 1 (8.06%) and 2,400 on the tile macro
+(7.56%), each exactly its ce cycles. The line stores take 1.22 accesses an
+input pixel there, more than the one a pixel cycle above, because the
+bench's frames are short and the flush line and the readout of the last
+tile row weigh more than in a full-size frame.
 
 19.3 Clock gates
 ----------------
@@ -1080,6 +1088,27 @@ group's load duty and saving, taken from the workload's activity, and the
 groups are listed with both in the run record of the register gates
 (``runs/lp_register_gates.rst``).
 
+The duty was counted on revision 1.1's RTL over the sustained run. The
+fifteen register gates of the patch are summarized in the following table.
+They hold 1,430 flops and were expected to save about 1.58 mW of clock-pin
+power.
+
+=====================================  =========  =====  ========  ============
+Group                                  Clock      Flops  Duty (%)  Gates
+=====================================  =========  =====  ========  ============
+pending and active settings sets       core_clk   224    0.006     2
+state landing entries                  core_clk   414    24.19     3
+line write queue entries               pipe_clk   260    0 to 16   4
+tile read hold                         core_clk   58     4.54      1
+state and tile skid entries            core_clk   286    0 to 1.5  3
+staged settings (AHB register file)    hclk       94     0.049     1
+committed settings                     hclk       94     0.106     1
+=====================================  =========  =====  ========  ============
+
+The state landing entries load on 24.19% of the run's cycles, just under
+the quarter. On a full-size frame each would load on about 32%, so their
+gates follow the rule on the sustained workload only.
+
 19.4 Transparency of the SRAM gates
 -----------------------------------
 
@@ -1098,21 +1127,29 @@ of section 19.1 and the duties of section 19.2 in the following table. The
 saving of the register gates is not counted.
 
 =========================================  ========  ===============  ==============
-Group                                      1.0 (mW)  Expected (mW)    Measured
+Group                                      1.0 (mW)  Expected (mW)    Measured (mW)
 =========================================  ========  ===============  ==============
-SRAMs, added by the limits                 33.0      33.0             to be measured
-SRAM clock, ten line-store macros          28.0      2.80             to be measured
-SRAM clock, tile macro                     2.80      0.35             to be measured
-SRAM leakage and other pins                1.6       1.6              to be measured
-sequential, clock tree and combinational   16.2      16.2             to be measured
-total                                      81.6      about 54         to be measured
+SRAMs, added by the limits                 33.0      33.0             33.0
+SRAM clock, ten line-store macros          28.0      2.80             2.48
+SRAM clock, tile macro                     2.80      0.35             0.21
+SRAM leakage and other pins                1.6       1.6              1.56
+sequential, clock tree and combinational   16.2      16.2             14.04
+total                                      81.6      about 54         51.29
 =========================================  ========  ===============  ==============
 
-The SRAMs' share from their view thus falls from 32.4 to about 4.8 mW. The
-goal of at most 60 mW (power_mw) includes the 33 mW that the limits add at
-full access rate, which no gate can reduce, so it leaves 27 mW for
-everything else (design review, DR-30). The expected 4.8 mW of the SRAM
-view and 16.2 mW of the other groups take 21.0 mW of it.
+The measured column is the level's sign-off (runs/signoff.csv). The SRAM
+clock rows are the monitor's clocked cycles of section 19.2 times 2.80 mW,
+and the leakage row is the rest of the 4.25 mW that sign-off gives the
+macros' views. The register gates took 2.2 mW off the sequential cells
+and the clock tree (run record Power of the low-power level against
+release 1.0).
+
+The SRAMs' share from their view thus falls from 32.4 to about 4.8 mW
+expected and 4.25 mW measured. The goal of at most 60 mW (power_mw)
+includes the 33 mW that the limits add at full access rate, which no gate
+can reduce, so it leaves 27 mW for everything else (design review, DR-30).
+The expected 4.8 mW of the SRAM view and 16.2 mW of the other groups take
+21.0 mW of it, and the measured figures 18.3 mW.
 
 19.6 Gate drive and the SRAM branch
 -----------------------------------

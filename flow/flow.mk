@@ -268,7 +268,7 @@ signoff-1g10:
 # The low-power level: its patched copy, synthesis, every layout stage, the
 # GDS and the views with its settings (flow/lp.mk). Its own checks are those
 # of release 1.0 on its layout, and reset-xcheck runs its patched RTL.
-LP_CHECKS = check-floorplan check-layout scan-sim reset-xcheck
+LP_CHECKS = check-floorplan check-layout scan-sim reset-xcheck lp-sram-monitor
 
 signoff-lp:
 	rm -rf $(LP_BUILD) && mkdir -p $(LP_BUILD)

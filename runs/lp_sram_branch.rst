@@ -93,7 +93,34 @@ east banks of store 0 trailed them. The hold buffers at SRAM inputs fall
 from 138 to 33. The worst hold at an SRAM input is no longer the block's
 worst hold path.
 
-4. Not done
+4. Gate enables
+===============
+
+The clock gating checks at the gates' enables were read with
+``scripts/gate_enables.tcl`` on the same extracted layout, one mode and
+corner a session as the record sessions run::
+
+    RECORD_DEF=build/sod_lp/final/sod_top.def RECORD_SPEF=build/sod_lp/records/sod_top.spef \
+    RECORD_MODE=func RECORD_CORNER=SS openroad -no_init -exit scripts/gate_enables.tcl
+
+The worst setup slack at SS and hold slack at FF are given in the following
+table, in ps. The register gates include the pipeline gate of release 1.0.
+
+=======================  =====  ==========  ========  =======================================
+Gates                    Count  Setup, SS   Hold, FF  Worst setup end
+=======================  =====  ==========  ========  =======================================
+SRAM gates, func         11     +364.1      +98.7     u_store1_bank1 gate (ce from the stall)
+register gates, func     16     +167.0      +103.2    u_queue0.u_entry0_gate
+SRAM gates, shift        11     +9131.5     +98.7     u_store1_bank1 gate
+register gates, shift    16     +5077.4     +97.5     u_pending_gate
+=======================  =====  ==========  ========  =======================================
+
+The enables are timed against the early branch, not disabled, and keep more
+than 160 ps of setup and 95 ps of hold. The plan's estimate of about 700 ps
+for the SRAM gates did not count the stall register's fan-out to the eleven
+enables.
+
+5. Not done
 ===========
 
 The SRAM view has a typical corner only, so every offset and hold figure
