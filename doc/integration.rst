@@ -647,3 +647,45 @@ Resets              the minimum lengths of section 4 (16 core_clk and
 
 Firmware written for revision 1.1 runs unchanged on the grade. Every
 limitation of section 9 applies to the grade as well.
+
+12. Low-power implementation
+============================
+
+The low-power implementation (level ``sod_lp``, specification section 19)
+has the function, registers and ID of revision 1.1 and drops into the same
+place: its pins, pin order, outline, macro placement, power grid and LEF are
+those of release 1.0 (the level's abstract equals ``views/sod_top.lef``).
+What changes for the integration is listed in the following table.
+
+==================  ==========================================================
+Item                Change in the low-power implementation
+==================  ==========================================================
+Clocks              core_clk 961.5 ps, hclk 2.5 ns, the port budgets and the
+                    shift mode as for 1.0 (interface section 1.2)
+Clock gates         each SRAM macro's clock is gated by its ce in the
+                    functional mode, and fifteen register groups are gated
+                    by their loads; scan_en = 1 opens every gate, so shift
+                    clocks every flop and macro
+Clock insertion     core_clk 301.4 ps at SS and 174.3 ps at FF from the pin
+                    to the mean register, hclk 167.7 and 96.0 ps; the port
+                    budgets count from the register nearest that mean
+Timing models       views/lp/sod_top_{SS,TT,FF}.lib, written from the level's
+                    layout one corner a session; the top must read these
+                    for this level
+SDC                 the views carry the SDC of each mode as the timer writes
+                    it from the routed layout, with the reference pin of
+                    every port delay named
+Scan chains         6,297 scan flops in 16 chains of the lengths of the
+                    grade (431, 430 and 133 flops), in the level's own order,
+                    so test patterns are the level's own
+Power, drop         51.29 mW on the sustained workload, with the limits'
+                    3 mW a macro, against 81.59 mW for 1.0; 0.63% static
+                    drop
+Hold                +6.2 ps at FF inside the block, with hold repaired to
+                    5 ps on global routes for the level above
+==================  ==========================================================
+
+Firmware written for revision 1.1 runs unchanged on the level. A capture
+cycle in test mode (scan_en = 0) clocks a gated group only when its enable
+is high, as in function. Every limitation of section 9 applies to the level
+as well.

@@ -1140,9 +1140,9 @@ total                                      81.6      about 54         51.29
 The measured column is the level's sign-off (runs/signoff.csv). The SRAM
 clock rows are the monitor's clocked cycles of section 19.2 times 2.80 mW,
 and the leakage row is the rest of the 4.25 mW that sign-off gives the
-macros' views. The register gates took 2.2 mW off the sequential cells
-and the clock tree (run record Power of the low-power level against
-release 1.0).
+macros' views. The register gates took about 2.1 mW off the sequential
+cells and the tree buffers behind them (run record Power of the low-power
+level against release 1.0).
 
 The SRAMs' share from their view thus falls from 32.4 to about 4.8 mW
 expected and 4.25 mW measured. The goal of at most 60 mW (power_mw)
@@ -1156,18 +1156,37 @@ The expected 4.8 mW of the SRAM view and 16.2 mW of the other groups take
 
 The ICGx1 cell of the clock gate wrapper drives the 25 fF macro clock pin
 with about 300 ps of transition at SS and 141 to 154 ps of delay, far over
-the 60 ps clock-pin limit (design review, DR-27). The flow therefore resizes
-every SRAM gate to ICGx8DC and places it at its macro's clock pin. There the
-kit's tables give about 38 ps of delay and 44 ps of transition at SS, and 18
-to 20 ps of delay at FF.
+the 60 ps clock-pin limit (design review, DR-27). The tree stage therefore
+resizes every SRAM gate to ICGx8DC, which the kit's tables give about 38 ps
+of delay and 44 ps of transition at SS, and 18 to 20 ps of delay at FF.
 
-The macros sit on the early SRAM branch of section 12. The gate's delay comes
-out of the branch's offset ahead of the register clock, which was 35 to 54 ps at FF
-on the freeze outline (run record Early clock branch of the SRAMs) and -3.4
-to 36.0 ps at FF on the final layout of release 1.0 (closure record, section
-3.1). The branch taps are therefore chosen again with the sized gate in
-them, about 20 ps earlier at FF and 38 ps at SS. The gate's enable is timed
-against the early clock at the gate.
+The gate takes the place of release 1.0's BUFx8 leaf, fed by the row buffer
+of its macro row. The 1 um left between two macros' halos in a pin channel
+takes 1.0's leaf but no ICG of 2.6 um, so each gate stands on the centre
+band at the mouth of its pin's channel. That is within 3 um of the pin in
+the south row and 42 um below it in the north row, whose pins lie at the
+core's north edge. The gate's output drives that wire within the limit.
+Row buffers are BUFx24, so that five gate clock pins of 5.7 fF each and
+their row's wire stay within 60 ps at SS.
+
+The macros sit on the early SRAM branch of section 12. The gate's delay
+comes out of the branch's offset ahead of the register clock, which was
+-3.4 to 36.0 ps at FF on the final layout of release 1.0 (closure record,
+section 3.1), and 1.0's branch already taps the earliest net of the tree.
+The level therefore puts one BUFx12f between the core_clk input buffer and
+the register tree, and the branch taps the net above it. The offsets on the
+final layout are given in the following table (run record SRAM clock branch
+with the macros' clock gates).
+
+===================  ===============  ===============
+Layout               SS offset (ps)   FF offset (ps)
+===================  ===============  ===============
+release 1.0          -13.2 to 58.1    -3.4 to 36.0
+sod_lp               55.5 to 81.8     29.7 to 51.6
+===================  ===============  ===============
+
+The gate's enable is timed against the early clock at the gate as a clock
+gating check and keeps +364.1 ps of setup at SS and +98.7 ps of hold at FF.
 
 19.7 Hold
 ---------
@@ -1178,15 +1197,16 @@ the 138 of release 1.0 (run record Hold buffers by cause, scan order and
 delay cells, section 7).
 
 Route hold margin. Release 1.0 repairs hold to zero on global routes and met
-hold at FF by +6.6 ps once routed. The 1.10 GHz grade, whose shift stage no
-longer pads the functional ports, ended at +4.6 ps with the same repair, and
-repairing to a 5 ps margin on global routes raised it to +8.0 ps at the cost
-of 643 hold buffers (run record State input path of the 1.10 GHz grade,
-trial 9). Like the grade, the level pads only the scan inputs and reset pins
-in shift and leaves the functional ports to the functional repair, so it
-repairs hold to a margin on global routes as well. Every hold buffer adds
-power, so the margin is kept small. Its value is to be set by the first
-route.
+hold at FF by +6.6 ps once routed. The level first did the same and met hold
+at FF by +4.4 ps, on a scan path into a gated register, with 268 hold
+buffers. Timed flat inside the level above, the block's hold paths take
+the top's own clock variation as well, and no flat run of this block has
+been made, so +4.4 ps was judged too little to hand over. The level therefore repairs hold to 5 ps on global routes, as
+the 1.10 GHz grade does, and met hold at FF by +6.2 ps. The margin adds 448
+hold buffers, 429 of them between registers, which take 0.03 mW (run record
+Power of the low-power level against release 1.0). The 716 hold buffers in
+all take 0.069 mW. The shift stage pads only the scan inputs and reset pins,
+as in the grade, and 33 buffers sit at SRAM inputs.
 
 19.8 Outline
 ------------

@@ -523,39 +523,77 @@ no existing check. The testbench and the revision 1.1 patch stay locked.
 The monitor fails a run when a macro's clock rises while its ce and scan_en
 are low, or when it does not rise in a cycle in which ce is high. It also
 counts each macro's clocked cycles, which confirm or correct the access
-duties of specification section 19.2.
+duties of specification section 19.2. It finds the macros by their cell
+name and watches their pins, which lie inside the design. The sign-off
+command's bench may not reach inside the design (its design check refused
+the copy's bench with the monitor in its list), so the monitor stands in the
+copy's ``tb/`` but outside the description's bench list, and
+``make lp-sram-monitor`` builds the copy's bench with it and runs the
+sustained case.
 
 Revision 1.1's RTL and the level's RTL are proved equal by the equivalence
 checker, with each clock gate modelled as a load enable of the registers
-behind it. The proof of the level's netlist against its own RTL cannot find
-a gate that blocks a reset, since both contain the same gate, so this proof
-is the one that covers the reset enables. The reset cases of the bench
-(core_reset, hclk_reset, both_resets, random_start and commit, at the minimum
-lengths of interface section 5) run on the level's copy as well.
+behind it (``make lp-rtl-proof``). The level's RTL is synthesized with its
+gates kept, and the checker takes a gate in front of registers as their
+load enable. A macro is compared at its pins, so each macro behind a gate is
+moved back to the free clock with ce & (enable | test_enable) on its ce_in,
+and a gate that blocks an access then differs at ce_in. The proof of the
+level's netlist against its own RTL cannot find a gate that blocks a reset,
+since both contain the same gate, so this proof is the one that covers the
+reset enables. The reset cases of the bench (core_reset, hclk_reset,
+both_resets, random_start and commit, at the minimum lengths of interface
+section 5) run on the level's copy as well.
 
-The monitor, the proof and the reset cases must each be seen to fail on a
-planted fault. The tests are listed in the following table.
+Each test and its planted fault are listed in the following table with the
+run that gave the result.
 
-============================  ==========================  ======================  ==============
+============================  ==========================  ======================  ==================================
 Test                          What it shows               Planted fault           Result
-============================  ==========================  ======================  ==============
-SRAM clock monitor, every     each macro is clocked       an SRAM gate's enable   to be run
-run                           exactly in the cycles of    tied high
-                              its accesses
-RTL-to-RTL proof              revision 1.1's RTL equals   a register gate         to be run
-                              the level's, each gate as   enabled by its load
-                              a load enable               alone
-Reset cases on the copy       every gated group takes     the same fault as for   to be run
-                              its reset value             the proof
-                              its reset value
-Locked bench and gate-level   rd_out is registered only   none                    to be run
-runs of the level             in the cycle after a read,
-                              so gating it changes no
+============================  ==========================  ======================  ==================================
+SRAM clock monitor            each macro is clocked       the tile macro's gate   pass: pulses equal ce cycles on
+(make lp-sram-monitor,        exactly in the cycles of    enable tied high        all 11 macros; the fault fails
+make test-lp-sram-monitor)    its accesses                                        with 31,733 pulses against 2,400
+                                                                                  ce cycles, naming that macro only
+RTL-to-RTL proof              revision 1.1's RTL equals   u_staged_gate enabled   pass (67.7 s); the fault is
+(make lp-rtl-proof,           the level's, each gate as   by its write alone      refused at state_out_tdata[123],
+make test-lp-rtl-proof)       a load enable                                       naming u_ahb_slave.width_q[0]
+Reset cases on the copy       every gated group takes     the same fault, on a    pass; the fault failed
+                              its reset value             scratch copy            core_reset, hclk_reset,
+                                                                                  both_resets and registers
+Locked bench and gate-level   rd_out is registered only   none                    pass: bench 16 of 16 and
+runs of the level (sign-off)  in the cycle after a read,                          gatesim 24 of 24 items in the
+                              so gating it changes no                             sign-off run of 8add6d6
                               output (DR-31)
-Placed netlist against the    the flow keeps the gates    none                    to be run
+Placed netlist against the    the flow keeps the gates    none                    pass (make lp-equivalence)
 level's RTL                   and their enables
-============================  ==========================  ======================  ==============
+============================  ==========================  ======================  ==================================
 
-Mutants that survive on the gates are listed here with the reason each
-changes no output under a sequence that the specification allows. They are
-to be listed from the level's first sign-off run.
+The reset cases with the planted fault were run once, on a scratch copy
+while the patch was written, and are not a make target.
+
+The mutants check of the sign-off run of 8add6d6 caught 93.3% of all
+mutants and 90% of the control mutants. The four survivors are listed in
+the following table.
+
+=========  ==================================================  ================================================
+Survivor   Mutant                                              Reason no port value changes
+=========  ==================================================  ================================================
+10 (all)   test enable of u_active_gate inverted               scan_en is low in every functional run, so SE
+                                                               goes high and the gate stays open: the active
+                                                               set loads on every edge of its enable only, as
+                                                               before, and only power changes. The monitor
+                                                               watches SRAM gates alone (DR-29).
+15 (all)   store1_address[1] inverted at the addr_in of        the bank's reads and writes take the same wrong
+           u_store1_bank2                                      address, so its words are only stored elsewhere
+90         load_second_new of u_queue0 stuck at 1              the two control survivors of release 1.0
+(control)                                                      (section 7)
+109        frame_start stuck at 1 at the class threshold
+(control)  latch
+=========  ==================================================  ================================================
+
+The monitor does not exercise the gates' test enables, since the bench
+holds scan_en low, and it assumes that a macro's clock and ce settle within
+half a core_clk cycle, which holds in the zero-delay runs. The proof holds
+scan_en at 0 and does not look for glitches on gated clocks, and it takes
+the macros' read data as equal on both sides, which rests on the condition
+of DR-31.

@@ -41,10 +41,11 @@ switching                                    4.83       4.25    -0.58
 
 The total fell by 30.3 mW to 51.29 mW, inside the 60 mW goal. The macro
 group fell by 28.14 mW, from 32.39 to 4.25 mW above the limits' 33.0 mW,
-against the 4.8 mW that the plan expected. The register gates took 1.47 mW
-off the sequential cells and 0.73 mW off the clock tree, against the
-1.58 mW that the record of the register gates expected from the flops' clock
-pins alone. Leakage did not change.
+against the 4.8 mW that the plan expected. The sequential cells fell by
+1.47 mW and the clock tree by 0.73 mW, of which 0.61 mW in the tree buffers
+behind the register gates and 0.14 mW in the SRAM branch (section 3). The
+register gates thus took about 2.08 mW, against the 1.58 mW that the record
+of the register gates expected from the flops' clock pins alone. Leakage did not change.
 
 3. Power by unit
 ================
