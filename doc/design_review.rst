@@ -292,34 +292,34 @@ DR-26  The kit's clock gate times its  minor     the record sessions read the   
 ===========================
 
 The findings on the low-power implementation (specification section 19) are
-listed in the following table. No run of the level exists yet, so every
-covering test or run is marked to be run.
+listed in the following table. DR-33 to DR-37 were found while the level
+was built.
 
 =====  ==============================  ========  ==============================  ==============================
 ID     Failing case                    Severity  Fix                             Covered by
 =====  ==============================  ========  ==============================  ==============================
 DR-27  The draft put the wrapper's     serious   the flow resizes every SRAM     make check-clock-slew on the
-       ICGx1 at each macro's 25 fF               gate to ICGx8DC at its macro's  sod_lp layout at every corner
-       clock pin. Its transition                 clock pin (about 38 ps of       and mode; hold at the SRAM
-       there is 291 to 314 ps at SS              delay and 44 ps of transition   inputs at FF and their hold
-       (133 to 144 ps at FF), over               at SS, 18 to 20 ps of delay at  buffers against 1.0's 138 (to
-       the 60 ps clock-pin limit and             FF), and the branch taps are    be run)
-       the macro's own 227 ps, and               chosen again with that delay
-       its delay of 141 to 154 ps at             in them (specification section
-       SS (66 to 71 ps at FF) exceeds            19.6)
+       ICGx1 at each macro's 25 fF               gate to ICGx8DC at its macro's  sod_lp layout: 56.1 ps at SS,
+       clock pin. Its transition                 clock pin (about 38 ps of       44.9 at TT, 40.1 at FF in both
+       there is 291 to 314 ps at SS              delay and 44 ps of transition   modes, gate outputs included;
+       (133 to 144 ps at FF), over               at SS, 18 to 20 ps of delay at  SRAM input hold met at FF with
+       the 60 ps clock-pin limit and             FF), and the branch taps are    33 hold buffers there against
+       the macro's own 227 ps, and               chosen again with that delay    1.0's 138 (run record SRAM
+       its delay of 141 to 154 ps at             in them (specification section  clock branch with the macros'
+       SS (66 to 71 ps at FF) exceeds            19.6)                           clock gates)
        the whole offset of the early
        SRAM branch (72 to 100 ps at
        SS, 35 to 54 ps at FF), so all
        814 SRAM inputs would need
        about 70 ps more hold at FF
-DR-28  Firmware sets PERSISTENCE bit   serious   every register gate is enabled  the bench's reset cases on the
-       12, then hresetn is held for              by its group's load or its      sod_lp copy, and the
-       its minimum length with hclk              domain's synchronized reset,    RTL-to-RTL proof of DR-29 seen
-       running. Every transfer in                and a group that cannot be      to fail on a gate enabled by
-       reset gets ERROR, so the write            gated so stays ungated          its load alone (to be run)
-       strobe and with it the gate               (specification section 19.3)
-       stay low, the reset value is
-       never clocked in, and a read
+DR-28  Firmware sets PERSISTENCE bit   serious   every register gate is enabled  make test-lp-rtl-proof refuses
+       12, then hresetn is held for              by its group's load or its      u_staged_gate enabled by its
+       its minimum length with hclk              domain's synchronized reset,    write alone; the same fault
+       running. Every transfer in                and a group that cannot be      failed the bench's core_reset,
+       reset gets ERROR, so the write            gated so stays ungated          hclk_reset, both_resets and
+       strobe and with it the gate               (specification section 19.3)    registers runs on a scratch
+       stay low, the reset value is                                              copy; the reset cases pass on
+       never clocked in, and a read                                              the level's copy
        after release returns bit 12
        set where revision 1.1 returns
        0. The next core reset carries
@@ -327,45 +327,82 @@ DR-28  Firmware sets PERSISTENCE bit   serious   every register gate is enabled 
        core, and at power-up the
        register file is never clocked
        and stays X
-DR-29  A gate whose enable is tied     serious   the level's patch adds to its   the monitor on the sustained
-       high clocks its macro every               own bench copy, changing no     run, seen to fail on a gate
-       cycle as revision 1.1 does, so            existing check, a monitor that  enable tied high; the
-       every port value is unchanged             fails when a macro clock rises  RTL-to-RTL proof, seen to fail
-       and the locked bench passes. A            with ce and scan_en low or      on a register gate enabled by
-       gate whose test enable is                 misses a cycle with ce high.    its load alone; mutants on the
-       replaced by a constant is                 Revision 1.1's RTL and the      gates (to be run)
+DR-29  A gate whose enable is tied     serious   the level's patch adds to its   make test-lp-sram-monitor (a
+       high clocks its macro every               own bench copy, changing no     tied-open tile RAM gate fails
+       cycle as revision 1.1 does, so            existing check, a monitor that  the sustained run), make
+       every port value is unchanged             fails when a macro clock rises  lp-rtl-proof and its failing
+       and the locked bench passes. A            with ce and scan_en low or      case; the surviving
+       gate whose test enable is                 misses a cycle with ce high.    test-enable mutant is listed
+       replaced by a constant is                 Revision 1.1's RTL and the      in verification section 11
        never exercised in functional             level's RTL are proved equal
        runs. The proof of the level's            with each gate modelled as a
        netlist against its own RTL               load enable, and surviving
        cannot find DR-28, since both             mutants on the test enables
        contain the same gate                     are listed with their reason
-DR-30  The draft counted both line     minor     expected SRAM share from the    sign-off power of sod_lp by
-       stores as read and written                view 4.8 mW and total about 54  group against 1.0's (to be
-       every three pixels (1.33                  mW. The 60 mW goal includes     run)
-       accesses a pixel cycle over               the fixed 33 mW, which leaves
-       ten macros) and left out the              27 mW for everything else
-       macros' leakage and other pin             (specification section 19.5)
+DR-30  The draft counted both line     minor     expected SRAM share from the    sign-off of 8add6d6: 51.29 mW
+       stores as read and written                view 4.8 mW and total about 54  in all, 4.25 mW from the
+       every three pixels (1.33                  mW. The 60 mW goal includes     macros' views, against about
+       accesses a pixel cycle over               the fixed 33 mW, which leaves   54 and 4.8 expected (run
+       ten macros) and left out the              27 mW for everything else       record Power of the low-power
+       macros' leakage and other pin             (specification section 19.5)    level against release 1.0)
        power. The store of row y-1 is
        only read, so the line stores
        take one access a pixel cycle,
        and 1.42 mW of leakage and
        about 0.2 mW of other pin
        power remain
-DR-31  The draft said a macro does     minor     the specification states the    the locked bench and the
-       nothing on an edge with ce                condition on which the gating   gate-level runs of sod_lp (to
-       low. The kit's model drives               is transparent (section 19.4)   be run)
-       rd_out to X on that edge, so
+DR-31  The draft said a macro does     minor     the specification states the    the locked bench (16 of 16)
+       nothing on an edge with ce                condition on which the gating   and the gate-level runs (24 of
+       low. The kit's model drives               is transparent (section 19.4)   24) of the sign-off run of
+       rd_out to X on that edge, so                                              8add6d6 pass
        the gated and ungated designs
        differ on rd_out. They agree
        only because rd_out is
        registered in the cycle after
        a read and never otherwise
-DR-32  The draft named a release that  minor     the patch applies to a copy of  make signoff at all four
-       the plan never defines and                its own, and the specification  levels, with the route DEFs of
-       applied the patch to revision             names the levels that stay as   sod, sod_eco1 and sod_1g10
-       1.1's patched copy in place.              they are (section 19)           equal to their release builds
-       sod_1g10 would then synthesize                                            (to be run)
-       gated RTL, and sod_eco1's
+DR-32  The draft named a release that  minor     the patch applies to a copy of  make signoff at the four
+       the plan never defines and                its own, and the specification  levels in a clean clone, the
+       applied the patch to revision             names the levels that stay as   route DEFs of sod, sod_eco1
+       1.1's patched copy in place.              they are (section 19)           and sod_1g10 equal to their
+       sod_1g10 would then synthesize                                            release builds (release notes,
+       gated RTL, and sod_eco1's                                                 release 1.3)
        equivalence of its netlist
        with that copy would fail
+DR-33  The monitor of DR-29 stood in   serious   the monitor stays in the        the sign-off runs of 8add6d6
+       the copy's bench list. The                copy's tb/ outside the          (design 14 of 14); make
+       sign-off command's design                 description's bench list and    lp-sram-monitor and its
+       check refused that bench,                 runs in the copy's own bench    failing case
+       since it reaches inside the               build (make lp-sram-monitor),
+       design (the bind to the macro             among the level's own checks
+       cell and the design's                     in make signoff
+       scan_en), so the level failed
+       sign-off
+DR-34  The 1 um left between two       serious   each gate stands on the centre  make check-clock-slew (56.1 ps
+       macros' halos in a pin channel            band at the mouth of its pin's  at SS); run record SRAM clock
+       takes 1.0's BUFx8 leaf but no             channel, and the row buffers    branch with the macros' clock
+       ICG of 2.6 um. The gates went             are BUFx24 (specification       gates, tries 3 to 5
+       to the row ends, up to 41 um              section 19.6)
+       from their pins, and the south
+       row's gate clock pins reached
+       64.3 ps at SS, over the 60 ps
+       limit
+DR-35  Release 1.0's SRAM branch       serious   one BUFx12f between the         run record SRAM clock branch
+       already taps the earliest net             core_clk input buffer and the   with the macros' clock gates:
+       of the tree, so no later tap              register tree, with the branch  FF offsets 29.7 to 51.6 ps on
+       choice can take back the                  tapping the net above it        the final layout
+       gate's delay. With the gates              (specification section 19.6)
+       in the leaves' place the
+       offsets fell by about 50 ps at
+       SS
+DR-36  With hold repaired to zero on   minor     hold repaired to 5 ps on        sign-off of 8add6d6: hold +6.2
+       global routes, as in 1.0, the             global routes, 448 buffers and  ps at FF in both modes
+       level met hold at FF by +4.4              0.03 mW more (specification
+       ps, less than 1.0's +6.6 ps               section 19.7)
+DR-37  The state landing entries load  minor     the entries are gated, as the   run record Register clock
+       on 24.19% of the sustained                rule on the sustained workload  gates of the low-power level
+       run's cycles, under the                   asks; their saving at full
+       quarter, but on about 32% of a            size is about 124 uW each
+       full-size frame's, because the            rather than 139
+       bench's frames are three lines
+       tall
 =====  ==============================  ========  ==============================  ==============================

@@ -9,68 +9,99 @@ Chautauqua-SOD release notes
 1. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
-Release 1.3 is planned as a low-power implementation of revision 1.1, the
-level ``sod_lp``, for SoC parts whose power budget is tighter than the
+Release 1.3 adds a low-power implementation of revision 1.1, the level
+``sod_lp``, for SoC parts whose power budget is tighter than the
 sixteen-camera rate needs (specification section 19). It is a new build,
 synthesis to GDS, of revision 1.1's function at core_clk 961.5 ps, from a
 copy of its own: revision 1.1's patched copy of the sources with
 ``eco/sod_lp.patch`` applied on top. The patch puts a clock gate on each
-SRAM macro's clock, enabled by that macro's ce, and a clock gate on every
-register group that loads on under a quarter of the cycles of the sustained
-workload and holds at least 32 flops. Every gate takes scan_en as its test
-enable, so the SRAM clocks are gated in the functional mode and run open in
-shift (scan_en = 1).
+SRAM macro's clock, enabled by that macro's ce, and fifteen clock gates on
+the register groups that load on under a quarter of the cycles of the
+sustained workload and hold at least 32 flops (1,430 flops). Every gate
+takes scan_en as its test enable, so the SRAM clocks are gated in the
+functional mode and run open in shift (scan_en = 1).
 
-The level has revision 1.1's ports, pins, pin order, registers, function and
-ID (0x50D0_0002), and its abstract (LEF) is planned to equal 1.0's. Releases
-1.0, 1.1 and 1.2 stay as they are and rebuild to the same route DEFs. The
-level is being built, and no sign-off run has been made on it. Its planned
-content and figures are listed in the following table.
+Release 1.3 is commit 8a09854. ``make signoff`` in a clean clone of it gave
+SIGNOFF PASS with the release bars at ``sod``, ``sod_eco1``, ``sod_1g10``
+and ``sod_lp``, with every own check passing on the four layouts, and the
+route DEFs of 1.0, 1.1 and 1.2 equal to their release builds, in 58 min
+11 s (run record Final sign-off of the low-power level). What the SoC
+sees of the level is listed in the following table.
 
 ======================  ==================================================
 Seen by                 Low-power implementation
 ======================  ==================================================
 Firmware                as revision 1.1: ID 0x50D0_0002, PERSISTENCE bit
                         12 occlusion_hold
-SoC pins and outline    planned unchanged: same ports, pins, pin order,
-                        die, macro placement, grid and LEF (equal to
-                        views/sod_top.lef); to be measured
+SoC pins and outline    unchanged: same ports, pins, pin order, die,
+                        macro placement and grid; the LEF equals
+                        views/sod_top.lef
 Clocks and budgets      as release 1.0: core_clk 961.5 ps, hclk 2.5 ns,
                         shift 10 ns, the same port budgets
 SRAM clocks             gated by ce in the functional mode, open in shift
-Timing models           to be measured
-Scan                    chains and orders to be measured; test patterns
-                        are the level's own
-Power                   goal at most 60 mW on the sustained workload, with
-                        3 mW a macro added by the limits; about 54 mW
-                        expected; to be measured
+Timing models           views/lp/sod_top_SS.lib, _TT.lib and _FF.lib,
+                        each written in a session of its own
+Scan                    16 chains of the level's own order; test patterns
+                        must be made for it
+Power and drop          51.29 mW on the sustained workload, 3 mW a macro
+                        included; static drop 0.63%
 ======================  ==================================================
 
-The level's targets are those of ``sod`` with the power goal added. The
-figures that its sign-off is to give are listed in the following table.
+The figures of the level's sign-off (the run that wrote its rows of
+runs/signoff.csv, on the layout of commit 8add6d6, which the release build
+gives again) and of its own checks are listed in the following table.
 
-==============================  ============================  ================
+==============================  ============================  ======================
 Figure                          Limit or aim                  Measured
-==============================  ============================  ================
-Setup slack, func, SS           not negative at 961.5 ps      to be measured
-Hold slack, func and shift, FF  not negative, 8 ps            to be measured
+==============================  ============================  ======================
+Setup slack, func, SS           not negative at 961.5 ps      +57.4 ps
+Hold slack, func and shift, FF  not negative, 8 ps            +6.2 ps
                                 uncertainty
-Power, sustained workload, TT   at most 60 mW                 to be measured
-SRAM power from the view        about 4.8 mW (expected)       to be measured
-Hold buffers at SRAM inputs     at most 138 (1.0's count)     to be measured
-Clock-pin transition            60 ps at every corner         to be measured
-Pixel rate, latencies           1.04 Gpix/s, 14 and 20        to be measured
-                                cycles
-Abstract                        equal to views/sod_top.lef    to be measured
-SRAM clock monitor              no fault in any run           to be measured
-Revision 1.1 RTL against the    equal, each gate as a load    to be measured
-level's RTL                     enable
-Sign-off, release bars          SIGNOFF PASS                  to be measured
-==============================  ============================  ================
+Power, sustained workload, TT   at most 60 mW                 51.29 mW (1.0: 81.59)
+SRAM power from the view        about 4.8 mW (expected)       4.25 mW
+Register gates, saving          about 1.58 mW (expected)      2.08 mW (sequential
+                                                              cells, tree buffers)
+Hold buffers at SRAM inputs     at most 138 (1.0's count)     33 (716 in all)
+Clock-pin transition            60 ps at every corner         56.1 ps at SS
+Port-register spread            30 ps                         7.1 ps SS, 4.2 ps FF
+SLVT share, utilization         28%, 54 +/- 2%                4.43%, 54.37%
+Static IR drop                  3% per rail                   0.63%
+Pixel rate, latencies           1.04 Gpix/s, 14 and 20        1.040 Gpix/s, 13 and
+                                cycles                        18
+Placed cells                    at most 51,000                25,348
+Abstract                        equal to views/sod_top.lef    equal
+SRAM clock monitor              no fault in any run           pulses equal ce cycles
+                                                              on all 11 macros
+Revision 1.1 RTL against the    equal, each gate as a load    equal (make
+level's RTL                     enable                        lp-rtl-proof)
+Coverage, mutants               90%; 85% and 70%              100% and 99.8%; 93.3%
+                                                              and 90%
+Sign-off, release bars          SIGNOFF PASS                  PASS
+==============================  ============================  ======================
 
+The level's build took the gates into the SRAM clock branch of release 1.0.
+Each macro gate replaces 1.0's leaf buffer, sized to ICGx8DC and placed at
+the mouth of its pin's channel, with BUFx24 row buffers, and one buffer
+ahead of the register tree lets the branch tap early enough for the gate's
+delay. Hold is repaired to 5 ps on global routes. The run records
+``runs/lp_first_route.rst``, ``runs/lp_sram_branch.rst``,
+``runs/lp_register_gates.rst`` and ``runs/lp_power.rst`` give each step.
 Chautauqua-SOD verification, section 11, gives how the gates are tested,
 and Chautauqua-SOD design review, section 7, gives the findings that shaped
-them (DR-27 to DR-32).
+them (DR-27 to DR-37).
+
+The following items stay open on the level:
+
+* Four mutants survive, among them the test enable of a register gate,
+  which no functional run exercises (verification section 11).
+* The SRAM clock monitor runs in the level's own bench build, since the
+  sign-off bench may not reach inside the design, and it does not exercise
+  the gates' test enables.
+* The state landing entries are gated at a duty of 24.19% on the bench's
+  short frames, and load on about 32% of a full-size frame's cycles.
+* The SRAM view has a typical corner only, so the SRAM power, offsets and
+  hold are estimates. DRC ran on 47 of the die's 234 windows.
+* Leakage was not reduced by a change of threshold flavour after routing.
 
 2. Release 1.2
 ==============

@@ -21,3 +21,4 @@ grade_final,d677654,signoff,3,25.1,0.0,8.0,0,0,11962,25534,n/a,6.0
 lp_first_route,3f1e653,signoff,3,42.9,0.0,4.5,0,0,11935,25091,n/a,n/a
 lp_gates_at_mouths,33b1a64,signoff,3,57.0,0.0,4.4,0,0,11920,n/a,54.25,4.51
 lp_route_hold_5ps,8add6d6,signoff,3,57.4,0.0,6.2,0,0,11946,25348,54.37,4.43
+lp_release,8a09854,signoff_release,3,57.4,0.0,6.2,0,0,11946,25348,54.37,4.43

@@ -13,15 +13,14 @@ top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 ![Routed layout of release 1.0, 179.7 x 129.6 um](runs/layout.png)
 
 The block is released at the levels in the following table. Every level
-keeps the pins, pin order, outline and abstract (LEF) of release 1.0, and
-`sod_lp` is planned to keep them too.
+keeps the pins, pin order, outline and abstract (LEF) of release 1.0.
 
 | Level | Release | Content |
 |---|---|---|
 | `sod` | 1.0 | the block at 1.04 GHz, ID 0x50D0_0001 |
 | `sod_eco1` | 1.1 | revision 1.1, the option occlusion_hold and ID 0x50D0_0002, made as a functional ECO on the routed database of 1.0 |
 | `sod_1g10` | 1.2 | revision 1.1 built again at 1.10 GHz (909.0 ps) |
-| `sod_lp` | 1.3, planned | revision 1.1 built again at 961.5 ps with clock gates on the SRAMs and on seldom-loaded registers |
+| `sod_lp` | 1.3 | revision 1.1 built again at 961.5 ps with clock gates on the SRAMs and on seldom-loaded registers, for 51.3 mW against 81.6 |
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -36,23 +35,23 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
 | Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp |
 |---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | to be measured |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | to be measured |
-| Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | to be measured |
-| State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | to be measured |
-| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | to be measured |
-| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | to be measured |
-| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | to be measured |
-| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | to be measured |
-| Die area | at most 23,300 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | to be measured |
-| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | to be measured |
-| Power, sustained workload at TT | sod_lp: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | to be measured |
-| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | to be measured |
-| DRC, LVS, routing | clean | clean | clean | clean | to be measured |
-| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | to be measured |
-| Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | to be measured |
-| Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | to be measured |
-| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | to be measured |
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps |
+| Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s |
+| State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
+| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF |
+| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS |
+| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% |
+| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% |
+| Die area | at most 23,300 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 |
+| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% |
+| Power, sustained workload at TT | sod_lp: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW |
+| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean |
+| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
+| Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% |
+| Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
+| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 The figures come from the following runs.
 
@@ -64,11 +63,14 @@ The figures come from the following runs.
   and their figures were not recorded.
 - `sod_1g10`: `make signoff` in a clean clone of commit 7611ba1 (release 1.2),
   on the layout of d677654, and the `sod_1g10` row.
-- `sod_lp`: not yet built. Its column is filled in from its first sign-off.
+- `sod_lp`: the sign-off run that wrote the `sod_lp` rows, on the layout of
+  commit 8add6d6 (route DEF sha256 2aeaf56f...), and the level's own checks
+  on that layout. `make signoff` in a clean clone of commit 8a09854
+  (release 1.3) passed at all four levels.
 
-The same run on 7611ba1 rebuilt `sod` and `sod_eco1` to the route DEFs of
-their release builds (sha256 e2d34b2f... and 11f91214...), so the figures of
-the first three columns hold at commit 7611ba1. The SRAM view has a typical
+The release run on 8a09854 rebuilt `sod`, `sod_eco1` and `sod_1g10` to the
+route DEFs of their release builds (sha256 e2d34b2f..., 11f91214... and
+f7756557...), so the figures of every column hold at commit 8a09854. The SRAM view has a typical
 corner only, so figures on SRAM paths and the SRAM power are estimates.
 Sign-off adds 3 mW a macro to the power (3.18 mW for `sod_1g10`), which is
 33 of the 81.6 mW of `sod`.
@@ -79,26 +81,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 9 minutes 51 seconds on this machine through `.ci/run` in a clean
-clone of commit 7611ba1, with an empty HOME and an emptied environment. It
-runs the model self-test, checks that the generated cases are up to date,
-shows that synthesis refuses the withdrawn fakeram7_2048x39, and runs
-`signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`. It
-then takes the design through synthesis, floorplan, scan, global placement,
-stitching, spare cells and repair, where a stage stops on a constraint that
-matches nothing, an unconstrained endpoint, an illegal macro or a supply pin
-on no net (`make test-flow-guards` shows each refusal once). Last, it holds
-the placed design to the floorplan and scan plan (`make check-floorplan`,
-with its own failing case), runs `signoff run --early` on the placed DEF and
-proves the placed netlist equal to the RTL. For revision 1.1 it makes the
-patched copy of the sources, runs `signoff run signoff/sod_eco1.toml --only
-lock,design,bench` on it, and shows that the patched testbench refuses the
-1.0 RTL (`make test-occlusion-on-1.0`). For the 1.10 GHz grade it checks
-that the generated constraints and design description are current
-(`make check-grade-files`), runs `signoff run signoff/sod_1g10.toml --only
-lock,design,bench`, takes the grade through placement with its floorplan
-check, runs the early sign-off on its placed DEF and proves its placed
-netlist equal to the patched RTL.
+It took CI_TIME on this machine through `.ci/run` in a clean clone of
+commit CI_COMMIT, with an empty HOME and an emptied environment. It runs what
+the following table lists. The floorplan check, the grade's file check, the
+SRAM clock monitor and the RTL proof are each also shown refusing a bad
+input.
+
+| Level | What `make ci` runs |
+|---|---|
+| all | model self-test, generated cases up to date, synthesis refusing the withdrawn fakeram7_2048x39, the flow's stage guards (`make test-flow-guards`) |
+| `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to placement; floorplan and scan plan check (`make check-floorplan`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
+| `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`) |
+| `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench`; placement, floorplan check, early sign-off and placed equivalence |
+| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); placement, floorplan check, early sign-off and placed equivalence |
 
 Other targets are listed in the following table.
 
@@ -115,6 +110,7 @@ Other targets are listed in the following table.
 | `make eco-src`, `eco-synth`, `eco`, `eco-gds`, `eco-equivalence`, `views-eco1` | the steps of revision 1.1 under `build/sod_eco1` |
 | `make eco-record eco-run-record eco-picture` | the slack sessions, run record and picture of the change |
 | `make grade-RULE` | any rule above for the 1.10 GHz grade, in `build/sod_1g10` (for example `make grade-route`, `grade-views`, `grade-check-layout`) |
+| `make lp-RULE` | any rule above for the low-power level, in `build/sod_lp` (for example `make lp-route`, `lp-views`, `lp-check-layout`) |
 | `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 
 The hand-off views come from the routed database. The timing views are
@@ -125,11 +121,15 @@ content of their inputs changes.
 
 ## Open items
 
-The block is signed off at `sod`, `sod_eco1` and `sod_1g10`. The items below
-stay open, and the release notes give each with its record.
+The block is signed off at `sod`, `sod_eco1`, `sod_1g10` and `sod_lp`. The
+items below stay open, and the release notes give each with its record.
 
-- `sod_lp` is not built yet. Its register gates, power by group, hold and
-  surviving mutants on the gates are to be measured.
+- On `sod_lp` four mutants survive, among them the test enable of a
+  register gate, which no functional run exercises. The SRAM clock monitor
+  runs in the level's own bench build, since the sign-off bench may not reach
+  inside the design, and it does not exercise the gates' test enables. The
+  state landing entries are gated at 24.19% duty on the bench's short
+  frames and load on about 32% of a full-size frame's cycles.
 - The SRAM view has a typical corner only. SRAM path figures, hold at FF on
   SRAM inputs and SRAM power are estimates, and the GDS holds each SRAM as an
   empty cell with its LEF outline and pins.
