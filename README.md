@@ -70,8 +70,9 @@ The figures come from the following runs.
 
 The release run on 8a09854 rebuilt `sod`, `sod_eco1` and `sod_1g10` to the
 route DEFs of their release builds (sha256 e2d34b2f..., 11f91214... and
-f7756557...), so the figures of every column hold at commit 8a09854. The SRAM view has a typical
-corner only, so figures on SRAM paths and the SRAM power are estimates.
+f7756557...) and `sod_lp` to its record layout, so the figures of every
+column hold at commit 8a09854. The SRAM view has a typical corner only, so
+figures on SRAM paths and the SRAM power are estimates.
 Sign-off adds 3 mW a macro to the power (3.18 mW for `sod_1g10`), which is
 33 of the 81.6 mW of `sod`.
 
@@ -81,8 +82,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took CI_TIME on this machine through `.ci/run` in a clean clone of
-commit CI_COMMIT, with an empty HOME and an emptied environment. It runs what
+It took 17 minutes 15 seconds on this machine through `.ci/run` in a clean clone of
+commit db8ab1a, with an empty HOME and an emptied environment. It runs what
 the following table lists. The floorplan check, the grade's file check, the
 SRAM clock monitor and the RTL proof are each also shown refusing a bad
 input.
