@@ -44,22 +44,16 @@ lp-rtl-proof: $(KIT)/kit.md5 eco-src lp-src
 # A register gate that blocks the reset
 # ----------------------------------------------------------------------------
 
-# The reset term is taken out of one register gate's enable, which then
-# opens on its group's load alone. The proof must refuse the copy and name a
-# register of that group (LP_FAULT_GROUP, a pattern of netlist names).
-LP_FAULT_FILE  ?= ahb_slave.v
-LP_FAULT_GATE  ?= u_staged_gate
+# The copy of flow/lp.mk whose gate opens on its group's load alone must be
+# refused, and the difference must name a register of that group
+# (LP_FAULT_GROUP, a pattern of netlist names).
 LP_FAULT_GROUP ?= u_ahb_slave\.\(width\|height\|lt_shift\|st_shift\|lt_match\|st_match\|lt_background\|st_background\|static_threshold\|decay\|occlusion_hold\|frame_edge_threshold\|bg_edge_threshold\)_q
 LP_FAULT_DIR    = $(LP_PROOF_DIR)/load_only
 
 test-lp-rtl-proof: $(KIT)/kit.md5 eco-src lp-src
 	@rm -rf $(LP_FAULT_DIR) && mkdir -p $(LP_FAULT_DIR)
 	cp -r $(LP_SRC)/rtl $(LP_FAULT_DIR)/rtl
-	sed -i -e '/clock_gate $(LP_FAULT_GATE) /,/);/ s/\.enable\( *\)(\(.*[^ |]\) *||\? *h\?rst)/.enable\1(\2)/' \
-	    $(LP_FAULT_DIR)/rtl/$(LP_FAULT_FILE)
-	@! cmp -s $(LP_SRC)/rtl/$(LP_FAULT_FILE) $(LP_FAULT_DIR)/rtl/$(LP_FAULT_FILE) \
-	    || { echo "FAIL: no reset term was taken out of $(LP_FAULT_GATE)"; exit 1; }
-	@diff $(LP_SRC)/rtl/$(LP_FAULT_FILE) $(LP_FAULT_DIR)/rtl/$(LP_FAULT_FILE) | grep '^[<>]'
+	$(call lp_load_only_gate,$(LP_FAULT_DIR)/rtl)
 	$(call lp_rtl_proof,$(LP_FAULT_DIR)/run,$(LP_FAULT_DIR)/rtl)
 	@cd $$(realpath $(LP_FAULT_DIR)/run/eqcheck) && { $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > exit; }
 	@grep -qx 1 $(LP_FAULT_DIR)/run/eqcheck/exit \
