@@ -86,4 +86,4 @@ test-occlusion-on-1.0: eco-src
 
 ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
     check-grade-files test-check-grade-files signoff-1g10-function grade-place grade-check-floorplan grade-early grade-equivalence \
-    signoff-lp-function lp-sram-monitor test-lp-sram-monitor lp-rtl-proof test-lp-rtl-proof lp-place lp-check-floorplan lp-early lp-equivalence
+    signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof lp-place lp-check-floorplan lp-early lp-equivalence

@@ -312,14 +312,14 @@ DR-27  The draft put the wrapper's     serious   the flow resizes every SRAM    
        SS, 35 to 54 ps at FF), so all
        814 SRAM inputs would need
        about 70 ps more hold at FF
-DR-28  Firmware sets PERSISTENCE bit   serious   every register gate is enabled  make test-lp-rtl-proof refuses
-       12, then hresetn is held for              by its group's load or its      u_staged_gate enabled by its
-       its minimum length with hclk              domain's synchronized reset,    write alone; the same fault
-       running. Every transfer in                and a group that cannot be      failed the bench's core_reset,
-       reset gets ERROR, so the write            gated so stays ungated          hclk_reset, both_resets and
-       strobe and with it the gate               (specification section 19.3)    registers runs on a scratch
-       stay low, the reset value is                                              copy; the reset cases pass on
-       never clocked in, and a read                                              the level's copy
+DR-28  Firmware sets PERSISTENCE bit   serious   every register gate is enabled  make test-lp-rtl-proof and
+       12, then hresetn is held for              by its group's load or its      make test-lp-reset-gate refuse
+       its minimum length with hclk              domain's synchronized reset,    u_staged_gate enabled by its
+       running. Every transfer in                and a group that cannot be      write alone (the proof at a
+       reset gets ERROR, so the write            gated so stays ungated          state output, the bench's
+       strobe and with it the gate               (specification section 19.3)    hclk_reset at GEOMETRY after
+       stay low, the reset value is                                              the reset); the reset cases
+       never clocked in, and a read                                              pass on the level's copy
        after release returns bit 12
        set where revision 1.1 returns
        0. The next core reset carries

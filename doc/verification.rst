@@ -557,9 +557,9 @@ make test-lp-sram-monitor)    its accesses                                      
 RTL-to-RTL proof              revision 1.1's RTL equals   u_staged_gate enabled   pass (67.7 s); the fault is
 (make lp-rtl-proof,           the level's, each gate as   by its write alone      refused at state_out_tdata[123],
 make test-lp-rtl-proof)       a load enable                                       naming u_ahb_slave.width_q[0]
-Reset cases on the copy       every gated group takes     the same fault, on a    pass; the fault failed
-                              its reset value             scratch copy            core_reset, hclk_reset,
-                                                                                  both_resets and registers
+Reset cases on the copy       every gated group takes     the same fault          pass; the fault fails
+(make test-lp-reset-gate)     its reset value                                     hclk_reset at GEOMETRY after
+                                                                                  the reset (read 00040040)
 Locked bench and gate-level   rd_out is registered only   none                    pass: bench 16 of 16 and
 runs of the level (sign-off)  in the cycle after a read,                          gatesim 24 of 24 items in the
                               so gating it changes no                             sign-off run of 8add6d6
@@ -568,8 +568,9 @@ Placed netlist against the    the flow keeps the gates    none                  
 level's RTL                   and their enables
 ============================  ==========================  ======================  ==================================
 
-The reset cases with the planted fault were run once, on a scratch copy
-while the patch was written, and are not a make target.
+On a scratch copy made while the patch was written, the same fault also
+failed core_reset, both_resets and registers. The make target runs
+hclk_reset alone.
 
 The mutants check of the sign-off run of 8add6d6 caught 93.3% of all
 mutants and 90% of the control mutants. The four survivors are listed in

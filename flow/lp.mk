@@ -61,15 +61,16 @@ LP_MONITOR     = $(LP_SRC)/tb/sod_tb_sram_clock.sv
 LP_MONITOR_DIR = $(LP_BUILD)/monitor
 LP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(LP_SRC)/design.json 2>/dev/null)
 
-.PHONY: lp-sram-monitor test-lp-sram-monitor
+.PHONY: lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate
 
-# $(1) folder, $(2) RTL files; the sustained run's log is $(1)/sustained.log
+# $(1) folder, $(2) RTL files, $(3) bench case (sustained if none); the
+# run's log is $(1)/CASE.log
 define lp_monitor_run
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
 	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
 	    -Mdir $(1)/obj -o ../sod_tb -j 3 $(2) $(LP_SRC)/tb/models/*.v $(LP_BENCH_FILES) $(LP_MONITOR) \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-	-$(1)/sod_tb +test=sustained +period_ns=0.9615 > $(1)/sustained.log 2>&1
+	-$(1)/sod_tb +test=$(or $(3),sustained) +period_ns=0.9615 > $(1)/$(or $(3),sustained).log 2>&1
 endef
 
 lp-sram-monitor: lp-src
@@ -108,3 +109,35 @@ test-lp-sram-monitor: lp-src
 	@grep -m1 "SRAM clock of" $(LP_OPEN_LOG)
 	@grep -F "$(LP_OPEN_MACRO):" $(LP_OPEN_LOG)
 	@echo "PASS: the monitor refuses an open SRAM gate"
+
+# ----------------------------------------------------------------------------
+# A register gate that blocks the reset
+# ----------------------------------------------------------------------------
+
+# The reset term is taken out of one register gate's enable, which then
+# opens on its group's load alone. The RTL proof (tools/lp_proof.mk) and the
+# bench's hclk reset case must each refuse such a copy: the staged settings
+# then keep a value written before the reset.
+LP_FAULT_FILE ?= ahb_slave.v
+LP_FAULT_GATE ?= u_staged_gate
+LP_RESET_GATE  = $(LP_BUILD)/tests/load_only_gate
+
+# $(1) copy of the level's RTL folder
+define lp_load_only_gate
+	sed -i -e '/clock_gate $(LP_FAULT_GATE) /,/);/ s/\.enable\( *\)(\(.*[^ |]\) *||\? *h\?rst)/.enable\1(\2)/' \
+	    $(1)/$(LP_FAULT_FILE)
+	@! cmp -s $(LP_SRC)/rtl/$(LP_FAULT_FILE) $(1)/$(LP_FAULT_FILE) \
+	    || { echo "FAIL: no reset term was taken out of $(LP_FAULT_GATE)"; exit 1; }
+	@diff $(LP_SRC)/rtl/$(LP_FAULT_FILE) $(1)/$(LP_FAULT_FILE) | grep '^[<>]'
+endef
+
+test-lp-reset-gate: lp-src
+	@rm -rf $(LP_RESET_GATE) && mkdir -p $(LP_RESET_GATE)
+	cp -r $(LP_SRC)/rtl $(LP_RESET_GATE)/rtl
+	$(call lp_load_only_gate,$(LP_RESET_GATE)/rtl)
+	$(call lp_monitor_run,$(LP_RESET_GATE),$(LP_RESET_GATE)/rtl/*.v,hclk_reset)
+	@grep -v -e '^- ' -e '^$$' $(LP_RESET_GATE)/hclk_reset.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the hclk reset case passed with $(LP_FAULT_GATE) opened by its load alone"; exit 1; }
+	@grep -m1 "after hclk reset" $(LP_RESET_GATE)/hclk_reset.log \
+	    || { echo "FAIL: no register read after the hclk reset was refused"; exit 1; }
+	@echo "PASS: the hclk reset case refuses $(LP_FAULT_GATE) opened by its load alone"

@@ -85,8 +85,8 @@ The test command, which CI runs through `.ci/run`, is
 It took 17 minutes 15 seconds on this machine through `.ci/run` in a clean clone of
 commit db8ab1a, with an empty HOME and an emptied environment. It runs what
 the following table lists. The floorplan check, the grade's file check, the
-SRAM clock monitor and the RTL proof are each also shown refusing a bad
-input.
+SRAM clock monitor, the RTL proof and the reset case are each also shown
+refusing a bad input.
 
 | Level | What `make ci` runs |
 |---|---|
@@ -94,7 +94,7 @@ input.
 | `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to placement; floorplan and scan plan check (`make check-floorplan`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`) |
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench`; placement, floorplan check, early sign-off and placed equivalence |
-| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); placement, floorplan check, early sign-off and placed equivalence |
+| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`); placement, floorplan check, early sign-off and placed equivalence |
 
 Other targets are listed in the following table.
 
