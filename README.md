@@ -82,8 +82,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 17 minutes 15 seconds on this machine through `.ci/run` in a clean clone of
-commit db8ab1a, with an empty HOME and an emptied environment. It runs what
+It took 18 minutes 12 seconds on this machine through `.ci/run` in a clean clone of
+commit 75eacfe, with an empty HOME and an emptied environment. It runs what
 the following table lists. The floorplan check, the grade's file check, the
 SRAM clock monitor, the RTL proof and the reset case are each also shown
 refusing a bad input.
