@@ -15,6 +15,7 @@ include tools/sim.mk
 include tools/eco.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/eco2.mk
 include tools/lp_proof.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \

@@ -1,0 +1,34 @@
+# ============================================================================
+# eco2.mk                  Revision 1.4, metal-only, on the low-power layout
+# ============================================================================
+
+# Included after flow/lp.mk. The level's copy is the low-power level's copy
+# with eco/sod_eco2.patch on top; its layout is sod_lp's routed database
+# changed in metal alone (flow/eco2.tcl).
+
+ECO2_BUILD  = build/sod_eco2
+ECO2_SRC    = $(ECO2_BUILD)/src
+ECO2_PATCH  = eco/sod_eco2.patch
+ECO2_STAMPS = $(ECO2_BUILD)/stamps
+
+.PHONY: eco2-src
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# The copy must name its own files and cases, never the low-power level's or
+# revision 1.1's (DR-40).
+eco2-src: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.md5
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(addprefix $(LP_SRC)/,$(ECO_COPIED)) $(ECO2_SRC)/
+	cd $(ECO2_SRC) && patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(ECO2_PATCH))
+	@test -z "$$(find $(ECO2_SRC) -name '*.rej')" || { echo "the patch left rejects"; exit 1; }
+	@! grep -rl -e "build/sod_lp/" -e "build/sod_eco1/" $(ECO2_SRC)/design.json $(ECO2_SRC)/tb \
+	    || { echo "the copy above still names another level's copy"; exit 1; }
+	touch $@
+
+$(ECO2_STAMPS)/src.md5: lp-src FORCE
+	$(call content_stamp,$(ECO2_PATCH) $(LP_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
