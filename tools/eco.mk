@@ -63,7 +63,7 @@ $(ECO_BUILD)/final/sod_top.def: $(ECO_STAMPS)/eco.md5
 	@grep -E "^eco:|DRT-0199|ANT-000" $(ECO_BUILD)/eco.log | tail -4
 
 $(ECO_STAMPS)/eco.md5: eco-base FORCE
-	$(call content_stamp,$(SOD_BUILD)/8_route.odb flow/eco1.tcl $(LAYOUT_COMMON),)
+	$(call content_stamp,$(SOD_BUILD)/8_route.odb flow/eco1.tcl flow/eco_queries.tcl $(LAYOUT_COMMON),)
 
 eco-gds: $(ECO_BUILD)/final/sod_top.gds
 
