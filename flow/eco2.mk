@@ -32,3 +32,15 @@ $(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.md5
 
 $(ECO2_STAMPS)/src.md5: lp-src FORCE
 	$(call content_stamp,$(ECO2_PATCH) $(LP_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+
+# ----------------------------------------------------------------------------
+# Checks of the changed layout
+# ----------------------------------------------------------------------------
+
+# The level's checks and views run in a make of their own with BUILD set to
+# its folder, where its layout files are marked old (-o), so that the rules
+# of the block never build them. The settings are the low-power level's.
+ECO2_LAYOUT = BUILD=$(ECO2_BUILD) PLACED_DEF=$(ECO2_BUILD)/final/sod_top.def \
+              SIGNOFF_CONFIG=signoff/sod_eco2.toml DESIGN=$(ECO2_SRC)/design.json \
+              BENCH_DIR=$(ECO2_BUILD)/bench BENCH_PERIOD=0.9615 FLOW_SETTINGS=flow/sod_lp_settings.tcl \
+              -o $(ECO2_BUILD)/final/sod_top.def -o $(ECO2_BUILD)/final/sod_top.gds -o $(ECO2_BUILD)/6_place.odb
