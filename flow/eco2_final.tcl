@@ -8,7 +8,35 @@ set final_dir $build_dir/final
 foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
     read_lef build/kit/lef/$lef.lef
 }
-read_def $final_dir/sod_top.def
+
+# The DEF lists the supply pins first and the routed database had them
+# last, and the abstract follows the database's order. The DEF is read from
+# a copy with the supply pins moved to the end, so that the abstract equals
+# the released one.
+set channel [open $final_dir/sod_top.def r]
+set text [read $channel]
+close $channel
+set start [string first "\nPINS " $text]
+set end [string first "\nEND PINS" $text]
+set head [string first "\n" $text [expr {$start + 1}]]
+set supplies {}
+set signals {}
+set body [string range $text [expr {$head + 1}] $end]
+set entries [regexp -all -inline {    - [^;]*;\n} $body]
+if {[string length [join $entries ""]] != [string length $body]} {
+    error "the PINS section of $final_dir/sod_top.def was not read whole"
+}
+foreach entry $entries {
+    if {[string match "*+ SPECIAL*" $entry]} {
+        lappend supplies $entry
+    } else {
+        lappend signals $entry
+    }
+}
+set channel [open $build_dir/eco/final_read.def w]
+puts -nonewline $channel [string range $text 0 $head][join [concat $signals $supplies] ""][string range $text [expr {$end + 1}] end]
+close $channel
+read_def $build_dir/eco/final_read.def
 source flow/kit.tcl
 set antenna [check_antennas -report_file $report_dir/eco_antenna.rpt]
 
