@@ -218,6 +218,38 @@ the persistence count of a pixel that matches no mode of either mixture
 write to it, so firmware that reads the ID first can use the option on
 revision 1.1 alone.
 
+3.2 Revision 1.4
+----------------
+
+Revision 1.4 (level ``sod_eco2``, release 1.4) is made in the metal layers of
+the low-power implementation and changes one register and one field's
+meaning, listed in the following table. Every other register, field, reset
+value and access is as in revision 1.1.
+
+=======  ============  ======  ===========================  ===============
+Offset   Name          Access  Fields                       Reset
+=======  ============  ======  ===========================  ===============
+0x000    ID            RO      31:0 block identifier        0x50D0_0003
+0x030    PERSISTENCE   RW      7:0 static_threshold,        120, 4, 0
+                               0 turns static marking off,
+                               11:8 decay,
+                               12 occlusion_hold
+=======  ============  ======  ===========================  ===============
+
+With static_threshold 0 no pixel gets class code 3, so no pixel is a static
+boundary and every tile word has zero static and boundary counts and zero
+edge sums. The class codes 0, 1 and 2, the persistence count and the rest of
+the state word follow the rules of revision 1.1, so a non-zero threshold
+written later marks at once every pixel whose count has reached it. The
+threshold takes effect at a frame start, as every committed setting does.
+Revision 1.1 and release 1.3 mark every pixel static at threshold 0, so
+firmware must read the ID (0x50D0_0003) before it writes 0.
+
+Nothing else changes at the ports. The pins, the abstract view (LEF, equal
+to release 1.0's), the scan chains and their order (those of release 1.3),
+the port budgets, latencies and throughput are those of release 1.3, and the
+timing models have the same pins and arcs.
+
 4. Requests that meet
 =====================
 

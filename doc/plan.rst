@@ -1218,3 +1218,189 @@ macro placement and power grid of 1.0, so that its abstract equals 1.0's.
 Pins never move. The targets are those of ``sod`` with the power goal of
 section 19.5, and the same 3 mW a macro is added for power and IR drop. The
 verification document gives how the gates are tested.
+
+20. Revision 1.4 (level sod_eco2)
+=================================
+
+Release 1.3 (``sod_lp``) is the implementation that goes into volume, so its
+base layers are taken as committed to masks. Revision 1.4 changes the
+function in the metal and via layers of that routed layout alone and is
+released as 1.4. Every cell keeps its master, place and orientation, fill
+included, and the change is wired from the spare cells that the flow placed
+(section 11.5). The outline, pins, abstract, clock tree and its wires, scan
+chains and power grid stay as they are. The levels ``sod``, ``sod_eco1``,
+``sod_1g10`` and ``sod_lp`` stay as released and rebuild to the same routed
+databases. The function is named by the release that brings it, since
+release 1.2 (the 1.10 GHz grade) carries revision 1.1's function.
+
+20.1 Function
+-------------
+
+A static_threshold of 0 turns static marking off. No pixel then gets class
+code 3, so no pixel is a static boundary and every tile's static and
+boundary counts and edge sums are zero. The class code of every other pixel
+follows section 4 as before, and the persistence count and the rest of the
+state word are updated exactly as before, so a threshold written later marks
+as static at once every pixel whose count has reached it. Firmware can so
+learn the background during camera warm-up without static alarms, where
+revision 1.1 marks every pixel static at 0. The reset value stays 120, so
+the block behaves as revision 1.1 until firmware writes 0. The ID reads
+0x50D0_0003, so that firmware can tell revision 1.4 from 1.1 (0x50D0_0002)
+before it writes 0. Every other register, field, reset value, stream,
+latency and throughput is revision 1.1's (interface document, section 3.2).
+
+The RTL change is a patch, ``eco/sod_eco2.patch``, applied to a copy of its
+own made from the low-power level's copy. In the persistence stage
+``static_pixel`` becomes ``count_next >= static_threshold`` and
+``static_threshold != 0``, and in the AHB slave the ID constant changes. The
+model, the case generator and the level's bench copy change with it, and the
+bench copy reads its cases from the level's own copy.
+
+20.2 Netlist change
+-------------------
+
+The threshold comes from the active settings set (bits 59 to 66), which
+changes only at a frame start. The path is still timed as an ordinary
+single-cycle core_clk path, with no exception. The registers give QN only,
+so each threshold net carries its bit inverted. In the routed netlist of
+``sod_lp`` the compare output is one net, which feeds the C input of the
+AO221 in front of code_q[0] and the A input of the OR2 in front of
+code_q[1]. It is a pure OR term in both, so gating it to 0 leaves the
+background, moving and candidate codes as they were. The code register's D
+pins cannot take the gate, because there a static pixel's code no longer
+holds its background, moving or candidate code (DR-39). The change script
+finds the compare as the input of the two next-state cells whose fan-in
+reaches all eight threshold bits, and gates each such net, should synthesis
+have split the compare.
+
+The gates that the change needs are listed in the following table.
+
+================================  ==========================  ===============
+Function                          Spare used as               Inputs
+================================  ==========================  ===============
+bits 0 and 1 ORed                 NAND2                       QN of bits 0, 1
+bits 2 and 3 ORed                 AOI21 with B held low       QN of bits 2, 3
+bits 4 and 5 ORed                 OAI21 with A1 = A2          QN of bits 4, 5
+bits 6 and 7 ORed                 AOI21 with B held low       QN of bits 6, 7
+low half zero, high half zero     NOR2, two                   the ORs
+low half set, high half set       INVx2, two                  the zeros
+compare AND either half set       AO22                        compare, halves
+ID bit 0 set on the ID read       AO22 as OR2                 next state of
+                                                              bit 0, ID read
+================================  ==========================  ===============
+
+The ID read is the next-state net of hrdata bits 28 and 30, which hold only
+ID bits, as in revision 1.1's change. No spare flop is needed, so the scan
+chains and the scan description equal release 1.3's.
+
+20.3 Spares in reach
+--------------------
+
+Every group of ``sod_lp`` is free. The groups nearest the three places that
+the change starts from are listed in the following table, with the
+Manhattan distance from each group's NAND2 to the centre of the threshold
+registers, to the code register's next-state cells and to hrdata_q[0], on
+the routed layout of ``sod_lp``. Each group holds ten free gates beside its
+tie cell: two INVx2, two BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1 and
+DFFHQNx1.
+
+=========  ==========  ================  ==============  ============
+Group      Cells free  Threshold (um)    Code (um)       hrdata_q[0]
+=========  ==========  ================  ==============  ============
+west08     10          5.3               2.1             25.9
+west03     10          21.7              19.8            46.9
+ahb00      10          24.0              25.9            1.2
+west09     10          24.5              26.3            7.3
+west07     10          30.1              26.9            50.8
+=========  ==========  ================  ==============  ============
+
+The zero detect needs five NAND or NOR forms, two inverters and the AO22 in
+the compare's fan-in. Group west08 gives six of the nine (three NAND forms,
+a NOR2, an inverter and its AO22), and the nearest group after it, west03,
+the other three. The ID gate is the AO22 of the AHB corner group ahb00,
+1.2 um from hrdata_q[0]. The script takes the nearest free spare of each
+function within 25 um, and stops where none is, since a metal-only change
+has no new cell to fall back on.
+
+20.4 Layers
+-----------
+
+An incremental detailed route on this kit also moves neighbouring nets and
+clock trunks, whatever their wire type (DR-38). The worst hold of
+``sod_lp`` (+6.2 ps at FF, hresetn into its synchronizer in the AHB corner)
+and the north row's SRAM clock wire (56.4 ps of the 60 ps clock-pin limit at
+SS) lie beside the change. The change therefore chooses its layers first,
+holds every other net, routes the changed nets alone and splices their
+wiring into the patched DEF (section 20.6).
+
+Every net whose pins change is routed again. The threshold nets and the
+tie nets run in M2 to M4, but the ID read net runs on M5 today, so its
+reroute changes M5 whatever layers the new wires take. The change routes
+in M2 to M5 with the vias V1 to V4, whose landings on the cells' pins also
+add shapes to M1. It holds V5, M6, V6, M7, V7 and the supply layers M8, V8
+and M9, which sign-off's frozen check compares with ``sod_lp``.
+
+20.5 Timing plan
+----------------
+
+The new paths and their plan at SS setup and FF hold are listed in the
+following table, from the slack read on the routed and extracted layout of
+``sod_lp``. The spares are x1 gates and INVx2, which drive wires of this
+length with edges well under the 200 ps data slew limit of the
+constraints.
+
+==============================  ============  =====================  ========================
+Path                            Slack, sod_lp New cells and wire      Plan
+==============================  ============  =====================  ========================
+into the code register, SS      121.7 ps      one AO22x1 on the      about 35 ps lost, so
+                                              compare, 8 um more     80 ps or more left
+threshold to code register, SS  633.6 ps      four levels of spares  about 60 ps lost
+                                              and up to 2 x 21 um
+into the code register, FF      32.2 ps       longer paths only      no loss
+hold
+threshold bits, FF hold         70.5 ps       longer paths only      no loss
+into hrdata_q[0], SS (hclk)     844.5 ps      one AO22x1, 2 um       about 30 ps lost
+into hrdata_q[0], FF hold       31.5 ps       longer paths only      no loss
+==============================  ============  =====================  ========================
+
+In revision 1.1 one spare gate took 62.5 ps from the decay path, with the
+gate 31 um from its loads. Here the AO22 stands 2 to 4 um from the compare's
+driver and loads. The figures after the change are in the run record of
+revision 1.4.
+
+20.6 Flow
+---------
+
+The start database is ``sod_lp``'s route database, rebuilt from committed
+files (its route DEF equals release 1.3's). The change runs in three
+sessions and a splice (``flow/eco2.tcl``, ``flow/eco2_route.tcl``,
+``flow/eco_splice.py``, ``flow/eco2_final.tcl``):
+
+1. On the route database, the spares' pins move from their tie nets to the
+   new signals and loads, the wires of every net whose pins changed are
+   taken out, and the patched DEF is written. The queries shared with
+   revision 1.1's script come from ``flow/eco_queries.tcl``.
+2. In a scratch session read from the patched DEF, every other net is made
+   special with its wires as special wires, which the router keeps, and the
+   changed nets are routed alone in M2 to M5.
+3. The changed nets' wiring is copied into the patched DEF, and no other
+   line of it changes.
+4. A session reads the spliced DEF and writes the database, netlist and
+   SPEF. GDS, equivalence and views follow as for every level.
+
+20.7 Targets
+------------
+
+The targets are those of ``sod_lp``, the 60 mW power goal included, at
+core_clk 961.5 ps, plus a metal-only frame that sign-off's frozen check
+judges against ``sod_lp``'s routed layout: base layers (the same cells in the
+same places, fill too), placement, clock tree, ports, pins, pin order,
+outline and the held layers, with no cell added, removed, moved or resized,
+and no net rerouted beyond the nets whose pins changed. Hold at FF, port
+spread and clock-pin slew are compared with ``sod_lp``'s. The changed GDS
+layers against release 1.3's GDS are recorded layer by layer as the list of
+masks that the change needs. Sign-off's DRC draws a sample of windows, so
+the kit's deck also runs on every window that a changed shape crosses
+(DR-41). The level is ``sod_eco2``, configured in
+``signoff/sod_eco2.toml``, which includes the specification's limits in
+``signoff/sod_eco2.limits.toml``.
