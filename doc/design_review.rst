@@ -24,6 +24,9 @@ paths of the 1.0 final layout (DR-19 to DR-21).
 The low-power implementation was reviewed as first drafted, by working its
 SRAM and register clock gates through the kit's macro and cell Liberty
 views, the reset rules and the locked testbench (DR-27 to DR-32).
+Revision 1.4, a change in the metal layers of the low-power layout, was
+reviewed by working it through the RTL, the spare placement and revision
+1.1's change (DR-38 to DR-42), and its change turned up DR-43 and DR-44.
 Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
@@ -405,4 +408,71 @@ DR-37  The state landing entries load  minor     the entries are gated, as the  
        full-size frame's, because the            rather than 139
        bench's frames are three lines
        tall
+=====  ==============================  ========  ==============================  ==============================
+
+8. Metal-only ECO
+=================
+
+Revision 1.4 was reviewed as first drafted (specification section 20), by
+working the change through the persistence and AHB RTL, the low-power patch,
+the spare placement, revision 1.1's change records and script, and
+``sod_lp``'s sign-off records. The findings are listed in the following
+table. DR-43 and DR-44 were found while the change was made.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-38  The ID gates route beside       serious   the change chooses its layers   the level's frozen check
+       sod_lp's worst hold path                  first, holds every other net    (layers V5 to M9 unchanged,
+       (hresetn, +6.2 ps at FF in                as special wires in a scratch   nets_rerouted 24, the nets
+       shift) and the zero detect                session from the patched DEF,   whose pins changed); hold at
+       starts at the mouth of the                routes the changed nets alone   FF, port spread and clock-pin
+       north row's pin channel, whose            and splices their wiring in     slew against sod_lp's in the
+       SRAM clock wire sets 56.4 ps of           (specification sections 20.4    run record of revision 1.4
+       the 60 ps limit. An                       and 20.6); [frozen] holds the
+       incremental detailed route                layers the change does not
+       also moves neighbours and                 use, and nets_rerouted is held
+       clock trunks (revision 1.1                to the nets whose pins changed
+       moved 10 untouched nets), and
+       with no cell to add or resize
+       a moved trunk cannot be mended
+DR-39  The draft allowed the gate at   minor     the zero detect gates the       the bench copy's threshold
+       the code register's D pins.               compare output in the fan-in,   case against the model (class
+       There code[1] = static |                  each copy if synthesis split    codes 0, 1 and 2 at threshold
+       (!lt_bg & st_bg) and code[0] =            it (section 20.2)               0); make eco2-equivalence; the
+       static | (!lt_bg & !st_bg), so                                            level's equiv and rtl checks
+       masking them turns a candidate
+       (2) or moving (1) pixel into
+       background (0) at threshold 0
+DR-40  The revision 1.1 patch set the  minor     the level's patch points the    the copy's rule refuses a copy
+       bench's case folder to its own            bench copy at its own cases,    that names another level's
+       copy, and the sod_lp patch left           and the copy's make rule        files (flow/eco2.mk); the
+       it, so a new case in this                 refuses a copy whose bench or   bench copy refusing sod_lp's
+       level's copy would never be               description names another       RTL on the threshold case and
+       read                                      level's files                   the ID
+DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on     make eco2-drc-windows and its
+       die's 234 windows, so a                   every window that a changed     record in the run record of
+       spacing fault on a spliced                shape crosses, and the record   revision 1.4
+       wire could go undrawn                     lists those windows
+DR-42  The draft called the change     minor     the function is named by the    the release notes, section 1
+       revision 1.2, while release               release that brings it:
+       1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
+       revision 1.1's function                   ID 0x50D0_0003
+DR-43  The ID read net, which the      minor     the change routes in M2 to M5   make eco2-mask-layers (the
+       ID gate must join, runs on M5             (section 20.4), and the mask    changed GDS layers against
+       in sod_lp, so its reroute                 list is M1 to M5 with V1 to V4  release 1.3's); the frozen
+       changes M5 and V4 whatever                                                check
+       layers the new wires take; and
+       every via onto a spare's pin
+       adds an M1 landing, so a frame
+       that held M1, V4 and M5 failed
+       with 21 changes on M1 and 5 on
+       V4 and M5
+DR-44  The database read back from     minor     the final session reads a copy  the level's rebuilt check
+       the spliced DEF lists the                 of the DEF with the supply      (views/sod_top.lef)
+       supply pins first, and the                pins last, as the routed
+       abstract follows that order,              database had them
+       so the level's LEF differed
+       from release 1.0's in its pin
+       order alone
 =====  ==============================  ========  ==============================  ==============================
