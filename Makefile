@@ -16,8 +16,10 @@ include tools/eco.mk
 include flow/grade.mk
 include flow/lp.mk
 include flow/eco2.mk
+include flow/eco2_bench.mk
 include tools/eco2.mk
 include tools/lp_proof.mk
+include flow/eco2_records.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function test-occlusion-on-1.0

@@ -63,14 +63,15 @@ LP_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 
 .PHONY: lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate
 
-# $(1) folder, $(2) RTL files, $(3) bench case (sustained if none); the
-# run's log is $(1)/CASE.log
+# $(1) folder, $(2) RTL files, $(3) bench case (sustained if none), $(4)
+# bench and monitor files (this level's bench and SRAM monitor if none),
+# $(5) further plusargs; the run's log is $(1)/CASE.log
 define lp_monitor_run
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
 	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
-	    -Mdir $(1)/obj -o ../sod_tb -j 3 $(2) $(LP_SRC)/tb/models/*.v $(LP_BENCH_FILES) $(LP_MONITOR) \
+	    -Mdir $(1)/obj -o ../sod_tb -j 3 $(2) $(LP_SRC)/tb/models/*.v $(or $(4),$(LP_BENCH_FILES) $(LP_MONITOR)) \
 	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-	-$(1)/sod_tb +test=$(or $(3),sustained) +period_ns=0.9615 > $(1)/$(or $(3),sustained).log 2>&1
+	-$(1)/sod_tb +test=$(or $(3),sustained) +period_ns=0.9615 $(5) > $(1)/$(or $(3),sustained).log 2>&1
 endef
 
 lp-sram-monitor: lp-src
