@@ -67,17 +67,18 @@ endif
 # Equivalence of the changed netlist with the patched RTL
 # ----------------------------------------------------------------------------
 
-# The names of the low-power synthesis, from which the layout comes, serve
-# as hints; the changed cells have none.
+# The stages of the patched copy's synthesis serve as hints. With those of
+# the low-power synthesis, from which the layout comes, eqcheck found no
+# relation between the registers (INCONCLUSIVE) after 11 minutes.
 ECO2_EQ_DIR = $(ECO2_BUILD)/eqcheck
 
 eco2-equivalence: $(ECO2_EQ_DIR)/pass
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
-$(ECO2_EQ_DIR)/pass: $(ECO2_BUILD)/final/sod_top.def eco2-src flow/eco1_netlist.tcl tools/eco2.mk
+$(ECO2_EQ_DIR)/pass: $(ECO2_BUILD)/final/sod_top.def eco2-synth flow/eco1_netlist.tcl tools/eco2.mk
 	@rm -rf $(ECO2_EQ_DIR) && mkdir -p $(ECO2_EQ_DIR)/ref $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/lib
 	cp $(EQ_LIBS) $(ECO2_EQ_DIR)/lib/
-	cp -r $(LP_BUILD)/synth/stages $(ECO2_EQ_DIR)/ref/stages
+	cp -r $(ECO2_BUILD)/synth/stages $(ECO2_EQ_DIR)/ref/stages
 	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(ECO2_EQ_DIR)/ref/findings.txt -o $(ECO2_EQ_DIR)/ref/ref.v \
 	    $$(ls $(ECO2_SRC)/rtl/*.v | sort)
@@ -87,11 +88,12 @@ $(ECO2_EQ_DIR)/pass: $(ECO2_BUILD)/final/sod_top.def eco2-src flow/eco1_netlist.
 	touch $@
 endif
 
-# The changed netlist against the low-power RTL must be refused.
+# The changed netlist against the low-power RTL, with the hints of its own
+# synthesis, must be refused.
 test-eco2-equivalence: $(ECO2_EQ_DIR)/pass
 	@rm -rf $(ECO2_EQ_DIR)_old && mkdir -p $(ECO2_EQ_DIR)_old/ref
-	cp -r $(ECO2_EQ_DIR)/lib $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/job.yaml $(ECO2_EQ_DIR)/ref/stages $(ECO2_EQ_DIR)_old/
-	mv $(ECO2_EQ_DIR)_old/stages $(ECO2_EQ_DIR)_old/ref/stages
+	cp -r $(ECO2_EQ_DIR)/lib $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/job.yaml $(ECO2_EQ_DIR)_old/
+	cp -r $(LP_BUILD)/synth/stages $(ECO2_EQ_DIR)_old/ref/stages
 	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --findings $(ECO2_EQ_DIR)_old/ref/findings.txt -o $(ECO2_EQ_DIR)_old/ref/ref.v \
 	    $$(ls $(LP_SRC)/rtl/*.v | sort)
