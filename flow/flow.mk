@@ -7,8 +7,8 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 bump-sources bump-sources-eco1 \
-        bump-sources-1g10 bump-sources-lp views-eco1 signoff-lp
+        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 signoff-lp signoff-eco2 \
+        bump-sources bump-sources-eco1 bump-sources-1g10 bump-sources-lp views-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -206,80 +206,89 @@ test-check-clock-slew: $(FINAL_DEF)
 # ----------------------------------------------------------------------------
 
 # Every level is built again from nothing and judged with the release bars,
-# release 1.0 first, then revision 1.1 on the 1.0 routed database, then the
+# in this order: release 1.0, revision 1.1 on the 1.0 routed database, the
 # 1.10 GHz grade and the low-power level, each built from a copy of revision
-# 1.1's sources. The project's own checks run even where a build or the
-# sign-off command fails, and any failure fails the target.
+# 1.1's sources, and revision 1.4 on the low-power routed database. The
+# project's own checks run even where a build or the sign-off command fails,
+# and any failure fails the target.
+SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2
+
+.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-sod || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1g10 || status=1; \
-	$(MAKE) --no-print-directory signoff-lp || status=1; \
-	exit $$status
-
-# Release 1.0: synthesis, every layout stage, the GDS and the hand-off views,
-# on the kit as its content stamp gives it.
-signoff-sod:
-	rm -rf $(BUILD)
-	$(MAKE) --no-print-directory gds views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --release --out $(SIGNOFF_OUT)/sod; echo $$? > $(BUILD)/signoff.status
-	status=$$(cat $(BUILD)/signoff.status); \
-	for check in check-floorplan check-layout scan-sim reset-xcheck; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-level-$$level || status=1; \
 	done; exit $$status
 
-# Revision 1.1: the patched copy and its synthesis, the change on the 1.0
-# routed database, its GDS, equivalence and views. Its own checks read the
-# revision's layout, and reset-xcheck the patched RTL.
-ECO_CHECKS = check-floorplan check-layout scan-sim
+signoff-sod:  signoff-level-sod
+signoff-eco1: signoff-level-sod_eco1
+signoff-1g10: signoff-level-sod_1g10
+signoff-lp:   signoff-level-sod_lp
+signoff-eco2: signoff-level-sod_eco2
 
-# The sign-off command has a line of its own, which make -n leaves out.
-signoff-eco1:
-	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)
-	$(MAKE) --no-print-directory eco-src eco-synth eco eco-gds eco-equivalence views-eco1; echo $$? > $(ECO_BUILD)/build.status
-	signoff run signoff/sod_eco1.toml -D build=$(ECO_BUILD) --release --out $(SIGNOFF_OUT)/sod_eco1; echo $$? > $(ECO_BUILD)/signoff.status
+# Each level names its folder, build targets and sign-off configuration.
+# Its own checks in _checks run with the variables in _settings, those in
+# _rtl_checks with the variables in _rtl_settings, and _plain_checks with
+# none.
+
+# Release 1.0 on the kit as its content stamp gives it
+sod_folder  = $(BUILD)
+sod_targets = gds views
+sod_checks  = check-floorplan check-layout scan-sim reset-xcheck
+sod_config  = $(SIGNOFF_CONFIG)
+
+# Revision 1.1 on the 1.0 routed database, with reset-xcheck on the
+# patched RTL
+sod_eco1_folder       = $(ECO_BUILD)
+sod_eco1_targets      = eco-src eco-synth eco eco-gds eco-equivalence views-eco1
+sod_eco1_settings     = $(ECO_LAYOUT)
+sod_eco1_checks       = check-floorplan check-layout scan-sim
+sod_eco1_rtl_checks   = reset-xcheck
+sod_eco1_rtl_settings = DESIGN=$(ECO_BUILD)/src/design.json BENCH_DIR=$(ECO_BUILD)/bench
+sod_eco1_config       = signoff/sod_eco1.toml
+
+# The 1.10 GHz grade (flow/grade.mk)
+sod_1g10_folder   = $(GRADE_BUILD)
+sod_1g10_sources  = eco-src
+sod_1g10_targets  = gds views $(GRADE)
+sod_1g10_settings = $(GRADE)
+sod_1g10_checks   = check-floorplan check-layout scan-sim reset-xcheck
+sod_1g10_config   = signoff/sod_1g10.toml
+
+# The low-power level (flow/lp.mk)
+sod_lp_folder       = $(LP_BUILD)
+sod_lp_sources      = lp-src
+sod_lp_targets      = gds views $(LP)
+sod_lp_settings     = $(LP)
+sod_lp_checks       = check-floorplan check-layout scan-sim reset-xcheck lp-sram-monitor
+sod_lp_plain_checks = lp-gate-monitor
+sod_lp_config       = signoff/sod_lp.toml
+
+# Revision 1.4 on the low-power routed database (flow/eco2.mk)
+sod_eco2_folder       = $(ECO2_BUILD)
+sod_eco2_targets      = eco2-src eco2-synth eco2 eco2-gds eco2-equivalence views-eco2
+sod_eco2_settings     = $(ECO2_LAYOUT)
+sod_eco2_checks       = check-floorplan check-layout scan-sim
+sod_eco2_rtl_checks   = reset-xcheck
+sod_eco2_rtl_settings = DESIGN=$(ECO2_SRC)/design.json BENCH_DIR=$(ECO2_BUILD)/bench
+sod_eco2_plain_checks = eco2-sram-monitor eco2-gate-monitor
+sod_eco2_config       = signoff/sod_eco2.toml
+
+# A level built from a copy of the sources makes the copy first, in a make
+# of its own, because the rules of the build's make name files of the copy
+# that must exist when it starts. The sign-off command has a line of its
+# own, which make -n leaves out.
+$(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
+	rm -rf $($*_folder) && mkdir -p $($*_folder)
+	$(if $($*_sources),$(MAKE) --no-print-directory $($*_sources) && )$(MAKE) --no-print-directory $($*_targets); \
+	    echo $$? > $($*_folder)/build.status
+	signoff run $($*_config) -D build=$($*_folder) --release --out $(SIGNOFF_OUT)/$*; echo $$? > $($*_folder)/signoff.status
 	status=0; \
-	grep -qx 0 $(ECO_BUILD)/build.status && grep -qx 0 $(ECO_BUILD)/signoff.status || status=1; \
-	for check in $(ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(ECO_LAYOUT) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory reset-xcheck DESIGN=$(ECO_BUILD)/src/design.json BENCH_DIR=$(ECO_BUILD)/bench || status=1; \
-	exit $$status
-
-# The 1.10 GHz grade: synthesis of the patched copy at the grade's period,
-# every layout stage, the GDS and the views, all with the grade's settings
-# (flow/grade.mk). Its own checks are those of release 1.0 on its layout,
-# and reset-xcheck runs the patched RTL at the grade's period.
-GRADE_CHECKS = check-floorplan check-layout scan-sim reset-xcheck
-
-signoff-1g10:
-	rm -rf $(GRADE_BUILD) && mkdir -p $(GRADE_BUILD)
-	$(MAKE) --no-print-directory eco-src && $(MAKE) --no-print-directory gds views $(GRADE); \
-	    echo $$? > $(GRADE_BUILD)/build.status
-	signoff run signoff/sod_1g10.toml -D build=$(GRADE_BUILD) --release --out $(SIGNOFF_OUT)/sod_1g10; echo $$? > $(GRADE_BUILD)/signoff.status
-	status=0; \
-	grep -qx 0 $(GRADE_BUILD)/build.status && grep -qx 0 $(GRADE_BUILD)/signoff.status || status=1; \
-	for check in $(GRADE_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(GRADE) || status=1; \
-	done; \
-	exit $$status
-
-# The low-power level: its patched copy, synthesis, every layout stage, the
-# GDS and the views with its settings (flow/lp.mk). Its own checks are those
-# of release 1.0 on its layout, and reset-xcheck runs its patched RTL.
-LP_CHECKS = check-floorplan check-layout scan-sim reset-xcheck lp-sram-monitor
-
-signoff-lp:
-	rm -rf $(LP_BUILD) && mkdir -p $(LP_BUILD)
-	$(MAKE) --no-print-directory lp-src && $(MAKE) --no-print-directory gds views $(LP); \
-	    echo $$? > $(LP_BUILD)/build.status
-	signoff run signoff/sod_lp.toml -D build=$(LP_BUILD) --release --out $(SIGNOFF_OUT)/sod_lp; echo $$? > $(LP_BUILD)/signoff.status
-	status=0; \
-	grep -qx 0 $(LP_BUILD)/build.status && grep -qx 0 $(LP_BUILD)/signoff.status || status=1; \
-	for check in $(LP_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check $(LP) || status=1; \
-	done; \
+	grep -qx 0 $($*_folder)/build.status && grep -qx 0 $($*_folder)/signoff.status || status=1; \
+	for check in $($*_checks); do $(MAKE) --no-print-directory $$check $($*_settings) || status=1; done; \
+	for check in $($*_rtl_checks); do $(MAKE) --no-print-directory $$check $($*_rtl_settings) || status=1; done; \
+	for check in $($*_plain_checks); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
