@@ -598,3 +598,157 @@ half a core_clk cycle, which holds in the zero-delay runs. The proof holds
 scan_en at 0 and does not look for glitches on gated clocks, and it takes
 the macros' read data as equal on both sides, which rests on the condition
 of DR-31.
+
+12. Revision 1.4
+================
+
+Revision 1.4 (specification section 20, interface section 3.2) turns static
+marking off at a static_threshold of 0 and reads ID 0x50D0_0003. It is tested
+on its own copy of the sources. ``make eco2-src`` copies the low-power
+level's copy of section 11 to ``build/sod_eco2/src`` and applies
+``eco/sod_eco2.patch``, which changes the two RTL lines, the model and its
+self-test, the case generator, the cases and the bench copy. The bench copy
+reads its cases from ``build/sod_eco2/src/tests/cases/`` and expects the new
+ID in the hclk_reset and registers runs. The low-power copy's bench still
+reads revision 1.1's case folder (DR-40), so a case added there would never
+be read. No existing check is changed or removed, and the testbench and the
+two earlier patches stay locked.
+
+The patch adds the case ``threshold``: seven 32x4 frames of a still object,
+a moving region and background, whose state words are the model's output for
+the frame before. The counts of the still object rise past 100 while marking
+is off, so the first frame at 100 marks them static at once. The generator
+refuses the case unless every frame at 0 holds codes 0, 1 and 2 with no
+static boundary and only empty tile words, and unless candidates of frame 22
+are static in frame 23. The frames are listed in the following table with
+the class codes that the model expects.
+
+=====  ================  ========================  ==========  ==============
+Frame  static_threshold  Pixels of code 0/1/2/3    Boundaries  Tile words
+=====  ================  ========================  ==========  ==============
+20     0                 74 / 24 / 30 / 0          0           both zero
+21     0                 74 / 24 / 30 / 0          0           both zero
+22     0                 74 / 24 / 30 / 0          0           both zero
+23     100               72 / 24 / 7 / 25          25          both non-zero
+24     100               72 / 24 / 5 / 27          25          both non-zero
+25     100               72 / 24 / 1 / 31          16          both non-zero
+26     0                 74 / 24 / 30 / 0          0           both zero
+=====  ================  ========================  ==========  ==============
+
+Sign-off's design check takes at most twelve runs, and the description
+already lists twelve. A thirteenth entry was refused ("13 runs (at most
+12)"), so the case runs inside the registers run after the occlusion case,
+as revision 1.1's case does. The bench then loads the second case on fresh
+frame records, with the sources back at their first beat, and
+``+test=threshold`` runs the case alone. The run reads the ID, writes
+PERSISTENCE with static_threshold 0 and reads it back, and sends the case
+three times with the COMMIT placed as in the commit run, so that the
+threshold changes by each placement. Every frame must come out whole on its
+state words, class bytes and tile words. The run also counts the class codes
+at the output, and fails unless codes 0, 1 and 2 and no code 3 come out at
+threshold 0 and code 3 comes out at 100.
+
+The tests of the function are listed in the following table with the result
+of each run. The sign-off run is ``build/signoff/eco2_function``, on the
+patch of commit 3a7158e.
+
+================================  ==========================  ==================================
+Test                              What it shows               Result
+================================  ==========================  ==================================
+``--only lock,design,bench``      the locked limits, the      pass: 3, 14 and 16 items; the
+                                  copy's description and      registers run sent 211 frames, all
+                                  the twelve runs on the      whole, with codes 0/1/2/3 counted
+                                  copy                        888/288/360/0 at threshold 0 and
+                                                              648/216/39/249 at 100
+``make eco2-model-test``          the model's threshold-0     pass; the same checks on release
+                                  rule and ID                 1.3's model fail 8 of them
+``make eco2-check-cases``         the committed cases are     pass; only the threshold case is
+                                  those the generator writes  new, the others are unchanged
+``make test-eco2-bench-on-lp``    the bench copy refuses      BENCH FAIL with 24 errors, on the
+                                  sod_lp's RTL                three ID reads (50d00002) and on
+                                                              the class bytes and tile words of
+                                                              frames 20 to 22 and 26 (code 3 at
+                                                              threshold 0), and on nothing else
+================================  ==========================  ==================================
+
+On sod_lp's RTL the run ends on the bench's watchdog, because a frame that
+did not come out whole is never sent again in the next pass.
+
+The clock gates of release 1.3 get a monitor of their own, because the
+mutants check of section 11 left the test enable of u_active_gate inverted
+as a survivor and no run exercised a test enable. The monitor,
+``tests/monitors/sod_tb_clock_gates.sv``, is bound to every instance of the
+clock gate wrapper: the 15 register gates of release 1.3, the pipeline gate
+of release 1.0 and the 11 SRAM gates. It fails a run when a gated clock rises
+in a cycle in which neither the gate's enable nor the block's scan_en pin is
+high, or does not rise in such a cycle. The enable is read at the rising
+edge, before that edge's updates, as the cell's latch holds it. The monitor
+compares with the pin and never with the gate's own test input, so a test
+input wired to anything else shows. A count fails the run unless 15, 1 and
+11 gates are monitored. With ``+scan_windows=12`` it forces the scan_en pin
+high for 48 core_clk cycles every 2,500 cycles. The RTL has no scan
+multiplexers, so a window only opens every gate, and every check of the run
+still applies. The monitor reaches inside the design, so like the SRAM
+monitor it stands outside the bench list, and the make targets build it with
+a level's bench: on sod_lp with that level's bench copy and SRAM monitor, on
+sod_eco2 with this level's. The build macro of the low-power level now takes
+the bench files as a parameter, and ``make lp-sram-monitor``,
+``test-lp-sram-monitor`` and ``test-lp-reset-gate`` give the results of
+section 11 again.
+
+The gate tests are listed in the following table with their planted faults.
+Both faults are made on sod_lp's RTL, in u_frame_control.u_active_gate.
+
+============================  ==========================  ======================  ==================================
+Test                          What it shows               Planted fault           Result
+============================  ==========================  ======================  ==================================
+Gate monitor                  every gate rises exactly    none                    pass on both levels: sustained,
+(make lp-gate-monitor,        in its enable or scan_en                            backpressure and registers, and
+make eco2-gate-monitor)       cycles, and every register                          sustained with the windows, where
+                              and SRAM gate rises on                              each register gate rose on scan_en
+                              scan_en alone                                       alone in 222 to 576 cycles and
+                                                                                  each SRAM gate in 512 to 544
+Inverted test enable          the gate monitor kills the  test enable             BENCH FAIL at cycle 26 with 31,726
+(make test-lp-gate-monitor)   surviving mutant            ``!scan_en``            errors (31,728 pulses against 2
+                                                                                  enable cycles), naming that gate
+                                                                                  only; both frames came out whole
+Test enable tied low          the windows exercise the    test enable ``1'b0``    BENCH FAIL at cycle 326, in the
+(make test-lp-gate-scan)      test enable                                         first window, with 576 errors,
+                                                                                  naming that gate only
+SRAM clock monitor            each macro is clocked in    none                    pass: pulses equal ce cycles on
+(make eco2-sram-monitor)      exactly its ce cycles                               all 11 macros (3,072, 2,560 and
+                                                                                  2,400 on the three kinds)
+============================  ==========================  ======================  ==================================
+
+The pipeline gate is open whenever the outputs are not stalled, and the
+windows fall in the sustained run, which never stalls, so its test enable is
+not exercised. A window during a stall would move the pipeline and change
+the outputs. The gate is held to its rule in every run, and in the
+backpressure run it stays closed in 58,634 of 112,767 cycles.
+
+The mutants check of sign-off on the level (``build/signoff/eco2_mutants``,
+the same patch) caught 28 of 30 mutants (93.3%) and 18 of 20 in control
+logic (90%). The survivors are the four of section 11. Survivor 10 is the
+test enable of u_active_gate inverted, which ``make test-lp-gate-monitor``
+kills, but the check cannot count the monitor, since it is outside the bench
+list. The draw put no mutant on the new logic, so three are applied by sed
+to a scratch copy of the level's RTL, and the registers run must fail on
+each (``make test-eco2-mutants``). They are listed in the following table.
+
+===========  ==========================================  ======================================
+Mutant       Change                                      Registers run
+===========  ==========================================  ======================================
+zero-term    ``&& static_threshold != 8'd0`` removed,    BENCH FAIL with 21 errors, at the
+             the rule of release 1.3                     class bytes of frame 20 of the
+                                                         threshold case (code 3 at threshold 0)
+zero-equal   ``!=`` turned to ``==``                     BENCH FAIL with 51 errors, first in
+                                                         the occlusion case (no static pixel
+                                                         at threshold 100)
+id-bit0      ID bit 0 back to 0 (0x50D0_0002)            BENCH FAIL with 3 errors, at the three
+                                                         ID reads
+===========  ==========================================  ======================================
+
+The monitors run on the RTL only, and the windows only in the sustained run.
+The threshold case runs at one frame size with LT_MODES = 3, and the
+four-state simulator and the gate-level runs of the level were not run for
+this section.
