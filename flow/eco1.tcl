@@ -634,75 +634,7 @@ write_spef $final_dir/sod_top.spef
 # Reports
 # ----------------------------------------------------------------------------
 
-# Chains traced from each scan_in port to its scan_out, for the scan shift
-# test. Functional loads on the way are passed over; the shift test takes a
-# chain's parity from its length, so an inverter in a chain stops the stage.
-proc chain_next {start} {
-    set found {}
-    set pending [list $start 0]
-    set seen {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net inversions]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list port [$bterm getName] $inversions]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst $inversions]
-            } elseif {[is_repeater $inst] && ![is_register $inst]} {
-                lappend pending [[output_iterm $inst] getNet] \
-                    [expr {$inversions + [string match INV* [master_of $inst]]}]
-            }
-        }
-    }
-    return $found
-}
-
-set channel [open $report_dir/scan_chains.rpt w]
-puts $channel [format "%-6s %-9s %6s  %s" chain domain flops "last flop"]
-for {set chain 0} {$chain < 16} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set flops 0
-    set last ""
-    set domain ""
-    while {1} {
-        set next [chain_next $net]
-        if {[llength $next] != 1} {
-            error "chain $chain branches or breaks after $flops flops, at [$net getName]"
-        }
-        lassign [lindex $next 0] kind target inversions
-        if {$inversions % 2} {
-            error "chain $chain inverts between flops after $flops flops"
-        }
-        if {$kind eq "port"} {
-            if {$target ne "scan_out\[$chain\]"} {
-                error "chain $chain ends at $target"
-            }
-            break
-        }
-        incr flops
-        set last [$target getName]
-        if {$domain eq ""} {
-            set domain [expr {[string match *hclk* [[pin_net $target CLK] getName]] ? "hclk" : "core_clk"}]
-        }
-        set net [pin_net $target QN]
-    }
-    if {$flops > 450} {
-        error "chain $chain holds $flops flops"
-    }
-    puts $channel [format "%-6s %-9s %6d  %s" $chain $domain $flops $last]
-}
-close $channel
+write_scan_chains $report_dir/scan_chains.rpt
 
 proc location_um {name} {
     global block dbu

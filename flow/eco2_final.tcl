@@ -38,6 +38,7 @@ puts -nonewline $channel [string range $text 0 $head][join [concat $signals $sup
 close $channel
 read_def $build_dir/eco/final_read.def
 source flow/kit.tcl
+source flow/eco_queries.tcl
 set antenna [check_antennas -report_file $report_dir/eco_antenna.rpt]
 
 # The database is written before extraction, which drops the router's
@@ -46,6 +47,7 @@ write_db $build_dir/8_eco.odb
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L DECAP* FILLER*} $final_dir/sod_top.v
 extract_parasitics -ext_model_file build/kit/rcx/rcx_patterns.rules
 write_spef $final_dir/sod_top.spef
+write_scan_chains $report_dir/scan_chains.rpt
 
 puts "eco_final: $antenna antenna violations"
 if {$antenna} {

@@ -2,7 +2,7 @@
 # eco_queries.tcl          Netlist queries and edits of the ECO stages
 # ============================================================================
 
-# Sourced by flow/eco1.tcl and flow/eco2.tcl on a routed database.
+# Sourced by the ECO stages on a routed database.
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -161,4 +161,109 @@ proc free_spares {kind x y} {
         }
     }
     return [lsort -real -index 0 $found]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains traced from each scan_in port to its scan_out, for the scan shift
+# test. Functional loads on the way are passed over; the shift test takes a
+# chain's parity from its length, so an inverter in a chain stops the stage.
+proc chain_next {start} {
+    set found {}
+    set pending [list $start 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net inversions]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $inversions]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst $inversions]
+            } elseif {[is_repeater $inst] && ![is_register $inst]} {
+                lappend pending [[output_iterm $inst] getNet] \
+                    [expr {$inversions + [string match INV* [master_of $inst]]}]
+            }
+        }
+    }
+    return $found
+}
+
+# The clock port behind a clock net, through the tree's buffers and gates.
+# A gated branch need not carry its clock's name.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set inst [driver_inst $net]
+        if {$inst eq "NULL"} {
+            error "clock net [$net getName] has no driver"
+        }
+        set next NULL
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+                break
+            }
+        }
+        if {$next eq "NULL"} {
+            error "[$inst getName] on a clock path has no clock input"
+        }
+        set net $next
+    }
+    error "no clock port within 64 cells of [$net getName]"
+}
+
+# The chain report that the scan shift test reads
+proc write_scan_chains {file} {
+    set block [ord::get_db_block]
+    set channel [open $file w]
+    puts $channel [format "%-6s %-9s %6s  %s" chain domain flops "last flop"]
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set flops 0
+        set last ""
+        set domain ""
+        while {1} {
+            set next [chain_next $net]
+            if {[llength $next] != 1} {
+                error "chain $chain branches or breaks after $flops flops, at [$net getName]"
+            }
+            lassign [lindex $next 0] kind target inversions
+            if {$inversions % 2} {
+                error "chain $chain inverts between flops after $flops flops"
+            }
+            if {$kind eq "port"} {
+                if {$target ne "scan_out\[$chain\]"} {
+                    error "chain $chain ends at $target"
+                }
+                break
+            }
+            incr flops
+            set last [$target getName]
+            if {$domain eq ""} {
+                set domain [clock_port [pin_net $target CLK]]
+            }
+            set net [pin_net $target QN]
+        }
+        if {$flops > 450} {
+            error "chain $chain holds $flops flops"
+        }
+        puts $channel [format "%-6s %-9s %6d  %s" $chain $domain $flops $last]
+    }
+    close $channel
 }
