@@ -4,18 +4,8 @@
 
 # As for release 1.0, each command hands make its layout input with -o, so
 # that the check reads the copied file as it stands and no stage is built
-# again.
-
-# ----------------------------------------------------------------------------
-# Placed layout
-# ----------------------------------------------------------------------------
-
-[[fault]]
-name    = "scan_input_open"
-build   = "sed -i '0,/ SI )/s/ ( [^()]* SI )//' $build/6_place.def"
-command = "make check-floorplan BUILD=$build -o $build/6_place.odb"
-says    = "forks or breaks after"
-needs   = ["$build/6_place.def"]
+# again. The level has no placed layout of its own, so the floorplan check
+# of its final DEF has no planted fault here.
 
 # ----------------------------------------------------------------------------
 # Routed layout
@@ -48,11 +38,19 @@ says    = "over the -clock_path limit of 10.0 ps"
 needs   = ["$build/final/sod_top.spef", "build/kit/lib/*"]
 release = true
 
+# The layout is a change on sod_lp's, so a taken spare must be listed and a
+# listed one must have left its tie net.
 [[fault]]
-name    = "spare_input_floating"
-build   = "sed -i '0,/_nand2 B )/s/ ( spare_[a-z0-9]*_nand2 B )//' $build/final/sod_top.def"
+name    = "spare_taken_unlisted"
+build   = "python3 tests/layout/bad_layout.py unlisted-spare $build/final/sod_top.def $build/final/sod_top.def $build/reports/spares_used.txt"
 command = "make check-spares BUILD=$build -o $build/final/sod_top.def"
-says    = "/B is on -, not spare_"
+says    = "is used but not listed"
+
+[[fault]]
+name    = "tied_spare_listed"
+build   = "python3 tests/layout/bad_layout.py tied-spare-listed $build/final/sod_top.def $build/reports/spares_used.txt $build/reports/spares_used.txt"
+command = "make check-spares BUILD=$build -o $build/final/sod_top.def"
+says    = "is listed as used but is still tied"
 
 # ----------------------------------------------------------------------------
 # Scan shift and reset
