@@ -724,7 +724,10 @@ The pipeline gate is open whenever the outputs are not stalled, and the
 windows fall in the sustained run, which never stalls, so its test enable is
 not exercised. A window during a stall would move the pipeline and change
 the outputs. The gate is held to its rule in every run, and in the
-backpressure run it stays closed in 58,634 of 112,767 cycles.
+backpressure run it stays closed in 58,634 of 112,767 cycles. Its test
+enable inverted needs no monitor: on a scratch copy of sod_lp's RTL the
+bench alone failed the backpressure run at the ports (state_out of frame 1
+of the widths case, from cycle 259).
 
 The mutants check of sign-off on the level (``build/signoff/eco2_mutants``,
 the same patch) caught 28 of 30 mutants (93.3%) and 18 of 20 in control
