@@ -689,3 +689,37 @@ Firmware written for revision 1.1 runs unchanged on the level. A capture
 cycle in test mode (scan_en = 0) clocks a gated group only when its enable
 is high, as in function. Every limitation of section 9 applies to the level
 as well.
+
+13. Revision 1.4
+================
+
+Revision 1.4 (level ``sod_eco2``, release 1.4, specification section 20)
+is release 1.3's layout changed in the metal layers alone. Every cell, the
+fill included, keeps its master, place and orientation, and the change is
+wired from ten spare cells. The pins, pin order, outline, macro placement,
+power grid, clock tree and LEF are those of release 1.3 (the level's
+abstract equals ``views/sod_top.lef``). What the SoC sees is listed in the
+following table.
+
+==================  ==========================================================
+Item                Revision 1.4
+==================  ==========================================================
+Firmware            ID 0x50D0_0003; PERSISTENCE.static_threshold 0 turns
+                    static marking off (interface section 3.2); every other
+                    register as revision 1.1
+Masks               M1 to M5 and V1 to V4 change; V5 to M9 and every base
+                    layer are release 1.3's
+Clocks, budgets     as release 1.3: core_clk 961.5 ps, hclk 2.5 ns, shift
+                    10 ns, the same port budgets and insertion delays
+Timing models       views/eco2/sod_top_{SS,TT,FF}.lib, written from the
+                    revision's layout one corner a session, with the pins
+                    and arcs of release 1.3's
+SDC                 the views carry each mode's SDC as the timer writes it
+                    from the routed layout, as for release 1.3
+Scan chains         release 1.3's chains and order; its test patterns stand
+Power, drop         as release 1.3 (the level's sign-off figures are in the
+                    release notes)
+==================  ==========================================================
+
+Firmware that must run on both revisions reads the ID before it writes a
+threshold of 0, since release 1.3 marks every pixel static at 0.
