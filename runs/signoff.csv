@@ -50,6 +50,23 @@ sod_eco1,setup_slack_ns,0.048672
 sod_eco1,synth_cells,21759
 sod_eco1,timed_endpoints,27156
 sod_eco1,wire_length_um,168326
+sod_eco2,bench_class_latency_cycles,18
+sod_eco2,bench_line_pixels_per_cycle,1
+sod_eco2,bench_state_latency_cycles,13
+sod_eco2,cell_area_um2,4108.4
+sod_eco2,core_area_um2,21973.1
+sod_eco2,die_area_um2,23290.7
+sod_eco2,excepted_endpoints,608
+sod_eco2,exceptions,24
+sod_eco2,hold_slack_ns,0.006199
+sod_eco2,max_delays_ns,13.4615
+sod_eco2,period_ns,0.9615
+sod_eco2,pixel_rate_gpix_s,1.04004
+sod_eco2,power_mw,51.2913
+sod_eco2,setup_slack_ns,0.057659
+sod_eco2,synth_cells,22031
+sod_eco2,timed_endpoints,27208
+sod_eco2,wire_length_um,166080
 sod_lp,bench_class_latency_cycles,18
 sod_lp,bench_line_pixels_per_cycle,1
 sod_lp,bench_state_latency_cycles,13
