@@ -8,8 +8,9 @@
                                     a 1 um square on the layer, at the
                                     centre of the die
     bad_gds.py short-against IN.gds OUT.gds BASE.gds LAYER/DATATYPE
-                                    a 0.2 um stub on the layer, 10 nm from
-                                    the first wire there that BASE lacks
+                                    a 20 nm stub of the wire's width on the
+                                    layer, 10 nm from the first wire there
+                                    that BASE lacks
 """
 
 import sys
@@ -45,7 +46,9 @@ def short_against(source, target, base_path, layer):
         sys.exit("bad_gds: no changed wire longer than 0.5 um on %d/%d" % layer)
     wire = sorted(wires, key=lambda box: (box.left, box.bottom))[0]
     gap = int(round(0.010 / layout.dbu))
-    length = int(round(0.200 / layout.dbu))
+    # The kit's deck flags no 10 nm gap beside or beyond a wire when the stub
+    # is 200 nm long. At 20 nm the stub is also under M3's minimum area.
+    length = int(round(0.020 / layout.dbu))
     if wire.width() >= wire.height():
         middle = wire.center().x
         stub = db.Box(middle - length // 2, wire.top + gap, middle + length // 2, wire.top + gap + wire.height())
