@@ -14,7 +14,8 @@ ECO2_MASKS       = M1,V1,M2,V2,M3,V3,M4,V4,M5
 DRC_DECK         = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 BAD_GDS          = $(PYTHON_EXE) tests/layout/bad_gds.py
 
-.PHONY: eco2-mask-layers test-eco2-mask-layers eco2-drc-windows test-eco2-drc-windows
+.PHONY: eco2-mask-layers test-eco2-mask-layers eco2-drc-windows test-eco2-drc-windows \
+        eco2-record eco2-sessions eco2-layout-checks
 
 define need_layouts
 	@for file in $(LP_FINAL).def $(LP_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds; do \
@@ -67,3 +68,56 @@ test-eco2-drc-windows:
 	    || { echo "FAIL: no new M3 marker was named"; tail -5 $(ECO2_RECORDS)/tests/m3_stub.log; exit 1; }
 	@grep -E "^    new |^FAIL" $(ECO2_RECORDS)/tests/m3_stub.log
 	@echo "PASS: drc_changed_windows.py refused the GDS with an M3 stub"
+
+# ----------------------------------------------------------------------------
+# Paths, clocks and Vt on both layouts
+# ----------------------------------------------------------------------------
+
+# One mode and corner a session, each layout with the SPEF extracted from
+# its own DEF
+ECO2_RECORD_RUNS = $(foreach layout,before after,$(foreach mode,func shift,$(foreach corner,SS FF,$(layout)_$(mode)_$(corner))))
+
+eco2-record:
+	$(need_layouts)
+	rm -f $(ECO2_RECORDS)/*.spef $(ECO2_RECORDS)/paths_*.rpt
+	$(MAKE) --no-print-directory -j 4 eco2-sessions
+	$(MAKE) --no-print-directory eco2-layout-checks
+
+eco2-sessions: $(foreach run,$(ECO2_RECORD_RUNS),$(ECO2_RECORDS)/paths_$(run).rpt)
+	@for run in $(ECO2_RECORD_RUNS); do echo "## $$run"; cat $(ECO2_RECORDS)/paths_$$run.rpt; done \
+	    > $(ECO2_RECORDS)/eco2_paths.rpt
+	cat $(ECO2_RECORDS)/eco2_paths.rpt
+
+$(ECO2_RECORDS)/%.spef:
+	@mkdir -p $(ECO2_RECORDS)
+	EXTRACT_DEF=build/$*/final/sod_top.def EXTRACT_SPEF=$@ $(ECO2_PINNED) openroad -no_init -exit flow/extract.tcl \
+	    > $(ECO2_RECORDS)/extract_$*.log 2>&1 || { rm -f $@; tail -20 $(ECO2_RECORDS)/extract_$*.log; exit 1; }
+
+# $(1) before or after, $(2) its layout
+define eco2_session_rule
+$$(ECO2_RECORDS)/paths_$(1)_%.rpt: $$(ECO2_RECORDS)/$(2).spef
+	RECORD_DEF=build/$(2)/final/sod_top.def RECORD_SPEF=$$< \
+	    RECORD_MODE=$$(word 1,$$(subst _, ,$$*)) RECORD_CORNER=$$(word 2,$$(subst _, ,$$*)) RECORD_REPORT=$$@ \
+	    RECORD_THREADS=1 $$(ECO2_PINNED) openroad -no_init -exit scripts/eco2_paths.tcl \
+	    > $$(ECO2_RECORDS)/paths_$(1)_$$*.log 2>&1 \
+	    || { rm -f $$@; grep -E "^(eco2_paths|Error)" $$(ECO2_RECORDS)/paths_$(1)_$$*.log; exit 1; }
+	@grep "^eco2_paths:" $$(ECO2_RECORDS)/paths_$(1)_$$*.log
+endef
+$(eval $(call eco2_session_rule,before,sod_lp))
+$(eval $(call eco2_session_rule,after,sod_eco2))
+.SECONDARY: $(ECO2_RECORDS)/sod_lp.spef $(ECO2_RECORDS)/sod_eco2.spef
+
+# The block's own checks with each level's variables. Their output is kept
+# whatever their verdict, and a failing check fails the record.
+LP_RECORD_LAYOUT = $(LP) -o $(LP_FINAL).def -o $(LP_FINAL).gds
+
+eco2-layout-checks:
+	@status=0; \
+	for check in check-clocks check-clock-slew check-vt-share; do \
+	    $(ECO2_PINNED) $(MAKE) --no-print-directory $$check $(LP_RECORD_LAYOUT) \
+	        > $(ECO2_RECORDS)/$${check}_sod_lp.txt 2>&1 || status=1; \
+	    $(ECO2_PINNED) $(MAKE) --no-print-directory $$check $(ECO2_LAYOUT) \
+	        > $(ECO2_RECORDS)/$${check}_sod_eco2.txt 2>&1 || status=1; \
+	done; \
+	for file in $(ECO2_RECORDS)/check-*_sod_*.txt; do echo "## $$file"; grep -v "^make" $$file; done; \
+	exit $$status
