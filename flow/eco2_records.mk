@@ -15,7 +15,7 @@ DRC_DECK         = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 BAD_GDS          = $(PYTHON_EXE) tests/layout/bad_gds.py
 
 .PHONY: eco2-mask-layers test-eco2-mask-layers eco2-drc-windows test-eco2-drc-windows \
-        eco2-record eco2-sessions eco2-layout-checks
+        eco2-record eco2-sessions eco2-layout-checks eco2-run-record test-eco2-run-record
 
 define need_layouts
 	@for file in $(LP_FINAL).def $(LP_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds; do \
@@ -121,3 +121,29 @@ eco2-layout-checks:
 	done; \
 	for file in $(ECO2_RECORDS)/check-*_sod_*.txt; do echo "## $$file"; grep -v "^make" $$file; done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Run record and picture
+# ----------------------------------------------------------------------------
+
+eco2-run-record:
+	$(PYTHON_EXE) scripts/eco2_record.py --records $(ECO2_RECORDS) --before $(LP_FINAL).def --after $(ECO2_FINAL).def \
+	    --reports $(ECO2_BUILD)/reports --changed-nets $(ECO2_BUILD)/eco/changed_nets.txt \
+	    --signoff-csv runs/signoff.csv --signoff-report $(SIGNOFF_OUT)/sod_eco2/report.json \
+	    --commit $(RECORD_COMMIT) --out runs/eco2_change.rst
+
+# A list of changed nets with one net left out must stop the record.
+test-eco2-run-record:
+	@mkdir -p $(ECO2_RECORDS)/tests
+	sed -e '/^_08971_$$/d' $(ECO2_BUILD)/eco/changed_nets.txt > $(ECO2_RECORDS)/tests/changed_nets_short.txt
+	@if $(PYTHON_EXE) scripts/eco2_record.py --records $(ECO2_RECORDS) --before $(LP_FINAL).def --after $(ECO2_FINAL).def \
+	        --reports $(ECO2_BUILD)/reports --changed-nets $(ECO2_RECORDS)/tests/changed_nets_short.txt \
+	        --signoff-csv runs/signoff.csv --signoff-report $(SIGNOFF_OUT)/sod_eco2/report.json \
+	        --commit $(RECORD_COMMIT) --out $(ECO2_RECORDS)/tests/eco2_change.rst > $(ECO2_RECORDS)/tests/short_list.log 2>&1; then \
+	    echo "FAIL: eco2_record.py accepted a list of changed nets without _08971_"; exit 1; \
+	fi
+	@grep -q "differ beyond the listed nets" $(ECO2_RECORDS)/tests/short_list.log \
+	    && grep -qF 'Nets that differ outside the list: ``_08971_``' $(ECO2_RECORDS)/tests/eco2_change.rst \
+	    || { echo "FAIL: the unlisted net was not named"; cat $(ECO2_RECORDS)/tests/short_list.log; exit 1; }
+	@cat $(ECO2_RECORDS)/tests/short_list.log
+	@echo "PASS: eco2_record.py refused the list without _08971_"
