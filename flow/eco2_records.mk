@@ -15,7 +15,7 @@ DRC_DECK         = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 BAD_GDS          = $(PYTHON_EXE) tests/layout/bad_gds.py
 
 .PHONY: eco2-mask-layers test-eco2-mask-layers eco2-drc-windows test-eco2-drc-windows \
-        eco2-record eco2-sessions eco2-layout-checks eco2-run-record test-eco2-run-record
+        eco2-record eco2-sessions eco2-layout-checks eco2-run-record test-eco2-run-record eco2-picture
 
 define need_layouts
 	@for file in $(LP_FINAL).def $(LP_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds; do \
@@ -131,6 +131,19 @@ eco2-run-record:
 	    --reports $(ECO2_BUILD)/reports --changed-nets $(ECO2_BUILD)/eco/changed_nets.txt \
 	    --signoff-csv runs/signoff.csv --signoff-report $(SIGNOFF_OUT)/sod_eco2/report.json \
 	    --commit $(RECORD_COMMIT) --out runs/eco2_change.rst
+
+# Used spares (blue), added wiring (red) and removed wiring (orange) over
+# M4 and M5, under 300 kB
+eco2-picture:
+	$(need_layouts)
+	rm -f runs/layout_eco2.png
+	$(ECO2_PINNED) klayout -zz -r scripts/eco2_image.py -rd base=$(LP_FINAL).gds -rd gds=$(ECO2_FINAL).gds \
+	    -rd cells=$(ECO2_BUILD)/reports/eco_cells.rpt -rd png=runs/layout_eco2.png \
+	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(ECO2_RECORDS)/picture.log 2>&1 \
+	    || { cat $(ECO2_RECORDS)/picture.log; exit 1; }
+	@grep "^eco2_image:" $(ECO2_RECORDS)/picture.log
+	@size=$$(stat -c %s runs/layout_eco2.png); echo "runs/layout_eco2.png $$size bytes"; \
+	    test $$size -lt 300000 || { echo "FAIL: the picture is over 300 kB"; exit 1; }
 
 # A list of changed nets with one net left out must stop the record.
 test-eco2-run-record:
