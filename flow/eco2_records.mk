@@ -13,9 +13,10 @@ ECO2_FINAL       = $(ECO2_BUILD)/final/sod_top
 ECO2_MASKS       = M1,V1,M2,V2,M3,V3,M4,V4,M5
 DRC_DECK         = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 BAD_GDS          = $(PYTHON_EXE) tests/layout/bad_gds.py
+ECO2_SIGNOFF     ?= $(SIGNOFF_OUT)/sod_eco2/report.json
 
 .PHONY: eco2-mask-layers test-eco2-mask-layers eco2-drc-windows test-eco2-drc-windows \
-        eco2-record eco2-sessions eco2-layout-checks eco2-run-record test-eco2-run-record eco2-picture
+        eco2-record eco2-sessions test-eco2-paths eco2-layout-checks eco2-run-record test-eco2-run-record eco2-picture
 
 define need_layouts
 	@for file in $(LP_FINAL).def $(LP_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds; do \
@@ -107,6 +108,20 @@ $(eval $(call eco2_session_rule,before,sod_lp))
 $(eval $(call eco2_session_rule,after,sod_eco2))
 .SECONDARY: $(ECO2_RECORDS)/sod_lp.spef $(ECO2_RECORDS)/sod_eco2.spef
 
+# A layout whose code registers are renamed has none to time, and the
+# session must stop on that group.
+test-eco2-paths: $(ECO2_RECORDS)/sod_eco2.spef
+	@mkdir -p $(ECO2_RECORDS)/tests
+	sed -e 's/u_persistence\.code_q/u_persistence.code_renamed/g' $(ECO2_FINAL).def > $(ECO2_RECORDS)/tests/no_code.def
+	@if RECORD_DEF=$(ECO2_RECORDS)/tests/no_code.def RECORD_SPEF=$< RECORD_MODE=func RECORD_CORNER=SS \
+	        RECORD_REPORT=$(ECO2_RECORDS)/tests/no_code.rpt RECORD_THREADS=1 \
+	        $(ECO2_PINNED) openroad -no_init -exit scripts/eco2_paths.tcl > $(ECO2_RECORDS)/tests/no_code.log 2>&1; then \
+	    echo "FAIL: eco2_paths.tcl accepted a layout without code registers"; exit 1; \
+	fi
+	@grep "found 0 registers of the group code" $(ECO2_RECORDS)/tests/no_code.log \
+	    || { echo "FAIL: the empty group was not named"; tail -5 $(ECO2_RECORDS)/tests/no_code.log; exit 1; }
+	@echo "PASS: eco2_paths.tcl refused a layout without code registers"
+
 # The block's own checks with each level's variables. Their output is kept
 # whatever their verdict, and a failing check fails the record.
 LP_RECORD_LAYOUT = $(LP) -o $(LP_FINAL).def -o $(LP_FINAL).gds
@@ -129,7 +144,7 @@ eco2-layout-checks:
 eco2-run-record:
 	$(PYTHON_EXE) scripts/eco2_record.py --records $(ECO2_RECORDS) --before $(LP_FINAL).def --after $(ECO2_FINAL).def \
 	    --reports $(ECO2_BUILD)/reports --changed-nets $(ECO2_BUILD)/eco/changed_nets.txt \
-	    --signoff-csv runs/signoff.csv --signoff-report $(SIGNOFF_OUT)/sod_eco2/report.json \
+	    --signoff-csv runs/signoff.csv --signoff-report $(ECO2_SIGNOFF) \
 	    --commit $(RECORD_COMMIT) --out runs/eco2_change.rst
 
 # Used spares (blue), added wiring (red) and removed wiring (orange) over
@@ -151,7 +166,7 @@ test-eco2-run-record:
 	sed -e '/^_08971_$$/d' $(ECO2_BUILD)/eco/changed_nets.txt > $(ECO2_RECORDS)/tests/changed_nets_short.txt
 	@if $(PYTHON_EXE) scripts/eco2_record.py --records $(ECO2_RECORDS) --before $(LP_FINAL).def --after $(ECO2_FINAL).def \
 	        --reports $(ECO2_BUILD)/reports --changed-nets $(ECO2_RECORDS)/tests/changed_nets_short.txt \
-	        --signoff-csv runs/signoff.csv --signoff-report $(SIGNOFF_OUT)/sod_eco2/report.json \
+	        --signoff-csv runs/signoff.csv --signoff-report $(ECO2_SIGNOFF) \
 	        --commit $(RECORD_COMMIT) --out $(ECO2_RECORDS)/tests/eco2_change.rst > $(ECO2_RECORDS)/tests/short_list.log 2>&1; then \
 	    echo "FAIL: eco2_record.py accepted a list of changed nets without _08971_"; exit 1; \
 	fi

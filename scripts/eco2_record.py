@@ -403,12 +403,15 @@ def main():
     text += heading("Power", 7)
     text.append("Power at the sign-off corner is listed in the following table.")
     text.append("")
-    if power_after is None or power_after[0] is None:
+    if power_after is None:
         after_text = "not yet run"
+    elif power_after[0] is None:
+        after_text = "no power figure (sign-off %s)" % power_after[1]
     else:
         inputs = power_after[2]
         sha = next((value for key, value in inputs.items() if key.endswith("sod_eco2/final/sod_top.def")), "")
-        after_text = "%.2f (sign-off %s, DEF %s...)" % (power_after[0], power_after[1], sha[:8])
+        after_text = "%.2f (sign-off %s in %s, DEF %s...)" % (power_after[0], power_after[1],
+                                                             os.path.dirname(args.signoff_report), sha[:8])
     text.append(table(("Level", "Power (mW)"), [("sod_lp (release 1.3 sign-off)", "%.2f" % power_before),
                                                 ("sod_eco2 (revision 1.4)", after_text)]))
     text.append("")
@@ -428,8 +431,8 @@ def main():
                 "Shorts between wires are left to sign-off's lvs check.")
     if power_after is None:
         text.append("")
-        text.append("The revision's sign-off had not run when this record was written, so its power is not "
-                    "given.")
+        text.append("No sign-off report of the revision stood at %s when this record was written, so its "
+                    "power is not given." % args.signoff_report)
     text.append("")
 
     with open(args.out, "w") as handle:
