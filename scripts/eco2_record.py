@@ -424,9 +424,9 @@ def main():
                 "GDS files, so the deck sees no shape of theirs.")
     text.append("")
     text.append("The kit's deck does not flag every spacing fault. A 200 nm M3 stub placed 10 nm beside a "
-                "changed M3 wire, or 10 nm beyond its end, gave no marker in window x01_y09 (run by hand on "
-                "its clip), since the deck's M3 spacing rules keep a marker only by the lengths of the edges "
-                "that it touches. The failing case of make "
+                "changed M3 wire, or 10 nm beyond its end, gave no marker when the deck ran on a copy of "
+                "window x01_y09's clip with the stub added, since the deck's M3 spacing rules keep a marker "
+                "only by the lengths of the edges that it touches. The failing case of make "
                 "test-eco2-drc-windows therefore uses a 20 nm stub, which also breaks M3.A.1 (minimum area). "
                 "Shorts between wires are left to sign-off's lvs check.")
     if power_after is None:
