@@ -181,18 +181,25 @@ def read_vt(path):
 
 
 def read_power(csv_path, report_path):
-    before = None
+    """sod_lp's power from the sign-off table, and the revision's from its
+    sign-off report or else from its rows of that table."""
+    rows = {}
     for line in lines_of(csv_path):
         fields = line.split(",")
-        if fields[:2] == ["sod_lp", "power_mw"]:
-            before = float(fields[2])
-    if before is None:
+        if len(fields) == 3 and fields[1] == "power_mw":
+            rows[fields[0]] = float(fields[2])
+    if "sod_lp" not in rows:
         fail("no sod_lp power_mw row in %s" % csv_path)
-    if not os.path.isfile(report_path):
-        return before, None
-    report = json.load(open(report_path))
-    figure = report.get("figures", {}).get("power_mw")
-    return before, (figure, report.get("verdict"), report.get("inputs", {}))
+    if os.path.isfile(report_path):
+        report = json.load(open(report_path))
+        inputs = report.get("inputs", {})
+        sha = next((value for key, value in inputs.items() if key.endswith("sod_eco2/final/sod_top.def")), "")
+        figure = report.get("figures", {}).get("power_mw")
+        return rows["sod_lp"], (figure, "sign-off %s in %s, DEF %s..." % (report.get("verdict"),
+                                                                           os.path.dirname(report_path), sha[:8]))
+    if "sod_eco2" in rows:
+        return rows["sod_lp"], (rows["sod_eco2"], "sign-off rows of %s" % csv_path)
+    return rows["sod_lp"], None
 
 
 # ----------------------------------------------------------------------------
@@ -401,19 +408,18 @@ def main():
 
     # Power
     text += heading("Power", 7)
-    text.append("Power at the sign-off corner is listed in the following table.")
+    text.append("Power as sign-off measured it on each layout, with the sustained run's activity, is listed in "
+                "the following table.")
     text.append("")
     if power_after is None:
-        after_text = "not yet run"
+        after_row = ("sod_eco2 (revision 1.4)", "not yet run", "")
     elif power_after[0] is None:
-        after_text = "no power figure (sign-off %s)" % power_after[1]
+        after_row = ("sod_eco2 (revision 1.4)", "no figure", power_after[1])
     else:
-        inputs = power_after[2]
-        sha = next((value for key, value in inputs.items() if key.endswith("sod_eco2/final/sod_top.def")), "")
-        after_text = "%.2f (sign-off %s in %s, DEF %s...)" % (power_after[0], power_after[1],
-                                                             os.path.dirname(args.signoff_report), sha[:8])
-    text.append(table(("Level", "Power (mW)"), [("sod_lp (release 1.3 sign-off)", "%.2f" % power_before),
-                                                ("sod_eco2 (revision 1.4)", after_text)]))
+        after_row = ("sod_eco2 (revision 1.4)", "%.4f" % power_after[0], power_after[1])
+    text.append(table(("Level", "Power (mW)", "Source"),
+                      [("sod_lp (release 1.3)", "%.4f" % power_before, "sign-off rows of %s" % args.signoff_csv),
+                       after_row]))
     text.append("")
 
     # Unchecked
@@ -431,8 +437,8 @@ def main():
                 "Shorts between wires are left to sign-off's lvs check.")
     if power_after is None:
         text.append("")
-        text.append("No sign-off report of the revision stood at %s when this record was written, so its "
-                    "power is not given." % args.signoff_report)
+        text.append("Neither a sign-off report of the revision at %s nor its rows in %s stood when this "
+                    "record was written, so its power is not given." % (args.signoff_report, args.signoff_csv))
     text.append("")
 
     with open(args.out, "w") as handle:
