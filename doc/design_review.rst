@@ -26,7 +26,7 @@ SRAM and register clock gates through the kit's macro and cell Liberty
 views, the reset rules and the locked testbench (DR-27 to DR-32).
 Revision 1.4, a change in the metal layers of the low-power layout, was
 reviewed by working it through the RTL, the spare placement and revision
-1.1's change (DR-38 to DR-42), and its change turned up DR-43 and DR-44.
+1.1's change (DR-38 to DR-42), and its change turned up DR-43 to DR-46.
 Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
@@ -417,7 +417,7 @@ Revision 1.4 was reviewed as first drafted (specification section 20), by
 working the change through the persistence and AHB RTL, the low-power patch,
 the spare placement, revision 1.1's change records and script, and
 ``sod_lp``'s sign-off records. The findings are listed in the following
-table. DR-43 and DR-44 were found while the change was made.
+table. DR-43 to DR-46 were found while the change was made.
 
 =====  ==============================  ========  ==============================  ==============================
 ID     Failing case                    Severity  Fix                             Covered by
@@ -427,9 +427,9 @@ DR-38  The ID gates route beside       serious   the change chooses its layers  
        (hresetn, +6.2 ps at FF in                as special wires in a scratch   nets_rerouted 24, the nets
        shift) and the zero detect                session from the patched DEF,   whose pins changed); hold at
        starts at the mouth of the                routes the changed nets alone   FF, port spread and clock-pin
-       north row's pin channel, whose            and splices their wiring in     slew against sod_lp's in the
-       SRAM clock wire sets 56.4 ps of           (specification sections 20.4    run record of revision 1.4
-       the 60 ps limit. An                       and 20.6); [frozen] holds the
+       north row's pin channel, where            and splices their wiring in     slew against sod_lp's in the
+       the SRAM gate clocks reach                (specification sections 20.4    run record of revision 1.4
+       56.1 ps of the 60 ps limit. An            and 20.6); [frozen] holds the
        incremental detailed route                layers the change does not
        also moves neighbours and                 use, and nets_rerouted is held
        clock trunks (revision 1.1                to the nets whose pins changed
@@ -450,10 +450,12 @@ DR-40  The revision 1.1 patch set the  minor     the level's patch points the   
        it, so a new case in this                 refuses a copy whose bench or   bench copy refusing sod_lp's
        level's copy would never be               description names another       RTL on the threshold case and
        read                                      level's files                   the ID
-DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on     make eco2-drc-windows and its
-       die's 234 windows, so a                   every window that a changed     record in the run record of
-       spacing fault on a spliced                shape crosses, and the record   revision 1.4
-       wire could go undrawn                     lists those windows
+DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on     make eco2-drc-windows: 11
+       die's 234 windows, so a                   every window that a changed     windows, no marker that
+       spacing fault on a spliced                shape crosses, and the record   sod_lp's same window lacks
+       wire could go undrawn                     lists those windows             (run record of revision 1.4);
+                                                                                 the deck's M3 spacing gap is
+                                                                                 listed in DR-45
 DR-42  The draft called the change     minor     the function is named by the    the release notes, section 1
        revision 1.2, while release               release that brings it:
        1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
@@ -475,4 +477,17 @@ DR-44  The database read back from     minor     the final session reads a copy 
        so the level's LEF differed
        from release 1.0's in its pin
        order alone
+DR-45  A 200 nm M3 stub 10 nm beside   minor     none in the project: the deck   listed as open in the README
+       a changed wire, or 10 nm past             is the kit's; the failing case  and release notes; make
+       its end, gives no marker in the           of eco2-drc-windows is a 20 nm  test-eco2-drc-windows fails on
+       kit's deck, whose M3 spacing              stub, which breaks M3.A.1       that stub (M3.A.1)
+       rules filter by edge length,              (minimum area)
+       so the window check cannot
+       show such a spacing fault
+DR-46  The review counted fifteen      minor     the gate monitor watches all    make lp-gate-monitor,
+       register gates; the low-power             27 gates; the scan_en windows   eco2-gate-monitor and
+       level has sixteen, release                cannot exercise u_pipe_gate's   test-lp-gate-monitor; the
+       1.0's pipeline gate                       test enable, whose inverted     backpressure run on a scratch
+       (u_pipe_gate) included                    form fails the backpressure     copy (verification section 12)
+                                                 run at the ports
 =====  ==============================  ========  ==============================  ==============================

@@ -1328,8 +1328,8 @@ has no new cell to fall back on.
 An incremental detailed route on this kit also moves neighbouring nets and
 clock trunks, whatever their wire type (DR-38). The worst hold of
 ``sod_lp`` (+6.2 ps at FF, hresetn into its synchronizer in the AHB corner)
-and the north row's SRAM clock wire (56.4 ps of the 60 ps clock-pin limit at
-SS) lie beside the change. The change therefore chooses its layers first,
+and the SRAM gate clock wires, whose worst pin reads 56.1 ps of the 60 ps
+clock-pin limit at SS (``make check-clock-slew``), lie beside the change. The change therefore chooses its layers first,
 holds every other net, routes the changed nets alone and splices their
 wiring into the patched DEF (section 20.6).
 
@@ -1350,7 +1350,7 @@ length with edges well under the 200 ps data slew limit of the
 constraints.
 
 ==============================  ============  =====================  ========================
-Path                            Slack, sod_lp New cells and wire      Plan
+Path                            sod_lp slack  New cells and wire     Plan
 ==============================  ============  =====================  ========================
 into the code register, SS      121.7 ps      one AO22x1 on the      about 35 ps lost, so
                                               compare, 8 um more     80 ps or more left
