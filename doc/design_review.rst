@@ -446,8 +446,8 @@ DR-39  The draft allowed the gate at   minor     the zero detect gates the      
        background (0) at threshold 0
 DR-40  The revision 1.1 patch set the  minor     the level's patch points the    the copy's rule refuses a copy
        bench's case folder to its own            bench copy at its own cases,    that names another level's
-       copy, and the sod_lp patch left           and the copy's make rule        files (flow/eco2.mk); the
-       it, so a new case in this                 refuses a copy whose bench or   bench copy refusing sod_lp's
+       copy, and the sod_lp patch                and the copy's make rule        files (flow/eco2.mk); the
+       left it, so a new case in this            refuses a copy whose bench or   bench copy refusing sod_lp's
        level's copy would never be               description names another       RTL on the threshold case and
        read                                      level's files                   the ID
 DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on     make eco2-drc-windows: 11
@@ -479,8 +479,8 @@ DR-44  The database read back from     minor     the final session reads a copy 
        order alone
 DR-45  A 200 nm M3 stub 10 nm beside   minor     none in the project: the deck   listed as open in the README
        a changed wire, or 10 nm past             is the kit's; the failing case  and release notes; make
-       its end, gives no marker in the           of eco2-drc-windows is a 20 nm  test-eco2-drc-windows fails on
-       kit's deck, whose M3 spacing              stub, which breaks M3.A.1       that stub (M3.A.1)
+       its end, gives no marker in               of eco2-drc-windows is a 20 nm  test-eco2-drc-windows fails on
+       the kit's deck, whose M3 spacing          stub, which breaks M3.A.1       that stub (M3.A.1)
        rules filter by edge length,              (minimum area)
        so the window check cannot
        show such a spacing fault
