@@ -480,8 +480,9 @@ DR-44  The database read back from     minor     the final session reads a copy 
 DR-45  A 200 nm M3 stub 10 nm beside   minor     none in the project: the deck   listed as open in the README
        a changed wire, or 10 nm past             is the kit's; the failing case  and release notes; make
        its end, gives no marker in               of eco2-drc-windows is a 20 nm  test-eco2-drc-windows fails on
-       the kit's deck, whose M3 spacing          stub, which breaks M3.A.1       that stub (M3.A.1)
-       rules filter by edge length,              (minimum area)
+       the kit's deck, whose M3                  stub, which breaks M3.A.1       that stub (M3.A.1)
+       spacing rules filter by edge              (minimum area)
+       length,
        so the window check cannot
        show such a spacing fault
 DR-46  The review counted fifteen      minor     the gate monitor watches all    make lp-gate-monitor,
