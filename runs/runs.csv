@@ -23,3 +23,5 @@ lp_gates_at_mouths,33b1a64,signoff,3,57.0,0.0,4.4,0,0,11920,n/a,54.25,4.51
 lp_route_hold_5ps,8add6d6,signoff,3,57.4,0.0,6.2,0,0,11946,25348,54.37,4.43
 lp_release,8a09854,signoff_release,3,57.4,0.0,6.2,0,0,11946,25348,54.37,4.43
 eco2_records,9f2899c,eco_records,3,57.7,n/a,6.2,n/a,0,n/a,n/a,n/a,4.43
+eco2_frozen_m1_held,c872c5a,eco_frozen,3,n/a,n/a,n/a,n/a,n/a,n/a,25348,n/a,n/a
+eco2_signoff_record,b45889c,signoff,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43
