@@ -14,7 +14,7 @@ cause and the fix.
 1. Held layers
 ==============
 
-The first configuration held M1, V4 and M5 to V9 and M9, as if the change
+The first configuration held M1, V4 and every layer from M5 to M9, as if the change
 routed in M2 to M4 alone. Its frozen check (``signoff run
 signoff/sod_eco2.toml --only frozen``, on the stage of commit c872c5a)
 failed on three layers::
