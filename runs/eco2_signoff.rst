@@ -1,0 +1,67 @@
+.. ============================================================================
+.. eco2_signoff.rst         Release sign-off of revision 1.4
+.. ============================================================================
+
+=================================
+Release sign-off of revision 1.4
+=================================
+
+1. Run
+======
+
+``make signoff`` ran in a clean clone of commit 6e36ef2, inside the work
+folder so that the lock check ran, with its build folder emptied first. It
+built and judged the five levels in order, each with the release bars, and
+ran every level's own checks. It ended with exit 0 after 69 minutes 18
+seconds. The verdicts are listed in the following table.
+
+==========  ==================================================  =============================
+Level       Verdict of the sign-off command                     Route DEF sha256
+==========  ==================================================  =============================
+sod         SIGNOFF PASS, 31 passed; frozen, antenna and        e2d34b2f..., release 1.0's
+            levels not applicable
+sod_eco1    SIGNOFF PASS, 32 passed; antenna and levels not     11f91214..., release 1.1's
+            applicable
+sod_1g10    SIGNOFF PASS, 31 passed; frozen, antenna and        f7756557..., release 1.2's
+            levels not applicable
+sod_lp      SIGNOFF PASS, 31 passed; frozen, antenna and        2aeaf56f..., release 1.3's
+            levels not applicable
+sod_eco2    SIGNOFF PASS, 32 passed; antenna and levels not     6abf86ba..., the record
+            applicable                                          layout of b45889c
+==========  ==================================================  =============================
+
+The four earlier route DEFs equal their release builds, so the move of the
+sign-off rules onto one rule set a level, the shared ECO queries and the
+chain trace changed none of them.
+
+2. Own checks of revision 1.4
+=============================
+
+The own checks of ``sod_eco2`` in that run gave the lines below::
+
+    ok    utilization 54.37% within 54 +/- 2%
+    ok    SLVT share 4.43% within 28%
+    clock_slew func  SS pins   7302  worst   56.1 ps at u_line_buffer.u_store0_bank2.u_clock_gate.u_icg/GCLK  limit 60.0 ps
+    spares: 10 used, as listed in build/sod_eco2/reports/spares_used.txt
+    scan-sim: every chain shifts
+    reset-xcheck: no control output unknown after reset
+    PASS: every macro clock pulses in exactly its ce cycles
+    PASS: every gate rises exactly in its enable or scan_en cycles, and every register and SRAM gate on scan_en alone
+    ok   exactly the expected layers changed: M1 V1 M2 V2 M3 V3 M4 V4 M5
+    ok   no new marker in the 11 windows that changed shapes cross
+
+The port-register spread was 7.1 ps at SS and 4.2 ps at FF for core_clk,
+as for ``sod_lp`` in the same run. The revision's abstract equalled
+``views/sod_top.lef`` (the rebuilt check, and cmp after the run), and its
+scan description equalled ``sod_lp``'s of the same run (cmp).
+
+3. Not run
+==========
+
+The release run does not repeat the records of ``make eco2-record``, the
+failing cases of the level's own checks (``test-eco2-mask-layers``,
+``test-eco2-drc-windows``, ``test-lp-gate-monitor``), the mutants by sed
+(``test-eco2-mutants``) or the refusal of the low-power RTL by the
+revision's netlist (``test-eco2-equivalence``). Each was run in the work
+tree on the same layout, as the run record of revision 1.4 and the
+verification document give.
