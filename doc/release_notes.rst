@@ -1,12 +1,106 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.3
+.. release_notes.rst        Contents and status of releases 1.0 to 1.4
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.3 (low-power implementation, sod_lp)
+1. Release 1.4 (revision 1.4, sod_eco2)
+=======================================
+
+Release 1.4 brings revision 1.4 (specification section 20): a
+static_threshold of 0 turns static marking off, and the ID reads
+0x50D0_0003. It is made in the metal layers alone of release 1.3's routed
+layout, the level ``sod_eco2``. Every cell of release 1.3, the fill
+included, keeps its master, place and orientation, and the change is wired
+from ten spare cells of groups west08, west03 and ahb00: a zero detect of the
+threshold that gates the compare output in front of the code register, and
+an AO22 that sets ID bit 0 on the ID read. The 24 nets whose pins changed
+were routed alone in M2 to M5 while every other net was held, and their
+wiring was spliced into release 1.3's DEF. The RTL change is
+``eco/sod_eco2.patch``, applied to a copy of its own made from release
+1.3's copy.
+
+Release 1.4 is commit 6e36ef2. ``make signoff`` in a clean clone of it
+gave SIGNOFF PASS with the release bars at ``sod``, ``sod_eco1``,
+``sod_1g10``, ``sod_lp`` and ``sod_eco2``, with every own check passing on
+the five layouts, and the route DEFs of 1.0, 1.1, 1.2 and 1.3 equal to their
+release builds and that of 1.4 equal to its record layout, in 69 minutes 18
+seconds (run record Release sign-off of revision 1.4). What the SoC sees of the revision is listed
+in the following table.
+
+======================  ==================================================
+Seen by                 Revision 1.4
+======================  ==================================================
+Firmware                ID 0x50D0_0003; PERSISTENCE.static_threshold 0
+                        turns static marking off; every other register as
+                        revision 1.1 (interface section 3.2)
+Masks                   the GDS layers M1 to M5 and V1 to V4 change; V5 to
+                        M9 and every device and cell layer are release
+                        1.3's. The new M1 shapes lie within drawn M1, so
+                        the M1 XOR area is zero
+SoC pins and outline    unchanged; the LEF equals views/sod_top.lef
+Clocks and budgets      as release 1.3
+Timing models           views/eco2/sod_top_SS.lib, _TT.lib and _FF.lib,
+                        each written in a session of its own
+Scan                    release 1.3's 16 chains and order; its test
+                        patterns stand (the scan description equals
+                        release 1.3's)
+Power and drop          51.29 mW on the sustained workload, 3 mW a macro
+                        included; static drop 0.63%
+======================  ==================================================
+
+The figures of the level's sign-off and own checks are listed in the
+following table, against release 1.3's (run record Revision 1.4 change on
+the sod_lp layout, and the ``sod_eco2`` rows of runs/signoff.csv).
+
+==============================  ===========================  ==============  ==============
+Figure                          Limit or aim                 Release 1.3     Revision 1.4
+==============================  ===========================  ==============  ==============
+Setup slack, func, SS           not negative at 961.5 ps     +57.4 ps        +57.7 ps
+Setup into the code register    not negative                 +121.7 ps       +83.9 ps
+Hold slack, func and shift, FF  not negative, 8 ps           +6.2 ps         +6.2 ps
+                                uncertainty
+Power, sustained workload, TT   at most 60 mW                51.29 mW        51.29 mW
+Clock-pin transition            60 ps at every corner        56.1 ps at SS   56.1 ps at SS
+Port-register spread            30 ps                        7.1 ps SS,      7.1 ps SS,
+                                                             4.2 ps FF       4.2 ps FF
+SLVT share, utilization         28%, 54 +/- 2%               4.43%, 54.37%   4.43%, 54.37%
+Cells added, removed, moved,    0 each                       (start)         0, 0, 0, 0
+resized
+Nets rerouted                   the 24 whose pins changed    (start)         24
+Held layers V5 to M9            unchanged                    (start)         unchanged
+DRC on changed windows          no marker that the same      (start)         11 windows, none
+                                window of 1.3 lacks
+Abstract                        equal to views/sod_top.lef   equal           equal
+Pixel rate, latencies           1.04 Gpix/s, 14 and 20       1.040 Gpix/s,   1.040 Gpix/s,
+                                cycles                       13 and 18       13 and 18
+Sign-off, release bars          SIGNOFF PASS                 PASS            PASS
+==============================  ===========================  ==============  ==============
+
+Chautauqua-SOD verification, section 12, gives how the change is tested
+(the threshold case, the bench copy refusing release 1.3's RTL, the clock
+gate monitor with its scan_en windows, and three mutants on the new logic),
+and Chautauqua-SOD design review, section 8, gives the findings (DR-38 to
+DR-46). The run records ``runs/eco2_change.rst``, ``runs/eco2_first_runs.rst`` and
+``runs/eco2_signoff.rst`` give the change, its first runs and the release
+run.
+
+The following items stay open on the revision:
+
+* The kit's deck gives no marker for a 200 nm M3 stub 10 nm beside a
+  changed wire (DR-45), so the window check shows no such spacing fault;
+  its failing case is a minimum-area fault.
+* The clock gate monitor kills the inverted test enable that sign-off's
+  mutants check leaves as a survivor, but the check cannot count it, since
+  the monitor is outside the bench list. The scan_en windows do not exercise
+  the pipeline gate's test enable (DR-46).
+* The threshold case runs at LT_MODES = 3 only, and no four-state run of
+  the bench copy was made.
+* Every open item of release 1.3 stays.
+
+2. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -103,7 +197,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -230,7 +324,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -346,9 +440,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 10) stays open.
+release 1.0 (section 11) stays open.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -409,7 +503,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-5. Contents
+6. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -465,7 +559,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-6. Rebuilding
+7. Rebuilding
 =============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -502,7 +596,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-7. Changes since the sign-off of a0d934a
+8. Changes since the sign-off of a0d934a
 ========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -538,7 +632,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-8. Closed
+9. Closed
 =========
 
 The work closed for this release is listed in the following table.
@@ -599,8 +693,8 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-9. Figures
-==========
+10. Figures
+===========
 
 The main figures of the final layout are listed in the following table,
 with the run or check that gave each and a column for the release run.
@@ -673,11 +767,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-10. Open items
+11. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 4), the floorplan check, the scan shift simulation and the reset X
+(section 5), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 
