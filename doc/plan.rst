@@ -1345,7 +1345,8 @@ and M9, which sign-off's frozen check compares with ``sod_lp``.
 
 The new paths and their plan at SS setup and FF hold are listed in the
 following table, from the slack read on the routed and extracted layout of
-``sod_lp``. The spares are x1 gates and INVx2, which drive wires of this
+``sod_lp`` by the path sessions of the revision's run record
+(``make eco2-record``). The spares are x1 gates and INVx2, which drive wires of this
 length with edges well under the 200 ps data slew limit of the
 constraints.
 
@@ -1354,13 +1355,13 @@ Path                            sod_lp slack  New cells and wire     Plan
 ==============================  ============  =====================  ========================
 into the code register, SS      121.7 ps      one AO22x1 on the      about 35 ps lost, so
                                               compare, 8 um more     80 ps or more left
-threshold to code register, SS  633.6 ps      four levels of spares  about 60 ps lost
+threshold to code register, SS  587.4 ps      four levels of spares  about 60 ps lost
                                               and up to 2 x 21 um
-into the code register, FF      32.2 ps       longer paths only      no loss
+into the code register, FF      14.7 ps       longer paths only      no loss
 hold
-threshold bits, FF hold         70.5 ps       longer paths only      no loss
+threshold bits, FF hold         32.2 ps       longer paths only      no loss
 into hrdata_q[0], SS (hclk)     844.5 ps      one AO22x1, 2 um       about 30 ps lost
-into hrdata_q[0], FF hold       31.5 ps       longer paths only      no loss
+into hrdata_q[0], FF hold       16.1 ps       longer paths only      no loss
 ==============================  ============  =====================  ========================
 
 In revision 1.1 one spare gate took 62.5 ps from the decay path, with the
