@@ -636,19 +636,7 @@ write_spef $final_dir/sod_top.spef
 
 write_scan_chains $report_dir/scan_chains.rpt
 
-proc location_um {name} {
-    global block dbu
-    lassign [center_of [$block findInst $name]] x y
-    return [format "%8.3f %8.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-set channel [open $report_dir/spares_used.txt w]
-puts $channel [format "# %-26s %-22s %-6s %s" instance cell function purpose]
-foreach entry $used_spares {
-    lassign $entry name master function purpose
-    puts $channel [format "%-28s %-22s %-6s %s" $name $master $function $purpose]
-}
-close $channel
+write_spares_used $report_dir/spares_used.txt $used_spares
 
 set channel [open $report_dir/eco_cells.rpt w]
 puts $channel [format "%-44s %-22s %8s %8s  %s" instance cell x_um y_um purpose]

@@ -227,21 +227,7 @@ foreach name $touched_nets {
 }
 close $channel
 
-proc location_um {inst} {
-    global dbu
-    lassign [center_of $inst] x y
-    return [format "%8.3f %8.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# Each spare with its distance to the point it was chosen for, and the
-# length of its output net's pins' bounding box
-set channel [open $report_dir/spares_used.txt w]
-puts $channel [format "# %-26s %-22s %-6s %s" instance cell function purpose]
-foreach entry $used_spares {
-    lassign $entry name master function purpose
-    puts $channel [format "%-28s %-22s %-6s %s" $name $master $function $purpose]
-}
-close $channel
+write_spares_used $report_dir/spares_used.txt $used_spares
 
 # Each spare with its distance to the point it was chosen for and to the
 # farthest cell on its output net
@@ -256,7 +242,7 @@ foreach entry $used_spares {
         lassign [center_of [$iterm getInst]] lx ly
         set farthest [expr {max($farthest, abs($cx - $lx) + abs($cy - $ly))}]
     }
-    puts $channel [format "%-24s %-22s %s %7.1f %7.1f  %s (%s)" $name $master [location_um $inst] \
+    puts $channel [format "%-24s %-22s %s %7.1f %7.1f  %s (%s)" $name $master [location_um $name] \
         [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}] [expr {$farthest / double($dbu)}] \
         [expr {$function eq "GATE" ? "AND2 of an OR2" : $function}] $purpose]
 }

@@ -228,6 +228,28 @@ proc clock_port {net} {
     error "no clock port within 64 cells of [$net getName]"
 }
 
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc location_um {name} {
+    global block dbu
+    lassign [center_of [$block findInst $name]] x y
+    return [format "%8.3f %8.3f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The list of taken spares that the spare check reads, from entries of
+# instance, cell, function and purpose
+proc write_spares_used {file entries} {
+    set channel [open $file w]
+    puts $channel [format "# %-26s %-22s %-6s %s" instance cell function purpose]
+    foreach entry $entries {
+        lassign $entry name master function purpose
+        puts $channel [format "%-28s %-22s %-6s %s" $name $master $function $purpose]
+    }
+    close $channel
+}
+
 # The chain report that the scan shift test reads
 proc write_scan_chains {file} {
     set block [ord::get_db_block]
