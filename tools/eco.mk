@@ -80,18 +80,27 @@ endif
 
 ECO_EQ_DIR = $(ECO_BUILD)/eqcheck
 
+# An ECO's netlist, written from its database, against its patched RTL:
+#   $(1) folder of the run, $(2) build folder of the layout, $(3) RTL
+#   folder, $(4) netlist file name, $(5) synthesis stages for hints (or none)
+define eco_equivalence_run
+	@rm -rf $(1) && mkdir -p $(1)/ref $(1)/net $(1)/lib
+	cp $(EQ_LIBS) $(1)/lib/
+	$(if $(5),cp -r $(5) $(1)/ref/stages)
+	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(1)/ref/findings.txt -o $(1)/ref/ref.v \
+	    $$(ls $(3)/*.v | sort)
+	EQUIVALENCE_NETLIST=$(1)/net/$(4) $(PINNED) env BUILD_DIR=$(2) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_HOOKS=tools/hooks laypnr -exit flow/eco1_netlist.tcl > $(1)/netlist.log 2>&1
+	$(call eqcheck_job,net/$(4),$(if $(5),hints: ['ref/stages']),$(1)/job.yaml)
+	cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+endef
+
 eco-equivalence: $(ECO_EQ_DIR)/pass
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 $(ECO_EQ_DIR)/pass: $(ECO_BUILD)/final/sod_top.def eco-src flow/eco1_netlist.tcl tools/eco.mk
-	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/ref $(ECO_EQ_DIR)/net $(ECO_EQ_DIR)/lib
-	cp $(EQ_LIBS) $(ECO_EQ_DIR)/lib/
-	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(ECO_EQ_DIR)/ref/findings.txt -o $(ECO_EQ_DIR)/ref/ref.v \
-	    $$(ls $(ECO_SRC)/rtl/*.v | sort)
-	EQUIVALENCE_NETLIST=$(ECO_EQ_DIR)/net/sod_eco1.v $(ECO_LAYPNR) flow/eco1_netlist.tcl > $(ECO_EQ_DIR)/netlist.log 2>&1
-	$(call eqcheck_job,net/sod_eco1.v,,$(ECO_EQ_DIR)/job.yaml)
-	cd $$(realpath $(ECO_EQ_DIR)) && $(EQCHECK) --config job.yaml
+	$(call eco_equivalence_run,$(ECO_EQ_DIR),$(ECO_BUILD),$(ECO_SRC)/rtl,sod_eco1.v,)
 	touch $@
 endif
 

@@ -75,16 +75,8 @@ ECO2_EQ_DIR = $(ECO2_BUILD)/eqcheck
 eco2-equivalence: $(ECO2_EQ_DIR)/pass
 
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
-$(ECO2_EQ_DIR)/pass: $(ECO2_BUILD)/final/sod_top.def eco2-synth flow/eco1_netlist.tcl tools/eco2.mk
-	@rm -rf $(ECO2_EQ_DIR) && mkdir -p $(ECO2_EQ_DIR)/ref $(ECO2_EQ_DIR)/net $(ECO2_EQ_DIR)/lib
-	cp $(EQ_LIBS) $(ECO2_EQ_DIR)/lib/
-	cp -r $(ECO2_BUILD)/synth/stages $(ECO2_EQ_DIR)/ref/stages
-	$(GATESYN) ref --top sod_top -G LT_MODES=$(LT_MODES) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(ECO2_EQ_DIR)/ref/findings.txt -o $(ECO2_EQ_DIR)/ref/ref.v \
-	    $$(ls $(ECO2_SRC)/rtl/*.v | sort)
-	EQUIVALENCE_NETLIST=$(ECO2_EQ_DIR)/net/sod_eco2.v $(ECO2_LAYPNR) flow/eco1_netlist.tcl > $(ECO2_EQ_DIR)/netlist.log 2>&1
-	$(call eqcheck_job,net/sod_eco2.v,hints: ['ref/stages'],$(ECO2_EQ_DIR)/job.yaml)
-	cd $$(realpath $(ECO2_EQ_DIR)) && $(EQCHECK) --config job.yaml
+$(ECO2_EQ_DIR)/pass: $(ECO2_BUILD)/final/sod_top.def eco2-synth flow/eco1_netlist.tcl tools/eco.mk tools/eco2.mk
+	$(call eco_equivalence_run,$(ECO2_EQ_DIR),$(ECO2_BUILD),$(ECO2_SRC)/rtl,sod_eco2.v,$(ECO2_BUILD)/synth/stages)
 	touch $@
 endif
 
