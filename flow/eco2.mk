@@ -44,3 +44,32 @@ ECO2_LAYOUT = BUILD=$(ECO2_BUILD) PLACED_DEF=$(ECO2_BUILD)/final/sod_top.def \
               SIGNOFF_CONFIG=signoff/sod_eco2.toml DESIGN=$(ECO2_SRC)/design.json \
               BENCH_DIR=$(ECO2_BUILD)/bench BENCH_PERIOD=0.9615 FLOW_SETTINGS=flow/sod_lp_settings.tcl \
               -o $(ECO2_BUILD)/final/sod_top.def -o $(ECO2_BUILD)/final/sod_top.gds -o $(ECO2_BUILD)/6_place.odb
+
+# ----------------------------------------------------------------------------
+# Splice guards
+# ----------------------------------------------------------------------------
+
+# A routed DEF in which a changed net has no wiring, and a list that names a
+# net whose wiring was held, must each stop the splice.
+ECO2_SPLICE_TESTS = $(ECO2_BUILD)/tests/splice
+
+.PHONY: test-eco-splice
+test-eco-splice:
+	@test -f $(ECO2_BUILD)/eco/routed.def || { echo "FAIL: make eco2 first"; exit 1; }
+	@rm -rf $(ECO2_SPLICE_TESTS) && mkdir -p $(ECO2_SPLICE_TESTS)
+	python3 tests/flow/bad_splice.py unrouted $(ECO2_BUILD)/eco/routed.def $(ECO2_SPLICE_TESTS)/unrouted.def eco_read0
+	python3 tests/flow/bad_splice.py held-net $(ECO2_BUILD)/eco/changed_nets.txt $(ECO2_SPLICE_TESTS)/held_net.txt \
+	    $(ECO2_BUILD)/eco/patched.def
+	@if python3 flow/eco_splice.py $(ECO2_BUILD)/eco/patched.def $(ECO2_SPLICE_TESTS)/unrouted.def \
+	        $(ECO2_BUILD)/eco/changed_nets.txt $(ECO2_SPLICE_TESTS)/out.def > $(ECO2_SPLICE_TESTS)/unrouted.log 2>&1; then \
+	    echo "FAIL: the splice took a changed net without wiring"; exit 1; \
+	fi
+	@grep -q "changed net eco_read0 has no wiring" $(ECO2_SPLICE_TESTS)/unrouted.log || { cat $(ECO2_SPLICE_TESTS)/unrouted.log; exit 1; }
+	@if python3 flow/eco_splice.py $(ECO2_BUILD)/eco/patched.def $(ECO2_BUILD)/eco/routed.def \
+	        $(ECO2_SPLICE_TESTS)/held_net.txt $(ECO2_SPLICE_TESTS)/out.def > $(ECO2_SPLICE_TESTS)/held_net.log 2>&1; then \
+	    echo "FAIL: the splice took a listed net whose wiring was held"; exit 1; \
+	fi
+	@grep -q "changed net [^ ]* \(has no wiring\|still has wiring\)" $(ECO2_SPLICE_TESTS)/held_net.log \
+	    || { cat $(ECO2_SPLICE_TESTS)/held_net.log; exit 1; }
+	@cat $(ECO2_SPLICE_TESTS)/unrouted.log $(ECO2_SPLICE_TESTS)/held_net.log
+	@echo "PASS: the splice refuses an unrouted changed net and a held net in its list"
