@@ -8,7 +8,7 @@
 ECO2_LAYPNR = $(PINNED) env BUILD_DIR=$(ECO2_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
 ECO2_STAGES = flow/eco2.tcl flow/eco_queries.tcl flow/eco2_route.tcl flow/eco_splice.py flow/eco2_final.tcl
 
-.PHONY: eco2-synth eco2-base eco2 eco2-gds eco2-equivalence test-eco2-equivalence views-eco2
+.PHONY: eco2-synth eco2-base eco2 eco2-gds eco2-equivalence test-eco2-equivalence views-eco2 test-eco2-route-guard
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -104,3 +104,20 @@ test-eco2-equivalence: $(ECO2_EQ_DIR)/pass
 views-eco2: eco2 eco2-gds
 	rm -rf $(ECO2_BUILD)/views
 	$(MAKE) --no-print-directory views $(ECO2_LAYOUT) VIEW_DB=$(ECO2_BUILD)/8_eco.odb VIEW_SDC_WRITTEN=1
+
+# A patched DEF in which a net outside the change lost its wiring must stop
+# the route session, which would otherwise route that net as well.
+ECO2_ROUTE_TEST = $(ECO2_BUILD)/tests/route_guard
+
+test-eco2-route-guard:
+	@test -f $(ECO2_BUILD)/eco/patched.def || { echo "FAIL: make eco2 first"; exit 1; }
+	@rm -rf $(ECO2_ROUTE_TEST) && mkdir -p $(ECO2_ROUTE_TEST)/eco
+	python3 tests/flow/bad_splice.py unrouted $(ECO2_BUILD)/eco/patched.def $(ECO2_ROUTE_TEST)/eco/patched.def _00001_
+	cp $(ECO2_BUILD)/eco/changed_nets.txt $(ECO2_ROUTE_TEST)/eco/
+	@if $(PINNED) env BUILD_DIR=$(ECO2_ROUTE_TEST) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit \
+	        flow/eco2_route.tcl > $(ECO2_ROUTE_TEST)/route.log 2>&1; then \
+	    echo "FAIL: the route session took a patched DEF with an unrouted net outside the change"; exit 1; \
+	fi
+	@grep -m1 "unrouted nets outside the change" $(ECO2_ROUTE_TEST)/route.log \
+	    || { tail -5 $(ECO2_ROUTE_TEST)/route.log; exit 1; }
+	@echo "PASS: the route session refuses an unrouted net outside the change"
