@@ -272,7 +272,8 @@ sod_eco2_settings     = $(ECO2_LAYOUT)
 sod_eco2_checks       = check-floorplan check-layout scan-sim
 sod_eco2_rtl_checks   = reset-xcheck
 sod_eco2_rtl_settings = DESIGN=$(ECO2_SRC)/design.json BENCH_DIR=$(ECO2_BUILD)/bench
-sod_eco2_plain_checks = eco2-sram-monitor eco2-gate-monitor eco2-mask-layers eco2-drc-windows test-eco-splice
+sod_eco2_plain_checks = eco2-sram-monitor eco2-gate-monitor eco2-mask-layers eco2-drc-windows test-eco-splice \
+                        test-eco2-route-guard
 sod_eco2_config       = signoff/sod_eco2.toml
 
 # A level built from a copy of the sources makes the copy first, in a make

@@ -123,7 +123,7 @@ Other targets are listed in the following table.
 | `make eco2-src`, `eco2-synth`, `eco2`, `eco2-gds`, `eco2-equivalence`, `views-eco2` | the steps of revision 1.4 under `build/sod_eco2`, on sod_lp's routed database |
 | `make lp-gate-monitor`, `eco2-gate-monitor`, `eco2-sram-monitor` | the clock gate monitor (every gate against its enable and scan_en, with scan_en windows) and the SRAM clock monitor on a level's bench; `test-lp-gate-monitor` and `test-lp-gate-scan` show the gate monitor refusing a bad test enable |
 | `make eco2-mask-layers`, `eco2-drc-windows` | the changed GDS layers against release 1.3's, and the kit's deck on every window that a changed shape crosses |
-| `make test-eco-splice` | the splice of the change refusing a changed net without wiring and a held net in its list |
+| `make test-eco-splice`, `test-eco2-route-guard` | the splice of the change refusing a changed net without wiring and a held net in its list, and its route session refusing a patched DEF with an unrouted net outside the change |
 | `make eco2-record eco2-run-record eco2-picture` | the slack and clock sessions, run record and picture of revision 1.4 |
 | `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 
