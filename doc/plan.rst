@@ -1389,6 +1389,12 @@ sessions and a splice (``flow/eco2.tcl``, ``flow/eco2_route.tcl``,
 4. A session reads the spliced DEF and writes the database, netlist and
    SPEF. GDS, equivalence and views follow as for every level.
 
+The route session stops when a net outside the change has no wiring in the
+patched DEF, and the splice stops when a changed net has no wiring in the
+routed DEF or still has wiring in the patched one, or connects other pins
+there (``make test-eco2-route-guard`` and ``test-eco-splice`` show the
+first two).
+
 20.7 Targets
 ------------
 
