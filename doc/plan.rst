@@ -1392,8 +1392,10 @@ sessions and a splice (``flow/eco2.tcl``, ``flow/eco2_route.tcl``,
 The route session stops when a net outside the change has no wiring in the
 patched DEF, and the splice stops when a changed net has no wiring in the
 routed DEF or still has wiring in the patched one, or connects other pins
-there (``make test-eco2-route-guard`` and ``test-eco-splice`` show the
-first two).
+there. ``make test-eco2-route-guard`` shows the route session stopping, and
+``make test-eco-splice`` the splice refusing a changed net without wiring
+and a list that names a held net. The other two refusals of the splice
+have no failing case.
 
 20.7 Targets
 ------------
