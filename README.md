@@ -89,8 +89,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 18 minutes 50 seconds on this machine through `.ci/run` in a clean clone of
-commit 6e36ef2, with an empty HOME and an emptied environment. It runs what
+It took 16 minutes 50 seconds on this machine through `.ci/run` in a clean clone of
+commit 867b35f, with an empty HOME and an emptied environment (18 minutes
+50 seconds on 6e36ef2). It runs what
 the following table lists. The floorplan check, the grade's file check, the
 SRAM clock monitor, the RTL proof and the reset case are each also shown
 refusing a bad input.
