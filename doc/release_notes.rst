@@ -22,12 +22,14 @@ wiring was spliced into release 1.3's DEF. The RTL change is
 ``eco/sod_eco2.patch``, applied to a copy of its own made from release
 1.3's copy.
 
-Release 1.4 is commit 6e36ef2. ``make signoff`` in a clean clone of it
+Release 1.4 is commit 867b35f. ``make signoff`` in a clean clone of it
 gave SIGNOFF PASS with the release bars at ``sod``, ``sod_eco1``,
 ``sod_1g10``, ``sod_lp`` and ``sod_eco2``, with every own check passing on
 the five layouts, and the route DEFs of 1.0, 1.1, 1.2 and 1.3 equal to their
-release builds and that of 1.4 equal to its record layout, in 69 minutes 18
-seconds (run record Release sign-off of revision 1.4). What the SoC sees of the revision is listed
+release builds and that of 1.4 equal to its record layout, in 68 minutes 53
+seconds (run record Release sign-off of revision 1.4). A first release run
+on commit 6e36ef2, before the splice and route guards and the shared
+equivalence rule, gave the same verdicts and route DEFs. What the SoC sees of the revision is listed
 in the following table.
 
 ======================  ==================================================

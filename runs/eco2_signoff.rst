@@ -13,7 +13,12 @@ Release sign-off of revision 1.4
 folder so that the lock check ran, with its build folder emptied first. It
 built and judged the five levels in order, each with the release bars, and
 ran every level's own checks. It ended with exit 0 after 69 minutes 18
-seconds. The verdicts are listed in the following table.
+seconds. A second run in a clean clone of commit 867b35f, which adds the
+failing cases of the splice and of the route session to the revision's own
+checks and shares the ECO equivalence rule and report procedures, ended
+with exit 0 after 68 minutes 53 seconds, with the same verdicts and route
+DEFs. Commit 867b35f is release 1.4. The verdicts are listed in the
+following table.
 
 ==========  ==================================================  =============================
 Level       Verdict of the sign-off command                     Route DEF sha256
@@ -37,7 +42,13 @@ chain trace changed none of them.
 2. Own checks of revision 1.4
 =============================
 
-The own checks of ``sod_eco2`` in that run gave the lines below::
+The own checks of ``sod_eco2`` in the run of 6e36ef2 gave the lines below,
+and the run of 867b35f gave the same lines and these two::
+
+    PASS: the splice refuses an unrouted changed net and a held net in its list
+    PASS: the route session refuses an unrouted net outside the change
+
+The lines of the first run are::
 
     ok    utilization 54.37% within 54 +/- 2%
     ok    SLVT share 4.43% within 28%
@@ -58,7 +69,7 @@ scan description equalled ``sod_lp``'s of the same run (cmp).
 3. Not run
 ==========
 
-The release run does not repeat the records of ``make eco2-record``, the
+The release runs do not repeat the records of ``make eco2-record``, the
 failing cases of the level's own checks (``test-eco2-mask-layers``,
 ``test-eco2-drc-windows``, ``test-lp-gate-monitor``), the mutants by sed
 (``test-eco2-mutants``) or the refusal of the low-power RTL by the

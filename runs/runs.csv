@@ -26,3 +26,4 @@ eco2_records,9f2899c,eco_records,3,57.7,n/a,6.2,n/a,0,n/a,n/a,n/a,4.43
 eco2_frozen_m1_held,c872c5a,eco_frozen,3,n/a,n/a,n/a,n/a,n/a,n/a,25348,n/a,n/a
 eco2_signoff_record,b45889c,signoff,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43
 eco2_release,6e36ef2,signoff_release,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43
+eco2_release2,867b35f,signoff_release,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43

@@ -72,13 +72,14 @@ The figures come from the following runs.
 - `sod_eco2`: the sign-off run that wrote the `sod_eco2` rows, on the layout
   of commit b45889c (route DEF sha256 6abf86ba...), and the level's own
   checks and records on that layout ([runs/eco2_change.rst](runs/eco2_change.rst)).
-  `make signoff` in a clean clone of commit 6e36ef2 (release 1.4) passed at
-  all five levels in 69 minutes 18 seconds.
+  `make signoff` in a clean clone of commit 867b35f (release 1.4) passed at
+  all five levels in 68 minutes 53 seconds.
 
-The release run on 6e36ef2 rebuilt `sod`, `sod_eco1`, `sod_1g10` and
+The release run on 867b35f rebuilt `sod`, `sod_eco1`, `sod_1g10` and
 `sod_lp` to the route DEFs of their release builds (sha256 e2d34b2f...,
 11f91214..., f7756557... and 2aeaf56f...) and `sod_eco2` to its record
-layout, so the figures of every column hold at commit 6e36ef2. The SRAM view has a typical corner only, so
+layout (6abf86ba...), so the figures of every column hold at commit
+867b35f. The SRAM view has a typical corner only, so
 figures on SRAM paths and the SRAM power are estimates.
 Sign-off adds 3 mW a macro to the power (3.18 mW for `sod_1g10`), which is
 33 of the 81.6 mW of `sod`.
