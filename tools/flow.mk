@@ -21,6 +21,7 @@ EQCHECK = $(PINNED) eqcheck
 FUNC_SDC      ?= constraints/sod_func.sdc
 VIEWS_SDC     ?= constraints/sod_views.sdc
 FLOW_SETTINGS ?=
+FLOOR_PLAN    ?= rows
 
 SDC_FILES     = constraints/sod_common.sdc $(FUNC_SDC) constraints/sod_shift.sdc
 LAYOUT_COMMON = flow/stage.tcl flow/kit.tcl $(SDC_FILES) $(KIT)/kit.md5 $(FLOW_SETTINGS)
