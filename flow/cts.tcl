@@ -286,9 +286,24 @@ proc mean_place {places} {
     return [list $x $y]
 }
 
-# Centre band between the macro rows' blockages, from the floorplan
+# Centre band between the macro rows' blockages, from the floorplan; a
+# stacked floorplan finds it between the two line stores' macros.
 set band_low  [expr {2.16 + 44.0 + 0.5}]
 set band_high [expr {2.16 + 125.28 - 44.0 - 0.5}]
+if {$floorplan_style eq "stacked"} {
+    set row1_top 0
+    set row0_bottom 1e12
+    foreach sram $srams {
+        set box [$sram getBBox]
+        if {[string match *u_store1_* [$sram getName]]} {
+            set row1_top [expr {max($row1_top, [$box yMax])}]
+        } elseif {[string match *u_store0_* [$sram getName]]} {
+            set row0_bottom [expr {min($row0_bottom, [$box yMin])}]
+        }
+    }
+    set band_low  [expr {$row1_top / double($dbu) + 2.0 + 0.5}]
+    set band_high [expr {$row0_bottom / double($dbu) - 2.0 - 0.5}]
+}
 set trunk_net [clock_net sram_clk]
 set row_places {}
 foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {

@@ -63,6 +63,19 @@ if {$outline_from eq "freeze"} {
     set core_width  175.392
     set core_height 125.280
 }
+
+# A stacked floorplan keeps the width its settings give and takes only its
+# height from the sized area, in whole rows, up to the rows its settings
+# allow; from the level's outline freeze on, the rows are those settings'.
+if {$floorplan_style eq "stacked"} {
+    set cell_growth $stacked_cell_growth
+    set sized_cells [expr {$outline_from eq "plan" ? $plan_cells_um2 : $cell_area * $cell_growth}]
+    set core_area   [expr {($sized_cells + $macro_area) / ($target_util - $tap_share)}]
+    set core_width  $stacked_core_width
+    set derived_rows [expr {int(ceil($core_area / $core_width / 0.27))}]
+    set core_rows [expr {$outline_from eq "freeze" ? $stacked_core_rows : min($derived_rows, $stacked_most_rows)}]
+    set core_height [expr {$core_rows * 0.27}]
+}
 set margin      2.16
 set core_x0 $margin
 set core_y0 $margin
@@ -83,6 +96,13 @@ puts $outline_file [format "macro_area_um2     %.1f" $macro_area]
 puts $outline_file [format "core_um            %.3f x %.3f" $core_width $core_height]
 puts $outline_file [format "netlist_util_pct   %.1f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $outline_file [format "sized_util_pct     %.1f" [expr {100.0 * ($sized_cells + $macro_area) / ($core_width * $core_height) + 100.0 * $tap_share}]]
+if {$floorplan_style eq "stacked"} {
+    puts $outline_file [format "derived_rows       %d" $derived_rows]
+    puts $outline_file [format "core_rows          %d" $core_rows]
+    puts $outline_file [format "die_um             %.3f x %.3f" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+    puts $outline_file [format "die_area_um2       %.1f" [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]]
+    puts $outline_file [format "aspect             %.3f" [expr {($core_height + 2 * $margin) / ($core_width + 2 * $margin)}]]
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -96,23 +116,6 @@ set back_gap     2.0
 set channel      5.0
 set macro_width  16.72
 set macro_height 42.0
-
-# The rows of five banks lie against the north and south core edges. The
-# centre band between them is too low for the tile macro with its halos, so
-# that macro stands in a column of its own east of the rows' ends, and the
-# east strip of output registers lies beyond it. The west region takes what
-# is left of the width.
-set row_width [expr {$halo + 5 * $macro_width + 3 * $channel + 2 * $back_gap}]
-set tile_column [expr {$halo + $macro_width}]
-set west_region [expr {$core_width - $row_width - $tile_column - $east_strip}]
-set least_west_region 30.0
-if {$west_region < $least_west_region} {
-    error [format "core of %.1f um leaves a west region of %.1f um" $core_width $west_region]
-}
-
-# Banks run west to east; the pattern gives each bank its side of a channel.
-set row_orient {MY R0 MY R0 MY}
-set row_step   [list $channel $back_gap $channel $back_gap]
 
 # Macro origins sit on the M4 track pitch (0.048 um) in y, so the SRAM pins
 # line up with the routing tracks, and on the site pitch in x.
@@ -139,36 +142,105 @@ foreach inst $macros {
     }
 }
 
-# Line store 0 against the north core edge, line store 1 against the south.
-set row_y [dict create 0 [expr {$core_y1 - $macro_height}] 1 $core_y0]
-puts $outline_file "region             x0 .. x1 (um)"
-foreach store {0 1} {
-    set x [expr {$core_x0 + $west_region + $halo}]
-    for {set bank 0} {$bank < 5} {incr bank} {
-        set inst [dict get $banks $store $bank]
-        place_sram $inst $x [dict get $row_y $store] [lindex $row_orient $bank]
-        set x [expr {$x + $macro_width}]
-        if {$bank < 4} {
-            set x [expr {$x + [lindex $row_step $bank]}]
-        }
+if {$floorplan_style eq "stacked"} {
+    # Stacked: the regions run from south to north, the south region, macro row
+    # 1 (line store 1), the centre band, macro row 0 (line store 0, and the
+    # tile macro at its east end, sharing bank 4's pin channel) and the north
+    # strip. Each row has cells on both sides, so it takes both halos. The
+    # rows start one halo in from the west core edge; what the core's width
+    # leaves lies at the east end.
+    set row_width [expr {$halo + 5 * $macro_width + 3 * $channel + 2 * $back_gap}]
+    set row_orient {MY R0 MY R0 MY}
+    set row_step   [list $channel $back_gap $channel $back_gap]
+    set row_x0     [expr {$core_x0 + $halo}]
+    set row1_y     [expr {$core_y0 + $stacked_south_height + $halo}]
+    set row0_y     [expr {$row1_y + $macro_height + 2 * $halo + $stacked_band_height}]
+    set north_strip [expr {$core_y1 - ($row0_y + $macro_height + $halo)}]
+    set least_north_strip 5.0
+    if {$north_strip < $least_north_strip} {
+        error [format "core of %.2f um leaves a north strip of %.2f um" $core_height $north_strip]
     }
-    set row_end [expr {$x + $channel}]
-    puts $outline_file [format "macro row %d        %.1f .. %.1f" $store [expr {$core_x0 + $west_region}] $row_end]
-}
+    set row_y [dict create 0 $row0_y 1 $row1_y]
+    puts $outline_file "region             x0 .. x1, y0 .. y1 (um)"
+    foreach store {1 0} {
+        set x $row_x0
+        for {set bank 0} {$bank < 5} {incr bank} {
+            set inst [dict get $banks $store $bank]
+            place_sram $inst $x [dict get $row_y $store] [lindex $row_orient $bank]
+            set x [expr {$x + $macro_width}]
+            if {$bank < 4} {
+                set x [expr {$x + [lindex $row_step $bank]}]
+            }
+        }
+        set row_end [expr {$x + $channel}]
+        if {$store == 0} {
+            place_sram $tile_ram $row_end $row0_y R0
+            set row_end [expr {$row_end + $macro_width + $halo}]
+            if {$row_end > $core_x1 + 1e-6} {
+                error [format "row 0 with the tile macro ends at %.2f um, east of the core's %.2f um" $row_end $core_x1]
+            }
+        }
+        set y [dict get $row_y $store]
+        puts $outline_file [format "macro row %d        %.2f .. %.2f, %.2f .. %.2f" $store [expr {$row_x0 - $halo}] $row_end \
+            [expr {$y - $halo}] [expr {$y + $macro_height + $halo}]]
+    }
+    set band_y0 [expr {$row1_y + $macro_height + $halo}]
+    set band_y1 [expr {$row0_y - $halo}]
+    puts $outline_file [format "row 0 east margin  %.2f" [expr {$core_x1 - $row_end}]]
+    puts $outline_file [format "south region (y)   %.2f .. %.2f" $core_y0 [expr {$row1_y - $halo}]]
+    puts $outline_file [format "centre band (y)    %.2f .. %.2f" $band_y0 $band_y1]
+    puts $outline_file [format "north strip (y)    %.2f .. %.2f" [expr {$row0_y + $macro_height + $halo}] $core_y1]
+    puts $outline_file [format "macro halo         %.1f" $halo]
+    puts $outline_file [format "channel            %.1f" $channel]
+} else {
+    # The rows of five banks lie against the north and south core edges. The
+    # centre band between them is too low for the tile macro with its halos, so
+    # that macro stands in a column of its own east of the rows' ends, and the
+    # east strip of output registers lies beyond it. The west region takes what
+    # is left of the width.
+    set row_width [expr {$halo + 5 * $macro_width + 3 * $channel + 2 * $back_gap}]
+    set tile_column [expr {$halo + $macro_width}]
+    set west_region [expr {$core_width - $row_width - $tile_column - $east_strip}]
+    set least_west_region 30.0
+    if {$west_region < $least_west_region} {
+        error [format "core of %.1f um leaves a west region of %.1f um" $core_width $west_region]
+    }
 
-# Tile macro east of the rows, vertically centred, pins west towards its
-# logic in the centre band.
-set band_y0 [expr {$core_y0 + $macro_height}]
-set band_y1 [expr {$core_y1 - $macro_height}]
-set tile_x  [expr {$core_x1 - $east_strip - $macro_width}]
-set tile_y  [expr {($core_y0 + $core_y1 - $macro_height) / 2.0}]
-place_sram $tile_ram $tile_x $tile_y R0
-puts $outline_file [format "tile column        %.1f .. %.1f" [expr {$tile_x - $halo}] [expr {$tile_x + $macro_width}]]
-puts $outline_file [format "west region        %.1f .. %.1f" $core_x0 [expr {$core_x0 + $west_region}]]
-puts $outline_file [format "east strip         %.1f .. %.1f" [expr {$core_x1 - $east_strip}] $core_x1]
-puts $outline_file [format "centre band (y)    %.1f .. %.1f" $band_y0 $band_y1]
-puts $outline_file [format "macro halo         %.1f" $halo]
-puts $outline_file [format "channel            %.1f" $channel]
+    # Banks run west to east; the pattern gives each bank its side of a channel.
+    set row_orient {MY R0 MY R0 MY}
+    set row_step   [list $channel $back_gap $channel $back_gap]
+
+    # Line store 0 against the north core edge, line store 1 against the south.
+    set row_y [dict create 0 [expr {$core_y1 - $macro_height}] 1 $core_y0]
+    puts $outline_file "region             x0 .. x1 (um)"
+    foreach store {0 1} {
+        set x [expr {$core_x0 + $west_region + $halo}]
+        for {set bank 0} {$bank < 5} {incr bank} {
+            set inst [dict get $banks $store $bank]
+            place_sram $inst $x [dict get $row_y $store] [lindex $row_orient $bank]
+            set x [expr {$x + $macro_width}]
+            if {$bank < 4} {
+                set x [expr {$x + [lindex $row_step $bank]}]
+            }
+        }
+        set row_end [expr {$x + $channel}]
+        puts $outline_file [format "macro row %d        %.1f .. %.1f" $store [expr {$core_x0 + $west_region}] $row_end]
+    }
+
+    # Tile macro east of the rows, vertically centred, pins west towards its
+    # logic in the centre band.
+    set band_y0 [expr {$core_y0 + $macro_height}]
+    set band_y1 [expr {$core_y1 - $macro_height}]
+    set tile_x  [expr {$core_x1 - $east_strip - $macro_width}]
+    set tile_y  [expr {($core_y0 + $core_y1 - $macro_height) / 2.0}]
+    place_sram $tile_ram $tile_x $tile_y R0
+    puts $outline_file [format "tile column        %.1f .. %.1f" [expr {$tile_x - $halo}] [expr {$tile_x + $macro_width}]]
+    puts $outline_file [format "west region        %.1f .. %.1f" $core_x0 [expr {$core_x0 + $west_region}]]
+    puts $outline_file [format "east strip         %.1f .. %.1f" [expr {$core_x1 - $east_strip}] $core_x1]
+    puts $outline_file [format "centre band (y)    %.1f .. %.1f" $band_y0 $band_y1]
+    puts $outline_file [format "macro halo         %.1f" $halo]
+    puts $outline_file [format "channel            %.1f" $channel]
+}
 
 # Halos are hard placement blockages around every macro.
 foreach inst $macros {

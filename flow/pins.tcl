@@ -49,6 +49,16 @@ if {$pins_from ne ""} {
     return
 }
 
+# A level whose settings give a pin plan takes each interface's edge and
+# span from it, in the plan's order.
+if {[llength $pin_plan]} {
+    foreach {patterns edge from to} $pin_plan {
+        pin_region $patterns $edge [expr $from] [expr $to]
+    }
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    return
+}
+
 # West: the state streams take the upper and lower thirds, luma the middle,
 # beside the pin registers of the west region.
 pin_region {state_in_*}  left [expr {0.56 * $die_h}] [expr {$die_h - 2}]

@@ -38,40 +38,107 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-set west_x1  [expr {$core_x0 + 42.0}]
-set band_y0  [expr {$core_y0 + 44.0}]
-set band_y1  [expr {$core_y1 - 44.0}]
-set band_x1  [expr {$core_x0 + 146.6}]
-set east_x0  [expr {$core_x1 - 10.0}]
+if {$floorplan_style eq "stacked"} {
+    # Stacked: the regions lie between the macro rows, found from the line
+    # stores' macros. Groups go by area: two rows of five in the south region,
+    # two of four in the centre band, two beside row 1 east of its end, and
+    # three in the north strip, with the AHB group on hclk.
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {u_store([01])_bank} [$inst getName] -> store]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $rows $store]} {
+            lassign [dict get $rows $store] x0 y0 x1 y1
+            set edges [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                           [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set rows $store $edges
+    }
+    if {[dict size $rows] != 2} {
+        error "the line stores' macro rows were not found"
+    }
+    set halo 2.0
+    lassign [lmap edge [dict get $rows 1] { expr {$edge / double($dbu)} }] row1_x0 row1_y0 row1_x1 row1_y1
+    lassign [lmap edge [dict get $rows 0] { expr {$edge / double($dbu)} }] row0_x0 row0_y0 row0_x1 row0_y1
+    set south_y1 [expr {$row1_y0 - $halo}]
+    set band_y0  [expr {$row1_y1 + $halo}]
+    set band_y1  [expr {$row0_y0 - $halo}]
+    set north_y0 [expr {$row0_y1 + $halo}]
+    set side_x0  [expr {$row1_x1 + 5.0 + $halo}]
 
-# {name x y clock}: two columns of five in the west region, five columns of
-# two in the centre band, three in the east strip, and one in the AHB corner
-# on hclk.
-set sites {}
-set index 0
-foreach column {0.25 0.75} {
-    foreach row {0.1 0.3 0.5 0.7 0.9} {
-        set x [expr {$core_x0 + $column * ($west_x1 - $core_x0)}]
-        set y [expr {$core_y0 + $row * ($core_y1 - $core_y0)}]
-        lappend sites [list [format west%02d $index] $x $y core_clk]
-        incr index
+    set sites {}
+    set index 0
+    foreach row {0.25 0.75} {
+        foreach column {0.1 0.3 0.5 0.7 0.9} {
+            set x [expr {$core_x0 + $column * ($core_x1 - $core_x0)}]
+            set y [expr {$core_y0 + $row * ($south_y1 - $core_y0)}]
+            lappend sites [list [format south%02d $index] $x $y core_clk]
+            incr index
+        }
     }
-}
-set index 0
-foreach column {0.1 0.3 0.5 0.7 0.9} {
+    set index 0
     foreach row {0.3 0.7} {
-        set x [expr {$west_x1 + $column * ($band_x1 - $west_x1)}]
-        set y [expr {$band_y0 + $row * ($band_y1 - $band_y0)}]
-        lappend sites [list [format centre%02d $index] $x $y core_clk]
+        foreach column {0.125 0.375 0.625 0.875} {
+            set x [expr {$core_x0 + $column * ($core_x1 - $core_x0)}]
+            set y [expr {$band_y0 + $row * ($band_y1 - $band_y0)}]
+            lappend sites [list [format centre%02d $index] $x $y core_clk]
+            incr index
+        }
+    }
+    set index 0
+    foreach row {0.3 0.7} {
+        set x [expr {($side_x0 + $core_x1) / 2.0}]
+        set y [expr {$row1_y0 + $row * ($row1_y1 - $row1_y0)}]
+        lappend sites [list [format side%02d $index] $x $y core_clk]
         incr index
     }
-}
-set index 0
-foreach row {0.15 0.5 0.85} {
-    set x [expr {($east_x0 + $core_x1) / 2.0}]
-    set y [expr {$core_y0 + $row * ($core_y1 - $core_y0)}]
-    lappend sites [list [format east%02d $index] $x $y core_clk]
-    incr index
+    set index 0
+    foreach column {0.2 0.5 0.8} {
+        set x [expr {$core_x0 + $column * ($core_x1 - $core_x0)}]
+        set y [expr {($north_y0 + $core_y1) / 2.0}]
+        lappend sites [list [format north%02d $index] $x $y core_clk]
+        incr index
+    }
+
+} else {
+    set west_x1  [expr {$core_x0 + 42.0}]
+    set band_y0  [expr {$core_y0 + 44.0}]
+    set band_y1  [expr {$core_y1 - 44.0}]
+    set band_x1  [expr {$core_x0 + 146.6}]
+    set east_x0  [expr {$core_x1 - 10.0}]
+
+    # {name x y clock}: two columns of five in the west region, five columns of
+    # two in the centre band, three in the east strip, and one in the AHB corner
+    # on hclk.
+    set sites {}
+    set index 0
+    foreach column {0.25 0.75} {
+        foreach row {0.1 0.3 0.5 0.7 0.9} {
+            set x [expr {$core_x0 + $column * ($west_x1 - $core_x0)}]
+            set y [expr {$core_y0 + $row * ($core_y1 - $core_y0)}]
+            lappend sites [list [format west%02d $index] $x $y core_clk]
+            incr index
+        }
+    }
+    set index 0
+    foreach column {0.1 0.3 0.5 0.7 0.9} {
+        foreach row {0.3 0.7} {
+            set x [expr {$west_x1 + $column * ($band_x1 - $west_x1)}]
+            set y [expr {$band_y0 + $row * ($band_y1 - $band_y0)}]
+            lappend sites [list [format centre%02d $index] $x $y core_clk]
+            incr index
+        }
+    }
+    set index 0
+    foreach row {0.15 0.5 0.85} {
+        set x [expr {($east_x0 + $core_x1) / 2.0}]
+        set y [expr {$core_y0 + $row * ($core_y1 - $core_y0)}]
+        lappend sites [list [format east%02d $index] $x $y core_clk]
+        incr index
+    }
 }
 
 # The AHB group sits at the centre of the hclk registers.

@@ -27,6 +27,8 @@ set route_hold_margin     -0.001
 set sram_gate_cell        ICGx8DC_ASAP7_75t_L
 set register_root_buffers 0
 set sram_row_buffer       BUFx16f_ASAP7_75t_L
+set floorplan_style       rows
+set pin_plan              {}
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
     source $env(FLOW_SETTINGS)
 }
