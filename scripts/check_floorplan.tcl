@@ -33,9 +33,31 @@ proc um {value} {
 # Plan
 # ----------------------------------------------------------------------------
 
+# CHECK_PLAN names the plan: "rows" (release 1.0's outline, the default)
+# or "stacked" (the derivative for a tall slot, whose outline, macro rows
+# and pin edges are those of the plan's section on the derivative).
+set plan [expr {[info exists env(CHECK_PLAN)] && $env(CHECK_PLAN) ne "" ? $env(CHECK_PLAN) : "rows"}]
+if {$plan ni {rows stacked}} {
+    puts "FAIL  unknown floorplan plan '$plan'"
+    exit 1
+}
+
 set target_util     54.0
 set util_tolerance  6.0
 set west_region     30.0
+
+# The stacked plan's outline and regions (um)
+set die_width       129.60
+set die_height_low  176.58
+set die_height_high 179.55
+set die_area_limit  23300.0
+set least_south     40.0
+set band_low        28.0
+set band_high       31.0
+set least_north     5.0
+if {$plan eq "stacked"} {
+    set util_tolerance 2.0
+}
 set halo            2.0
 set macro_orients   {R0 MY}
 set bank_orients    {MY R0 MY R0 MY}
@@ -50,6 +72,32 @@ set core_x0 [$core xMin]
 set core_y0 [$core yMin]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+if {$plan eq "stacked"} {
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set outline_ok 1
+    if {abs($width - $die_width) > 0.0005} {
+        fail [format "die is %.3f um wide, planned %.2f" $width $die_width]
+        set outline_ok 0
+    }
+    if {$height < $die_height_low - 0.0005 || $height > $die_height_high + 0.0005} {
+        fail [format "die is %.3f um high, planned %.2f to %.2f" $height $die_height_low $die_height_high]
+        set outline_ok 0
+    }
+    if {$width * $height > $die_area_limit} {
+        fail [format "die area %.1f um2 is over %.0f um2" [expr {$width * $height}] $die_area_limit]
+        set outline_ok 0
+    }
+    if {$outline_ok} {
+        pass [format "die %.2f x %.2f um, %.1f um2, %.3f times as high as wide" $width $height \
+            [expr {$width * $height}] [expr {$height / $width}]]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -89,6 +137,7 @@ set grid [$tech getManufacturingGrid]
 set track_step [expr {round(0.048 * $dbu)}]
 set west_edge [expr {$core_x0 + round($west_region * $dbu)}]
 set placed_macros 0
+set row_boxes {}
 foreach inst $macros {
     set name   [$inst getName]
     set orient [$inst getOrient]
@@ -100,7 +149,7 @@ foreach inst $macros {
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         fail "$name is off the manufacturing grid"
     }
-    if {[$box xMin] < $west_edge} {
+    if {$plan eq "rows" && [$box xMin] < $west_edge} {
         fail "$name lies in the west region"
     }
     set macro_west [expr {[info exists macro_west] ? min($macro_west, [$box xMin]) : [$box xMin]}]
@@ -109,19 +158,21 @@ foreach inst $macros {
         if {$orient ne $expected} {
             fail "$name should be $expected to face its channel, is $orient"
         }
-        if {$store == 0 && $core_y1 - [$box yMax] > $track_step} {
+        if {$plan eq "rows" && $store == 0 && $core_y1 - [$box yMax] > $track_step} {
             fail "$name of line store 0 is not against the north core edge"
         }
-        if {$store == 1 && [$box yMin] - $core_y0 > $track_step} {
+        if {$plan eq "rows" && $store == 1 && [$box yMin] - $core_y0 > $track_step} {
             fail "$name of line store 1 is not against the south core edge"
         }
+        dict lappend row_boxes $store [list $bank $box]
     } elseif {[string match *u_tile_ram* $name]} {
         if {$orient ne "R0"} {
             fail "$name should face west (R0), is $orient"
         }
-        if {[$box yMin] <= $core_y0 || [$box yMax] >= $core_y1} {
+        if {$plan eq "rows" && ([$box yMin] <= $core_y0 || [$box yMax] >= $core_y1)} {
             fail "$name is not between the macro rows in height"
         }
+        set tile_box $box
     } else {
         fail "$name is not a planned macro"
     }
@@ -133,10 +184,69 @@ foreach inst $macros {
         }
     }
 }
+
+# Stacked: each line store a row of five at one height, row 1 (line store
+# 1) above the south region, the centre band between the rows' halos, row 0
+# (line store 0) above it with the tile macro at its east end, and the
+# north strip above row 0.
+set stacked_ok 1
+if {$plan eq "stacked"} {
+    set row_y {}
+    foreach store {0 1} {
+        set heights {}
+        if {![dict exists $row_boxes $store]} {
+            fail "line store $store has no macro"
+            set stacked_ok 0
+            continue
+        }
+        foreach entry [dict get $row_boxes $store] {
+            lappend heights [[lindex $entry 1] yMin]
+        }
+        if {[llength [lsort -unique $heights]] != 1} {
+            fail "the macros of line store $store stand at [llength [lsort -unique $heights]] heights, planned one row"
+            set stacked_ok 0
+        }
+        dict set row_y $store [lindex $heights 0]
+    }
+    if {$stacked_ok} {
+        set height [[lindex [lindex [dict get $row_boxes 1] 0] 1] getDY]
+        set south [um [expr {[dict get $row_y 1] - $core_y0 - round($halo * $dbu)}]]
+        set band  [um [expr {[dict get $row_y 0] - [dict get $row_y 1] - $height - 2 * round($halo * $dbu)}]]
+        set north [um [expr {$core_y1 - [dict get $row_y 0] - $height - round($halo * $dbu)}]]
+        if {$south < $least_south} {
+            fail [format "the south region under row 1 is %.2f um high, planned at least %.0f" $south $least_south]
+            set stacked_ok 0
+        }
+        if {$band < $band_low - 0.0005 || $band > $band_high + 0.0005} {
+            fail [format "the centre band is %.2f um high, planned %.0f to %.0f" $band $band_low $band_high]
+            set stacked_ok 0
+        }
+        if {$north < $least_north} {
+            fail [format "the north strip over row 0 is %.2f um high, planned at least %.0f" $north $least_north]
+            set stacked_ok 0
+        }
+        set bank4 ""
+        foreach entry [dict get $row_boxes 0] {
+            if {[lindex $entry 0] == 4} {
+                set bank4 [lindex $entry 1]
+            }
+        }
+        if {![info exists tile_box] || $bank4 eq ""} {
+            fail "row 0 has no bank 4 or no tile macro"
+            set stacked_ok 0
+        } elseif {[$tile_box yMin] != [dict get $row_y 0] || [$tile_box xMin] < [$bank4 xMax]} {
+            fail "the tile macro is not at row 0's east end"
+            set stacked_ok 0
+        }
+    }
+}
 if {$placed_macros != 11} {
     fail "$placed_macros macros, 11 planned"
-} else {
+} elseif {$plan eq "rows"} {
     pass "11 macros in R0 and MY, rows against the north and south core edges"
+} elseif {$stacked_ok} {
+    pass [format "11 macros in R0 and MY; south region %.2f, row 1, band %.2f, row 0 with the tile macro at its east end, north strip %.2f um" \
+        $south $band $north]
 }
 
 # ----------------------------------------------------------------------------
@@ -197,6 +307,28 @@ set sides {
     ahb_*       north  hclk        north  hresetn     north
     core_clk    south  core_rst_n  south  scan_*      south  test_mode south
 }
+if {$plan eq "stacked"} {
+    set sides {
+        state_in_*  south  luma_in_*   south  state_out_* south
+        class_out_* north  tile_out_*  north
+        ahb_*       west   hclk        west   hresetn     west
+        core_clk    east   core_rst_n  east   scan_*      east   test_mode east
+    }
+}
+
+# North and south pins lie on vertical layers, west and east pins on
+# horizontal ones.
+proc pin_direction_ok {bterm side} {
+    set wanted [expr {$side in {north south} ? "VERTICAL" : "HORIZONTAL"}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getDirection] ne $wanted} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
 set span {}
 set wrong_side 0
 foreach bterm [$block getBTerms] {
@@ -217,10 +349,13 @@ foreach bterm [$block getBTerms] {
     } elseif {$side ne $expected} {
         fail "port $name is on the $side edge, planned $expected"
         incr wrong_side
+    } elseif {$plan eq "stacked" && ![pin_direction_ok $bterm $side]} {
+        fail "port $name on the $side edge is not on a [expr {$side in {north south} ? "vertical" : "horizontal"}] layer"
+        incr wrong_side
     }
     foreach group {state_in luma_in state_out} {
         if {[string match ${group}_* $name]} {
-            set y [[$bterm getBBox] yCenter]
+            set y [expr {$plan eq "stacked" ? [[$bterm getBBox] xCenter] : [[$bterm getBBox] yCenter]}]
             if {![dict exists $span $group]} {
                 dict set span $group [list $y $y]
             }
@@ -228,14 +363,20 @@ foreach bterm [$block getBTerms] {
             dict set span $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
         }
     }
-    if {[string match ahb_* $name] && [[$bterm getBBox] xMax] > $macro_west} {
+    if {$plan eq "rows" && [string match ahb_* $name] && [[$bterm getBBox] xMax] > $macro_west} {
         fail "port $name is north but east of the west region"
     }
 }
 lassign [dict get $span state_out] out_low out_high
 lassign [dict get $span luma_in] luma_low luma_high
 lassign [dict get $span state_in] in_low in_high
-if {!($out_high < $luma_low && $luma_high < $in_low)} {
+if {$plan eq "stacked"} {
+    if {!($in_high < $luma_low && $luma_high < $out_low)} {
+        fail "south edge order is not state_in (west), luma (middle), state_out (east)"
+    } elseif {!$wrong_side} {
+        pass "ports on their planned edges and layers, south edge ordered state_in, luma, state_out"
+    }
+} elseif {!($out_high < $luma_low && $luma_high < $in_low)} {
     fail "west edge order is not state_out (lower), luma (middle), state_in (upper)"
 } elseif {!$wrong_side} {
     pass "ports on their planned edges, west edge ordered state_out, luma, state_in"
