@@ -147,14 +147,15 @@ eco2-run-record:
 	    --signoff-csv runs/signoff.csv --signoff-report $(ECO2_SIGNOFF) \
 	    --commit $(RECORD_COMMIT) --out runs/eco2_change.rst
 
-# Used spares (blue), added wiring (red) and removed wiring (orange) over
-# M4 and M5, under 300 kB
+# A panel for every window that the change crosses, with the used spares
+# (blue), added wiring (red) and removed wiring (orange) over M1 to M5 in
+# grey, under 300 kB
 eco2-picture:
 	$(need_layouts)
 	rm -f runs/layout_eco2.png
-	$(ECO2_PINNED) klayout -zz -r scripts/eco2_image.py -rd base=$(LP_FINAL).gds -rd gds=$(ECO2_FINAL).gds \
-	    -rd cells=$(ECO2_BUILD)/reports/eco_cells.rpt -rd png=runs/layout_eco2.png \
-	    -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(ECO2_RECORDS)/picture.log 2>&1 \
+	$(ECO2_PINNED) $(PYTHON_EXE) scripts/eco2_image.py --base $(LP_FINAL).gds --base-def $(LP_FINAL).def \
+	    --revision $(ECO2_FINAL).gds --revision-def $(ECO2_FINAL).def --spares $(ECO2_BUILD)/reports/eco_cells.rpt \
+	    --changed-nets $(ECO2_BUILD)/eco/changed_nets.txt --png runs/layout_eco2.png > $(ECO2_RECORDS)/picture.log 2>&1 \
 	    || { cat $(ECO2_RECORDS)/picture.log; exit 1; }
 	@grep "^eco2_image:" $(ECO2_RECORDS)/picture.log
 	@size=$$(stat -c %s runs/layout_eco2.png); echo "runs/layout_eco2.png $$size bytes"; \

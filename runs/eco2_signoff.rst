@@ -76,3 +76,11 @@ failing cases of the level's own checks (``test-eco2-mask-layers``,
 revision's netlist (``test-eco2-equivalence``). Each was run in the work
 tree on the same layout, as the run record of revision 1.4 and the
 verification document give.
+
+The picture of the change, ``runs/layout_eco2.png`` (214 kB), was drawn in
+the work tree by ``make eco2-picture ECO2_RECORD_CPUS=12-14`` from the GDS
+files and DEFs of ``sod_lp`` (route DEF sha256 2aeaf56f...) and
+``sod_eco2`` (6abf86ba...). It has a panel for each of the 11 windows that
+the changed wiring crosses, in which the ten used spares are outlined and
+named and the wiring added and removed on the 24 changed nets is drawn over
+the grey base wiring of M1 to M5.
