@@ -304,6 +304,29 @@ if {$floorplan_style eq "stacked"} {
     set band_low  [expr {$row1_top / double($dbu) + 2.0 + 0.5}]
     set band_high [expr {$row0_bottom / double($dbu) - 2.0 - 0.5}]
 }
+
+# Height of a row's gates and row buffer: in the band, level with the pins.
+# Row 0's clock pins lie at the far (north) end of its channels, where the
+# 44 um channel wire from a gate in the band took bank 4's pin to 60.4 ps
+# at SS on the first routed pass of the stacked floorplan, so there the
+# gates and row buffer stand at the channels' north mouths, in the north
+# strip, beside the pins.
+proc branch_height {row y} {
+    global floorplan_style band_low band_high row0_top
+    if {$floorplan_style eq "stacked" && $row in {north tile}} {
+        return [expr {max($y, $row0_top)}]
+    }
+    return [expr {min(max($y, $band_low), $band_high)}]
+}
+if {$floorplan_style eq "stacked"} {
+    set row0_top 0
+    foreach sram $srams {
+        if {![string match *u_store1_* [$sram getName]]} {
+            set row0_top [expr {max($row0_top, [[$sram getBBox] yMax])}]
+        }
+    }
+    set row0_top [expr {$row0_top / double($dbu) + 2.0 + 0.5}]
+}
 set trunk_net [clock_net sram_clk]
 set row_places {}
 foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
@@ -330,7 +353,7 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
         if {[dict exists $sram_gates [$iterm getInst]]} {
             set gate [dict get $sram_gates [$iterm getInst]]
             [$gate findITerm CLK] connect $row_net
-            locked_spot $gate $x [expr {min(max($y, $band_low), $band_high)}]
+            locked_spot $gate $x [branch_height $row $y]
             continue
         }
         set sram [[$iterm getInst] getName]
@@ -343,7 +366,7 @@ foreach {row pattern} {north *u_store0_* south *u_store1_* tile *u_tile_ram*} {
 
     # The row buffer stands in the centre band, level with its leaves.
     lassign [mean_place $leaf_places] row_x row_y
-    set row_place [list $row_x [expr {min(max($row_y, $band_low), $band_high)}]]
+    set row_place [list $row_x [branch_height $row $row_y]]
     lappend row_places $row_place
     place_buffer sram_clk_row_$row $sram_row_buffer $trunk_net $row_net $row_place
 }
@@ -356,6 +379,16 @@ set trunk_y 0.0
 foreach place $leaf_places {
     set trunk_x [expr {$trunk_x + [lindex $place 0] / [llength $leaf_places]}]
     set trunk_y [expr {$trunk_y + [lindex $place 1] / [llength $leaf_places]}]
+}
+# In the stacked floorplan the register tree's root stands at the east
+# pin, from which any tap's wire to a trunk at the leaves' centre would be
+# 60 um or more and take a repeater after the search below. The trunk
+# stands beside the root instead, so that its wires to the row buffers are
+# the long ones, repeated before the search, and the offset it finds holds.
+if {$floorplan_style eq "stacked"} {
+    lassign $root_place root_x root_y
+    set trunk_x [expr {$root_x - 6.0}]
+    set trunk_y [expr {min(max($root_y, $band_low), $band_high)}]
 }
 set nearest ""
 set nearest_distance 1e9
@@ -406,13 +439,24 @@ while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     set net [[$above findITerm A] getNet]
 }
 
+# In the stacked floorplan the wire from the trunk in the band to row 0's
+# buffer in the north strip crosses the row, and its repeaters took about
+# 25 ps of the offset chosen without them, so they go in ahead of the
+# search.
+if {$floorplan_style eq "stacked"} {
+    repair_clock_nets -max_wire_length 70
+    estimate_parasitics -placement
+}
+
 set tap [lindex $chain 0]
 set gap [expr {abs([mean_offset $srams fast] - $target_offset)}]
+puts [format "sram branch: tap %s, mean FF offset %.1f ps" [$tap getName] [expr {$target_offset - $gap}]]
 foreach net [lrange $chain 1 end] {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
     set new_gap [expr {abs([mean_offset $srams fast] - $target_offset)}]
+    puts [format "sram branch: tap %s, mean FF offset %.1f ps" [$net getName] [mean_offset $srams fast]]
     if {$new_gap < $gap} {
         set gap $new_gap
         set tap $net

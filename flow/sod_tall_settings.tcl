@@ -21,10 +21,11 @@ set stacked_core_rows  649
 set stacked_most_rows  649
 
 # Growth of the cell area from the synthesized netlist to the routed layout,
-# which sizes the rows with the netlist (OUTLINE_FROM=netlist): that of
-# release 1.3's routed layout (3402.4 to 4221.9 um2) until this level's
-# first routed pass gives its own.
-set stacked_cell_growth 1.241
+# which sizes the rows with the netlist (OUTLINE_FROM=netlist): that of the
+# level's first routed pass (3404.4 to 4287.8 um2). The rows it derives at
+# 54% (666) lie above the 649 that the die-area limit allows, so the outline
+# is frozen at 649 rows.
+set stacked_cell_growth 1.260
 
 # Heights of the regions, in um: the south region, and the centre band
 # between the halos of the two macro rows. The north strip takes what is
