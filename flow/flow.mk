@@ -7,8 +7,8 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 signoff-lp signoff-eco2 \
-        bump-sources bump-sources-eco1 bump-sources-1g10 bump-sources-lp views-eco1
+        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 signoff-lp signoff-eco2 signoff-tall \
+        bump-sources bump-sources-eco1 bump-sources-1g10 bump-sources-lp bump-sources-tall views-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -29,7 +29,7 @@ early: $(BUILD)/6_place.odb
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(BUILD)/6_place.odb
-	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	CHECK_DEF=$(PLACED_DEF) CHECK_PLAN=$(FLOOR_PLAN) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL) |^check_floorplan" $(BUILD)/check_floorplan.log; exit $$status
 
 # A copy of the placed layout with one bank turned to R180 must fail.
@@ -87,6 +87,10 @@ bump-sources-1g10:
 
 bump-sources-lp:
 	python3 scripts/bump_sources.py $(LP_BUILD)/final/sod_top.def signoff/sod_lp.toml
+
+# The tall slot's bumps sit on the SoC's grid from the die's corner.
+bump-sources-tall:
+	python3 scripts/bump_sources.py $(TALL_BUILD)/final/sod_top.def signoff/sod_tall.toml --anchor corner
 
 # ----------------------------------------------------------------------------
 # Revision 1.1 layout
@@ -211,7 +215,7 @@ test-check-clock-slew: $(FINAL_DEF)
 # 1.1's sources, and revision 1.4 on the low-power routed database. The
 # project's own checks run even where a build or the sign-off command fails,
 # and any failure fails the target.
-SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2
+SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2 sod_tall
 
 .PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
@@ -226,6 +230,7 @@ signoff-eco1: signoff-level-sod_eco1
 signoff-1g10: signoff-level-sod_1g10
 signoff-lp:   signoff-level-sod_lp
 signoff-eco2: signoff-level-sod_eco2
+signoff-tall: signoff-level-sod_tall
 
 # Each level names its folder, build targets and sign-off configuration.
 # Its own checks in _checks run with the variables in _settings, those in
@@ -275,6 +280,16 @@ sod_eco2_rtl_settings = DESIGN=$(ECO2_SRC)/design.json BENCH_DIR=$(ECO2_BUILD)/b
 sod_eco2_plain_checks = eco2-sram-monitor eco2-gate-monitor eco2-mask-layers eco2-drc-windows test-eco-splice \
                         test-eco2-route-guard
 sod_eco2_config       = signoff/sod_eco2.toml
+
+# The derivative for a tall slot (flow/tall.mk), on revision 1.4's copy,
+# which the previous level's folder holds and this one's rule makes again
+sod_tall_folder       = $(TALL_BUILD)
+sod_tall_sources      = eco2-src
+sod_tall_targets      = gds views $(TALL)
+sod_tall_settings     = $(TALL)
+sod_tall_checks       = check-floorplan check-layout scan-sim reset-xcheck
+sod_tall_plain_checks = eco2-sram-monitor eco2-gate-monitor test-check-floorplan-stacked tall-channel-census
+sod_tall_config       = signoff/sod_tall.toml
 
 # A level built from a copy of the sources makes the copy first, in a make
 # of its own, because the rules of the build's make name files of the copy

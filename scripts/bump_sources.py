@@ -4,7 +4,7 @@
 # ============================================================================
 """Write the [power] sources of a sign-off configuration from a routed DEF.
 
-    bump_sources.py FINAL.def signoff/sod.toml
+    bump_sources.py FINAL.def signoff/sod.toml [--anchor corner]
 
 Each rail has its own bump array on a 40 um pitch, the VSS array offset by
 20 um in x and y from the VDD array. The rows of bumps lie 10 um below and
@@ -16,6 +16,11 @@ of its rail that lie wholly under a 16 um pad, each fed at points 4 um
 apart. The lines replace the block that the marker below opens, from the
 marker to the last list of sources (a marker and an empty [power] table
 will do), and go at the end of a file without one.
+
+With --anchor corner the arrays keep release 1.0's place against the die's
+south-west corner (the first VDD row 13.16 um up, the first column midway
+between the first two VDD straps) whatever the macro rows, as a slot of the
+same bump grid gives them.
 """
 
 import re
@@ -30,6 +35,7 @@ LAYER = "M9"
 STRAP_WIDTH = 1.6
 SRAM = "fakeram_256x64"
 SRAM_HEIGHT = 42.0
+CORNER_FIRST_Y = 13.16
 
 
 def south_row_centre(text, units):
@@ -89,9 +95,14 @@ def bump_array(die, first_x, first_y):
 
 
 def main():
-    if len(sys.argv) != 3:
+    args = sys.argv[1:]
+    anchor = "row"
+    if args[2:] == ["--anchor", "corner"]:
+        anchor = "corner"
+        args = args[:2]
+    if len(args) != 2:
         raise SystemExit(__doc__)
-    def_file, toml_file = sys.argv[1:]
+    def_file, toml_file = args
     with open(def_file) as handle:
         die, straps, row_centre = read_straps(handle.read())
     if "VDD" not in straps or "VSS" not in straps:
@@ -99,7 +110,7 @@ def main():
 
     first, second = sorted(x for x, _, _ in straps["VDD"])[:2]
     first_x = (first + second) / 2
-    first_y = row_centre - OFFSET / 2
+    first_y = CORNER_FIRST_Y if anchor == "corner" else row_centre - OFFSET / 2
     arrays = {
         "VDD": bump_array(die, first_x, first_y),
         "VSS": bump_array(die, first_x + OFFSET, first_y + OFFSET),
