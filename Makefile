@@ -23,7 +23,7 @@ include flow/eco2_records.mk
 include flow/tall.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
-        signoff-lp-function signoff-eco2-function test-occlusion-on-1.0
+        signoff-lp-function signoff-eco2-function signoff-tall-function test-occlusion-on-1.0
 
 all: gds views
 
@@ -67,6 +67,10 @@ signoff-lp-function: lp-src
 signoff-eco2-function: eco2-src
 	signoff run signoff/sod_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
 
+# The derivative for a tall slot on revision 1.4's copy
+signoff-tall-function: eco2-src
+	signoff run signoff/sod_tall.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tall_function
+
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
 OLD_RTL_BENCH = build/sod_eco1/bench_1v0
@@ -96,4 +100,5 @@ test-occlusion-on-1.0: eco-src
 ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
     check-grade-files test-check-grade-files signoff-1g10-function grade-place grade-check-floorplan grade-early grade-equivalence \
     signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof lp-place lp-check-floorplan lp-early lp-equivalence \
-    signoff-eco2-function test-eco2-bench-on-lp
+    signoff-eco2-function test-eco2-bench-on-lp \
+    signoff-tall-function tall-place tall-check-floorplan test-check-floorplan-stacked tall-early tall-equivalence

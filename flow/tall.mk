@@ -25,3 +25,36 @@ TALL       = BUILD=$(TALL_BUILD) \
 # Any rule of the block for this level: make tall-place, tall-route, ...
 tall-%: eco2-src
 	$(MAKE) --no-print-directory $* $(TALL)
+
+# ----------------------------------------------------------------------------
+# Floorplan plan of the slot
+# ----------------------------------------------------------------------------
+
+# Copies of the placed layout with the die 5.45 um higher, and with a
+# state input pin on the west edge, must each fail the stacked plan.
+TALL_PLAN_TESTS = $(TALL_BUILD)/tests/plan
+
+.PHONY: test-check-floorplan-stacked tall-channel-census
+
+test-check-floorplan-stacked:
+	@test -f $(TALL_BUILD)/6_place.def || { echo "FAIL: make tall-place first"; exit 1; }
+	@rm -rf $(TALL_PLAN_TESTS) && mkdir -p $(TALL_PLAN_TESTS)
+	@for fault in tall-die:"die is 185.000 um high, planned 176.58 to 179.55" \
+	              west-state-pin:"port state_in_tdata\[0\] is on the west edge, planned south"; do \
+	    name=$${fault%%:*}; says=$${fault#*:}; \
+	    python3 tests/layout/bad_layout.py $$name $(TALL_BUILD)/6_place.def $(TALL_PLAN_TESTS)/$$name.def || exit 1; \
+	    if CHECK_DEF=$(TALL_PLAN_TESTS)/$$name.def CHECK_PLAN=stacked $(OPENROAD) scripts/check_floorplan.tcl \
+	            > $(TALL_PLAN_TESTS)/$$name.log 2>&1; then \
+	        echo "FAIL: check_floorplan accepted $$name"; exit 1; \
+	    fi; \
+	    grep -q "$$says" $(TALL_PLAN_TESTS)/$$name.log || { echo "FAIL: $$name was not named"; \
+	        grep "^FAIL" $(TALL_PLAN_TESTS)/$$name.log; exit 1; }; \
+	    grep -m3 "^FAIL " $(TALL_PLAN_TESTS)/$$name.log; \
+	    echo "PASS: check_floorplan refused $$name"; \
+	done
+
+# What the SRAM pin channels hold besides their pairs' nets (DR-50)
+tall-channel-census:
+	@test -f $(TALL_BUILD)/final/sod_top.def || { echo "FAIL: make tall-route first"; exit 1; }
+	python3 scripts/channel_census.py $(TALL_BUILD)/final/sod_top.def | tee $(TALL_BUILD)/reports/channel_census.rpt \
+	    | grep -v "^    "

@@ -23,6 +23,9 @@
                                                   USED, or an empty list, with
                                                   the first spare NOR2 that it
                                                   does not list added as used
+    bad_layout.py tall-die IN.def OUT.def         the die 5.45 um higher
+    bad_layout.py west-state-pin IN.def OUT.def   state_in_tdata[0] moved to
+                                                  the middle of the west edge
 """
 
 import re
@@ -110,6 +113,25 @@ def tied_spare_listed(text, used_file=None):
     return head + "%s NOR2x1 spare left tied\n" % name
 
 
+def tall_die(text):
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not die:
+        raise SystemExit("bad_layout: no DIEAREA from the origin in the DEF")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    higher = int(die.group(2)) + round(5.45 * units)
+    return text[:die.start()] + "DIEAREA ( 0 0 ) ( %s %d ) ;" % (die.group(1), higher) + text[die.end():]
+
+
+def west_state_pin(text):
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    pin = re.search(r"- state_in_tdata\[0\] \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.S)
+    if not die or not pin:
+        raise SystemExit("bad_layout: no DIEAREA or no placed pin state_in_tdata[0] in the DEF")
+    moved = "+ PLACED ( 0 %d ) E ;" % (int(die.group(2)) // 2)
+    start = text.index("+ PLACED", pin.start())
+    return text[:start] + moved + text[pin.end():]
+
+
 FAULTS = {
     "wide-core": wide_core,
     "all-slvt": all_slvt,
@@ -118,6 +140,8 @@ FAULTS = {
     "missing-spare": missing_spare,
     "unlisted-spare": unlisted_spare,
     "tied-spare-listed": tied_spare_listed,
+    "tall-die": tall_die,
+    "west-state-pin": west_state_pin,
 }
 
 
