@@ -492,3 +492,87 @@ DR-46  The review counted fifteen      minor     the gate monitor watches all   
        (u_pipe_gate) included                    form fails the backpressure     copy (verification section 12)
                                                  run at the ports
 =====  ==============================  ========  ==============================  ==============================
+
+9. Derivative for a tall slot
+=============================
+
+The derivative was reviewed as first drafted (specification section 21), by
+working the outline, region, pin and wire budgets through, and the modes,
+clocks, sign-off and hand-off. The die and utilization, row 0's width with
+the tile macro, the state port budget, the latencies and the bump pitch were
+found sound, and no new fault in scan shift against the east test pins, in a
+reset of one domain alone, in the settings crossing or in scan_en on the
+gates. The findings are listed in the following table. DR-54 to DR-58 were
+found while the level was built.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-47  South region 42 + row 1 46 +    serious   the band is sized from 1.3's    make check-floorplan with
+       band 35 + row 0 46 + north                band area over the core's       FLOOR_PLAN=stacked (band 28
+       strip 10 = 179.0 um, over the             width, 28 to 31 um, and takes   to 31 um, south region and
+       649 rows (175.23 um) that the             31 um (section 21.2)            north strip at least 40 and 5
+       die-area cap allows, since                                                um); the first placement
+       each row has cells on both                                                record
+       sides and takes both halos
+DR-48  At 56% and 1.4 to 1 the core    serious   the die keeps 129.60 um and     make check-floorplan (die
+       is 122.81 um wide, under the              only the height follows the     width, height range, area);
+       123.32 um of row 0 with the               netlist, 638 to 649 rows; the   the outline table of section
+       tile macro; the draft's                   fallback is removed             21.1
+       fallback (tile macro in a 46
+       um band) gives 25,184 um2 at
+       1.50
+DR-49  Every target of sod_lp carried  serious   section 21.9 states each value  the level's floorplan and
+       1.0's LEF, outline and pin                in a table; the locked limits   layout checks; its [[rebuilt]]
+       edges, which the level breaks             hold what sign-off measures;    entries (views/tall)
+       on purpose, and left the                  the 1.0-outline items do not
+       outline, edges, spread, slew,             apply
+       SLVT and scan values open
+DR-50  Row 0's 5 um channels would     serious   a channel carries only its      make check-clock-slew (33 to
+       carry class and tile data to              pair's nets and the SRAM        35 ps at row 0's pins at SS);
+       the north strip beside the                clocks, crossings go over the   the SRAM offsets at FF on the
+       SRAM clock wires, which set               macro bodies on M5 to M7; row   first and final routes;
+       1.3's worst clock pin (56.1 ps            0's transitions and offsets     make tall-channel-census
+       of 60 at SS)                              are read on the first routed
+                                                 pass
+DR-51  The U ends at the south edge,   minor     budgets of about 90 and 120 um  the first placement's worst
+       so the window and line store              with repeaters in the band,     paths by group
+       1's inputs see 85 um of wire              timed from the first placement
+       and line store 0's write data
+       116 um
+DR-52  A trunk from the east root      minor     60 ps at every pin of the       make check-clock-slew: six
+       crosses a macro row to a                  clock trees at SS, TT and FF    sessions, worst 49.8 ps
+       buffer input that a clock-pin             in both modes
+       check at SS never reads
+DR-53  The revision 1.4 patch names    minor     the level reads revision 1.4's  the level's --only
+       its own copy in the design                copy, made by its rule, and     lock,design,bench in CI
+       description and the bench's               makes none of its own
+       case folder, so a second copy
+       would read revision 1.4's
+DR-54  With row 0's gates at the band  serious   row 0's gates and row buffer    make check-clock-slew; the
+       mouths as in 1.3, bank 4's                stand at the north mouths, in   first route and closure
+       clock pin read 60.4 ps at SS              the north strip, beside the     records
+       on the first route: bank 4                pins (section 21.5)
+       and the tile macro share one
+       channel and both clock wires
+       run 44 um up it
+DR-55  The trunk's wire across row 0   minor     the branch's repeaters go in    the SRAM branch report
+       took repeaters after the tap              before the search and the       (mean FF offset found 46.9
+       search, which cost about 25 ps            trunk stands beside the root    ps, kept to 0.1 ps)
+       of the chosen offset (47 ps                                               
+       found, 20 ps kept at FF)
+DR-56  The channel strips between the  minor     the rows stop 2.5 um from each  make tall-channel-census (no
+       halos held 202 cells of other             macro side, so the strips take  cell; other nets below M5 fell
+       logic in the five channels,               no row (section 21.2)           from 554 to 21, listed as open)
+       and 554 nets of other cells
+       ran below M5 there
+DR-57  The plan gives release 1.3 138  minor     the hold budget counts 1.3's    the lp power record, section 5;
+       hold buffers at SRAM inputs;              own figures (section 21.6)      the level's closure record
+       that is release 1.0's count,
+       and 1.3 has 33
+DR-58  The level carries more hold     minor     none taken: the 5 ps margin     listed as open in the README
+       buffers than 1.3 (1,328                   keeps its reason (a flat top    and release notes, with the
+       against 716), 910 of them from            reads a block's hold 4 to 6 ps  run without the margin (418
+       the 5 ps route-hold margin,               worse); without it the level    buffers, +5.7 ps)
+       so the plan's aim is missed               had +5.7 ps at FF
+=====  ==============================  ========  ==============================  ==============================

@@ -115,6 +115,28 @@ are gated by each macro's access in the functional mode and run every cycle
 in shift (scan_en = 1), as every gated clock of the block does. Its scan
 chains and their order are the level's own.
 
+1.3 Derivative for a tall slot
+------------------------------
+
+The derivative, level ``sod_tall`` (specification section 21, release 1.5),
+has revision 1.4's ports, registers (section 3.2), ID (0x50D0_0003), port
+budgets, latencies and throughput, at core_clk 961.5 ps. Its die is 129.60
+by 179.55 um and its pins stand on other edges, as the following table
+shows; the direction, width and clock of each port are those of section 1.
+
+==========  ===================================================  ======
+Edge        Ports, west to east or south to north                Layer
+==========  ===================================================  ======
+South       state_in, luma_in, state_out                         M5
+North       class_out, tile_out                                  M5
+West        ahb_*, hclk, hresetn, at the height of the band      M4
+East        core_clk, core_rst_n, scan_en, test_mode, scan_in,   M4
+            scan_out, at the height of the band
+==========  ===================================================  ======
+
+Its abstract view (``views/tall/sod_top.lef``), timing models, scan chains
+and scan description are its own and differ from release 1.3's.
+
 2. Streams
 ==========
 

@@ -1413,3 +1413,239 @@ the kit's deck also runs on every window that a changed shape crosses
 (DR-41). The level is ``sod_eco2``, configured in
 ``signoff/sod_eco2.toml``, which includes the specification's limits in
 ``signoff/sod_eco2.limits.toml``.
+
+21. Derivative for a tall slot (level sod_tall)
+===============================================
+
+A second SoC floorplan of the family places the block in a slot about 1.4
+times taller than wide, with the video DMA and the camera interface below
+it and the vision DSP above it. The derivative is a new implementation, from
+synthesis to GDS, of revision 1.4's function with release 1.3's clock gates
+at core_clk 961.5 ps, and is released as 1.5. Its ports, registers, ID
+(0x50D0_0003), latencies, throughput and eleven fakeram_256x64 macros are
+revision 1.4's. Its outline, pin edges, floorplan, power grid, clock tree,
+scan chains and abstract are its own. The five released levels keep their
+outlines and rebuild to the same routed databases.
+
+The level synthesizes revision 1.4's sources as released from that level's
+own copy (``build/sod_eco2/src``, made by its rule), because the revision 1.4
+patch names that copy in its design description and in its bench's case
+folder (DR-53). No second copy is made and no RTL change was needed. The
+flow runs the stage scripts of every full build. Its settings
+(``flow/sod_tall_settings.tcl``) select the stacked floorplan and give the
+outline, region heights and pin plan; the floorplan, pin, clock-branch and
+spare scripts find the macros and regions by query.
+
+21.1 Outline
+------------
+
+The die keeps release 1.0's width, 129.60 um, since a core of 125.28 um is
+the least that holds row 0 with the tile macro (123.32 um) on the site grid
+(DR-48). Only the height follows the netlist. The synthesized cells are
+grown by the factor of this level's first routed pass, and the core is sized
+for 54% utilization, as the following table shows.
+
+==============================================  ======================
+Item                                            Value
+==============================================  ======================
+synthesized cells (floorplan's count)           3,404.4 um2
+cells of the first routed pass                  4,287.8 um2 (x 1.260)
+macros, eleven of 16.72 x 42.0 um               7,724.6 um2
+core at 54%, (4,287.8 + 7,724.6) / 0.5338       22,503 um2
+rows at 125.28 um for that core                 666
+rows that the 23,300 um2 die allows             649
+core, 125.28 um x 649 rows                      125.280 x 175.230 um
+die, with 2.16 um margins                       129.600 x 179.550 um
+die area, aspect                                23,269.7 um2, 1.385
+utilization at the routed cell area             54.5%
+==============================================  ======================
+
+The rows that 54% would take (666) lie above the 649 that the die-area
+limit allows (650 rows give 23,305 um2), so the outline is frozen at 649
+rows, the top of the plan's range of 638 to 649. The routed layout then
+stands at 54.5%, within 54 +/- 2%.
+
+21.2 Regions
+------------
+
+The regions follow the data flow from south to north. Every macro row has
+cells on both sides, so it takes both halos (DR-47). The band is sized from
+release 1.3's band area (3,500 to 3,900 um2) over the core's width, 27.9 to
+31.1 um, and takes 31 um. The stack is given in the following table, with
+y counted from the die's south edge.
+
+=======================  ================  ================================
+Region                   y (um)            Contents
+=======================  ================  ================================
+South region, 42.0 um    2.16 to 44.16     state and luma pin registers,
+                                           join, the mixture pipeline, state
+                                           output registers
+Macro row 1, 46 um       44.16 to 90.16    line store 1, banks 0 to 4, with
+                                           a 20.7 um strip of cells east of
+                                           bank 4
+Centre band, 31.0 um     90.16 to 121.16   line-buffer control and bank
+                                           selects, edge compare, class
+                                           assembly, tile accumulation, SRAM
+                                           clock branch, AHB slave at its
+                                           west end
+Macro row 0, 46 um       121.16 to 167.16  line store 0, banks 0 to 4, and
+                                           the tile macro in bank 4's
+                                           channel
+North strip, 10.2 um     167.16 to 177.39  class and tile output registers,
+                                           row 0's SRAM clock gates
+=======================  ================  ================================
+
+Both rows start one halo in from the west core edge and keep 1.3's pattern
+(MY, R0, MY, R0, MY, 104.6 um with the west halo, section 11.3). Row 0 puts
+the tile macro in R0 across bank 4's channel, so that bank 4 and the tile
+macro share it; with its east halo the row is 123.32 um long and leaves
+1.96 um of the core at its east end. The macro origins sit on the M4 track
+grid, so the band measures 30.99 um and the south region 42.02 um. The
+rows of standard cells stop 2.5 um from each macro side, which leaves the
+strip between two halos in a pin channel without rows, taps or cells.
+
+21.3 Pins
+---------
+
+The pin edges are those of the slot, as the following table shows.
+North and south pins are on M5, west and east pins on M4; the placer packs
+each interface at two tracks within its span, beside its registers.
+
+==========  ============================================  =====  ============
+Edge        Ports                                          Pins  Pitch (um)
+==========  ============================================  =====  ============
+South       state_in (x 30.4 to 60.5), luma_in (61.4 to     300  0.22
+            63.2), state_out (85.1 to 120.0)
+North       class_out (49.9 to 51.8), tile_out (84.4 to      96  0.10 to 0.33
+            109.2)
+West        ahb_*, hclk, hresetn (y 91.2 to 120.0)           88  0.33
+East        core_clk (y 92.9), core_rst_n, scan_en,          36  0.81
+            test_mode, scan_in, scan_out (91.2 to 120.1)
+==========  ============================================  =====  ============
+
+The 300 stream pins lie on the south edge, as 1.0's lie on its west edge,
+at a pitch of 0.22 um against 1.0's 0.19 um. The AHB and test pins lie at
+the band's height, so that the AHB slave and the clock root sit in the band.
+
+21.4 Wires across the macro rows
+--------------------------------
+
+The mixture results reach the band across row 1, and line store 0's write
+data and the class and tile data cross row 0 (DR-51). The budget is about
+90 um from the end of the U to the band and 120 um from the south region to
+row 0's channel mouths and the north strip, with repeaters in the band,
+timed from the first placement. A pin channel carries only its own pair's
+nets and the SRAM clocks, and every net that crosses a row goes over the
+macro bodies on M5 to M7 (DR-50). The flow leaves no row in a channel, so
+no cell stands there, and row 0's clock gates stand beside their pins
+(section 21.5), so no clock wire runs up a channel. The router is not kept
+from using a channel's lower layers for other nets; ``make
+tall-channel-census`` lists those nets (run records of the level).
+
+21.5 Clock
+----------
+
+The core_clk tree is rooted at the east pin, at the band's height, behind
+the input buffer and one register-root buffer (section 19.4). The SRAM
+branch stands in the band: its trunk beside the root, a row buffer for each
+line store and one for the tile macro, and each macro's clock gate at the
+mouth of its channel nearest its clock pin. A macro's clock pin lies at the
+north end of its pin edge. Row 1's pins therefore face the band, and its
+gates stand at the channels' band mouths as in 1.3. Row 0's pins lie at the
+far end of its channels. On the first routed pass, with row 0's gates at
+the band mouths as in 1.3, bank 4's clock pin read 60.4 ps at SS, over the
+60 ps limit (DR-50), since bank 4 and the tile macro share one channel. Row
+0's gates and row buffer therefore stand at the channels' north mouths, in
+the north strip, beside the pins, and the pins read 33 to 35 ps.
+
+The trunk's wire to row 0's buffer crosses the row and takes repeaters. They
+go in before the branch's tap on the register tree is chosen, so that the
+offset found is the offset kept, and the trunk stands beside the root, so
+that the tap's own wire stays short. The tap is chosen for a mean offset
+of 50 ps at FF, the macros' input hold. The port registers of the south and
+north edges are held within 30 ps of each other at SS and FF.
+
+21.6 Hold buffers
+-----------------
+
+Release 1.3 carries 716 hold buffers (lp power record, section 5): 186 at
+input ports, 476 between registers, 21 on scan paths and 33 at SRAM
+inputs. Its 5 ps hold margin on global routes added 448 of them and brought
+sign-off hold at FF from +4.4 to +6.2 ps. (The derivative's first plan
+gave 138 at SRAM inputs, which is release 1.0's count, DR-57.) A top-level
+analysis of the flat design reads hold inside a block 4 to 6 ps worse than
+the block alone, so the margin stays. The clock plan aims at fewer buffers
+than 1.3's: the offsets lead every macro by 30 to 63 ps at FF, so the SRAM
+inputs need almost none. The level ends with 1,328, 910 of them from the
+margin, against 418 and +5.7 ps at FF without it, so the aim is missed and
+the item stays open (DR-58, closure record of the level).
+
+21.7 Power grid and bumps
+-------------------------
+
+The grid keeps 1.3's layers, widths and pitches (section 13). The slot's
+bump arrays keep their 40 um pitch and their 20 um offset between the
+rails, anchored at the die's south-west corner as in 1.0: the first VDD row
+13.16 um up, the first column midway between the first two VDD straps of
+M9, each bump the M9 straps of its rail under a 16 um pad (``make
+bump-sources-tall``). The die then has 15 VDD bumps in five rows and 12 VSS
+bumps in four. A VDD row (53.16 um) and a VSS row (73.16 um) lie over
+row 1, and a VDD row (133.16 um) and a VSS row (153.16 um) over row 0.
+Static drop is held to 3% per rail with each SRAM at 3 mW.
+
+21.8 Test and spares
+--------------------
+
+Full scan keeps 16 chains (14 on core_clk, 2 on hclk), stitched by location
+after global placement and restitched along the tree after it is built, at
+most 450 flops on a core_clk chain and none crossing domains. The chains
+and the scan description therefore differ from 1.3's, and patterns are made
+for the derivative. The 24 spare groups of section 11.5 are spread over the
+logic regions by area, as the following table shows.
+
+=====================  ======  ============================================
+Region                 Groups  Grid
+=====================  ======  ============================================
+South region           10      two rows of five
+Centre band            8       two rows of four
+Strip east of row 1    2       one column of two
+North strip            3       one row of three
+AHB slave              1       at the centre of the hclk registers
+=====================  ======  ============================================
+
+21.9 Targets and checks
+-----------------------
+
+The locked limits (``signoff/sod_tall.limits.toml``) are ``sod_lp``'s, the
+60 mW power goal and the 23,300 um2 die area included. Sign-off has no
+figure for an outline's shape or pin edges, so the project's checks hold
+the values of the derivative's plan, as the following table shows. The
+items of ``sod_lp`` that follow from 1.0's outline (1.0's pin edges and a
+LEF equal to 1.0's) do not apply (DR-49); the level's views are held to
+its own (``views/tall``).
+
+=========================  ==========================================  =========================
+Item                       Value                                       Check
+=========================  ==========================================  =========================
+Die                        129.60 um wide, 176.58 to 179.55 um high,   make check-floorplan
+                           at most 23,300 um2                          (FLOOR_PLAN=stacked)
+Regions                    south region 40 um or more, band 28 to      make check-floorplan
+                           31 um, north strip 5 um or more
+Utilization                54 +/- 2%                                   make check-floorplan,
+                                                                       make check-utilization
+Pin edges                  section 21.3, north and south on            make check-floorplan
+                           vertical layers, west and east on
+                           horizontal ones
+Macro orientation          R0 and MY, tile macro at row 0's east end   make check-floorplan
+Port-register spread       30 ps, core_clk, at SS and FF               make check-clocks
+Clock-tree transition      60 ps at every pin of the clock trees, at   make check-clock-slew
+                           SS, TT and FF, in func and shift (DR-52)
+SLVT share                 at most 28% of instances                    make check-vt-share
+Scan                       16 chains, at most 450 flops on a           make check-floorplan,
+                           core_clk chain, none crossing domains       make scan-sim
+=========================  ==========================================  =========================
+
+``make test-check-floorplan-stacked`` shows the floorplan check refusing a
+die 5.45 um higher and a state pin moved to the west edge, and the level's
+planted faults repeat both under sign-off. The other checks take 1.3's
+values and keep their failing cases.

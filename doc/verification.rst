@@ -755,3 +755,54 @@ The monitors run on the RTL only, and the windows only in the sustained run.
 The threshold case runs at one frame size with LT_MODES = 3, and the
 four-state simulator and the gate-level runs of the level were not run for
 this section.
+
+13. Derivative for a tall slot
+==============================
+
+The derivative (level ``sod_tall``, specification section 21) carries
+revision 1.4's function and is tested on revision 1.4's copy of the sources
+and bench (``build/sod_eco2/src``), which its sign-off configuration names
+(DR-53). The bench copy, the SRAM clock monitor, the clock gate monitor and
+the reset X check therefore run on the RTL of section 12 unchanged, and the
+level's own runs are those of its layout. The runs are listed in the
+following table, from the level's record run on the final layout (route DEF
+sha256 d7fda992..., ``build/signoff/tall_record``) and the level's own
+checks on that layout.
+
+===============================  ==========================  ==================================
+Test                             What it shows               Result
+===============================  ==========================  ==================================
+``--only lock,design,bench``     the locked limits, the      pass: 3, 14 and 16 items (in CI)
+                                 description of revision
+                                 1.4 and the twelve runs
+coverage, mutants                as section 12               100% lines, 99.8% branches
+                                                             (mog_update.v:103 open); 28 of 30
+                                                             mutants, 18 of 20 in control
+gatesim                          the synthesized netlist     pass from three random starts and
+                                 on the bench runs           all ones
+equiv, rtl                       the routed netlist against  pass; 64 of 6,308 next states rest
+                                 synthesis and the RTL       on 20,000 random cycles
+``make tall-equivalence``        the placed netlist against  pass (in CI)
+                                 the RTL, scan_en held low
+``make tall-scan-sim``           every chain shifts in the   16 chains, 495 cycles, 1,623 bits,
+                                 routed netlist              0 mismatches
+``make tall-reset-xcheck``       no control output unknown   pass
+                                 after reset (four states)
+``make eco2-sram-monitor``,      the SRAM and register       as section 12 (the RTL is the same)
+``eco2-gate-monitor``            gates against their
+                                 enables
+``make tall-check-floorplan``    the stacked plan            pass; ``test-check-floorplan-stacked``
+                                                             refuses a die 5.45 um higher and a
+                                                             state pin on the west edge
+``make tall-check-layout``       utilization, SLVT share,    pass: 54.51%, 3.42%, spread 9.7 ps
+                                 spread, clock slew in six   SS and 4.9 ps FF, worst clock pin
+                                 sessions, spares            49.8 ps at SS, 24 spare groups
+===============================  ==========================  ==================================
+
+The survivors of the mutants check are those of section 12, and the clock
+gate monitor of that section kills the inverted test enable of
+u_active_gate. The planted faults of the level (``signoff/sod_tall.faults.toml``)
+repeat the failing cases of the layout checks on the level's own layout and
+add the two of the stacked plan; all eleven were caught. The SRAM and gate
+monitors were not run on the level's netlist, and no gate-level run of the
+routed netlist beyond the scan shift was made.
