@@ -723,3 +723,61 @@ Power, drop         as release 1.3 (the level's sign-off figures are in the
 
 Firmware that must run on both revisions reads the ID before it writes a
 threshold of 0, since release 1.3 marks every pixel static at 0.
+
+14. Derivative for a tall slot
+==============================
+
+The derivative (level ``sod_tall``, release 1.5, specification section 21)
+has revision 1.4's function, registers, ID (0x50D0_0003), port budgets,
+latencies and throughput, in a die of 129.60 by 179.55 um for a slot about
+1.4 times taller than wide. Its outline, pins, macro placement, power grid,
+clock tree, scan chains and LEF are its own and differ from release 1.3's,
+so the SoC takes its own views (``views/tall``). What the SoC sees is listed
+in the following table.
+
+==================  ==========================================================
+Item                Derivative for a tall slot
+==================  ==========================================================
+Outline             129.60 x 179.55 um (23,269.7 um2), core 125.28 x 175.23
+                    um at a 2.16 um margin; abstract views/tall/sod_top.lef
+Pin map             south edge on M5: state_in x 30.4 to 60.5 um, luma_in
+                    61.4 to 63.2 um, state_out 85.1 to 120.0 um; north
+                    edge on M5: class_out x 49.9 to 51.8 um, tile_out 84.4
+                    to 109.2 um; west edge on M4: AHB-Lite, hclk and
+                    hresetn, y 91.2 to 120.0 um; east edge on M4: core_clk
+                    (y 92.9 um), core_rst_n, scan_en, test_mode, scan_in
+                    and scan_out, y 91.2 to 120.1 um
+Supply pins         M9 straps from y = 2.15 to 177.40 um on an 8 um pitch
+                    for each rail: 15 VDD straps from x = 10.16 to 122.16
+                    um and 16 VSS straps from x = 6.16 to 126.16 um, with
+                    the M8 straps; M8 and M9 over the block are the block's
+Bump assumption     the bump arrays of section 7.2 on the SoC's grid from
+                    the die's south-west corner: VDD at x 14.16, 54.16 and
+                    94.16 um and y 13.16, 53.16, 93.16, 133.16 and 173.16
+                    um (15 bumps), VSS at x 34.16, 74.16 and 114.16 um and
+                    y 33.16, 73.16, 113.16 and 153.16 um (12 bumps), a row
+                    of each rail over each macro row; 0.63% static drop
+Clocks, budgets     core_clk 961.5 ps, hclk 2.5 ns, shift 10 ns, the port
+                    budgets of release 1.3
+Clock insertion     core_clk 311.9 ps at SS and 181.7 ps at FF from the pin
+                    to the mean register, hclk 143.7 and 81.2 ps; the port
+                    budgets count from the register nearest that mean
+Timing models       views/tall/sod_top_{SS,TT,FF}.lib, written from the
+                    level's layout one corner a session
+SDC                 each mode's SDC as the timer writes it from the routed
+                    layout, with the reference pin of every port delay
+Scan chains         6,297 scan flops in 16 chains (431, 430 and 133 flops),
+                    restitched along the level's tree, so the chains, the
+                    scan description and the test patterns are the level's
+                    own and not release 1.3's
+Power, drop         51.60 mW on the sustained workload with 3 mW a macro,
+                    0.63% static drop (VDD), 0.62% (VSS)
+Hold                +8.8 ps at FF inside the block, with hold repaired to
+                    5 ps on global routes for the level above
+==================  ==========================================================
+
+The block expects the video DMA and the camera interface below it and the
+vision DSP above it, so the state and luma streams enter from the south and
+the class and tile streams leave to the north. Every limitation of section 9
+applies to the level as well, and a bump grid other than the one above needs
+the drop to be analysed again.
