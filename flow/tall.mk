@@ -19,7 +19,7 @@ TALL       = BUILD=$(TALL_BUILD) \
              BENCH_PERIOD=0.9615 \
              FLOW_SETTINGS=flow/sod_tall_settings.tcl \
              FLOOR_PLAN=stacked \
-             LAYOUT_PNG=runs/layout_tall.png \
+             LAYOUT_PNG=$(TALL_BUILD)/layout_plain.png \
              VIEW_SDC_WRITTEN=1
 
 # Any rule of the block for this level: make tall-place, tall-route, ...
@@ -58,3 +58,27 @@ tall-channel-census:
 	@test -f $(TALL_BUILD)/final/sod_top.def || { echo "FAIL: make tall-route first"; exit 1; }
 	python3 scripts/channel_census.py $(TALL_BUILD)/final/sod_top.def | tee $(TALL_BUILD)/reports/channel_census.rpt \
 	    | grep -v "^    "
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+# The README's picture of the routed level, with its regions and macro rows
+# named, under 300 kB. It reads the layout as it stands and never rebuilds it.
+TALL_RECORD_CPUS ?= 0-3
+TALL_FINAL       = $(TALL_BUILD)/final/sod_top
+TALL_PICTURE     = runs/layout_tall.png
+
+.PHONY: tall-picture
+
+tall-picture:
+	@for file in $(TALL_FINAL).def $(TALL_FINAL).gds $(TALL_BUILD)/reports/outline.rpt; do \
+	    test -f $$file || { echo "FAIL no $$file; make tall-route tall-gds first"; exit 1; }; \
+	done
+	rm -f $(TALL_PICTURE)
+	taskset -c $(TALL_RECORD_CPUS) $(PYTHON_EXE) scripts/tall_image.py --def $(TALL_FINAL).def --gds $(TALL_FINAL).gds \
+	    --outline $(TALL_BUILD)/reports/outline.rpt --png $(TALL_PICTURE) > $(TALL_BUILD)/tall_picture.log 2>&1 \
+	    || { cat $(TALL_BUILD)/tall_picture.log; exit 1; }
+	@grep "^tall_image:" $(TALL_BUILD)/tall_picture.log
+	@size=$$(stat -c %s $(TALL_PICTURE)); echo "$(TALL_PICTURE) $$size bytes"; \
+	    test $$size -lt 300000 || { echo "FAIL: the picture is over 300 kB"; exit 1; }
