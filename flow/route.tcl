@@ -73,7 +73,9 @@ repair_timing -setup -setup_margin 5
 # can take off a block.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin {*}[hold_setup_guard]
+set route_hold_args {}
+run_hook route_hold
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_args {*}[hold_setup_guard]
 set_dont_use $hold_cells
 
 # Slew and capacitance with the test ports free, as at placement and after

@@ -80,5 +80,9 @@ set shift_hold_margin     5.0
 # Hold buffers taken back from paths under 30 ps of setup slack
 set hold_rollback_setup 30.0
 
-# Hold repaired to 5 ps on global routes, for the level above
-set route_hold_margin 5.0
+# Hold repaired to 8 ps on global routes, and only at the ends under it.
+# A top-level analysis of the flat design reads hold 4 to 6 ps worse than
+# the block alone; 8 ps on the global routes gave +7.4 ps at FF in sign-off,
+# where 5 ps gave no more than the +5.7 ps of a route without a margin.
+set route_hold_margin      8.0
+set route_hold_missed_only 1

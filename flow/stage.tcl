@@ -24,6 +24,7 @@ set shift_hold_margin     20.0
 set shift_hold_data_ports 1
 set hold_setup_margin     0.0
 set route_hold_margin     -0.001
+set route_hold_missed_only 0
 set sram_gate_cell        ICGx8DC_ASAP7_75t_L
 set register_root_buffers 0
 set sram_row_buffer       BUFx16f_ASAP7_75t_L
