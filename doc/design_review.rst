@@ -563,16 +563,18 @@ DR-55  The trunk's wire across row 0   minor     the branch's repeaters go in   
        found, 20 ps kept at FF)
 DR-56  The channel strips between the  minor     the rows stop 2.5 um from each  make tall-channel-census (no
        halos held 202 cells of other             macro side, so the strips take  cell; other nets below M5 fell
-       logic in the five channels,               no row (section 21.2)           from 554 to 21, listed as open)
+       logic in the five channels,               no row (section 21.2)           from 554 to 22, listed as open)
        and 554 nets of other cells
        ran below M5 there
 DR-57  The plan gives release 1.3 138  minor     the hold budget counts 1.3's    the lp power record, section 5;
        hold buffers at SRAM inputs;              own figures (section 21.6)      the level's closure record
        that is release 1.0's count,
        and 1.3 has 33
-DR-58  The level carries more hold     minor     none taken: the 5 ps margin     listed as open in the README
-       buffers than 1.3 (1,328                   keeps its reason (a flat top    and release notes, with the
-       against 716), 910 of them from            reads a block's hold 4 to 6 ps  run without the margin (418
-       the 5 ps route-hold margin,               worse); without it the level    buffers, +5.7 ps)
-       so the plan's aim is missed               had +5.7 ps at FF
+DR-58  The level carried more hold     minor     the route stage pads only the   the closure record (430
+       buffers than 1.3 (1,328                   ends under its margin, which    buffers; 418 and +5.7 ps
+       against 716): with any margin             is 8 ps on global routes        without a margin, 1,328 with
+       of 0 or more the router's hold            (specification section 21.6)    1.3's repair); the level's
+       repair also pads every end                                                sign-off hold at FF
+       that meets it narrowly (1,068
+       ends, about 900 buffers)
 =====  ==============================  ========  ==============================  ==============================

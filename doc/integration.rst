@@ -759,8 +759,8 @@ Bump assumption     the bump arrays of section 7.2 on the SoC's grid from
                     of each rail over each macro row; 0.63% static drop
 Clocks, budgets     core_clk 961.5 ps, hclk 2.5 ns, shift 10 ns, the port
                     budgets of release 1.3
-Clock insertion     core_clk 311.9 ps at SS and 181.7 ps at FF from the pin
-                    to the mean register, hclk 143.7 and 81.2 ps; the port
+Clock insertion     core_clk 312.2 ps at SS and 181.9 ps at FF from the pin
+                    to the mean register, hclk 143.6 and 81.2 ps; the port
                     budgets count from the register nearest that mean
 Timing models       views/tall/sod_top_{SS,TT,FF}.lib, written from the
                     level's layout one corner a session
@@ -770,10 +770,11 @@ Scan chains         6,297 scan flops in 16 chains (431, 430 and 133 flops),
                     restitched along the level's tree, so the chains, the
                     scan description and the test patterns are the level's
                     own and not release 1.3's
-Power, drop         51.60 mW on the sustained workload with 3 mW a macro,
+Power, drop         51.55 mW on the sustained workload with 3 mW a macro,
                     0.63% static drop (VDD), 0.62% (VSS)
-Hold                +8.8 ps at FF inside the block, with hold repaired to
-                    5 ps on global routes for the level above
+Hold                +7.4 ps at FF inside the block, with hold repaired to
+                    8 ps on global routes at the ends under it, for the
+                    level above
 ==================  ==========================================================
 
 The block expects the video DMA and the camera interface below it and the

@@ -765,9 +765,9 @@ and bench (``build/sod_eco2/src``), which its sign-off configuration names
 (DR-53). The bench copy, the SRAM clock monitor, the clock gate monitor and
 the reset X check therefore run on the RTL of section 12 unchanged, and the
 level's own runs are those of its layout. The runs are listed in the
-following table, from the level's record run on the final layout (route DEF
-sha256 d7fda992..., ``build/signoff/tall_record``) and the level's own
-checks on that layout.
+following table, from the level's sign-off on the final layout (route DEF
+sha256 6b7afa9e..., ``build/signoff/tall_trial3`` with the release bars and
+``build/signoff/tall_record``) and the level's own checks on that layout.
 
 ===============================  ==========================  ==================================
 Test                             What it shows               Result
@@ -780,7 +780,7 @@ coverage, mutants                as section 12               100% lines, 99.8% b
                                                              mutants, 18 of 20 in control
 gatesim                          the synthesized netlist     pass from three random starts and
                                  on the bench runs           all ones
-equiv, rtl                       the routed netlist against  pass; 64 of 6,308 next states rest
+equiv, rtl                       the routed netlist against  pass; 63 of 6,308 next states rest
                                  synthesis and the RTL       on 20,000 random cycles
 ``make tall-equivalence``        the placed netlist against  pass (in CI)
                                  the RTL, scan_en held low
@@ -794,8 +794,8 @@ equiv, rtl                       the routed netlist against  pass; 64 of 6,308 n
 ``make tall-check-floorplan``    the stacked plan            pass; ``test-check-floorplan-stacked``
                                                              refuses a die 5.45 um higher and a
                                                              state pin on the west edge
-``make tall-check-layout``       utilization, SLVT share,    pass: 54.51%, 3.42%, spread 9.7 ps
-                                 spread, clock slew in six   SS and 4.9 ps FF, worst clock pin
+``make tall-check-layout``       utilization, SLVT share,    pass: 54.28%, 3.54%, spread 10.3 ps
+                                 spread, clock slew in six   SS and 5.6 ps FF, worst clock pin
                                  sessions, spares            49.8 ps at SS, 24 spare groups
 ===============================  ==========================  ==================================
 
