@@ -87,17 +87,17 @@ sod_lp,wire_length_um,165947
 sod_tall,bench_class_latency_cycles,18
 sod_tall,bench_line_pixels_per_cycle,1
 sod_tall,bench_state_latency_cycles,13
-sod_tall,cell_area_um2,4182.33
+sod_tall,cell_area_um2,4130.7
 sod_tall,core_area_um2,21952.8
 sod_tall,die_area_um2,23269.7
 sod_tall,excepted_endpoints,608
 sod_tall,exceptions,24
-sod_tall,hold_slack_ns,0.008843
+sod_tall,hold_slack_ns,0.007434
 sod_tall,max_delays_ns,13.4615
 sod_tall,period_ns,0.9615
 sod_tall,pixel_rate_gpix_s,1.04004
-sod_tall,power_mw,51.6037
-sod_tall,setup_slack_ns,0.03824
+sod_tall,power_mw,51.5468
+sod_tall,setup_slack_ns,0.036987
 sod_tall,synth_cells,22031
 sod_tall,timed_endpoints,27208
-sod_tall,wire_length_um,183167
+sod_tall,wire_length_um,182144
