@@ -4,13 +4,15 @@
 # ============================================================================
 """Count the DRC windows that sign-off draws covered.
 
-    drc_windows.py OUT_DIR [OUT_DIR ...]
+    drc_windows.py [--grid WIDTH,HEIGHT] OUT_DIR [OUT_DIR ...]
 
 Each OUT_DIR is the --out folder of one sign-off run with the drc check. A
 clip keeps the die's outline and some long shapes, so a window is known by
 the centre of the shapes that it clipped (layers whose extent in the clip
 is under 40 um), to 1 um. A folder without clips, or a clip without clipped
-shapes, stops the count.
+shapes, stops the count. With --grid, the die's size in um, the windows of
+its 10 um grid that no draw reached are listed by column and row (x03_y12 is
+the fourth column and thirteenth row from the lower left corner).
 """
 
 import glob
@@ -40,16 +42,41 @@ def windows(folder):
     return boxes
 
 
+WINDOW_UM = 10.0
+
+
+def unreached(grid, seen):
+    try:
+        width, height = (float(value) for value in grid.split(","))
+    except ValueError:
+        raise SystemExit("drc_windows: --grid wants WIDTH,HEIGHT in um, not %r" % grid)
+    columns, rows = int(-(-width // WINDOW_UM)), int(-(-height // WINDOW_UM))
+    reached = {(int(x // WINDOW_UM), int(y // WINDOW_UM)) for x, y in seen}
+    if any(column >= columns or row >= rows for column, row in reached):
+        raise SystemExit("drc_windows: a window lies outside a die of %s um" % grid)
+    return columns * rows, ["x%02d_y%02d" % (column, row) for row in range(rows) for column in range(columns)
+                            if (column, row) not in reached]
+
+
 def main():
-    if len(sys.argv) < 2:
+    arguments = sys.argv[1:]
+    grid = None
+    if arguments[:1] == ["--grid"] and len(arguments) > 1:
+        grid, arguments = arguments[1], arguments[2:]
+    if not arguments:
         raise SystemExit(__doc__)
     seen = set()
-    for folder in sys.argv[1:]:
+    for folder in arguments:
         boxes = windows(folder)
         new = boxes - seen
         seen |= boxes
         print("%-40s %3d windows, %3d new, %3d distinct so far" % (folder, len(boxes), len(new), len(seen)))
     print("distinct windows: %d" % len(seen))
+    if grid:
+        total, missed = unreached(grid, seen)
+        print("windows of the grid not reached: %d of %d" % (len(missed), total))
+        for start in range(0, len(missed), 10):
+            print("    " + " ".join(missed[start:start + 10]))
 
 
 if __name__ == "__main__":
