@@ -28,9 +28,9 @@ eco2_signoff_record,b45889c,signoff,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43
 eco2_release,6e36ef2,signoff_release,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43
 eco2_release2,867b35f,signoff_release,3,57.7,0.0,6.2,0,0,11946,25348,54.37,4.43
 tall_synth,0fbd438,synthesis,3,0.0,n/a,n/a,n/a,n/a,10972.1,22042,n/a,n/a
-tall_first_place,0fbd438,placement,3,57.2,0.0,-8.4,n/a,n/a,11821,24054,54,3.1
+tall_first_place,0fbd438,placement,3,57.2,0.0,-8.4,n/a,n/a,11821,24054,53.8,3.1
 tall_first_route,0fbd438,signoff_timing,3,32.3,0.0,4.0,0,0,n/a,n/a,54.72,4.65
-tall_final_place,2e7ddd6,placement,3,51.5,0.0,-10.2,n/a,n/a,11774,24090,53.8,1.4
+tall_final_place,2e7ddd6,placement,3,51.5,0.0,-10.2,n/a,n/a,11774,24090,53.6,1.4
 tall_no_route_margin,2e7ddd6+,signoff_timing,3,40.1,0.0,5.7,0,0,n/a,n/a,n/a,n/a
 tall_signoff_5ps_margin,2e7ddd6,signoff,3,38.2,0.0,8.8,0,0,11907,26386,54.51,3.42
 tall_5ps_missed_only,2e7ddd6+,signoff_timing,3,40.1,0.0,5.7,0,0,n/a,n/a,n/a,n/a

@@ -25,7 +25,7 @@ Total negative slack (SS)    0 ps          0 ps
 Worst hold slack (FF)        -8.4 ps       -10.2 ps
 Cells, taps and macros out   24,054        24,090
 SLVT share of cells          3.1%          1.4%
-Utilization                  54%           53.8%
+Utilization                  53.8%         53.6%
 ===========================  ============  ===============
 
 The final flow column is the placement of the final layout (flow of commit
