@@ -1,12 +1,123 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.4
+.. release_notes.rst        Contents and status of releases 1.0 to 1.5
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.4 (revision 1.4, sod_eco2)
+1. Release 1.5 (derivative for a tall slot, sod_tall)
+=====================================================
+
+Release 1.5 is a derivative of the block for a second SoC floorplan, which
+places it in a slot about 1.4 times taller than wide, with the video DMA and
+the camera interface below it and the vision DSP above it (specification
+section 21). It is a new implementation, the level ``sod_tall``, from
+synthesis to GDS, of revision 1.4's function with release 1.3's clock
+gates, at core_clk 961.5 ps, read from revision 1.4's own copy of the
+sources. Its ports, registers, ID (0x50D0_0003), latencies, throughput and
+eleven fakeram_256x64 macros are revision 1.4's, and its outline (129.60 x
+179.55 um), pin edges, floorplan, power grid, clock tree, scan chains and
+LEF are its own. No RTL was changed.
+
+Release 1.5 is commit d85449b. ``make signoff`` in a clean clone of it gave
+SIGNOFF PASS with the release bars at ``sod``, ``sod_eco1``, ``sod_1g10``,
+``sod_lp``, ``sod_eco2`` and ``sod_tall``, with every own check passing on
+the six layouts, the route DEFs of 1.0 to 1.4 equal to their release builds
+and that of 1.5 equal to its record layout (6b7afa9e...), in 104 minutes 7
+seconds (run record Sign-off of the tall-slot layout). Later commits change
+only CI's list, the DRC window count and the documents. What the SoC sees
+of the release is listed in the following table.
+
+======================  ==================================================
+Seen by                 Release 1.5
+======================  ==================================================
+Firmware                as revision 1.4: ID 0x50D0_0003, static_threshold
+                        0 turns static marking off (interface section 3.2)
+Outline and pins        die 129.60 x 179.55 um; state and luma pins on
+                        the south edge, class and tile on the north,
+                        AHB-Lite on the west and clock, reset and test pins
+                        on the east (interface section 1.3); its own LEF,
+                        views/tall/sod_top.lef
+Clocks and budgets      as release 1.3; core_clk insertion 311.9 ps at SS
+                        and 181.7 ps at FF
+Timing models           views/tall/sod_top_SS.lib, _TT.lib and _FF.lib,
+                        each written in a session of its own
+Scan                    16 chains of the level's own order, so test
+                        patterns are made for the derivative
+Power and drop          51.55 mW on the sustained workload, 3 mW a macro
+                        included; static drop 0.63% with the bumps of the
+                        integration notes, section 14
+======================  ==================================================
+
+The figures of the level's sign-off and own checks are listed in the
+following table, against release 1.3's (run records of the level and the
+``sod_tall`` rows of runs/signoff.csv).
+
+==============================  ===========================  ==============  ==============
+Figure                          Limit or aim                 Release 1.3     Release 1.5
+==============================  ===========================  ==============  ==============
+Setup slack, func, SS           not negative at 961.5 ps     +57.4 ps        +37.0 ps
+Hold slack, func and shift, FF  not negative, 8 ps           +6.2 ps         +7.4 ps
+                                uncertainty
+Power, sustained workload, TT   at most 60 mW                51.29 mW        51.55 mW
+Die                             129.60 um wide, 176.58 to    179.71 x        129.60 x
+                                179.55 um high, 23,300 um2   129.60 um       179.55 um
+Utilization                     54 +/- 2%                    54.37%          54.28%
+Clock-tree transition           60 ps at every pin, SS, TT   56.1 ps at SS   49.8 ps at SS
+                                and FF, func and shift       (clock pins)
+Port-register spread            30 ps                        7.1 ps SS,      10.3 ps SS,
+                                                             4.2 ps FF       5.6 ps FF
+SLVT share                      28%                          4.43%           3.54%
+Static IR drop                  3% per rail                  0.63%           0.63%
+Hold buffers                    fewer than 1.3's             716             430
+Pixel rate, latencies           1.04 Gpix/s, 14 and 20       1.040 Gpix/s,   1.040 Gpix/s,
+                                cycles                       13 and 18       13 and 18
+Sign-off, release bars          SIGNOFF PASS                 PASS            PASS
+==============================  ===========================  ==============  ==============
+
+Chautauqua-SOD verification, section 13, gives what was run on the level,
+and Chautauqua-SOD design review, section 9, gives the findings (DR-47 to
+DR-58). The run records ``runs/tall_first_placement.rst``,
+``runs/tall_first_route.rst``, ``runs/tall_closure.rst``,
+``runs/tall_signoff.rst`` and ``runs/tall_drc_draws.rst`` give the first
+placement, the first routed pass, the closure, the sign-off and the extra
+DRC draws, and ``runs/layout_tall.png`` shows the regions and macro rows.
+
+The following items stay open on the release:
+
+* 22 nets of other cells run on M3 and M4 inside three of the five pin
+  channels, mostly bank 4's read data on their way to the band, where the
+  plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
+  SRAM clock runs up a channel of row 0.
+* Every open item of release 1.4 stays (section 2), and those of section 12.
+
+The runs behind each level's figures are listed in the following table.
+
+==========  =================================================================
+Level       Runs
+==========  =================================================================
+sod         ``make signoff`` on commit dbbc87b (release 1.0) and the ``sod``
+            rows of runs/signoff.csv; the project checks of that run gave
+            the spread, clock-pin transition, SLVT share and utilization
+sod_eco1    ``make signoff`` in a clean clone of commit 3a5bc62 (release
+            1.1) and the ``sod_eco1`` rows; the clock-pin and SLVT checks
+            passed, and their figures were not recorded
+sod_1g10    ``make signoff`` in a clean clone of commit 7611ba1 (release
+            1.2), on the layout of d677654, and the ``sod_1g10`` rows
+sod_lp      the sign-off run that wrote the ``sod_lp`` rows, on the layout of
+            commit 8add6d6 (route DEF sha256 2aeaf56f...), with the level's
+            own checks; ``make signoff`` on 8a09854 (release 1.3)
+sod_eco2    the sign-off run that wrote the ``sod_eco2`` rows, on the layout
+            of commit b45889c (6abf86ba...), with the level's own checks and
+            records; ``make signoff`` on 867b35f (release 1.4)
+sod_tall    the sign-off run that wrote the ``sod_tall`` rows
+            (``build/signoff/tall_record``), on the layout of commit
+            a4d262c's flow (6b7afa9e...), with the level's own checks and
+            records; ``make signoff`` on d85449b (release 1.5)
+==========  =================================================================
+
+2. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -102,7 +213,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-2. Release 1.3 (low-power implementation, sod_lp)
+3. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -199,7 +310,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -326,7 +437,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -442,9 +553,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 11) stays open.
+release 1.0 (section 12) stays open.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -505,7 +616,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-6. Contents
+7. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -561,7 +672,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-7. Rebuilding
+8. Rebuilding
 =============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -598,7 +709,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-8. Changes since the sign-off of a0d934a
+9. Changes since the sign-off of a0d934a
 ========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -634,8 +745,8 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-9. Closed
-=========
+10. Closed
+==========
 
 The work closed for this release is listed in the following table.
 
@@ -695,7 +806,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-10. Figures
+11. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -769,11 +880,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-11. Open items
+12. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 5), the floorplan check, the scan shift simulation and the reset X
+(section 6), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 
@@ -867,7 +978,28 @@ Shift hold padding (1.0, 1.1)  the shift hold stage pads the functional
                                ports, which the grade no longer does, and is
                                left as released (Chautauqua-SOD design
                                review, DR-22).
-Low-power level (1.3)          not built. Its figures, its table of register
-                               gates and its surviving mutants on the gates
-                               are to be measured.
+Gate test enables (1.3 on)     four mutants survive sign-off's check on
+                               sod_lp, sod_eco2 and sod_tall, among them the
+                               test enable of u_active_gate inverted. The
+                               clock gate monitor kills it but runs outside
+                               the bench list, so sign-off does not count
+                               it, and its scan_en windows do not exercise
+                               the pipeline gate's test enable (design
+                               review, DR-46).
+Gate duty (1.3 on)             the state landing entries are gated at
+                               24.19% duty on the bench's short frames and
+                               load on about 32% of a full-size frame's
+                               cycles (run record Register clock gates).
+Window DRC (1.4)               the kit's deck gives no marker for a 200 nm
+                               M3 stub 10 nm beside a changed wire (DR-45).
+M1 of revision 1.4             the new via landings lie within drawn M1, so
+                               M1's XOR area against 1.3 is zero while its
+                               shapes differ; the mask list counts M1.
+Pin channels (1.5)             22 nets of other cells run on M3 and M4
+                               inside three of the five SRAM pin channels,
+                               where the plan allows only the pair's nets
+                               and the SRAM clocks (DR-50, DR-56).
+DRC coverage (1.5)             the draws on the tall slot's layout left
+                               windows unrun (run record DRC windows drawn
+                               on the tall-slot layout).
 =============================  ===============================================

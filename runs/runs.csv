@@ -36,3 +36,4 @@ tall_signoff_5ps_margin,2e7ddd6,signoff,3,38.2,0.0,8.8,0,0,11907,26386,54.51,3.4
 tall_5ps_missed_only,2e7ddd6+,signoff_timing,3,40.1,0.0,5.7,0,0,n/a,n/a,n/a,n/a
 tall_signoff_release_bars,a4d262c,signoff_release,3,37.0,0.0,7.4,0,0,11855,25488,54.28,3.54
 tall_signoff_record,a4d262c,signoff,3,37.0,0.0,7.4,0,0,11855,25488,54.28,3.54
+tall_release,d85449b,signoff_release,3,37.0,0.0,7.4,0,0,11855,25488,54.28,3.54
