@@ -97,12 +97,13 @@ test-occlusion-on-1.0: eco-src
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The 1.10 GHz grade's placement, early sign-off and placed equivalence left
-# CI when the tall slot's came in: the grade places 1.0's netlist copy with
-# 1.0's floorplan at another period, and make signoff builds it in full.
+# The placement, early sign-off and placed equivalence of the 1.10 GHz grade
+# and of the low-power level left CI when the tall slot's came in: both place
+# in 1.0's floorplan, which CI's own placement of 1.0 checks, and make signoff
+# builds and judges both in full.
 
 ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
     check-grade-files test-check-grade-files signoff-1g10-function \
-    signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof lp-place lp-check-floorplan lp-early lp-equivalence \
+    signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof \
     signoff-eco2-function test-eco2-bench-on-lp \
     signoff-tall-function tall-place tall-check-floorplan test-check-floorplan-stacked tall-early tall-equivalence
