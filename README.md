@@ -12,8 +12,11 @@ top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 
 ![Routed layout of release 1.0, 179.7 x 129.6 um](runs/layout.png)
 
+The tall slot's layout (release 1.5, 129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png).
+
 The block is released at the levels in the following table. Every level
-keeps the pins, pin order, outline and abstract (LEF) of release 1.0.
+but `sod_tall` keeps the pins, pin order, outline and abstract (LEF) of
+release 1.0.
 
 | Level | Release | Content |
 |---|---|---|
@@ -22,6 +25,7 @@ keeps the pins, pin order, outline and abstract (LEF) of release 1.0.
 | `sod_1g10` | 1.2 | revision 1.1 built again at 1.10 GHz (909.0 ps) |
 | `sod_lp` | 1.3 | revision 1.1 built again at 961.5 ps with clock gates on the SRAMs and on seldom-loaded registers, for 51.3 mW against 81.6 |
 | `sod_eco2` | 1.4 | revision 1.4, static_threshold 0 turns static marking off and ID 0x50D0_0003, wired from spares in the metal layers of 1.3's routed layout ([picture](runs/layout_eco2.png)) |
+| `sod_tall` | 1.5 | revision 1.4 built again for a slot 1.4 times taller than wide, 129.60 x 179.55 um, with its own pin edges, floorplan, grid, tree, chains and LEF ([picture](runs/layout_tall.png)) |
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -34,55 +38,45 @@ release in [doc/release_notes.rst](doc/release_notes.rst).
 The targets are compared with the measured results of each level in the
 following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
-| Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 |
-|---|---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps |
-| Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
-| State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
-| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF |
-| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS | 56.1 ps at SS |
-| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% |
-| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% |
-| Die area | at most 23,300 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 |
-| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% |
-| Power, sustained workload at TT | sod_lp, sod_eco2: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW | 51.3 mW |
-| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized |
-| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean |
-| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
-| Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% | 93.3%, 90% |
-| Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
-| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall |
+|---|---|---|---|---|---|---|---|
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps | +37.0 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps | +7.4 ps |
+| Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
+| State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
+| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF | 10.3 ps SS, 5.6 ps FF |
+| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.8 ps at SS, at every clock-tree pin |
+| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% | 3.54% |
+| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% | 54.28% |
+| Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um |
+| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% | 0.63% |
+| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW | 51.3 mW | 51.5 mW |
+| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized | 25,488 |
+| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean |
+| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
+| Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
+| Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
+| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The figures come from the following runs.
+The figures come from the following runs, one a level; the release notes
+(section 1) give each run in full.
 
-- `sod`: `make signoff` on commit dbbc87b (release 1.0) and the `sod` row of
-  [runs/signoff.csv](runs/signoff.csv). The project checks of that run gave
-  the spread, clock-pin transition, SLVT share and utilization.
-- `sod_eco1`: `make signoff` in a clean clone of commit 3a5bc62 (release 1.1)
-  and the `sod_eco1` row. The clock-pin and SLVT checks passed in that run,
-  and their figures were not recorded.
-- `sod_1g10`: `make signoff` in a clean clone of commit 7611ba1 (release 1.2),
-  on the layout of d677654, and the `sod_1g10` row.
-- `sod_lp`: the sign-off run that wrote the `sod_lp` rows, on the layout of
-  commit 8add6d6 (route DEF sha256 2aeaf56f...), and the level's own checks
-  on that layout. `make signoff` in a clean clone of commit 8a09854
-  (release 1.3) passed at all four levels.
-- `sod_eco2`: the sign-off run that wrote the `sod_eco2` rows, on the layout
-  of commit b45889c (route DEF sha256 6abf86ba...), and the level's own
-  checks and records on that layout ([runs/eco2_change.rst](runs/eco2_change.rst)).
-  `make signoff` in a clean clone of commit 867b35f (release 1.4) passed at
-  all five levels in 68 minutes 53 seconds.
+- `sod`: `make signoff` on commit dbbc87b (release 1.0).
+- `sod_eco1`: `make signoff` in a clean clone of 3a5bc62 (release 1.1).
+- `sod_1g10`: `make signoff` in a clean clone of 7611ba1 (release 1.2), layout of d677654.
+- `sod_lp`: the record run on the layout of 8add6d6 (route DEF 2aeaf56f...), release 1.3 at 8a09854.
+- `sod_eco2`: the record run on the layout of b45889c (6abf86ba...), release 1.4 at 867b35f.
+- `sod_tall`: the record run `build/signoff/tall_record` on the layout of a4d262c's flow (6b7afa9e...), with the level's own checks ([runs/tall_closure.rst](runs/tall_closure.rst)).
 
-The release run on 867b35f rebuilt `sod`, `sod_eco1`, `sod_1g10` and
-`sod_lp` to the route DEFs of their release builds (sha256 e2d34b2f...,
-11f91214..., f7756557... and 2aeaf56f...) and `sod_eco2` to its record
-layout (6abf86ba...), so the figures of every column hold at commit
-867b35f. The SRAM view has a typical corner only, so
-figures on SRAM paths and the SRAM power are estimates.
-Sign-off adds 3 mW a macro to the power (3.18 mW for `sod_1g10`), which is
-33 of the 81.6 mW of `sod`.
+`make signoff` in a clean clone of commit d85449b (release 1.5) gave SIGNOFF
+PASS with the release bars at all six levels, every own check passing, and
+rebuilt the route DEFs of releases 1.0 to 1.4 (e2d34b2f..., 11f91214...,
+f7756557..., 2aeaf56f..., 6abf86ba...) and `sod_tall`'s record layout
+(6b7afa9e...), in 104 minutes 7 seconds, so the figures of every column hold
+at d85449b ([runs/tall_signoff.rst](runs/tall_signoff.rst)). The SRAM view
+has a typical corner only, so figures on SRAM paths and the SRAM power are
+estimates, and sign-off adds 3 mW a macro to the power.
 
 ## Build and test
 
@@ -90,10 +84,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 16 minutes 50 seconds on this machine through `.ci/run` in a clean clone of
-commit 867b35f, with an empty HOME and an emptied environment (18 minutes
-50 seconds on 6e36ef2). It runs what
-the following table lists. The floorplan check, the grade's file check, the
+It took 20 minutes 13 seconds on this machine through `.ci/run` in a clean
+clone of commit 072437b, with an empty HOME and an emptied environment. With
+the tall slot's runs added, CI took 28 minutes 31 seconds beside a release
+run and 22 minutes 57 seconds alone (on 702409d), so the placement, early
+sign-off and placed equivalence of `sod_1g10` and `sod_lp` moved out of CI:
+both levels place in 1.0's floorplan, which CI's own placement of `sod`
+checks, and `make signoff` builds and judges both in full. It runs what the
+following table lists. The floorplan checks, the grade's file check, the
 SRAM clock monitor, the RTL proof and the reset case are each also shown
 refusing a bad input.
 
@@ -102,9 +100,10 @@ refusing a bad input.
 | all | model self-test, generated cases up to date, synthesis refusing the withdrawn fakeram7_2048x39, the flow's stage guards (`make test-flow-guards`) |
 | `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to placement; floorplan and scan plan check (`make check-floorplan`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`) |
-| `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench`; placement, floorplan check, early sign-off and placed equivalence |
-| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`); placement, floorplan check, early sign-off and placed equivalence |
+| `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench` (its placement, floorplan check, early sign-off and placed equivalence moved to `make signoff`, see above) |
+| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`) (its placement set moved to `make signoff`, see above) |
 | `sod_eco2` | the level's copy; `--only lock,design,bench`; the bench copy refusing sod_lp's RTL on the ID and the threshold case (`make test-eco2-bench-on-lp`) |
+| `sod_tall` | `--only lock,design,bench` on revision 1.4's copy; placement, the stacked floorplan check and its failing cases (`make test-check-floorplan-stacked`), early sign-off and placed equivalence |
 
 Other targets are listed in the following table.
 
@@ -127,6 +126,7 @@ Other targets are listed in the following table.
 | `make eco2-mask-layers`, `eco2-drc-windows` | the changed GDS layers against release 1.3's, and the kit's deck on every window that a changed shape crosses |
 | `make test-eco-splice`, `test-eco2-route-guard` | the splice of the change refusing a changed net without wiring and a held net in its list, and its route session refusing a patched DEF with an unrouted net outside the change |
 | `make eco2-record eco2-run-record eco2-picture` | the slack and clock sessions, run record and picture of revision 1.4 |
+| `make tall-RULE` | any rule above for the tall slot, in `build/sod_tall` (for example `make tall-route`, `tall-check-layout`); `make tall-channel-census` lists what the SRAM pin channels hold besides their pairs, and `make tall-picture` draws `runs/layout_tall.png` |
 | `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 
 The hand-off views come from the routed database. The timing views are
@@ -137,62 +137,31 @@ content of their inputs changes.
 
 ## Open items
 
-The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp` and
-`sod_eco2`. The items below stay open, and the release notes give each with
-its record.
+The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`,
+`sod_eco2` and `sod_tall`. The items below stay open, one line each; the
+release notes (section 12) give each with its record.
 
-- On `sod_lp` and `sod_eco2` four mutants survive sign-off's check, among
-  them the test enable of u_active_gate inverted. The clock gate monitor
-  (`make test-lp-gate-monitor`) kills it, but it runs in the level's own
-  bench build, since the sign-off bench may not reach inside the design, so
-  sign-off does not count it. Its scan_en windows do not exercise the
-  pipeline gate's test enable. The state landing entries are gated at
-  24.19% duty on the bench's short frames and load on about 32% of a
-  full-size frame's cycles.
-- The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a
-  changed wire, so the window check of revision 1.4 cannot show such a
-  spacing fault (DR-45).
-- Revision 1.4's new M1 shapes (the vias onto the spares' pins) lie within
-  drawn M1, so M1's XOR area against release 1.3 is zero while its shapes
-  differ. The mask list counts M1 with M2 to M5 and V1 to V4.
-- The SRAM view has a typical corner only. SRAM path figures, hold at FF on
-  SRAM inputs and SRAM power are estimates, and the GDS holds each SRAM as an
-  empty cell with its LEF outline and pins.
-- The SRAM clock offsets at FF reach -3 to +37 ps against the plan's 50 ps,
-  so 138 hold buffers sit at SRAM inputs, where the worst hold of 1.0 lies.
-- The clock-side fix of the state input path planned for the 1.10 GHz grade
-  is not in it (two forms tried, both lost slack). The path keeps about
-  15 ps of skew and 35 ps of derate.
-- The shift hold stage of 1.0 and 1.1 still pads their functional ports, and
-  is left as released.
-- Two mutants survive in control logic (the line write queue's second entry
-  and the class threshold latch). No legal port sequence reaches them.
-- In revision 1.1 the option path from the active set to the decay gate
-  runs about 31 um to its spare group and is the lowest touched path
-  (+85.0 ps at SS).
-- The scan chains of 1.1 and of the grade differ from 1.0's, so test patterns
-  must be made for each. Chains hold up to 431 flops (433 in 1.1) against
-  the first plan's 400.
-- In the rtl check, 62 of 19,973 compare points rest on random runs rather
-  than a proof.
-- The DRC deck runs on 47 of the die's 234 windows a run. Extra draws on the
-  1.0 layout covered 117 windows, and the other 117 were never run.
-- ASAP7 has no LVS deck. The metal is traced to the cell pins, and no device
-  is extracted.
-- The sign-off structure check flags nothing on the spare cells, so they
-  have no allowance entry, and an entry naming them fails.
-- The placed count of 1.0 (24,777) lies below the first estimate of 47,000.
-  The planned size is corrected to 25,500, with no logic added or cut.
-- The hand-off SDC copies source the sign-off installation's `sdc.tcl` for
-  the budget reference, and the timing views leave out exceptions given with
-  -through or -to. The integration notes say what the top must do.
-- Capture (scan_en = 0 with test_mode = 1) is not a sign-off mode, and the
-  shift mode's crossings are not searched.
-- One branch (mog_update.v:103) is not covered, and the testbench gaps of
-  the verification document (full-size frames, LT_MODES = 2, scan shift in
-  the testbench) stay.
-- The bump feed of the IR analysis is an integration assumption, and current
-  density is not judged, because ASAP7 gives no limit.
+- `sod_tall`: 22 nets of other cells run on M3 and M4 inside three SRAM pin channels, which the plan reserves for the pair's nets and SRAM clocks (DR-50).
+- On `sod_lp`, `sod_eco2` and `sod_tall` sign-off counts the u_active_gate test-enable survivor, which only the clock gate monitor outside the bench list kills.
+- The scan_en windows of the gate monitor do not exercise the pipeline gate's test enable (DR-46).
+- The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a changed wire (DR-45).
+- Revision 1.4's new M1 shapes lie within drawn M1, so M1's XOR area is zero while its shapes differ.
+- The SRAM view is typical only, so SRAM path figures, SRAM hold at FF and SRAM power are estimates.
+- Release 1.0's SRAM clock offsets at FF reach -3 to +37 ps, so 138 hold buffers sit at its SRAM inputs.
+- The 1.10 GHz grade lacks the planned clock-side fix of the state input path.
+- The shift hold stage of 1.0 and 1.1 still pads their functional ports.
+- Two control mutants survive that no legal port sequence reaches.
+- Revision 1.1's option path to its spare group is its lowest touched path (+85.0 ps at SS).
+- Scan chains differ between levels, so test patterns are made for each.
+- In the rtl check, some compare points rest on random runs rather than a proof.
+- Sign-off's DRC draws 47 windows a run; extra draws left windows of 1.0 and of `sod_tall` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst).
+- ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
+- The spare cells have no allowance entry, since the structure check flags nothing on them.
+- The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
+- The hand-off SDC copies source the sign-off installation's `sdc.tcl`, and the timing views leave out -through and -to exceptions.
+- Capture mode is not a sign-off mode, and the shift mode's crossings are not searched.
+- One branch (mog_update.v:103) is not covered, and the testbench gaps of the verification document stay.
+- The bump feed of the IR analysis is an integration assumption, and current density is not judged.
 
 ## Tools
 
@@ -200,7 +169,8 @@ The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, which is the project's
   sign-off. It is configured in `signoff/sod.toml`, `signoff/sod_eco1.toml`,
-  `signoff/sod_1g10.toml`, `signoff/sod_lp.toml` and `signoff/sod_eco2.toml`, with the locked limits
+  `signoff/sod_1g10.toml`, `signoff/sod_lp.toml`, `signoff/sod_eco2.toml` and
+  `signoff/sod_tall.toml`, with the locked limits
   in the `*.limits.toml` files beside them;
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
@@ -208,6 +178,7 @@ The project needs these installed tools:
 - OpenROAD and KLayout for pictures, the GDS merge and the records'
   sessions, Verilator, Tcl and Python 3 (standard library, and KLayout's
   module under `$PYTHON_EXE` for `scripts/drc_windows.py`,
-  `scripts/gds_layers.py` and `scripts/drc_changed_windows.py`);
+  `scripts/gds_layers.py`, `scripts/drc_changed_windows.py` and the
+  pictures of revision 1.4 and the tall slot);
 - the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`),
   from which `flow/derive_kit.tcl` builds the run-time kit under `build/kit`.
