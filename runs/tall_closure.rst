@@ -83,8 +83,9 @@ worse than the block alone. With the 5 ps margin of release 1.3 the stage
 added 912 buffers, although only two ends were under the margin: with any
 margin of 0 or more the router's hold repair also pads every end that
 meets the margin narrowly, for coupling and variation (1,068 ends here; a
-2 ps margin gave 1,315 buffers). Release 1.3's 448 margin buffers came the
-same way. Those buffers raised sign-off hold from +5.7 to +8.8 ps.
+2 ps margin gave 1,315 buffers). Release 1.3's route stage likewise found 2
+ends under its margin and inserted 448 buffers, though its log carries
+no such message. Those buffers raised sign-off hold from +5.7 to +8.8 ps.
 
 The stage now pads only the ends under its margin (the hook
 ``tools/hooks/route_hold.tcl``, set by the level). At 5 ps that left the
