@@ -1577,8 +1577,8 @@ analysis of the flat design reads hold inside a block 4 to 6 ps worse than
 the block alone, so the block keeps a margin. The clock plan aims at fewer
 buffers than 1.3's. The offsets lead every macro by 30 to 63 ps at FF, so
 the SRAM inputs need no buffer. The route stage repairs hold to 8 ps on
-global routes, and pads only the ends under that margin, where 1.3's stage
-also padded every end that met its margin narrowly. The budget by cause is
+global routes, and pads only the ends under that margin; 1.3's stage found
+2 ends under its 5 ps margin and inserted 448 buffers. The budget by cause is
 given in the following table against the level's result (closure record of
 the level).
 
