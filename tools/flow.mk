@@ -23,6 +23,10 @@ VIEWS_SDC     ?= constraints/sod_views.sdc
 FLOW_SETTINGS ?=
 FLOOR_PLAN    ?= rows
 
+# SRAM macro of the level, for the stage scripts and checks
+SRAM_MACRO    ?= fakeram_256x64
+export SRAM_MACRO
+
 SDC_FILES     = constraints/sod_common.sdc $(FUNC_SDC) constraints/sod_shift.sdc
 LAYOUT_COMMON = flow/stage.tcl flow/kit.tcl $(SDC_FILES) $(KIT)/kit.md5 $(FLOW_SETTINGS)
 SYNTH_NETLIST = $(BUILD)/synth/sod_top.v
@@ -179,7 +183,7 @@ $(STAMPS)/route.md5: $(BUILD)/7_shift.odb FORCE
 # runs in the real folder with its inputs one level below.
 EQ_DIR = $(BUILD)/eqcheck
 EQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach family,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT)/lib/asap7sc7p5t_$(family)_$(flavour)_SS_nldm_*))) \
-          $(KIT)/lib/fakeram_256x64.lib
+          $(KIT)/lib/$(SRAM_MACRO).lib
 
 # Job file of an equivalence run: $(1) the netlist under the run's folder,
 # $(2) an extra line (or none), $(3) the file

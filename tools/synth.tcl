@@ -48,10 +48,11 @@ foreach flavour {LVT SLVT} {
         read_liberty [glob $kit/lib/asap7sc7p5t_${family}_${flavour}_SS_nldm_*]
     }
 }
-read_liberty $kit/lib/fakeram_256x64.lib
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x64"}]
+read_liberty $kit/lib/$sram_macro.lib
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef [glob $kit/lef/asap7sc7p5t_28_*_1x_220121a.lef]
-read_lef $kit/lef/fakeram_256x64.lef
+read_lef $kit/lef/$sram_macro.lef
 
 # DFFHQx4 has no scan twin and the asynchronous flop none either. Scan
 # and clock-gate cells come only from the RTL wrappers.
