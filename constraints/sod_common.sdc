@@ -16,10 +16,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM has one characterized corner, which the slow and fast analyses both
-# use, so it carries a 10% derate in place of the usual 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAMs have one characterized corner, which the slow and fast analyses
+# both use, so they carry a 10% derate in place of the usual 5%. The pattern
+# takes fakeram_256x64 or fakeram7_128x64, whichever the level uses.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Transition limits, binding at SS. The data limit sits below Liberty's
 # 320 ps so that repair leaves margin on long nets; the clock limit keeps

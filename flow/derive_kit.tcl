@@ -19,7 +19,7 @@ set kit      [lindex $argv 0]
 # ----------------------------------------------------------------------------
 
 set withdrawn    {fakeram7_2048x39}
-set macros       {fakeram_256x64}
+set macros       {fakeram_256x64 fakeram7_128x64}
 set flavours     {L SL}
 set corners      {SS TT FF}
 set lib_families {AO INVBUF OA SEQ SIMPLE}
@@ -71,7 +71,6 @@ foreach flavour $flavours {
 # library of a name, so the fast corner gets a renamed copy of the view.
 foreach macro $macros {
     set view [copy_into $platform/lib/NLDM/$macro.lib $kit/lib]
-    copy_into $platform/verilog/$macro.v $kit/verilog
     set channel [open $view r]
     set text [read $channel]
     close $channel
@@ -80,6 +79,9 @@ foreach macro $macros {
     puts -nonewline $channel $text
     close $channel
 }
+
+# fakeram7_128x64 ships an empty stub only, so its level brings its own model.
+copy_into $platform/verilog/fakeram_256x64.v $kit/verilog
 
 # ----------------------------------------------------------------------------
 # GDS, layer map, extraction

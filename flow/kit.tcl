@@ -4,6 +4,9 @@
 
 set kit build/kit
 
+# SRAM macro of the level being built
+set sram_macro [expr {[info exists ::env(SRAM_MACRO)] ? $::env(SRAM_MACRO) : "fakeram_256x64"}]
+
 # Corners: setup at SS, hold at FF
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
@@ -13,8 +16,8 @@ foreach {corner tag} {slow SS fast FF} {
         }
     }
 }
-read_liberty -corner slow $kit/lib/fakeram_256x64.lib
-read_liberty -corner fast $kit/lib/fakeram_256x64_fast.lib
+read_liberty -corner slow $kit/lib/$sram_macro.lib
+read_liberty -corner fast $kit/lib/${sram_macro}_fast.lib
 
 # Wire parasitics before extraction
 source $kit/rcx/setRC.tcl

@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: the M5 straps cross their M4 supply bars
-define_pdn_grid -name sram -macro -cells {fakeram_256x64} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -macro -cells [list $sram_macro] -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
