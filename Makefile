@@ -21,6 +21,7 @@ include tools/eco2.mk
 include tools/lp_proof.mk
 include flow/eco2_records.mk
 include flow/tall.mk
+include flow/hd.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function signoff-eco2-function signoff-tall-function test-occlusion-on-1.0

@@ -286,11 +286,11 @@ proc mean_place {places} {
     return [list $x $y]
 }
 
-# Centre band between the macro rows' blockages, from the floorplan; a
-# stacked floorplan finds it between the two line stores' macros.
+# Centre band between the macro rows' blockages, from the floorplan; the
+# stacked and compact floorplans find it between the two line stores' macros.
 set band_low  [expr {2.16 + 44.0 + 0.5}]
 set band_high [expr {2.16 + 125.28 - 44.0 - 0.5}]
-if {$floorplan_style eq "stacked"} {
+if {$floorplan_style in {stacked compact}} {
     set row1_top 0
     set row0_bottom 1e12
     foreach sram $srams {

@@ -8,8 +8,8 @@ set netlist [expr {[info exists env(SYNTH_NETLIST)] ? $env(SYNTH_NETLIST) : "$bu
 read_lef build/kit/lef/asap7_tech_1x_201209.lef
 read_lef build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef build/kit/lef/fakeram_256x64.lef
 source flow/kit.tcl
+read_lef build/kit/lef/$sram_macro.lef
 read_verilog $netlist
 link_design sod_top
 read_constraints $func_sdc
@@ -64,6 +64,20 @@ if {$outline_from eq "freeze"} {
     set core_height 125.280
 }
 
+# A compact floorplan keeps the rule on its own netlist, with the growth of
+# its own first routed pass, and its settings freeze the outline.
+if {$floorplan_style eq "compact"} {
+    set cell_growth $compact_cell_growth
+    set sized_cells [expr {$outline_from eq "plan" ? $plan_cells_um2 : $cell_area * $cell_growth}]
+    set core_area   [expr {($sized_cells + $macro_area) / ($target_util - $tap_share)}]
+    set core_width  [snap [expr {sqrt($core_area * $aspect)}] 0.216]
+    set core_height [snap [expr {$core_width / $aspect}] 0.54]
+    if {$outline_from eq "freeze"} {
+        set core_width  $compact_core_width
+        set core_height $compact_core_height
+    }
+}
+
 # A stacked floorplan keeps the width its settings give and takes only its
 # height from the sized area, in whole rows, up to the rows its settings
 # allow; from the level's outline freeze on, the rows are those settings'.
@@ -99,6 +113,8 @@ puts $outline_file [format "sized_util_pct     %.1f" [expr {100.0 * ($sized_cell
 if {$floorplan_style eq "stacked"} {
     puts $outline_file [format "derived_rows       %d" $derived_rows]
     puts $outline_file [format "core_rows          %d" $core_rows]
+}
+if {$floorplan_style in {stacked compact}} {
     puts $outline_file [format "die_um             %.3f x %.3f" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
     puts $outline_file [format "die_area_um2       %.1f" [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]]
     puts $outline_file [format "aspect             %.3f" [expr {($core_height + 2 * $margin) / ($core_width + 2 * $margin)}]]
@@ -108,14 +124,15 @@ if {$floorplan_style eq "stacked"} {
 # Macros
 # ----------------------------------------------------------------------------
 
-# fakeram_256x64 has its pins on the west edge (R0). Within a row, pairs face
+# The SRAMs have their pins on the west edge (R0). Within a row, pairs face
 # each other across a channel: MY west of the channel, R0 east of it.
 set east_strip   10.0
 set halo         2.0
 set back_gap     2.0
 set channel      5.0
-set macro_width  16.72
-set macro_height 42.0
+set sram_master  [[ord::get_db] findMaster $sram_macro]
+set macro_width  [expr {[$sram_master getWidth] / double($dbu)}]
+set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # Macro origins sit on the M4 track pitch (0.048 um) in y, so the SRAM pins
 # line up with the routing tracks, and on the site pitch in x.
@@ -129,7 +146,7 @@ proc place_sram {inst x y orient} {
 set banks {}
 set tile_ram ""
 foreach inst $macros {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] ne $sram_macro} {
         error "unexpected macro [$inst getName] of [[$inst getMaster] getName]"
     }
     set name [$inst getName]
@@ -142,6 +159,22 @@ foreach inst $macros {
     }
 }
 
+# Banks run west to east; the pattern gives each bank its side of a channel.
+# Returns the east end of the row, bank 4's channel included.
+set row_orient {MY R0 MY R0 MY}
+set row_step   [list $channel $back_gap $channel $back_gap]
+proc place_bank_row {store x y} {
+    global banks row_orient row_step macro_width channel
+    for {set bank 0} {$bank < 5} {incr bank} {
+        place_sram [dict get $banks $store $bank] $x $y [lindex $row_orient $bank]
+        set x [expr {$x + $macro_width}]
+        if {$bank < 4} {
+            set x [expr {$x + [lindex $row_step $bank]}]
+        }
+    }
+    return [expr {$x + $channel}]
+}
+
 if {$floorplan_style eq "stacked"} {
     # Stacked: the regions run from south to north, the south region, macro row
     # 1 (line store 1), the centre band, macro row 0 (line store 0, and the
@@ -149,9 +182,6 @@ if {$floorplan_style eq "stacked"} {
     # strip. Each row has cells on both sides, so it takes both halos. The
     # rows start one halo in from the west core edge; what the core's width
     # leaves lies at the east end.
-    set row_width [expr {$halo + 5 * $macro_width + 3 * $channel + 2 * $back_gap}]
-    set row_orient {MY R0 MY R0 MY}
-    set row_step   [list $channel $back_gap $channel $back_gap]
     set row_x0     [expr {$core_x0 + $halo}]
     set row1_y     [expr {$core_y0 + $stacked_south_height + $halo}]
     set row0_y     [expr {$row1_y + $macro_height + 2 * $halo + $stacked_band_height}]
@@ -163,16 +193,7 @@ if {$floorplan_style eq "stacked"} {
     set row_y [dict create 0 $row0_y 1 $row1_y]
     puts $outline_file "region             x0 .. x1, y0 .. y1 (um)"
     foreach store {1 0} {
-        set x $row_x0
-        for {set bank 0} {$bank < 5} {incr bank} {
-            set inst [dict get $banks $store $bank]
-            place_sram $inst $x [dict get $row_y $store] [lindex $row_orient $bank]
-            set x [expr {$x + $macro_width}]
-            if {$bank < 4} {
-                set x [expr {$x + [lindex $row_step $bank]}]
-            }
-        }
-        set row_end [expr {$x + $channel}]
+        set row_end [place_bank_row $store $row_x0 [dict get $row_y $store]]
         if {$store == 0} {
             place_sram $tile_ram $row_end $row0_y R0
             set row_end [expr {$row_end + $macro_width + $halo}]
@@ -193,42 +214,32 @@ if {$floorplan_style eq "stacked"} {
     puts $outline_file [format "macro halo         %.1f" $halo]
     puts $outline_file [format "channel            %.1f" $channel]
 } else {
-    # The rows of five banks lie against the north and south core edges. The
-    # centre band between them is too low for the tile macro with its halos, so
-    # that macro stands in a column of its own east of the rows' ends, and the
-    # east strip of output registers lies beyond it. The west region takes what
-    # is left of the width.
+    # The rows of five banks lie against the north and south core edges. With
+    # fakeram_256x64 the centre band between them is too low for the tile
+    # macro with its halos, so that macro stands in a column of its own east
+    # of the rows' ends, and the east strip of output registers lies beyond
+    # it. The compact floorplan's band holds the tile macro at its east end.
+    # The west region takes what is left of the width.
     set row_width [expr {$halo + 5 * $macro_width + 3 * $channel + 2 * $back_gap}]
-    set tile_column [expr {$halo + $macro_width}]
+    set tile_column [expr {$floorplan_style eq "compact" ? 0.0 : $halo + $macro_width}]
     set west_region [expr {$core_width - $row_width - $tile_column - $east_strip}]
     set least_west_region 30.0
     if {$west_region < $least_west_region} {
         error [format "core of %.1f um leaves a west region of %.1f um" $core_width $west_region]
     }
 
-    # Banks run west to east; the pattern gives each bank its side of a channel.
-    set row_orient {MY R0 MY R0 MY}
-    set row_step   [list $channel $back_gap $channel $back_gap]
-
-    # Line store 0 against the north core edge, line store 1 against the south.
-    set row_y [dict create 0 [expr {$core_y1 - $macro_height}] 1 $core_y0]
+    # Line store 0 against the north core edge, line store 1 against the
+    # south, on M4 tracks within the core.
+    set row0_y [expr {floor(($core_y1 - $macro_height) / 0.048 + 1e-6) * 0.048}]
+    set row_y  [dict create 0 $row0_y 1 $core_y0]
     puts $outline_file "region             x0 .. x1 (um)"
     foreach store {0 1} {
-        set x [expr {$core_x0 + $west_region + $halo}]
-        for {set bank 0} {$bank < 5} {incr bank} {
-            set inst [dict get $banks $store $bank]
-            place_sram $inst $x [dict get $row_y $store] [lindex $row_orient $bank]
-            set x [expr {$x + $macro_width}]
-            if {$bank < 4} {
-                set x [expr {$x + [lindex $row_step $bank]}]
-            }
-        }
-        set row_end [expr {$x + $channel}]
+        set row_end [place_bank_row $store [expr {$core_x0 + $west_region + $halo}] [dict get $row_y $store]]
         puts $outline_file [format "macro row %d        %.1f .. %.1f" $store [expr {$core_x0 + $west_region}] $row_end]
     }
 
-    # Tile macro east of the rows, vertically centred, pins west towards its
-    # logic in the centre band.
+    # Tile macro east of the rows, or at the band's east end, vertically
+    # centred, pins west towards its logic in the centre band.
     set band_y0 [expr {$core_y0 + $macro_height}]
     set band_y1 [expr {$core_y1 - $macro_height}]
     set tile_x  [expr {$core_x1 - $east_strip - $macro_width}]

@@ -103,6 +103,93 @@ if {$floorplan_style eq "stacked"} {
         incr index
     }
 
+} elseif {$floorplan_style eq "compact"} {
+    # Compact: the regions are found from the macros. The 23 core_clk groups
+    # go to the west region, the centre band (less the tile macro) and the
+    # east strip by area, each on a grid over its region that skips the tile
+    # macro and its halo, with the AHB group on hclk.
+    set halo 2.0
+    set row_x0 1e12
+    set band_y0 $core_y0
+    set band_y1 $core_y1
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[regexp {u_store([01])_bank} $name -> store]} {
+            set row_x0 [expr {min($row_x0, [$box xMin] / double($dbu) - $halo)}]
+            if {$store == 1} {
+                set band_y0 [expr {max($band_y0, [$box yMax] / double($dbu) + $halo)}]
+            } else {
+                set band_y1 [expr {min($band_y1, [$box yMin] / double($dbu) - $halo)}]
+            }
+        } elseif {[string match *u_tile_ram* $name]} {
+            set tile [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$edge / double($dbu)} }]
+            lassign $tile tile_x0 tile_y0 tile_x1 tile_y1
+            set tile [list [expr {$tile_x0 - $halo}] [expr {$tile_y0 - $halo}] [expr {$tile_x1 + $halo}] [expr {$tile_y1 + $halo}]]
+        }
+    }
+    set east_x0 [expr {$core_x1 - 10.0}]
+    set regions [list \
+        west   [list $core_x0 $core_y0 $row_x0 $core_y1] \
+        centre [list $row_x0 $band_y0 $east_x0 $band_y1] \
+        east   [list $east_x0 $core_y0 $core_x1 $core_y1]]
+
+    # Largest remainder of each region's share of the 23 groups
+    lassign $tile tile_x0 tile_y0 tile_x1 tile_y1
+    set areas {}
+    dict for {region box} $regions {
+        lassign $box x0 y0 x1 y1
+        set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+        if {$region eq "centre"} {
+            set area [expr {$area - ($tile_x1 - $tile_x0) * ($tile_y1 - $tile_y0)}]
+        }
+        dict set areas $region $area
+    }
+    set total [tcl::mathop::+ {*}[dict values $areas]]
+    set counts {}
+    set left 23
+    set remainders {}
+    dict for {region area} $areas {
+        set share [expr {23.0 * $area / $total}]
+        dict set counts $region [expr {int($share)}]
+        incr left -[expr {int($share)}]
+        lappend remainders [list $region [expr {$share - int($share)}]]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$left - 1}]] {
+        dict incr counts [lindex $entry 0]
+    }
+
+    set sites {}
+    dict for {region box} $regions {
+        lassign $box x0 y0 x1 y1
+        set count [dict get $counts $region]
+        set columns [expr {max(1, round(sqrt($count * ($x1 - $x0) / ($y1 - $y0))))}]
+        set rows [expr {int(ceil($count / double($columns)))}]
+        while 1 {
+            set points {}
+            for {set row 0} {$row < $rows} {incr row} {
+                for {set column 0} {$column < $columns} {incr column} {
+                    set x [expr {$x0 + ($column + 0.5) * ($x1 - $x0) / $columns}]
+                    set y [expr {$y0 + ($row + 0.5) * ($y1 - $y0) / $rows}]
+                    if {$x > $tile_x0 && $x < $tile_x1 && $y > $tile_y0 && $y < $tile_y1} {
+                        continue
+                    }
+                    lappend points [list $x $y]
+                }
+            }
+            if {[llength $points] >= $count} {
+                break
+            }
+            incr columns
+        }
+        set index 0
+        foreach point [lrange $points 0 [expr {$count - 1}]] {
+            lappend sites [list [format %s%02d $region $index] {*}$point core_clk]
+            incr index
+        }
+    }
+    puts "spares: [join [lmap {region count} $counts { format "%s %d" $region $count }] {, }] groups on core_clk"
+
 } else {
     set west_x1  [expr {$core_x0 + 42.0}]
     set band_y0  [expr {$core_y0 + 44.0}]

@@ -1,0 +1,56 @@
+# ============================================================================
+# hd.mk                    Derivative with 1,920-pixel line stores (sod_hd)
+# ============================================================================
+
+# Included after flow/tall.mk. The level is a full build, synthesis to GDS,
+# of its own copy: revision 1.4's copy with eco/sod_hd.patch on top, which
+# sets the line limit, the ID and the 128-word banks, and brings the bench
+# copy, the case generator and the macro's behavioural model. The cases are
+# written into the copy by its own generator.
+
+HD_BUILD  = build/sod_hd
+HD_SRC    = $(HD_BUILD)/src
+HD_PATCH  = eco/sod_hd.patch
+HD_STAMPS = $(HD_BUILD)/stamps
+HD_MACRO  = fakeram7_128x64
+
+.PHONY: hd-src
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+hd-src: $(HD_SRC)/design.json
+
+$(HD_SRC)/design.json: $(HD_STAMPS)/src.md5
+	rm -rf $(HD_SRC) && mkdir -p $(HD_SRC)
+	cp -r $(addprefix $(ECO2_SRC)/,$(ECO_COPIED)) $(HD_SRC)/
+	cd $(HD_SRC) && patch -p1 -E --no-backup-if-mismatch --forward --batch -s < $(abspath $(HD_PATCH))
+	@test -z "$$(find $(HD_SRC) -name '*.rej')" || { echo "the patch left rejects"; exit 1; }
+	@! grep -rl -e "build/sod_eco2/" -e "build/sod_lp/" -e "build/sod_eco1/" $(HD_SRC)/design.json $(HD_SRC)/tb \
+	    || { echo "the copy above still names another level's copy"; exit 1; }
+	python3 $(HD_SRC)/tests/cases/generate.py > $(HD_BUILD)/cases.log 2>&1 || { tail $(HD_BUILD)/cases.log; exit 1; }
+	touch $@
+
+$(HD_STAMPS)/src.md5: eco2-src FORCE
+	$(call content_stamp,$(HD_PATCH) $(ECO2_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+
+# ----------------------------------------------------------------------------
+# Rules of the level
+# ----------------------------------------------------------------------------
+
+HD_RTL = $(sort $(patsubst %,$(HD_SRC)/rtl/%,$(filter-out sram_256x64.v,$(notdir $(RTL_FILES)))) $(HD_SRC)/rtl/sram_128x64.v)
+HD     = BUILD=$(HD_BUILD) \
+         RTL_FILES="$(HD_RTL)" \
+         SRAM_MACRO=$(HD_MACRO) \
+         SIGNOFF_CONFIG=signoff/sod_hd.toml \
+         DESIGN=$(HD_SRC)/design.json \
+         BENCH_DIR=$(HD_BUILD)/bench \
+         BENCH_PERIOD=0.9615 \
+         FLOW_SETTINGS=flow/sod_hd_settings.tcl \
+         LAYOUT_PNG=$(HD_BUILD)/layout_plain.png \
+         VIEW_SDC_WRITTEN=1
+
+# Any rule of the block for this level: make hd-place, hd-route, ...
+hd-%: hd-src
+	$(MAKE) --no-print-directory $* $(HD)

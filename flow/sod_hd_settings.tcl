@@ -1,0 +1,62 @@
+# ============================================================================
+# sod_hd_settings.tcl      Layout settings of the 1,920-pixel derivative
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Release 1.0's regions with macro rows half as high: the line stores
+# against the north and south core edges and the tile macro at the east end
+# of the centre band.
+set floorplan_style compact
+
+# Growth of the cell area from the synthesized netlist to the routed layout,
+# which sizes the core at 54% and 1.4 to 1 with the netlist
+# (OUTLINE_FROM=netlist): sod_tall's first routed pass until this level's
+# own.
+set compact_cell_growth 1.260
+
+# Outline frozen from the level's netlist
+set compact_core_width  147.096
+set compact_core_height 105.30
+
+# ----------------------------------------------------------------------------
+# Clock tree stage
+# ----------------------------------------------------------------------------
+
+# Long tree wires buffered by the tree builder, which balances them, rather
+# than by the repeaters placed after it
+set cts_buffer_distance 60
+
+# A buffer ahead of the register tree, which the SRAM branch taps above,
+# for the delay of the macros' clock gates
+set register_root_buffers 1
+
+# Row buffers of the SRAM branch strong enough for five gate clock pins
+# of 5.7 fF each within the 60 ps clock-pin limit at SS
+set sram_row_buffer BUFx24_ASAP7_75t_L
+
+# Port buffers kept out of setup repair's rebuffering
+set keep_port_buffers 1
+
+# ----------------------------------------------------------------------------
+# Shift hold stage
+# ----------------------------------------------------------------------------
+
+# Only the scan inputs and reset pins padded in shift, at the margin of the
+# global routes
+set shift_hold_data_ports 0
+set shift_hold_margin     5.0
+
+# ----------------------------------------------------------------------------
+# Route stage
+# ----------------------------------------------------------------------------
+
+# Hold buffers taken back from paths under 30 ps of setup slack
+set hold_rollback_setup 30.0
+
+# Hold repaired to 8 ps on global routes, and only at the ends under it, as
+# for the tall slot
+set route_hold_margin      8.0
+set route_hold_missed_only 1
