@@ -48,6 +48,7 @@ HD     = BUILD=$(HD_BUILD) \
          BENCH_DIR=$(HD_BUILD)/bench \
          BENCH_PERIOD=0.9615 \
          FLOW_SETTINGS=flow/sod_hd_settings.tcl \
+         FLOOR_PLAN=compact \
          LAYOUT_PNG=$(HD_BUILD)/layout_plain.png \
          VIEW_SDC_WRITTEN=1
 

@@ -13,13 +13,11 @@ set floorplan_style compact
 
 # Growth of the cell area from the synthesized netlist to the routed layout,
 # which sizes the core at 54% and 1.4 to 1 with the netlist
-# (OUTLINE_FROM=netlist): sod_tall's first routed pass until this level's
-# own.
-set compact_cell_growth 1.260
-
-# Outline frozen from the level's netlist
-set compact_core_width  147.096
-set compact_core_height 105.30
+# (OUTLINE_FROM=netlist): that of the level's first routed pass (3,395.3 to
+# 4,064.0 um2). The outline is frozen at the core that it derives.
+set compact_cell_growth 1.197
+set compact_core_width  145.152
+set compact_core_height 103.68
 
 # ----------------------------------------------------------------------------
 # Clock tree stage

@@ -4,7 +4,7 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_DEF set
 
 set def_file $env(CHECK_DEF)
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
+foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram7_128x64} {
     read_lef build/kit/lef/$lef.lef
 }
 read_def $def_file
@@ -33,11 +33,13 @@ proc um {value} {
 # Plan
 # ----------------------------------------------------------------------------
 
-# CHECK_PLAN names the plan: "rows" (release 1.0's outline, the default)
-# or "stacked" (the derivative for a tall slot, whose outline, macro rows
-# and pin edges are those of the plan's section on the derivative).
+# CHECK_PLAN names the plan: "rows" (release 1.0's outline, the default),
+# "stacked" (the derivative for a tall slot, whose outline, macro rows and
+# pin edges are those of the plan's section on that derivative) or
+# "compact" (the 1,920-pixel derivative: 1.0's regions and pin edges on a
+# core of its own, with the tile macro in the centre band).
 set plan [expr {[info exists env(CHECK_PLAN)] && $env(CHECK_PLAN) ne "" ? $env(CHECK_PLAN) : "rows"}]
-if {$plan ni {rows stacked}} {
+if {$plan ni {rows stacked compact}} {
     puts "FAIL  unknown floorplan plan '$plan'"
     exit 1
 }
@@ -55,9 +57,16 @@ set least_south     40.0
 set band_low        28.0
 set band_high       31.0
 set least_north     5.0
-if {$plan eq "stacked"} {
+if {$plan in {stacked compact}} {
     set util_tolerance 2.0
 }
+
+# The compact plan's outline (um) and macro
+set core_aspect        1.4
+set aspect_tolerance   0.01
+set compact_area_limit 16900.0
+set core_margin        2.16
+set planned_macro [expr {$plan eq "compact" ? "fakeram7_128x64" : "fakeram_256x64"}]
 set halo            2.0
 set macro_orients   {R0 MY}
 set bank_orients    {MY R0 MY R0 MY}
@@ -96,6 +105,35 @@ if {$plan eq "stacked"} {
     if {$outline_ok} {
         pass [format "die %.2f x %.2f um, %.1f um2, %.3f times as high as wide" $width $height \
             [expr {$width * $height}] [expr {$height / $width}]]
+    }
+}
+
+if {$plan eq "compact"} {
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set aspect [expr {double([$core dx]) / [$core dy]}]
+    set outline_ok 1
+    if {abs($aspect - $core_aspect) > $aspect_tolerance} {
+        fail [format "core is %.3f times as wide as high, planned %.1f" $aspect $core_aspect]
+        set outline_ok 0
+    }
+    if {[$core dx] % round(0.054 * $dbu) || [$core dy] % round(0.27 * $dbu)} {
+        fail "core is off the site or row grid"
+        set outline_ok 0
+    }
+    foreach edge [list [expr {$core_x0 - [$die xMin]}] [expr {$core_y0 - [$die yMin]}] \
+                       [expr {[$die xMax] - $core_x1}] [expr {[$die yMax] - $core_y1}]] {
+        if {$edge != round($core_margin * $dbu)} {
+            fail [format "core margin of %.3f um, planned %.2f" [um $edge] $core_margin]
+            set outline_ok 0
+        }
+    }
+    if {$width * $height > $compact_area_limit} {
+        fail [format "die area %.1f um2 is over %.0f um2" [expr {$width * $height}] $compact_area_limit]
+        set outline_ok 0
+    }
+    if {$outline_ok} {
+        pass [format "die %.3f x %.3f um, %.1f um2, core %.3f to 1" $width $height [expr {$width * $height}] $aspect]
     }
 }
 
@@ -143,13 +181,16 @@ foreach inst $macros {
     set orient [$inst getOrient]
     set box    [$inst getBBox]
     incr placed_macros
+    if {[[$inst getMaster] getName] ne $planned_macro} {
+        fail "$name is a [[$inst getMaster] getName], planned $planned_macro"
+    }
     if {$orient ni $macro_orients} {
         fail "$name is in orientation $orient; only R0 and MY are planned"
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         fail "$name is off the manufacturing grid"
     }
-    if {$plan eq "rows" && [$box xMin] < $west_edge} {
+    if {$plan in {rows compact} && [$box xMin] < $west_edge} {
         fail "$name lies in the west region"
     }
     set macro_west [expr {[info exists macro_west] ? min($macro_west, [$box xMin]) : [$box xMin]}]
@@ -158,10 +199,10 @@ foreach inst $macros {
         if {$orient ne $expected} {
             fail "$name should be $expected to face its channel, is $orient"
         }
-        if {$plan eq "rows" && $store == 0 && $core_y1 - [$box yMax] > $track_step} {
+        if {$plan in {rows compact} && $store == 0 && $core_y1 - [$box yMax] > $track_step} {
             fail "$name of line store 0 is not against the north core edge"
         }
-        if {$plan eq "rows" && $store == 1 && [$box yMin] - $core_y0 > $track_step} {
+        if {$plan in {rows compact} && $store == 1 && [$box yMin] - $core_y0 > $track_step} {
             fail "$name of line store 1 is not against the south core edge"
         }
         dict lappend row_boxes $store [list $bank $box]
@@ -169,7 +210,7 @@ foreach inst $macros {
         if {$orient ne "R0"} {
             fail "$name should face west (R0), is $orient"
         }
-        if {$plan eq "rows" && ([$box yMin] <= $core_y0 || [$box yMax] >= $core_y1)} {
+        if {$plan in {rows compact} && ([$box yMin] <= $core_y0 || [$box yMax] >= $core_y1)} {
             fail "$name is not between the macro rows in height"
         }
         set tile_box $box
@@ -240,8 +281,52 @@ if {$plan eq "stacked"} {
         }
     }
 }
+# Compact: the tile macro stands in the centre band, clear of both rows'
+# halos, at the band's east end under the last banks.
+set compact_ok 1
+if {$plan eq "compact"} {
+    set band_low  $core_y0
+    set band_high $core_y1
+    set row_east  $core_x0
+    set bank3_east $core_x0
+    foreach store {0 1} {
+        if {![dict exists $row_boxes $store]} {
+            continue
+        }
+        foreach entry [dict get $row_boxes $store] {
+            lassign $entry bank box
+            if {$store == 1} {
+                set band_low [expr {max($band_low, [$box yMax] + round($halo * $dbu))}]
+            } else {
+                set band_high [expr {min($band_high, [$box yMin] - round($halo * $dbu))}]
+            }
+            set row_east [expr {max($row_east, [$box xMax])}]
+            if {$bank == 3} {
+                set bank3_east [expr {max($bank3_east, [$box xMax])}]
+            }
+        }
+    }
+    if {![info exists tile_box]} {
+        fail "no tile macro"
+        set compact_ok 0
+    } elseif {[$tile_box yMin] - round($halo * $dbu) < $band_low || [$tile_box yMax] + round($halo * $dbu) > $band_high} {
+        fail [format "the tile macro (y %.2f .. %.2f) is not in the centre band with its halo (%.2f .. %.2f)" \
+            [um [$tile_box yMin]] [um [$tile_box yMax]] [um $band_low] [um $band_high]]
+        set compact_ok 0
+    } elseif {[$tile_box xMin] < $bank3_east || [$tile_box xMax] > $core_x1 - round(10.0 * $dbu)} {
+        fail [format "the tile macro (x %.2f .. %.2f) is not at the band's east end, east of bank 3 and west of the east strip" \
+            [um [$tile_box xMin]] [um [$tile_box xMax]]]
+        set compact_ok 0
+    }
+}
+
 if {$placed_macros != 11} {
     fail "$placed_macros macros, 11 planned"
+} elseif {$plan eq "compact"} {
+    if {$compact_ok} {
+        pass [format "11 %s in R0 and MY, rows against the north and south core edges, tile macro in the band (%.2f .. %.2f um)" \
+            $planned_macro [um $band_low] [um $band_high]]
+    }
 } elseif {$plan eq "rows"} {
     pass "11 macros in R0 and MY, rows against the north and south core edges"
 } elseif {$stacked_ok} {
@@ -363,7 +448,7 @@ foreach bterm [$block getBTerms] {
             dict set span $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
         }
     }
-    if {$plan eq "rows" && [string match ahb_* $name] && [[$bterm getBBox] xMax] > $macro_west} {
+    if {$plan in {rows compact} && [string match ahb_* $name] && [[$bterm getBBox] xMax] > $macro_west} {
         fail "port $name is north but east of the west region"
     }
 }
