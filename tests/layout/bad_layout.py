@@ -26,6 +26,9 @@
     bad_layout.py tall-die IN.def OUT.def         the die 5.45 um higher
     bad_layout.py west-state-pin IN.def OUT.def   state_in_tdata[0] moved to
                                                   the middle of the west edge
+    bad_layout.py wide-die IN.def OUT.def         the die 12 um wider
+    bad_layout.py tile-north IN.def OUT.def       the tile macro 25 um north,
+                                                  into line store 0's halo
 """
 
 import re
@@ -132,6 +135,29 @@ def west_state_pin(text):
     return text[:start] + moved + text[pin.end():]
 
 
+def die_box(text):
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not die:
+        raise SystemExit("bad_layout: no DIEAREA from the origin in the DEF")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    return die, units
+
+
+def wide_die(text):
+    die, units = die_box(text)
+    wider = int(die.group(1)) + round(12.0 * units)
+    return text[:die.start()] + "DIEAREA ( 0 0 ) ( %d %s ) ;" % (wider, die.group(2)) + text[die.end():]
+
+
+def tile_north(text):
+    _, units = die_box(text)
+    macro = re.search(r"(- u_tile_stats\.u_tile_ram\.u_macro \S+ .*?\+ (?:FIXED|PLACED) \( (\d+) )(\d+)( \))", text, re.S)
+    if not macro:
+        raise SystemExit("bad_layout: no placed tile macro in the DEF")
+    moved = int(macro.group(3)) + round(25.0 * units)
+    return text[:macro.start(3)] + str(moved) + text[macro.end(3):]
+
+
 FAULTS = {
     "wide-core": wide_core,
     "all-slvt": all_slvt,
@@ -142,6 +168,8 @@ FAULTS = {
     "tied-spare-listed": tied_spare_listed,
     "tall-die": tall_die,
     "west-state-pin": west_state_pin,
+    "wide-die": wide_die,
+    "tile-north": tile_north,
 }
 
 
