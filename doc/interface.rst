@@ -137,6 +137,31 @@ East        core_clk, core_rst_n, scan_en, test_mode, scan_in,   M4
 Its abstract view (``views/tall/sod_top.lef``), timing models, scan chains
 and scan description are its own and differ from release 1.3's.
 
+1.4 Derivative with 1,920-pixel line stores
+-------------------------------------------
+
+The derivative, level ``sod_hd`` (specification section 22, release 1.6),
+has revision 1.4's ports, port budgets, latencies and throughput at
+core_clk 961.5 ps, and takes lines of at most 1,920 pixels. Its registers
+are those of section 3.2 with the GEOMETRY range and reset and the ID of
+section 3.3. Its pins stand on release 1.0's edges in 1.0's order and
+layers, on a die of its own (149.472 by 108.000 um), as the following table
+shows; the direction, width and clock of each port are those of section 1.
+
+==========  ===================================================  ======
+Edge        Ports, south to north or west to east                Layer
+==========  ===================================================  ======
+West        state_out (lower), luma_in (middle), state_in        M4
+            (upper)
+East        tile_out, class_out, at the height of the band       M4
+North       ahb_*, hclk, hresetn, over the west region           M5
+South       core_clk, core_rst_n, scan_en, test_mode, scan_in,   M5
+            scan_out, under the west region
+==========  ===================================================  ======
+
+Its abstract view (``views/hd/sod_top.lef``), timing models, scan chains
+and scan description are its own and differ from release 1.3's.
+
 2. Streams
 ==========
 
@@ -265,12 +290,47 @@ the state word follow the rules of revision 1.1, so a non-zero threshold
 written later marks at once every pixel whose count has reached it. The
 threshold takes effect at a frame start, as every committed setting does.
 Revision 1.1 and release 1.3 mark every pixel static at threshold 0, so
-firmware must read the ID (0x50D0_0003) before it writes 0.
+firmware must read the ID before it writes 0, and write it only where the
+ID's revision field (section 3.3) is 3 or more.
 
 Nothing else changes at the ports. The pins, the abstract view (LEF, equal
 to release 1.0's), the scan chains and their order (those of release 1.3),
 the port budgets, latencies and throughput are those of release 1.3, and the
 timing models have the same pins and arcs.
+
+3.3 ID fields and the 1,920-pixel derivative
+--------------------------------------------
+
+The ID holds two fields: bits 31:16 name the variant by its line stores
+and bits 15:0 give the revision. Every released ID already fits them, as
+the following table shows.
+
+=========================  ============  ========  ========  ===============
+Release                    ID            Variant   Revision  Longest line
+=========================  ============  ========  ========  ===============
+1.0                        0x50D0_0001   0x50D0    1         3,840 pixels
+1.1, 1.2, 1.3              0x50D0_0002   0x50D0    2         3,840 pixels
+1.4, 1.5                   0x50D0_0003   0x50D0    3         3,840 pixels
+1.6 (sod_hd)               0x50D1_0003   0x50D1    3         1,920 pixels
+=========================  ============  ========  ========  ===============
+
+Firmware finds the longest line from the variant field and decides on
+static_threshold 0 from the revision field. The derivative changes one
+register besides the ID, listed in the following table. Every other
+register, field, reset value and access is as in section 3.2.
+
+=======  ============  ======  ===========================  ===============
+Offset   Name          Access  Fields                       Reset
+=======  ============  ======  ===========================  ===============
+0x000    ID            RO      31:0 block identifier        0x50D1_0003
+0x020    GEOMETRY      RW      11:0 width W (8 to 1920),    W 1920, H 1080
+                               27:16 height H (2 to 4095)
+=======  ============  ======  ===========================  ===============
+
+A width above 1,920 is stored as 1,920, as a width above 3,840 is stored as
+3,840 on the other releases, so a GEOMETRY write of all ones reads back
+0x0FFF_0780. Firmware that compares the whole ID word with 0x50D0_0003 finds
+no match on this part and must compare the revision field instead.
 
 4. Requests that meet
 =====================
