@@ -245,7 +245,12 @@ if {$floorplan_style eq "stacked"} {
     set tile_x  [expr {$core_x1 - $east_strip - $macro_width}]
     set tile_y  [expr {($core_y0 + $core_y1 - $macro_height) / 2.0}]
     place_sram $tile_ram $tile_x $tile_y R0
-    puts $outline_file [format "tile column        %.1f .. %.1f" [expr {$tile_x - $halo}] [expr {$tile_x + $macro_width}]]
+    if {$floorplan_style eq "compact"} {
+        puts $outline_file [format "tile macro         %.2f .. %.2f, %.2f .. %.2f" [expr {$tile_x - $halo}] [expr {$tile_x + $macro_width}] \
+            [expr {$tile_y - $halo}] [expr {$tile_y + $macro_height + $halo}]]
+    } else {
+        puts $outline_file [format "tile column        %.1f .. %.1f" [expr {$tile_x - $halo}] [expr {$tile_x + $macro_width}]]
+    }
     puts $outline_file [format "west region        %.1f .. %.1f" $core_x0 [expr {$core_x0 + $west_region}]]
     puts $outline_file [format "east strip         %.1f .. %.1f" [expr {$core_x1 - $east_strip}] $core_x1]
     puts $outline_file [format "centre band (y)    %.1f .. %.1f" $band_y0 $band_y1]
