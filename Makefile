@@ -22,6 +22,8 @@ include tools/lp_proof.mk
 include flow/eco2_records.mk
 include flow/tall.mk
 include flow/hd.mk
+include flow/hd_bench.mk
+include flow/hd_records.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function signoff-eco2-function signoff-tall-function test-occlusion-on-1.0

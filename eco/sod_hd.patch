@@ -418,7 +418,19 @@ diff -ruN a/tb/models/fakeram_256x64.v b/tb/models/fakeram_256x64.v
 diff -ruN a/tb/sod_tb.sv b/tb/sod_tb.sv
 --- a/tb/sod_tb.sv
 +++ b/tb/sod_tb.sv
-@@ -297,7 +297,7 @@
+@@ -27,7 +27,10 @@
+     localparam logic [11:0] PERSISTENCE = 12'h030;
+     localparam logic [11:0] EDGE        = 12'h034;
+ 
+-    localparam logic [31:0] BLOCK_ID    = 32'h50D0_0003;
++    localparam logic [31:0] BLOCK_ID    = 32'h50D1_0003;
++
++    localparam int          LINE_LIMIT     = 1920;
++    localparam logic [31:0] GEOMETRY_RESET = {16'd1080, 16'd1920};
+ 
+     // ========================================================================
+     // Clocks, resets and the design
+@@ -297,7 +300,7 @@
  
      // The revision's cases lie in its patched copy, and the bench runs from
      // the project root, so the path must name the copy.
@@ -427,3 +439,513 @@ diff -ruN a/tb/sod_tb.sv b/tb/sod_tb.sv
  
      task automatic load_case(input string name);
          string folder;
+@@ -327,7 +330,7 @@
+             frame_flags[r] = int'(frame_words[r * 14 + 1]);
+             for (int k = 0; k < 6; k++)
+                 frame_regs[r][k] = frame_words[r * 14 + 2 + k];
+-            frame_width[r] = clamp(int'(frame_regs[r][0][11:0]), 8, 3840);
++            frame_width[r] = clamp(int'(frame_regs[r][0][11:0]), 8, LINE_LIMIT);
+             frame_height[r] = clamp(int'(frame_regs[r][0][27:16]), 2, 4095);
+             for (int s = 0; s < 3; s++) begin
+                 expected_offset[s][r] = int'(frame_words[r * 14 + 8 + 2 * s]);
+@@ -1028,8 +1031,27 @@
+         tile_sink.long_permille = 0;
+     endtask
+ 
++    // The first half of the full-width case enters with quiet inputs and
++    // the second half with bubbles on both inputs and short line gaps, in
++    // whichever run plays it.
++    task automatic full_width_patterns(input int r);
++        quiet_inputs();
++        if (r >= frame_total / 2) begin
++            luma_source.line_gap_min = 1;
++            luma_source.line_gap_max = 3;
++            luma_source.bubble_percent = 10;
++            luma_source.bubble_max = 1;
++            state_source.bubble_percent = 10;
++            state_source.bubble_max = 1;
++        end
++    endtask
++
+     task automatic apply_patterns(input int r, input int pass);
+         int choice;
++        if (case_name == "full_width") begin
++            full_width_patterns(r);
++            return;
++        end
+         case (test_name)
+             "widths": begin
+                 quiet_inputs();
+@@ -1181,6 +1203,13 @@
+         check_frame_count(released_frames);
+     endtask
+ 
++    task automatic run_full_width();
++        latency_on = 1'b1;
++        feed(1);
++        drain();
++        check_frame_count(released_frames);
++    endtask
++
+     task automatic run_bubbles();
+         latency_on = 1'b1;
+         feed(2);
+@@ -1454,7 +1483,7 @@
+                 if (error)
+                     fail("test mode: a write in the first cycle after hresetn rose got ERROR");
+                 expect_read(MATCH, 32'h0000_3355, "MATCH written as hresetn rose in test mode");
+-                expect_read(GEOMETRY, 32'h0870_0F00, "GEOMETRY after an hclk reset in test mode");
++                expect_read(GEOMETRY, GEOMETRY_RESET, "GEOMETRY after an hclk reset in test mode");
+                 expect_read(FRAME_COUNT, 32'h0, "FRAME_COUNT after an hclk reset while the core is held");
+                 expect_read(STATUS, 32'h1, "STATUS while the core is held in test mode");
+                 ahb.release_lock();
+@@ -1500,7 +1529,7 @@
+             end
+         join
+         repeat (6) @(posedge hclk);
+-        expect_read(GEOMETRY, 32'h0870_0F00, "GEOMETRY after hclk reset");
++        expect_read(GEOMETRY, GEOMETRY_RESET, "GEOMETRY after hclk reset");
+         expect_read(MATCH, 32'h0000_6464, "MATCH after hclk reset");
+         frames = whole_frames;
+         wait_whole(frames + 2, "after the hclk reset");
+@@ -1576,7 +1605,7 @@
+     endfunction
+ 
+     // Without a COMMIT after an hclk reset the core receives the default
+-    // set, so every 64-pixel row ends early against a width of 3840.
++    // set, so every 64-pixel row ends early against a width of 1920.
+     task automatic run_on_defaults();
+         bit error;
+         logic [31:0] value;
+@@ -1850,8 +1879,10 @@
+             fail($sformatf("%s at 0x%03h, hsize %0d, was not refused with ERROR", what, addr, size));
+     endtask
+ 
+-    int widths_tried [16] = '{0, 1, 7, 8, 9, 255, 256, 1023, 2048, 3000, 3585, 3712, 3839, 3840, 3841, 4095};
+-    int heights_tried [16] = '{0, 1, 2, 3, 255, 256, 2160, 4095, 4094, 1, 17, 33, 1024, 2047, 3000, 4000};
++    int widths_tried [19] = '{0, 1, 7, 8, 9, 255, 256, 1023, 1919, 1920, 1921, 2048, 3000, 3585, 3712, 3839,
++                              3840, 3841, 4095};
++    int heights_tried [19] = '{0, 1, 2, 3, 255, 256, 2160, 4095, 1079, 1080, 1081, 4094, 1, 17, 33, 1024, 2047,
++                               3000, 4000};
+ 
+     task automatic run_registers();
+         bit error;
+@@ -1860,8 +1891,8 @@
+         int slot_read;
+         logic [31:0] defaults [6];
+         logic [31:0] ones [6];
+-        defaults = '{32'h0870_0F00, 32'h0000_0308, 32'h0000_6464, 32'h0000_162D, 32'h0000_0478, 32'h0080_0080};
+-        ones = '{32'h0FFF_0F00, 32'h0000_050A, 32'h0000_FFFF, 32'h0000_1F3F, 32'h0000_1FFF, 32'h07FF_07FF};
++        defaults = '{GEOMETRY_RESET, 32'h0000_0308, 32'h0000_6464, 32'h0000_162D, 32'h0000_0478, 32'h0080_0080};
++        ones = '{32'h0FFF_0780, 32'h0000_050A, 32'h0000_FFFF, 32'h0000_1F3F, 32'h0000_1FFF, 32'h07FF_07FF};
+ 
+         repeat (200) @(posedge hclk);
+         ahb.acquire();
+@@ -1884,7 +1915,7 @@
+         expect_write(GEOMETRY, 32'h0001_0007);
+         expect_read(GEOMETRY, 32'h0002_0008, "GEOMETRY 7 x 1 clamps to 8 x 2");
+         expect_write(GEOMETRY, 32'h0FFF_0F01);
+-        expect_read(GEOMETRY, 32'h0FFF_0F00, "width 3841 clamps to 3840");
++        expect_read(GEOMETRY, 32'h0FFF_0780, "width 3841 clamps to 1920");
+         expect_write(GEOMETRY, 32'h0003_0281);
+         expect_read(GEOMETRY, 32'h0003_0281, "GEOMETRY 641 x 3");
+         expect_write(RATES, 32'h0000_0000);
+@@ -1903,13 +1934,13 @@
+         expect_read(EDGE, 32'h0555_02AA, "EDGE");
+ 
+         // clamping at and around every bound
+-        for (int i = 0; i < 16; i++) begin
++        foreach (widths_tried[i]) begin
+             int width;
+             int height;
+             width = widths_tried[i];
+             height = heights_tried[i];
+             expect_write(GEOMETRY, {4'h0, 12'(height), 4'h0, 12'(width)});
+-            expect_read(GEOMETRY, {4'h0, 12'(clamp(height, 2, 4095)), 4'h0, 12'(clamp(width, 8, 3840))},
++            expect_read(GEOMETRY, {4'h0, 12'(clamp(height, 2, 4095)), 4'h0, 12'(clamp(width, 8, LINE_LIMIT))},
+                         $sformatf("GEOMETRY written as %0d x %0d", width, height));
+         end
+         for (int lt_shift = 0; lt_shift < 16; lt_shift++) begin
+@@ -2273,8 +2304,9 @@
+ 
+     // Frames learnt with static_threshold 0, then marked at 100 and turned
+     // off again, in three passes with the commits placed as in the commit
+-    // run, each frame checked whole against the model. The ID tells this
+-    // revision from 1.1 before firmware writes 0.
++    // run, each frame checked whole against the model. Firmware reads the
++    // ID before it writes 0, and on this part gates the write on the
++    // revision field alone.
+     task automatic run_threshold();
+         ahb.acquire();
+         expect_read(ID, BLOCK_ID, "ID before static marking is turned off");
+@@ -2329,6 +2361,7 @@
+             "backpressure": case_name = "widths";
+             "bubbles":      case_name = "widths";
+             "widths":       case_name = "widths";
++            "full_width":   case_name = "full_width";
+             "commit":       case_name = "commit";
+             "framing":      case_name = "framing";
+             "random":       case_name = "random";
+@@ -2352,7 +2385,12 @@
+             "sustained":    run_sustained();
+             "backpressure": run_backpressure();
+             "bubbles":      run_bubbles();
+-            "widths":       run_widths();
++            "widths": begin
++                run_widths();
++                switch_case("full_width");
++                run_full_width();
++            end
++            "full_width":   run_full_width();
+             "commit":       run_commit();
+             "core_reset":   run_core_reset();
+             "hclk_reset":   run_hclk_reset();
+diff -ruN a/tb/sod_tb_sram_clock.sv b/tb/sod_tb_sram_clock.sv
+--- a/tb/sod_tb_sram_clock.sv
++++ b/tb/sod_tb_sram_clock.sv
+@@ -99,7 +99,7 @@
+ 
+ endmodule
+ 
+-bind fakeram_256x64 sod_tb_sram_clock u_sram_clock (
++bind fakeram7_128x64 sod_tb_sram_clock u_sram_clock (
+     .clk   (clk),
+     .ce_in (ce_in)
+ );
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -12,37 +12,42 @@
+ Each folder below holds the input beats of a run of frames, the settings of
+ every frame and the output that the reference model (model/sod_model.py)
+ expects for it. The files are written by tests/cases/generate.py from fixed
+-seeds and are never edited by hand. The cases are listed in the following
+-table.
+-
+-=========  ==================================================================
+-Case       Frames
+-=========  ==================================================================
+-sustained  frames 1 and 2 at 3840x3 with the reset settings, back to back,
+-           for throughput, latency and power activity
+-widths     640x4, 320x5, 641x3, 8x2, 16x17, 20x33, 33x18, 30x2 and
+-           8x2160, with rates, levels and thresholds changed at every frame
+-commit     320x6, 641x5 and 320x6, with thresholds, rates and width changed
+-           at every frame
+-framing    21 frames numbered 250 to 255, 0 to 5 and 8 to 40: first
+-           seven 64x4 frames (a good frame, a luma row 1 that ends two
+-           pixels early, a good frame, a luma row 2 without tlast, a good
+-           frame, frame 255 missing from the state stream, a good frame),
+-           then 64x4 frames with an early state tlast and a state row
+-           without its last tlast, and 48x5 frames whose state row ends
+-           early in the last row, each followed by a good frame
+-resets     twelve good 64x4 frames with one set of settings, for cutting by
+-           core resets at random points
+-random     six frames of random size (W 8 to 200, H 2 to 40) numbered 253 to
+-           2, with random settings in range and random state words
+-occlusion  ten 32x3 frames: a static object that pixels matching no mode of
+-           either mixture cover in frames 2 to 4 and leave in frame 5, with
+-           occlusion_hold clear, then the same scene in frames 6 to 10 with
+-           it set
+-threshold  seven 32x4 frames numbered 20 to 26 of a still object, a moving
+-           region and background, with static_threshold 0 in frames 20 to
+-           22, 100 in frames 23 to 25 and 0 again in frame 26
+-=========  ==================================================================
++seeds when the level's copy of the sources is made, and are never edited by
++hand. The generator gives the model the part of this level, with lines of at
++most 1,920 pixels and the ID 0x50D1_0003, so a GEOMETRY width above 1,920
++runs at 1,920 as in the block. The cases are listed in the following table.
++
++==========  ==================================================================
++Case        Frames
++==========  ==================================================================
++sustained   frames 1 and 2 at 1920x3 with the reset settings, back to back,
++            for throughput, latency and power activity
++widths      640x4, 320x5, 641x3, 8x2, 16x17, 20x33, 33x18, 30x2 and
++            8x2160, with rates, levels and thresholds changed at every frame
++commit      320x6, 641x5 and 320x6, with thresholds, rates and width changed
++            at every frame
++framing     21 frames numbered 250 to 255, 0 to 5 and 8 to 40: first
++            seven 64x4 frames (a good frame, a luma row 1 that ends two
++            pixels early, a good frame, a luma row 2 without tlast, a good
++            frame, frame 255 missing from the state stream, a good frame),
++            then 64x4 frames with an early state tlast and a state row
++            without its last tlast, and 48x5 frames whose state row ends
++            early in the last row, each followed by a good frame
++resets      twelve good 64x4 frames with one set of settings, for cutting by
++            core resets at random points
++random      six frames of random size (W 8 to 200, H 2 to 40) numbered 253 to
++            2, with random settings in range and random state words
++occlusion   ten 32x3 frames: a static object that pixels matching no mode of
++            either mixture cover in frames 2 to 4 and leave in frame 5, with
++            occlusion_hold clear, then the same scene in frames 6 to 10 with
++            it set
++threshold   seven 32x4 frames numbered 20 to 26 of a still object, a moving
++            region and background, with static_threshold 0 in frames 20 to
++            22, 100 in frames 23 to 25 and 0 again in frame 26
++full_width  frames 101 to 106 at 1920x17, 1919x3, 1918x3, a GEOMETRY width
++            of 3840 with 3 lines, which runs at 1920x3, then 1919x3 and
++            1918x3 again, with the reset settings
++==========  ==================================================================
+ 
+ The state words are built around a scene of luma bands, steps, gradients and
+ texture with rectangular objects. Their modes are placed near and far from the
+@@ -72,6 +77,19 @@
+ In the framing case frame 255 meets state frame 0, so the frame-number
+ compare must be taken modulo 256 for the luma stream to be found behind.
+ 
++The full_width case holds the line stores at their limit. Each line store
++keeps 640 words of three pixels in five banks of 128 words, so a line
++crosses bank boundaries at pixels 384, 768, 1,152 and 1,536, and the last
++word of a line of 1,920, 1,919 and 1,918 pixels holds three, two and one
++pixels. Every line covers 120 tiles, and the 17-line frame fills the 120th
++tile with 16 lines and starts a second tile row. In one line of each frame a
++run of six pixels is centred on each bank boundary and another ends the line.
++Their counts are saturated, so the run stays static and its end pixels are
++static boundaries, whose tile sums take both sides of the boundary. The
++generator checks that these pixels are static boundaries. The widths run of
++the testbench plays this case after the widths case, its first three frames
++with quiet inputs and the last three with bubbles and short line gaps.
++
+ 2. Files
+ ========
+ 
+@@ -143,7 +161,7 @@
+ 
+ The cases are regenerated by ``python3 tests/cases/generate.py``, which needs
+ only the Python 3 standard library. The option ``--check`` regenerates into a
+-temporary folder and fails when a committed file differs. The option
++temporary folder and fails when a file in place differs. The option
+ ``--lt-modes 2`` makes the cases for two long-term modes, and ``--out DIR``
+ writes them elsewhere.
+ 
+diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
+--- a/tests/cases/generate.py
++++ b/tests/cases/generate.py
+@@ -28,6 +28,9 @@
+ LT_FIELD_MAX = (1 << 12) - 1
+ ST_FIELD_MAX = (1 << 10) - 1
+ 
++# Line limit and ID of the 1,920-pixel derivative
++PART = sm.Part(line_limit=1920, block_id=0x50D1_0003)
++
+ 
+ # ----------------------------------------------------------------------------
+ # Scene
+@@ -374,7 +377,7 @@
+ 
+ def case_sustained(lt_modes):
+     case = Case("sustained", lt_modes, 101)
+-    settings = sm.make_settings(3840, 3)
++    settings = PART.settings(1920, 3)
+     case.add(1, settings)
+     case.add(2, settings)
+     return case
+@@ -396,30 +399,30 @@
+         {"lt_shift": 9, "st_shift": 4, "decay": 1, "bg_edge_threshold": 90},
+     ]
+     for number, ((width, height), variant) in enumerate(zip(sizes, variants), 1):
+-        case.add(number, sm.make_settings(width, height, **variant))
++        case.add(number, PART.settings(width, height, **variant))
+     return case
+ 
+ 
+ def case_commit(lt_modes):
+     case = Case("commit", lt_modes, 303)
+-    case.add(1, sm.make_settings(320, 6, lt_shift=5, st_shift=2,
+-                                 static_threshold=100,
+-                                 frame_edge_threshold=100,
+-                                 bg_edge_threshold=150))
+-    case.add(2, sm.make_settings(641, 5, lt_shift=9, st_shift=4,
+-                                 static_threshold=140, decay=8,
+-                                 frame_edge_threshold=220,
+-                                 bg_edge_threshold=60))
+-    case.add(3, sm.make_settings(320, 6, lt_shift=6, st_shift=3, lt_match=160,
+-                                 st_match=64, static_threshold=110, decay=2,
+-                                 frame_edge_threshold=80,
+-                                 bg_edge_threshold=200))
++    case.add(1, PART.settings(320, 6, lt_shift=5, st_shift=2,
++                              static_threshold=100,
++                              frame_edge_threshold=100,
++                              bg_edge_threshold=150))
++    case.add(2, PART.settings(641, 5, lt_shift=9, st_shift=4,
++                              static_threshold=140, decay=8,
++                              frame_edge_threshold=220,
++                              bg_edge_threshold=60))
++    case.add(3, PART.settings(320, 6, lt_shift=6, st_shift=3, lt_match=160,
++                              st_match=64, static_threshold=110, decay=2,
++                              frame_edge_threshold=80,
++                              bg_edge_threshold=200))
+     return case
+ 
+ 
+ def case_framing(lt_modes):
+     case = Case("framing", lt_modes, 404)
+-    settings = sm.make_settings(64, 4, static_threshold=100)
++    settings = PART.settings(64, 4, static_threshold=100)
+ 
+     # Frame 255 meets state frame 0, which is ahead only modulo 256.
+     case.add(250, settings)
+@@ -436,9 +439,9 @@
+     case.add(1, settings, state_early_row=1)
+     case.add(2, settings)
+     case.add(3, settings, state_missing_row=3)
+-    other = sm.make_settings(48, 5, lt_shift=5, st_shift=2,
+-                             static_threshold=60, decay=9,
+-                             frame_edge_threshold=40, bg_edge_threshold=400)
++    other = PART.settings(48, 5, lt_shift=5, st_shift=2,
++                          static_threshold=60, decay=9,
++                          frame_edge_threshold=40, bg_edge_threshold=400)
+     case.add(4, other)
+ 
+     # A state row that ends early in the last row leaves the luma stream two
+@@ -459,7 +462,7 @@
+ 
+ def case_resets(lt_modes):
+     case = Case("resets", lt_modes, 505)
+-    settings = sm.make_settings(64, 4, static_threshold=90)
++    settings = PART.settings(64, 4, static_threshold=90)
+     for number in range(1, 13):
+         case.add(number, settings, wild=0.05 * (number % 3))
+     return case
+@@ -469,7 +472,7 @@
+     case = Case("random", lt_modes, 606)
+     rng = random.Random(6060)
+     for index in range(6):
+-        settings = sm.make_settings(
++        settings = PART.settings(
+             rng.randint(8, 200), rng.randint(2, 40),
+             lt_shift=rng.randint(4, 10), st_shift=rng.randint(1, 5),
+             lt_match=rng.randint(0, 255), st_match=rng.randint(0, 255),
+@@ -498,9 +501,9 @@
+ 
+ 
+ def occlusion_settings(hold):
+-    return sm.make_settings(OCCLUSION_WIDTH, OCCLUSION_HEIGHT, lt_match=50,
+-                            st_match=50, static_threshold=100, decay=4,
+-                            occlusion_hold=hold)
++    return PART.settings(OCCLUSION_WIDTH, OCCLUSION_HEIGHT, lt_match=50,
++                         st_match=50, static_threshold=100, decay=4,
++                         occlusion_hold=hold)
+ 
+ 
+ def occlusion_pixels():
+@@ -681,8 +684,8 @@
+ 
+ 
+ def threshold_settings(threshold):
+-    return sm.make_settings(THRESHOLD_WIDTH, THRESHOLD_HEIGHT, lt_match=50,
+-                            st_match=50, static_threshold=threshold, decay=4)
++    return PART.settings(THRESHOLD_WIDTH, THRESHOLD_HEIGHT, lt_match=50,
++                         st_match=50, static_threshold=threshold, decay=4)
+ 
+ 
+ def threshold_pixels():
+@@ -789,8 +792,75 @@
+     return case
+ 
+ 
++# ----------------------------------------------------------------------------
++# Full-width lines
++# ----------------------------------------------------------------------------
++
++BANK_STARTS = (384, 768, 1152, 1536)
++TILE_COLUMNS = 120
++MARK_PIXELS = 6
++
++# Frame number, GEOMETRY width and height. The width written as 3840 runs at
++# the line limit.
++FULL_FRAMES = ((101, 1920, 17), (102, 1919, 3), (103, 1918, 3),
++               (104, 3840, 3), (105, 1919, 3), (106, 1918, 3))
++
++
++def mark_lefts(width):
++    return ([start - MARK_PIXELS // 2 for start in BANK_STARTS]
++            + [width - MARK_PIXELS])
++
++
++# A saturated count keeps a marked run static, so the pixels at its ends are
++# static boundaries whose windows and tile sums take both sides of a bank
++# boundary, or the end of the line.
++def mark_row(rng, lumas, words, width, row):
++    for left in mark_lefts(width):
++        offset = rng.choice([-1, 1]) * rng.randint(60, 100)
++        for x in range(left, left + MARK_PIXELS):
++            p = row * width + x
++            level = lumas[p] + offset
++            if level < 0 or level > 255:
++                level = lumas[p] - offset
++            lumas[p] = clip(level)
++            words[p] |= 0xFF << sm.PERSISTENCE_LSB
++
++
++def case_full_width(lt_modes):
++    # Lines at the line limit and one and two pixels short of it, whose last
++    # words hold three, two and one pixels. Each line crosses every bank
++    # boundary, and the 17-line frame fills the 120th tile and starts a
++    # second tile row.
++    case = Case("full_width", lt_modes, 909)
++    rng = case.rng
++    for number, written, height in FULL_FRAMES:
++        settings = PART.settings(written, height)
++        width = settings.width
++        if width > PART.line_limit or (width + 15) // 16 != TILE_COLUMNS:
++            raise SystemExit("full_width: frame %d is %d wide"
++                             % (number, width))
++        lumas, words = make_frame(rng, number, settings, case.lt_shape)
++        row = rng.randint(1, height - 2)
++        mark_row(rng, lumas, words, width, row)
++        case.add_beats(number, settings, lumas, words)
++
++        result = sm.run_frame(number, list(zip(lumas, words)), settings,
++                              case.lt_shape, True)
++        codes = [beat.data & 7 for beat in
++                 result.class_out[row * width:(row + 1) * width]]
++        ends = [start + side for start in BANK_STARTS for side in (-1, 0)]
++        for x in ends + [width - 1]:
++            if codes[x] != sm.STATIC | 4:
++                raise SystemExit("full_width: pixel (%d, %d) of frame %d is "
++                                 "no static boundary" % (x, row, number))
++    if {settings.width % 3 for _, settings, _ in case.frames} != {0, 1, 2}:
++        raise SystemExit("full_width: the last words do not hold 1, 2 and 3 "
++                         "pixels")
++    return case
++
++
+ CASES = [case_sustained, case_widths, case_commit, case_framing, case_resets,
+-         case_random, case_occlusion, case_threshold]
++         case_random, case_occlusion, case_threshold, case_full_width]
+ 
+ 
+ # ----------------------------------------------------------------------------
+diff -ruN a/tests/model/test_model.py b/tests/model/test_model.py
+--- a/tests/model/test_model.py
++++ b/tests/model/test_model.py
+@@ -359,6 +359,28 @@
+ check("missing tlast next", (results[1].number, results[1].whole), (2, True))
+ 
+ # ----------------------------------------------------------------------------
++# Part with 1,920-pixel line stores
++# ----------------------------------------------------------------------------
++
++check("1.0 part", (sm.Part().line_limit, sm.Part().block_id),
++      (3840, 0x50D0_0001))
++check("1.0 width limit", sm.Part().settings(3841, 2).width, 3840)
++hd = sm.Part(line_limit=1920, block_id=0x50D1_0003)
++check("hd fields", (hd.variant, hd.revision), (0x50D1, 3))
++check("hd widths",
++      [hd.settings(width, 2).width
++       for width in (7, 1918, 1919, 1920, 1921, 3840, 4095)],
++      [8, 1918, 1919, 1920, 1920, 1920, 1920])
++check("hd register as written", hd.settings(3840, 3).geometry, 0x0003_0F00)
++
++# A frame written 3840 wide runs in lines of 1920
++pairs = [(50 if x < 1000 else 200, 0) for x in range(2 * 1920)]
++frame = sm.run_frame(4, pairs, hd.settings(3840, 2), LT, True)
++check("hd line ends",
++      [p for p, beat in enumerate(frame.state_out) if beat.last], [1919, 3839])
++check("hd tiles", len(frame.tile_out), 120)
++
++# ----------------------------------------------------------------------------
+ # Result
+ # ----------------------------------------------------------------------------
+ 

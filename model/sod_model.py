@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 from collections import namedtuple
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 
 # ----------------------------------------------------------------------------
@@ -56,11 +56,12 @@ class Settings:
     background: int = (22 << 8) | 45
     persistence: int = (4 << 8) | 120
     edge: int = (128 << 16) | 128
+    line_limit: int = 3840
 
     # Out-of-range width, height and shifts read back as the nearest legal value.
     @property
     def width(self):
-        return clamp(self.geometry & 0xFFF, 8, 3840)
+        return clamp(self.geometry & 0xFFF, 8, self.line_limit)
 
     @property
     def height(self):
@@ -121,6 +122,31 @@ def make_settings(width, height, lt_shift=8, st_shift=3, lt_match=100,
                     background=(st_background << 8) | lt_background,
                     persistence=(decay << 8) | static_threshold,
                     edge=(bg_edge_threshold << 16) | frame_edge_threshold)
+
+
+# ----------------------------------------------------------------------------
+# Part
+# ----------------------------------------------------------------------------
+
+# The defaults are release 1.0's. The ID holds the variant in bits 31:16 and
+# the revision in bits 15:0.
+@dataclass(frozen=True)
+class Part:
+    line_limit: int = 3840
+    block_id: int = 0x50D0_0001
+
+    @property
+    def variant(self):
+        return self.block_id >> 16
+
+    @property
+    def revision(self):
+        return self.block_id & 0xFFFF
+
+    # Frame settings of this part, whose width clamps to its line limit
+    def settings(self, width, height, **options):
+        return replace(make_settings(width, height, **options),
+                       line_limit=self.line_limit)
 
 
 # ----------------------------------------------------------------------------
