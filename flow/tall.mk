@@ -66,19 +66,20 @@ tall-channel-census:
 # The README's picture of the routed level, with its regions and macro rows
 # named, under 300 kB. It reads the layout as it stands and never rebuilds it.
 TALL_RECORD_CPUS ?= 0-3
-TALL_FINAL       = $(TALL_BUILD)/final/sod_top
 TALL_PICTURE     = runs/layout_tall.png
+
+# Picture of a level: build folder, level, floorplan, cores and PNG
+define level_picture
+	@for file in $(1)/final/sod_top.def $(1)/final/sod_top.gds $(1)/reports/outline.rpt; do \
+	    test -f $$file || { echo "FAIL no $$file; make $(2:sod_%=%)-route $(2:sod_%=%)-gds first"; exit 1; }; \
+	done
+	taskset -c $(4) $(PYTHON_EXE) scripts/level_image.py --level $(2) --plan $(3) --def $(1)/final/sod_top.def \
+	    --gds $(1)/final/sod_top.gds --outline $(1)/reports/outline.rpt --png $(5)
+	@size=$$(stat -c %s $(5)); echo "$(5) $$size bytes"; \
+	    test $$size -lt 300000 || { echo "FAIL: the picture is over 300 kB"; exit 1; }
+endef
 
 .PHONY: tall-picture
 
 tall-picture:
-	@for file in $(TALL_FINAL).def $(TALL_FINAL).gds $(TALL_BUILD)/reports/outline.rpt; do \
-	    test -f $$file || { echo "FAIL no $$file; make tall-route tall-gds first"; exit 1; }; \
-	done
-	rm -f $(TALL_PICTURE)
-	taskset -c $(TALL_RECORD_CPUS) $(PYTHON_EXE) scripts/tall_image.py --def $(TALL_FINAL).def --gds $(TALL_FINAL).gds \
-	    --outline $(TALL_BUILD)/reports/outline.rpt --png $(TALL_PICTURE) > $(TALL_BUILD)/tall_picture.log 2>&1 \
-	    || { cat $(TALL_BUILD)/tall_picture.log; exit 1; }
-	@grep "^tall_image:" $(TALL_BUILD)/tall_picture.log
-	@size=$$(stat -c %s $(TALL_PICTURE)); echo "$(TALL_PICTURE) $$size bytes"; \
-	    test $$size -lt 300000 || { echo "FAIL: the picture is over 300 kB"; exit 1; }
+	$(call level_picture,$(TALL_BUILD),sod_tall,stacked,$(TALL_RECORD_CPUS),$(TALL_PICTURE))
