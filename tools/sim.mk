@@ -82,12 +82,14 @@ reset-xcheck: $(BENCH_DIR)/poppy/files.f
 # Scan shift of the final netlist, four states
 # ----------------------------------------------------------------------------
 
-# Cell models come from the typical Liberty files of the kit at run time; the
-# SRAM keeps the kit's own model, without its timing checks.
+# Cell models come from the typical Liberty files of the kit at run time. The
+# SRAM keeps the kit's own model, without its timing checks, unless the level
+# names its own in SRAM_MODEL.
 SCAN_DIR     = $(BUILD)/scan
 SCAN_NETLIST = $(BUILD)/final/sod_top.v
 SCAN_CHAINS  = $(BUILD)/reports/scan_chains.rpt
 SCAN_LIBS    = $(sort $(wildcard $(KIT)/lib/asap7sc7p5t_*_TT_nldm_*))
+SRAM_MODEL  ?= $(KIT)/verilog/$(SRAM_MACRO).v
 
 .PHONY: scan-sim test-scan-sim
 
@@ -98,7 +100,7 @@ $(SCAN_NETLIST): $(BUILD)/final/sod_top.def ;
 define scan_shift
 	@mkdir -p $(2)
 	python3 scripts/scan_bench.py $(1) $(SCAN_CHAINS) $(2) $(SCAN_LIBS) > $(2)/chains.txt
-	@printf '%s\n' --timescale 1ns/1ps -nospecify $(2)/cells.v $(KIT)/verilog/fakeram_256x64.v \
+	@printf '%s\n' --timescale 1ns/1ps -nospecify $(2)/cells.v $(SRAM_MODEL) \
 	    $(1) $(2)/scan_tb.sv > $(2)/files.f
 	poppy sim -f $(2)/files.f --top scan_tb --seed $(BENCH_SEED) --cache $(2)/cache > $(2)/sim.log 2>&1; \
 	    status=$$?; grep -E "^scan shift|MISMATCH" $(2)/sim.log | tail -4; exit $$status
