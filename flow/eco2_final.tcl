@@ -5,9 +5,7 @@
 source flow/stage.tcl
 set final_dir $build_dir/final
 
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 
 # The DEF lists the supply pins first and the routed database had them
 # last, and the abstract follows the database's order. The DEF is read from

@@ -35,7 +35,7 @@ check-floorplan: $(BUILD)/6_place.odb
 # A copy of the placed layout with one bank turned to R180 must fail.
 test-check-floorplan: $(BUILD)/6_place.odb
 	@mkdir -p $(BUILD)/tests
-	sed -e '/u_store0_bank1\.u_macro fakeram_256x64/ s/ N ;$$/ S ;/' $(PLACED_DEF) > $(BUILD)/tests/rotated_macro.def
+	sed -e '/u_store0_bank1\.u_macro $(SRAM_MACRO)/ s/ N ;$$/ S ;/' $(PLACED_DEF) > $(BUILD)/tests/rotated_macro.def
 	@if CHECK_DEF=$(BUILD)/tests/rotated_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
 	        > $(BUILD)/tests/rotated_macro.log 2>&1; then \
 	    echo "FAIL: check_floorplan accepted a rotated macro"; exit 1; \

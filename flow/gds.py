@@ -9,6 +9,7 @@ import os
 import pya
 
 kit = kit if "kit" in globals() else "build/kit"
+sram_macro = os.environ.get("SRAM_MACRO", "fakeram_256x64")
 
 # ----------------------------------------------------------------------------
 # Cell layouts
@@ -35,7 +36,7 @@ config.lef_files = [os.path.abspath(os.path.join(kit, "lef", name)) for name in 
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x64.lef",
+    sram_macro + ".lef",
 )]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2

@@ -2,13 +2,9 @@
 # lp_proof_netlist.tcl     Gated macros as enables for the RTL proof
 # ============================================================================
 
-set kit build/kit
 set_thread_count 1
 
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $kit/lef/fakeram_256x64.lef
+source flow/kit_lef.tcl
 source flow/kit.tcl
 read_verilog $env(PROOF_NETLIST_IN)
 link_design sod_top
@@ -36,7 +32,7 @@ proc gate_driving {net} {
 }
 
 foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne "fakeram_256x64"} {
+    if {[[$macro getMaster] getName] ne $sram_macro} {
         continue
     }
     set clock_pin [$macro findITerm clk]

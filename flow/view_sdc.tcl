@@ -8,9 +8,7 @@ set view_file $env(VIEW_SDC_FILE)
 set def_file  $env(VIEW_DEF)
 set spef_file $env(VIEW_SPEF)
 
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 read_def $def_file
 
 # Every corner is loaded, so that the reference pin chosen for the port
@@ -22,7 +20,7 @@ foreach corner {SS TT FF} {
             read_liberty -corner $corner [glob build/kit/lib/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
         }
     }
-    read_liberty -corner $corner build/kit/lib/fakeram_256x64.lib
+    read_liberty -corner $corner build/kit/lib/$sram_macro.lib
 }
 read_spef $spef_file
 

@@ -35,7 +35,8 @@ foreach flavour {LVT SLVT} {
         read_liberty [glob build/kit/lib/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
     }
 }
-read_liberty build/kit/lib/fakeram_256x64.lib
+set sram_macro [expr {[info exists env(SRAM_MACRO)] ? $env(SRAM_MACRO) : "fakeram_256x64"}]
+read_liberty build/kit/lib/$sram_macro.lib
 
 # The ports carry no drive or load here, and one extraction serves every
 # corner, as in sign-off.

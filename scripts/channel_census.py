@@ -10,14 +10,17 @@ A pin channel is the 5 um gap between two macros of one row that face each
 other, less 2 um at each mouth, where wires turn in. The plan lets it carry below M5 only the nets that reach one of its two
 macros and the SRAM clocks, and no cell. The census lists the cells and the
 other nets with wiring below M5 in each channel, and counts the nets that
-cross it on M5 to M7. It fails only where it finds no channel.
+cross it on M5 to M7. It fails only where it finds no channel. The macro is
+the level's own (SRAM_MACRO, fakeram_256x64 if unset), sized from its LEF.
 """
 
 import re
 import sys
 
-MACRO = "fakeram_256x64"
-WIDTH, HEIGHT = 16.72, 42.0
+from kit_macro import macro_size, sram_macro
+
+MACRO = sram_macro()
+WIDTH, HEIGHT = macro_size(MACRO)
 CHANNEL = 5.0
 LOW_LAYERS = {"M1", "M2", "M3", "M4"}
 MOUTH = 2.0
@@ -85,7 +88,7 @@ def main():
     if not found:
         print("FAIL no facing macro pair with a %.0f um channel in %s" % (CHANNEL, sys.argv[1]))
         return 1
-    total = 0
+    cells_total, nets_total = 0, 0
     for left, right, area in found:
         pair = {left, right}
         label = "%s|%s" % (left.split(".")[1], right.split(".")[1])
@@ -103,8 +106,9 @@ def main():
               % (label, area[0], area[2], len(inside), len(low), high))
         for item in inside + low:
             print("    %s" % item)
-        total += len(inside) + len(low)
-    print("channel_census: %d channels, %d cells and other nets below M5" % (len(found), total))
+        cells_total += len(inside)
+        nets_total += len(low)
+    print("channel_census: %d channels, %d cells, %d other nets below M5" % (len(found), cells_total, nets_total))
     return 0
 
 

@@ -4,9 +4,7 @@
 # openroad -no_init -exit scripts/check_vt_share.tcl, with CHECK_DEF set
 
 set def_file $env(CHECK_DEF)
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 read_def $def_file
 
 # Logic instances only: macros, taps, fillers and decaps are left out.

@@ -11,9 +11,7 @@ set corner    $env(SLEW_CORNER)
 set sdc_file  [expr {$mode eq "func" && [info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/sod_$mode.sdc"}]
 set limit_file [expr {[info exists env(SLEW_LIMITS)] ? $env(SLEW_LIMITS) : "constraints/sod_common.sdc"}]
 
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 read_def $def_file
 
 # One corner a session, as sign-off times them
@@ -22,7 +20,7 @@ foreach flavour {LVT SLVT} {
         read_liberty [glob build/kit/lib/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_*]
     }
 }
-read_liberty [expr {$corner eq "FF" ? "build/kit/lib/fakeram_256x64_fast.lib" : "build/kit/lib/fakeram_256x64.lib"}]
+read_liberty [expr {$corner eq "FF" ? "build/kit/lib/${sram_macro}_fast.lib" : "build/kit/lib/$sram_macro.lib"}]
 
 set ::clock_tree_built 1
 read_sdc $sdc_file

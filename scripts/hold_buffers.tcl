@@ -15,9 +15,7 @@ foreach pair $env(HOLD_DEFS) {
 set def_file [lindex $stages end]
 set report_file [expr {[info exists env(HOLD_REPORT)] ? $env(HOLD_REPORT) : ""}]
 
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 read_def $def_file
 
 set block [ord::get_db_block]

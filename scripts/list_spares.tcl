@@ -6,9 +6,7 @@
 set def_file $env(SPARES_DEF)
 set list_file [expr {[info exists env(SPARES_LIST)] ? $env(SPARES_LIST) : ""}]
 set used_file [expr {[info exists env(SPARES_USED)] ? $env(SPARES_USED) : ""}]
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 read_def $def_file
 
 set block [ord::get_db_block]

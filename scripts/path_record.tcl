@@ -16,7 +16,7 @@ if {$mode eq "shift"} {
     lappend budgets scan {scan_in* scan_out*}
 }
 
-set macros [get_cells -filter "ref_name == fakeram_256x64" *]
+set macros [get_cells -filter "ref_name == $sram_macro" *]
 set macro_clock_pins [get_pins -of_objects $macros -filter "name == clk"]
 set macro_input_pins [get_pins -of_objects $macros -filter "direction == input && name != clk"]
 

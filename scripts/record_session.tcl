@@ -18,9 +18,7 @@ if {$mode ni {func shift} || $corner ni {SS TT FF}} {
 # Design
 # ----------------------------------------------------------------------------
 
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 
 # One corner a session, as sign-off times them. The SRAM view is the
 # typical one at every corner, with the constraints' 10% derate.
@@ -48,7 +46,7 @@ foreach flavour {LVT SLVT} {
         file delete $copy
     }
 }
-read_liberty build/kit/lib/fakeram_256x64.lib
+read_liberty build/kit/lib/$sram_macro.lib
 
 read_def $def_file
 

@@ -39,7 +39,7 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-set macros [get_cells -filter "ref_name == fakeram_256x64" *]
+set macros [get_cells -filter "ref_name == $sram_macro" *]
 set macro_boxes {}
 foreach macro $macros {
     dict set macro_boxes [get_full_name $macro] [[db_inst $macro] getBBox]

@@ -3,9 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64} {
-    read_lef build/kit/lef/$lef.lef
-}
+source flow/kit_lef.tcl
 read_def $build_dir/6_place.def
 source flow/kit.tcl
 
