@@ -280,9 +280,10 @@ source flow/pins.tcl
 # Taps and power grid
 # ----------------------------------------------------------------------------
 
-# The stacked floorplan's rows stop half a channel from each macro side, so
-# that the channel strips between the halos take no row, tap or cell.
-set row_halo_x [expr {$floorplan_style eq "stacked" ? $channel / 2.0 : $halo}]
+# The stacked and compact floorplans' rows stop half a channel from each
+# macro side, so that the channel strips between the halos take no row, tap
+# or cell.
+set row_halo_x [expr {$floorplan_style in {stacked compact} ? $channel / 2.0 : $halo}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $row_halo_x -halo_width_y $halo
 source flow/pdn.tcl

@@ -7,8 +7,8 @@
 .PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
-        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 signoff-lp signoff-eco2 signoff-tall \
-        bump-sources bump-sources-eco1 bump-sources-1g10 bump-sources-lp bump-sources-tall views-eco1
+        test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 signoff-lp signoff-eco2 signoff-tall signoff-hd \
+        bump-sources bump-sources-eco1 bump-sources-1g10 bump-sources-lp bump-sources-tall bump-sources-hd views-eco1
 
 OPENROAD = openroad -no_init -exit
 PLACED_DEF = $(BUILD)/6_place.def
@@ -91,6 +91,10 @@ bump-sources-lp:
 # The tall slot's bumps sit on the SoC's grid from the die's corner.
 bump-sources-tall:
 	python3 scripts/bump_sources.py $(TALL_BUILD)/final/sod_top.def signoff/sod_tall.toml --anchor corner
+
+# So do the 1,920-pixel derivative's.
+bump-sources-hd:
+	SRAM_MACRO=$(HD_MACRO) python3 scripts/bump_sources.py $(HD_BUILD)/final/sod_top.def signoff/sod_hd.toml --anchor corner
 
 # ----------------------------------------------------------------------------
 # Revision 1.1 layout
@@ -212,10 +216,12 @@ test-check-clock-slew: $(FINAL_DEF)
 # Every level is built again from nothing and judged with the release bars,
 # in this order: release 1.0, revision 1.1 on the 1.0 routed database, the
 # 1.10 GHz grade and the low-power level, each built from a copy of revision
-# 1.1's sources, and revision 1.4 on the low-power routed database. The
-# project's own checks run even where a build or the sign-off command fails,
+# 1.1's sources, revision 1.4 on the low-power routed database, and the two
+# derivatives of revision 1.4, the tall slot and the 1,920-pixel line
+# stores. The project's own checks run even where a build or the sign-off
+# command fails,
 # and any failure fails the target.
-SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2 sod_tall
+SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2 sod_tall sod_hd
 
 .PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
 
@@ -231,6 +237,7 @@ signoff-1g10: signoff-level-sod_1g10
 signoff-lp:   signoff-level-sod_lp
 signoff-eco2: signoff-level-sod_eco2
 signoff-tall: signoff-level-sod_tall
+signoff-hd:   signoff-level-sod_hd
 
 # Each level names its folder, build targets and sign-off configuration.
 # Its own checks in _checks run with the variables in _settings, those in
@@ -290,6 +297,17 @@ sod_tall_settings     = $(TALL)
 sod_tall_checks       = check-floorplan check-layout scan-sim reset-xcheck
 sod_tall_plain_checks = eco2-sram-monitor eco2-gate-monitor test-check-floorplan-stacked tall-channel-census
 sod_tall_config       = signoff/sod_tall.toml
+
+# The derivative with 1,920-pixel line stores (flow/hd.mk), on its own copy
+# made from revision 1.4's
+sod_hd_folder       = $(HD_BUILD)
+sod_hd_sources      = hd-src
+sod_hd_targets      = gds views $(HD)
+sod_hd_settings     = $(HD)
+sod_hd_checks       = check-floorplan check-layout scan-sim reset-xcheck
+sod_hd_plain_checks = hd-sram-monitor test-hd-sram-monitor hd-gate-monitor test-hd-bench-on-eco2 \
+                      test-check-floorplan-compact hd-channel-census
+sod_hd_config       = signoff/sod_hd.toml
 
 # A level built from a copy of the sources makes the copy first, in a make
 # of its own, because the rules of the build's make name files of the copy

@@ -43,6 +43,7 @@ HD_RTL = $(sort $(patsubst %,$(HD_SRC)/rtl/%,$(filter-out sram_256x64.v,$(notdir
 HD     = BUILD=$(HD_BUILD) \
          RTL_FILES="$(HD_RTL)" \
          SRAM_MACRO=$(HD_MACRO) \
+         SRAM_MODEL=$(HD_SRC)/tb/models/$(HD_MACRO).v \
          SIGNOFF_CONFIG=signoff/sod_hd.toml \
          DESIGN=$(HD_SRC)/design.json \
          BENCH_DIR=$(HD_BUILD)/bench \
@@ -83,3 +84,15 @@ test-check-floorplan-compact:
 	    grep -m2 "^FAIL .*\($$says\|margin\)" $(HD_PLAN_TESTS)/$$name.log; \
 	    echo "PASS: check_floorplan refused $$name"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pin channels
+# ----------------------------------------------------------------------------
+
+.PHONY: hd-channel-census
+
+# What the SRAM pin channels hold besides their pairs' nets
+hd-channel-census:
+	@test -f $(HD_BUILD)/final/sod_top.def || { echo "FAIL: make hd-route first"; exit 1; }
+	SRAM_MACRO=$(HD_MACRO) python3 scripts/channel_census.py $(HD_BUILD)/final/sod_top.def \
+	    | tee $(HD_BUILD)/reports/channel_census.rpt | grep -v "^    "
