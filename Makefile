@@ -26,7 +26,7 @@ include flow/hd_bench.mk
 include flow/hd_records.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
-        signoff-lp-function signoff-eco2-function signoff-tall-function test-occlusion-on-1.0
+        signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0
 
 all: gds views
 
@@ -74,6 +74,10 @@ signoff-eco2-function: eco2-src
 signoff-tall-function: eco2-src
 	signoff run signoff/sod_tall.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tall_function
 
+# The 1,920-pixel derivative on its own copy
+signoff-hd-function: hd-src
+	signoff run signoff/sod_hd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hd_function
+
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
 OLD_RTL_BENCH = build/sod_eco1/bench_1v0
@@ -103,10 +107,13 @@ test-occlusion-on-1.0: eco-src
 # The placement, early sign-off and placed equivalence of the 1.10 GHz grade
 # and of the low-power level left CI when the tall slot's came in: both place
 # in 1.0's floorplan, which CI's own placement of 1.0 checks, and make signoff
-# builds and judges both in full.
+# builds and judges both in full. The tall slot's left when the 1,920-pixel
+# derivative's came in: make signoff builds and judges it in full, and its
+# floorplan check's failing cases run there.
 
 ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
     check-grade-files test-check-grade-files signoff-1g10-function \
     signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof \
     signoff-eco2-function test-eco2-bench-on-lp \
-    signoff-tall-function tall-place tall-check-floorplan test-check-floorplan-stacked tall-early tall-equivalence
+    signoff-tall-function \
+    signoff-hd-function test-hd-bench-on-eco2 hd-place hd-check-floorplan test-check-floorplan-compact hd-early hd-equivalence

@@ -578,3 +578,80 @@ DR-58  The level carried more hold     minor     the route stage pads only the  
        that meets it narrowly (1,068
        ends, about 900 buffers)
 =====  ==============================  ========  ==============================  ==============================
+
+10. Derivative with 1,920-pixel line stores
+===========================================
+
+The derivative was reviewed as first drafted (specification section 22), by
+tracing widths 8, 1,918, 1,919, 1,920 and above 1,920, a width change at a
+frame start, resets and scan shift through the rebanking, and by working
+the outline, region, pin, clock, hold and supply budgets through. No fault
+was found in the data path: pixel 1,536 lands at word 512 (bank 4, address
+0) and pixel 1,919 at word 639 (bank 4, address 127, tile 119). The
+findings are listed in the following table. DR-65 to DR-68 were found while
+the level was built.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-59  The draft sized the outline     serious   the cells are sized from the    the outline table of section
+       from sod_tall's synthesis area            level's first routed pass       22.4; make check-floorplan and
+       grown by 1.2 and chose rows at            (4,064.0 um2, growth 1.197)     make check-utilization (53.9%
+       1.0's die width, which fails              and the outline is frozen from  routed)
+       54 +/- 2% at both ends of its             it (specification section
+       range at the routed area                  22.4)
+DR-60  A die of 1.0's width drops the  serious   the rule is kept on the         make check-floorplan with
+       1.4:1 outline rule, and the               level's own netlist, core       FLOOR_PLAN=compact (ratio
+       level's cells and macros would            145.152 x 103.68 um, die        1.400, grids, margins, die
+       fill a 1.4:1 core of that                 16,143 um2, with 1.0's pin      area, regions, tile macro in
+       width to 38%                              edges, the west region 30.55    the band); make test-check-
+                                                 um and the band 56.5 um         floorplan-compact; the first
+                                                                                 placement record
+DR-61  Revision 1.4's bench expects    serious   the bench copy uses the 1,920   the level's --only
+       0x0FFF_0F00 and clamp(w, 8,               limit in every expectation      lock,design,bench and make
+       3840), and its SRAM clock                 that holds one, and the         test-hd-bench-on-eco2 in CI;
+       monitor binds fakeram_256x64,             monitor binds fakeram7_128x64   make hd-sram-monitor and test-
+       so both fail on the level's               with a count of 11; the patch   hd-sram-monitor in make
+       correct RTL                               lists each change (section      signoff
+                                                 22.3)
+DR-62  Firmware that compares the      serious   the ID gets variant and         the bench copy's ID read
+       whole ID with 0x50D0_0003                 revision fields and firmware    (0x50D1_0003), refused on
+       before it writes                          gates threshold 0 on revision   revision 1.4's RTL; interface
+       static_threshold 0 never turns            3 or later (interface section   section 3.3; release notes of
+       static marking off on this                3.3)                            release 1.6
+       part
+DR-63  The kit derivation copied each  minor     the kit takes the macro's LEF   the rebuilds of sod, sod_lp,
+       macro's .v, which the platform            and Liberty, its model comes    sod_tall and sod_eco2 to their
+       ships for this macro as .sv               from the level, and every       released route DEFs; make
+       only, and the bump feed,                  shared script takes SRAM_MACRO  signoff's six released route
+       census and scan shift                     and SRAM_MODEL from the         DEFs
+       simulation named                          level's settings
+       fakeram_256x64
+DR-64  Bumps anchored at the die's     minor     the first routed pass records   make bump-sources-hd: no VSS
+       corner may miss a macro row               the drop per rail and the       bump over either line store or
+       for one rail                              bumps of each rail over each    the tile macro; drop 0.90% VDD
+                                                 macro row                       and 1.42% VSS on the first
+                                                                                 routed pass, 0.85% and 1.39%
+                                                                                 at sign-off
+DR-65  The kit's planted fault patch   serious   the patch's context takes the   the planted fault under each
+       no longer applied once the kit            macro list as it now stands     level's sign-off
+       derivation listed a second
+       macro, so every level's fault
+       of that name would have failed
+       to build
+DR-66  With 1.0's rows the pin         minor     the rows stop 2.5 um from each  make hd-channel-census: 0
+       channels held 51 cells and 192            macro side, as in sod_tall      cells, 9 other nets below M5,
+       nets of other cells below M5              (section 22.5)                  listed as open
+DR-67  The tap search found a mean FF  minor     none kept: a trunk beside the   the closure record of the
+       offset of 48.7 ps, but the two            root (as in sod_tall) kept 51   level (both runs); section
+       repeaters that then went on               ps and cut the SRAM buffers to  22.7
+       the 100 um wire from the south            6, but left luma_in_tuser[5]
+       root to the trunk took about              9.6 ps short of hold at FF, so
+       25 ps of it, so the SRAM                  the released flow keeps the
+       inputs took 74 hold buffers               trunk at the leaves' centre
+DR-68  Sign-off allows 12 bench runs,  minor     the widths run plays the        the level's bench check (12
+       which revision 1.4's list                 full_width case after its own   runs); the widths run's log
+       already has, so the full-width            cases
+       case cannot have a run of its
+       own
+=====  ==============================  ========  ==============================  ==============================

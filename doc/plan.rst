@@ -1661,3 +1661,284 @@ Scan                       16 chains, at most 450 flops on a           make chec
 die 5.45 um higher and a state pin moved to the west edge, and the level's
 planted faults repeat both under sign-off. The other checks take 1.3's
 values and keep their failing cases.
+
+22. Derivative with 1,920-pixel line stores (level sod_hd)
+==========================================================
+
+A cost-reduced SoC of the family takes 1080p cameras only. Sixteen 1080p30
+streams fill the same 1.04 Gpix/s, so the line stores need 1,920 pixels
+instead of 3,840. The derivative is a new implementation, from synthesis to
+GDS, of revision 1.4's function with release 1.3's clock gates at core_clk
+961.5 ps, on eleven fakeram7_128x64 macros, and is released as 1.6. Its
+ports, register map, latencies (state 14, class 20 cycles at most),
+throughput (one pixel a cycle) and modes are revision 1.4's. Its outline,
+floorplan, power grid, clock tree, scan chains and abstract are its own. The
+six released levels keep their outlines and rebuild to the same routed
+databases.
+
+22.1 Function
+-------------
+
+The GEOMETRY width field takes 8 to 1,920 and stores a larger value as
+1,920, and GEOMETRY resets to W 1920, H 1080. The ID gets two fields, the
+variant in bits 31:16 (0x50D0 for 3,840-pixel line stores, 0x50D1 for
+1,920) and the revision in bits 15:0, which every released ID already fits.
+The derivative's ID is 0x50D1_0003. Firmware finds the line limit in the
+variant field and writes static_threshold 0 only on revision 3 or later, so
+firmware that compares the whole word with 0x50D0_0003 must compare the
+revision field on this part (DR-62, interface section 3.3). Nothing else in
+the function changes.
+
+22.2 Memories
+-------------
+
+Each line store keeps five banks of three pixels a word, now 128 words
+deep. Bank b holds words 128b to 128b + 127, so a line of 1,920 pixels
+takes 640 words and the bank boundaries fall at pixels 384, 768, 1,152 and
+1,536. The bank select is bits 9:7 of the word count and the address bits
+6:0. The tile macro holds one entry for each 16-pixel tile column, 120 of
+its 128 entries, addressed by the tile number's bits 6:0. The write queue,
+bank select and read registers keep their cycles.
+
+fakeram7_128x64 (16.72 x 21.6 um, 344 um2 in its Liberty against 688) has
+the pins of fakeram_256x64 with a 7-bit address, and its timing and power
+tables in the kit's view are the same. The kit ships an empty stub as its
+Verilog, so the level brings a behavioural model of its own
+(``tb/models/fakeram7_128x64.v`` in the level's copy). It follows the
+Liberty function and, as the project's fakeram_256x64 model does, gives
+read data only in the cycle after a read. The run-time kit takes the
+macro's LEF and Liberty, and synthesis still stops on fakeram7_2048x39.
+Every shared script takes the macro from the level's make settings
+(``SRAM_MACRO``, ``SRAM_MODEL``), so the released levels' kit files and
+route DEFs stay as they are (DR-63).
+
+22.3 Sources and bench
+----------------------
+
+The changes are ``eco/sod_hd.patch`` on revision 1.4's copy, applied to the
+level's own copy (``build/sod_hd/src``) by ``make hd-src``, whose design
+description, bench copy and case folder are its own. The copy's case
+generator writes its cases when the copy is made. The patch changes the
+files of the following table.
+
+=====================================  ================================================
+File                                   Change
+=====================================  ================================================
+rtl/ahb_slave.v                        ID 0x50D1_0003, width clamp 1,920, reset W 1920
+                                       H 1080
+rtl/line_buffer.v                      128-word banks, bank select and address from the
+                                       word count
+rtl/tile_stats.v                       7-bit tile macro address
+rtl/sram_128x64.v                      wrapper of fakeram7_128x64, in place of
+                                       rtl/sram_256x64.v
+tb/models/fakeram7_128x64.v            behavioural model, in place of fakeram_256x64's
+tb/sod_tb.sv                           ID, reset geometry and the 1,920 limit in every
+                                       expectation that holds one, the full-width case
+tb/sod_tb_sram_clock.sv                monitor bound to fakeram7_128x64, 11 macros
+tests/cases/generate.py, README.rst    cases at the 1,920 limit and ID, the full_width
+                                       case
+tests/model/test_model.py              checks of the part's fields and clamp
+design.json                            the copy's files, macro and cases
+=====================================  ================================================
+
+The reference model takes the line limit and the ID as a part whose
+defaults are release 1.0's, so every released level's generated cases stay
+byte for byte (``make check-cases``). The bench copy expects 0x0FFF_0780
+from an all-ones GEOMETRY write and from a write of 3,841, and
+clamp(w, 8, 1920) in its width sweep (DR-61). The sustained case runs at
+1,920 pixels with its lines and frames. The full_width case plays lines of
+1,920, 1,919 and 1,918 pixels (word ends 3n, 3n + 2 and 3n + 1) that cross
+every bank boundary and fill the 120th tile, and a line written as 3,840
+pixels that the data path clamps. Sign-off allows 12 bench runs, which
+revision 1.4's list already has, so the widths run plays the case after its
+own (DR-68). The bench copy refuses revision 1.4's RTL on the ID and GEOMETRY
+alone (``make test-hd-bench-on-eco2``).
+
+22.4 Outline
+------------
+
+The derivative keeps the outline rule of section 11.1 on its own netlist, a
+core 1.4 wide to 1 high at 54%, with 1.0's pin edges (DR-60). The cells are
+sized from the level's first routed pass, not from the synthesis report
+(DR-59). That pass used sod_tall's growth (1.260) and routed at 147.096 x
+105.30 um; its cells then gave the growth of the following table, from
+which the outline was frozen (``flow/sod_hd_settings.tcl``).
+
+==============================================  ======================
+Item                                            Value
+==============================================  ======================
+synthesized cells (floorplan's count)           3,395.3 um2
+cells of the first routed pass                  4,064.0 um2 (x 1.197)
+macros, eleven of 16.72 x 21.6 um               3,972.7 um2
+core at 54%, (4,064.0 + 3,972.7) / 0.5338       15,056 um2
+core, 1.4 to 1 on the site and row grids        145.152 x 103.680 um
+die, with 2.16 um margins                       149.472 x 108.000 um
+die area                                        16,143.0 um2
+utilization at the final routed cell area       53.9%
+==============================================  ======================
+
+The die lies 757 um2 under the 16,900 um2 limit, which holds 54 +/- 2% for
+about 9% more cells. The plan's first estimate (147.2 x 105.0 um) took
+sod_tall's routed cells; this level routes 5% fewer, so its core is 2 um
+narrower and 1.3 um lower.
+
+22.5 Regions
+------------
+
+The regions are release 1.0's, west to east, with macro rows half as high,
+as the following table shows. Each line store is one row of five macros
+against the north or south core edge, in 1.3's pattern (MY, R0, MY, R0, MY,
+104.6 um with the west halo), with the rows' halos facing the band. The
+band between the rows' halos is 56.5 um high and holds the tile macro with
+its halos (25.6 um) at its east end, under the east strip's output
+registers. The rows of standard cells stop 2.5 um from each macro side, as
+in sod_tall, so that the pin channels take no row, tap or cell (DR-66).
+
+=====================  =====================  ===========================================
+Region                 x, y (um)              Contents
+=====================  =====================  ===========================================
+West region            x 2.16 to 32.71        state and luma pin registers, join,
+                                              mixture pipeline, state output registers
+North macro row        x 32.71 to 137.31,     line store 0, against the north core edge
+                       y 84.24 to 105.84
+South macro row        x 32.71 to 137.31,     line store 1, against the south core edge
+                       y 2.16 to 23.76
+Centre band            y 25.76 to 82.24       later mixture stages at the west end,
+                                              line-buffer control and bank selects,
+                                              edge compare, class assembly, tile
+                                              accumulation, SRAM clock branch
+Tile macro             x 120.59 to 137.31,    the tile macro and its halo, at the
+                       y 41.20 to 66.80       band's east end
+East strip             x 137.31 to 147.31     class and tile output registers, under
+                                              their pins
+North-west corner      under the AHB pins     AHB slave and settings crossing
+=====================  =====================  ===========================================
+
+The west region is 30.55 um wide against the plan's estimate of 32.6 um,
+since the core is narrower and the rows keep their width; it stays over the
+30 um that the floorplan check requires.
+
+22.6 Pins
+---------
+
+The pin edges and their order are 1.0's, on M4 (west and east) and M5
+(north and south), with at least two tracks between pins, as the following
+table shows for the routed layout.
+
+==========  ==================================================  =====
+Edge        Ports and span (um along the edge)                  Pins
+==========  ==================================================  =====
+West        state_out (11.3 to 47.4), luma_in (57.5 to 59.3),     300
+            state_in (60.5 to 83.5)
+East        tile_out (42.0 to 66.1), class_out (70.5 to 73.6)      96
+North       ahb_*, hclk, hresetn (4.2 to 30.6)                     88
+South       scan_in (4.2 to 5.7), scan_en, core_clk (21.9),        36
+            scan_out (29.0 to 30.4), test_mode, core_rst_n
+==========  ==================================================  =====
+
+22.7 Clock
+----------
+
+The core_clk tree is rooted at the south pin, behind the input buffer and
+one register-root buffer, as in 1.3. The SRAM branch stands in the band:
+its trunk at the centre of the row buffers, a row buffer for each line
+store and one for the tile macro, and each macro's clock gate at the band
+mouth of its pin channel. A macro's clock pin lies at the north end of its
+pin edge, so row 1's pins face the band and row 0's lie 21 um up their
+channels, against 42 um for fakeram_256x64. The macros' clock pins read
+33.9 to 34.4 ps (row 1), 43.6 to 44.7 ps (row 0) and 32.6 ps (tile macro)
+at SS, within the 60 ps limit.
+
+The tap on the register tree is chosen for a mean offset of 50 ps at FF,
+the macros' input hold. The search reached the input buffer's net with a
+mean of 48.7 ps, but the repeaters that then go on the tap's wire to the
+trunk (about 100 um from the south pin) took about 25 ps, so the macros
+lead the registers by 14 to 39 ps at FF, and hold repair pads the SRAM
+inputs (section 22.8, DR-67). The port registers of the west and east edges are
+held within 30 ps of each other at SS and FF.
+
+22.8 Hold buffers
+-----------------
+
+The route stage repairs hold to 8 ps on global routes and pads only the
+ends under that margin, as in sod_tall. The buffers are counted by cause
+with ``scripts/hold_buffers.tcl`` in the following table against sod_tall's
+and release 1.3's.
+
+=============  ============  =========  =========
+Cause          Release 1.3   sod_tall   sod_hd
+=============  ============  =========  =========
+input ports    186           243        172
+registers      476           175        9
+scan paths     21            0          8
+SRAM inputs    33            0          74
+total          716           430        263
+=============  ============  =========  =========
+
+22.9 Power grid and bumps
+-------------------------
+
+The grid keeps 1.3's layers, widths and pitches (section 13). The bump
+arrays keep their 40 um pitch and their 20 um offset between the rails,
+anchored at the die's south-west corner as in sod_tall, each bump the M9
+straps of its rail under a 16 um pad (``make bump-sources-hd``). The die
+then has 12 VDD bumps in three rows (13.16, 53.16 and 93.16 um) and 6 VSS
+bumps in two (33.16 and 73.16 um). A VDD row lies over each line store, and
+no VSS row lies over either (DR-64). Static drop is held to 3% per rail with
+each SRAM at 3 mW; the first routed pass and the sign-off record give the
+drop per rail.
+
+22.10 Test and spares
+---------------------
+
+Full scan keeps 16 chains (14 on core_clk, 2 on hclk), stitched by location
+after global placement and restitched along the tree, at most 450 flops on
+a core_clk chain and none crossing domains, so the chains and the scan
+description are the level's own. The 24 spare groups of section 11.5 are
+spread over the logic regions by area, as the following table shows.
+
+=====================  ======  ==========================================
+Region                 Groups  Grid
+=====================  ======  ==========================================
+West region            8       two columns of four
+Centre band            12      six columns of two, clear of the tile macro
+East strip             3       one column of three
+AHB slave              1       at the centre of the hclk registers
+=====================  ======  ==========================================
+
+22.11 Targets and checks
+------------------------
+
+The locked limits (``signoff/sod_hd.limits.toml``) are ``sod_lp``'s, with
+fakeram7_128x64 at 3 mW and the die at most 16,900 um2. Sign-off has no
+figure for an outline's shape, region or pin edge, so the project's checks
+hold the values of the following table. The items of ``sod_lp`` that follow
+from 1.0's netlist and macros (1.0's die size, a LEF equal to 1.0's,
+fakeram_256x64) do not apply; the level's views are held to its own
+(``views/hd``).
+
+=========================  ==========================================  =========================
+Item                       Value                                       Check
+=========================  ==========================================  =========================
+Core and die               core 1.4 to 1 (+/- 0.01) on the site and    make check-floorplan
+                           row grids, 2.16 um margins, die at most     (FLOOR_PLAN=compact)
+                           16,900 um2
+Utilization                54 +/- 2%                                   make check-floorplan,
+                                                                       make check-utilization
+Macros                     eleven fakeram7_128x64 in R0 and MY, line   make check-floorplan
+                           stores against the north and south core
+                           edges, tile macro in the band at its east
+                           end, none in the west region
+Pin edges                  1.0's edges and order                       make check-floorplan
+Port-register spread       30 ps, core_clk, at SS and FF               make check-clocks
+Clock-tree transition      60 ps at every pin of the clock trees, at   make check-clock-slew
+                           SS, TT and FF, in func and shift
+SLVT share                 at most 28% of instances                    make check-vt-share
+Scan                       16 chains, at most 450 flops on a           make check-floorplan,
+                           core_clk chain, none crossing domains       make scan-sim
+=========================  ==========================================  =========================
+
+``make test-check-floorplan-compact`` shows the floorplan check refusing a
+die 12 um wider and a tile macro moved into line store 0's halo, and the
+level's planted faults repeat both under sign-off. The other checks take
+1.3's values and keep their failing cases.
