@@ -69,21 +69,8 @@ HD_PLAN_TESTS = $(HD_BUILD)/tests/plan
 .PHONY: test-check-floorplan-compact
 
 test-check-floorplan-compact:
-	@test -f $(HD_BUILD)/6_place.def || { echo "FAIL: make hd-place first"; exit 1; }
-	@rm -rf $(HD_PLAN_TESTS) && mkdir -p $(HD_PLAN_TESTS)
-	@for fault in wide-die:"is over 16900 um2" \
-	              tile-north:"is not in the centre band with its halo"; do \
-	    name=$${fault%%:*}; says=$${fault#*:}; \
-	    python3 tests/layout/bad_layout.py $$name $(HD_BUILD)/6_place.def $(HD_PLAN_TESTS)/$$name.def || exit 1; \
-	    if CHECK_DEF=$(HD_PLAN_TESTS)/$$name.def CHECK_PLAN=compact $(OPENROAD) scripts/check_floorplan.tcl \
-	            > $(HD_PLAN_TESTS)/$$name.log 2>&1; then \
-	        echo "FAIL: check_floorplan accepted $$name"; exit 1; \
-	    fi; \
-	    grep -q "$$says" $(HD_PLAN_TESTS)/$$name.log || { echo "FAIL: $$name was not named"; \
-	        grep "^FAIL" $(HD_PLAN_TESTS)/$$name.log; exit 1; }; \
-	    grep -m2 "^FAIL .*\($$says\|margin\)" $(HD_PLAN_TESTS)/$$name.log; \
-	    echo "PASS: check_floorplan refused $$name"; \
-	done
+	$(call plan_faults,$(HD_BUILD),compact,$(HD_PLAN_TESTS),wide-die:"is over 16900 um2" \
+	    tile-north:"is not in the centre band with its halo")
 
 # ----------------------------------------------------------------------------
 # Pin channels

@@ -36,22 +36,28 @@ TALL_PLAN_TESTS = $(TALL_BUILD)/tests/plan
 
 .PHONY: test-check-floorplan-stacked tall-channel-census
 
-test-check-floorplan-stacked:
-	@test -f $(TALL_BUILD)/6_place.def || { echo "FAIL: make tall-place first"; exit 1; }
-	@rm -rf $(TALL_PLAN_TESTS) && mkdir -p $(TALL_PLAN_TESTS)
-	@for fault in tall-die:"die is 185.000 um high, planned 176.58 to 179.55" \
-	              west-state-pin:"port state_in_tdata\[0\] is on the west edge, planned south"; do \
+# A plan's faulty copies of a placed layout: build folder, plan, test
+# folder and the fault:message pairs; each copy must fail and be named.
+define plan_faults
+	@test -f $(1)/6_place.def || { echo "FAIL: make $(1:build/sod_%=%)-place first"; exit 1; }
+	@rm -rf $(3) && mkdir -p $(3)
+	@for fault in $(4); do \
 	    name=$${fault%%:*}; says=$${fault#*:}; \
-	    python3 tests/layout/bad_layout.py $$name $(TALL_BUILD)/6_place.def $(TALL_PLAN_TESTS)/$$name.def || exit 1; \
-	    if CHECK_DEF=$(TALL_PLAN_TESTS)/$$name.def CHECK_PLAN=stacked $(OPENROAD) scripts/check_floorplan.tcl \
-	            > $(TALL_PLAN_TESTS)/$$name.log 2>&1; then \
+	    python3 tests/layout/bad_layout.py $$name $(1)/6_place.def $(3)/$$name.def || exit 1; \
+	    if CHECK_DEF=$(3)/$$name.def CHECK_PLAN=$(2) $(OPENROAD) scripts/check_floorplan.tcl \
+	            > $(3)/$$name.log 2>&1; then \
 	        echo "FAIL: check_floorplan accepted $$name"; exit 1; \
 	    fi; \
-	    grep -q "$$says" $(TALL_PLAN_TESTS)/$$name.log || { echo "FAIL: $$name was not named"; \
-	        grep "^FAIL" $(TALL_PLAN_TESTS)/$$name.log; exit 1; }; \
-	    grep -m3 "^FAIL " $(TALL_PLAN_TESTS)/$$name.log; \
+	    grep -q "$$says" $(3)/$$name.log || { echo "FAIL: $$name was not named"; \
+	        grep "^FAIL" $(3)/$$name.log; exit 1; }; \
+	    grep -m3 "^FAIL " $(3)/$$name.log; \
 	    echo "PASS: check_floorplan refused $$name"; \
 	done
+endef
+
+test-check-floorplan-stacked:
+	$(call plan_faults,$(TALL_BUILD),stacked,$(TALL_PLAN_TESTS),tall-die:"die is 185.000 um high$(comma) planned 176.58 to 179.55" \
+	    west-state-pin:"port state_in_tdata\[0\] is on the west edge$(comma) planned south")
 
 # What the SRAM pin channels hold besides their pairs' nets (DR-50)
 tall-channel-census:
