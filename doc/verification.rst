@@ -806,3 +806,66 @@ repeat the failing cases of the layout checks on the level's own layout and
 add the two of the stacked plan; all eleven were caught. The SRAM and gate
 monitors were not run on the level's netlist, and no gate-level run of the
 routed netlist beyond the scan shift was made.
+
+14. Derivative with 1,920-pixel line stores
+===========================================
+
+The derivative (level ``sod_hd``, specification section 22) is tested on
+its own copy of the sources and bench (``build/sod_hd/src``), made from
+revision 1.4's copy by ``eco/sod_hd.patch``, whose bench expects the ID
+0x50D1_0003, the reset geometry W 1920 H 1080 and the 1,920 clamp, and
+whose cases are written by the copy's generator at the 1,920 limit. The
+runs are listed in the following table, from the level's sign-off on the
+final layout (route DEF sha256 5c4addf2..., ``build/signoff/hd_record``)
+and the level's own checks on that layout.
+
+===============================  ==========================  ==================================
+Test                             What it shows               Result
+===============================  ==========================  ==================================
+``--only lock,design,bench``     the locked limits, the      pass: 3, 14 and 16 items (in CI);
+                                 copy's description and the  12 runs, the widths run with the
+                                 twelve runs                 full_width case
+``make test-hd-bench-on-eco2``   the bench copy refuses      fails on the ID and GEOMETRY
+                                 revision 1.4's RTL          alone (15 errors; in CI)
+``make check-cases``,            released cases byte for     pass; the copy's model test checks
+``hd-model-test``                byte, the part's fields     the fields and the 1,920 clamp
+coverage, mutants                on the level's RTL          100% lines, 99.8% branches
+                                                             (mog_update.v:103 open); 28 of 30
+                                                             mutants, 18 of 20 in control
+gatesim                          the synthesized netlist     pass from three random starts and
+                                 on the bench runs           all ones
+equiv, rtl                       the routed netlist against  pass; 62 of 19,949 compare points
+                                 synthesis and the RTL       rest on 20,000 random cycles
+``make hd-equivalence``          the placed netlist against  pass (in CI)
+                                 the RTL, scan_en held low
+``make hd-scan-sim``             every chain shifts in the   16 chains, 494 cycles, 1,619 bits,
+                                 routed netlist, with the    0 mismatches
+                                 level's macro model
+``make hd-reset-xcheck``         no control output unknown   pass
+                                 after reset (four states)
+``make hd-sram-monitor``         each fakeram7_128x64 clock  11 macros: 1,536, 1,280 and 1,200
+                                 pulses only in its ce       pulses in as many ce cycles;
+                                 cycles                      ``test-hd-sram-monitor`` refuses
+                                                             an open tile gate
+``make hd-gate-monitor``         the register and SRAM       pass, 27 gates, 6 scan_en windows
+                                 gates against their
+                                 enables
+``make hd-check-floorplan``      the compact plan            pass; ``test-check-floorplan-compact``
+                                                             refuses a die 12 um wider and a
+                                                             tile macro in line store 0's halo
+``make hd-check-layout``         utilization, SLVT share,    pass: 53.87%, 3.84%, spread 6.7 ps
+                                 spread, clock slew in six   SS and 4.4 ps FF, worst clock pin
+                                 sessions, spares            52.3 ps at SS, 24 spare groups
+===============================  ==========================  ==================================
+
+The four survivors of the mutants check are those of section 11, with the
+inverted address bit at u_store0_bank4 in place of u_store1_bank2; that
+bank's reads and writes take the same wrong address, so no port value
+changes. The clock gate monitor kills the inverted test enable of
+u_active_gate. The planted faults of the level (``signoff/sod_hd.faults.toml``)
+repeat the failing cases of the layout checks on the level's own layout and
+add the two of the compact plan; the nine that run outside a release were
+caught in the record run. The full_width case runs inside the widths run,
+since sign-off allows twelve runs (DR-68), and its lines of 1,919 and
+1,918 pixels are not measured for one pixel a cycle. The SRAM and gate
+monitors were not run on the level's netlist.
