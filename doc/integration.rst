@@ -782,3 +782,71 @@ vision DSP above it, so the state and luma streams enter from the south and
 the class and tile streams leave to the north. Every limitation of section 9
 applies to the level as well, and a bump grid other than the one above needs
 the drop to be analysed again.
+
+15. Derivative with 1,920-pixel line stores
+===========================================
+
+The derivative (level ``sod_hd``, release 1.6, specification section 22)
+has revision 1.4's ports, port budgets, latencies and throughput, takes
+lines of at most 1,920 pixels and carries the ID 0x50D1_0003 (interface
+section 3.3). It uses eleven fakeram7_128x64 macros in a die of 149.472 by
+108.000 um, with release 1.0's pin edges and order. Its outline, macro
+placement, power grid, clock tree, scan chains and LEF are its own and
+differ from release 1.3's, so the SoC takes its own views (``views/hd``).
+What the SoC sees is listed in the following table.
+
+==================  ==========================================================
+Item                1,920-pixel derivative
+==================  ==========================================================
+Outline             149.472 x 108.000 um (16,143.0 um2), core 145.152 x
+                    103.680 um at a 2.16 um margin; abstract
+                    views/hd/sod_top.lef
+Pin map             west edge on M4: state_out y 11.3 to 47.4 um, luma_in
+                    57.5 to 59.3 um, state_in 60.5 to 83.5 um; east edge on
+                    M4: tile_out y 42.0 to 66.1 um, class_out 70.5 to 73.6
+                    um; north edge on M5: AHB-Lite, hclk and hresetn, x 4.2
+                    to 30.6 um; south edge on M5: scan_in x 4.2 to 5.7 um,
+                    scan_en, core_clk (x 21.9 um), scan_out, test_mode and
+                    core_rst_n, up to x 30.6 um
+Macros              eleven fakeram7_128x64 (16.72 x 21.6 um) inside the
+                    block; the kit's Verilog is an empty stub, so the SoC's
+                    simulations take the level's model
+                    (``tb/models/fakeram7_128x64.v`` of the level's copy)
+Supply pins         M9 straps from y = 2.15 to 105.85 um on an 8 um pitch
+                    for each rail: 18 VDD straps from x = 10.16 to 146.16
+                    um and 18 VSS straps from x = 6.16 to 142.16 um, with
+                    the M8 straps; M8 and M9 over the block are the block's
+Bump assumption     the bump arrays of section 7.2 on the SoC's grid from
+                    the die's south-west corner: VDD at x 14.16, 54.16,
+                    94.16 and 134.16 um and y 13.16, 53.16 and 93.16 um (12
+                    bumps), VSS at x 34.16, 74.16 and 114.16 um and y 33.16
+                    and 73.16 um (6 bumps); a VDD row lies over each line
+                    store and no VSS row over either (DR-64)
+Clocks, budgets     core_clk 961.5 ps, hclk 2.5 ns, shift 10 ns, the port
+                    budgets of release 1.3
+Clock insertion     core_clk 290.4 ps at SS and 168.7 ps at FF from the pin
+                    to the mean register, hclk 169.0 and 97.2 ps; the port
+                    budgets count from the register nearest that mean
+Timing models       views/hd/sod_top_{SS,TT,FF}.lib, written from the
+                    level's layout one corner a session
+SDC                 each mode's SDC as the timer writes it from the routed
+                    layout, with the reference pin of every port delay
+Scan chains         6,285 scan flops in 16 chains (430, 429 and 133 flops),
+                    restitched along the level's tree, so the chains, the
+                    scan description and the test patterns are the level's
+                    own and not release 1.3's
+ID fields           variant 0x50D1 (1,920-pixel line stores), revision 3;
+                    firmware gates static_threshold 0 on the revision field
+Power, drop         50.99 mW on the sustained workload with 3 mW a macro,
+                    static drop 0.85% (VDD) and 1.39% (VSS)
+Hold                +4.1 ps at FF inside the block, with hold repaired to
+                    8 ps on global routes at the ends under it, for the
+                    level above
+==================  ==========================================================
+
+The block expects the state and luma streams from the west, the class and
+tile streams to the east and AHB-Lite from the north, as release 1.0 does,
+on a die 30 um narrower and 21.6 um lower. Its outline, LEF and scan chains
+differ from release 1.3's, and its timing models have the same pins and
+arcs. Every limitation of section 9 applies to the level as well, and a bump
+grid other than the one above needs the drop to be analysed again.
