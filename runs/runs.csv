@@ -37,3 +37,9 @@ tall_5ps_missed_only,2e7ddd6+,signoff_timing,3,40.1,0.0,5.7,0,0,n/a,n/a,n/a,n/a
 tall_signoff_release_bars,a4d262c,signoff_release,3,37.0,0.0,7.4,0,0,11855,25488,54.28,3.54
 tall_signoff_record,a4d262c,signoff,3,37.0,0.0,7.4,0,0,11855,25488,54.28,3.54
 tall_release,d85449b,signoff_release,3,37.0,0.0,7.4,0,0,11855,25488,54.28,3.54
+hd_first_place,baf0972,placement,3,49.3,0.0,-10.7,n/a,n/a,7974,23419,51,3.6
+hd_first_route,baf0972,signoff_timing,3,33.9,0.0,5.5,0,0,n/a,n/a,n/a,n/a
+hd_frozen_outline,412a513,route,3,36.3,0.0,4.7,0,0,8095,n/a,54,n/a
+hd_final_place,29216c5,placement,3,44.6,0.0,-10.8,n/a,n/a,7972,23711,53,1.2
+hd_trunk_by_root,29216c5+,signoff_timing,3,41.5,0.0,-9.6,0,0,n/a,n/a,n/a,n/a
+hd_signoff_record,29216c5,signoff,3,40.6,0.0,4.1,0,0,8052,24885,53.87,3.84
