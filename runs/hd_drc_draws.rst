@@ -1,0 +1,70 @@
+.. ============================================================================
+.. hd_drc_draws.rst         DRC windows drawn on the 1,920-pixel layout
+.. ============================================================================
+
+==============================================
+DRC windows drawn on the 1,920-pixel layout
+==============================================
+
+1. Draws
+========
+
+Sign-off's drc check runs the kit's deck on 36 of the die's 165 windows (15
+columns by 11 rows of about 10 um) a run, drawn at random, and ``--seed``
+draws others. On the final layout of ``sod_hd`` (route DEF sha256
+5c4addf2...) the record run ``build/signoff/hd_record`` (default draw) and
+six more draws ran, each with its own --out::
+
+    signoff run signoff/sod_hd.toml --only drc --seed 11 --out build/signoff/hd_drc_seed11
+
+``scripts/drc_windows.py`` counts the windows by clip centre and, with
+``--grid 149.472,108.0``, places each clip on the die's grid and lists the
+grid windows that no draw reached::
+
+    $PYTHON_EXE scripts/drc_windows.py --grid 149.472,108.0 build/signoff/hd_record build/signoff/hd_drc_seed11 ...
+
+The draws are listed in the following table.
+
+================  =======  =======  ===========  ===============  ======================
+Run               Seed     Windows  New windows  Distinct so far  Markers in stock rules
+================  =======  =======  ===========  ===============  ======================
+hd_record         default       36           36               36  31,299
+hd_drc_seed11     11            35           19               55  31,341
+hd_drc_seed12     12            36           14               69  31,159
+hd_drc_seed13     13            36            7               76  30,306
+hd_drc_seed14     14            36            9               85  31,141
+hd_drc_seed101    101           36            2               87  31,702
+hd_drc_seed202    202           36            3               90  30,166
+================  =======  =======  ===========  ===============  ======================
+
+Every draw passed: no marker outside the rules that stock blocks break too,
+which the check does not judge. The count by clip centre gives 90 distinct
+windows (seed 11's 36 clips give 35 centres); placed on the grid, the clips
+reach 91 windows.
+
+2. Windows no draw reached
+==========================
+
+The 74 grid windows that no draw reached are listed below, by column (x,
+from the west edge) and row (y, from the south edge). They gather in the
+two macro rows (rows 0 to 2 and 8 to 10), whose macro bodies hold no shapes
+of the layout, and around the tile macro and the east strip (columns 12 to
+14)::
+
+    x00_y00 x01_y00 x02_y00 x03_y00 x04_y00 x06_y00 x08_y00 x09_y00 x10_y00 x11_y00
+    x12_y00 x13_y00 x14_y00 x01_y01 x02_y01 x03_y01 x04_y01 x05_y01 x06_y01 x07_y01
+    x08_y01 x09_y01 x10_y01 x11_y01 x12_y01 x14_y01 x05_y02 x10_y02 x11_y02 x12_y02
+    x13_y02 x14_y02 x13_y03 x14_y03 x13_y04 x13_y05 x08_y06 x12_y06 x13_y06 x10_y07
+    x04_y08 x05_y08 x06_y08 x07_y08 x08_y08 x10_y08 x11_y08 x12_y08 x13_y08 x14_y08
+    x00_y09 x01_y09 x03_y09 x04_y09 x05_y09 x07_y09 x08_y09 x09_y09 x10_y09 x11_y09
+    x12_y09 x14_y09 x00_y10 x01_y10 x03_y10 x04_y10 x05_y10 x06_y10 x07_y10 x08_y10
+    x09_y10 x11_y10 x12_y10 x14_y10
+
+3. Not checked
+==============
+
+The 74 windows above were not run through the deck, among them the west
+region's corners (x00 to x03 in rows 0, 1, 9 and 10), where the pin
+registers and the AHB slave stand. The draws ran while the release run and
+CI used the other cores, so their times (21 to 27 minutes each) say
+nothing of a draw alone.
