@@ -19,6 +19,7 @@ ECO2_SIGNOFF     ?= $(SIGNOFF_OUT)/sod_eco2/report.json
         eco2-record eco2-sessions test-eco2-paths eco2-layout-checks eco2-run-record test-eco2-run-record eco2-picture
 
 define need_layouts
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL: PYTHON_EXE names no Python with KLayout's module"; exit 1; }
 	@for file in $(LP_FINAL).def $(LP_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds; do \
 	    test -f $$file || { echo "FAIL no $$file; build sod_lp and make eco2 eco2-gds first"; exit 1; }; \
 	done
