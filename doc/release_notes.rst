@@ -6,7 +6,116 @@
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.5 (derivative for a tall slot, sod_tall)
+1. Release 1.6 (1,920-pixel line stores, sod_hd)
+================================================
+
+Release 1.6 is a derivative of the block for a cost-reduced SoC of the
+family that takes 1080p cameras only, so that its line stores need 1,920
+pixels (specification section 22). It is a new implementation, the level
+``sod_hd``, from synthesis to GDS, of revision 1.4's function with release
+1.3's clock gates, at core_clk 961.5 ps, on eleven fakeram7_128x64 macros
+(128 words, half the area of fakeram_256x64). Its ports, register map,
+latencies, throughput and modes are revision 1.4's. GEOMETRY takes widths
+of 8 to 1,920 and resets to W 1920, H 1080, the ID is 0x50D1_0003, and its
+outline (149.472 x 108.000 um, 1.0's pin edges), floorplan, power grid,
+clock tree, scan chains and LEF are its own. The changes are the level's
+patch on revision 1.4's copy (``eco/sod_hd.patch``); ``rtl/`` is unchanged.
+
+``make signoff`` in a clean clone of commit dd9e581 gave SIGNOFF PASS with
+the release bars at ``sod``, ``sod_eco1``, ``sod_1g10``, ``sod_lp``,
+``sod_eco2``, ``sod_tall`` and ``sod_hd``, with the route DEFs of 1.0 to 1.5
+equal to their release builds and that of 1.6 equal to its record layout
+(5c4addf2...), in 127 minutes 9 seconds. Every own check passed but two of
+revision 1.4's records (``eco2-mask-layers``, ``eco2-drc-windows``), which
+did not start because the run's environment lacked PYTHON_EXE, so the
+target failed. Commit 16a2991 makes those records stop with a message where
+PYTHON_EXE is unset, and ``make signoff`` runs again on it (run record
+Sign-off of the 1,920-pixel derivative, section 2). What the SoC and its
+firmware see of the release is listed in the following table.
+
+======================  ==================================================
+Seen by                 Release 1.6
+======================  ==================================================
+Firmware                ID 0x50D1_0003: variant 0x50D1 (1,920-pixel line
+                        stores), revision 3; GEOMETRY width 8 to 1,920,
+                        reset W 1920, H 1080, all ones reads 0x0FFF_0780;
+                        static_threshold 0 turns static marking off as on
+                        revision 1.4 (interface section 3.3). Firmware
+                        that compares the whole ID with 0x50D0_0003 must
+                        compare the revision field on this part.
+Outline and pins        die 149.472 x 108.000 um (16,143 um2); release
+                        1.0's edges and order: state and luma west, class
+                        and tile east, AHB-Lite north, clock, reset and
+                        test ports south (interface section 1.4); its own
+                        LEF, views/hd/sod_top.lef
+Macros                  eleven fakeram7_128x64 inside the block; the SoC's
+                        simulations take the level's behavioural model
+Clocks and budgets      as release 1.3; core_clk insertion 290.4 ps at SS
+                        and 168.7 ps at FF
+Timing models           views/hd/sod_top_SS.lib, _TT.lib and _FF.lib,
+                        each written in a session of its own
+Scan                    16 chains of the level's own order, so test
+                        patterns are made for the derivative
+Power and drop          50.99 mW on the sustained workload, 3 mW a macro
+                        included; static drop 0.85% (VDD) and 1.39% (VSS)
+                        with the bumps of the integration notes, section
+                        15
+======================  ==================================================
+
+The figures of the level's sign-off and own checks are listed in the
+following table, against release 1.5's (run records of the level and the
+``sod_hd`` rows of runs/signoff.csv).
+
+==============================  ===========================  ==============  ==============
+Figure                          Limit or aim                 Release 1.5     Release 1.6
+==============================  ===========================  ==============  ==============
+Setup slack, func, SS           not negative at 961.5 ps     +37.0 ps        +40.6 ps
+Hold slack, func and shift, FF  not negative, 8 ps           +7.4 ps         +4.1 ps
+                                uncertainty
+Power, sustained workload, TT   at most 60 mW                51.55 mW        50.99 mW
+Die                             at most 16,900 um2 (1.6),    129.60 x        149.472 x
+                                core 1.4 to 1 at 54%         179.55 um       108.000 um
+Utilization                     54 +/- 2%                    54.28%          53.87%
+Clock-tree transition           60 ps at every pin, SS, TT   49.8 ps at SS   52.3 ps at SS
+                                and FF, func and shift
+Port-register spread            30 ps                        10.3 ps SS,     6.7 ps SS,
+                                                             5.6 ps FF       4.4 ps FF
+SLVT share                      28%                          3.54%           3.84%
+Static IR drop                  3% per rail                  0.63%           1.39% (VSS)
+Hold buffers                    fewer than 1.3's 716         430             263
+Pixel rate, latencies           1.04 Gpix/s, 14 and 20       1.040 Gpix/s,   1.040 Gpix/s,
+                                cycles                       13 and 18       13 and 18
+Sign-off, release bars          SIGNOFF PASS                 PASS            PASS
+==============================  ===========================  ==============  ==============
+
+Chautauqua-SOD verification, section 14, gives what was run on the level,
+and Chautauqua-SOD design review, section 10, gives the findings (DR-59 to
+DR-68). The run records ``runs/hd_first_placement.rst``,
+``runs/hd_first_route.rst``, ``runs/hd_closure.rst``,
+``runs/hd_signoff.rst`` and ``runs/hd_drc_draws.rst`` give the first
+placement, the first routed pass, the closure, the sign-off and the extra
+DRC draws, and ``runs/layout_hd.png`` shows the regions and macro rows.
+
+The following items stay open on the release:
+
+* The SRAM clocks lead the registers by 14 to 39 ps at FF against the 50 ps
+  aimed at, so 74 of the 263 hold buffers sit at SRAM inputs; a trunk beside
+  the root kept 51 ps but left an input port 9.6 ps short of hold, and was
+  not kept (DR-67).
+* 9 nets of other cells run below M5 inside the four paired SRAM pin
+  channels (DR-66).
+* No VSS bump lies over a macro row on the SoC's grid (DR-64); VSS drops
+  1.39% against 3%.
+* The full_width case runs inside the widths run, since sign-off allows
+  twelve runs, and its lines of 1,919 and 1,918 pixels are not measured for
+  one pixel a cycle (DR-68). The case fills 61,422 of the bench's 65,536
+  stream entries.
+* Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
+  left windows unrun (run record DRC windows drawn on the 1,920-pixel
+  layout).
+* Every open item of release 1.5 stays (section 2), and those of section 13.
+
+2. Release 1.5 (derivative for a tall slot, sod_tall)
 =====================================================
 
 Release 1.5 is a derivative of the block for a second SoC floorplan, which
@@ -90,7 +199,7 @@ The following items stay open on the release:
   channels, mostly bank 4's read data on their way to the band, where the
   plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
   SRAM clock runs up a channel of row 0.
-* Every open item of release 1.4 stays (section 2), and those of section 12.
+* Every open item of release 1.4 stays (section 3), and those of section 13.
 
 The runs behind each level's figures are listed in the following table.
 
@@ -117,7 +226,7 @@ sod_tall    the sign-off run that wrote the ``sod_tall`` rows
             records; ``make signoff`` on d85449b (release 1.5)
 ==========  =================================================================
 
-2. Release 1.4 (revision 1.4, sod_eco2)
+3. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -213,7 +322,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-3. Release 1.3 (low-power implementation, sod_lp)
+4. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -310,7 +419,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -437,7 +546,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -553,9 +662,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 12) stays open.
+release 1.0 (section 13) stays open.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -616,7 +725,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-7. Contents
+8. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -672,7 +781,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-8. Rebuilding
+9. Rebuilding
 =============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -709,8 +818,8 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-9. Changes since the sign-off of a0d934a
-========================================
+10. Changes since the sign-off of a0d934a
+=========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
 commits since then change no RTL. The main ones are listed in the following
@@ -745,7 +854,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-10. Closed
+11. Closed
 ==========
 
 The work closed for this release is listed in the following table.
@@ -806,7 +915,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-11. Figures
+12. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -880,11 +989,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-12. Open items
+13. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 6), the floorplan check, the scan shift simulation and the reset X
+(section 7), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 
@@ -979,7 +1088,7 @@ Shift hold padding (1.0, 1.1)  the shift hold stage pads the functional
                                left as released (Chautauqua-SOD design
                                review, DR-22).
 Gate test enables (1.3 on)     four mutants survive sign-off's check on
-                               sod_lp, sod_eco2 and sod_tall, among them the
+                               sod_lp, sod_eco2, sod_tall and sod_hd, among them the
                                test enable of u_active_gate inverted. The
                                clock gate monitor kills it but runs outside
                                the bench list, so sign-off does not count
@@ -1002,4 +1111,19 @@ Pin channels (1.5)             22 nets of other cells run on M3 and M4
 DRC coverage (1.5)             the draws on the tall slot's layout left
                                windows unrun (run record DRC windows drawn
                                on the tall-slot layout).
+SRAM offset (1.6)              the SRAM clocks lead the registers by 14 to
+                               39 ps at FF, so 74 hold buffers sit at SRAM
+                               inputs; the trunk beside the root was not
+                               kept (DR-67, run record Closure of the
+                               1,920-pixel derivative).
+Pin channels (1.6)             9 nets of other cells run below M5 inside the
+                               four paired SRAM pin channels (DR-66).
+VSS bumps (1.6)                no VSS bump lies over a macro row on the
+                               SoC's grid (DR-64).
+Full-width case (1.6)          it runs inside the widths run, and its lines
+                               of 1,919 and 1,918 pixels are not measured
+                               for one pixel a cycle (DR-68).
+DRC coverage (1.6)             the draws on the level's layout left windows
+                               unrun (run record DRC windows drawn on the
+                               1,920-pixel layout).
 =============================  ===============================================

@@ -64,3 +64,53 @@ The six clock slew sessions (func and shift at SS, TT and FF) all stayed
 under 60 ps, the worst at TT and FF being 37.3 and 35.4 ps. The floorplan
 check reads 53.0% on the placed layout and the utilization check 53.87% on
 the routed one. The channel census is a record, not a pass or fail.
+
+2. Release runs
+===============
+
+``make signoff`` ran in a clean clone of commit dd9e581, inside the work
+folder so that the lock check ran, with its build folder empty and an
+emptied environment (PATH, HOME, FLOW_HOME and PDK_ROOT only). It built and
+judged the seven levels in order, each with the release bars, and ran every
+level's own checks, in 127 minutes 9 seconds, while CI and the DRC draws
+ran beside it. The verdicts are listed in the following table.
+
+==========  ==================================================  =============================
+Level       Verdict of the sign-off command                     Route DEF sha256
+==========  ==================================================  =============================
+sod         SIGNOFF PASS, 31 passed; frozen, antenna and        e2d34b2f..., release 1.0's
+            levels not applicable
+sod_eco1    SIGNOFF PASS, 32 passed; antenna and levels not     11f91214..., release 1.1's
+            applicable
+sod_1g10    SIGNOFF PASS, 31 passed; frozen, antenna and        f7756557..., release 1.2's
+            levels not applicable
+sod_lp      SIGNOFF PASS, 31 passed; frozen, antenna and        2aeaf56f..., release 1.3's
+            levels not applicable
+sod_eco2    SIGNOFF PASS, 32 passed; antenna and levels not     6abf86ba..., release 1.4's
+            applicable
+sod_tall    SIGNOFF PASS, 31 passed; frozen, antenna and        6b7afa9e..., release 1.5's
+            levels not applicable
+sod_hd      SIGNOFF PASS, 31 passed; frozen, antenna and        5c4addf2..., the record
+            levels not applicable                               layout of 29216c5's flow
+==========  ==================================================  =============================
+
+The six earlier route DEFs equal their release builds, so the macro
+settings of the shared scripts and the compact floorplan's branches changed
+none of them. Every own check passed but two of revision 1.4's records,
+which did not start, since the emptied environment lacked PYTHON_EXE::
+
+    taskset: failed to execute scripts/gds_layers.py: Permission denied
+    make[2]: *** [flow/eco2_records.mk:34: eco2-mask-layers] Error 126
+
+The target therefore failed (exit 2). Commit 16a2991 makes both records
+stop with a message where PYTHON_EXE is unset, and ``make signoff`` ran
+again in a clean clone of it with PYTHON_EXE set.
+
+3. Not checked
+==============
+
+The 74 DRC windows that no draw reached (run record DRC windows drawn on
+the 1,920-pixel layout) were not run through the deck. The SRAM view is
+typical only, so SRAM path figures, SRAM hold at FF and SRAM power are
+estimates. The trunk-beside-root layout of the closure record was timed in
+sign-off's slack check only.

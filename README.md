@@ -12,11 +12,12 @@ top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 
 ![Routed layout of release 1.0, 179.7 x 129.6 um](runs/layout.png)
 
-The tall slot's layout (release 1.5, 129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png).
+The tall slot's layout (release 1.5, 129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (release 1.6, 149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png).
 
 The block is released at the levels in the following table. Every level
-but `sod_tall` keeps the pins, pin order, outline and abstract (LEF) of
-release 1.0.
+but `sod_tall` and `sod_hd` keeps the pins, pin order, outline and abstract
+(LEF) of release 1.0; `sod_hd` keeps 1.0's pin edges and order on an outline
+of its own.
 
 | Level | Release | Content |
 |---|---|---|
@@ -26,6 +27,7 @@ release 1.0.
 | `sod_lp` | 1.3 | revision 1.1 built again at 961.5 ps with clock gates on the SRAMs and on seldom-loaded registers, for 51.3 mW against 81.6 |
 | `sod_eco2` | 1.4 | revision 1.4, static_threshold 0 turns static marking off and ID 0x50D0_0003, wired from spares in the metal layers of 1.3's routed layout ([picture](runs/layout_eco2.png)) |
 | `sod_tall` | 1.5 | revision 1.4 built again for a slot 1.4 times taller than wide, 129.60 x 179.55 um, with its own pin edges, floorplan, grid, tree, chains and LEF ([picture](runs/layout_tall.png)) |
+| `sod_hd` | 1.6 | revision 1.4 with lines of at most 1,920 pixels on eleven fakeram7_128x64, ID 0x50D1_0003, 149.47 x 108.0 um with its own floorplan, grid, tree, chains and LEF ([picture](runs/layout_hd.png)) |
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -38,29 +40,29 @@ release in [doc/release_notes.rst](doc/release_notes.rst).
 The targets are compared with the measured results of each level in the
 following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
-| Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall |
-|---|---|---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps | +37.0 ps |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps | +7.4 ps |
-| Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
-| State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
-| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF | 10.3 ps SS, 5.6 ps FF |
-| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.8 ps at SS, at every clock-tree pin |
-| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% | 3.54% |
-| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% | 54.28% |
-| Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um |
-| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% | 0.63% |
-| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW | 51.3 mW | 51.5 mW |
-| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized | 25,488 |
-| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean |
-| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
-| Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
-| Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
-| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall | sod_hd |
+|---|---|---|---|---|---|---|---|---|
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps | +37.0 ps | +40.6 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps | +7.4 ps | +4.1 ps |
+| Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
+| State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
+| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF | 10.3 ps SS, 5.6 ps FF | 6.7 ps SS, 4.4 ps FF |
+| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.8 ps at SS, at every clock-tree pin | 52.3 ps at SS, at every clock-tree pin |
+| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% | 3.54% | 3.84% |
+| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% | 54.28% | 53.87% |
+| Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high; sod_hd: at most 16,900 um2) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um | 16,143 um2, 149.47 x 108.00 um |
+| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% | 0.63% | 1.39% (VSS) |
+| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW | 51.3 mW | 51.5 mW | 51.0 mW |
+| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized | 25,488 | 24,885 |
+| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - | - |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
+| Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
+| Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
+| Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
+| Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
 The figures come from the following runs, one a level; the release notes
-(section 1) give each run in full.
+(sections 1 and 2) give each run in full.
 
 - `sod`: `make signoff` on commit dbbc87b (release 1.0).
 - `sod_eco1`: `make signoff` in a clean clone of 3a5bc62 (release 1.1).
@@ -68,13 +70,17 @@ The figures come from the following runs, one a level; the release notes
 - `sod_lp`: the record run on the layout of 8add6d6 (route DEF 2aeaf56f...), release 1.3 at 8a09854.
 - `sod_eco2`: the record run on the layout of b45889c (6abf86ba...), release 1.4 at 867b35f.
 - `sod_tall`: the record run `build/signoff/tall_record` on the layout of a4d262c's flow (6b7afa9e...), with the level's own checks ([runs/tall_closure.rst](runs/tall_closure.rst)).
+- `sod_hd`: the record run `build/signoff/hd_record` on the layout of 29216c5's flow (5c4addf2...), with the level's own checks ([runs/hd_signoff.rst](runs/hd_signoff.rst)).
 
-`make signoff` in a clean clone of commit d85449b (release 1.5) gave SIGNOFF
-PASS with the release bars at all six levels, every own check passing, and
-rebuilt the route DEFs of releases 1.0 to 1.4 (e2d34b2f..., 11f91214...,
-f7756557..., 2aeaf56f..., 6abf86ba...) and `sod_tall`'s record layout
-(6b7afa9e...), in 104 minutes 7 seconds, so the figures of every column hold
-at d85449b ([runs/tall_signoff.rst](runs/tall_signoff.rst)). The SRAM view
+`make signoff` in a clean clone of commit dd9e581 gave SIGNOFF PASS with the
+release bars at all seven levels and rebuilt the route DEFs of releases 1.0
+to 1.5 (e2d34b2f..., 11f91214..., f7756557..., 2aeaf56f..., 6abf86ba...,
+6b7afa9e...) and `sod_hd`'s record layout (5c4addf2...), in 127 minutes 9
+seconds. Every own check passed but two of revision 1.4's GDS records, which
+did not start because the run's environment lacked PYTHON_EXE, so the target
+failed; it runs again on 16a2991, which makes those records stop with a
+message without it ([runs/hd_signoff.rst](runs/hd_signoff.rst)). Release 1.5
+is d85449b. The SRAM view
 has a typical corner only, so figures on SRAM paths and the SRAM power are
 estimates, and sign-off adds 3 mW a macro to the power.
 
@@ -84,13 +90,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 20 minutes 13 seconds on this machine through `.ci/run` in a clean
-clone of commit 072437b, with an empty HOME and an emptied environment. With
-the tall slot's runs added, CI took 28 minutes 31 seconds beside a release
-run and 22 minutes 57 seconds alone (on 702409d), so the placement, early
-sign-off and placed equivalence of `sod_1g10` and `sod_lp` moved out of CI:
-both levels place in 1.0's floorplan, which CI's own placement of `sod`
-checks, and `make signoff` builds and judges both in full. It runs what the
+With the 1,920-pixel derivative's runs added, it passed in 26 minutes 59
+seconds through `.ci/run` in a clean clone of commit dd9e581, with an empty
+HOME and an emptied environment, beside a release run and DRC draws (CI took
+20 minutes 13 seconds alone on 072437b). The placement, early sign-off and
+placed equivalence of `sod_1g10` and `sod_lp` moved out of CI when the tall
+slot's came in, and the tall slot's moved out when the derivative's came in:
+`make signoff` builds and judges all three in full. It runs what the
 following table lists. The floorplan checks, the grade's file check, the
 SRAM clock monitor, the RTL proof and the reset case are each also shown
 refusing a bad input.
@@ -103,7 +109,8 @@ refusing a bad input.
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench` (its placement, floorplan check, early sign-off and placed equivalence moved to `make signoff`, see above) |
 | `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`) (its placement set moved to `make signoff`, see above) |
 | `sod_eco2` | the level's copy; `--only lock,design,bench`; the bench copy refusing sod_lp's RTL on the ID and the threshold case (`make test-eco2-bench-on-lp`) |
-| `sod_tall` | `--only lock,design,bench` on revision 1.4's copy; placement, the stacked floorplan check and its failing cases (`make test-check-floorplan-stacked`), early sign-off and placed equivalence |
+| `sod_tall` | `--only lock,design,bench` on revision 1.4's copy (its placement set moved to `make signoff`, see above) |
+| `sod_hd` | the level's copy; `--only lock,design,bench`; the bench copy refusing revision 1.4's RTL on the ID and GEOMETRY (`make test-hd-bench-on-eco2`); placement, the compact floorplan check and its failing cases (`make test-check-floorplan-compact`), early sign-off and placed equivalence |
 
 Other targets are listed in the following table.
 
@@ -127,6 +134,7 @@ Other targets are listed in the following table.
 | `make test-eco-splice`, `test-eco2-route-guard` | the splice of the change refusing a changed net without wiring and a held net in its list, and its route session refusing a patched DEF with an unrouted net outside the change |
 | `make eco2-record eco2-run-record eco2-picture` | the slack and clock sessions, run record and picture of revision 1.4 |
 | `make tall-RULE` | any rule above for the tall slot, in `build/sod_tall` (for example `make tall-route`, `tall-check-layout`); `make tall-channel-census` lists what the SRAM pin channels hold besides their pairs, and `make tall-picture` draws `runs/layout_tall.png` |
+| `make hd-RULE` | any rule above for the 1,920-pixel derivative, in `build/sod_hd` (for example `make hd-route`, `hd-check-layout`, `hd-scan-sim`); `make hd-sram-monitor`, `hd-gate-monitor`, `hd-channel-census` and `hd-picture` run the level's monitors, census and picture |
 | `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 
 The hand-off views come from the routed database. The timing views are
@@ -138,11 +146,15 @@ content of their inputs changes.
 ## Open items
 
 The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`,
-`sod_eco2` and `sod_tall`. The items below stay open, one line each; the
-release notes (section 12) give each with its record.
+`sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
+each; the release notes (sections 1 and 13) give each with its record.
 
+- `sod_hd`: the SRAM clocks lead the registers by 14 to 39 ps at FF against 50, so 74 hold buffers sit at SRAM inputs (DR-67).
+- `sod_hd`: 9 nets of other cells run below M5 inside the four paired SRAM pin channels (DR-66).
+- `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
+- `sod_hd`: the full_width case runs inside the widths run, and its 1,919 and 1,918-pixel lines are not measured for throughput (DR-68).
 - `sod_tall`: 22 nets of other cells run on M3 and M4 inside three SRAM pin channels, which the plan reserves for the pair's nets and SRAM clocks (DR-50).
-- On `sod_lp`, `sod_eco2` and `sod_tall` sign-off counts the u_active_gate test-enable survivor, which only the clock gate monitor outside the bench list kills.
+- On `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd` sign-off counts the u_active_gate test-enable survivor, which only the clock gate monitor outside the bench list kills.
 - The scan_en windows of the gate monitor do not exercise the pipeline gate's test enable (DR-46).
 - The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a changed wire (DR-45).
 - Revision 1.4's new M1 shapes lie within drawn M1, so M1's XOR area is zero while its shapes differ.
@@ -154,7 +166,7 @@ release notes (section 12) give each with its record.
 - Revision 1.1's option path to its spare group is its lowest touched path (+85.0 ps at SS).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
-- Sign-off's DRC draws 47 windows a run; extra draws left windows of 1.0 and of `sod_tall` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst).
+- Sign-off's DRC draws a fifth of the windows a run; extra draws left windows of 1.0, `sod_tall` and `sod_hd` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst).
 - ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
@@ -169,8 +181,8 @@ The project needs these installed tools:
 
 - `signoff`, the machine's sign-off command, which is the project's
   sign-off. It is configured in `signoff/sod.toml`, `signoff/sod_eco1.toml`,
-  `signoff/sod_1g10.toml`, `signoff/sod_lp.toml`, `signoff/sod_eco2.toml` and
-  `signoff/sod_tall.toml`, with the locked limits
+  `signoff/sod_1g10.toml`, `signoff/sod_lp.toml`, `signoff/sod_eco2.toml`,
+  `signoff/sod_tall.toml` and `signoff/sod_hd.toml`, with the locked limits
   in the `*.limits.toml` files beside them;
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
@@ -179,6 +191,6 @@ The project needs these installed tools:
   sessions, Verilator, Tcl and Python 3 (standard library, and KLayout's
   module under `$PYTHON_EXE` for `scripts/drc_windows.py`,
   `scripts/gds_layers.py`, `scripts/drc_changed_windows.py` and the
-  pictures of revision 1.4 and the tall slot);
+  pictures of revision 1.4 and the two derivatives);
 - the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`),
   from which `flow/derive_kit.tcl` builds the run-time kit under `build/kit`.
