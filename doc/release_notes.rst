@@ -21,17 +21,17 @@ outline (149.472 x 108.000 um, 1.0's pin edges), floorplan, power grid,
 clock tree, scan chains and LEF are its own. The changes are the level's
 patch on revision 1.4's copy (``eco/sod_hd.patch``); ``rtl/`` is unchanged.
 
-``make signoff`` in a clean clone of commit dd9e581 gave SIGNOFF PASS with
-the release bars at ``sod``, ``sod_eco1``, ``sod_1g10``, ``sod_lp``,
-``sod_eco2``, ``sod_tall`` and ``sod_hd``, with the route DEFs of 1.0 to 1.5
-equal to their release builds and that of 1.6 equal to its record layout
-(5c4addf2...), in 127 minutes 9 seconds. Every own check passed but two of
-revision 1.4's records (``eco2-mask-layers``, ``eco2-drc-windows``), which
-did not start because the run's environment lacked PYTHON_EXE, so the
-target failed. Commit 16a2991 makes those records stop with a message where
-PYTHON_EXE is unset, and ``make signoff`` runs again on it (run record
-Sign-off of the 1,920-pixel derivative, section 2). What the SoC and its
-firmware see of the release is listed in the following table.
+Release 1.6 is commit 16a2991. ``make signoff`` in a clean clone of it gave
+SIGNOFF PASS with the release bars at ``sod``, ``sod_eco1``, ``sod_1g10``,
+``sod_lp``, ``sod_eco2``, ``sod_tall`` and ``sod_hd``, with every own check
+passing on the seven layouts, the route DEFs of 1.0 to 1.5 equal to their
+release builds and that of 1.6 equal to its record layout (5c4addf2...), in
+145 minutes 33 seconds (run record Sign-off of the 1,920-pixel derivative,
+section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
+two of revision 1.4's records did not start there, since its environment
+lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
+Later commits change only the documents. What the SoC and its firmware see
+of the release is listed in the following table.
 
 ======================  ==================================================
 Seen by                 Release 1.6

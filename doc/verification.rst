@@ -865,7 +865,8 @@ changes. The clock gate monitor kills the inverted test enable of
 u_active_gate. The planted faults of the level (``signoff/sod_hd.faults.toml``)
 repeat the failing cases of the layout checks on the level's own layout and
 add the two of the compact plan; the nine that run outside a release were
-caught in the record run, and all eleven in the release run of dd9e581. The full_width case runs inside the widths run,
+caught in the record run, and all eleven in the release runs of dd9e581
+and 16a2991. The full_width case runs inside the widths run,
 since sign-off allows twelve runs (DR-68), and its lines of 1,919 and
 1,918 pixels are not measured for one pixel a cycle. The SRAM and gate
 monitors were not run on the level's netlist.

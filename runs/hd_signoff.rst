@@ -104,7 +104,10 @@ which did not start, since the emptied environment lacked PYTHON_EXE::
 
 The target therefore failed (exit 2). Commit 16a2991 makes both records
 stop with a message where PYTHON_EXE is unset, and ``make signoff`` ran
-again in a clean clone of it with PYTHON_EXE set.
+again in a clean clone of it, with PYTHON_EXE added to the same emptied
+environment. It gave the same seven verdicts and route DEFs, every own
+check passed, and it ended with exit 0 after 145 minutes 33 seconds. Commit
+16a2991 is release 1.6.
 
 3. Not checked
 ==============

@@ -72,15 +72,12 @@ The figures come from the following runs, one a level; the release notes
 - `sod_tall`: the record run `build/signoff/tall_record` on the layout of a4d262c's flow (6b7afa9e...), with the level's own checks ([runs/tall_closure.rst](runs/tall_closure.rst)).
 - `sod_hd`: the record run `build/signoff/hd_record` on the layout of 29216c5's flow (5c4addf2...), with the level's own checks ([runs/hd_signoff.rst](runs/hd_signoff.rst)).
 
-`make signoff` in a clean clone of commit dd9e581 gave SIGNOFF PASS with the
-release bars at all seven levels and rebuilt the route DEFs of releases 1.0
-to 1.5 (e2d34b2f..., 11f91214..., f7756557..., 2aeaf56f..., 6abf86ba...,
-6b7afa9e...) and `sod_hd`'s record layout (5c4addf2...), in 127 minutes 9
-seconds. Every own check passed but two of revision 1.4's GDS records, which
-did not start because the run's environment lacked PYTHON_EXE, so the target
-failed; it runs again on 16a2991, which makes those records stop with a
-message without it ([runs/hd_signoff.rst](runs/hd_signoff.rst)). Release 1.5
-is d85449b. The SRAM view
+`make signoff` in a clean clone of commit 16a2991 (release 1.6) gave SIGNOFF
+PASS with the release bars at all seven levels, every own check passing, and
+rebuilt the route DEFs of releases 1.0 to 1.5 (e2d34b2f..., 11f91214...,
+f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e...) and `sod_hd`'s record
+layout (5c4addf2...), in 145 minutes 33 seconds, so the figures of every
+column hold at 16a2991 ([runs/hd_signoff.rst](runs/hd_signoff.rst)). The SRAM view
 has a typical corner only, so figures on SRAM paths and the SRAM power are
 estimates, and sign-off adds 3 mW a macro to the power.
 
