@@ -109,11 +109,15 @@ test-occlusion-on-1.0: eco-src
 # in 1.0's floorplan, which CI's own placement of 1.0 checks, and make signoff
 # builds and judges both in full. The tall slot's left when the 1,920-pixel
 # derivative's came in: make signoff builds and judges it in full, and its
-# floorplan check's failing cases run there.
+# floorplan check's failing cases run there. Release 1.0's left as well
+# (CI took 27 min 15 s alone with it): make signoff builds and judges it in
+# full, and the stage guards and the rotated-macro case run on the
+# derivative's placement, through the same stage scripts.
 
-ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 place check-floorplan test-check-floorplan test-flow-guards early equivalence \
+ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 \
     check-grade-files test-check-grade-files signoff-1g10-function \
     signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof \
     signoff-eco2-function test-eco2-bench-on-lp \
     signoff-tall-function \
-    signoff-hd-function test-hd-bench-on-eco2 hd-place hd-check-floorplan test-check-floorplan-compact hd-early hd-equivalence
+    signoff-hd-function test-hd-bench-on-eco2 hd-place hd-check-floorplan test-check-floorplan-compact hd-test-check-floorplan \
+    hd-test-flow-guards hd-early hd-equivalence

@@ -36,7 +36,7 @@ check-floorplan: $(BUILD)/6_place.odb
 test-check-floorplan: $(BUILD)/6_place.odb
 	@mkdir -p $(BUILD)/tests
 	sed -e '/u_store0_bank1\.u_macro $(SRAM_MACRO)/ s/ N ;$$/ S ;/' $(PLACED_DEF) > $(BUILD)/tests/rotated_macro.def
-	@if CHECK_DEF=$(BUILD)/tests/rotated_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
+	@if CHECK_DEF=$(BUILD)/tests/rotated_macro.def CHECK_PLAN=$(FLOOR_PLAN) $(OPENROAD) scripts/check_floorplan.tcl \
 	        > $(BUILD)/tests/rotated_macro.log 2>&1; then \
 	    echo "FAIL: check_floorplan accepted a rotated macro"; exit 1; \
 	fi
