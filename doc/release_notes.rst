@@ -30,7 +30,8 @@ release builds and that of 1.6 equal to its record layout (5c4addf2...), in
 section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
 two of revision 1.4's records did not start there, since its environment
 lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
-Later commits change only the documents. What the SoC and its firmware see
+Later commits change only the documents, CI's list and the plan that the
+rotated-macro case of CI checks. What the SoC and its firmware see
 of the release is listed in the following table.
 
 ======================  ==================================================

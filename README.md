@@ -87,27 +87,30 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-With the 1,920-pixel derivative's runs added, it passed in 26 minutes 59
-seconds through `.ci/run` in a clean clone of commit dd9e581, with an empty
-HOME and an emptied environment, beside a release run and DRC draws (CI took
-20 minutes 13 seconds alone on 072437b). The placement, early sign-off and
-placed equivalence of `sod_1g10` and `sod_lp` moved out of CI when the tall
-slot's came in, and the tall slot's moved out when the derivative's came in:
-`make signoff` builds and judges all three in full. It runs what the
+It passed in 25 minutes 7 seconds on this machine through `.ci/run` in a
+clean clone of commit d2897a8, with an empty HOME and an emptied
+environment. With the 1,920-pixel derivative's runs added, CI took 27
+minutes 15 seconds alone (on 40bd4eb), so release 1.0's placement, early
+sign-off and placed equivalence moved out as well; the stage guards and the
+rotated-macro case now run on the derivative's placement, through the same
+stage scripts. The placement sets of `sod_1g10` and `sod_lp` moved out when
+the tall slot's came in, and the tall slot's when the derivative's came in.
+`make signoff` builds and judges all four levels in full. The 25 minutes are
+over the 20 minutes aimed at, and no further set was moved. It runs what the
 following table lists. The floorplan checks, the grade's file check, the
 SRAM clock monitor, the RTL proof and the reset case are each also shown
 refusing a bad input.
 
 | Level | What `make ci` runs |
 |---|---|
-| all | model self-test, generated cases up to date, synthesis refusing the withdrawn fakeram7_2048x39, the flow's stage guards (`make test-flow-guards`) |
-| `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to placement; floorplan and scan plan check (`make check-floorplan`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
+| all | model self-test, generated cases up to date, synthesis refusing the withdrawn fakeram7_2048x39 |
+| `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants` (its placement set moved to `make signoff`, see above) |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`) |
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench` (its placement, floorplan check, early sign-off and placed equivalence moved to `make signoff`, see above) |
 | `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`) (its placement set moved to `make signoff`, see above) |
 | `sod_eco2` | the level's copy; `--only lock,design,bench`; the bench copy refusing sod_lp's RTL on the ID and the threshold case (`make test-eco2-bench-on-lp`) |
 | `sod_tall` | `--only lock,design,bench` on revision 1.4's copy (its placement set moved to `make signoff`, see above) |
-| `sod_hd` | the level's copy; `--only lock,design,bench`; the bench copy refusing revision 1.4's RTL on the ID and GEOMETRY (`make test-hd-bench-on-eco2`); placement, the compact floorplan check and its failing cases (`make test-check-floorplan-compact`), early sign-off and placed equivalence |
+| `sod_hd` | the level's copy; `--only lock,design,bench`; the bench copy refusing revision 1.4's RTL on the ID and GEOMETRY (`make test-hd-bench-on-eco2`); synthesis to placement; the compact floorplan and scan plan check and its failing cases (`make test-check-floorplan-compact`, `hd-test-check-floorplan`); the flow's stage guards (`make hd-test-flow-guards`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 
 Other targets are listed in the following table.
 
