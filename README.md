@@ -149,6 +149,7 @@ The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`,
 `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
 each; the release notes (sections 1 and 13) give each with its record.
 
+- CI takes 25 minutes alone, over the 20 minutes aimed at.
 - `sod_hd`: the SRAM clocks lead the registers by 14 to 39 ps at FF against 50, so 74 hold buffers sit at SRAM inputs (DR-67).
 - `sod_hd`: 9 nets of other cells run below M5 inside the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
