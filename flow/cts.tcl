@@ -385,7 +385,8 @@ foreach place $leaf_places {
 # 60 um or more and take a repeater after the search below. The trunk
 # stands beside the root instead, so that its wires to the row buffers are
 # the long ones, repeated before the search, and the offset it finds holds.
-if {$floorplan_style eq "stacked"} {
+# Another style may set sram_trunk_beside_root for the same reason.
+if {$floorplan_style eq "stacked" || $sram_trunk_beside_root} {
     lassign $root_place root_x root_y
     set trunk_x [expr {$root_x - 6.0}]
     set trunk_y [expr {min(max($root_y, $band_low), $band_high)}]
@@ -494,6 +495,7 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 7_cts_before_repair
+trace_hold "7_cts: tree built, placement estimate"
 
 # Electrical repair to the SDC's transition limits, test nets included
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -510,12 +512,14 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 {*}[hold_setup_guard]
 set_dont_use $hold_cells
+trace_hold "7_cts: after hold repair"
 
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 7_cts
+trace_hold "7_cts: final"
 
 # Hold buffers and the SRAM input hold at FF
 set hold_buffers 0

@@ -21,6 +21,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_congestion.rpt -verbose
 
 report_stage 8_global_route global_routing
+trace_hold "8_route: global routes"
 
 # Antennas, by the technology LEF's rules
 set antenna_global [check_antennas -report_file $report_dir/8_antenna_global.rpt]
@@ -62,9 +63,11 @@ if {$hold_rollback_setup > 0} {
         incr removed
     }
     puts "route: $removed of [llength $candidates] hold buffers on setup-critical paths removed"
+    trace_hold "8_route: after hold buffer rollback"
 }
 
 repair_timing -setup -setup_margin 5
+trace_hold "8_route: after setup repair"
 
 # Hold is repaired to zero here, not to a margin. With a 5 ps margin the
 # repair also padded every end within it, 503 buffers, for 2.1 ps of
@@ -72,20 +75,45 @@ repair_timing -setup -setup_margin 5
 # stage's margin already keeps hold above what a flat analysis at the top
 # can take off a block.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-unset_dont_use $hold_cells
-set route_hold_args {}
-run_hook route_hold
-repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_args {*}[hold_setup_guard]
-set_dont_use $hold_cells
+proc route_repair_hold {} {
+    uplevel #0 {
+        unset_dont_use $hold_cells
+        set route_hold_args {}
+        run_hook route_hold
+        repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_args {*}[hold_setup_guard]
+        set_dont_use $hold_cells
+        trace_hold "8_route: after hold repair"
+    }
+}
 
 # Slew and capacitance with the test ports free, as at placement and after
 # the tree, since the case analysis would hide the scan_en tree's slew.
-unset_case_analysis [get_ports {scan_en test_mode}]
-report_test_nets 8_route before
-repair_design -slew_margin 15 -cap_margin 15
-report_test_nets 8_route after
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc route_repair_design {} {
+    uplevel #0 {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+        report_test_nets 8_route before
+        repair_design -slew_margin 15 -cap_margin 15
+        report_test_nets 8_route after
+        set_case_analysis 0 [get_ports {scan_en test_mode}]
+        trace_hold "8_route: after repair_design"
+    }
+}
+
+# The electrical repair can resize a cell that hold repair has sized for its
+# delay: in sod_hd's trunk-beside-root trial it took the tree stage's delay
+# cell off an input port's buffer, 19 ps of hold at FF, after the last hold
+# repair (runs/hd_hold_trace.rst). A level that sets
+# route_hold_after_design repairs slew and capacitance first, as the tree
+# stage does, so that hold repair has the last word.
+if {$route_hold_after_design} {
+    route_repair_design
+    route_repair_hold
+} else {
+    route_repair_hold
+    route_repair_design
+}
 detailed_placement
+trace_hold "8_route: after detailed placement"
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion_incremental.rpt
 
 # ----------------------------------------------------------------------------
@@ -130,6 +158,7 @@ foreach corner {slow fast} {
 }
 
 report_stage 8_route none
+trace_hold "8_route: final, extracted"
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/8_route.hold.rpt
 set summary [open $report_dir/8_route.summary.rpt w]
 puts $summary [format "antenna_global_route  %d" $antenna_global]

@@ -61,4 +61,5 @@ detailed_placement
 check_placement -verbose
 
 report_stage 7_shift
+trace_hold "7_shift: final (shift mode)"
 save_stage 7_shift 1

@@ -25,9 +25,12 @@ set shift_hold_data_ports 1
 set hold_setup_margin     0.0
 set route_hold_margin     -0.001
 set route_hold_missed_only 0
+set route_hold_after_design 0
 set sram_gate_cell        ICGx8DC_ASAP7_75t_L
 set register_root_buffers 0
 set sram_row_buffer       BUFx16f_ASAP7_75t_L
+set sram_trunk_beside_root 0
+set hold_trace_ports      {}
 set floorplan_style       rows
 set pin_plan              {}
 if {[info exists env(FLOW_SETTINGS)] && $env(FLOW_SETTINGS) ne ""} {
@@ -109,6 +112,24 @@ proc check_supplies {} {
         if {[catch {check_power_grid -net $net} connected] || !$connected} {
             error "supply $net is not connected: $connected"
         }
+    }
+}
+
+# Hold and setup of the paths from the ports that a trial names, appended
+# to the stage's trace report at each step; no released level names any.
+proc trace_hold {step} {
+    global report_dir hold_trace_ports
+    if {![llength $hold_trace_ports]} {
+        return
+    }
+    set file $report_dir/hold_trace.rpt
+    set channel [open $file a]
+    puts $channel "\n#### $step"
+    close $channel
+    foreach port $hold_trace_ports {
+        report_checks -path_delay min -from [get_ports $port] -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $file
+        report_checks -path_delay max -from [get_ports $port] -digits 1 >> $file
     }
 }
 
