@@ -3,8 +3,8 @@
 # derive_kit.tcl           Run-time ASAP7 kit without withdrawn macros
 # ============================================================================
 
-if {[llength $argv] != 1} {
-    puts stderr "usage: tclsh flow/derive_kit.tcl OUTPUT_DIR"
+if {[llength $argv] < 1 || [llength $argv] > 2} {
+    puts stderr "usage: tclsh flow/derive_kit.tcl OUTPUT_DIR ?KIT_DIR?"
     exit 2
 }
 if {![info exists env(FLOW_HOME)]} {
@@ -13,6 +13,8 @@ if {![info exists env(FLOW_HOME)]} {
 }
 set platform [file join $env(FLOW_HOME) platforms asap7]
 set kit      [lindex $argv 0]
+# The folder that the kit is renamed to, which its own files name
+set kit_dir  [lindex $argv end]
 
 # ----------------------------------------------------------------------------
 # Release contents
@@ -101,7 +103,7 @@ copy_into $platform/openRoad/make_tracks.tcl $kit/openroad
 set channel [open $platform/KLayout/asap7.lyt r]
 set text [read $channel]
 close $channel
-set tech_lef [file normalize $kit/lef/asap7_tech_1x_201209.lef]
+set tech_lef [file normalize $kit_dir/lef/asap7_tech_1x_201209.lef]
 regsub {<lef-files>[^<]*</lef-files>} $text "<lef-files>$tech_lef</lef-files>" text
 set channel [open $kit/klayout/asap7.lyt w]
 puts -nonewline $channel $text
