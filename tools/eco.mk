@@ -23,6 +23,8 @@ ECO_LAYPNR  = $(PINNED) env BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) 
 # bench name the copy's own files and cases.
 eco-src: $(ECO_SRC)/design.json
 
+# Where PREPARED is set (make ci's lanes), the copy is only read.
+ifeq ($(PREPARED),)
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -33,6 +35,7 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5
 
 $(ECO_STAMPS)/src.md5: FORCE
 	$(call content_stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort),)
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -63,7 +66,7 @@ $(ECO_BUILD)/final/sod_top.def: $(ECO_STAMPS)/eco.md5
 	@grep -E "^eco:|DRT-0199|ANT-000" $(ECO_BUILD)/eco.log | tail -4
 
 $(ECO_STAMPS)/eco.md5: eco-base FORCE
-	$(call content_stamp,$(SOD_BUILD)/8_route.odb flow/eco1.tcl flow/eco_queries.tcl $(LAYOUT_COMMON),)
+	$(call content_stamp,$(SOD_BUILD)/8_route.odb flow/eco1.tcl flow/eco_queries.tcl $(LAYOUT_COMMON),$(THREADS))
 
 eco-gds: $(ECO_BUILD)/final/sod_top.gds
 

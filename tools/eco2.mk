@@ -50,7 +50,7 @@ $(ECO2_BUILD)/final/sod_top.def: $(ECO2_STAMPS)/eco.md5
 	@grep "^eco_final:" $(ECO2_BUILD)/eco_final.log
 
 $(ECO2_STAMPS)/eco.md5: eco2-base FORCE
-	$(call content_stamp,$(LP_BUILD)/8_route.odb $(ECO2_STAGES) $(LAYOUT_COMMON),)
+	$(call content_stamp,$(LP_BUILD)/8_route.odb $(ECO2_STAGES) $(LAYOUT_COMMON),$(THREADS))
 
 # Streamed from the DEF's own folder, where the kit's layer file finds the
 # LEFs.

@@ -50,12 +50,16 @@ tools-present:
 # ----------------------------------------------------------------------------
 
 # A stamp changes only when the content of its inputs (or the settings named
-# with them) changes, so stages redo on edits, not on dates.
+# with them) changes, so stages redo on edits, not on dates. Each writer has
+# its own temporary name, so that makes side by side can check one stamp.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@next=$@.next.$$$$; { md5sum $(1); echo '$(2)'; } | md5sum > $$next; \
+	    if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
+
+# A stage's stamp also holds the thread count, which changes its result.
+THREADS = threads=$(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -63,13 +67,20 @@ endef
 
 kit: $(KIT)/kit.md5
 
+# The kit is written to a folder of its own and renamed into place, so that
+# no reader sees it half made. Where PREPARED is set (make ci's lanes, after
+# its first step has made the kit), the kit is only read.
+ifeq ($(PREPARED),)
 $(KIT)/kit.md5: $(KIT).inputs.md5
-	tclsh flow/derive_kit.tcl $(KIT)
-	cd $(KIT) && find . -type f ! -name kit.md5 | sort | xargs md5sum > kit.md5
+	rm -rf $(KIT).next
+	tclsh flow/derive_kit.tcl $(KIT).next $(KIT)
+	cd $(KIT).next && find . -type f ! -name kit.md5 | sort | xargs md5sum > kit.md5
+	rm -rf $(KIT) && mv $(KIT).next $(KIT)
 
 # The kit is shared by every build folder, so its stamp sits beside it.
 $(KIT).inputs.md5: FORCE
 	$(call content_stamp,flow/derive_kit.tcl,$(FLOW_HOME))
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -85,7 +96,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 	@grep "FLOW-040" $(BUILD)/synth/synth.log
 
 $(STAMPS)/synth.md5: $(KIT)/kit.md5 FORCE
-	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(KIT)/kit.md5,LT_MODES=$(LT_MODES))
+	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(KIT)/kit.md5,LT_MODES=$(LT_MODES) $(THREADS))
 
 # The kit withdraws fakeram7_2048x39; synthesis of a design that still uses
 # it must stop and name the shape.
@@ -112,32 +123,32 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(LAYPNR) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 
 $(STAMPS)/floorplan.md5: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_COMMON),$(OUTLINE_FROM))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_COMMON),$(OUTLINE_FROM) $(THREADS))
 
 $(BUILD)/3_scan.odb: $(STAMPS)/scan.md5
 	$(LAYPNR) flow/scan_swap.tcl > $(BUILD)/3_scan.log 2>&1 || { tail -20 $(BUILD)/3_scan.log; exit 1; }
 
 $(STAMPS)/scan.md5: $(BUILD)/2_floorplan.odb FORCE
-	$(call content_stamp,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(LAYOUT_COMMON),$(THREADS))
 
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place.md5
 	$(LAYPNR) flow/global_place.tcl > $(BUILD)/4_global_place.log 2>&1 || { tail -20 $(BUILD)/4_global_place.log; exit 1; }
 
 $(STAMPS)/global_place.md5: $(BUILD)/3_scan.odb FORCE
-	$(call content_stamp,$(BUILD)/3_scan.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_DENSITY))
+	$(call content_stamp,$(BUILD)/3_scan.odb flow/global_place.tcl $(LAYOUT_COMMON),$(PLACE_DENSITY) $(THREADS))
 
 $(BUILD)/5_scan_stitch.odb: $(STAMPS)/scan_stitch.md5
 	$(LAYPNR) flow/scan_stitch.tcl > $(BUILD)/5_scan_stitch.log 2>&1 || { tail -20 $(BUILD)/5_scan_stitch.log; exit 1; }
 
 $(STAMPS)/scan_stitch.md5: $(BUILD)/4_global_place.odb FORCE
-	$(call content_stamp,$(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(LAYOUT_COMMON),$(THREADS))
 
 $(BUILD)/5_spares.odb: $(STAMPS)/spares.md5
 	$(LAYPNR) flow/spares.tcl > $(BUILD)/5_spares.log 2>&1 || { tail -20 $(BUILD)/5_spares.log; exit 1; }
 	@grep "^spares:" $(BUILD)/5_spares.log
 
 $(STAMPS)/spares.md5: $(BUILD)/5_scan_stitch.odb FORCE
-	$(call content_stamp,$(BUILD)/5_scan_stitch.odb flow/spares.tcl $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/5_scan_stitch.odb flow/spares.tcl $(LAYOUT_COMMON),$(THREADS))
 
 $(BUILD)/6_place.odb: $(STAMPS)/place.md5
 	$(LAYPNR) flow/repair.tcl > $(BUILD)/6_place.log 2>&1 || { tail -20 $(BUILD)/6_place.log; exit 1; }
@@ -145,7 +156,7 @@ $(BUILD)/6_place.odb: $(STAMPS)/place.md5
 	@cat $(BUILD)/reports/6_place.rpt
 
 $(STAMPS)/place.md5: $(BUILD)/5_spares.odb FORCE
-	$(call content_stamp,$(BUILD)/5_spares.odb flow/repair.tcl flow/report_place.tcl $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/5_spares.odb flow/repair.tcl flow/report_place.tcl $(LAYOUT_COMMON),$(THREADS))
 
 cts: $(BUILD)/7_shift.odb
 
@@ -156,14 +167,14 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts.md5
 	@cat $(BUILD)/reports/sram_branch.rpt $(BUILD)/reports/7_cts.rpt $(BUILD)/reports/7_cts.summary.rpt
 
 $(STAMPS)/cts.md5: $(BUILD)/6_place.odb FORCE
-	$(call content_stamp,$(BUILD)/6_place.odb flow/cts.tcl flow/scan_reorder.tcl $(HOOKS) $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/6_place.odb flow/cts.tcl flow/scan_reorder.tcl $(HOOKS) $(LAYOUT_COMMON),$(THREADS))
 
 $(BUILD)/7_shift.odb: $(STAMPS)/shift_hold.md5
 	$(LAYPNR) flow/shift_hold.tcl > $(BUILD)/7_shift.log 2>&1 || { tail -20 $(BUILD)/7_shift.log; exit 1; }
 	@grep "RSZ-00" $(BUILD)/7_shift.log
 
 $(STAMPS)/shift_hold.md5: $(BUILD)/7_cts.odb FORCE
-	$(call content_stamp,$(BUILD)/7_cts.odb flow/shift_hold.tcl $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/7_cts.odb flow/shift_hold.tcl $(LAYOUT_COMMON),$(THREADS))
 
 # The route stage also fills the rows and writes the final DEF, netlist and
 # SPEF; the router's summary shows how the congestion and DRC passes ended.
@@ -173,7 +184,7 @@ $(BUILD)/final/sod_top.def: $(STAMPS)/route.md5
 	@cat $(BUILD)/reports/8_route.rpt $(BUILD)/reports/8_route.summary.rpt
 
 $(STAMPS)/route.md5: $(BUILD)/7_shift.odb FORCE
-	$(call content_stamp,$(BUILD)/7_shift.odb flow/route.tcl $(HOOKS) $(LAYOUT_COMMON))
+	$(call content_stamp,$(BUILD)/7_shift.odb flow/route.tcl $(HOOKS) $(LAYOUT_COMMON),$(THREADS))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -221,6 +232,6 @@ $(EQ_DIR)/pass: $(STAMPS)/eqcheck.md5
 	touch $@
 
 $(STAMPS)/eqcheck.md5: $(BUILD)/6_place.odb FORCE
-	$(call content_stamp,$(BUILD)/6_place.odb $(RTL_FILES) flow/equivalence_netlist.tcl tools/flow.mk,LT_MODES=$(LT_MODES))
+	$(call content_stamp,$(BUILD)/6_place.odb $(RTL_FILES) flow/equivalence_netlist.tcl tools/flow.mk,LT_MODES=$(LT_MODES) $(THREADS))
 
 FORCE:
