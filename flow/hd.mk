@@ -83,3 +83,27 @@ hd-channel-census:
 	@test -f $(HD_BUILD)/final/sod_top.def || { echo "FAIL: make hd-route first"; exit 1; }
 	SRAM_MACRO=$(HD_MACRO) python3 scripts/channel_census.py $(HD_BUILD)/final/sod_top.def \
 	    | tee $(HD_BUILD)/reports/channel_census.rpt | grep -v "^    "
+
+# ----------------------------------------------------------------------------
+# Hold trace
+# ----------------------------------------------------------------------------
+
+# The level's flow with its hold trace (flow/sod_hd_trace_settings.tcl), and
+# the first trunk-beside-root run without the route stage's new order
+# (flow/sod_hd_unfixed_settings.tcl), each in a folder of its own that links
+# the level's copy of the sources for sign-off's -D build=:
+# make hd-trace-route, hd-unfixed-route, ...
+HD_TRACE_BUILD   = build/sod_hd_trace
+HD_UNFIXED_BUILD = build/sod_hd_unfixed
+
+# $(1) folder, $(2) settings, $(3) rule
+define hd_variant
+	@mkdir -p $(1) && ln -sfn $(abspath $(HD_SRC)) $(1)/src
+	$(MAKE) --no-print-directory $(3) $(HD) BUILD=$(1) FLOW_SETTINGS=$(2) LAYOUT_PNG=$(1)/layout_plain.png
+endef
+
+hd-trace-%: hd-src
+	$(call hd_variant,$(HD_TRACE_BUILD),flow/sod_hd_trace_settings.tcl,$*)
+
+hd-unfixed-%: hd-src
+	$(call hd_variant,$(HD_UNFIXED_BUILD),flow/sod_hd_unfixed_settings.tcl,$*)

@@ -31,6 +31,14 @@ set cts_buffer_distance 60
 # for the delay of the macros' clock gates
 set register_root_buffers 1
 
+# The SRAM branch's trunk beside the register tree's root, as in the
+# stacked floorplan: the repeaters on its long wires to the row buffers go
+# in ahead of the tap search, so that the offset it finds holds (DR-67).
+# Release 1.6 kept the trunk at the leaves' centre, where the repeaters that
+# followed the search took about 25 ps of the offset and the SRAM inputs
+# took 74 hold buffers.
+set sram_trunk_beside_root 1
+
 # Row buffers of the SRAM branch strong enough for five gate clock pins
 # of 5.7 fF each within the 60 ps clock-pin limit at SS
 set sram_row_buffer BUFx24_ASAP7_75t_L
@@ -58,3 +66,10 @@ set hold_rollback_setup 30.0
 # for the tall slot
 set route_hold_margin      8.0
 set route_hold_missed_only 1
+
+# Slew and capacitance repaired ahead of the hold repair, so that no later
+# step resizes a cell that hold repair sized for its delay: with the trunk
+# beside the root, the repair after it took a delay cell off an input
+# port's buffer and left that end 9.6 ps short of hold at FF in sign-off
+# (runs/hd_hold_trace.rst, DR-71)
+set route_hold_after_design 1

@@ -115,14 +115,20 @@ proc check_supplies {} {
     }
 }
 
-# Hold and setup of the paths from the ports that a trial names, appended
-# to the stage's trace report at each step; no released level names any.
+# Hold and setup of the paths from the ports that a trial names, written to
+# the stage's trace report at each step (the stage is the label's first
+# word); no released level names any.
+set hold_trace_files {}
 proc trace_hold {step} {
-    global report_dir hold_trace_ports
+    global report_dir hold_trace_ports hold_trace_files
     if {![llength $hold_trace_ports]} {
         return
     }
-    set file $report_dir/hold_trace.rpt
+    set file $report_dir/[string trimright [lindex $step 0] :].hold_trace.rpt
+    if {[lsearch -exact $hold_trace_files $file] < 0} {
+        file delete $file
+        lappend hold_trace_files $file
+    }
     set channel [open $file a]
     puts $channel "\n#### $step"
     close $channel
