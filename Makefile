@@ -7,6 +7,11 @@
 SIGNOFF_CONFIG = signoff/sod.toml
 SIGNOFF_OUT    = build/signoff
 
+# Cores that a sign-off run of CI may use (its lane's), or the command's own
+# choice where none are given
+SIGNOFF_JOBS ?=
+SIGNOFF_J     = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 include tools/flow.mk
 include tools/views.mk
 include flow/flow.mk
@@ -24,6 +29,7 @@ include flow/tall.mk
 include flow/hd.mk
 include flow/hd_bench.mk
 include flow/hd_records.mk
+include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0
@@ -48,35 +54,35 @@ check-cases:
 # ----------------------------------------------------------------------------
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/function
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # Revision 1.1 on its patched copy of the sources
 signoff-eco1-function: eco-src
-	signoff run signoff/sod_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
+	signoff run signoff/sod_eco1.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1_function
 
 # The 1.10 GHz grade on the same copy, at its own period
 signoff-1g10-function: eco-src
-	signoff run signoff/sod_1g10.toml --only lock,design,bench --out $(SIGNOFF_OUT)/1g10_function
+	signoff run signoff/sod_1g10.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/1g10_function
 
 # The low-power level on its own patched copy, with the bench's SRAM clock
 # monitor
 signoff-lp-function: lp-src
-	signoff run signoff/sod_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp_function
+	signoff run signoff/sod_lp.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/lp_function
 
 # Revision 1.4 on its copy of the low-power level's sources
 signoff-eco2-function: eco2-src
-	signoff run signoff/sod_eco2.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
+	signoff run signoff/sod_eco2.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/eco2_function
 
 # The derivative for a tall slot on revision 1.4's copy
 signoff-tall-function: eco2-src
-	signoff run signoff/sod_tall.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tall_function
+	signoff run signoff/sod_tall.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/tall_function
 
 # The 1,920-pixel derivative on its own copy
 signoff-hd-function: hd-src
-	signoff run signoff/sod_hd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/hd_function
+	signoff run signoff/sod_hd.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/hd_function
 
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
@@ -99,25 +105,3 @@ test-occlusion-on-1.0: eco-src
 	    || { echo "FAIL: the 1.0 ID was not refused"; exit 1; }
 	@grep -m2 -e 'of case occlusion' -e 'ID: 0x000' $(OLD_RTL_BENCH)/registers.log
 	@echo "PASS: the patched bench refuses the 1.0 RTL"
-
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
-
-# The placement, early sign-off and placed equivalence of the 1.10 GHz grade
-# and of the low-power level left CI when the tall slot's came in: both place
-# in 1.0's floorplan, which CI's own placement of 1.0 checks, and make signoff
-# builds and judges both in full. The tall slot's left when the 1,920-pixel
-# derivative's came in: make signoff builds and judges it in full, and its
-# floorplan check's failing cases run there. Release 1.0's left as well
-# (CI took 27 min 15 s alone with it): make signoff builds and judges it in
-# full, and the stage guards and the rotated-macro case run on the
-# derivative's placement, through the same stage scripts.
-
-ci: model-test check-cases test-withdrawn-macro signoff-ci signoff-eco1-function test-occlusion-on-1.0 \
-    check-grade-files test-check-grade-files signoff-1g10-function \
-    signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof \
-    signoff-eco2-function test-eco2-bench-on-lp \
-    signoff-tall-function \
-    signoff-hd-function test-hd-bench-on-eco2 hd-place hd-check-floorplan test-check-floorplan-compact hd-test-check-floorplan \
-    hd-test-flow-guards hd-early hd-equivalence

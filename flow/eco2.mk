@@ -21,6 +21,8 @@ ECO2_STAMPS = $(ECO2_BUILD)/stamps
 # revision 1.1's (DR-40).
 eco2-src: $(ECO2_SRC)/design.json
 
+# Where PREPARED is set (make ci's lanes), the copy is only read.
+ifeq ($(PREPARED),)
 $(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.md5
 	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
 	cp -r $(addprefix $(LP_SRC)/,$(ECO_COPIED)) $(ECO2_SRC)/
@@ -32,6 +34,7 @@ $(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.md5
 
 $(ECO2_STAMPS)/src.md5: lp-src FORCE
 	$(call content_stamp,$(ECO2_PATCH) $(LP_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+endif
 
 # ----------------------------------------------------------------------------
 # Checks of the changed layout

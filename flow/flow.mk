@@ -4,7 +4,7 @@
 
 # Included after tools/flow.mk, which sets BUILD and the layout stages.
 
-.PHONY: early check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
+.PHONY: early early-netlist check-floorplan test-check-floorplan test-flow-guards layout-image gds layout-picture \
         check-utilization check-vt-share check-clocks check-clock-slew check-spares check-layout \
         test-check-utilization test-check-vt-share test-check-clocks test-check-clock-slew \
         test-check-spares test-layout-checks signoff signoff-sod signoff-eco1 signoff-1g10 signoff-lp signoff-eco2 signoff-tall signoff-hd \
@@ -22,7 +22,16 @@ BAD_LAYOUT = python3 tests/layout/bad_layout.py
 # ----------------------------------------------------------------------------
 
 early: $(BUILD)/6_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --early $(PLACED_DEF) --out $(BUILD)/early
+
+# A level that CI does not place is judged on its synthesized netlist, or on
+# another level's (EARLY_NETLIST) where both synthesize the same sources
+# with the same constraints and settings.
+EARLY_NETLIST ?= $(SYNTH_NETLIST)
+EARLY_OUT     ?= $(BUILD)/early_netlist
+
+early-netlist: $(EARLY_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_J) --early $(EARLY_NETLIST) --out $(EARLY_OUT)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan plan
@@ -332,5 +341,6 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 # A constraint on nothing, an untimed endpoint and a loose supply pin must
 # each stop the stage that meets them.
 test-flow-guards: $(BUILD)/6_place.odb
+	@mkdir -p $(BUILD)/tests
 	BUILD_DIR=$(BUILD) $(OPENROAD) tests/flow/flow_guards.tcl > $(BUILD)/tests/flow_guards.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL) |^flow guards" $(BUILD)/tests/flow_guards.log; exit $$status

@@ -22,6 +22,8 @@ HD_MACRO  = fakeram7_128x64
 
 hd-src: $(HD_SRC)/design.json
 
+# Where PREPARED is set (make ci's lanes), the copy is only read.
+ifeq ($(PREPARED),)
 $(HD_SRC)/design.json: $(HD_STAMPS)/src.md5
 	rm -rf $(HD_SRC) && mkdir -p $(HD_SRC)
 	cp -r $(addprefix $(ECO2_SRC)/,$(ECO_COPIED)) $(HD_SRC)/
@@ -34,6 +36,7 @@ $(HD_SRC)/design.json: $(HD_STAMPS)/src.md5
 
 $(HD_STAMPS)/src.md5: eco2-src FORCE
 	$(call content_stamp,$(HD_PATCH) $(ECO2_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+endif
 
 # ----------------------------------------------------------------------------
 # Rules of the level
@@ -68,7 +71,7 @@ HD_PLAN_TESTS = $(HD_BUILD)/tests/plan
 
 .PHONY: test-check-floorplan-compact
 
-test-check-floorplan-compact:
+test-check-floorplan-compact: $(HD_BUILD)/6_place.odb
 	$(call plan_faults,$(HD_BUILD),compact,$(HD_PLAN_TESTS),wide-die:"is over 16900 um2" \
 	    tile-north:"is not in the centre band with its halo")
 

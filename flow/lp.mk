@@ -30,6 +30,8 @@ LP        = BUILD=$(LP_BUILD) \
 
 lp-src: $(LP_SRC)/design.json
 
+# Where PREPARED is set (make ci's lanes), the copy is only read.
+ifeq ($(PREPARED),)
 $(LP_SRC)/design.json: $(LP_STAMPS)/src.md5
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
 	cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(LP_SRC)/
@@ -40,6 +42,7 @@ $(LP_SRC)/design.json: $(LP_STAMPS)/src.md5
 
 $(LP_STAMPS)/src.md5: eco-src FORCE
 	$(call content_stamp,$(LP_PATCH) $(ECO_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+endif
 
 # ----------------------------------------------------------------------------
 # Rules of the level

@@ -55,7 +55,7 @@ define plan_faults
 	done
 endef
 
-test-check-floorplan-stacked:
+test-check-floorplan-stacked: $(TALL_BUILD)/6_place.odb
 	$(call plan_faults,$(TALL_BUILD),stacked,$(TALL_PLAN_TESTS),tall-die:"die is 185.000 um high$(comma) planned 176.58 to 179.55" \
 	    west-state-pin:"port state_in_tdata\[0\] is on the west edge$(comma) planned south")
 
