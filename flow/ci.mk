@@ -41,8 +41,12 @@ CI_PARTS_eco1 = signoff-eco1-function test-occlusion-on-1.0
 # The 1.10 GHz grade, synthesized with its own constraints
 CI_PARTS_1g10 = check-grade-files test-check-grade-files signoff-1g10-function
 
-# The low-power level
-CI_PARTS_lp = signoff-lp-function lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate lp-rtl-proof test-lp-rtl-proof
+# The low-power level: function, then the SRAM clock monitor and the reset
+# case, each with its failing case, in its folder; the RTL proofs, whose
+# verdicts have a wall-clock bound, in build/lp_proof
+CI_PARTS_lp          = signoff-lp-function
+CI_PARTS_lp-monitors = lp-sram-monitor test-lp-sram-monitor test-lp-reset-gate
+CI_PARTS_lp-proof    = lp-rtl-proof test-lp-rtl-proof
 
 # Revision 1.4, on the netlist of its ECO synthesis step
 CI_PARTS_eco2 = signoff-eco2-function test-eco2-bench-on-lp
@@ -68,7 +72,7 @@ CI_EARLY_tall = $(TALL) EARLY_NETLIST=$(ECO2_BUILD)/synth/sod_top.v EARLY_OUT=$(
 # Variables of a set's make: the placement sets build their level's folder
 CI_VARS_hd-place = $(HD)
 
-CI_SETS = common sod-function sod-place hd-function hd-place eco1 1g10 lp eco2 tall
+CI_SETS = common sod-function sod-place hd-function hd-place eco1 1g10 lp lp-monitors lp-proof eco2 tall
 
 # A set: its parts in one make, then the synthesis and early sign-off of
 # its netlist in a make of the level's variables. The tall slot's netlist is
@@ -85,21 +89,26 @@ $(addprefix ci-set-,$(CI_SETS)): ci-set-%:
 # ----------------------------------------------------------------------------
 
 # Cores, threads and sets of each lane, planned from the sets' times alone
-# (verification document, section 15). The two placement lanes keep six
-# threads on disjoint cores, so that their placed DEFs equal a serial run's.
+# (Chautauqua-SOD verification, section 15). The two placement lanes keep
+# six threads on disjoint cores, so that their placed DEFs equal a serial
+# run's. Every lane runs one part at a time on cores of its own, so the
+# mutant proofs and the equivalence runs, whose verdicts have a wall-clock
+# bound, run on cores that nothing else uses. A level's folder is written
+# by one lane only: sod_lp's by the function lane, build/lp_proof by the
+# first, sod_eco2's by the second (the tall slot's set reads its netlist).
 CI_LANES = place-sod place-hd function
 
 CI_CPUS_place-sod    = 0-5
 CI_THREADS_place-sod = 6
-CI_SETS_place-sod    = common sod-place eco1 1g10
+CI_SETS_place-sod    = common sod-place eco1 lp-proof 1g10
 
 CI_CPUS_place-hd     = 6-11
 CI_THREADS_place-hd  = 6
-CI_SETS_place-hd     = hd-place hd-function lp eco2 tall
+CI_SETS_place-hd     = hd-place hd-function eco2 tall
 
 CI_CPUS_function     = 12-14
 CI_THREADS_function  = 3
-CI_SETS_function     = sod-function
+CI_SETS_function     = sod-function lp lp-monitors
 
 # A lane: every process pinned to the lane's cores, flow tools at the lane's
 # threads, sign-off runs on its cores; each set timed, with the peak memory
