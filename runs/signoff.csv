@@ -70,20 +70,20 @@ sod_eco2,wire_length_um,166080
 sod_hd,bench_class_latency_cycles,18
 sod_hd,bench_line_pixels_per_cycle,1
 sod_hd,bench_state_latency_cycles,13
-sod_hd,cell_area_um2,4079.63
+sod_hd,cell_area_um2,4075.43
 sod_hd,core_area_um2,15049.4
 sod_hd,die_area_um2,16143
 sod_hd,excepted_endpoints,608
 sod_hd,exceptions,24
-sod_hd,hold_slack_ns,0.004114
+sod_hd,hold_slack_ns,0.000543
 sod_hd,max_delays_ns,13.4615
 sod_hd,period_ns,0.9615
 sod_hd,pixel_rate_gpix_s,1.04004
-sod_hd,power_mw,50.9891
-sod_hd,setup_slack_ns,0.040619
+sod_hd,power_mw,50.9851
+sod_hd,setup_slack_ns,0.041613
 sod_hd,synth_cells,21952
 sod_hd,timed_endpoints,27138
-sod_hd,wire_length_um,165059
+sod_hd,wire_length_um,164778
 sod_lp,bench_class_latency_cycles,18
 sod_lp,bench_line_pixels_per_cycle,1
 sod_lp,bench_state_latency_cycles,13
