@@ -173,7 +173,7 @@ ci-time-sets: ci-prepare
 # other two run the model's self-test and the cases' check. make must fail,
 # the failing lane's log must name the port, and the other two must end
 # whole and passing.
-CI_BAD_DIR = $(CI_DIR)/bad_lane
+CI_BAD_DIR = build/ci_bad_lane
 
 .PHONY: ci-set-bad-constraints
 
@@ -202,7 +202,7 @@ test-ci-lane-failure: ci-prepare
 	@grep -qx "lane model: exit 0" $(CI_BAD_DIR)/make.log && grep -qx "lane cases: exit 0" $(CI_BAD_DIR)/make.log \
 	    || { echo "FAIL: a good lane did not end whole and passing"; exit 1; }
 	@grep -e "luma_in_tspare" -e "^SIGNOFF" $(CI_BAD_DIR)/bad.log | head -3
-	@grep -e "^lane " -e "^== set .* s, peak" $(CI_BAD_DIR)/make.log
+	@grep "^lane " $(CI_BAD_DIR)/make.log
 	@echo "PASS: a failing lane fails make, and the lanes beside it end whole"
 
 CI_CPUS_bad      = 0-5
