@@ -27,6 +27,8 @@ views, the reset rules and the locked testbench (DR-27 to DR-32).
 Revision 1.4, a change in the metal layers of the low-power layout, was
 reviewed by working it through the RTL, the spare placement and revision
 1.1's change (DR-38 to DR-42), and its change turned up DR-43 to DR-46.
+The job that put every level back under CI and traced sod_hd's unrepaired
+hold end was reviewed as first drafted (DR-69 to DR-73).
 Each row below gives
 the failing case, its severity, the fix that the specification now carries
 and the test or run that covers it. Test names are runs of the top-level
@@ -456,7 +458,7 @@ DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on    
        wire could go undrawn                     lists those windows             (run record of revision 1.4);
                                                                                  the deck's M3 spacing gap is
                                                                                  listed in DR-45
-DR-42  The draft called the change     minor     the function is named by the    the release notes, section 3
+DR-42  The draft called the change     minor     the function is named by the    the release notes, section 4
        revision 1.2, while release               release that brings it:
        1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
        revision 1.1's function                   ID 0x50D0_0003
@@ -654,4 +656,92 @@ DR-68  Sign-off allows 12 bench runs,  minor     the widths run plays the       
        already has, so the full-width            cases
        case cannot have a run of its
        own
+=====  ==============================  ========  ==============================  ==============================
+
+11. CI at every level, and sod_hd's unrepaired hold end
+=======================================================
+
+The job that put every level back under CI and traced sod_hd's unrepaired
+hold end was reviewed as first drafted (specification section 23), against
+the requirements and the project at commit 86c73fb. The findings are
+listed in the following table. The review also found that the README said
+``make signoff`` "builds and judges all four levels in full"; it judges
+seven, and the README now says so. DR-67's trunk beside the root, which
+release 1.6 did not keep, is the layout of release 1.7 with DR-72's fix.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-69  Side-by-side CI jobs shared     serious   make ci builds the kit and the  make ci through .ci/run in a
+       files and relied on the serial            four level copies alone first   clean clone (verification
+       order: under make -j in a                 (ci-prepare); lanes run with    section 15)
+       clean clone test-check-                   PREPARED set, under which no
+       floorplan-compact had no                  rule remakes the kit or a
+       prerequisite, test-flow-guards            copy; the kit is derived into
+       wrote into a folder that                  build/kit.next and renamed;
+       another rule made, each hd-*              each stamp is written through
+       rule started its own make on              a temporary name of its own
+       build/sod_hd, and the kit                 writer; the floorplan failing
+       derivation deleted build/kit              cases name the placed database
+       while another job's synthesis             they read and the stage guards
+       read it                                   make their folder; a level's
+                                                 placement set runs in one
+                                                 make, and a level's folder is
+                                                 written by one lane
+DR-70  The lanes oversubscribed the    serious   three lanes on disjoint cores   the set table of verification
+       cores, and load could move                (0-5 and 6-11 at six threads    section 15; sod's and sod_hd's
+       sign-off verdicts: ten flow-              for the two placement sets,     placed DEFs of the lanes equal
+       tool jobs at six threads and              12-14 at three); each lane's    to those of a serial run
+       unpinned sign-off runs and                make and every process under
+       simulator builds on two six-              it run under taskset of its
+       core sets; the mutant proofs              set, and each sign-off run
+       and equivalence have wall-                takes -j of the lane's cores;
+       clock bounds, and the stage               each lane runs one part at a
+       stamps did not hold the thread            time, so the mutant proofs and
+       count                                     equivalence runs have their
+                                                 cores to themselves; the
+                                                 thread count is in every
+                                                 synthesis, layout, ECO and
+                                                 equivalence stamp
+DR-71  The plan read "inserted no      serious   the variant is a setting        runs/hd_hold_trace.rst, with
+       buffer" as a flow slack of at             (sram_trunk_beside_root) and    the path's slack at each step;
+       least 8 ps, where the closure             the flow reports a named        make hd-unfixed-route rebuilds
+       record gives the trunk-beside-            port's paths after each step    the run (9b9a16a8)
+       root run's own final hold as              (hold_trace_ports); the trace
+       -6.7 ps, so the flow left an              found that the tree stage's
+       end under zero                            hold repair had sized the port
+                                                 buffer as the delay cell
+                                                 HB1xp67 (+12.3 ps), the route
+                                                 stage's hold repair rightly
+                                                 left the end at +11.0 ps, and
+                                                 the route stage's
+                                                 repair_design then resized the
+                                                 cell for slew after the last
+                                                 hold repair (-10.6 ps; -6.7 ps
+                                                 extracted, -9.6 ps in sign-
+                                                 off); the setup guard and the
+                                                 rollback played no part
+DR-72  The release condition could     serious   route_hold_after_design         the sign-off of the trial's
+       not be judged (the failed run             (default 0) runs the route      layout
+       already met the SRAM buffer               stage's slew repair ahead of    (runs/hd_hold_trace.rst,
+       count), and a flow correction             its hold repair, and only       section 5); make signoff of
+       applied to sod_hd would move              sod_hd's settings set it; with  release 1.7 (release notes,
+       its released 1.6 layout                   the defaults the route stage    section 1)
+                                                 runs as released (sod_hd's 1.6
+                                                 DEF rebuilt as 5c4addf2 at
+                                                 4d893de); the bar is SIGNOFF
+                                                 PASS with --release, hold not
+                                                 negative in func and shift,
+                                                 fewer than 263 hold buffers
+                                                 and fewer than 74 at SRAM
+                                                 inputs, and the six other
+                                                 route DEFs equal
+DR-73  Leaving a set out to meet 20    serious   each set was timed alone (31    the CI time in the README;
+       minutes traded a required                 min 8 s in all at six           verification section 15
+       check for the aim: serial CI              threads), the lanes were
+       took 25 min 7 s, and sod's set            planned from those times, no
+       and five early runs with their            required set was left out, and
+       syntheses would add about 7               the README gives CI's time
+       minutes                                   with its commit, the core
+                                                 count and the longest lane
 =====  ==============================  ========  ==============================  ==============================

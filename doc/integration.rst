@@ -786,14 +786,17 @@ the drop to be analysed again.
 15. Derivative with 1,920-pixel line stores
 ===========================================
 
-The derivative (level ``sod_hd``, release 1.6, specification section 22)
-has revision 1.4's ports, port budgets, latencies and throughput, takes
+The derivative (level ``sod_hd``, releases 1.6 and 1.7, specification
+section 22) has revision 1.4's ports, port budgets, latencies and throughput, takes
 lines of at most 1,920 pixels and carries the ID 0x50D1_0003 (interface
 section 3.3). It uses eleven fakeram7_128x64 macros in a die of 149.472 by
 108.000 um, with release 1.0's pin edges and order. Its outline, macro
 placement, power grid, clock tree, scan chains and LEF are its own and
 differ from release 1.3's, so the SoC takes its own views (``views/hd``).
-What the SoC sees is listed in the following table.
+Release 1.7 is a new layout of the same function, outline, pins, LEF and
+scan chains, with its own timing models; the SoC takes 1.7's Liberty views
+in place of 1.6's. What the SoC sees of release 1.7 is listed in the
+following table.
 
 ==================  ==========================================================
 Item                1,920-pixel derivative
@@ -824,11 +827,13 @@ Bump assumption     the bump arrays of section 7.2 on the SoC's grid from
                     store and no VSS row over either (DR-64)
 Clocks, budgets     core_clk 961.5 ps, hclk 2.5 ns, shift 10 ns, the port
                     budgets of release 1.3
-Clock insertion     core_clk 290.4 ps at SS and 168.7 ps at FF from the pin
-                    to the mean register, hclk 169.0 and 97.2 ps; the port
-                    budgets count from the register nearest that mean
-Timing models       views/hd/sod_top_{SS,TT,FF}.lib, written from the
-                    level's layout one corner a session
+Clock insertion     core_clk 291.5 ps at SS and 169.3 ps at FF from the pin
+                    to the mean register, hclk 168.6 and 96.9 ps (release
+                    1.6: 290.4 and 168.7 ps, hclk 169.0 and 97.2 ps); the
+                    port budgets count from the register nearest that
+                    mean
+Timing models       views/hd/sod_top_{SS,TT,FF}.lib, written from release
+                    1.7's layout one corner a session
 SDC                 each mode's SDC as the timer writes it from the routed
                     layout, with the reference pin of every port delay
 Scan chains         6,285 scan flops in 16 chains (430, 429 and 133 flops),
@@ -839,9 +844,10 @@ ID fields           variant 0x50D1 (1,920-pixel line stores), revision 3;
                     firmware gates static_threshold 0 on the revision field
 Power, drop         50.99 mW on the sustained workload with 3 mW a macro,
                     static drop 0.85% (VDD) and 1.39% (VSS)
-Hold                +4.1 ps at FF inside the block, with hold repaired to
-                    8 ps on global routes at the ends under it, for the
-                    level above
+Hold                +7.9 ps (func) and +0.5 ps (shift, scan_in[8]) at FF
+                    inside the block, with hold repaired to 8 ps on global
+                    routes at the ends under it, for the level above
+                    (release 1.6: +4.1 ps)
 ==================  ==========================================================
 
 The block expects the state and luma streams from the west, the class and

@@ -1845,17 +1845,27 @@ its trunk at the centre of the row buffers, a row buffer for each line
 store and one for the tile macro, and each macro's clock gate at the band
 mouth of its pin channel. A macro's clock pin lies at the north end of its
 pin edge, so row 1's pins face the band and row 0's lie 21 um up their
-channels, against 42 um for fakeram_256x64. The macros' clock pins read
-33.9 to 34.4 ps (row 1), 43.6 to 44.7 ps (row 0) and 32.6 ps (tile macro)
-at SS, within the 60 ps limit.
+channels, against 42 um for fakeram_256x64. In release 1.6's layout the
+macros' clock pins read 33.9 to 34.4 ps (row 1), 43.6 to 44.7 ps (row 0)
+and 32.6 ps (tile macro) at SS; in release 1.7's the worst clock-tree pin
+of the level reads 52.3 ps at SS, within the 60 ps limit (make
+hd-check-clock-slew).
 
 The tap on the register tree is chosen for a mean offset of 50 ps at FF,
-the macros' input hold. The search reached the input buffer's net with a
-mean of 48.7 ps, but the repeaters that then go on the tap's wire to the
-trunk (about 100 um from the south pin) took about 25 ps, so the macros
-lead the registers by 14 to 39 ps at FF, and hold repair pads the SRAM
-inputs (section 22.8, DR-67). The port registers of the west and east edges are
-held within 30 ps of each other at SS and FF.
+the macros' input hold. In release 1.6 the trunk stood at the centre of the
+row buffers: the search reached the input buffer's net with a mean of 48.7
+ps, but the repeaters that then went on the tap's wire to the trunk (about
+100 um from the south pin) took about 25 ps, so the macros led the
+registers by 14 to 39 ps at FF, and hold repair padded the SRAM inputs
+(DR-67). From release 1.7 the trunk stands beside the register tree's root
+(``sram_trunk_beside_root``), as in sod_tall, so the long wires are those
+from the trunk to the row buffers and are repeated before the search, which
+then takes the register root's net at a mean of 51.5 ps: 32.8 to 37.5 ps
+(row 0), 65.3 to 70.0 ps (row 1) and 53.9 ps (tile macro) at FF in the tree
+stage. The route stage repairs slew and capacitance ahead of hold
+(``route_hold_after_design``), so that no resize undoes a delay cell that
+hold repair placed (DR-71, DR-72). The port registers of the west and east
+edges are held within 30 ps of each other at SS and FF.
 
 22.8 Hold buffers
 -----------------
@@ -1865,15 +1875,15 @@ ends under that margin, as in sod_tall. The buffers are counted by cause
 with ``scripts/hold_buffers.tcl`` in the following table against sod_tall's
 and release 1.3's.
 
-=============  ============  =========  =========
-Cause          Release 1.3   sod_tall   sod_hd
-=============  ============  =========  =========
-input ports    186           243        172
-registers      476           175        9
-scan paths     21            0          8
-SRAM inputs    33            0          74
-total          716           430        263
-=============  ============  =========  =========
+=============  ============  =========  =============  =============
+Cause          Release 1.3   sod_tall   sod_hd (1.6)   sod_hd (1.7)
+=============  ============  =========  =============  =============
+input ports    186           243        172            173
+registers      476           175        9              9
+scan paths     21            0          8              9
+SRAM inputs    33            0          74             6
+total          716           430        263            197
+=============  ============  =========  =============  =============
 
 22.9 Power grid and bumps
 -------------------------
@@ -1942,3 +1952,79 @@ Scan                       16 chains, at most 450 flops on a           make chec
 die 12 um wider and a tile macro moved into line store 0's halo, and the
 level's planted faults repeat both under sign-off. The other checks take
 1.3's values and keep their failing cases.
+
+23. CI at every level, and sod_hd's unrepaired hold end
+=======================================================
+
+This job puts every level back under CI at every landing, near its
+20-minute aim, and traces the hold end that sod_hd's trunk-beside-root run
+left unrepaired. The six levels released before 1.6 keep their route DEFs;
+no function, floorplan, limit or bench changes.
+
+23.1 CI
+-------
+
+The sets of the following table run at every landing. A set that is
+required is never left out to meet the aim.
+
+=======================  ===================================================
+Level                    Set
+=======================  ===================================================
+all                      model self-test, generated cases current,
+                         synthesis refusing fakeram7_2048x39
+sod                      ``--only lock,design,bench,coverage,mutants``;
+                         synthesis to global placement; the floorplan and
+                         scan check and its failing case; the stage
+                         guards; ``--early`` on the placed DEF; placed
+                         netlist equal to the RTL
+sod_hd                   its set of release 1.6: function, the bench
+                         copy's refusal of revision 1.4's RTL, placement,
+                         the compact floorplan check and its failing
+                         cases, ``--early`` on the placed DEF, placed
+                         equivalence
+sod_eco1, sod_1g10,      their sets of release 1.6, and ``--early`` on the
+sod_lp, sod_eco2,        level's synthesized netlist with its own
+sod_tall                 constraints (the two ECO levels on the netlist of
+                         their ECO synthesis step); a netlist that two
+                         levels would synthesize from the same sources,
+                         constraints and settings is made once and judged
+                         under each
+=======================  ===================================================
+
+A serial first step makes what every lane reads: the run-time kit (written
+to a folder of its own and renamed into place) and the four level copies.
+The sets then run in lanes of one make. Each lane has its own pinned cores,
+and every process of a lane stays on them; the two placement lanes keep six
+threads on disjoint cores, so their placed DEFs equal a serial run's, and
+the thread count is part of every stage's stamp. The checks with a
+wall-clock bound (the mutant proofs, the equivalence budget) run where
+nothing else uses their cores. Every rule that reads another rule's output
+names it as a prerequisite and makes its own folder, and no two makes
+build one level's folder at once. A failing part fails its lane and
+``make ci``, and each lane's log stays whole. Each set is timed alone
+first, and the lanes are planned from those times (Chautauqua-SOD
+verification, section 15).
+
+23.2 sod_hd's hold end
+----------------------
+
+In the trunk-beside-root run of sod_hd's closure the flow's final hold read
+-6.7 ps and sign-off found luma_in_tuser[5] to its pin register -9.6 ps at
+FF with no hold buffer. The variant is made a setting so that the run can
+be rebuilt, and the path is traced through the tree and route stages
+(hold repair with its setup guard, missed-only selection and rollback,
+then repair_design and detailed placement) beside sign-off's report. The
+cause is fixed where it lies, behind a setting that only sod_hd's trial
+sets, so that every released route DEF, sod_hd's 1.6 layout (5c4addf2)
+included, rebuilds as it is.
+
+The trial becomes release 1.7 of sod_hd when sign-off of its routed DEF
+gives SIGNOFF PASS with --release, with hold not negative at FF in func and
+shift, fewer hold buffers than 1.6's 263 in total and than its 74 at the
+SRAM inputs, and the six other levels' route DEFs equal to their release
+builds. Otherwise release 1.6 stands and the record gives the trial's
+figures and cause. The trace found that the route stage's slew repair,
+which ran after its hold repair, resized a delay cell that hold repair had
+put on the port's buffer; from release 1.7 sod_hd repairs slew first
+(section 22.7, run record sod_hd's unrepaired hold end with the trunk
+beside the root).

@@ -74,8 +74,11 @@ path 9.6 ps short of hold at FF in sign-off::
     hold/func/FF -0.009609 ns (at least 0), luma_in_tuser[5] to u_stream_input.luma_pin[13]$_DFF_P_/D
 
 The path had no hold buffer, where the kept layout pads it by 30 ps, and its
-cause was not found, so the released flow keeps the trunk at the leaves'
-centre. A second register-root buffer with the trunk at the centre left the
+cause was not found, so release 1.6's flow kept the trunk at the leaves'
+centre. The cause was traced later (runs/hd_hold_trace.rst): the route
+stage's slew repair resized the delay cell that the tree stage's hold
+repair had put on the port's buffer. With the slew repair ahead of the hold
+repair, the trunk beside the root is release 1.7's layout. A second register-root buffer with the trunk at the centre left the
 offsets as they were (the search kept the same net) and setup fell to
 +30.6 ps, so it was not kept either. The kept layout's hold buffers are
 given by cause in the following table against sod_tall's and 1.3's.
@@ -97,7 +100,8 @@ placement repair 10.
 5. Not checked
 ==============
 
-The second and fourth runs were not taken through the whole sign-off, and
-the trunk-beside-root run's hold miss was not traced to its cause. The
+The second and fourth runs were not taken through the whole sign-off; the
+trunk-beside-root run's hold miss was traced after release 1.6, in
+runs/hd_hold_trace.rst. The
 second register-root buffer was tried at three threads in a scratch folder,
 the other runs at six threads in the level's folder.

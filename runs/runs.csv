@@ -44,3 +44,7 @@ hd_final_place,29216c5,placement,3,44.6,0.0,-10.8,n/a,n/a,7972,23711,53,1.2
 hd_trunk_by_root,29216c5+,signoff_timing,3,41.5,0.0,-9.6,0,0,n/a,n/a,n/a,n/a
 hd_signoff_record,29216c5,signoff,3,40.6,0.0,4.1,0,0,8052,24885,53.87,3.84
 hd_release,16a2991,signoff_release,3,40.6,0.0,4.1,0,0,8052,24885,53.87,3.84
+hd_unfixed_route,8e0c7cd,route,3,35.7,0.0,-6.7,0,0,8103,n/a,54,n/a
+hd_unfixed_signoff,8e0c7cd,signoff_timing,3,41.5,0.0,-9.6,0,0,n/a,n/a,n/a,n/a
+hd17_route,8e0c7cd,route,3,35.6,0.0,8.4,0,0,8103,n/a,54,n/a
+hd17_signoff_record,a9fb58a,signoff,3,41.6,0.0,0.5,0,0,8103,24819,53.84,3.77
