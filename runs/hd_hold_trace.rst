@@ -165,7 +165,7 @@ SI pin at +0.5 ps at FF, is padded by the shift hold stage at 5 ps on
 global routes; it is not negative, which is the release bar, and it is
 listed in the release notes as the level's thinnest margin.
 
-The fix met the bar of the specification (section 18.3): the level's
+The fix met the bar of the specification (section 23.2): the level's
 settings take both settings from commit 8e0c7cd, and the layout is
 released as 1.7 of sod_hd when make signoff gives SIGNOFF PASS with
 --release on it (release notes, section 1).
