@@ -1,12 +1,115 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.5
+.. release_notes.rst        Contents and status of releases 1.0 to 1.7
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.6 (1,920-pixel line stores, sod_hd)
+1. Release 1.7 (sod_hd with the SRAM trunk beside the root)
+===========================================================
+
+Release 1.7 is a new layout of the level ``sod_hd``, release 1.6's
+function, ID (0x50D1_0003), outline, pins, LEF, macros, power grid and scan
+chains, with the SRAM branch's trunk beside the register tree's root and
+the route stage's slew and capacitance repair ahead of its hold repair
+(specification section 23.2, run record sod_hd's unrepaired hold end with
+the trunk beside the root). The SRAM clocks now lead the registers by
+32.8 to 70.0 ps at FF (mean 51.5 ps against the 50 ps aimed at), and the
+SRAM inputs take 6 hold buffers instead of 74. No RTL, constraint, limit,
+floorplan or bench changed, and the six other levels keep their layouts.
+The layout is built from the level's settings (``flow/sod_hd_settings.tcl``
+sets ``sram_trunk_beside_root`` and ``route_hold_after_design``, whose
+defaults keep every other level's flow as released).
+
+Release 1.7 is commit 95fb1f8. ``make signoff`` in a clean clone of it,
+with an empty HOME, gave SIGNOFF PASS with the release bars at ``sod``,
+``sod_eco1``, ``sod_1g10``, ``sod_lp``, ``sod_eco2``, ``sod_tall`` and
+``sod_hd``, with every own check passing on the seven layouts, the route
+DEFs of 1.0 to 1.5 equal to their release builds (e2d34b2f..., 11f91214...,
+f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e...) and that of
+``sod_hd`` equal to its 1.7 record layout (0d689188...), in 144 minutes 38
+seconds; the level's eleven planted faults were all caught. A first run on
+e306461 was stopped after sod_lp's faults check failed on all nine faults
+because the disk ran out of space while the check copied the project for
+each fault (``No space left on device``); sod, sod_eco1 and sod_1g10 had
+passed. Old build folders were removed and the run was started again on
+95fb1f8, which adds only documents. Later commits change only the
+documents.
+
+What the SoC and its firmware see of the release is listed in the following
+table; what is not listed is release 1.6's (section 2).
+
+======================  ==================================================
+Seen by                 Release 1.7
+======================  ==================================================
+Firmware                as release 1.6: the ID 0x50D1_0003 names the
+                        function, which is 1.6's
+Outline, pins, LEF      as release 1.6 (views/hd/sod_top.lef unchanged)
+Timing models           new views/hd/sod_top_SS.lib, _TT.lib and _FF.lib
+                        from the 1.7 layout, same pins and arcs
+Clock insertion         core_clk 291.5 ps at SS and 169.3 ps at FF to the
+                        mean register (1.6: 290.4 and 168.7 ps); hclk 168.6
+                        and 96.9 ps (integration notes, section 15)
+Scan                    the same 16 chains in the same order as release
+                        1.6 (the scan description is equal)
+Power and drop          50.99 mW on the sustained workload; static drop
+                        0.85% (VDD) and 1.39% (VSS), as release 1.6
+======================  ==================================================
+
+The figures of the level's sign-off and own checks are listed in the
+following table, against release 1.6's (run records of the level and the
+``sod_hd`` rows of runs/signoff.csv).
+
+==============================  ===========================  ==============  ==============
+Figure                          Limit or aim                 Release 1.6     Release 1.7
+==============================  ===========================  ==============  ==============
+Route DEF (sha256)                                           5c4addf2...     0d689188...
+Setup slack, func, SS           not negative at 961.5 ps     +40.6 ps        +41.6 ps
+Hold slack, FF, func            not negative, 8 ps           +4.1 ps         +7.9 ps
+                                uncertainty
+Hold slack, FF, shift           not negative                 +4.1 ps         +0.5 ps
+Hold buffers, total             fewer than 1.6's 263         263             197
+Hold buffers at SRAM inputs     fewer than 1.6's 74          74              6
+SRAM offset at FF (tree stage)  mean 50 ps                   14.1 to 38.8    32.8 to 70.0
+                                                             ps              ps, mean 51.5
+Power, sustained workload, TT   at most 60 mW                50.99 mW        50.99 mW
+Utilization                     54 +/- 2%                    53.87%          53.84%
+Clock-tree transition           60 ps at every pin           52.3 ps at SS   52.3 ps at SS
+Port-register spread            30 ps                        6.7 ps SS, 4.4  6.1 ps SS, 4.4
+                                                             ps FF           ps FF
+SLVT share                      28%                          3.84%           3.77%
+Static IR drop                  3% per rail                  0.85% VDD,      0.85% VDD,
+                                                             1.39% VSS       1.39% VSS
+Placed cells                    ceiling 51,000               24,885          24,819
+Sign-off, release bars          SIGNOFF PASS                 PASS            PASS
+==============================  ===========================  ==============  ==============
+
+Chautauqua-SOD design review, section 11, gives the findings of this job
+(DR-69 to DR-73), and Chautauqua-SOD verification, section 15, what CI now
+runs at every level. The run record ``runs/hd_hold_trace.rst`` traces the
+hold end, gives the fix and the layout's figures against 1.6's.
+
+The following items stay open on the release:
+
+* The shift mode's worst hold end, scan_in[8] to an SI pin, signs off at
+  +0.5 ps at FF; it is not negative, but it is the level's thinnest margin
+  (func: +7.9 ps).
+* 9 nets of other cells run below M5 inside the four paired SRAM pin
+  channels (DR-66).
+* No VSS bump lies over a macro row on the SoC's grid (DR-64); VSS drops
+  1.39% against 3%.
+* The full_width case runs inside the widths run (DR-68).
+* Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
+  of the run record DRC windows drawn on the 1,920-pixel layout were made
+  on release 1.6's layout, and none on 1.7's.
+* Every open item of release 1.6 but the SRAM offset stays (section 2),
+  and those of section 14.
+
+Release 1.6's layout (route DEF 5c4addf2) is built by ``make signoff`` at
+its commit, 16a2991.
+
+2. Release 1.6 (1,920-pixel line stores, sod_hd)
 ================================================
 
 Release 1.6 is a derivative of the block for a cost-reduced SoC of the
@@ -30,9 +133,10 @@ release builds and that of 1.6 equal to its record layout (5c4addf2...), in
 section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
 two of revision 1.4's records did not start there, since its environment
 lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
-Later commits change only the documents, CI's list and the plan that the
-rotated-macro case of CI checks. What the SoC and its firmware see
-of the release is listed in the following table.
+The commits up to 86c73fb change only the documents, CI's list and the
+plan that the rotated-macro case of CI checks; release 1.7 (section 1)
+then gives the level a new layout, and 1.6's is built at 16a2991. What the
+SoC and its firmware see of the release is listed in the following table.
 
 ======================  ==================================================
 Seen by                 Release 1.6
@@ -114,9 +218,9 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   left windows unrun (run record DRC windows drawn on the 1,920-pixel
   layout).
-* Every open item of release 1.5 stays (section 2), and those of section 13.
+* Every open item of release 1.5 stays (section 3), and those of section 14.
 
-2. Release 1.5 (derivative for a tall slot, sod_tall)
+3. Release 1.5 (derivative for a tall slot, sod_tall)
 =====================================================
 
 Release 1.5 is a derivative of the block for a second SoC floorplan, which
@@ -200,7 +304,7 @@ The following items stay open on the release:
   channels, mostly bank 4's read data on their way to the band, where the
   plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
   SRAM clock runs up a channel of row 0.
-* Every open item of release 1.4 stays (section 3), and those of section 13.
+* Every open item of release 1.4 stays (section 4), and those of section 14.
 
 The runs behind each level's figures are listed in the following table.
 
@@ -227,7 +331,7 @@ sod_tall    the sign-off run that wrote the ``sod_tall`` rows
             records; ``make signoff`` on d85449b (release 1.5)
 ==========  =================================================================
 
-3. Release 1.4 (revision 1.4, sod_eco2)
+4. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -323,7 +427,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-4. Release 1.3 (low-power implementation, sod_lp)
+5. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -420,7 +524,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -547,7 +651,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -663,9 +767,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 13) stays open.
+release 1.0 (section 14) stays open.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -726,7 +830,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-8. Contents
+9. Contents
 ===========
 
 The release contains the parts listed in the following table. Build results
@@ -782,8 +886,8 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-9. Rebuilding
-=============
+10. Rebuilding
+==============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
 sign-off command, OpenROAD and KLayout, Verilator, Tcl and Python 3. The
@@ -819,7 +923,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-10. Changes since the sign-off of a0d934a
+11. Changes since the sign-off of a0d934a
 =========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -855,7 +959,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-11. Closed
+12. Closed
 ==========
 
 The work closed for this release is listed in the following table.
@@ -916,7 +1020,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-12. Figures
+13. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -990,11 +1094,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-13. Open items
+14. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 7), the floorplan check, the scan shift simulation and the reset X
+(section 8), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 

@@ -484,15 +484,18 @@ Test                          Run by        What it shows
 ``--only lock,design,bench``  CI            the locked limits, the description
                                             at 0.909 ns and the twelve runs at
                                             the grade's clocks
-``make grade-place``          CI            the flow through global placement
+``make grade-place``          make signoff  the flow through global placement
                                             stops on an unconstrained endpoint,
                                             a constraint that matches nothing,
                                             an illegal macro or an unconnected
-                                            supply
-``--early``                   CI            constraints and taps on the placed
-                                            DEF
-equivalence                   CI            the placed netlist equals the
-                                            patched RTL
+                                            supply (in CI up to release 1.4)
+``--early``                   CI            constraints on the synthesized
+                                            netlist (section 15); on the
+                                            placed DEF up to release 1.4
+equivalence                   make signoff  the placed netlist equals the
+                                            patched RTL (in CI up to release
+                                            1.4); sign-off's equiv and rtl
+                                            checks on the routed netlist
 ``--release``                 make signoff  every check at the grade's limits,
                                             with bench and gatesim at 0.909 ns
 own layout checks             make signoff  floorplan, utilization, SLVT share,
@@ -782,7 +785,7 @@ gatesim                          the synthesized netlist     pass from three ran
                                  on the bench runs           all ones
 equiv, rtl                       the routed netlist against  pass; 63 of 6,308 next states rest
                                  synthesis and the RTL       on 20,000 random cycles
-``make tall-equivalence``        the placed netlist against  pass (in CI)
+``make tall-equivalence``        the placed netlist against  pass (in CI up to release 1.5)
                                  the RTL, scan_en held low
 ``make tall-scan-sim``           every chain shifts in the   16 chains, 495 cycles, 1,623 bits,
                                  routed netlist              0 mismatches
@@ -816,8 +819,11 @@ revision 1.4's copy by ``eco/sod_hd.patch``, whose bench expects the ID
 0x50D1_0003, the reset geometry W 1920 H 1080 and the 1,920 clamp, and
 whose cases are written by the copy's generator at the 1,920 limit. The
 runs are listed in the following table, from the level's sign-off on the
-final layout (route DEF sha256 5c4addf2..., ``build/signoff/hd_record``)
-and the level's own checks on that layout.
+layout of release 1.7 (route DEF sha256 0d689188..., record run
+``build/signoff/hd_record17``) and the level's own checks on that layout;
+release 1.6's layout (5c4addf2...) gave the same results but for the
+layout checks' figures, which section 14 of that release gave as 53.87%,
+3.84%, 6.7 ps and 4.4 ps.
 
 ===============================  ==========================  ==================================
 Test                             What it shows               Result
@@ -853,7 +859,7 @@ equiv, rtl                       the routed netlist against  pass; 62 of 19,949 
 ``make hd-check-floorplan``      the compact plan            pass; ``test-check-floorplan-compact``
                                                              refuses a die 12 um wider and a
                                                              tile macro in line store 0's halo
-``make hd-check-layout``         utilization, SLVT share,    pass: 53.87%, 3.84%, spread 6.7 ps
+``make hd-check-layout``         utilization, SLVT share,    pass: 53.84%, 3.77%, spread 6.1 ps
                                  spread, clock slew in six   SS and 4.4 ps FF, worst clock pin
                                  sessions, spares            52.3 ps at SS, 24 spare groups
 ===============================  ==========================  ==================================
@@ -865,8 +871,156 @@ changes. The clock gate monitor kills the inverted test enable of
 u_active_gate. The planted faults of the level (``signoff/sod_hd.faults.toml``)
 repeat the failing cases of the layout checks on the level's own layout and
 add the two of the compact plan; the nine that run outside a release were
-caught in the record run, and all eleven in the release runs of dd9e581
-and 16a2991. The full_width case runs inside the widths run,
+caught in the record runs of both layouts, and all eleven in the release
+runs of dd9e581 and 16a2991 (release 1.6) and 95fb1f8 (release 1.7). The full_width case runs inside the widths run,
 since sign-off allows twelve runs (DR-68), and its lines of 1,919 and
 1,918 pixels are not measured for one pixel a cycle. The SRAM and gate
 monitors were not run on the level's netlist.
+
+15. CI at every level
+=====================
+
+``make ci`` (flow/ci.mk, specification section 23.1) first makes, alone, the
+run-time kit and the four level copies (25 s), and then runs three lanes
+side by side. Each lane is a make of its own, started under ``taskset`` on
+its cores, so that every process in it (flow tools, sign-off runs, simulator
+builds and runs) stays on them; it runs its sets one after another and each
+set its parts in order, and every sign-off run takes ``-j`` of the lane's
+cores. A set that fails fails its lane and ``make ci``; the lane's other
+sets still run, and its log (``build/ci/LANE.log``) is printed whole when
+the lane ends, with each set's time and the peak memory of its largest
+process.
+
+The sets are listed in the following table with their time alone and in
+their lane. The times alone are from ``make ci-time-sets`` in a clean clone
+of commit 20ef7a2 with an empty HOME, each set on cores 0 to 5 at six
+threads with nothing else on the machine (15 cores), before sod_lp's set
+was split; the times in lanes from ``.ci/run`` in a clean clone of commit
+3559a52, alone on the machine. Peak memory is the resident size of the
+set's largest process.
+
+============  ==================================  ========  =======  =========  =======  ======
+Set           Parts                               Alone     Peak     Lane       In lane  Peak
+                                                            MiB                          MiB
+============  ==================================  ========  =======  =========  =======  ======
+common        model self-test, cases current,     13 s      41       place-sod  14 s     41
+              synthesis refusing
+              fakeram7_2048x39 (in build/sod)
+sod-place     sod: synthesis to global            226 s     711      place-sod  212 s    711
+              placement, floorplan and scan
+              check, rotated-macro case, stage
+              guards, --early on the placed DEF,
+              placed netlist equal to the RTL
+sod-function  sod: --only                         148 s     868      function   199 s    635
+              lock,design,bench,coverage,mutants
+hd-place      sod_hd: the same placement set in   222 s     653      place-hd   211 s    643
+              the compact plan, with its two
+              failing cases
+hd-function   sod_hd: --only lock,design,bench;   175 s     865      place-hd   166 s    865
+              the bench copy refusing revision
+              1.4's RTL
+eco1          sod_eco1: --only                    189 s     736      place-sod  182 s    731
+              lock,design,bench; the patched
+              bench refusing the 1.0 RTL; ECO
+              synthesis; --early on its netlist
+1g10          sod_1g10: generated files current   98 s      724      place-sod  87 s     724
+              and their failing case; --only
+              lock,design,bench; synthesis at
+              909 ps; --early on its netlist
+lp            sod_lp: --only lock,design,bench;   with lp   with lp  function   139 s    725
+              synthesis; --early on its netlist
+lp-monitors   sod_lp: SRAM clock monitor and its  with lp   with lp  function   252 s    732
+              failing case; the hclk reset case
+              refusing a load-only gate
+lp-proof      sod_lp: RTL proof against revision  with lp   with lp  place-sod  95 s     935
+              1.1 and its failing case
+eco2          sod_eco2: --only                    225 s     817      place-hd   196 s    817
+              lock,design,bench; the bench copy
+              refusing sod_lp's RTL; ECO
+              synthesis; --early on its netlist
+tall          sod_tall: --only lock,design,bench  89 s      817      place-hd   82 s     817
+              on revision 1.4's copy; --early on
+              sod_eco2's netlist
+lp (before    the three sets above as one         484 s     980
+the split)
+============  ==================================  ========  =======  =========  =======  ======
+
+The lanes were planned from the times alone: 31 min 8 s of sets at six
+threads on 15 cores. sod_lp's set (8 min 4 s) was split so that its
+proofs, whose equivalence runs have a wall-clock budget, could run in
+another lane than its folder's. The lanes of the CI run on 3559a52 are
+listed in the following table.
+
+==========  ========  =======  ============================  =========
+Lane        Cores     Threads  Sets, in order                Time
+==========  ========  =======  ============================  =========
+place-sod   0-5       6        common, sod-place, eco1, lp-  590 s
+                               proof, 1g10
+place-hd    6-11      6        hd-place, hd-function, eco2,  655 s
+                               tall
+function    12-14     3        sod-function, lp, lp-         591 s
+                               monitors
+==========  ========  =======  ============================  =========
+
+``.ci/run`` took 11 min 17 s (677 s) in all, the lanes 656 s; the longest
+lane is place-hd. The placement lanes keep six threads on disjoint cores:
+their placed DEFs (sod 899de72d..., sod_hd c91d3c9d...) equal those of the
+serial run of 20ef7a2 above, which ran the same stage scripts, and of a
+serial run of the two placement sets on 3559a52 itself (``make
+ci-time-sets CI_TIME_SETS="sod-place hd-place"``). The mutant proofs (sod-function) run in
+the function lane and the equivalence runs in the placement lanes and in
+lp-proof; each lane runs one part at a time on cores of its own, so
+nothing else shares their cores. The thread count is part of every
+synthesis, layout, ECO and equivalence stamp. The load average during the
+run stayed near six, since the bench runs are single-threaded.
+
+Early sign-off (``signoff run --early``) runs on every level, on the
+netlists of the following table. On a synthesized netlist the scan chains
+are not stitched yet, and the run still judges whether the scan ports'
+exceptions match a path, which ``signoff help early`` leaves out for
+unstitched chains: the exceptions check's paths item of the five netlist
+runs stands open under a 'tool:' row of ``signoff/pending`` (early rows
+cover nothing in a full run), and those lines of constraints/sod_func.sdc
+match paths in the early runs of sod and sod_hd on their placed DEFs; the
+grade's file is held to that file by ``make check-grade-files``.
+
+==========  ========================================  ============================
+Level       Netlist judged                            Where
+==========  ========================================  ============================
+sod         build/sod/6_place.def, placed by the      sod-place
+            lane
+sod_hd      build/sod_hd/6_place.def, placed by the   hd-place
+            lane
+sod_eco1    build/sod_eco1/synth/sod_top.v, the ECO   eco1
+            synthesis step (eco-synth)
+sod_1g10    build/sod_1g10/synth/sod_top.v,           1g10
+            synthesized at 909 ps with the grade's
+            constraints
+sod_lp      build/sod_lp/synth/sod_top.v              lp
+sod_eco2    build/sod_eco2/synth/sod_top.v, the ECO   eco2
+            synthesis step (eco2-synth)
+sod_tall    build/sod_eco2/synth/sod_top.v: the tall  tall, after eco2 in its lane
+            slot synthesizes revision 1.4's copy
+            with the same constraints and settings
+            (both netlists were equal byte for byte,
+            dd8a821d)
+==========  ========================================  ============================
+
+``make test-ci-lane-failure`` starts three lanes as ``make ci`` does: one
+judges revision 1.4's netlist under a copy of the tall slot's configuration
+whose functional constraints add an input delay on a port that the design
+does not have (luma_in_tspare), the others run the model's self-test and
+the cases' check. Its run is given in the following listing.
+
+::
+
+    $ make test-ci-lane-failure
+            fail read/func: .../ci_bad_lane/config/sod_func.sdc:124: port 'luma_in_tspare' not found
+    SIGNOFF FAIL sod_tall (not signed off): 2 passed; failed: sdc; open: exceptions; ...
+    lane model: exit 0
+    lane cases: exit 0
+    lane bad: exit 1
+    PASS: a failing lane fails make, and the lanes beside it end whole
+
+The listing is from the run on commit 95fb1f8; the failing lane's own log (``build/ci_bad_lane/bad.log``) holds its whole
+sign-off run, and the two passing lanes' logs end with their sets' times.

@@ -168,4 +168,20 @@ listed in the release notes as the level's thinnest margin.
 The fix met the bar of the specification (section 23.2): the level's
 settings take both settings from commit 8e0c7cd, and the layout is
 released as 1.7 of sod_hd when make signoff gives SIGNOFF PASS with
---release on it (release notes, section 1).
+--release on it (section 6).
+
+6. Release run
+==============
+
+``make signoff`` in a clean clone of commit 95fb1f8 rebuilt the level to
+the same route DEF (0d689188...) and gave, with the release bars (the
+level's lines of the run's report, ``build/signoff/sod_hd/report.json``)::
+
+    setup/func/SS  0.041613 ns (at least 0), state_out_tready to u_stream_output.u_state_skid.head_data[88]$_DFFE_PP_/D
+    hold/func/FF   0.007919 ns (at least 0), state_in_tuser[3] to u_stream_input.state_pin[131]$_DFF_P_/D
+    hold/shift/FF  0.000543 ns (at least 0), scan_in[8] to u_mixture_path.u_long_term.e8_product[118]$_DFF_P_/SI
+    PASS  faults       11 of 11 items passed, 153 s
+    SIGNOFF PASS sod_hd: 31 passed; not applicable: frozen, antenna, levels
+
+with the six other levels' route DEFs equal to their release builds, so
+the layout is release 1.7 of sod_hd (release notes, section 1).

@@ -48,3 +48,4 @@ hd_unfixed_route,8e0c7cd,route,3,35.7,0.0,-6.7,0,0,8103,n/a,54,n/a
 hd_unfixed_signoff,8e0c7cd,signoff_timing,3,41.5,0.0,-9.6,0,0,n/a,n/a,n/a,n/a
 hd17_route,8e0c7cd,route,3,35.6,0.0,8.4,0,0,8103,n/a,54,n/a
 hd17_signoff_record,a9fb58a,signoff,3,41.6,0.0,0.5,0,0,8103,24819,53.84,3.77
+hd17_release,95fb1f8,signoff_release,3,41.6,0.0,0.5,0,0,8103,24819,53.84,3.77

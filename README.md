@@ -12,7 +12,7 @@ top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 
 ![Routed layout of release 1.0, 179.7 x 129.6 um](runs/layout.png)
 
-The tall slot's layout (release 1.5, 129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (release 1.6, 149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png).
+The tall slot's layout (release 1.5, 129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (release 1.7, 149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png).
 
 The block is released at the levels in the following table. Every level
 but `sod_tall` and `sod_hd` keeps the pins, pin order, outline and abstract
@@ -27,7 +27,7 @@ of its own.
 | `sod_lp` | 1.3 | revision 1.1 built again at 961.5 ps with clock gates on the SRAMs and on seldom-loaded registers, for 51.3 mW against 81.6 |
 | `sod_eco2` | 1.4 | revision 1.4, static_threshold 0 turns static marking off and ID 0x50D0_0003, wired from spares in the metal layers of 1.3's routed layout ([picture](runs/layout_eco2.png)) |
 | `sod_tall` | 1.5 | revision 1.4 built again for a slot 1.4 times taller than wide, 129.60 x 179.55 um, with its own pin edges, floorplan, grid, tree, chains and LEF ([picture](runs/layout_tall.png)) |
-| `sod_hd` | 1.6 | revision 1.4 with lines of at most 1,920 pixels on eleven fakeram7_128x64, ID 0x50D1_0003, 149.47 x 108.0 um with its own floorplan, grid, tree, chains and LEF ([picture](runs/layout_hd.png)) |
+| `sod_hd` | 1.6, 1.7 | revision 1.4 with lines of at most 1,920 pixels on eleven fakeram7_128x64, ID 0x50D1_0003, 149.47 x 108.0 um with its own floorplan, grid, tree, chains and LEF ([picture](runs/layout_hd.png)); release 1.7 is a new layout of it with the SRAM trunk beside the register root, 6 hold buffers at the SRAM inputs against 74 |
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -42,18 +42,18 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
 | Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall | sod_hd |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps | +37.0 ps | +40.6 ps |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps | +7.4 ps | +4.1 ps |
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps | +37.0 ps | +41.6 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps | +7.4 ps | +0.5 ps (shift; func +7.9 ps) |
 | Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
 | State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
-| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF | 10.3 ps SS, 5.6 ps FF | 6.7 ps SS, 4.4 ps FF |
+| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF | 10.3 ps SS, 5.6 ps FF | 6.1 ps SS, 4.4 ps FF |
 | Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.8 ps at SS, at every clock-tree pin | 52.3 ps at SS, at every clock-tree pin |
-| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% | 3.54% | 3.84% |
-| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% | 54.28% | 53.87% |
+| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% | 3.54% | 3.77% |
+| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% | 54.28% | 53.84% |
 | Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high; sod_hd: at most 16,900 um2) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um | 16,143 um2, 149.47 x 108.00 um |
 | Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% | 0.63% | 1.39% (VSS) |
 | Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW | 51.3 mW | 51.5 mW | 51.0 mW |
-| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized | 25,488 | 24,885 |
+| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized | 25,488 | 24,819 |
 | Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - | - |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
@@ -70,14 +70,15 @@ The figures come from the following runs, one a level; the release notes
 - `sod_lp`: the record run on the layout of 8add6d6 (route DEF 2aeaf56f...), release 1.3 at 8a09854.
 - `sod_eco2`: the record run on the layout of b45889c (6abf86ba...), release 1.4 at 867b35f.
 - `sod_tall`: the record run `build/signoff/tall_record` on the layout of a4d262c's flow (6b7afa9e...), with the level's own checks ([runs/tall_closure.rst](runs/tall_closure.rst)).
-- `sod_hd`: the record run `build/signoff/hd_record` on the layout of 29216c5's flow (5c4addf2...), with the level's own checks ([runs/hd_signoff.rst](runs/hd_signoff.rst)).
+- `sod_hd`: the record run `build/signoff/hd_record17` on the layout of 8e0c7cd's flow (0d689188..., release 1.7), with the level's own checks ([runs/hd_hold_trace.rst](runs/hd_hold_trace.rst)); release 1.6's layout (5c4addf2...) is in [runs/hd_signoff.rst](runs/hd_signoff.rst).
 
-`make signoff` in a clean clone of commit 16a2991 (release 1.6) gave SIGNOFF
+`make signoff` in a clean clone of commit 95fb1f8 (release 1.7) gave SIGNOFF
 PASS with the release bars at all seven levels, every own check passing, and
 rebuilt the route DEFs of releases 1.0 to 1.5 (e2d34b2f..., 11f91214...,
-f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e...) and `sod_hd`'s record
-layout (5c4addf2...), in 145 minutes 33 seconds, so the figures of every
-column hold at 16a2991 ([runs/hd_signoff.rst](runs/hd_signoff.rst)). The SRAM view
+f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e...) and `sod_hd`'s 1.7
+record layout (0d689188...), in 144 minutes 38 seconds, so the figures of
+every column hold at 95fb1f8 (release notes, section 1). Release 1.6's
+`sod_hd` layout (5c4addf2...) is built at 16a2991. The SRAM view
 has a typical corner only, so figures on SRAM paths and the SRAM power are
 estimates, and sign-off adds 3 mW a macro to the power.
 
@@ -87,30 +88,45 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 25 minutes 7 seconds on this machine through `.ci/run` in a
-clean clone of commit d2897a8, with an empty HOME and an emptied
-environment. With the 1,920-pixel derivative's runs added, CI took 27
-minutes 15 seconds alone (on 40bd4eb), so release 1.0's placement, early
-sign-off and placed equivalence moved out as well; the stage guards and the
-rotated-macro case now run on the derivative's placement, through the same
-stage scripts. The placement sets of `sod_1g10` and `sod_lp` moved out when
-the tall slot's came in, and the tall slot's when the derivative's came in.
-`make signoff` builds and judges all four levels in full. The 25 minutes are
-over the 20 minutes aimed at, and no further set was moved. It runs what the
-following table lists. The floorplan checks, the grade's file check, the
-SRAM clock monitor, the RTL proof and the reset case are each also shown
-refusing a bad input.
+It passed in 11 minutes 17 seconds on this machine (15 cores) through
+`.ci/run` in a clean clone of commit 3559a52, alone, with an empty HOME and
+an emptied environment, within the 20 minutes aimed at. The longest lane,
+`place-hd` (sod_hd's placement and function, revision 1.4 and the tall
+slot), took 10 minutes 55 seconds; the lanes ran 10 minutes 56 seconds,
+after 21 seconds for the tool check and the first step. Every set of the
+table below ran; none was left out to meet the aim.
+
+`make ci` first makes the run-time kit and the four level copies alone, then
+runs three lanes side by side, each a make of its own pinned to its cores:
+`place-sod` (cores 0 to 5, six threads), `place-hd` (6 to 11, six threads)
+and `function` (12 to 14, three threads). Each lane runs its sets one after
+another, prints its log whole when it ends with each set's time and peak
+memory, and fails `make ci` if a set fails. The sets, their times alone and
+in their lanes are in the verification document (section 15);
+`make ci-time-sets` times the sets alone, and `make test-ci-lane-failure`
+shows a failing lane failing `make ci` while the two beside it end whole.
+`make signoff` builds and judges all seven levels in full. The floorplan
+checks, the grade's file check, the SRAM clock monitor, the RTL proof and
+the reset case are each also shown refusing a bad input. `make ci` runs
+what the following table lists.
 
 | Level | What `make ci` runs |
 |---|---|
 | all | model self-test, generated cases up to date, synthesis refusing the withdrawn fakeram7_2048x39 |
-| `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants` (its placement set moved to `make signoff`, see above) |
-| `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`) |
-| `sod_1g10` | generated constraints and description current (`make check-grade-files`); `--only lock,design,bench` (its placement, floorplan check, early sign-off and placed equivalence moved to `make signoff`, see above) |
-| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`) (its placement set moved to `make signoff`, see above) |
-| `sod_eco2` | the level's copy; `--only lock,design,bench`; the bench copy refusing sod_lp's RTL on the ID and the threshold case (`make test-eco2-bench-on-lp`) |
-| `sod_tall` | `--only lock,design,bench` on revision 1.4's copy (its placement set moved to `make signoff`, see above) |
-| `sod_hd` | the level's copy; `--only lock,design,bench`; the bench copy refusing revision 1.4's RTL on the ID and GEOMETRY (`make test-hd-bench-on-eco2`); synthesis to placement; the compact floorplan and scan plan check and its failing cases (`make test-check-floorplan-compact`, `hd-test-check-floorplan`); the flow's stage guards (`make hd-test-flow-guards`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
+| `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to global placement; the floorplan and scan plan check and its rotated-macro case; the flow's stage guards; `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
+| `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`); the ECO synthesis step and `--early` on its netlist |
+| `sod_1g10` | generated constraints and description current (`make check-grade-files`, `test-check-grade-files`); `--only lock,design,bench`; synthesis with the grade's constraints and `--early` on its netlist |
+| `sod_lp` | the level's copy; `--only lock,design,bench`; SRAM clock monitor on the sustained case (`make lp-sram-monitor`, `test-lp-sram-monitor`); revision 1.1's RTL equal to the level's with the gates as load enables (`make lp-rtl-proof`, `test-lp-rtl-proof`); the bench's hclk reset case refusing a register gate opened by its load alone (`make test-lp-reset-gate`); synthesis and `--early` on its netlist |
+| `sod_eco2` | the level's copy; `--only lock,design,bench`; the bench copy refusing sod_lp's RTL on the ID and the threshold case (`make test-eco2-bench-on-lp`); the ECO synthesis step and `--early` on its netlist |
+| `sod_tall` | `--only lock,design,bench` on revision 1.4's copy; `--early` on revision 1.4's netlist, which the tall slot's synthesis would make the same from the same sources, constraints and settings |
+| `sod_hd` | the level's copy; `--only lock,design,bench`; the bench copy refusing revision 1.4's RTL on the ID and GEOMETRY (`make test-hd-bench-on-eco2`); synthesis to placement; the compact floorplan and scan plan check and its failing cases (`make test-check-floorplan-compact`); `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
+
+On a synthesized netlist the scan chains are not stitched yet, and the
+early run still judges whether the scan ports' exceptions match a path,
+which its own help leaves out for unstitched chains; that item stays open
+on the five netlist runs under 'tool:' rows of `signoff/pending`, and the
+same constraint lines match paths in the early runs of `sod` and `sod_hd`
+on their placed DEFs.
 
 Other targets are listed in the following table.
 
@@ -135,6 +151,8 @@ Other targets are listed in the following table.
 | `make eco2-record eco2-run-record eco2-picture` | the slack and clock sessions, run record and picture of revision 1.4 |
 | `make tall-RULE` | any rule above for the tall slot, in `build/sod_tall` (for example `make tall-route`, `tall-check-layout`); `make tall-channel-census` lists what the SRAM pin channels hold besides their pairs, and `make tall-picture` draws `runs/layout_tall.png` |
 | `make hd-RULE` | any rule above for the 1,920-pixel derivative, in `build/sod_hd` (for example `make hd-route`, `hd-check-layout`, `hd-scan-sim`); `make hd-sram-monitor`, `hd-gate-monitor`, `hd-channel-census` and `hd-picture` run the level's monitors, census and picture |
+| `make hd-trace-RULE`, `hd-unfixed-RULE` | the level with the hold trace of luma_in_tuser[5] in `build/sod_hd_trace`, and the first trunk-beside-root run without the route stage's new order in `build/sod_hd_unfixed` ([runs/hd_hold_trace.rst](runs/hd_hold_trace.rst)) |
+| `make ci-time-sets`, `test-ci-lane-failure` | each CI set alone, timed, on the cores and threads given (`CI_TIME_CPUS`, `CI_TIME_THREADS`, `CI_TIME_SETS`); three lanes, one of whose constraints name a port that does not exist, which must fail `make` while the other two pass |
 | `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 
 The hand-off views come from the routed database. The timing views are
@@ -147,10 +165,10 @@ content of their inputs changes.
 
 The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`,
 `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
-each; the release notes (sections 1 and 13) give each with its record.
+each; the release notes (sections 1, 2 and 14) give each with its record.
 
-- CI takes 25 minutes alone, over the 20 minutes aimed at.
-- `sod_hd`: the SRAM clocks lead the registers by 14 to 39 ps at FF against 50, so 74 hold buffers sit at SRAM inputs (DR-67).
+- `sod_hd`: the shift mode's worst hold end, scan_in[8] to an SI pin, signs off at +0.5 ps at FF, the level's thinnest margin (func +7.9 ps).
+- The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
 - `sod_hd`: 9 nets of other cells run below M5 inside the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
 - `sod_hd`: the full_width case runs inside the widths run, and its 1,919 and 1,918-pixel lines are not measured for throughput (DR-68).
@@ -167,7 +185,7 @@ each; the release notes (sections 1 and 13) give each with its record.
 - Revision 1.1's option path to its spare group is its lowest touched path (+85.0 ps at SS).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
-- Sign-off's DRC draws a fifth of the windows a run; extra draws left windows of 1.0, `sod_tall` and `sod_hd` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst).
+- Sign-off's DRC draws a fifth of the windows a run; extra draws left windows of 1.0, `sod_tall` and `sod_hd` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst), and the extra draws of `sod_hd` were made on release 1.6's layout, none on 1.7's.
 - ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
@@ -188,6 +206,8 @@ The project needs these installed tools:
 - the synthesis, layout, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
   one runs;
+- `taskset` (util-linux) and GNU `time`, with which `make ci` pins each
+  lane and times each set;
 - OpenROAD and KLayout for pictures, the GDS merge and the records'
   sessions, Verilator, Tcl and Python 3 (standard library, and KLayout's
   module under `$PYTHON_EXE` for `scripts/drc_windows.py`,
