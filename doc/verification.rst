@@ -963,7 +963,9 @@ function    12-14     3        sod-function, lp, lp-         591 s
 ==========  ========  =======  ============================  =========
 
 ``.ci/run`` took 11 min 17 s (677 s) in all, the lanes 656 s; the longest
-lane is place-hd. The placement lanes keep six threads on disjoint cores:
+lane is place-hd. A second run alone, in a clean clone of 365f9fa (which
+adds documents and the failing-lane case's folder), took 12 min 41 s (761
+s), the lanes 733 s, place-hd 732 s, with the same placed DEFs. The placement lanes keep six threads on disjoint cores:
 their placed DEFs (sod 899de72d..., sod_hd c91d3c9d...) equal those of the
 serial run of 20ef7a2 above, which ran the same stage scripts, and of a
 serial run of the two placement sets on 3559a52 itself (``make

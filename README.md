@@ -88,13 +88,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 11 minutes 17 seconds on this machine (15 cores) through
-`.ci/run` in a clean clone of commit 3559a52, alone, with an empty HOME and
+It passed in 12 minutes 41 seconds on this machine (15 cores) through
+`.ci/run` in a clean clone of commit 365f9fa, alone, with an empty HOME and
 an emptied environment, within the 20 minutes aimed at. The longest lane,
 `place-hd` (sod_hd's placement and function, revision 1.4 and the tall
-slot), took 10 minutes 55 seconds; the lanes ran 10 minutes 56 seconds,
-after 21 seconds for the tool check and the first step. Every set of the
-table below ran; none was left out to meet the aim.
+slot), took 12 minutes 12 seconds; the lanes ran 12 minutes 13 seconds,
+after 28 seconds for the tool check and the first step. The first such run,
+on 3559a52, took 11 minutes 17 seconds. Every set of the table below ran;
+none was left out to meet the aim.
 
 `make ci` first makes the run-time kit and the four level copies alone, then
 runs three lanes side by side, each a make of its own pinned to its cores:
