@@ -103,7 +103,7 @@ test-eco2-equivalence: $(ECO2_EQ_DIR)/pass
 # Views that -o would leave stale are removed first.
 views-eco2: eco2 eco2-gds
 	rm -rf $(ECO2_BUILD)/views
-	$(MAKE) --no-print-directory views $(ECO2_LAYOUT) VIEW_DB=$(ECO2_BUILD)/8_eco.odb VIEW_SDC_WRITTEN=1
+	$(MAKE) --no-print-directory views $(ECO2_LAYOUT) VIEW_DB=$(ECO2_BUILD)/8_eco.odb
 
 # A patched DEF in which a net outside the change lost its wiring must stop
 # the route session, which would otherwise route that net as well.

@@ -14,15 +14,12 @@ VIEW_COPIES = $(addprefix $(VIEW_DIR)/sod_top.,v def gds) $(VIEW_SDC)
 VIEW_FILES  = $(VIEW_MODELS) $(VIEW_LAYOUT) $(VIEW_COPIES) \
               $(VIEW_DIR)/sod_top.spef $(VIEW_DIR)/sod_top_scan.txt
 
-# The constraints go with the views as copies of the mode files, or, with
-# VIEW_SDC_WRITTEN set (a speed grade), as each mode's SDC written by the
-# timer from the routed layout, which stands alone.
-VIEW_SDC_MODES = func shift
-ifeq ($(VIEW_SDC_WRITTEN),1)
-VIEW_SDC = $(foreach mode,$(VIEW_SDC_MODES),$(VIEW_DIR)/sod_top_$(mode).sdc)
-else
-VIEW_SDC = $(addprefix $(VIEW_DIR)/,$(notdir $(SDC_FILES)))
-endif
+# The constraints go with the views as one SDC per mode and corner, each
+# written by the timer from the routed layout in a session of that corner
+# alone, which stands alone.
+VIEW_SDC_MODES   = func shift
+VIEW_SDC_CORNERS = SS TT FF
+VIEW_SDC = $(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(VIEW_DIR)/sod_top_$(mode)_$(corner).sdc))
 
 views: $(VIEW_DIR)/sod_top.sha256
 
@@ -78,22 +75,30 @@ test-scan-chains: $(BUILD)/final/sod_top.def
 # Written constraints
 # ----------------------------------------------------------------------------
 
-# The mode's constraints are read on the routed layout with its parasitics,
-# as sign-off reads them, so that each port delay names the register clock
-# pin that it counts from. The written file must source nothing and give
-# every port delay its reference pin.
-view_sdc_source = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/sod_$(1).sdc)
+# Each mode's constraints are read on the routed layout with its parasitics
+# and one corner's Liberty, as sign-off reads them, so that each port delay
+# names the register clock pin that it counts from at that corner. The six
+# sessions run side by side, one thread each. A written file must source
+# nothing and give every port delay its reference pin.
 
-$(VIEW_DIR)/sod_top_%.sdc: $(VIEW_DIR)/sod_top.spef flow/view_sdc.tcl scripts/check_view_sdc.tcl $(SDC_FILES)
-	VIEW_SDC_MODE=$* VIEW_SDC_SOURCE=$(call view_sdc_source,$*) VIEW_SDC_FILE=$@.next \
-	    VIEW_DEF=$(BUILD)/final/sod_top.def VIEW_SPEF=$< $(PINNED) openroad -no_init -exit flow/view_sdc.tcl \
-	    > $(BUILD)/views_sdc_$*.log 2>&1 || { tail -20 $(BUILD)/views_sdc_$*.log; exit 1; }
-	tclsh scripts/check_view_sdc.tcl $@.next
-	mv -f $@.next $@
+$(VIEW_SDC) &: $(VIEW_DIR)/sod_top.spef $(ICG_LIB_STAMP) flow/view_sdc.tcl scripts/check_view_sdc.tcl $(SDC_FILES)
+	for mode in $(VIEW_SDC_MODES); do for corner in $(VIEW_SDC_CORNERS); do \
+	    sdc=$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo constraints/sod_$$mode.sdc ); \
+	    ( VIEW_SDC_MODE=$$mode VIEW_SDC_CORNER=$$corner VIEW_SDC_SOURCE=$$sdc \
+	      VIEW_SDC_FILE=$(VIEW_DIR)/sod_top_$${mode}_$$corner.sdc.next VIEW_DEF=$(BUILD)/final/sod_top.def VIEW_SPEF=$< \
+	      $(PINNED) openroad -threads 1 -no_init -exit flow/view_sdc.tcl > $(BUILD)/views_sdc_$${mode}_$$corner.log 2>&1; \
+	      echo $$? > $(BUILD)/views_sdc_$${mode}_$$corner.status ) & \
+	done; done; wait
+	for file in $(VIEW_SDC); do \
+	    log=$(BUILD)/views_sdc_$$(basename $$file .sdc | sed 's/^sod_top_//'); \
+	    grep -qx 0 $$log.status || { tail -20 $$log.log; exit 1; }; \
+	    tclsh scripts/check_view_sdc.tcl $$file.next || exit 1; \
+	done
+	for file in $(VIEW_SDC); do mv -f $$file.next $$file; done
 
 # A written file with a source line, and one with a port delay that lost
 # its reference pin, must each be refused.
-test-view-sdc: $(VIEW_DIR)/sod_top_func.sdc
+test-view-sdc: $(VIEW_DIR)/sod_top_func_SS.sdc
 	@mkdir -p $(BUILD)/tests
 	{ cat $<; echo "source constraints/sod_common.sdc"; } > $(BUILD)/tests/sourcing.sdc
 	sed -e '0,/^set_input_delay /s/ -reference_pin \[get_pins {[^}]*}\]//' $< > $(BUILD)/tests/no_reference_pin.sdc
@@ -113,10 +118,6 @@ test-view-sdc: $(VIEW_DIR)/sod_top_func.sdc
 # ----------------------------------------------------------------------------
 
 $(addprefix $(VIEW_DIR)/sod_top.,v def gds): $(VIEW_DIR)/sod_top.%: $(BUILD)/final/sod_top.%
-	@mkdir -p $(VIEW_DIR)
-	cp $< $@
-
-$(addprefix $(VIEW_DIR)/,$(notdir $(SDC_FILES))): $(VIEW_DIR)/%: constraints/%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
