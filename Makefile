@@ -29,6 +29,7 @@ include flow/tall.mk
 include flow/hd.mk
 include flow/hd_bench.mk
 include flow/hd_records.mk
+include flow/handoff.mk
 include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \

@@ -228,8 +228,11 @@ test-check-clock-slew: $(FINAL_DEF)
 # 1.1's sources, revision 1.4 on the low-power routed database, and the two
 # derivatives of revision 1.4, the tall slot and the 1,920-pixel line
 # stores. The project's own checks run even where a build or the sign-off
-# command fails,
-# and any failure fails the target.
+# command fails, the hand-off SDC check (flow/handoff.mk) last of them, on
+# the level's sign-off record, and its failing cases on sod_eco1. After the
+# seven levels come the table of the hand-off check, the release record of
+# views and route DEFs and the failing cases of their helpers. Any failure
+# fails the target.
 SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2 sod_tall sod_hd
 
 .PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
@@ -238,6 +241,9 @@ signoff:
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    $(MAKE) --no-print-directory signoff-level-$$level || status=1; \
+	done; \
+	for step in handoff-table release-record test-handoff-tools; do \
+	    $(MAKE) --no-print-directory $$step || status=1; \
 	done; exit $$status
 
 signoff-sod:  signoff-level-sod
@@ -332,6 +338,8 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	for check in $($*_checks); do $(MAKE) --no-print-directory $$check $($*_settings) || status=1; done; \
 	for check in $($*_rtl_checks); do $(MAKE) --no-print-directory $$check $($*_rtl_settings) || status=1; done; \
 	for check in $($*_plain_checks); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory handoff-check $($*_settings) HANDOFF_LEVEL=$* || status=1; \
+	$(if $(filter sod_eco1,$*),$(MAKE) --no-print-directory test-handoff-check $($*_settings) HANDOFF_LEVEL=$* || status=1;) \
 	exit $$status
 
 # ----------------------------------------------------------------------------

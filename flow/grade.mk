@@ -17,8 +17,7 @@ GRADE       = BUILD=$(GRADE_BUILD) \
               BENCH_DIR=$(GRADE_BUILD)/bench \
               BENCH_PERIOD=0.909 \
               FLOW_SETTINGS=flow/sod_1g10_settings.tcl \
-              LAYOUT_PNG=runs/layout_1g10.png \
-              VIEW_SDC_WRITTEN=1
+              LAYOUT_PNG=runs/layout_1g10.png
 
 .PHONY: grade-files check-grade-files test-check-grade-files
 

@@ -53,8 +53,7 @@ HD     = BUILD=$(HD_BUILD) \
          BENCH_PERIOD=0.9615 \
          FLOW_SETTINGS=flow/sod_hd_settings.tcl \
          FLOOR_PLAN=compact \
-         LAYOUT_PNG=$(HD_BUILD)/layout_plain.png \
-         VIEW_SDC_WRITTEN=1
+         LAYOUT_PNG=$(HD_BUILD)/layout_plain.png
 
 # Any rule of the block for this level: make hd-place, hd-route, ...
 hd-%: hd-src

@@ -19,8 +19,7 @@ LP        = BUILD=$(LP_BUILD) \
             BENCH_DIR=$(LP_BUILD)/bench \
             BENCH_PERIOD=0.9615 \
             FLOW_SETTINGS=flow/sod_lp_settings.tcl \
-            LAYOUT_PNG=runs/layout_lp.png \
-            VIEW_SDC_WRITTEN=1
+            LAYOUT_PNG=runs/layout_lp.png
 
 .PHONY: lp-src
 

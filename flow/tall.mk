@@ -19,8 +19,7 @@ TALL       = BUILD=$(TALL_BUILD) \
              BENCH_PERIOD=0.9615 \
              FLOW_SETTINGS=flow/sod_tall_settings.tcl \
              FLOOR_PLAN=stacked \
-             LAYOUT_PNG=$(TALL_BUILD)/layout_plain.png \
-             VIEW_SDC_WRITTEN=1
+             LAYOUT_PNG=$(TALL_BUILD)/layout_plain.png
 
 # Any rule of the block for this level: make tall-place, tall-route, ...
 tall-%: eco2-src
