@@ -2028,3 +2028,68 @@ which ran after its hold repair, resized a delay cell that hold repair had
 put on the port's buffer; from release 1.7 sod_hd repairs slew first
 (section 22.7, run record sod_hd's unrepaired hold end with the trunk
 beside the root).
+
+24. Hand-off constraints by mode and corner, and sod_hd 1.7's DRC draws
+========================================================================
+
+This job changes what every level hands off with its timing models, and
+the records; no RTL, sign-off constraint, limit, floorplan or layout
+changes, and all seven route DEFs stay as released (release 1.8).
+
+24.1 Hand-off SDC by mode and corner
+------------------------------------
+
+Sign-off reads each mode's constraints in one session a mode and corner,
+and the port budgets count from the register that ``at_mean_arrival``
+finds nearest the mean clock arrival at that corner, so the reference pin
+differs by corner. At every level the views step therefore writes six SDC
+files, ``sod_top_MODE_CORNER.sdc`` for func and shift at SS, TT and FF,
+each from a session with that corner's Liberty alone, the routed layout,
+the views' SPEF and the clock tree marked built, as the timing models are
+written. Nothing in them is sourced. sod and sod_eco1 take the same step,
+from their routed layouts, in place of the copies of the constraint files
+that they handed off before. The sessions read the sequential cells from a
+run-time copy of the kit's Liberty in which each clock gate's falling
+CLK-to-GCLK arc has no condition, since with SE held at 1 in shift the
+timer passes no rising edge through a gate whose arc keeps it, and the
+registers behind it would drop out of the mean. The sign-off constraints,
+the Liberty views (written from the view constraints) and the LEF stay as
+released.
+
+24.2 Hand-off SDC held to what was signed off
+---------------------------------------------
+
+A check of the project's own runs in ``make signoff`` after each level's
+sign-off run. For each of the six files it holds every port delay to
+sign-off's record of the constraints that it read at the same mode and
+corner (same clock, reference pin and value, none missing or extra), and
+every value to the specification's budget of its interface. It reads each
+file in a timing session of the routed layout with the views' SPEF, one
+session a file, and takes the worst setup and hold slack of every
+interface group: state, luma, class and tile, and AHB, each in and out, in
+the functional mode, and each shift clock's inputs and outputs in shift.
+It fails on a negative slack under a file, and on a difference of over 1 ps
+from sign-off's figure of the same group in either direction. It fails as
+a check that cannot run on a missing file or record, a group with fewer
+ports than its interface, a routed net that the SPEF leaves unannotated, a
+short table, or any warning or error of a session. It is shown failing on
+the SS file read at FF, on state_in's maximum delay at 725 ps, on another
+level's SPEF and on a misspelt group.
+
+24.3 sod_hd 1.7's DRC draws
+---------------------------
+
+The six extra DRC draws of sod_hd (seeds 11, 12, 13, 14, 101 and 202) run
+again on release 1.7's route DEF, each with its own output folder on
+pinned cores, and the record lists the windows drawn and the grid windows
+that no draw reached. The table of release 1.6's draws stays as 1.6's.
+
+24.4 Release 1.8
+----------------
+
+Release 1.8 is the views and records of this job: ``make signoff`` from a
+clean checkout gives SIGNOFF PASS with --release at the seven levels, all
+seven route DEFs equal their release builds, and the check of section 24.2
+passes at every level, mode and corner. The release record gives the
+sha256 of each built LEF and Liberty file beside the committed one and of
+each route DEF beside its release value.
