@@ -745,3 +745,88 @@ DR-73  Leaving a set out to meet 20    serious   each set was timed alone (31   
        minutes                                   with its commit, the core
                                                  count and the longest lane
 =====  ==============================  ========  ==============================  ==============================
+
+
+12. Hand-off constraints by mode and corner, and sod_hd 1.7's DRC draws
+=======================================================================
+
+The job that writes the hand-off constraints by mode and corner at every
+level and holds them to the constraints that sign-off read (specification
+section 24) was reviewed as first drafted, against the requirements and the
+project at commit f7990d2. The findings are listed in the following table.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-74  The planned comparison          serious   each file is held to sign-      make handoff-check at every
+       compared the hand-off file                off's own record of the         level in make signoff; test-
+       with itself: flow/view_sdc.tcl            constraints it read at the      handoff-check's case ss_at_ff
+       loaded SS, TT and FF in one               same mode and corner (build/si  (the SS file read at FF fails
+       session and read each mode's              gnoff/LEVEL/timing/MODE/CORNER  on 964 reference pins)
+       constraints once, so                      /effective.sdc): same clock,
+       at_mean_arrival returned one              reference pin and value on
+       pin for all corners, and a                every port delay, none missing
+       comparison session of the same            or extra; slacks are read in
+       kind returns the same pin,                one session a file, mode and
+       while sign-off counts from                corner
+       another register at SS or FF              (scripts/handoff_slack.tcl,
+       (sod: join_state[119] at SS,              scripts/check_handoff_sdc.py)
+       entry1[23] at FF)
+DR-75  One written file a mode cannot  serious   the views step writes six       the check at seven levels, two
+       match sign-off at both SS and             files a level, func and shift   modes and three corners, TT
+       FF: the port slacks move by               at SS, TT and FF, each from a   included (integration notes,
+       the arrival of the one pin                session with that corner's      section 16)
+       minus that of sign-off's at               Liberty alone
+       each corner, registers reorder            (flow/view_sdc.tcl,
+       between corners, and TT, which            tools/views.mk); sod and
+       the top uses with the TT                  sod_eco1 take the same step in
+       model, was not compared                   place of their copies of the
+                                                 constraint files; the sessions
+                                                 read sequential Liberty whose
+                                                 clock gates keep their falling
+                                                 arc without a condition
+                                                 (flow/icg_liberty.py), without
+                                                 which shift left 8,511
+                                                 endpoints of sod untimed and
+                                                 chose another reference pin;
+                                                 the integration notes say
+                                                 which file goes with which
+                                                 corner
+DR-76  The draft failed the safe       serious   a negative worst setup or hold  test-handoff-check's cases
+       direction and accepted                    slack of any group under a      state_725 (budget, value and
+       negative hand-off slack:                  file fails, so does a           -7.4 ps setup, 56 ps from
+       sod_hd 1.7's shift hold at                difference of over 1 ps from    sign-off) and ss_at_ff
+       scan_in[8] signs off at +0.5              sign-off's figure of the same
+       ps at FF, so a pin 0.9 ps                 group in either direction, and
+       earlier gives -0.4 ps under               every delay value is held to
+       the file, and a file with                 the specification's budget of
+       state_in's maximum delay at               its interface
+       725 ps shows less setup and               (scripts/handoff_groups.txt)
+       was allowed
+DR-77  The check passed when it        serious   every session proves its        test-handoff-check's cases
+       measured nothing: a SPEF that             inputs: no routed net           other_spef (sod's SPEF on
+       annotates nothing or another              unannotated or partly           sod_eco1: 53 routed nets
+       level's layout (read_spef only            annotated                       unannotated, 32 partly, 86
+       warns), a group pattern that              (report_parasitic_annotation,   warnings) and misspelt
+       matches no port, an unloaded              drivers of unrouted one-pin     (stat_*: 0 of 140 ports)
+       corner or a session that stops            nets counted apart), each
+       after one mode gives equal                group with its interface's
+       figures or no row                         port count, a session status
+                                                 of 0 and a complete facts
+                                                 file, no warning or error in
+                                                 its log, and a table with
+                                                 every mode, corner and group
+                                                 of the level
+DR-78  'Committed views unchanged      minor     the bar is sign-off's rebuilt   the release 1.8 record
+       byte for byte' is not shown by            verdict; the release record     (release notes, section 1)
+       SIGNOFF PASS: sign-off's                  (make release-record,
+       rebuilt check passes Liberty              scripts/release_record.py)
+       within its tolerance, and                 gives the sha256 of each built
+       sod's views manifest loses its            LEF and Liberty file beside
+       three SDC copies and gains six            the committed one and of each
+       files, so the 1.0 manifest no             route DEF beside its release
+       longer checks whole                       value
+                                                 (runs/route_defs.sha256); the
+                                                 release and integration notes
+                                                 give the manifest's new lines
+=====  ==============================  ========  ==============================  ==============================

@@ -188,15 +188,19 @@ before that edge. An output of the block does not change before it either,
 and the outside path must cover the hold time of the register that captures
 it.
 
-The hand-off copies of the constraints (``sod_func.sdc`` and
-``sod_shift.sdc``) still source the sign-off installation's
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. A top that reads them
-needs that installation, or must replace the procedure in one of two ways.
-The first is ``-clock CLK -reference_pin PIN`` with the clock pin of the
-register in the following table, under the block's instance. The second is
+Sign-off reads each mode's constraints in one session a mode and corner,
+so the reference register differs by corner. From release 1.8 the views of
+every level carry one SDC file a mode and corner (section 16), written by
+the timer from the routed layout with that corner's Liberty alone: every
+port delay names the clock pin of the register that sign-off found at that
+corner, with ``-clock CLK -reference_pin PIN``, and nothing in the files is
+sourced. A top that times the block at SS with ``sod_top_SS.lib`` reads
+``sod_top_func_SS.sdc`` (and ``sod_top_shift_SS.sdc`` for the shift mode),
+and so on at TT and FF. A top that counts from the clock pin instead uses
 ``-clock CLK`` alone, with the mean of the table above added to every input
 delay and subtracted from every output delay, the minimum delays included.
-The reference registers of run try6 are the same in both modes.
+The reference registers of release 1.0's layout, which its files name, are
+given in the following table; they are the same in both modes.
 
 ==========  ======  ========================================================
 Clock       Corner  Reference register (its CLK pin)
@@ -208,6 +212,13 @@ hclk        SS      ``u_settings_sync.committed[47]$_DFFE_PP_``
 hclk        TT      ``u_ahb_slave.error_q[2]$_SDFF_PP0_``
 hclk        FF      ``u_settings_sync.committed[36]$_DFFE_PP_``
 ==========  ======  ========================================================
+
+Releases 1.0 and 1.1 handed off copies of the constraint files, which
+source the sign-off installation's ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, so a top that read them stopped at that line. Releases
+1.2 to 1.7 handed off one written file a mode, from one session with the
+three corners loaded, whose reference pins match sign-off's at one corner
+at most. Release 1.8's files replace both.
 
 4. Resets
 =========
@@ -481,8 +492,10 @@ SPEF                       parasitics of the routed block, one file for all
                            rules
 DEF                        the routed layout
 GDS                        the merged layout
-SDC                        the constraints of each mode (func and shift) and
-                           the common file that both read
+SDC                        the constraints of each mode (func and shift) at
+                           each corner (SS, TT and FF), six files written
+                           from the routed layout that source nothing
+                           (section 16)
 Scan description           each chain with its domain, scan_in, scan_out,
                            length and inversion
 Manifest                   each file of the views with its SHA-256
@@ -494,8 +507,9 @@ commit 06c2473, and its manifest (``sod_top.sha256``) checks with
 ``views/`` of the repository. They equal the files of the manifest, and the
 sign-off check of rebuilt views passed on them in run record2. A second
 build of the same layout repeated every view but the GDS, which records the
-time of its merge. The SDC copies need the sign-off installation for their
-budget reference, as section 3.2 describes.
+time of its merge. From release 1.8 the six SDC files of section 16 take
+the place of the copies of the constraint files in the views and their
+manifest.
 
 9. Known limitations
 ====================
@@ -552,7 +566,7 @@ them. In this block these are the bounds and hold false paths to scan_out and
 those of the paths between core_clk and hclk. Where such a path reaches a
 port, the views time it as an ordinary path and can be tighter than the
 block. Shift-mode timing and these paths need the netlist, the SPEF and the
-SDC of the mode.
+SDC of the mode and corner (section 16).
 
 9.5 Test modes
 --------------
@@ -629,10 +643,10 @@ Clock insertion     core_clk 269.0 ps at SS and 156.3 ps at FF from the
 Timing models       views/1g10/sod_top_{SS,TT,FF}.lib, written from the
                     grade's layout one corner a session; the top must read
                     these for this grade
-SDC                 the views carry the SDC of each mode as the timer
-                    writes it from the routed layout, with the reference
-                    pin of every port delay named, so nothing is sourced
-                    from outside the views
+SDC                 the six SDC files of section 16, one a mode and
+                    corner, written from the grade's routed layout, with
+                    the reference pin of every port delay named, so
+                    nothing is sourced from outside the views
 Scan chains         6,297 scan flops in 16 chains: chains 0 to 10 hold
                     431 flops and invert, 11 to 13 hold 430 and do not,
                     14 and 15 (hclk) hold 133 and invert; the chains differ
@@ -672,9 +686,9 @@ Clock insertion     core_clk 301.4 ps at SS and 174.3 ps at FF from the pin
 Timing models       views/lp/sod_top_{SS,TT,FF}.lib, written from the level's
                     layout one corner a session; the top must read these
                     for this level
-SDC                 the views carry the SDC of each mode as the timer writes
-                    it from the routed layout, with the reference pin of
-                    every port delay named
+SDC                 the six SDC files of section 16, one a mode and
+                    corner, written from the level's routed layout, with
+                    the reference pin of every port delay named
 Scan chains         6,297 scan flops in 16 chains of the lengths of the
                     grade (431, 430 and 133 flops), in the level's own order,
                     so test patterns are the level's own
@@ -714,8 +728,8 @@ Clocks, budgets     as release 1.3: core_clk 961.5 ps, hclk 2.5 ns, shift
 Timing models       views/eco2/sod_top_{SS,TT,FF}.lib, written from the
                     revision's layout one corner a session, with the pins
                     and arcs of release 1.3's
-SDC                 the views carry each mode's SDC as the timer writes it
-                    from the routed layout, as for release 1.3
+SDC                 the six SDC files of section 16, one a mode and
+                    corner, written from the level's routed layout
 Scan chains         release 1.3's chains and order; its test patterns stand
 Power, drop         as release 1.3 (the level's sign-off figures are in the
                     release notes)
@@ -764,8 +778,9 @@ Clock insertion     core_clk 312.2 ps at SS and 181.9 ps at FF from the pin
                     budgets count from the register nearest that mean
 Timing models       views/tall/sod_top_{SS,TT,FF}.lib, written from the
                     level's layout one corner a session
-SDC                 each mode's SDC as the timer writes it from the routed
-                    layout, with the reference pin of every port delay
+SDC                 the six SDC files of section 16, one a mode and
+                    corner, written from the level's routed layout, with
+                    the reference pin of every port delay
 Scan chains         6,297 scan flops in 16 chains (431, 430 and 133 flops),
                     restitched along the level's tree, so the chains, the
                     scan description and the test patterns are the level's
@@ -834,8 +849,9 @@ Clock insertion     core_clk 291.5 ps at SS and 169.3 ps at FF from the pin
                     mean
 Timing models       views/hd/sod_top_{SS,TT,FF}.lib, written from release
                     1.7's layout one corner a session
-SDC                 each mode's SDC as the timer writes it from the routed
-                    layout, with the reference pin of every port delay
+SDC                 the six SDC files of section 16, one a mode and
+                    corner, written from the level's routed layout, with
+                    the reference pin of every port delay
 Scan chains         6,285 scan flops in 16 chains (430, 429 and 133 flops),
                     restitched along the level's tree, so the chains, the
                     scan description and the test patterns are the level's
@@ -856,3 +872,91 @@ on a die 30 um narrower and 21.6 um lower. Its outline, LEF and scan chains
 differ from release 1.3's, and its timing models have the same pins and
 arcs. Every limitation of section 9 applies to the level as well, and a bump
 grid other than the one above needs the drop to be analysed again.
+
+16. Hand-off constraints by mode and corner
+===========================================
+
+16.1 Files
+----------
+
+From release 1.8 the views of every level (``build/LEVEL/views/`` of the
+build, with ``sod`` in ``build/sod/views/``) carry six SDC files, one a
+mode and corner, in place of the earlier copies of the constraint files or
+the one written file a mode. Each is written by the timer from the level's
+routed layout and the views' SPEF, in a session with that corner's Liberty
+alone and the clock tree marked built (``flow/view_sdc.tcl``), so that each
+port delay names, with ``-reference_pin``, the register that sign-off found
+nearest the mean clock arrival at that corner. They source nothing, and
+give times in ps and capacitances in fF, the units of the kit's Liberty. A
+top reads them as listed in the following table.
+
+========================  =====  ======  ===================================
+File                      Mode   Corner  Read with
+========================  =====  ======  ===================================
+``sod_top_func_SS.sdc``   func   SS      ``sod_top_SS.lib``, or the netlist
+                                         and SPEF with the SS cell Liberty
+``sod_top_func_TT.sdc``   func   TT      ``sod_top_TT.lib``, or the netlist
+                                         and SPEF at TT
+``sod_top_func_FF.sdc``   func   FF      ``sod_top_FF.lib``, or the netlist
+                                         and SPEF at FF
+``sod_top_shift_SS.sdc``  shift  SS      the netlist and SPEF at SS; the
+                                         timing models hold the functional
+                                         mode only
+``sod_top_shift_TT.sdc``  shift  TT      the netlist and SPEF at TT
+``sod_top_shift_FF.sdc``  shift  FF      the netlist and SPEF at FF
+========================  =====  ======  ===================================
+
+A file names registers of its own level's layout, so it goes only with that
+level's views. The clocks, uncertainties, case analysis, port drive and
+load, derates, transition limits and exceptions are those of the mode's
+constraints as sign-off read them.
+
+16.2 Clock gates in the shift mode
+----------------------------------
+
+The block's clock gates (ICG cells) have their SE pins held at 1 in the
+shift mode. With the kit's Liberty as it stands, whose falling CLK-to-GCLK
+arc carries the condition "(ENA) + (!ENA * SE)", the timer passes no rising
+edge through such a gate: on release 1.0's layout, with
+``sod_top_shift_SS.sdc``, ``check_setup`` gave 8,511 unconstrained
+endpoints, the registers behind the gates among them. With that condition
+left out of the arc it gave none. The hand-off sessions therefore read the
+sequential cells from copies of the kit's Liberty without it
+(``flow/icg_liberty.py``; ``make build/kit_icg/sha256`` writes them), and a
+top that times the shift mode should do the same or its gated registers go
+untimed. The functional mode is not affected: there SE is held at 0 and the
+condition depends on ENA. The shift files of releases 1.2 to 1.7 were
+written with the kit's Liberty as it stands, so their reference pins were
+chosen among the registers outside the gates.
+
+16.3 Check against sign-off
+---------------------------
+
+``make signoff`` runs ``make handoff-check`` (``flow/handoff.mk``) after
+each level's sign-off run. For each of the six files it holds every port
+delay to sign-off's record of the constraints read at the same mode and
+corner (``build/signoff/LEVEL/timing/MODE/CORNER/effective.sdc``): the same
+clock, reference pin and value, none missing or extra, at SS, TT and FF.
+It holds every delay value to the budget of its interface (625, 430 and
+385 ps on core_clk, 1.25 ns on hclk, 4.0 ns in shift, every minimum 0).
+Then it reads each file in a timing session of the routed layout with the
+views' SPEF, one session a file, and takes each interface group's worst
+setup and hold slack: in the functional mode the groups of the functional
+constraints (state, luma, class and tile, and AHB, each in and out), in
+shift each shift clock's inputs and outputs. The check fails on a negative
+slack under a file, and on a difference of over 1 ps from sign-off's figure
+of the same group, which is the least slack of the endpoint rows of
+sign-off's record that start at one of the group's inputs or end at one of
+its outputs, read from the session's rows in the same way. It fails as a
+check that cannot run on a missing file or record, a group with fewer
+ports than its interface, a routed net that the SPEF leaves unannotated or
+partly annotated, a session that did not end, any warning or error of a
+session, and a table without every mode, corner and group.
+
+The worst slacks under the hand-off files are given in the following
+table, in ps, with the largest difference from sign-off's figure of the
+same group at any of the three corners. The figures are from the check run
+at commit 50acd57 on release 1.7's build folders and sign-off records, the
+files written there by the views step of that commit.
+
+.. include:: handoff_slack.rst
