@@ -13,6 +13,7 @@ SIGNOFF_JOBS ?=
 SIGNOFF_J     = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 include tools/flow.mk
+include flow/handoff.mk
 include tools/views.mk
 include flow/flow.mk
 include flow/records.mk
@@ -29,7 +30,6 @@ include flow/tall.mk
 include flow/hd.mk
 include flow/hd_bench.mk
 include flow/hd_records.mk
-include flow/handoff.mk
 include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \

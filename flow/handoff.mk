@@ -2,8 +2,9 @@
 # handoff.mk               Hand-off SDC held to the constraints signed off
 # ============================================================================
 
-# Included after tools/views.mk, which sets VIEW_DIR and writes the six
-# hand-off SDC files (func and shift at SS, TT and FF) of a level.
+# Included after tools/flow.mk and before tools/views.mk, which names the
+# sequential Liberty copies below as a prerequisite of the six hand-off SDC
+# files (func and shift at SS, TT and FF) of a level, and sets VIEW_DIR.
 #
 # make handoff-check HANDOFF_LEVEL=LEVEL runs after the level's sign-off
 # run in make signoff, with the level's settings: each file is read on the
