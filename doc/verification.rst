@@ -1026,3 +1026,64 @@ the cases' check. Its run is given in the following listing.
 
 The listing is from the run on commit 95fb1f8; the failing lane's own log (``build/ci_bad_lane/bad.log``) holds its whole
 sign-off run, and the two passing lanes' logs end with their sets' times.
+
+16. Hand-off constraints held to sign-off
+=========================================
+
+``make handoff-check`` (``flow/handoff.mk``, specification section 24.2)
+runs in ``make signoff`` after each level's sign-off run, on the level's
+six hand-off SDC files (func and shift at SS, TT and FF) and sign-off's
+record of the same run (``build/signoff/LEVEL/timing/MODE/CORNER``). It
+runs six timing sessions side by side, one a file, each on one thread of
+the level's pinned cores (``scripts/handoff_slack.tcl``): the routed DEF,
+the corner's Liberty alone (the sequential cells from the copies of
+``flow/icg_liberty.py``), the views' SPEF, then the hand-off file. Each
+session writes what it found and judges nothing; ``scripts/check_handoff_sdc.py``
+judges, and fails on any of the following.
+
+=======================================  ==============================================
+Finding                                  Read from
+=======================================  ==============================================
+a port delay whose clock, reference pin  the hand-off file against sign-off's
+or value differs from sign-off's, or     ``effective.sdc`` of the same mode and corner
+that one side lacks                      (SS, TT and FF), in ps on both sides
+a delay value other than the budget of   the hand-off file against
+its interface (maximum), or than 0       ``scripts/handoff_groups.txt``
+(minimum), or a port delay on a port of
+no group
+a group's worst setup or hold slack      the session's worst path from the group's
+under the file below zero                inputs or to its outputs
+a group's figure more than 1 ps from     the least slack of the endpoint rows that
+sign-off's, either way                   start at the group's inputs or end at its
+                                         outputs, in the session's rows and in
+                                         sign-off's ``sta.tsv`` alike
+a routed net unannotated or partly       the session's ``report_parasitic_annotation``;
+annotated                                drivers without a net or of a one-pin net
+                                         without wires are counted apart
+a warning or error in a session's log,   the session's log, status and facts file
+a session that did not end with status
+0 or whose facts stop early
+a group matching no port or fewer ports  the session's ports of each group against
+than its interface has                   the interface's count
+a missing file, record or table row      every mode, corner and group of the level
+=======================================  ==============================================
+
+The interface groups are those of the specification's section 2 as the
+constraints set them: in the functional mode state_in (140 ports),
+state_out (140), luma_in (19), luma_out (1), dsp_in (class and tile, 2),
+dsp_out (94), ahb_in (52) and ahb_out (34); in shift the inputs and
+outputs of each shift clock, core_in (176), core_out (249), hclk_in (55)
+and hclk_out (36). The resets and, in the functional mode, the scan ports
+carry bounds and no port delays, and are in no group.
+
+``make test-handoff-check`` runs in ``make signoff`` on sod_eco1, after its
+check, and makes four failing cases from the level's passing inputs, each
+judged by a whole check (six sessions and the judge): the functional SS
+file in place of the FF one (ss_at_ff), state_in's maximum delays at
+725 ps in the functional SS file (state_725), sod's views SPEF on
+sod_eco1's layout (other_spef), and the state_in group's pattern misspelt
+as ``stat_*`` (misspelt). It passes only when each case fails with its
+named finding. ``make test-handoff-tools`` shows the table writer refusing a
+level table without one row, the release record refusing a route DEF
+unlike its release value and ``flow/icg_liberty.py`` refusing Liberty in
+which one clock gate lacks its condition.
