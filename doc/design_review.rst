@@ -458,7 +458,7 @@ DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on    
        wire could go undrawn                     lists those windows             (run record of revision 1.4);
                                                                                  the deck's M3 spacing gap is
                                                                                  listed in DR-45
-DR-42  The draft called the change     minor     the function is named by the    the release notes, section 4
+DR-42  The draft called the change     minor     the function is named by the    the release notes, section 5
        revision 1.2, while release               release that brings it:
        1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
        revision 1.1's function                   ID 0x50D0_0003

@@ -955,8 +955,70 @@ session, and a table without every mode, corner and group.
 
 The worst slacks under the hand-off files are given in the following
 table, in ps, with the largest difference from sign-off's figure of the
-same group at any of the three corners. The figures are from the check run
-at commit 50acd57 on release 1.7's build folders and sign-off records, the
-files written there by the views step of that commit.
+same group at any of the three corners. The table is ``build/handoff_slack.rst``
+of release 1.8's ``make signoff`` in a clean clone of 581b6ce, written by
+``make handoff-table`` from the seven levels' checks, which all passed. Every
+group's figure equals sign-off's to 0.01 ps at every corner, and the files
+are equal byte for byte to those that the views step of 50acd57 wrote from
+release 1.7's build folders.
 
 .. include:: handoff_slack.rst
+
+16.4 Manifest lines
+-------------------
+
+Each level's views manifest (``sod_top.sha256``) lists the six files in
+place of the copies of ``sod_common.sdc``, ``sod_func.sdc`` and
+``sod_shift.sdc`` (``sod``, ``sod_eco1``) or of ``sod_top_func.sdc`` and
+``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.8's
+``make signoff``, are the following::
+
+    sod:
+        36f197ce43ea13f7f4d3628822944a1d411db79c67cf3bdc77876e598f496427  sod_top_func_FF.sdc
+        39ac2fc188975502c18c070d842dc8ebd22273e510a300024a2d62d2683a3bc4  sod_top_func_SS.sdc
+        0c5c958cf0af01e8653a037118194d5346fdf4b9560cabf8e501e345b26da064  sod_top_func_TT.sdc
+        358cbea6aeadb2d0ad6f25e6aef3968f3d07bc62246b4125450431e7ce2e5232  sod_top_shift_FF.sdc
+        1a678f61871b6253d5ab51d51a8abf267a1de16900c355e6e34b1dbdb972396f  sod_top_shift_SS.sdc
+        08dedef723600fb35ecaef4b167fa07dc96bdd2a15f2803ed6762e13fa6976e0  sod_top_shift_TT.sdc
+    sod_eco1:
+        35229c4c09fc4c44df390544bb10c8399120874e2ec9b1355ce6b700dfee1c05  sod_top_func_FF.sdc
+        3bc7b17a43f7e78c2446d288928846c91911bf12ce332ae8cf6b431f6e5034d2  sod_top_func_SS.sdc
+        cb25d505eeb6dac58cc57429326470ec61df41f513fa7b9a27d423c9a40c6313  sod_top_func_TT.sdc
+        0bd09ebf1fa6029bde158035f5be343c9741a49765519c345d67fa1747b2a384  sod_top_shift_FF.sdc
+        aa4fd2e004c5bdf95659c8516c00073ed81fba1a28795b27c0825916b90df3cd  sod_top_shift_SS.sdc
+        409246b4694f54ad1f453ff76ee3b03845ddb9d8125a8aaa23bab149ab12b804  sod_top_shift_TT.sdc
+    sod_1g10:
+        3f41e4d9cad602c1878af171426d5f62f0bf2a3c853d9ead72ee3827cd4580ef  sod_top_func_FF.sdc
+        9211000ac3516e6019f3df7898cab708254ed234f333937997fbb7f51db873b9  sod_top_func_SS.sdc
+        45b2ccd28771ea4d74caf959e1a320b1f0230d4556676f473ad14ee949bd65a2  sod_top_func_TT.sdc
+        de58c6a5dd122bbed435be4128729b96ab985b0614ff1cefe91ab53ea79c66e3  sod_top_shift_FF.sdc
+        ead2fca487c3353b466b0b3805e3cc9650334e9c53abcb30016a339457007978  sod_top_shift_SS.sdc
+        18bdee0415283089afaba6c2f8d17974528e9101e24fed75c69de54b69880053  sod_top_shift_TT.sdc
+    sod_lp:
+        1b241f097c425871f2aa67fc9398e5d3b7bdacb02a86e6bb1a24937bbeef0b09  sod_top_func_FF.sdc
+        957a116c34e3de99965ec266d78a1b80628872c4267fb70015f20462491a3c1f  sod_top_func_SS.sdc
+        89ae5865bc4c356436e97e3763dc7ac0c68d2cc9e1c510b8595be779db23f056  sod_top_func_TT.sdc
+        fc364584e9c7d0d4836dd0bfb4ba6b98127951f5a4bb54cb0ff6bbdbcedc4411  sod_top_shift_FF.sdc
+        7de33d3516697baf3d1c4c2529862f21614882bf24ec5a407991088c30df1dac  sod_top_shift_SS.sdc
+        74046804296221f3ea819978a200b466fb96b3af9d5bba5f8443dc371559ec7c  sod_top_shift_TT.sdc
+    sod_eco2:
+        a5b01d2a1ca73ba72a716d58bebfb30248b44c42659eb16d3464d3f6a96c3e8d  sod_top_func_FF.sdc
+        6f98b8032b21ecec5e99e6b172465d8a5d51cbaa407943e29994b2e017bb93b8  sod_top_func_SS.sdc
+        e9c1a44575d67db7eab470447fab0a85c4842506db866ba025a764c8cce771db  sod_top_func_TT.sdc
+        5906ddfa2df75d9c34c131eb5dd3088b8d65fd3c8bc3cb9b8fe6c2df25adb683  sod_top_shift_FF.sdc
+        4f19c95cecdcea4eb360cd79c4fe83808b164622e40081fc31c0e44934f35c67  sod_top_shift_SS.sdc
+        bc58546b5d2f1213e3a0eaa8274b0d8c39af93281047ce45a75b61086d6590de  sod_top_shift_TT.sdc
+    sod_tall:
+        ba06204556f05a5c3bbdbf5cab737f899b32554523c4d2da24b2f0d3c8520919  sod_top_func_FF.sdc
+        56f65f67ab0c3d84fc5abb42933761b3b62da9b0e54e201bb78df9f6b0248913  sod_top_func_SS.sdc
+        48b84a57fe33119acb27ac33ea64cbee25694891b9c92f0517ea8a548aa5e140  sod_top_func_TT.sdc
+        735a86e90414e960af7c89957391867d223f2c1af62d3d1cbd3d431a0b62f44a  sod_top_shift_FF.sdc
+        df55fe15eb12c1aac581bc9b14d6d5bb6fb4ea4b288130d6090f7f51b7472b97  sod_top_shift_SS.sdc
+        3ca1d4d47ffa21989b363c571ec3791974aa6fbb599f7e17e464f5bdc5299295  sod_top_shift_TT.sdc
+    sod_hd:
+        dab0a8326e548a37f7cdaf967655d5d7c8da972199ce547db06f1d8c97cac17a  sod_top_func_FF.sdc
+        6a5f5986c6b5c240fff4fed3351f36bd691dcb0ba10e1e5ad842a42c589b1cfb  sod_top_func_SS.sdc
+        a6cd231cdbbc399a3d9b9dd2c75a143ba9033e64b3622b22a3fdba4e082603c3  sod_top_func_TT.sdc
+        6c8f3aec8a02b5b273ee52a5dc171b21b7e059133b97bd61981a694394cb287d  sod_top_shift_FF.sdc
+        101e66038fb9e651891605a70a87d4ac3bc8abcad8d165348d5a3297a9b0682b  sod_top_shift_SS.sdc
+        1bdd5783c7f3278819c14c08a3f5ea22f81366c97bf03728f6982f6424f75aa5  sod_top_shift_TT.sdc

@@ -1,12 +1,151 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.7
+.. release_notes.rst        Contents and status of releases 1.0 to 1.8
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.7 (sod_hd with the SRAM trunk beside the root)
+1. Release 1.8 (hand-off constraints by mode and corner)
+========================================================
+
+Release 1.8 is a hand-off change at all seven levels: no layout, RTL,
+sign-off constraint, limit, floorplan or bench changed, and every route DEF,
+LEF and Liberty view is as released (specification section 24). The views
+of every level now carry six SDC files, func and shift at SS, TT and FF,
+each written by the timer from the level's routed layout in a session of
+that corner alone, so that every port delay names the reference register
+that sign-off finds at that corner; nothing in them is sourced. They
+replace the copies of ``sod_func.sdc``, ``sod_shift.sdc`` and
+``sod_common.sdc`` that releases 1.0 and 1.1 handed off, which sourced the
+sign-off installation's helper, and the one file a mode of releases 1.2 to
+1.7, written with the three corners loaded together. A check of the
+project's own holds each file to sign-off's record of the constraints it
+read at the same mode and corner and to the budgets, and reads it on the
+routed layout (integration notes, section 16).
+
+Release 1.8 is commit 581b6ce. ``make signoff`` in a clean clone of it, with
+an empty HOME, gave SIGNOFF PASS with the release bars at ``sod``,
+``sod_eco1``, ``sod_1g10``, ``sod_lp``, ``sod_eco2``, ``sod_tall`` and
+``sod_hd``, with every own check passing on the seven layouts, the hand-off
+SDC check passing at every level, mode and corner, its four failing cases
+on ``sod_eco1`` and the failing cases of its helpers each failing as they
+must, and all seven route DEFs equal to their release builds (e2d34b2f...,
+11f91214..., f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e... and
+0d689188...), in 147 minutes 34 seconds. A first run on cdb0d8d was
+stopped after sod's views step found no clock-gate Liberty copies for its
+hand-off sessions: the make file that names them was read after the rule
+that needs them, so the prerequisite was empty (sod's sign-off had
+passed); 581b6ce reads it first. Later commits change only the documents.
+
+What the SoC sees of the release is listed in the following table; what is
+not listed is release 1.7's (section 2) and, for the other levels, their
+releases'.
+
+======================  ==================================================
+Seen by                 Release 1.8
+======================  ==================================================
+Hand-off SDC            six files a level, ``sod_top_MODE_CORNER.sdc``
+                        for func and shift at SS, TT and FF (integration
+                        notes, section 16.1), in place of the copies of the
+                        constraint files (1.0, 1.1) or the one written
+                        file a mode (1.2 to 1.7)
+Shift-mode timing       the sequential Liberty with each clock gate's
+                        falling CLK-to-GCLK arc without its condition, or
+                        the gated registers go untimed with SE held at 1
+                        (integration notes, section 16.2)
+Layout, LEF, Liberty,   as released: the route DEFs and the built LEF and
+netlist, SPEF, GDS,     Liberty views of every level are given with their
+scan description        sha256 below
+Firmware                unchanged
+======================  ==================================================
+
+The release record (``make release-record``, run record Release 1.8: built
+views and route DEFs) gives the sha256 of each built LEF and Liberty view
+beside the committed one and of each route DEF beside its release value;
+all 28 views and all seven route DEFs are equal byte for byte. Sign-off's
+rebuilt check, the bar, passed at every level.
+
+The check's figures are given in the integration notes (section 16.3). No
+group's worst slack under a hand-off file is negative, and no group's figure
+differs from sign-off's by 0.01 ps or more at any level, mode or corner.
+The thinnest margin is sod_hd's shift-mode hold at its core_clk inputs,
++0.5 ps at FF, as signed off.
+
+Each level's views manifest (``sod_top.sha256``) loses the copies of the
+constraint files (``sod`` and ``sod_eco1``) or the two files
+``sod_top_func.sdc`` and ``sod_top_shift.sdc`` (the other levels) and gains
+the six lines below, from the release run::
+
+    sod:
+        36f197ce43ea13f7f4d3628822944a1d411db79c67cf3bdc77876e598f496427  sod_top_func_FF.sdc
+        39ac2fc188975502c18c070d842dc8ebd22273e510a300024a2d62d2683a3bc4  sod_top_func_SS.sdc
+        0c5c958cf0af01e8653a037118194d5346fdf4b9560cabf8e501e345b26da064  sod_top_func_TT.sdc
+        358cbea6aeadb2d0ad6f25e6aef3968f3d07bc62246b4125450431e7ce2e5232  sod_top_shift_FF.sdc
+        1a678f61871b6253d5ab51d51a8abf267a1de16900c355e6e34b1dbdb972396f  sod_top_shift_SS.sdc
+        08dedef723600fb35ecaef4b167fa07dc96bdd2a15f2803ed6762e13fa6976e0  sod_top_shift_TT.sdc
+    sod_eco1:
+        35229c4c09fc4c44df390544bb10c8399120874e2ec9b1355ce6b700dfee1c05  sod_top_func_FF.sdc
+        3bc7b17a43f7e78c2446d288928846c91911bf12ce332ae8cf6b431f6e5034d2  sod_top_func_SS.sdc
+        cb25d505eeb6dac58cc57429326470ec61df41f513fa7b9a27d423c9a40c6313  sod_top_func_TT.sdc
+        0bd09ebf1fa6029bde158035f5be343c9741a49765519c345d67fa1747b2a384  sod_top_shift_FF.sdc
+        aa4fd2e004c5bdf95659c8516c00073ed81fba1a28795b27c0825916b90df3cd  sod_top_shift_SS.sdc
+        409246b4694f54ad1f453ff76ee3b03845ddb9d8125a8aaa23bab149ab12b804  sod_top_shift_TT.sdc
+    sod_1g10:
+        3f41e4d9cad602c1878af171426d5f62f0bf2a3c853d9ead72ee3827cd4580ef  sod_top_func_FF.sdc
+        9211000ac3516e6019f3df7898cab708254ed234f333937997fbb7f51db873b9  sod_top_func_SS.sdc
+        45b2ccd28771ea4d74caf959e1a320b1f0230d4556676f473ad14ee949bd65a2  sod_top_func_TT.sdc
+        de58c6a5dd122bbed435be4128729b96ab985b0614ff1cefe91ab53ea79c66e3  sod_top_shift_FF.sdc
+        ead2fca487c3353b466b0b3805e3cc9650334e9c53abcb30016a339457007978  sod_top_shift_SS.sdc
+        18bdee0415283089afaba6c2f8d17974528e9101e24fed75c69de54b69880053  sod_top_shift_TT.sdc
+    sod_lp:
+        1b241f097c425871f2aa67fc9398e5d3b7bdacb02a86e6bb1a24937bbeef0b09  sod_top_func_FF.sdc
+        957a116c34e3de99965ec266d78a1b80628872c4267fb70015f20462491a3c1f  sod_top_func_SS.sdc
+        89ae5865bc4c356436e97e3763dc7ac0c68d2cc9e1c510b8595be779db23f056  sod_top_func_TT.sdc
+        fc364584e9c7d0d4836dd0bfb4ba6b98127951f5a4bb54cb0ff6bbdbcedc4411  sod_top_shift_FF.sdc
+        7de33d3516697baf3d1c4c2529862f21614882bf24ec5a407991088c30df1dac  sod_top_shift_SS.sdc
+        74046804296221f3ea819978a200b466fb96b3af9d5bba5f8443dc371559ec7c  sod_top_shift_TT.sdc
+    sod_eco2:
+        a5b01d2a1ca73ba72a716d58bebfb30248b44c42659eb16d3464d3f6a96c3e8d  sod_top_func_FF.sdc
+        6f98b8032b21ecec5e99e6b172465d8a5d51cbaa407943e29994b2e017bb93b8  sod_top_func_SS.sdc
+        e9c1a44575d67db7eab470447fab0a85c4842506db866ba025a764c8cce771db  sod_top_func_TT.sdc
+        5906ddfa2df75d9c34c131eb5dd3088b8d65fd3c8bc3cb9b8fe6c2df25adb683  sod_top_shift_FF.sdc
+        4f19c95cecdcea4eb360cd79c4fe83808b164622e40081fc31c0e44934f35c67  sod_top_shift_SS.sdc
+        bc58546b5d2f1213e3a0eaa8274b0d8c39af93281047ce45a75b61086d6590de  sod_top_shift_TT.sdc
+    sod_tall:
+        ba06204556f05a5c3bbdbf5cab737f899b32554523c4d2da24b2f0d3c8520919  sod_top_func_FF.sdc
+        56f65f67ab0c3d84fc5abb42933761b3b62da9b0e54e201bb78df9f6b0248913  sod_top_func_SS.sdc
+        48b84a57fe33119acb27ac33ea64cbee25694891b9c92f0517ea8a548aa5e140  sod_top_func_TT.sdc
+        735a86e90414e960af7c89957391867d223f2c1af62d3d1cbd3d431a0b62f44a  sod_top_shift_FF.sdc
+        df55fe15eb12c1aac581bc9b14d6d5bb6fb4ea4b288130d6090f7f51b7472b97  sod_top_shift_SS.sdc
+        3ca1d4d47ffa21989b363c571ec3791974aa6fbb599f7e17e464f5bdc5299295  sod_top_shift_TT.sdc
+    sod_hd:
+        dab0a8326e548a37f7cdaf967655d5d7c8da972199ce547db06f1d8c97cac17a  sod_top_func_FF.sdc
+        6a5f5986c6b5c240fff4fed3351f36bd691dcb0ba10e1e5ad842a42c589b1cfb  sod_top_func_SS.sdc
+        a6cd231cdbbc399a3d9b9dd2c75a143ba9033e64b3622b22a3fdba4e082603c3  sod_top_func_TT.sdc
+        6c8f3aec8a02b5b273ee52a5dc171b21b7e059133b97bd61981a694394cb287d  sod_top_shift_FF.sdc
+        101e66038fb9e651891605a70a87d4ac3bc8abcad8d165348d5a3297a9b0682b  sod_top_shift_SS.sdc
+        1bdd5783c7f3278819c14c08a3f5ea22f81366c97bf03728f6982f6424f75aa5  sod_top_shift_TT.sdc
+
+Chautauqua-SOD design review, section 12, gives the findings of this job
+(DR-74 to DR-78), Chautauqua-SOD verification, section 16, the check and
+its failing cases, and the run record DRC windows drawn on the 1,920-pixel
+layout, section 4, the six extra DRC draws on release 1.7's layout, all of
+which passed.
+
+The following items stay open on the release:
+
+* The timing models still leave out exceptions given with -through or -to
+  (integration notes, section 9.4).
+* A top that times the shift mode with the kit's Liberty as it stands
+  leaves the registers behind the clock gates untimed; the hand-off notes
+  say which copies to read (integration notes, section 16.2).
+* The extra DRC draws of sod_hd left 74 of the 165 grid windows of release
+  1.7's layout unrun, the same windows as on 1.6's.
+* Every open item of release 1.7 but its DRC draws stays (section 2), and
+  those of section 15.
+
+2. Release 1.7 (sod_hd with the SRAM trunk beside the root)
 ===========================================================
 
 Release 1.7 is a new layout of the level ``sod_hd``, release 1.6's
@@ -38,7 +177,7 @@ passed. Old build folders were removed and the run was started again on
 documents.
 
 What the SoC and its firmware see of the release is listed in the following
-table; what is not listed is release 1.6's (section 2).
+table; what is not listed is release 1.6's (section 3).
 
 ======================  ==================================================
 Seen by                 Release 1.7
@@ -103,13 +242,13 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   of the run record DRC windows drawn on the 1,920-pixel layout were made
   on release 1.6's layout, and none on 1.7's.
-* Every open item of release 1.6 but the SRAM offset stays (section 2),
-  and those of section 14.
+* Every open item of release 1.6 but the SRAM offset stays (section 3),
+  and those of section 15.
 
 Release 1.6's layout (route DEF 5c4addf2) is built by ``make signoff`` at
 its commit, 16a2991.
 
-2. Release 1.6 (1,920-pixel line stores, sod_hd)
+3. Release 1.6 (1,920-pixel line stores, sod_hd)
 ================================================
 
 Release 1.6 is a derivative of the block for a cost-reduced SoC of the
@@ -134,7 +273,7 @@ section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
 two of revision 1.4's records did not start there, since its environment
 lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
 The commits up to 86c73fb change only the documents, CI's list and the
-plan that the rotated-macro case of CI checks; release 1.7 (section 1)
+plan that the rotated-macro case of CI checks; release 1.7 (section 2)
 then gives the level a new layout, and 1.6's is built at 16a2991. What the
 SoC and its firmware see of the release is listed in the following table.
 
@@ -218,9 +357,9 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   left windows unrun (run record DRC windows drawn on the 1,920-pixel
   layout).
-* Every open item of release 1.5 stays (section 3), and those of section 14.
+* Every open item of release 1.5 stays (section 4), and those of section 15.
 
-3. Release 1.5 (derivative for a tall slot, sod_tall)
+4. Release 1.5 (derivative for a tall slot, sod_tall)
 =====================================================
 
 Release 1.5 is a derivative of the block for a second SoC floorplan, which
@@ -304,7 +443,7 @@ The following items stay open on the release:
   channels, mostly bank 4's read data on their way to the band, where the
   plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
   SRAM clock runs up a channel of row 0.
-* Every open item of release 1.4 stays (section 4), and those of section 14.
+* Every open item of release 1.4 stays (section 5), and those of section 15.
 
 The runs behind each level's figures are listed in the following table.
 
@@ -331,7 +470,7 @@ sod_tall    the sign-off run that wrote the ``sod_tall`` rows
             records; ``make signoff`` on d85449b (release 1.5)
 ==========  =================================================================
 
-4. Release 1.4 (revision 1.4, sod_eco2)
+5. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -427,7 +566,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-5. Release 1.3 (low-power implementation, sod_lp)
+6. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -524,7 +663,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -651,7 +790,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -767,9 +906,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 14) stays open.
+release 1.0 (section 15) stays open.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -830,8 +969,8 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-9. Contents
-===========
+10. Contents
+============
 
 The release contains the parts listed in the following table. Build results
 (netlists, databases, GDS, parasitics, views and logs) are made under
@@ -886,7 +1025,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-10. Rebuilding
+11. Rebuilding
 ==============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -923,7 +1062,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-11. Changes since the sign-off of a0d934a
+12. Changes since the sign-off of a0d934a
 =========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -959,7 +1098,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-12. Closed
+13. Closed
 ==========
 
 The work closed for this release is listed in the following table.
@@ -1020,7 +1159,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-13. Figures
+14. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -1094,11 +1233,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-14. Open items
+15. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 8), the floorplan check, the scan shift simulation and the reset X
+(section 9), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 

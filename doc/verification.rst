@@ -1087,3 +1087,35 @@ named finding. ``make test-handoff-tools`` shows the table writer refusing a
 level table without one row, the release record refusing a route DEF
 unlike its release value and ``flow/icg_liberty.py`` refusing Liberty in
 which one clock gate lacks its condition.
+
+In release 1.8's ``make signoff`` (a clean clone of 581b6ce) the check
+passed at all seven levels, two modes and three corners, 36 table rows a
+level, and each of the four cases failed with its named finding, as in the
+following excerpt of the run's log (the first findings of each case; the
+judge lists every finding in the case's ``check.log``).
+
+::
+
+    ok sod_eco1 shift FF: 1032 port delays as sign-off read them, 4 groups
+    PASS sod_eco1: six hand-off SDC files hold to sign-off's constraints and slacks within 1 ps, no slack negative
+    FAIL sod_eco1 func FF: max input delay of ahb_haddr[0] counts from u_settings_sync.committed[35]$_DFFE_PP_/CLK
+         of hclk, sign-off's from u_settings_sync.committed[58]$_DFFE_PP_/CLK of hclk
+    FAIL sod_eco1 func FF: 964 delays name another reference pin or clock and 0 another value than sign-off's
+    FAIL sod_eco1 func SS: max input delay of state_in_tdata[0] is 725.0000 ps, sign-off read 625.0000 ps
+    FAIL sod_eco1 func SS: 0 delays name another reference pin or clock and 139 another value than sign-off's
+    FAIL sod_eco1 func SS: the SPEF leaves 53 routed nets unannotated and 32 partly annotated
+    FAIL sod_eco1 func SS: .../other_spef/sessions/func_SS.log line 18: [WARNING STA-1651] build/sod/views/sod_top.spef
+         line 177120, _25237_ not connected to net _01480_.
+    FAIL cannot check: sod_eco1 func SS: group state_in matches 0 ports, its interface has 140
+    FAIL the table has 0 rows, not 36 (every mode, corner and group)
+    PASS: the hand-off SDC check failed each of its four cases
+
+Beyond the lines above, the state_725 case also failed on the budget of
+each of the 139 state_in delays and on state_in's setup slack, -7.4 ps
+under the file and 56.04 ps below sign-off's figure; the ss_at_ff case
+failed on its reference pins alone, since at FF the SS reference register
+lies less than 1 ps from the FF one; the other_spef case failed at every
+mode and corner, with ahb_in's setup figure 10.9 to 19.2 ps from sign-off's
+in the functional mode. These figures are from each case's ``check.log``
+in the same run (``build/sod_eco1/handoff/cases/``). ``make
+test-handoff-tools`` passed in the same run.

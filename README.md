@@ -28,6 +28,7 @@ of its own.
 | `sod_eco2` | 1.4 | revision 1.4, static_threshold 0 turns static marking off and ID 0x50D0_0003, wired from spares in the metal layers of 1.3's routed layout ([picture](runs/layout_eco2.png)) |
 | `sod_tall` | 1.5 | revision 1.4 built again for a slot 1.4 times taller than wide, 129.60 x 179.55 um, with its own pin edges, floorplan, grid, tree, chains and LEF ([picture](runs/layout_tall.png)) |
 | `sod_hd` | 1.6, 1.7 | revision 1.4 with lines of at most 1,920 pixels on eleven fakeram7_128x64, ID 0x50D1_0003, 149.47 x 108.0 um with its own floorplan, grid, tree, chains and LEF ([picture](runs/layout_hd.png)); release 1.7 is a new layout of it with the SRAM trunk beside the register root, 6 hold buffers at the SRAM inputs against 74 |
+| all seven | 1.8 | the hand-off constraints by mode and corner: six SDC files a level (func and shift at SS, TT and FF), written from the routed layout one corner a session and held to the constraints that sign-off read; no layout, RTL, sign-off constraint or limit changed |
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -72,12 +73,16 @@ The figures come from the following runs, one a level; the release notes
 - `sod_tall`: the record run `build/signoff/tall_record` on the layout of a4d262c's flow (6b7afa9e...), with the level's own checks ([runs/tall_closure.rst](runs/tall_closure.rst)).
 - `sod_hd`: the record run `build/signoff/hd_record17` on the layout of 8e0c7cd's flow (0d689188..., release 1.7), with the level's own checks ([runs/hd_hold_trace.rst](runs/hd_hold_trace.rst)); release 1.6's layout (5c4addf2...) is in [runs/hd_signoff.rst](runs/hd_signoff.rst).
 
-`make signoff` in a clean clone of commit 95fb1f8 (release 1.7) gave SIGNOFF
-PASS with the release bars at all seven levels, every own check passing, and
-rebuilt the route DEFs of releases 1.0 to 1.5 (e2d34b2f..., 11f91214...,
-f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e...) and `sod_hd`'s 1.7
-record layout (0d689188...), in 144 minutes 38 seconds, so the figures of
-every column hold at 95fb1f8 (release notes, section 1). Release 1.6's
+`make signoff` in a clean clone of commit 581b6ce (release 1.8) gave SIGNOFF
+PASS with the release bars at all seven levels, every own check passing, the
+hand-off SDC check passing at every level, mode and corner, and rebuilt all
+seven route DEFs equal to their release builds (e2d34b2f..., 11f91214...,
+f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e..., 0d689188...) and every
+committed LEF and Liberty view byte for byte, in 147 minutes 34 seconds, so
+the figures of every column hold at 581b6ce (release notes, section 1). The
+hand-off files and the figures of the integration notes, section 16, come
+from that run; release 1.7's run (95fb1f8, 144 minutes 38 seconds) gave the
+same verdicts and route DEFs. Release 1.6's
 `sod_hd` layout (5c4addf2...) is built at 16a2991. The SRAM view
 has a typical corner only, so figures on SRAM paths and the SRAM power are
 estimates, and sign-off adds 3 mW a macro to the power.
@@ -106,7 +111,8 @@ memory, and fails `make ci` if a set fails. The sets, their times alone and
 in their lanes are in the verification document (section 15);
 `make ci-time-sets` times the sets alone, and `make test-ci-lane-failure`
 shows a failing lane failing `make ci` while the two beside it end whole.
-`make signoff` builds and judges all seven levels in full. The floorplan
+`make signoff` builds and judges all seven levels in full, and holds each
+level's hand-off SDC files to the constraints that its sign-off run read. The floorplan
 checks, the grade's file check, the SRAM clock monitor, the RTL proof and
 the reset case are each also shown refusing a bad input. `make ci` runs
 what the following table lists.
@@ -133,8 +139,9 @@ Other targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
-| `make` | the routed layout, the GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/sod/views` |
-| `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout; fails if any of them fails |
+| `make` | the routed layout, the GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, six SDC files for func and shift at SS, TT and FF) under `build/sod/views` |
+| `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout, the hand-off SDC check last; then the check's table (`build/handoff_slack.rst`), the release record of views and route DEFs (`build/release_record.txt`) and the failing cases of their helpers; fails if any of them fails |
+| `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16) |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
@@ -156,9 +163,13 @@ Other targets are listed in the following table.
 | `make ci-time-sets`, `test-ci-lane-failure` | each CI set alone, timed, on the cores and threads given (`CI_TIME_CPUS`, `CI_TIME_THREADS`, `CI_TIME_SETS`); three lanes, one of whose constraints name a port that does not exist, which must fail `make` while the other two pass |
 | `make placement-record`, `make vt-record` | the worst path of every group on a placed layout, and the threshold flavours by path and unit on a routed one |
 
-The hand-off views come from the routed database. The timing views are
-written one corner a session, and the timer leaves exceptions with -through
-or -to out of them, so they may be tighter than the block. Build results go
+The hand-off views come from the routed database. The timing views and the
+six SDC files are written one corner a session, and the timer leaves
+exceptions with -through or -to out of the timing views, so they may be
+tighter than the block. A top reads the SDC file of the mode and corner
+with the timing view of that corner; for the shift mode it needs sequential
+Liberty whose clock gates pass the clock with SE held at 1 (integration
+notes, section 16). Build results go
 under `build/`, which may be a link to a scratch folder. Stages redo when the
 content of their inputs changes.
 
@@ -166,7 +177,7 @@ content of their inputs changes.
 
 The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`,
 `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
-each; the release notes (sections 1, 2 and 14) give each with its record.
+each; the release notes (sections 1, 2, 3 and 15) give each with its record.
 
 - `sod_hd`: the shift mode's worst hold end, scan_in[8] to an SI pin, signs off at +0.5 ps at FF, the level's thinnest margin (func +7.9 ps).
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
@@ -186,11 +197,12 @@ each; the release notes (sections 1, 2 and 14) give each with its record.
 - Revision 1.1's option path to its spare group is its lowest touched path (+85.0 ps at SS).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
-- Sign-off's DRC draws a fifth of the windows a run; extra draws left windows of 1.0, `sod_tall` and `sod_hd` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst), and the extra draws of `sod_hd` were made on release 1.6's layout, none on 1.7's.
+- Sign-off's DRC draws a fifth of the windows a run; extra draws left windows of 1.0, `sod_tall` and `sod_hd` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst); on `sod_hd` release 1.7's layout six extra draws passed and left 74 of 165 grid windows unrun, the same as on 1.6's.
 - ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
-- The hand-off SDC copies source the sign-off installation's `sdc.tcl`, and the timing views leave out -through and -to exceptions.
+- The timing views leave out -through and -to exceptions.
+- A top that times the shift mode with the kit's Liberty as it stands leaves the registers behind the clock gates untimed (8,511 endpoints on 1.0's layout); the integration notes say which Liberty copies to read.
 - Capture mode is not a sign-off mode, and the shift mode's crossings are not searched.
 - One branch (mog_update.v:103) is not covered, and the testbench gaps of the verification document stay.
 - The bump feed of the IR analysis is an integration assumption, and current density is not judged.
@@ -209,8 +221,9 @@ The project needs these installed tools:
   one runs;
 - `taskset` (util-linux) and GNU `time`, with which `make ci` pins each
   lane and times each set;
-- OpenROAD and KLayout for pictures, the GDS merge and the records'
-  sessions, Verilator, Tcl and Python 3 (standard library, and KLayout's
+- OpenROAD and KLayout for pictures, the GDS merge, the records' sessions
+  and the hand-off SDC files and their check, Verilator, Tcl and Python 3.11
+  or later (standard library, `tomllib` for the release record, and KLayout's
   module under `$PYTHON_EXE` for `scripts/drc_windows.py`,
   `scripts/gds_layers.py`, `scripts/drc_changed_windows.py` and the
   pictures of revision 1.4 and the two derivatives);
