@@ -93,9 +93,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 12 minutes 41 seconds on this machine (15 cores) through
-`.ci/run` in a clean clone of commit 365f9fa, alone, with an empty HOME and
-an emptied environment, within the 20 minutes aimed at. The longest lane,
+It passed in 12 minutes 24 seconds on this machine (15 cores) through
+`.ci/run` in a clean clone of commit 3f435b1 (release 1.8's documents), alone,
+with an empty HOME and an emptied environment, within the 20 minutes aimed
+at; on 365f9fa it took 12 minutes 41 seconds, with the times below. The longest lane,
 `place-hd` (sod_hd's placement and function, revision 1.4 and the tall
 slot), took 12 minutes 12 seconds; the lanes ran 12 minutes 13 seconds,
 after 28 seconds for the tool check and the first step. The first such run,
