@@ -920,7 +920,8 @@ arc carries the condition "(ENA) + (!ENA * SE)", the timer passes no rising
 edge through such a gate: on release 1.0's layout, with
 ``sod_top_shift_SS.sdc``, ``check_setup`` gave 8,511 unconstrained
 endpoints, the registers behind the gates among them. With that condition
-left out of the arc it gave none. The hand-off sessions therefore read the
+left out of the arc it gave none (``make shift-unconstrained``, run on the
+build folder of release 1.8's ``make signoff``). The hand-off sessions therefore read the
 sequential cells from copies of the kit's Liberty without it
 (``flow/icg_liberty.py``; ``make build/kit_icg/sha256`` writes them), and a
 top that times the shift mode should do the same or its gated registers go

@@ -13,7 +13,7 @@
 # files and the sessions' slacks to sign-off's record of the same mode and
 # corner (build/signoff/LEVEL/timing/MODE/CORNER).
 
-.PHONY: handoff-check test-handoff-check handoff-table release-record test-handoff-tools
+.PHONY: handoff-check test-handoff-check handoff-table release-record test-handoff-tools shift-unconstrained
 
 HANDOFF_LEVEL  ?= sod
 HANDOFF_DIR     = $(BUILD)/handoff
@@ -140,3 +140,18 @@ test-handoff-tools: $(ICG_LIB_STAMP)
 	grep -q "no row of" $(HANDOFF_TOOL_CASES)/table.log && grep -q "differs from its release value" $(HANDOFF_TOOL_CASES)/record.log \
 	    && grep -q "not once from each" $(HANDOFF_TOOL_CASES)/icg.log || { echo "FAIL: a helper did not name its fault"; status=1; }; \
 	[ $$status = 0 ] && echo "PASS: handoff_table.py, release_record.py and icg_liberty.py each failed on their bad input" || exit 1
+
+# ----------------------------------------------------------------------------
+# Clock gates in shift
+# ----------------------------------------------------------------------------
+
+# The shift mode's unconstrained endpoints at SS on a level's layout, with
+# the kit's sequential Liberty as it stands and with the copies whose clock
+# gates pass the clock (integration notes, section 16.2).
+shift-unconstrained: $(ICG_LIB_STAMP)
+	@for seq in $(KIT)/lib $(ICG_LIB_DIR); do \
+	    printf '%s: ' $$seq; \
+	    SHIFT_DEF=$(BUILD)/final/sod_top.def SHIFT_SPEF=$(VIEW_DIR)/sod_top.spef SHIFT_SDC=$(VIEW_DIR)/sod_top_shift_SS.sdc \
+	        SHIFT_CORNER=SS SHIFT_SEQ_DIR=$$seq $(PINNED) openroad -threads 1 -no_init -exit scripts/shift_unconstrained.tcl \
+	        2>&1 | grep "^unconstrained endpoints" || { echo "no count"; exit 1; }; \
+	done
