@@ -36,7 +36,9 @@ must, and all seven route DEFs equal to their release builds (e2d34b2f...,
 stopped after sod's views step found no clock-gate Liberty copies for its
 hand-off sessions: the make file that names them was read after the rule
 that needs them, so the prerequisite was empty (sod's sign-off had
-passed); 581b6ce reads it first. Later commits change only the documents.
+passed); 581b6ce reads it first. Later commits change the documents and
+add ``make shift-unconstrained`` (integration notes, section 16.2), which
+``make signoff`` does not run.
 
 What the SoC sees of the release is listed in the following table; what is
 not listed is release 1.7's (section 2) and, for the other levels, their
