@@ -142,7 +142,7 @@ Other targets are listed in the following table.
 |---|---|
 | `make` | the routed layout, the GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, six SDC files for func and shift at SS, TT and FF) under `build/sod/views` |
 | `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout, the hand-off SDC check last; then the check's table (`build/handoff_slack.rst`), the release record of views and route DEFs (`build/release_record.txt`) and the failing cases of their helpers; fails if any of them fails |
-| `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16) |
+| `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16); `make shift-unconstrained` counts the shift mode's unconstrained endpoints with the kit's sequential Liberty and with the clock-gate copies |
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
