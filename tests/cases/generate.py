@@ -230,6 +230,19 @@ def make_frame(rng, number, settings, lt_shape, wild=0.0):
     return lumas, words
 
 
+# With every mode empty both mixtures see foreground, so the count can only
+# decay. A count of 250 keeps every pixel static, and each tile word then
+# carries its full static count.
+def make_static_frame(rng, settings, lt_shape):
+    width, height = settings.width, settings.height
+    background, kinds, objects = make_scene(rng, width, height)
+    lumas = [objects[y][x] if kinds[y][x] else background[y][x]
+             for y in range(height) for x in range(width)]
+    empty = sm.Mode(0, 0, 0)
+    word = sm.pack_state(250, [empty] * lt_shape.modes, [empty] * 2, lt_shape)
+    return lumas, [word] * (width * height)
+
+
 # ----------------------------------------------------------------------------
 # Beats
 # ----------------------------------------------------------------------------
@@ -253,11 +266,20 @@ class Case:
     def __init__(self, name, lt_modes, seed):
         self.name = name
         self.lt_modes = lt_modes
+        self.listed = []          # frames whose tile words are printed
         self.lt_shape = sm.long_term_shape(lt_modes)
         self.rng = random.Random(seed)
         self.frames = []          # (number, settings, intent)
         self.luma = []
         self.state = []
+
+    def add_static(self, number, settings):
+        lumas, words = make_static_frame(self.rng, settings, self.lt_shape)
+        width, height = settings.width, settings.height
+        self.luma += beats(number, lumas, width, height)
+        self.state += beats(number, words, width, height)
+        self.frames.append((number, settings, WHOLE))
+        self.listed.append(number)
 
     def add(self, number, settings, wild=0.0, early_row=None,
             missing_row=None, state_missing=False, state_early_row=None,
@@ -372,6 +394,16 @@ def case_widths(lt_modes):
     ]
     for number, ((width, height), variant) in enumerate(zip(sizes, variants), 1):
         case.add(number, sm.make_settings(width, height, **variant))
+
+    # Widths 16n+3 at full rate, and 16n+2 with a pause after pixel 16n, put
+    # two tile-column ends of a class row three cycles apart. Heights 16n+1
+    # send the last tile row from the readout pass, others from the flush
+    # line.
+    static_sizes = [(18, 17), (18, 20), (19, 17), (19, 20), (34, 33),
+                    (34, 32), (35, 33), (35, 32)]
+    for number, (width, height) in enumerate(static_sizes, len(sizes) + 1):
+        case.add_static(number, sm.make_settings(width, height,
+                                                 static_threshold=1, decay=0))
     return case
 
 
@@ -493,6 +525,22 @@ def report(name, stats, lt_modes):
     print("\n".join(lines))
 
 
+def list_tiles(case, files):
+    records = files["frames.hex"][0]
+    tiles = files["tile_exp.hex"][0]
+    for index, (number, settings, _) in enumerate(case.frames):
+        if number not in case.listed:
+            continue
+        offset, count = records[14 * index + 12:14 * index + 14]
+        columns = (settings.width + 15) // 16
+        print("  frame %-4d %dx%d tile words" % (number, settings.width,
+                                                 settings.height))
+        for row in range(0, count, columns):
+            words = tiles[offset + row:offset + row + columns]
+            print("    row %d  %s" % (row // columns, " ".join(
+                "%016x" % beat.data for beat in words)))
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -504,6 +552,7 @@ def generate(out_dir, lt_modes, quiet=False):
         write_case(os.path.join(out_dir, case.name), files)
         if not quiet:
             report(case.name, stats, lt_modes)
+            list_tiles(case, files)
 
 
 def check(lt_modes):
