@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := all
 
 SIGNOFF_CONFIG = signoff/sod.toml
+FLOW_SETTINGS ?= flow/sod_settings.tcl
 SIGNOFF_OUT    = build/signoff
 
 # Cores that a sign-off run of CI may use (its lane's), or the command's own
@@ -12,6 +13,7 @@ SIGNOFF_OUT    = build/signoff
 SIGNOFF_JOBS ?=
 SIGNOFF_J     = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
+include flow/sod_src.mk
 include tools/flow.mk
 include flow/handoff.mk
 include tools/views.mk
@@ -33,7 +35,8 @@ include flow/hd_records.mk
 include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
-        signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0
+        signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0 \
+        test-widths-on-frozen
 
 all: gds views
 
@@ -84,6 +87,27 @@ signoff-tall-function: eco2-src
 # The 1,920-pixel derivative on its own copy
 signoff-hd-function: hd-src
 	signoff run signoff/sod_hd.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/hd_function
+
+# The widths case against the frozen RTL, whose tile macro drops a
+# write-back when two group ends of a class row come three cycles apart: the
+# run must fail on a tile word of frame 12 (19x17 at full rate).
+FROZEN_RTL_BENCH = build/tests/frozen_rtl_bench
+
+test-widths-on-frozen: sod-src
+	@rm -rf $(FROZEN_RTL_BENCH) && mkdir -p $(FROZEN_RTL_BENCH)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
+	    -Mdir $(FROZEN_RTL_BENCH)/obj -o ../sod_tb -j 3 \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(SOD_SRC)/design.json"))["bench"]["files"]))') \
+	    > $(FROZEN_RTL_BENCH)/build.log 2>&1 || { tail -20 $(FROZEN_RTL_BENCH)/build.log; exit 1; }
+	-$(FROZEN_RTL_BENCH)/sod_tb +test=widths +period_ns=0.9615 > $(FROZEN_RTL_BENCH)/widths.log 2>&1
+	@grep -v -e '^- ' -e '^$$' $(FROZEN_RTL_BENCH)/widths.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the widths run passed on the frozen RTL"; exit 1; }
+	@grep -q 'tile_out frame 12 beat 0: expected' $(FROZEN_RTL_BENCH)/widths.log \
+	    || { echo "FAIL: no tile word of frame 12 was refused"; exit 1; }
+	@grep -m2 'tile_out frame 1[2-7]' $(FROZEN_RTL_BENCH)/widths.log | cut -c1-160
+	@echo "PASS: the widths case refuses the frozen RTL"
 
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.

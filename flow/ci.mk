@@ -139,9 +139,9 @@ $(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
 # make ci
 # ----------------------------------------------------------------------------
 
-# The serial first step: the kit and the four level copies
+# The serial first step: the kit and the five level copies
 ci-prepare:
-	$(MAKE) --no-print-directory kit eco-src lp-src eco2-src hd-src
+	$(MAKE) --no-print-directory kit sod-src eco-src lp-src eco2-src hd-src
 
 ci: ci-prepare
 	@start=$$(date +%s); \

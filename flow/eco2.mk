@@ -33,7 +33,7 @@ $(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.md5
 	touch $@
 
 $(ECO2_STAMPS)/src.md5: lp-src FORCE
-	$(call content_stamp,$(ECO2_PATCH) $(LP_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+	$(call content_stamp,$(ECO2_PATCH) $(SOD_MENDS) $(LP_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
 endif
 
 # ----------------------------------------------------------------------------

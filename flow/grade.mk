@@ -9,7 +9,7 @@
 
 GRADE_BUILD = build/sod_1g10
 GRADE       = BUILD=$(GRADE_BUILD) \
-              RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" \
+              RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_SOURCES))" \
               FUNC_SDC=constraints/sod_1g10_func.sdc \
               VIEWS_SDC=constraints/sod_1g10_views.sdc \
               SIGNOFF_CONFIG=signoff/sod_1g10.toml \

@@ -35,14 +35,14 @@ $(HD_SRC)/design.json: $(HD_STAMPS)/src.md5
 	touch $@
 
 $(HD_STAMPS)/src.md5: eco2-src FORCE
-	$(call content_stamp,$(HD_PATCH) $(ECO2_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+	$(call content_stamp,$(HD_PATCH) $(SOD_MENDS) $(ECO2_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
 endif
 
 # ----------------------------------------------------------------------------
 # Rules of the level
 # ----------------------------------------------------------------------------
 
-HD_RTL = $(sort $(patsubst %,$(HD_SRC)/rtl/%,$(filter-out sram_256x64.v,$(notdir $(RTL_FILES)))) $(HD_SRC)/rtl/sram_128x64.v)
+HD_RTL = $(sort $(patsubst %,$(HD_SRC)/rtl/%,$(filter-out sram_256x64.v,$(notdir $(RTL_SOURCES)))) $(HD_SRC)/rtl/sram_128x64.v)
 HD     = BUILD=$(HD_BUILD) \
          RTL_FILES="$(HD_RTL)" \
          SRAM_MACRO=$(HD_MACRO) \

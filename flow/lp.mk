@@ -13,7 +13,7 @@ LP_SRC    = $(LP_BUILD)/src
 LP_PATCH  = eco/sod_lp.patch
 LP_STAMPS = $(LP_BUILD)/stamps
 LP        = BUILD=$(LP_BUILD) \
-            RTL_FILES="$(addprefix $(LP_SRC)/,$(RTL_FILES))" \
+            RTL_FILES="$(addprefix $(LP_SRC)/,$(RTL_SOURCES))" \
             SIGNOFF_CONFIG=signoff/sod_lp.toml \
             DESIGN=$(LP_SRC)/design.json \
             BENCH_DIR=$(LP_BUILD)/bench \
@@ -40,7 +40,7 @@ $(LP_SRC)/design.json: $(LP_STAMPS)/src.md5
 	touch $@
 
 $(LP_STAMPS)/src.md5: eco-src FORCE
-	$(call content_stamp,$(LP_PATCH) $(ECO_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
+	$(call content_stamp,$(LP_PATCH) $(SOD_MENDS) $(ECO_SRC)/design.json $(shell find $(ECO_COPIED) -type f | sort),)
 endif
 
 # ----------------------------------------------------------------------------

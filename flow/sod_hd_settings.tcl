@@ -19,6 +19,10 @@ set compact_cell_growth 1.197
 set compact_core_width  145.152
 set compact_core_height 103.68
 
+# Signal pins where the level's released abstract has them, so that a layout of
+# the mended sources keeps its LEF
+set pins_from views/hd/sod_top.lef
+
 # ----------------------------------------------------------------------------
 # Clock tree stage
 # ----------------------------------------------------------------------------

@@ -45,6 +45,10 @@ set pin_plan {
     {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}     right  {$band_y0 + 1.0} {$band_y1 - 1.0}
 }
 
+# Signal pins where release 1.5's abstract has them, which the plan above
+# placed; a layout of the mended sources keeps that LEF
+set pins_from views/tall/sod_top.lef
+
 # ----------------------------------------------------------------------------
 # Clock tree stage
 # ----------------------------------------------------------------------------

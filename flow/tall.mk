@@ -12,7 +12,7 @@
 
 TALL_BUILD = build/sod_tall
 TALL       = BUILD=$(TALL_BUILD) \
-             RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_FILES))" \
+             RTL_FILES="$(addprefix $(ECO2_SRC)/,$(RTL_SOURCES))" \
              SIGNOFF_CONFIG=signoff/sod_tall.toml \
              DESIGN=$(ECO2_SRC)/design.json \
              BENCH_DIR=$(TALL_BUILD)/bench \

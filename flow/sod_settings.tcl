@@ -1,0 +1,11 @@
+# ============================================================================
+# sod_settings.tcl         Layout settings of release 1.0
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Signal pins where the released abstract has them, so that a layout of the
+# mended sources keeps release 1.0's LEF
+set pins_from views/sod_top.lef
