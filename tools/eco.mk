@@ -19,22 +19,23 @@ ECO_LAYPNR  = $(PINNED) env BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) 
 # Patched copy
 # ----------------------------------------------------------------------------
 
-# The 1.0 sources are copied and patched; the copy's design description and
-# bench name the copy's own files and cases.
+# The mended 1.0 copy is copied with the frozen design description, which
+# the revision's patch expects, and patched; the copy's design description
+# and bench name the copy's own files and cases.
 eco-src: $(ECO_SRC)/design.json
 
 # Where PREPARED is set (make ci's lanes), the copy is only read.
 ifeq ($(PREPARED),)
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	cp -r $(addprefix $(SOD_SRC)/,$(filter-out design.json,$(ECO_COPIED))) design.json $(ECO_SRC)/
 	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(ECO_PATCH))
 	@test -z "$$(find $(ECO_SRC) -name '*.rej')" || { echo "the patch left rejects"; exit 1; }
 	@grep -c "build/sod_eco1/src/" $@ > /dev/null || { echo "$@ does not name the patched copy"; exit 1; }
 	touch $@
 
-$(ECO_STAMPS)/src.md5: FORCE
-	$(call content_stamp,$(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort),)
+$(ECO_STAMPS)/src.md5: sod-src FORCE
+	$(call content_stamp,$(ECO_PATCH) $(SOD_MENDS) $(shell find $(ECO_COPIED) -type f | sort),)
 endif
 
 # ----------------------------------------------------------------------------

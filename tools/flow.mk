@@ -4,7 +4,7 @@
 
 BUILD     ?= build/sod
 KIT       ?= build/kit
-RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+RTL_FILES ?= $(addprefix $(SOD_SRC)/,$(RTL_SOURCES))
 LT_MODES  ?= 3
 
 # Runs share the machine: six threads, pinned to fixed cores.
@@ -95,7 +95,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.md5
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep "FLOW-040" $(BUILD)/synth/synth.log
 
-$(STAMPS)/synth.md5: $(KIT)/kit.md5 FORCE
+$(STAMPS)/synth.md5: $(KIT)/kit.md5 $(RTL_FILES) FORCE
 	$(call content_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(KIT)/kit.md5,LT_MODES=$(LT_MODES) $(THREADS))
 
 # The kit withdraws fakeram7_2048x39; synthesis of a design that still uses

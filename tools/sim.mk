@@ -9,7 +9,7 @@ BENCH_THREADS ?= 8
 
 # A patched copy runs with DESIGN set to its own description, whose files
 # and cases lie in the copy.
-DESIGN ?= design.json
+DESIGN ?= $(SOD_SRC)/design.json
 
 BENCH_TB     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN) 2>/dev/null)
 BENCH_RTL    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null \
