@@ -180,15 +180,20 @@ proc add_register_bit {name sibling old_source new_source purpose} {
     return [list $flop $map $copied $outputs]
 }
 
-# The register that drives one input of a flop's next-state cell
+# The register that drives one input of a flop's next-state cell, through
+# any buffers and inverters on the way
 proc source_flop {flop} {
     set found {}
     foreach iterm [input_iterms [driver_inst [pin_net $flop D]]] {
         set inst [driver_inst [$iterm getNet]]
+        while {$inst ne "NULL" && [is_repeater $inst]} {
+            set inst [driver_inst [[lindex [input_iterms $inst] 0] getNet]]
+        }
         if {$inst ne "NULL" && $inst ne $flop && [is_register $inst]} {
             lappend found $inst
         }
     }
+    set found [lsort -unique $found]
     if {[llength $found] != 1} {
         error "[llength $found] source registers of [$flop getName]"
     }
@@ -273,9 +278,11 @@ if {[pin_net [read_register 28] D] ne $id_read} {
     error "hrdata bits 28 and 30 have different next states"
 }
 
-# The read enable is the one net that every read bit's last cell takes.
+# The read enable is the one net that the last cells of read bits 0, 1 and
+# 12 share. Bit 28 holds only ID bits, and synthesis may fold the enable
+# into its last cell inverted.
 set read_enable {}
-foreach bit {0 1 12 28} {
+foreach bit {0 1 12} {
     set nets [lsort -unique [lmap iterm [input_iterms [driver_inst [pin_net [read_register $bit] D]]] {
         [$iterm getNet] getName}]]
     if {$bit == 0} {
