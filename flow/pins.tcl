@@ -28,12 +28,12 @@ proc pin_region {patterns edge from to} {
     set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $from $to]
 }
 
-# A grade that drops into 1.0's place takes every signal pin from 1.0's
-# abstract, so that the pins never move.
+# A level that keeps a released abstract takes every signal pin from it,
+# so that the pins never move.
 if {$pins_from ne ""} {
-    set channel [open $pins_from r]
-    set text [read $channel]
-    close $channel
+    set lef_file [open $pins_from r]
+    set text [read $lef_file]
+    close $lef_file
     set placed 0
     foreach {match name layer x0 y0 x1 y1} [regexp -all -inline \
             {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (M[45]) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text] {
