@@ -830,3 +830,38 @@ DR-78  'Committed views unchanged      minor     the bar is sign-off's rebuilt  
                                                  release and integration notes
                                                  give the manifest's new lines
 =====  ==============================  ========  ==============================  ==============================
+
+
+13. Tile macro write-back
+=========================
+
+The mend of the tile macro's access pipeline (specification section 6) was
+checked against the stream rules, the flush line and the readout pass, and
+the line stores were checked for the same cause. The findings are listed in
+the following table.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-79  A token took the single port    serious   the port goes to the token and  frames 10 to 17 of the widths
+       from a write-back due in its              the write-back is held for one  case (18, 19, 34 and 35 pixels
+       cycle, so at widths 16n+3 at              cycle in ram_data and           wide, heights 17, 20, 32 and
+       full rate, and at 16n+2 with              held_tile; every other pair of  33, every pixel static) in the
+       a one-cycle pause before the              group ends is at least 16       widths, bubbles and
+       last pixel of a row, a class              cycles apart and a readout      backpressure runs; make
+       row's sums in the last full               pass starts four cycles after   test-widths-on-frozen shows
+       tile column were lost (19x17,             the last one, so the next       the widths run failing on the
+       every pixel static: tile word             cycle is free                   frozen RTL
+       (0, 0) read 0x030 for 0x100)              (eco/tile_write_hold.patch,
+                                                 applied to the copy that every
+                                                 level builds from)
+DR-80  The line stores share the       none      none needed: each store's       in part: a lost word would
+       hazard of a single port that              writes wait in a two-word       change class bytes in the
+       serves reads and delayed                  queue and take any cycle        widths, bubbles and random
+       writes                                    without a read; a store is      runs, but no run watches the
+                                                 read once every three pixels    queue's count
+                                                 and written at most once every
+                                                 three, bar one short word at
+                                                 a row's end, so the queue
+                                                 never holds more than two
+=====  ==============================  ========  ==============================  ==============================

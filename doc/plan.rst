@@ -303,7 +303,13 @@ row.
 
 The tile macro holds one entry per tile column (240 at 3,840 pixels). Sums
 build in registers over 16 pixels of a class row, followed by one read and one
-write of the column's entry. On the first class row of tile row 0 the write
+write of the column's entry. The read is made in the cycle after the group
+ends and the write three cycles later. The last group of a row holds W mod 16
+pixels, so at widths 16n+2 and 16n+3 its read can fall in the cycle of the
+previous group's write. The read then takes the single port, and the write is
+held and made in the next cycle, which is free because every other pair of
+group ends is at least 16 cycles apart and a readout pass starts four cycles
+after the last one. On the first class row of tile row 0 the write
 starts the row and nothing is sent. On the first class row of every later tile
 row the read returns the finished word of the previous tile row, which is
 sent, and the write starts the new row. Tile words of the frame before are
