@@ -228,8 +228,11 @@ two-flop synchronizer of its own domain, and the logic uses only the
 synchronized reset. Assertion passes the synchronizer too, because the scan
 flops have no asynchronous clear. Both clocks must therefore run for the
 whole length of each reset, and the SoC must not stop either clock while a
-reset is asserted. Either reset may be asserted alone, or both together in
-either order, and they may be released in either order.
+reset is asserted. Outside a reset either clock may stop, and a transfer
+between the clocks then waits until it runs again. The core keeps running
+while hclk is stopped and the status catches up afterwards, and a COMMIT
+stays busy while core_clk is stopped. Either reset may be asserted alone, or
+both together in either order, and they may be released in either order.
 
 The minimum lengths are given in the following table. They cover each
 reset's own synchronizer, the other domain's view of it and the return of an
@@ -257,11 +260,12 @@ core_rst_n    From the fourth rising core_clk     Each input drops beats up to
                                                   set again. A frame cut by the
                                                   reset ends early on each
                                                   output.
-hresetn       ahb_hreadyout is high. Every        The registers hold their
-              selected transfer gets the          reset values. The core keeps
-              two-cycle ERROR response, also in   running on its active
-              the synchronizer's release cycles   settings.
-              after the pin rises.
+hresetn       ahb_hreadyout is high, except in    The registers hold their
+              the first cycle of an ERROR         reset values. The core keeps
+              response. Every selected transfer   running on its active
+              gets the two-cycle ERROR response,  settings.
+              also in the synchronizer's release
+              cycles after the pin rises.
 ============  ==================================  =============================
 
 With test_mode = 1 the raw pins replace the synchronized resets and act at
@@ -315,10 +319,10 @@ committed set again. An hclk reset returns the committed set to its defaults
 (unless a transfer to the core was open), while the core keeps running on its
 active set. Firmware should therefore program and commit its set again after
 an hclk reset, or a later core reset brings the core up on the defaults.
-The testbench shows that a transfer started in the first two hclk cycles
-after hresetn rises gets ERROR and one started four or more cycles after it
-gets OKAY, so firmware should wait four hclk cycles after the release or
-repeat a transfer that got ERROR.
+A transfer started in the first two hclk cycles after hresetn rises gets
+ERROR, one in the third may get either response, and one from the fourth on
+gets OKAY. Firmware should therefore wait four hclk cycles after the release
+or repeat a transfer that got ERROR.
 
 6. Scan
 =======

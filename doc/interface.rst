@@ -205,6 +205,7 @@ Offset   Name          Access  Fields                       Reset
 0x004    STATUS        RO      0 core in reset,             (live)
                                1 commit busy
 0x008    COMMIT        WO      0 commit the staged set      0
+                               (reads as 0)
 0x00C    ERROR         RW1C    0 luma framing,              0
                                1 state framing,
                                2 frame number mismatch
@@ -240,9 +241,12 @@ ERROR bits are set by the core's framing check (specification section 7.2)
 and reach hclk with the status crossing, which runs continuously. A flag or
 count reaches hclk within two round trips of its handshake, each about 17
 core_clk cycles. Writing 1 to a bit clears it. FRAME_COUNT follows the core
-with the same delay. STATUS bit 0 follows the core's synchronized reset
-through a two-flop synchronizer on hclk. STATUS bit 1 reads as set from the
-transfer right after a COMMIT write with bit 0 set.
+with the same delay. A core reset restarts the count from 0. After an hclk
+reset FRAME_COUNT reads 0 until the next status transfer. STATUS bit 0
+follows the core's synchronized reset through a two-flop synchronizer on
+hclk. STATUS bit 1 reads as set from the transfer right after a COMMIT write
+with bit 0 set. It is also set while the committed set is sent again after a
+core reset.
 
 3.1 Revision 1.1
 ----------------
@@ -365,9 +369,13 @@ hclk reset during a status transfer    The status is lost and the hclk status
                                        registers return to their resets; the
                                        core's next transfer carries later
                                        flags.
-Backpressure on several outputs        The pipeline stalls while any output
-                                       is not ready; the order in which they
-                                       become ready again is free.
+Backpressure on several outputs        The pipeline stalls only while an
+                                       output's register and skid buffer
+                                       fill with beats that its sink does not
+                                       take. tready low with nothing to send
+                                       never stalls it. The order in which
+                                       the outputs take their beats again is
+                                       free.
 Luma and state beats in one cycle      Free: a state beat is taken only once
                                        its luma beat has entered.
 =====================================  =======================================
@@ -376,8 +384,13 @@ Luma and state beats in one cycle      Free: a state beat is taken only once
 =========
 
 No port accepts a transfer while the logic behind it is in reset. During a
-core reset every stream tready and tvalid is low. During an hclk reset
-ahb_hreadyout is high, and every transfer selected while the slave is in
-reset, including the synchronizer's release cycles, gets the ERROR response.
+core reset every stream tready and tvalid is low. While hresetn is low,
+ahb_hreadyout is high except in the first cycle of an ERROR response. Every
+transfer selected while the slave is in reset, including the synchronizer's
+release cycles, gets the two-cycle ERROR response. Because hresetn passes a
+two-flop synchronizer, a transfer in the first two hclk cycles after hresetn
+falls is still answered as before the reset, and one in the first two cycles
+after it rises gets ERROR. A transfer in the third cycle after either edge
+may get either response.
 The minimum lengths are 16 core_clk cycles for core_rst_n and 8 hclk cycles for
 hresetn, with both clocks running (specification section 9).

@@ -345,10 +345,13 @@ held frame start can be ahead of its luma beat. A pixel enters when its later be
 At pairing, each beat's frame start and tlast are compared with the position
 that the active geometry expects: frame start at (0, 0) and tlast at
 x = W-1. At a frame start the two frame numbers must also be equal. A
-difference is a framing mismatch. It sets a sticky error flag (luma framing,
-state framing or frame number, section 3 of the interface document), the
-pair is not processed, and the block resynchronizes. Frame numbers that
-differ while the block resynchronizes raise no flag.
+difference is a framing mismatch. The pair is not processed, and the block
+resynchronizes. The mismatch sets sticky error flags (section 3 of the
+interface document). A luma beat whose frame start or tlast is not where the
+geometry expects it sets the luma framing flag, and a state beat the state
+framing flag, so one pair can set both. The frame number flag is set when both beats are framed
+correctly at (0, 0) and their numbers differ. Frame numbers that differ
+while the block resynchronizes raise no flag.
 
 7.3 Resynchronization
 ---------------------
@@ -430,8 +433,8 @@ leaves during an internal flush line of W cycles, which replicates row H-1
 through the class path. After the last pixel of a frame has entered, counted
 against the geometry and allowing for the registered tready's lag, both input
 treadies stay low until the flush line and any readout pass of the tile macro
-(section 6) have passed the last stage that reads settings. Only then does
-the pending settings set become active and the next frame's first beats enter.
+(section 6) have passed the last stage that reads settings. Only then do the
+next frame's first beats enter.
 No pixel of one frame is so judged with another frame's settings, and no beat
 waits inside the block through the flush.
 
@@ -439,9 +442,10 @@ waits inside the block through the flush.
 -----------------------
 
 The core holds an active set and a pending set. A set captured from the
-settings crossing goes to the pending set. At a frame start, the pending set
-becomes active and stays so for the whole frame. A set captured in the same
-cycle as a frame start waits for the next frame. After a core reset the core
+settings crossing goes to the pending set. At a frame start (its first luma
+beat, or the restart after a resynchronization) the pending set becomes active
+and stays so for the whole frame. A set captured in the same cycle as a frame
+start waits for the next frame. After a core reset the core
 has no valid set: both input treadies stay low until the resent set has been
 captured and made active.
 
@@ -471,7 +475,8 @@ An hclk reset returns the AHB registers to their defaults and leaves the core
 running on its active settings. The committed set is returned to its defaults
 too, unless a transfer is open, in which case it is kept and the transfer
 completes. If that transfer ends after the hclk reset has been released, the
-committed set keeps the transferred values. The AHB slave drives hreadyout high while hresetn is low. Every
+committed set keeps the transferred values. The AHB slave drives hreadyout
+high while hresetn is low, except in the first cycle of an ERROR response. Every
 transfer selected while the slave logic is in reset, including the
 synchronizer's release cycles after hresetn rises, gets the two-cycle ERROR
 response. The few flops that detect the address phase and sequence that
