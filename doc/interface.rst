@@ -228,6 +228,13 @@ A value written outside a field's range (width, height, lt_shift, st_shift)
 is stored as the nearest value in range and reads back so. Unused bits read as
 zero.
 
+With the reset values almost no pixel of a left object is marked static,
+because a pixel that keeps a new value becomes long-term background within
+about 2^lt_shift x ln(63/lt_background) frames (86), before its count
+reaches 120. At about one pixel position in a hundred the dither keeps the
+old mode's weight from falling, and there the count does reach 120. Firmware
+sets static_threshold below that number of frames.
+
 The registers from GEOMETRY to EDGE are staged. A write to COMMIT with bit 0
 set copies the staged registers into the committed set and sends that set to
 the core. If a transfer to the core is still open, the copy waits until it
@@ -388,9 +395,8 @@ core reset every stream tready and tvalid is low. While hresetn is low,
 ahb_hreadyout is high except in the first cycle of an ERROR response. Every
 transfer selected while the slave is in reset, including the synchronizer's
 release cycles, gets the two-cycle ERROR response. Because hresetn passes a
-two-flop synchronizer, a transfer in the first two hclk cycles after hresetn
-falls is still answered as before the reset, and one in the first two cycles
-after it rises gets ERROR. A transfer in the third cycle after either edge
-may get either response.
+two-flop synchronizer, a transfer in the first three hclk cycles after
+hresetn falls, or in the third after it rises, may get either response, and
+one in the first two cycles after it rises gets ERROR.
 The minimum lengths are 16 core_clk cycles for core_rst_n and 8 hclk cycles for
 hresetn, with both clocks running (specification section 9).

@@ -343,7 +343,9 @@ at the output. Outside resynchronization, a state beat is accepted only after
 the luma beat of its pixel has entered, because state_in_tready is registered
 and driven from the count of luma beats not yet paired. During
 resynchronization the state stream drops and holds beats on its own, so a
-held frame start can be ahead of its luma beat. A pixel enters when its later beat enters.
+held frame start can be ahead of its luma beat, and after a resynchronization
+the state beats of the first two pixels of the restarted frame can also enter
+ahead of their luma beats. A pixel enters when its later beat enters.
 
 7.2 Framing check
 -----------------
