@@ -235,7 +235,7 @@ test-check-clock-slew: $(FINAL_DEF)
 # fails the target.
 SIGNOFF_LEVELS = sod sod_eco1 sod_1g10 sod_lp sod_eco2 sod_tall sod_hd
 
-.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+.PHONY: $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) $(addprefix signoff-judge-,$(SIGNOFF_LEVELS))
 
 signoff:
 	status=0; \
@@ -332,9 +332,15 @@ $(addprefix signoff-level-,$(SIGNOFF_LEVELS)): signoff-level-%:
 	rm -rf $($*_folder) && mkdir -p $($*_folder)
 	$(if $($*_sources),$(MAKE) --no-print-directory $($*_sources) && )$(MAKE) --no-print-directory $($*_targets); \
 	    echo $$? > $($*_folder)/build.status
-	signoff run $($*_config) -D build=$($*_folder) --release --out $(SIGNOFF_OUT)/$*; echo $$? > $($*_folder)/signoff.status
+	$(MAKE) --no-print-directory signoff-judge-$*
+
+# The judgement of a level, also on its own for a level built before; a
+# build status, where signoff-level wrote one, must be 0.
+$(addprefix signoff-judge-,$(SIGNOFF_LEVELS)): signoff-judge-%:
+	signoff run $($*_config) -D build=$($*_folder) --release $(SIGNOFF_J) --out $(SIGNOFF_OUT)/$*; echo $$? > $($*_folder)/signoff.status
 	status=0; \
-	grep -qx 0 $($*_folder)/build.status && grep -qx 0 $($*_folder)/signoff.status || status=1; \
+	{ test ! -f $($*_folder)/build.status || grep -qx 0 $($*_folder)/build.status; } \
+	    && grep -qx 0 $($*_folder)/signoff.status || status=1; \
 	for check in $($*_checks); do $(MAKE) --no-print-directory $$check $($*_settings) || status=1; done; \
 	for check in $($*_rtl_checks); do $(MAKE) --no-print-directory $$check $($*_rtl_settings) || status=1; done; \
 	for check in $($*_plain_checks); do $(MAKE) --no-print-directory $$check || status=1; done; \
