@@ -118,13 +118,14 @@ release-record:
 
 # Each of the three helpers above must fail once on a bad input: a level
 # table without one of its rows, a release list with sod's route DEF value
-# changed, and sequential Liberty with one clock gate's condition gone.
+# rotated by one digit, and sequential Liberty with one clock gate's
+# condition gone.
 HANDOFF_TOOL_CASES = build/handoff_tool_cases
 
 test-handoff-tools: $(ICG_LIB_STAMP)
 	@rm -rf $(HANDOFF_TOOL_CASES) && mkdir -p $(HANDOFF_TOOL_CASES)/seq
 	sed '$$d' $(sod_folder)/handoff/table.tsv > $(HANDOFF_TOOL_CASES)/short_table.tsv
-	sed -E 's/^e2d34b2f/f2d34b2f/' runs/route_defs.sha256 > $(HANDOFF_TOOL_CASES)/route_defs.sha256
+	awk '$$2 == "sod" { $$1 = substr($$1, 2) substr($$1, 1, 1) } 1' runs/route_defs.sha256 > $(HANDOFF_TOOL_CASES)/route_defs.sha256
 	cp $(KIT)/lib/asap7sc7p5t_SEQ_*_nldm_*.lib $(HANDOFF_TOOL_CASES)/seq/
 	python3 -c "import re,sys; p=sys.argv[1]; s=open(p).read(); open(p,'w').write(s.replace('when : \"(ENA) + (!ENA * SE)\";', '', 1))" \
 	    $$(ls $(HANDOFF_TOOL_CASES)/seq/asap7sc7p5t_SEQ_LVT_SS_*.lib)
