@@ -458,7 +458,7 @@ DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on    
        wire could go undrawn                     lists those windows             (run record of revision 1.4);
                                                                                  the deck's M3 spacing gap is
                                                                                  listed in DR-45
-DR-42  The draft called the change     minor     the function is named by the    the release notes, section 5
+DR-42  The draft called the change     minor     the function is named by the    the release notes, section 6
        revision 1.2, while release               release that brings it:
        1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
        revision 1.1's function                   ID 0x50D0_0003
@@ -818,7 +818,7 @@ DR-77  The check passed when it        serious   every session proves its       
                                                  every mode, corner and group
                                                  of the level
 DR-78  'Committed views unchanged      minor     the bar is sign-off's rebuilt   the release 1.8 record
-       byte for byte' is not shown by            verdict; the release record     (release notes, section 1)
+       byte for byte' is not shown by            verdict; the release record     (release notes, section 2)
        SIGNOFF PASS: sign-off's                  (make release-record,
        rebuilt check passes Liberty              scripts/release_record.py)
        within its tolerance, and                 gives the sha256 of each built
@@ -855,11 +855,11 @@ DR-79  A token took the single port    serious   the port goes to the token and 
        (0, 0) read 0x030 for 0x100)              (eco/tile_write_hold.patch,
                                                  applied to the copy that every
                                                  level builds from)
-DR-80  The line stores share the       none      none needed: each store's       in part: a lost word would
-       hazard of a single port that              writes wait in a two-word       change class bytes in the
-       serves reads and delayed                  queue and take any cycle        widths, bubbles and random
-       writes                                    without a read; a store is      runs, but no run watches the
-                                                 read once every three pixels    queue's count
+DR-80  The line stores share the       none      none needed: each store's       a monitor on a copy of the RTL
+       hazard of a single port that              writes wait in a two-word       saw no push into a full queue
+       serves reads and delayed                  queue and take any cycle        in any of the twelve runs
+       writes                                    without a read; a store is      (verification, section 7); the
+                                                 read once every three pixels    bench has no such monitor
                                                  and written at most once every
                                                  three, bar one short word at
                                                  a row's end, so the queue

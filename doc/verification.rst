@@ -144,8 +144,10 @@ bubbles         widths        Two passes, pattern rotating per frame: random    
                               two-cycle luma bubbles every seven beats, and the
                               DMA lagging luma by 1 to 24 cycles at each line.
                               Latency on every beat.
-widths          widths        640, 320, 641, 8, 16, 20, 33, 30 and 8 wide,       DR-6, DR-10
-                              heights 2 to 33 and one frame of 2160 lines.
+widths          widths        640, 320, 641, 8, 16, 20, 33, 30 and 8 wide,       DR-6, DR-10,
+                              heights 2 to 33 and one frame of 2160 lines,       DR-79
+                              then 18, 19, 34 and 35 wide at heights 17, 20,
+                              32 and 33 with every pixel static.
                               Three passes: lines back to back, then with 1 to
                               3 cycle gaps, then with random one-cycle bubbles
                               on both inputs. Tile words counted per frame.
@@ -1119,3 +1121,37 @@ mode and corner, with ahb_in's setup figure 10.9 to 19.2 ps from sign-off's
 in the functional mode. These figures are from each case's ``check.log``
 in the same run (``build/sod_eco1/handoff/cases/``). ``make
 test-handoff-tools`` passed in the same run.
+
+
+17. Tile macro write-back
+=========================
+
+Frames 10 to 17 of the widths case (section 4) hold widths 16n+2 and 16n+3
+at heights 17 and 33, whose last tile row the readout pass sends, and 20 and
+32, whose last tile row the flush line sends. Every state word holds a count
+of 250 with empty modes, and static_threshold is 1, so every pixel is static
+and each tile word's static count is its pixel count. At widths 16n+3 the
+last two group ends of a class row are three cycles apart at full rate, and
+at 16n+2 a one-cycle pause before the last pixel of a row puts them there.
+The widths run's third pass and the bubbles run bring such pauses at random.
+
+``make test-widths-on-frozen`` builds the bench with the frozen RTL in rtl/
+and requires the widths run to fail on a tile word of frame 12. The first
+refusals are these::
+
+    ERROR 27114.781 ns cycle 28200 [widths]: tile_out frame 12 beat 0: expected tlast 0 tuser 019
+          tdata 00000000000000000000000000000100, got tlast 0 tuser 019 tdat...
+    ERROR 27121.511 ns cycle 28207 [widths]: tile_out frame 12 beat 2: expected tlast 0 tuser 000
+          tdata 00000000000000000000000000000010, got ...
+    PASS: the widths case refuses the frozen RTL
+
+On the frozen RTL the widths, bubbles and backpressure runs refuse frames
+12, 13, 16 and 17 (the 16n+3 widths) in their first pass, and the bubbles
+run also frame 10 (18x17 with state bubbles). Each run then ends on the
+watchdog in its second pass, since the bench waits for the refused frame,
+so the committed case does not show the 16n+2 frames failing in the widths
+run's third pass. A case of the W 18 and W 34 frames alone, run once on the
+frozen RTL outside the tree, failed in that pass at 18x17, 18x20 and 34x33,
+and at 34x32 already in the second pass (gaps after tlast). The nine older
+frames pass on both RTLs. On the mended copy every run passes at every
+level (sign-off's bench check, section 6).
