@@ -15,7 +15,7 @@ sod,power_mw,81.5869
 sod,setup_slack_ns,0.048934
 sod,synth_cells,21711
 sod,timed_endpoints,27140
-sod,wire_length_um,167849
+sod,wire_length_um,163963
 sod_1g10,bench_class_latency_cycles,18
 sod_1g10,bench_line_pixels_per_cycle,1
 sod_1g10,bench_state_latency_cycles,13
@@ -49,7 +49,7 @@ sod_eco1,power_mw,81.5927
 sod_eco1,setup_slack_ns,0.048672
 sod_eco1,synth_cells,21759
 sod_eco1,timed_endpoints,27156
-sod_eco1,wire_length_um,168326
+sod_eco1,wire_length_um,164394
 sod_eco2,bench_class_latency_cycles,18
 sod_eco2,bench_line_pixels_per_cycle,1
 sod_eco2,bench_state_latency_cycles,13
