@@ -208,7 +208,7 @@ def read_pins(pins, units, die):
     for name, text in pins.items():
         if re.search(r"\+ USE (POWER|GROUND)", text):
             continue
-        match = re.search(r"\+ PLACED \( (\d+) (\d+) \)", text)
+        match = re.search(r"\+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text)
         if not match:
             fail("pin %s is not placed" % name)
         x, y = float(match.group(1)) / units, float(match.group(2)) / units
