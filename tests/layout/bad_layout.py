@@ -127,12 +127,11 @@ def tall_die(text):
 
 def west_state_pin(text):
     die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
-    pin = re.search(r"- state_in_tdata\[0\] \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.S)
+    pin = re.search(r"- state_in_tdata\[0\] \+ NET .*?(\+ (?:FIXED|PLACED)) \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.S)
     if not die or not pin:
         raise SystemExit("bad_layout: no DIEAREA or no placed pin state_in_tdata[0] in the DEF")
     moved = "+ PLACED ( 0 %d ) E ;" % (int(die.group(2)) // 2)
-    start = text.index("+ PLACED", pin.start())
-    return text[:start] + moved + text[pin.end():]
+    return text[:pin.start(1)] + moved + text[pin.end():]
 
 
 def die_box(text):
