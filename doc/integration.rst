@@ -862,12 +862,12 @@ Scan chains         6,285 scan flops in 16 chains (430, 429 and 133 flops),
                     own and not release 1.3's
 ID fields           variant 0x50D1 (1,920-pixel line stores), revision 3;
                     firmware gates static_threshold 0 on the revision field
-Power, drop         50.99 mW on the sustained workload with 3 mW a macro,
-                    static drop 0.85% (VDD) and 1.39% (VSS)
-Hold                +7.9 ps (func) and +0.5 ps (shift, scan_in[8]) at FF
-                    inside the block, with hold repaired to 8 ps on global
+Power, drop         51.14 mW on the sustained workload with 3 mW a macro,
+                    static drop 0.85% (VDD) and 1.40% (VSS) (release 1.9)
+Hold                +7.0 ps (func and shift) at FF inside the block
+                    (release 1.9; release 1.7: +0.5 ps in shift at
+                    scan_in[8]), with hold repaired to 8 ps on global
                     routes at the ends under it, for the level above
-                    (release 1.6: +4.1 ps)
 ==================  ==========================================================
 
 The block expects the state and luma streams from the west, the class and
@@ -961,11 +961,10 @@ session, and a table without every mode, corner and group.
 The worst slacks under the hand-off files are given in the following
 table, in ps, with the largest difference from sign-off's figure of the
 same group at any of the three corners. The table is ``build/handoff_slack.rst``
-of release 1.8's ``make signoff`` in a clean clone of 581b6ce, written by
+of release 1.9's ``make signoff`` in a clean clone of 615029e, written by
 ``make handoff-table`` from the seven levels' checks, which all passed. Every
-group's figure equals sign-off's to 0.01 ps at every corner, and the files
-are equal byte for byte to those that the views step of 50acd57 wrote from
-release 1.7's build folders.
+group's figure equals sign-off's to 0.01 ps at every corner, and no group's
+worst slack is below +7.0 ps.
 
 .. include:: handoff_slack.rst
 
@@ -975,55 +974,55 @@ release 1.7's build folders.
 Each level's views manifest (``sod_top.sha256``) lists the six files in
 place of the copies of ``sod_common.sdc``, ``sod_func.sdc`` and
 ``sod_shift.sdc`` (``sod``, ``sod_eco1``) or of ``sod_top_func.sdc`` and
-``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.8's
+``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.9's
 ``make signoff``, are the following::
 
     sod:
-        36f197ce43ea13f7f4d3628822944a1d411db79c67cf3bdc77876e598f496427  sod_top_func_FF.sdc
-        39ac2fc188975502c18c070d842dc8ebd22273e510a300024a2d62d2683a3bc4  sod_top_func_SS.sdc
-        0c5c958cf0af01e8653a037118194d5346fdf4b9560cabf8e501e345b26da064  sod_top_func_TT.sdc
-        358cbea6aeadb2d0ad6f25e6aef3968f3d07bc62246b4125450431e7ce2e5232  sod_top_shift_FF.sdc
-        1a678f61871b6253d5ab51d51a8abf267a1de16900c355e6e34b1dbdb972396f  sod_top_shift_SS.sdc
-        08dedef723600fb35ecaef4b167fa07dc96bdd2a15f2803ed6762e13fa6976e0  sod_top_shift_TT.sdc
+        52d03246f9fdd7e3d47d5670673d57953426b9caaea654c2d5a29e5c5ecdfdf9  sod_top_func_FF.sdc
+        90c42aa4f87cd1b5d6eb97ebc72cf0f9768f5246c24c8683b5c2b5e2ced2b06e  sod_top_func_SS.sdc
+        c4da8428b486cd574213a243ac7ee62cc7d25d4084d8fc68bb3e4e44015efa3c  sod_top_func_TT.sdc
+        05f7f9ceac1090392bfd04b21ccf5ec3e63f30d2f0502b6fcaaf1b2f086b84a0  sod_top_shift_FF.sdc
+        56670d006a6b35cc6df1f08da3a9b92b9154786ddfee7f440bec31dc02d8df4a  sod_top_shift_SS.sdc
+        ad7445a7be7c86234cc181b5fc598136c44cb337d5bb8dbf35ec4a7777577a45  sod_top_shift_TT.sdc
     sod_eco1:
-        35229c4c09fc4c44df390544bb10c8399120874e2ec9b1355ce6b700dfee1c05  sod_top_func_FF.sdc
-        3bc7b17a43f7e78c2446d288928846c91911bf12ce332ae8cf6b431f6e5034d2  sod_top_func_SS.sdc
-        cb25d505eeb6dac58cc57429326470ec61df41f513fa7b9a27d423c9a40c6313  sod_top_func_TT.sdc
-        0bd09ebf1fa6029bde158035f5be343c9741a49765519c345d67fa1747b2a384  sod_top_shift_FF.sdc
-        aa4fd2e004c5bdf95659c8516c00073ed81fba1a28795b27c0825916b90df3cd  sod_top_shift_SS.sdc
-        409246b4694f54ad1f453ff76ee3b03845ddb9d8125a8aaa23bab149ab12b804  sod_top_shift_TT.sdc
+        0f97734bbecb13e27541fee6ccedf2b69d8b62356dd3168e0b2fb74cd63584b6  sod_top_func_FF.sdc
+        9b05e3100023efd58d5aeb2db683e1a0e210c8695575b73e0440121053a75011  sod_top_func_SS.sdc
+        e770be5b24921b5dd481184ae03c8d7eea567b0830b1f2ebbc30d03f1a60949f  sod_top_func_TT.sdc
+        8f0feee8a7b38f8686776bf79d8fa90a474c06d484babe31c20c705451cbe962  sod_top_shift_FF.sdc
+        bae3fbf7ea3d4211c3eb23cf445bb6130f94d92dfdfd7668806e7a5043d7feb0  sod_top_shift_SS.sdc
+        b83ed5793ca27ddde4ee42f023cfb451a26cc2c418e79b6fc1927cc0b7bb5f92  sod_top_shift_TT.sdc
     sod_1g10:
-        3f41e4d9cad602c1878af171426d5f62f0bf2a3c853d9ead72ee3827cd4580ef  sod_top_func_FF.sdc
-        9211000ac3516e6019f3df7898cab708254ed234f333937997fbb7f51db873b9  sod_top_func_SS.sdc
-        45b2ccd28771ea4d74caf959e1a320b1f0230d4556676f473ad14ee949bd65a2  sod_top_func_TT.sdc
-        de58c6a5dd122bbed435be4128729b96ab985b0614ff1cefe91ab53ea79c66e3  sod_top_shift_FF.sdc
-        ead2fca487c3353b466b0b3805e3cc9650334e9c53abcb30016a339457007978  sod_top_shift_SS.sdc
-        18bdee0415283089afaba6c2f8d17974528e9101e24fed75c69de54b69880053  sod_top_shift_TT.sdc
+        21bce1a66533a62b4b9796c04c2aae0d20007c8fa12130e03b7f0fc0a3230199  sod_top_func_FF.sdc
+        9326c350253f6d6466445a42dc1194a8b90dd1718ac2e5f0f942ffbff202baf2  sod_top_func_SS.sdc
+        fa36f9b71562ea2c7976cd938d78f77dd8964a7867033abeccad461e40933864  sod_top_func_TT.sdc
+        07ad34da77f4f1494d4e5d29e7908a9f3cc744c7e7c2c2d75e6664aa8efb8d00  sod_top_shift_FF.sdc
+        616f80e43bebc6bda0291248cdb62407cf00d9a5ab653f4b469a3bb9346a483f  sod_top_shift_SS.sdc
+        81ccf2c452c03ed49747b2cea724d074c83b9d826b5696aa9786dc152c42741c  sod_top_shift_TT.sdc
     sod_lp:
-        1b241f097c425871f2aa67fc9398e5d3b7bdacb02a86e6bb1a24937bbeef0b09  sod_top_func_FF.sdc
-        957a116c34e3de99965ec266d78a1b80628872c4267fb70015f20462491a3c1f  sod_top_func_SS.sdc
-        89ae5865bc4c356436e97e3763dc7ac0c68d2cc9e1c510b8595be779db23f056  sod_top_func_TT.sdc
-        fc364584e9c7d0d4836dd0bfb4ba6b98127951f5a4bb54cb0ff6bbdbcedc4411  sod_top_shift_FF.sdc
-        7de33d3516697baf3d1c4c2529862f21614882bf24ec5a407991088c30df1dac  sod_top_shift_SS.sdc
-        74046804296221f3ea819978a200b466fb96b3af9d5bba5f8443dc371559ec7c  sod_top_shift_TT.sdc
+        50fae3b693f1303a8bed14901d32a5c3553f23c3c60570339d770c85768bbb0b  sod_top_func_FF.sdc
+        91550b3418c5ca8b05b13398d35d5c54bbdcace2d5bd97d8f7e3677766ad3813  sod_top_func_SS.sdc
+        1672c898555dc1193b80c1c3d9e70a9c733b3c5f5e4f3b13fb1374ab9bcb255d  sod_top_func_TT.sdc
+        b11b55e3552a0494204173f057014b86e9ba2755f6da8c327291995034b35a17  sod_top_shift_FF.sdc
+        9bfce53787dd1da4de59040a470c56e05dfaac71d95d18c9a2bc7812b89dd7fa  sod_top_shift_SS.sdc
+        caa00cb89f28318779125a2d9324e45741d774d8b575311d8bb6d59fd85ea113  sod_top_shift_TT.sdc
     sod_eco2:
-        a5b01d2a1ca73ba72a716d58bebfb30248b44c42659eb16d3464d3f6a96c3e8d  sod_top_func_FF.sdc
-        6f98b8032b21ecec5e99e6b172465d8a5d51cbaa407943e29994b2e017bb93b8  sod_top_func_SS.sdc
-        e9c1a44575d67db7eab470447fab0a85c4842506db866ba025a764c8cce771db  sod_top_func_TT.sdc
-        5906ddfa2df75d9c34c131eb5dd3088b8d65fd3c8bc3cb9b8fe6c2df25adb683  sod_top_shift_FF.sdc
-        4f19c95cecdcea4eb360cd79c4fe83808b164622e40081fc31c0e44934f35c67  sod_top_shift_SS.sdc
-        bc58546b5d2f1213e3a0eaa8274b0d8c39af93281047ce45a75b61086d6590de  sod_top_shift_TT.sdc
+        e69ce355c0fe637338a646c036527570d83bd4d0a8db64d63d53e38adc34a4a0  sod_top_func_FF.sdc
+        345e17220e5cff8a25e6dd523fe6549b3f2d65717a5f2f3ea0aa3d602e8ce635  sod_top_func_SS.sdc
+        503f1da407e62f09ffd79899e8542aa8a187156cea66eb3522c51186a2447925  sod_top_func_TT.sdc
+        7dd5c526c0cdda5c4052c2cf722666fc1c61bbc55203260fb2c49eb81ec803e3  sod_top_shift_FF.sdc
+        f94a123d220e12fba8e30553c37440ea0c71e89f5f057c967ed5095002b0ebd8  sod_top_shift_SS.sdc
+        47c1e5c28f5cff1f31021b8af175f8841d12f73613f39289ff7407df4803d05f  sod_top_shift_TT.sdc
     sod_tall:
-        ba06204556f05a5c3bbdbf5cab737f899b32554523c4d2da24b2f0d3c8520919  sod_top_func_FF.sdc
-        56f65f67ab0c3d84fc5abb42933761b3b62da9b0e54e201bb78df9f6b0248913  sod_top_func_SS.sdc
-        48b84a57fe33119acb27ac33ea64cbee25694891b9c92f0517ea8a548aa5e140  sod_top_func_TT.sdc
-        735a86e90414e960af7c89957391867d223f2c1af62d3d1cbd3d431a0b62f44a  sod_top_shift_FF.sdc
-        df55fe15eb12c1aac581bc9b14d6d5bb6fb4ea4b288130d6090f7f51b7472b97  sod_top_shift_SS.sdc
-        3ca1d4d47ffa21989b363c571ec3791974aa6fbb599f7e17e464f5bdc5299295  sod_top_shift_TT.sdc
+        f22b0c77fce9e0be5a1b32fed9b59efd0b1aa2a01e514e396eb51d14e2db7646  sod_top_func_FF.sdc
+        d91f2228fb13ce349082f218c77a840f48ed26891e508479c9c083b56255ccdb  sod_top_func_SS.sdc
+        814c1c7b354b7a5347b1a61ee3089fcf5865e1d31f532d504f26517a3f9f0c6d  sod_top_func_TT.sdc
+        646a56499b4b00a08a0c8c11ac4276870e848d401ae35234a7a3411a33d729f1  sod_top_shift_FF.sdc
+        fe3ef05ba276d080c2f8b80c0f827fca66631ef9702537e3985a50431c72ff67  sod_top_shift_SS.sdc
+        2515cca10b36b9942750f60ee9a7eb66db4a7cda982238fa40aec375130898d1  sod_top_shift_TT.sdc
     sod_hd:
-        dab0a8326e548a37f7cdaf967655d5d7c8da972199ce547db06f1d8c97cac17a  sod_top_func_FF.sdc
-        6a5f5986c6b5c240fff4fed3351f36bd691dcb0ba10e1e5ad842a42c589b1cfb  sod_top_func_SS.sdc
-        a6cd231cdbbc399a3d9b9dd2c75a143ba9033e64b3622b22a3fdba4e082603c3  sod_top_func_TT.sdc
-        6c8f3aec8a02b5b273ee52a5dc171b21b7e059133b97bd61981a694394cb287d  sod_top_shift_FF.sdc
-        101e66038fb9e651891605a70a87d4ac3bc8abcad8d165348d5a3297a9b0682b  sod_top_shift_SS.sdc
-        1bdd5783c7f3278819c14c08a3f5ea22f81366c97bf03728f6982f6424f75aa5  sod_top_shift_TT.sdc
+        f6a64679f52bb5cff4503ee0bdb9710034ee54978eae078ccabc3db0a4a82f23  sod_top_func_FF.sdc
+        50e7a1cf8c2008f43ecd85e9da3abe48a303f3e92989e09812400973859a3097  sod_top_func_SS.sdc
+        7a02f9df3ff9e6d102c1995d15f9cf1e6e9cc3abd6361e060c985963ca6d05fb  sod_top_func_TT.sdc
+        4629a48752cdfd5e657b3526429975fd496a812a7cb69f49eaa507c70072fd3a  sod_top_shift_FF.sdc
+        dc157be187bc580cc10cd569cfa860f167f34245f8e732a1a6840a8a70bf8ab8  sod_top_shift_SS.sdc
+        ac3b67c42c4ce8077017a9d753d911653ae993f91a8cd405508b47e1a1a92dad  sod_top_shift_TT.sdc

@@ -2106,3 +2106,23 @@ seven route DEFs equal their release builds, and the check of section 24.2
 passes at every level, mode and corner. The release record gives the
 sha256 of each built LEF and Liberty file beside the committed one and of
 each route DEF beside its release value.
+
+25. Mends of the frozen RTL
+===========================
+
+The RTL in ``rtl/`` and the testbench in ``tb/`` are frozen. A mend of the
+RTL is a patch in ``eco/`` (``eco/tile_write_hold.patch``, section 6), and
+every level builds from a copy of the sources with the mends applied.
+Release 1.0's level reads ``build/sod/src``, whose design description names
+the copy's RTL and the frozen bench and cases. Revision 1.1's copy is made
+from it with the frozen design description, which revision 1.1's patch
+expects, and the later copies follow from that one as before.
+
+A mend that reaches the netlist changes every layout, so every level is laid
+out again from its copy, and revisions 1.1 and 1.4 are made again as changes
+on the new layouts of 1.0 and 1.3. Each level takes its signal pins from its
+released abstract (``views/sod_top.lef``, ``views/tall/sod_top.lef``,
+``views/hd/sod_top.lef``), so that no LEF changes, and its own hand-off
+views, route DEF and scan chains are new. The widths case of the testbench
+holds frames that the frozen RTL fails (``make test-widths-on-frozen``).
+Release 1.9 is the mend of section 6 at every level.

@@ -1,12 +1,122 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.8
+.. release_notes.rst        Contents and status of releases 1.0 to 1.9
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.8 (hand-off constraints by mode and corner)
+1. Release 1.9 (tile macro write-back)
+======================================
+
+Release 1.9 mends the tile statistics at every level. The tile macro has a
+single port, and a token (a group end or a readout entry) takes it in the
+cycle after the group ends, while the merged sums of the group before are
+written back three cycles after that group's own end. The last group of a
+class row holds W mod 16 pixels, so at widths 16n+3, and at 16n+2 after a
+one-cycle pause before the row's last pixel, a read fell in the cycle of
+the previous write-back, and the frozen RTL dropped that write. The row's
+sums in the last full tile column were lost, and the tile word sent for it
+carried what the entry held before. The mend holds such a write in ram_data
+and held_tile and makes it in the next cycle, which the spacing of group
+ends and the readout pass leave free (specification section 6, DR-79). The
+line stores already queue their writes behind reads (DR-80).
+
+The RTL in ``rtl/`` is frozen, so the mend is ``eco/tile_write_hold.patch``.
+Every level builds from a copy of the sources with it applied: release
+1.0's level from ``build/sod/src``, revision 1.1's copy from that one, and
+the later copies from those, as before. Every level was laid out again from
+its copy. Revisions 1.1 and 1.4 stay changes on the routed layouts of 1.0
+and 1.3, now the mended ones, and 1.4 is still wired in metal alone. Each
+level takes its signal pins from its released abstract, so every LEF is the
+released one byte for byte. The ports, registers, IDs, latencies and
+throughput are unchanged, so firmware cannot tell a mended part from an
+earlier one by its ID.
+
+The widths case of the testbench gained frames 10 to 17 (18, 19, 34 and 35
+pixels wide, every pixel static), which the frozen RTL fails (``make
+test-widths-on-frozen``, verification section 17).
+
+What the SoC sees of the release is listed in the following table.
+
+======================  ==================================================
+Seen by                 Release 1.9
+======================  ==================================================
+Tile words              at widths 16n+2 and 16n+3 every class row adds its
+                        sums to every tile column; other widths as before
+Ports, registers, ID,   unchanged at every level
+latency, throughput
+LEF                     unchanged at every level
+Liberty, netlist,       those of the new layouts; the scan chains and scan
+SPEF, GDS, SDC, scan    description of every level are new
+description
+Firmware                unchanged
+======================  ==================================================
+
+The new layouts are compared with release 1.8's in the following table
+(sign-off slack at SS for setup and at FF for hold, the lower of func and
+shift, power at TT on the sustained workload).
+
+=========  ===================  ===================  ==============  ===============  ============
+Level      Setup, 1.8 to 1.9    Hold, 1.8 to 1.9     Power (mW)      Placed cells     Route DEF
+=========  ===================  ===================  ==============  ===============  ============
+sod        +48.9 to +32.4 ps    +6.6 to +7.3 ps      81.6 to 81.6    24,777 to        1a8676fe...
+                                                                     25,005
+sod_eco1   +48.7 to +32.4 ps    +6.6 to +7.3 ps      81.6 to 81.6    17 added (11)    cb98ae8e...
+sod_1g10   +25.1 to +21.9 ps    +8.0 to +8.4 ps      86.3 to 86.4    25,534 to        01ca3b4a...
+                                                                     25,507
+sod_lp     +57.4 to +51.9 ps    +6.2 to +7.3 ps      51.3 to 51.2    25,348 to        1708aeb8...
+                                                                     25,598
+sod_eco2   +57.7 to +51.9 ps    +6.2 to +7.3 ps      51.3 to 51.2    none added       f8255c77...
+sod_tall   +37.0 to +55.0 ps    +7.4 to +7.5 ps      51.5 to 51.6    25,488 to        f03c3007...
+                                                                     25,738
+sod_hd     +41.6 to +45.9 ps    +0.5 to +7.0 ps      51.0 to 51.1    24,819 to        dc4d8153...
+                                                                     24,737
+=========  ===================  ===================  ==============  ===============  ============
+
+The layouts needed these changes of the flow, each in its own commit: sod,
+sod_tall and sod_hd take their pins from their committed LEF
+(``pins_from``), since placed by region the mended netlist moved sod's pins
+by up to 0.6 um; sod keeps its port buffers out of setup repair, which took
+those of ahb_hwdata[0] and [2] into its trees; revision 1.1's change script
+finds a staging register through inverters and the read enable from read
+bits 0, 1 and 12, since synthesis folded inverters differently; and its
+equivalence netlist clears dont_touch on the scan_out nets that it drops.
+Revision 1.1 now adds 17 cells, 11 before, because each new bit copies an
+AO32 and two inverters where 1.0's layout had one OAI22 (run record
+Revision 1.1 change on the 1.0 layout). Revision 1.4 rewires 23 nets
+through 10 spares (run record Revision 1.4 change on the sod_lp
+layout). Sign-off's record of the wire length was renewed at sod and
+sod_eco1, which route 2.3% less wire than before; every other recorded
+figure lies within 2%.
+
+Release 1.9 is commit 615029e. ``make signoff`` in a clean clone of it, with
+an empty HOME, gave SIGNOFF PASS with the release bars at ``sod``,
+``sod_eco1``, ``sod_1g10``, ``sod_lp``, ``sod_eco2``, ``sod_tall`` and
+``sod_hd``, and every own check passed but one: ``make eco2-drc-windows``
+on ``sod_eco2`` found 2 markers of rule M4.S.5 in window x03_y09 (at x 33.06
+to 33.08 um, y 96.84 to 96.86 um) that the mended 1.3 layout does not have,
+left by the metal change's routing, so ``make signoff`` failed (exit 2, in
+179 minutes 16 seconds). The hand-off SDC check passed at every level, mode
+and corner (84 rows, every figure within 0.01 ps of sign-off's, none below
++7.0 ps), its failing cases and those of its helpers failed as they must,
+and all seven route DEFs and all 28 committed LEF and Liberty views equal
+the built ones byte for byte (run record Release 1.9: built views and route
+DEFs). The marker stands in ``signoff/pending``. A first run on b16538c was
+stopped during sod's sign-off, once the side-by-side judgements had shown
+the wire length of sod and sod_eco1 outside sign-off's record, and a second
+on 9351782 after sod passed, once sod_tall's fault case was seen to fail in
+its build.
+
+Every open item of release 1.8 stays (section 2) but sod_hd's thin shift
+hold, now +7.0 ps, and those of section 16. The metal change of revision
+1.4 on the mended 1.3 layout leaves the two M4.S.5 markers above. The scripts and records of
+earlier layouts (the hold trace of sod_hd, runs/hd_hold_trace.rst, and the
+first-route and closure records of each level) describe layouts built at
+their own commits; at 1.9 the same make targets build from the mended
+sources and give other DEFs.
+
+2. Release 1.8 (hand-off constraints by mode and corner)
 ========================================================
 
 Release 1.8 is a hand-off change at all seven levels: no layout, RTL,
@@ -41,7 +151,7 @@ add ``make shift-unconstrained`` (integration notes, section 16.2), which
 ``make signoff`` does not run.
 
 What the SoC sees of the release is listed in the following table; what is
-not listed is release 1.7's (section 2) and, for the other levels, their
+not listed is release 1.7's (section 3) and, for the other levels, their
 releases'.
 
 ======================  ==================================================
@@ -144,10 +254,10 @@ The following items stay open on the release:
   say which copies to read (integration notes, section 16.2).
 * The extra DRC draws of sod_hd left 74 of the 165 grid windows of release
   1.7's layout unrun, the same windows as on 1.6's.
-* Every open item of release 1.7 but its DRC draws stays (section 2), and
-  those of section 15.
+* Every open item of release 1.7 but its DRC draws stays (section 3), and
+  those of section 16.
 
-2. Release 1.7 (sod_hd with the SRAM trunk beside the root)
+3. Release 1.7 (sod_hd with the SRAM trunk beside the root)
 ===========================================================
 
 Release 1.7 is a new layout of the level ``sod_hd``, release 1.6's
@@ -179,7 +289,7 @@ passed. Old build folders were removed and the run was started again on
 documents.
 
 What the SoC and its firmware see of the release is listed in the following
-table; what is not listed is release 1.6's (section 3).
+table; what is not listed is release 1.6's (section 4).
 
 ======================  ==================================================
 Seen by                 Release 1.7
@@ -244,13 +354,13 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   of the run record DRC windows drawn on the 1,920-pixel layout were made
   on release 1.6's layout, and none on 1.7's.
-* Every open item of release 1.6 but the SRAM offset stays (section 3),
-  and those of section 15.
+* Every open item of release 1.6 but the SRAM offset stays (section 4),
+  and those of section 16.
 
 Release 1.6's layout (route DEF 5c4addf2) is built by ``make signoff`` at
 its commit, 16a2991.
 
-3. Release 1.6 (1,920-pixel line stores, sod_hd)
+4. Release 1.6 (1,920-pixel line stores, sod_hd)
 ================================================
 
 Release 1.6 is a derivative of the block for a cost-reduced SoC of the
@@ -275,7 +385,7 @@ section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
 two of revision 1.4's records did not start there, since its environment
 lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
 The commits up to 86c73fb change only the documents, CI's list and the
-plan that the rotated-macro case of CI checks; release 1.7 (section 2)
+plan that the rotated-macro case of CI checks; release 1.7 (section 3)
 then gives the level a new layout, and 1.6's is built at 16a2991. What the
 SoC and its firmware see of the release is listed in the following table.
 
@@ -359,9 +469,9 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   left windows unrun (run record DRC windows drawn on the 1,920-pixel
   layout).
-* Every open item of release 1.5 stays (section 4), and those of section 15.
+* Every open item of release 1.5 stays (section 5), and those of section 16.
 
-4. Release 1.5 (derivative for a tall slot, sod_tall)
+5. Release 1.5 (derivative for a tall slot, sod_tall)
 =====================================================
 
 Release 1.5 is a derivative of the block for a second SoC floorplan, which
@@ -445,7 +555,7 @@ The following items stay open on the release:
   channels, mostly bank 4's read data on their way to the band, where the
   plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
   SRAM clock runs up a channel of row 0.
-* Every open item of release 1.4 stays (section 5), and those of section 15.
+* Every open item of release 1.4 stays (section 6), and those of section 16.
 
 The runs behind each level's figures are listed in the following table.
 
@@ -472,7 +582,7 @@ sod_tall    the sign-off run that wrote the ``sod_tall`` rows
             records; ``make signoff`` on d85449b (release 1.5)
 ==========  =================================================================
 
-5. Release 1.4 (revision 1.4, sod_eco2)
+6. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -568,7 +678,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-6. Release 1.3 (low-power implementation, sod_lp)
+7. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -665,7 +775,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -792,7 +902,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -908,10 +1018,10 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 15) stays open.
+release 1.0 (section 16) stays open.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
 of the transit-surveillance SoC, on ASAP7 at 1.04 GHz. The block is the level
@@ -971,7 +1081,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-10. Contents
+11. Contents
 ============
 
 The release contains the parts listed in the following table. Build results
@@ -984,7 +1094,11 @@ Part                Location                Content
 RTL                 rtl/                    19 hand-written Verilog modules,
                                             one module per file, with
                                             wrappers for the SRAM, the clock
-                                            gate and the synchronizer
+                                            gate and the synchronizer; frozen
+Mends and           eco/                    patches that each level applies
+revisions                                   to its copy of the sources: the
+                                            mends of the frozen RTL and the
+                                            changes of the later revisions
 Reference model     model/, tests/          model of the specification, its
                                             self-test and the generated test
                                             cases
@@ -1027,7 +1141,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-11. Rebuilding
+12. Rebuilding
 ==============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -1064,7 +1178,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-12. Changes since the sign-off of a0d934a
+13. Changes since the sign-off of a0d934a
 =========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -1100,7 +1214,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-13. Closed
+14. Closed
 ==========
 
 The work closed for this release is listed in the following table.
@@ -1161,7 +1275,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-14. Figures
+15. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -1235,11 +1349,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-15. Open items
+16. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 9), the floorplan check, the scan shift simulation and the reset X
+(section 10), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 

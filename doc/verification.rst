@@ -883,7 +883,7 @@ monitors were not run on the level's netlist.
 =====================
 
 ``make ci`` (flow/ci.mk, specification section 23.1) first makes, alone, the
-run-time kit and the four level copies (25 s), and then runs three lanes
+run-time kit and the level copies (25 s with four), and then runs three lanes
 side by side. Each lane is a make of its own, started under ``taskset`` on
 its cores, so that every process in it (flow tools, sign-off runs, simulator
 builds and runs) stays on them; it runs its sets one after another and each
@@ -946,6 +946,11 @@ tall          sod_tall: --only lock,design,bench  89 s      817      place-hd   
 lp (before    the three sets above as one         484 s     980
 the split)
 ============  ==================================  ========  =======  =========  =======  ======
+
+Since release 1.9 the common set also runs ``make test-widths-on-frozen``
+(section 17), which builds the bench on three threads and takes about 80 s,
+and the first step makes release 1.0's mended copy as well. The times in
+the table are from before.
 
 The lanes were planned from the times alone: 31 min 8 s of sets at six
 threads on 15 cores. sod_lp's set (8 min 4 s) was split so that its

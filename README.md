@@ -10,9 +10,9 @@ long-term mean. The block sends a class byte per pixel and a statistics word
 per 16x16 tile, and takes its settings over AHB-Lite on hclk (400 MHz). The
 top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 
-![Routed layout of release 1.0, 179.7 x 129.6 um](runs/layout.png)
+![Routed layout of release 1.9 at level sod, 179.7 x 129.6 um](runs/layout.png)
 
-The tall slot's layout (release 1.5, 129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (release 1.7, 149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png).
+The tall slot's layout (129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png), both of release 1.9.
 
 The block is released at the levels in the following table. Every level
 but `sod_tall` and `sod_hd` keeps the pins, pin order, outline and abstract
@@ -29,6 +29,12 @@ of its own.
 | `sod_tall` | 1.5 | revision 1.4 built again for a slot 1.4 times taller than wide, 129.60 x 179.55 um, with its own pin edges, floorplan, grid, tree, chains and LEF ([picture](runs/layout_tall.png)) |
 | `sod_hd` | 1.6, 1.7 | revision 1.4 with lines of at most 1,920 pixels on eleven fakeram7_128x64, ID 0x50D1_0003, 149.47 x 108.0 um with its own floorplan, grid, tree, chains and LEF ([picture](runs/layout_hd.png)); release 1.7 is a new layout of it with the SRAM trunk beside the register root, 6 hold buffers at the SRAM inputs against 74 |
 | all seven | 1.8 | the hand-off constraints by mode and corner: six SDC files a level (func and shift at SS, TT and FF), written from the routed layout one corner a session and held to the constraints that sign-off read; no layout, RTL, sign-off constraint or limit changed |
+| all seven | 1.9 | the tile macro mend: a write-back that a read meets in the macro's one port is held for a cycle, so that widths 16n+2 and 16n+3 keep every row's tile sums; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
+
+The RTL in `rtl/` is frozen. Mends of it are patches in `eco/`
+(`eco/tile_write_hold.patch`), which every level applies to its copy of the
+sources (`build/sod/src` and the copies made from it), beside the patches
+of the later revisions.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -43,49 +49,46 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
 | Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall | sod_hd |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +48.9 ps | +48.7 ps | +25.1 ps | +57.4 ps | +57.7 ps | +37.0 ps | +41.6 ps |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +6.6 ps | +6.6 ps | +8.0 ps | +6.2 ps | +6.2 ps | +7.4 ps | +0.5 ps (shift; func +7.9 ps) |
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +32.4 ps | +32.4 ps | +21.9 ps | +51.9 ps | +51.9 ps | +55.0 ps | +45.9 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +7.3 ps | +7.3 ps | +8.4 ps | +7.3 ps | +7.3 ps | +7.5 ps | +7.0 ps |
 | Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
 | State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
-| Port-register spread, core_clk | 30 ps | 3.5 ps SS, 5.4 ps FF | 3.5 ps SS, 5.4 ps FF | 6.6 ps SS, 4.1 ps FF | 7.1 ps SS, 4.2 ps FF | 7.1 ps SS, 4.2 ps FF | 10.3 ps SS, 5.6 ps FF | 6.1 ps SS, 4.4 ps FF |
-| Clock-pin transition | 60 ps | 49.7 ps at SS | met | 49.6 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.8 ps at SS, at every clock-tree pin | 52.3 ps at SS, at every clock-tree pin |
-| SLVT share | at most 28% of instances | 3.47% | met | 6.0% | 4.43% | 4.43% | 3.54% | 3.77% |
-| Utilization | 54 +/- 2% | 54.20% | 54.21% | 54.44% | 54.37% | 54.37% | 54.28% | 53.84% |
+| Port-register spread, core_clk | 30 ps | 5.8 ps SS, 3.8 ps FF | 5.8 ps SS, 3.8 ps FF | 8.9 ps SS, 4.4 ps FF | 9.4 ps SS, 5.2 ps FF | 9.4 ps SS, 5.2 ps FF | 8.7 ps SS, 6.6 ps FF | 11.0 ps SS, 6.1 ps FF |
+| Clock-pin transition | 60 ps | 49.5 ps at SS | 49.5 ps at SS | 49.4 ps at SS | 56.2 ps at SS | 56.2 ps at SS | 50.1 ps at SS | 52.3 ps at SS |
+| SLVT share | at most 28% of instances | 2.73% | 2.73% | 5.29% | 3.11% | 3.11% | 5.16% | 4.20% |
+| Utilization | 54 +/- 2% | 54.25% | 54.27% | 54.49% | 54.46% | 54.46% | 54.45% | 53.86% |
 | Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high; sod_hd: at most 16,900 um2) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um | 16,143 um2, 149.47 x 108.00 um |
-| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% | 0.63% | 1.39% (VSS) |
-| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.3 mW | 51.3 mW | 51.3 mW | 51.5 mW | 51.0 mW |
-| Placed cells | ceiling 51,000 | 24,777 | 24,777 and 11 added | 25,534 | 25,348 | 25,348, none added, removed, moved or resized | 25,488 | 24,819 |
-| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - | - |
+| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.62% | 0.62% | 0.63% | 1.40% (VSS) |
+| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.4 mW | 51.2 mW | 51.2 mW | 51.6 mW | 51.1 mW |
+| Placed cells | ceiling 51,000 | 25,005 | 25,005 and 17 added | 25,507 | 25,598 | 25,598, none added, removed, moved or resized | 25,738 | 24,737 |
+| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 23 of 23 | - | - |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
 | Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
 | Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
 | Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The figures come from the following runs, one a level; the release notes
-(sections 1 and 2) give each run in full.
-
-- `sod`: `make signoff` on commit dbbc87b (release 1.0).
-- `sod_eco1`: `make signoff` in a clean clone of 3a5bc62 (release 1.1).
-- `sod_1g10`: `make signoff` in a clean clone of 7611ba1 (release 1.2), layout of d677654.
-- `sod_lp`: the record run on the layout of 8add6d6 (route DEF 2aeaf56f...), release 1.3 at 8a09854.
-- `sod_eco2`: the record run on the layout of b45889c (6abf86ba...), release 1.4 at 867b35f.
-- `sod_tall`: the record run `build/signoff/tall_record` on the layout of a4d262c's flow (6b7afa9e...), with the level's own checks ([runs/tall_closure.rst](runs/tall_closure.rst)).
-- `sod_hd`: the record run `build/signoff/hd_record17` on the layout of 8e0c7cd's flow (0d689188..., release 1.7), with the level's own checks ([runs/hd_hold_trace.rst](runs/hd_hold_trace.rst)); release 1.6's layout (5c4addf2...) is in [runs/hd_signoff.rst](runs/hd_signoff.rst).
-
-`make signoff` in a clean clone of commit 581b6ce (release 1.8) gave SIGNOFF
-PASS with the release bars at all seven levels, every own check passing, the
-hand-off SDC check passing at every level, mode and corner, and rebuilt all
-seven route DEFs equal to their release builds (e2d34b2f..., 11f91214...,
-f7756557..., 2aeaf56f..., 6abf86ba..., 6b7afa9e..., 0d689188...) and every
-committed LEF and Liberty view byte for byte, in 147 minutes 34 seconds, so
-the figures of every column hold at 581b6ce (release notes, section 1). The
-hand-off files and the figures of the integration notes, section 16, come
-from that run; release 1.7's run (95fb1f8, 144 minutes 38 seconds) gave the
-same verdicts and route DEFs. Release 1.6's
-`sod_hd` layout (5c4addf2...) is built at 16a2991. The SRAM view
-has a typical corner only, so figures on SRAM paths and the SRAM power are
+The figures of every column come from `make signoff` in a clean clone of
+commit 615029e (release 1.9), with an empty HOME, which gave SIGNOFF PASS
+with the release bars at all seven levels, the hand-off SDC check passing at
+every level, mode and corner, and all seven route DEFs (1a8676fe...,
+cb98ae8e..., 01ca3b4a..., 1708aeb8..., f8255c77..., f03c3007...,
+dc4d8153...) and all 28 committed LEF and Liberty views equal to the built
+ones byte for byte ([runs/release_record_19.rst](runs/release_record_19.rst)),
+in 179 minutes 16 seconds. One own check failed there, so `make signoff`
+failed: `make eco2-drc-windows` found 2 markers of rule M4.S.5 that the metal
+change of `sod_eco2` adds to the mended 1.3 layout (open items). The mend
+and its runs are in [runs/tile_write_mend.rst](runs/tile_write_mend.rst) and
+the release notes, section 1; the hand-off files and the figures of the
+integration notes, section 16, come from the same run. The SRAM view has a
+typical corner only, so figures on SRAM paths and the SRAM power are
 estimates, and sign-off adds 3 mW a macro to the power.
+
+Scripts and records of earlier layouts stay in the tree: the revision
+changes, the hold trace of `sod_hd` (runs/hd_hold_trace.rst) and the
+first-route, closure and DRC-draw records describe the layouts of their own
+commits, and release 1.8's layouts, route DEFs and views are built at
+581b6ce (release notes, section 2).
 
 ## Build and test
 
@@ -103,7 +106,7 @@ after 28 seconds for the tool check and the first step. The first such run,
 on 3559a52, took 11 minutes 17 seconds. Every set of the table below ran;
 none was left out to meet the aim.
 
-`make ci` first makes the run-time kit and the four level copies alone, then
+`make ci` first makes the run-time kit and the five level copies alone, then
 runs three lanes side by side, each a make of its own pinned to its cores:
 `place-sod` (cores 0 to 5, six threads), `place-hd` (6 to 11, six threads)
 and `function` (12 to 14, three threads). Each lane runs its sets one after
@@ -120,7 +123,7 @@ what the following table lists.
 
 | Level | What `make ci` runs |
 |---|---|
-| all | model self-test, generated cases up to date, synthesis refusing the withdrawn fakeram7_2048x39 |
+| all | model self-test, generated cases up to date, the widths case refusing the frozen RTL (`make test-widths-on-frozen`), synthesis refusing the withdrawn fakeram7_2048x39 |
 | `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to global placement; the floorplan and scan plan check and its rotated-macro case; the flow's stage guards; `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`); the ECO synthesis step and `--early` on its netlist |
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`, `test-check-grade-files`); `--only lock,design,bench`; synthesis with the grade's constraints and `--early` on its netlist |
@@ -143,7 +146,9 @@ Other targets are listed in the following table.
 | `make` | the routed layout, the GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, six SDC files for func and shift at SS, TT and FF) under `build/sod/views` |
 | `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout, the hand-off SDC check last; then the check's table (`build/handoff_slack.rst`), the release record of views and route DEFs (`build/release_record.txt`) and the failing cases of their helpers; fails if any of them fails |
 | `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16); `make shift-unconstrained` counts the shift mode's unconstrained endpoints with the kit's sequential Liberty and with the clock-gate copies |
-| `make bench` | the twelve testbench runs in Verilator |
+| `make signoff-judge-LEVEL` | the sign-off, own checks and hand-off check of one level already built (for example `make signoff-judge-sod_lp`), as `make signoff` runs them after each build |
+| `make sod-src`, `test-widths-on-frozen` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on the frozen RTL of `rtl/` (verification, section 17) |
+| `make bench` | the twelve testbench runs in Verilator, on the mended copy |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
 | `make cases` | regenerate the test cases from the reference model |
@@ -176,31 +181,33 @@ content of their inputs changes.
 
 ## Open items
 
-The block is signed off at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`,
-`sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
-each; the release notes (sections 1, 2, 3 and 15) give each with its record.
+The sign-off command passes with the release bars at `sod`, `sod_eco1`,
+`sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
+each; the release notes (sections 1 to 4 and 16) give each with its record.
 
-- `sod_hd`: the shift mode's worst hold end, scan_in[8] to an SI pin, signs off at +0.5 ps at FF, the level's thinnest margin (func +7.9 ps).
+- `sod_eco2`: the metal change on the mended 1.3 layout leaves 2 markers of rule M4.S.5 in window x03_y09 (x 33.06 to 33.08 um, y 96.84 to 96.86 um) that the base layout does not have (`make eco2-drc-windows`, `signoff/pending`), so `make signoff` fails on that own check.
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
-- `sod_hd`: 9 nets of other cells run below M5 inside the four paired SRAM pin channels (DR-66).
-- `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
+- `sod_hd`: 6 nets of other cells run below M5 inside two of the four paired SRAM pin channels (DR-66).
+- `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.40% (DR-64).
 - `sod_hd`: the full_width case runs inside the widths run, and its 1,919 and 1,918-pixel lines are not measured for throughput (DR-68).
-- `sod_tall`: 22 nets of other cells run on M3 and M4 inside three SRAM pin channels, which the plan reserves for the pair's nets and SRAM clocks (DR-50).
+- `sod_tall`: 27 nets of other cells run below M5 inside four SRAM pin channels, which the plan reserves for the pair's nets and SRAM clocks (DR-50).
 - On `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd` sign-off counts the u_active_gate test-enable survivor, which only the clock gate monitor outside the bench list kills.
 - The scan_en windows of the gate monitor do not exercise the pipeline gate's test enable (DR-46).
 - The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a changed wire (DR-45).
 - Revision 1.4's new M1 shapes lie within drawn M1, so M1's XOR area is zero while its shapes differ.
 - The SRAM view is typical only, so SRAM path figures, SRAM hold at FF and SRAM power are estimates.
-- Release 1.0's SRAM clock offsets at FF reach -3 to +37 ps, so 138 hold buffers sit at its SRAM inputs.
+- On release 1.8's layout of `sod` the SRAM clock offsets at FF reached -3 to +37 ps, with 138 hold buffers at its SRAM inputs; the 1.9 layouts were not measured for this.
 - The 1.10 GHz grade lacks the planned clock-side fix of the state input path.
 - The shift hold stage of 1.0 and 1.1 still pads their functional ports.
 - Two control mutants survive that no legal port sequence reaches.
-- Revision 1.1's option path to its spare group is its lowest touched path (+85.0 ps at SS).
+- Revision 1.1's lowest touched path is from its hit flags to the persistence registers, +112.5 ps at SS (runs/eco1_change.rst).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
-- Sign-off's DRC draws a fifth of the windows a run; extra draws left windows of 1.0, `sod_tall` and `sod_hd` unrun (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst); on `sod_hd` release 1.7's layout six extra draws passed and left 74 of 165 grid windows unrun, the same as on 1.6's.
+- Sign-off's DRC draws a fifth of the windows a run; on the 1.9 layouts no extra draws were run, and the draws on earlier layouts (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst) do not cover them.
 - ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
+- The IDs are those of releases 1.0 to 1.7, so firmware cannot tell a part with the tile macro mend from an earlier one by its ID.
+- No bench run watches the line stores' write queue count (DR-80); a monitor did once, outside the bench.
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
 - The timing views leave out -through and -to exceptions.
 - A top that times the shift mode with the kit's Liberty as it stands leaves the registers behind the clock gates untimed (8,511 endpoints on 1.0's layout); the integration notes say which Liberty copies to read.
