@@ -96,10 +96,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 12 minutes 24 seconds on this machine (15 cores) through
-`.ci/run` in a clean clone of commit 3f435b1 (release 1.8's documents), alone,
-with an empty HOME and an emptied environment, within the 20 minutes aimed
-at; on 365f9fa it took 12 minutes 41 seconds, with the times below. The longest lane,
+It passed in 14 minutes 45 seconds on this machine (15 cores) through
+`.ci/run` in a clean clone of commit 615029e (release 1.9), alone, with an
+empty HOME and an emptied environment, within the 20 minutes aimed at; the
+lanes ran 846 s. On 3f435b1 (release 1.8's documents) it took 12 minutes 24
+seconds, and on 365f9fa 12 minutes 41 seconds, with the times below. The longest lane,
 `place-hd` (sod_hd's placement and function, revision 1.4 and the tall
 slot), took 12 minutes 12 seconds; the lanes ran 12 minutes 13 seconds,
 after 28 seconds for the tool check and the first step. The first such run,
@@ -185,7 +186,7 @@ The sign-off command passes with the release bars at `sod`, `sod_eco1`,
 `sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
 each; the release notes (sections 1 to 4 and 16) give each with its record.
 
-- `sod_eco2`: the metal change on the mended 1.3 layout leaves 2 markers of rule M4.S.5 in window x03_y09 (x 33.06 to 33.08 um, y 96.84 to 96.86 um) that the base layout does not have (`make eco2-drc-windows`, `signoff/pending`), so `make signoff` fails on that own check.
+- `sod_eco2`: the metal change on the mended 1.3 layout leaves 2 markers of rule M4.S.5 in window x03_y09 (x 33.06 to 33.08 um, y 96.84 to 96.86 um) that the base layout does not have (`make eco2-drc-windows`, `signoff/pending`), so `make signoff` fails on that own check: a changed net's M4 wire of net _01476_ ends 16 nm past a held wire on the adjacent track, and the router's LEF has no rule for the deck's minimum parallel run of 44 nm.
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
 - `sod_hd`: 6 nets of other cells run below M5 inside two of the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.40% (DR-64).
