@@ -53,7 +53,8 @@ ECO2_LAYOUT = BUILD=$(ECO2_BUILD) PLACED_DEF=$(ECO2_BUILD)/final/sod_top.def \
 # ----------------------------------------------------------------------------
 
 # A routed DEF in which a changed net has no wiring, and a list that names a
-# net whose wiring was held, must each stop the splice.
+# net whose wiring was held, must each stop the splice; a wire in the way of
+# a lengthened end must stop eco_prl.py.
 ECO2_SPLICE_TESTS = $(ECO2_BUILD)/tests/splice
 
 .PHONY: test-eco-splice
@@ -74,5 +75,11 @@ test-eco-splice:
 	fi
 	@grep -q "changed net [^ ]* \(has no wiring\|still has wiring\)" $(ECO2_SPLICE_TESTS)/held_net.log \
 	    || { cat $(ECO2_SPLICE_TESTS)/held_net.log; exit 1; }
-	@cat $(ECO2_SPLICE_TESTS)/unrouted.log $(ECO2_SPLICE_TESTS)/held_net.log
-	@echo "PASS: the splice refuses an unrouted changed net and a held net in its list"
+	python3 tests/flow/bad_prl.py $(ECO2_BUILD)/eco/prl.log $(ECO2_BUILD)/eco/spliced.def $(ECO2_SPLICE_TESTS)/blocked.def
+	@if python3 flow/eco_prl.py $(ECO2_SPLICE_TESTS)/blocked.def $(ECO2_BUILD)/eco/changed_nets.txt \
+	        $(ECO2_SPLICE_TESTS)/out.def > $(ECO2_SPLICE_TESTS)/blocked.log 2>&1; then \
+	    echo "FAIL: eco_prl.py lengthened a wire into another on its track"; exit 1; \
+	fi
+	@grep -q "lengthening meets" $(ECO2_SPLICE_TESTS)/blocked.log || { cat $(ECO2_SPLICE_TESTS)/blocked.log; exit 1; }
+	@cat $(ECO2_SPLICE_TESTS)/unrouted.log $(ECO2_SPLICE_TESTS)/held_net.log $(ECO2_SPLICE_TESTS)/blocked.log
+	@echo "PASS: the splice refuses an unrouted changed net and a held net in its list, and the lengthening a wire in its way"
