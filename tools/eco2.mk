@@ -6,7 +6,8 @@
 # revision has a folder of its own, whatever BUILD says.
 
 ECO2_LAYPNR = $(PINNED) env BUILD_DIR=$(ECO2_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_HOOKS=tools/hooks laypnr -exit
-ECO2_STAGES = flow/eco2.tcl flow/eco_queries.tcl flow/eco2_route.tcl flow/eco_splice.py flow/eco2_final.tcl
+ECO2_STAGES = flow/eco2.tcl flow/eco_queries.tcl flow/eco2_route.tcl flow/eco_splice.py flow/eco_prl.py \
+              flow/eco2_final.tcl
 
 .PHONY: eco2-synth eco2-base eco2 eco2-gds eco2-equivalence test-eco2-equivalence views-eco2 test-eco2-route-guard
 
@@ -32,7 +33,8 @@ eco2: $(ECO2_BUILD)/final/sod_top.def
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO2_BUILD)))
 
 # The netlist change and the patched DEF, the route of the changed nets
-# alone, their wiring spliced in, then the database, netlist and SPEF
+# alone, their wiring spliced in with short parallel runs lengthened, then
+# the database, netlist and SPEF
 $(ECO2_BUILD)/final/sod_top.def: $(ECO2_STAMPS)/eco.md5
 	@rm -rf $(ECO2_BUILD)/eco $(ECO2_BUILD)/final && mkdir -p $(ECO2_BUILD)/eco $(ECO2_BUILD)/final
 	ECO_START=$(LP_BUILD)/8_route.odb $(ECO2_LAYPNR) flow/eco2.tcl > $(ECO2_BUILD)/eco.log 2>&1 \
@@ -43,7 +45,9 @@ $(ECO2_BUILD)/final/sod_top.def: $(ECO2_STAMPS)/eco.md5
 	@grep -E "^eco_route:|DRT-0199" $(ECO2_BUILD)/eco_route.log | tail -2
 	@test ! -s $(ECO2_BUILD)/reports/eco_route_drc.rpt || { echo "the route of the changed nets left violations"; exit 1; }
 	python3 flow/eco_splice.py $(ECO2_BUILD)/eco/patched.def $(ECO2_BUILD)/eco/routed.def \
-	    $(ECO2_BUILD)/eco/changed_nets.txt $(ECO2_BUILD)/final/sod_top.def.next
+	    $(ECO2_BUILD)/eco/changed_nets.txt $(ECO2_BUILD)/eco/spliced.def
+	python3 flow/eco_prl.py $(ECO2_BUILD)/eco/spliced.def $(ECO2_BUILD)/eco/changed_nets.txt \
+	    $(ECO2_BUILD)/final/sod_top.def.next | tee $(ECO2_BUILD)/eco/prl.log
 	mv $(ECO2_BUILD)/final/sod_top.def.next $(ECO2_BUILD)/final/sod_top.def
 	$(ECO2_LAYPNR) flow/eco2_final.tcl > $(ECO2_BUILD)/eco_final.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO2_BUILD)/eco_final.log; exit 1; }
