@@ -256,8 +256,9 @@ def main():
     text += ["=" * len(title), title, "=" * len(title), ""]
     text.append("Revision 1.4 is wired in metal alone on the routed layout of release 1.3 (sod_lp, route DEF "
                 "sha256 %s...). The change stage (flow/eco2.tcl, flow/eco2_route.tcl, flow/eco_splice.py, "
-                "flow/eco2_final.tcl) took %d spare cells off their tie nets and routed the %d nets whose pins "
-                "changed alone in M2 to M5, with every other net held. Its route DEF has sha256 %s.... The "
+                "flow/eco_prl.py, flow/eco2_final.tcl) took %d spare cells off their tie nets and routed the %d "
+                "nets whose pins changed alone in M2 to M5, with every other net held, lengthening any short "
+                "parallel run of theirs to the deck's minimum. Its route DEF has sha256 %s.... The "
                 "figures below were read from these two DEFs and their GDS files by the records of commit %s."
                 % (before_sha[:8], len(spares), len(changed_nets), after_sha[:8], args.commit))
     text.append("")
