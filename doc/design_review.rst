@@ -836,9 +836,10 @@ DR-78  'Committed views unchanged      minor     the bar is sign-off's rebuilt  
 =========================
 
 The mend of the tile macro's access pipeline (specification section 6) was
-checked against the stream rules, the flush line and the readout pass, and
-the line stores were checked for the same cause. The findings are listed in
-the following table.
+checked against the stream rules, the flush line and the readout pass, the
+line stores were checked for the same cause, and the kit's deck was run on
+the windows that revision 1.4's metal change crosses on the new 1.3 layout.
+The findings are listed in the following table.
 
 =====  ==============================  ========  ==============================  ==============================
 ID     Failing case                    Severity  Fix                             Covered by
@@ -864,4 +865,12 @@ DR-80  The line stores share the       none      none needed: each store's      
                                                  three, bar one short word at
                                                  a row's end, so the queue
                                                  never holds more than two
+DR-81  The metal change on the         serious   flow/eco_prl.py lengthens such  make eco2-drc-windows (no new
+       mended 1.3 layout ended a                 an end of a changed net along   marker in the 6 windows that
+       changed M4 wire 16 nm past a              its own track to 48 nm of run,  changed shapes cross); make
+       held wire on the adjacent                 and refuses a lengthening that  test-eco-splice's case of a
+       track, a parallel run under               would meet another wire on its  wire in the way
+       the deck's 44 nm (M4.S.5, 2               track or start a short run on
+       markers), which the router's              the other side
+       LEF does not know
 =====  ==============================  ========  ==============================  ==============================

@@ -67,7 +67,7 @@ sod_1g10   +25.1 to +21.9 ps    +8.0 to +8.4 ps      86.3 to 86.4    25,534 to  
                                                                      25,507
 sod_lp     +57.4 to +51.9 ps    +6.2 to +7.3 ps      51.3 to 51.2    25,348 to        1708aeb8...
                                                                      25,598
-sod_eco2   +57.7 to +51.9 ps    +6.2 to +7.3 ps      51.3 to 51.2    none added       f8255c77...
+sod_eco2   +57.7 to +51.9 ps    +6.2 to +7.3 ps      51.3 to 51.2    none added       49eb91bb...
 sod_tall   +37.0 to +55.0 ps    +7.4 to +7.5 ps      51.5 to 51.6    25,488 to        f03c3007...
                                                                      25,738
 sod_hd     +41.6 to +45.9 ps    +0.5 to +7.0 ps      51.0 to 51.1    24,819 to        dc4d8153...
@@ -102,15 +102,26 @@ and corner (84 rows, every figure within 0.01 ps of sign-off's, none below
 +7.0 ps), its failing cases and those of its helpers failed as they must,
 and all seven route DEFs and all 28 committed LEF and Liberty views equal
 the built ones byte for byte (run record Release 1.9: built views and route
-DEFs). The marker stands in ``signoff/pending``. A first run on b16538c was
+DEFs). A first run on b16538c was
 stopped during sod's sign-off, once the side-by-side judgements had shown
 the wire length of sod and sod_eco1 outside sign-off's record, and a second
 on 9351782 after sod passed, once sod_tall's fault case was seen to fail in
 its build.
 
+The two markers come from a changed M4 wire of net _01476_ that ends 16 nm
+past held net1198's on the adjacent track, a parallel run under the deck's
+44 nm (M4.S.5), which the router's LEF does not know. Commit 2d7197b runs
+``flow/eco_prl.py`` after the splice, which lengthens such an end along its
+own track to 48 nm of run (DR-81); it lengthened that wire by 32 nm.
+``sod_eco2`` was laid out again on 2d7197b and judged alone with ``make
+signoff-judge-sod_eco2``: SIGNOFF PASS with the release bars, every own
+check passing, ``make eco2-drc-windows`` with no new marker in the 6 windows
+that changed shapes cross, and the same figures. Its route DEF is 49eb91bb...,
+and its timing views differ from the release run's by 0.01 ps in nine
+values. ``make signoff`` has not run whole since.
+
 Every open item of release 1.8 stays (section 2) but sod_hd's thin shift
-hold, now +7.0 ps, and those of section 16. The metal change of revision
-1.4 on the mended 1.3 layout leaves the two M4.S.5 markers above. The scripts and records of
+hold, now +7.0 ps, and those of section 16. The scripts and records of
 earlier layouts (the hold trace of sod_hd, runs/hd_hold_trace.rst, and the
 first-route and closure records of each level) describe layouts built at
 their own commits; at 1.9 the same make targets build from the mended

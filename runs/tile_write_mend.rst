@@ -101,10 +101,9 @@ sod_eco1    as sod                                  pass, the hand-off check's f
                                                     cases failing
 sod_1g10    SIGNOFF PASS (views committed before)   pass
 sod_lp      rebuilt (views)                         pass
-sod_eco2    rebuilt (views)                         eco2-drc-windows fails: 2 new M4.S.5
-                                                    markers in window x03_y09; the others
-                                                    pass (changed layers M1 to M5 as
-                                                    expected)
+sod_eco2    rebuilt (views)                         eco2-drc-windows failed: 2 new M4.S.5
+                                                    markers in window x03_y09, gone with
+                                                    eco_prl.py; the others pass
 sod_tall    faults: state_pin_on_west_edge failed   pass after the fix of bad_layout.py; the
             in its build (the case found no PLACED  fault passed in a run of the faults check
             pin), fixed in bad_layout.py            alone (9 of 9)
@@ -114,8 +113,13 @@ sod_hd      rebuilt (views)                         pass
 ``make signoff`` in a clean clone of 615029e then gave SIGNOFF PASS with
 the release bars at all seven levels, the same figures as the judgements,
 and the same route DEFs and views (release notes, section 1). Its one
-failing own check was sod_eco2's DRC-window check, as above, which stays
-open in ``signoff/pending``.
+failing own check was sod_eco2's DRC-window check, as above: changed net
+_01476_'s M4 wire ended 16 nm past held net1198's on the adjacent track,
+under the deck's 44 nm parallel run (M4.S.5), which the router's LEF lacks.
+``flow/eco_prl.py`` (2d7197b) lengthens such ends after the splice; it
+lengthened that wire by 32 nm, and ``make signoff-judge-sod_eco2`` on the
+new layout (route DEF 49eb91bb...) passed whole, with no new marker in the
+6 changed windows.
 
 4. Not checked
 ==============

@@ -76,8 +76,13 @@ cb98ae8e..., 01ca3b4a..., 1708aeb8..., f8255c77..., f03c3007...,
 dc4d8153...) and all 28 committed LEF and Liberty views equal to the built
 ones byte for byte ([runs/release_record_19.rst](runs/release_record_19.rst)),
 in 179 minutes 16 seconds. One own check failed there, so `make signoff`
-failed: `make eco2-drc-windows` found 2 markers of rule M4.S.5 that the metal
-change of `sod_eco2` adds to the mended 1.3 layout (open items). The mend
+failed: `make eco2-drc-windows` found 2 markers of rule M4.S.5 (a changed M4
+wire running 16 nm beside a held one on the adjacent track, under the deck's
+44 nm) that the metal change of `sod_eco2` added to the mended 1.3 layout.
+Commit 2d7197b lengthens such runs in the change's flow (`flow/eco_prl.py`,
+DR-81); `sod_eco2` laid out again with it (route DEF 49eb91bb...) gave
+SIGNOFF PASS with the release bars, no new DRC marker and every own check in
+`make signoff-judge-sod_eco2` on 2d7197b, with the figures of its column. The mend
 and its runs are in [runs/tile_write_mend.rst](runs/tile_write_mend.rst) and
 the release notes, section 1; the hand-off files and the figures of the
 integration notes, section 16, come from the same run. The SRAM view has a
@@ -186,7 +191,7 @@ The sign-off command passes with the release bars at `sod`, `sod_eco1`,
 `sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
 each; the release notes (sections 1 to 4 and 16) give each with its record.
 
-- `sod_eco2`: the metal change on the mended 1.3 layout leaves 2 markers of rule M4.S.5 in window x03_y09 (x 33.06 to 33.08 um, y 96.84 to 96.86 um) that the base layout does not have (`make eco2-drc-windows`, `signoff/pending`), so `make signoff` fails on that own check: a changed net's M4 wire of net _01476_ ends 16 nm past a held wire on the adjacent track, and the router's LEF has no rule for the deck's minimum parallel run of 44 nm.
+- `make signoff` has not run whole since 2d7197b, which lengthens one wire of `sod_eco2`; that level was laid out again and judged alone (`make signoff-judge-sod_eco2`), and its route DEF and timing views differ from the release run's.
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
 - `sod_hd`: 6 nets of other cells run below M5 inside two of the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.40% (DR-64).
