@@ -101,10 +101,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 14 minutes 45 seconds on this machine (15 cores) through
-`.ci/run` in a clean clone of commit 615029e (release 1.9), alone, with an
-empty HOME and an emptied environment, within the 20 minutes aimed at; the
-lanes ran 846 s. On 3f435b1 (release 1.8's documents) it took 12 minutes 24
+It passed in 13 minutes 2 seconds on this machine (15 cores) through
+`.ci/run` in a clean clone of commit d9489b9 (release 1.9 with sod_eco2's
+lengthened wire), alone, with an empty HOME and an emptied environment,
+within the 20 minutes aimed at; the lanes ran 756 s. On 615029e it took 14
+minutes 45 seconds. On 3f435b1 (release 1.8's documents) it took 12 minutes 24
 seconds, and on 365f9fa 12 minutes 41 seconds, with the times below. The longest lane,
 `place-hd` (sod_hd's placement and function, revision 1.4 and the tall
 slot), took 12 minutes 12 seconds; the lanes ran 12 minutes 13 seconds,
