@@ -158,19 +158,34 @@ B          lt_background (u0.6)        st_background (u0.5)
 ----------
 
 Shifted updates are rounded with a dither, so that every programmable rate
-moves its field on average. The dither comes from a 16-bit Galois LFSR s. At
-the first pixel of each frame, s is loaded with {n, ~n}, where n is the
-frame's 8-bit frame number from tuser. Each later pixel of the frame takes the
-next value, computed as follows.
+moves its field on average. The dither of a pixel has a frame term and a
+position term. The frame term r is the frame's 8-bit frame number n from
+tuser, bit-reversed (r[i] = n[7-i]). The position term comes from a 16-bit
+Galois LFSR s, which is loaded with 16'hACE1 at the first pixel of every frame
+and takes the next value at each later pixel of the frame, computed as
+follows.
 
 .. code-block:: text
 
    next(s) = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0000)
 
 Pixel p of a frame (raster order, p = 0 at the frame start) uses
-s_p = next^p({n, ~n}). The long-term dither is d = s_p[9:0] mod 2^k and the
-short-term dither is d = s_p[15:11] mod 2^k, each with its own k. The same d
-serves every field of every mode of that mixture.
+s_p = next^p(16'hACE1). Each mixture takes a byte and keeps its top k bits,
+each with its own k:
+
+.. code-block:: text
+
+   long-term  u = r ^ s_p[7:0]    d = {u, u[7:6]} >> (10 - k)
+   short-term u = r ^ s_p[15:8]   d = u >> (8 - k)
+
+The same d serves every field of every mode of that mixture. At each
+position u is a one-to-one function of the frame number, so over any 2^k
+frames numbered in sequence (k up to 8) d takes every value from 0 to
+2^k - 1 once, and over any 256 such frames at k = 9 and 10 it takes 256
+values from 0 to 2^k - 1, evenly spread. Every shifted field therefore moves
+toward its target at every position, at 1/2^k of the difference per frame on
+average, exactly for k up to 8 and to within 1/256 of a unit per frame at
+k = 9 and 10.
 
 The rounded shift of a signed difference x is defined as
 ``step(x) = floor((x + d) / 2^k)``, an arithmetic shift right.

@@ -236,20 +236,34 @@ def pack_state(persistence, long_term, short_term, lt_shape):
 # Dither
 # ----------------------------------------------------------------------------
 
+# The position term comes from a 16-bit Galois LFSR that starts from the same
+# seed at every frame; the frame term is the frame number, bit-reversed.
+DITHER_SEED = 0xACE1
+
+Dither = namedtuple("Dither", "lfsr reversed_frame")
+
+
+def reverse_byte(value):
+    return int("{:08b}".format(value & 0xFF)[::-1], 2)
+
+
 def lfsr_seed(number):
-    return ((number & 0xFF) << 8) | (~number & 0xFF)
+    return Dither(DITHER_SEED, reverse_byte(number))
 
 
 def lfsr_next(s):
-    return (s >> 1) ^ (0xB400 if s & 1 else 0)
+    lfsr = (s.lfsr >> 1) ^ (0xB400 if s.lfsr & 1 else 0)
+    return Dither(lfsr, s.reversed_frame)
 
 
 def lt_dither(s, k):
-    return (s & 0x3FF) % (1 << k)
+    u = s.reversed_frame ^ (s.lfsr & 0xFF)
+    return ((u << 2) | (u >> 6)) >> (10 - k)
 
 
 def st_dither(s, k):
-    return ((s >> 11) & 0x1F) % (1 << k)
+    u = s.reversed_frame ^ (s.lfsr >> 8)
+    return u >> (8 - k)
 
 
 def step(x, dither, k):
