@@ -323,8 +323,8 @@ ends and the write three cycles later. The last group of a row holds W mod 16
 pixels, so at widths 16n+2 and 16n+3 its read can fall in the cycle of the
 previous group's write. The read then takes the single port, and the write is
 held and made in the next cycle, which is free because every other pair of
-group ends is at least 16 cycles apart and a readout pass starts four cycles
-after the last one. On the first class row of tile row 0 the write
+group ends is at least eight cycles apart and a readout pass starts four
+cycles after the last one. On the first class row of tile row 0 the write
 starts the row and nothing is sent. On the first class row of every later tile
 row the read returns the finished word of the previous tile row, which is
 sent, and the write starts the new row. Tile words of the frame before are
@@ -359,8 +359,8 @@ the luma beat of its pixel has entered, because state_in_tready is registered
 and driven from the count of luma beats not yet paired. During
 resynchronization the state stream drops and holds beats on its own, so a
 held frame start can be ahead of its luma beat, and after a resynchronization
-the state beats of the first two pixels of the restarted frame can also enter
-ahead of their luma beats. A pixel enters when its later beat enters.
+the state beats of the first three pixels of the restarted frame can also
+enter ahead of their luma beats. A pixel enters when its later beat enters.
 
 7.2 Framing check
 -----------------
