@@ -21,7 +21,9 @@ ECO_LAYPNR  = $(PINNED) env BUILD_DIR=$(ECO_BUILD) FLOW_THREADS=$(FLOW_THREADS) 
 
 # The mended 1.0 copy is copied with the frozen design description, which
 # the revision's patch expects, and patched; the copy's design description
-# and bench name the copy's own files and cases.
+# and bench name the copy's own files and cases. The patch brings its case
+# files as the model stood before the mends, so the copy's generator writes
+# every case again from the copy's model.
 eco-src: $(ECO_SRC)/design.json
 
 # Where PREPARED is set (make ci's lanes), the copy is only read.
@@ -32,6 +34,7 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.md5
 	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(ECO_PATCH))
 	@test -z "$$(find $(ECO_SRC) -name '*.rej')" || { echo "the patch left rejects"; exit 1; }
 	@grep -c "build/sod_eco1/src/" $@ > /dev/null || { echo "$@ does not name the patched copy"; exit 1; }
+	python3 $(ECO_SRC)/tests/cases/generate.py > $(ECO_BUILD)/cases.log 2>&1 || { tail $(ECO_BUILD)/cases.log; exit 1; }
 	touch $@
 
 $(ECO_STAMPS)/src.md5: sod-src FORCE
