@@ -18,7 +18,8 @@ ECO2_STAMPS = $(ECO2_BUILD)/stamps
 # ----------------------------------------------------------------------------
 
 # The copy must name its own files and cases, never the low-power level's or
-# revision 1.1's (DR-40).
+# revision 1.1's (DR-40). As in revision 1.1's copy, the generator writes
+# every case again, the patch's own case from the mended model.
 eco2-src: $(ECO2_SRC)/design.json
 
 # Where PREPARED is set (make ci's lanes), the copy is only read.
@@ -30,6 +31,7 @@ $(ECO2_SRC)/design.json: $(ECO2_STAMPS)/src.md5
 	@test -z "$$(find $(ECO2_SRC) -name '*.rej')" || { echo "the patch left rejects"; exit 1; }
 	@! grep -rl -e "build/sod_lp/" -e "build/sod_eco1/" $(ECO2_SRC)/design.json $(ECO2_SRC)/tb \
 	    || { echo "the copy above still names another level's copy"; exit 1; }
+	python3 $(ECO2_SRC)/tests/cases/generate.py > $(ECO2_BUILD)/cases.log 2>&1 || { tail $(ECO2_BUILD)/cases.log; exit 1; }
 	touch $@
 
 $(ECO2_STAMPS)/src.md5: lp-src FORCE
