@@ -114,8 +114,12 @@ def main():
                 for other in tracks.get((layer, side), []):
                     if other[2] == run[2] or not 0 < overlap(run, other) < MIN_RUN:
                         continue
+                    # The end of the changed wire that lies beside the other
+                    # wire is moved: its high end when it ends first, else
+                    # its low end back along the whole of the other wire.
                     start = max(run[0], other[0])
-                    if other[1] - start < MIN_RUN:
+                    room = other[1] - start if run[1] < other[1] else other[1] - other[0]
+                    if room < MIN_RUN:
                         fail("%s on %s at %d: %s runs %d nm beside %s, which is too short to lengthen to"
                              % (run[2], layer, track, run[2], overlap(run, other), other[2]))
                     if run[1] < other[1]:
@@ -134,8 +138,9 @@ def main():
                                 fail("%s on %s at %d: lengthening starts a short run beside %s"
                                      % (run[2], layer, track, beside[2]))
                     additions.setdefault(run[2], []).append((layer, track, stub))
-                    print("eco_prl: %s on %s at %d ran %d nm beside %s, lengthened by %d nm"
-                          % (run[2], layer, track, overlap(run, other), other[2], new[1] - new[0] - (run[1] - run[0])))
+                    print("eco_prl: %s on %s at %d ran %d nm beside %s, lengthened by %d nm at its %s end"
+                          % (run[2], layer, track, overlap(run, other), other[2], new[1] - new[0] - (run[1] - run[0]),
+                             "high" if run[1] < other[1] else "low"))
                     run[0], run[1] = new
 
     for name, stubs in additions.items():
