@@ -18,9 +18,9 @@ one slot instead of dropped.
 +    // are taken one edge later, and the result is sent or written back at the
 +    // edge after that. The short last group of a row can end three slots
 +    // after the one before it, so a token takes the port from a write-back
-+    // that is due in its slot, and that write is made in the next slot. Only
-+    // the last two group ends of a row come closer than 16 slots, and the
-+    // readout pass starts four slots after the last one, so that slot is free.
++    // that is due in its slot, and that write is made in the next slot. Any
++    // other two group ends are at least eight slots apart, and the readout
++    // pass starts four slots after the last one, so that slot is free.
      wire        token_class   = group_end;
      wire        token_readout = readout_active;
      wire        token         = token_class | token_readout;

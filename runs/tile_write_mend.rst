@@ -22,10 +22,10 @@ pipeline held that group ends are at least 16 slots apart but at 16n+1.
 
 The mend (``eco/tile_write_hold.patch``) registers that a token met a
 write-back (``write_held``), keeps the write's data in ram_data and its
-entry in held_tile, and makes the write in the next cycle. Only the last
-two group ends of a row come closer than 16 cycles, and the readout pass
-starts four cycles after the last group end of the flush line, so that
-cycle never holds a token or another write-back. It costs nine flops, a load
+entry in held_tile, and makes the write in the next cycle. Any other two
+group ends are at least eight cycles apart, and the readout pass starts
+four cycles after the last group end of the flush line, so that cycle never
+holds a token or another write-back. It costs nine flops, a load
 enable on ram_data and a select on the address. The line stores were read for the same cause: their writes
 already wait in a two-word queue for a cycle without a read.
 
