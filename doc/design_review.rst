@@ -848,7 +848,7 @@ DR-79  A token took the single port    serious   the port goes to the token and 
        from a write-back due in its              the write-back is held for one  case (18, 19, 34 and 35 pixels
        cycle, so at widths 16n+3 at              cycle in ram_data and           wide, heights 17, 20, 32 and
        full rate, and at 16n+2 with              held_tile; every other pair of  33, every pixel static) in the
-       a one-cycle pause before the              group ends is at least 16       widths, bubbles and
+       a one-cycle pause before the              group ends is at least eight    widths, bubbles and
        last pixel of a row, a class              cycles apart and a readout      backpressure runs; make
        row's sums in the last full               pass starts four cycles after   test-widths-on-frozen shows
        tile column were lost (19x17,             the last one, so the next       the widths run failing on the
