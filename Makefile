@@ -46,6 +46,7 @@ all: gds views
 
 model-test:
 	python3 tests/model/test_model.py
+	python3 tests/model/test_learning.py
 
 cases:
 	python3 tests/cases/generate.py

@@ -30,17 +30,31 @@ def modes(*triples):
 # Dither
 # ----------------------------------------------------------------------------
 
-# Frame 1 seeds 0x01FE, then 0x00FF, then 0x007F ^ 0xB400
-s = sm.lfsr_seed(1)
-check("seed", s, 0x01FE)
+# Frame 0x13 reverses to 0xC8. The LFSR steps 0xACE1 -> 0xE270 -> 0x7138.
+check("reverse 0x13", sm.reverse_byte(0x13), 0xC8)
+check("reverse 0x01", sm.reverse_byte(0x01), 0x80)
+s = sm.lfsr_seed(0x13)
+check("seed", (s.lfsr, s.reversed_frame), (0xACE1, 0xC8))
+check("seed other frame", sm.lfsr_seed(0x113).lfsr, 0xACE1)
+
+# Pixel 0: lt u = 0xC8 ^ 0xE1 = 0x29, st u = 0xC8 ^ 0xAC = 0x64
+check("lt dither p0 k=10", sm.lt_dither(s, 10), 0xA4)
+check("st dither p0 k=5", sm.st_dither(s, 5), 12)
 s = sm.lfsr_next(s)
-check("lfsr 1", s, 0x00FF)
+check("lfsr 1", s.lfsr, 0xE270)
 s = sm.lfsr_next(s)
-check("lfsr 2", s, 0xB47F)
-check("lt dither k=10", sm.lt_dither(s, 10), 127)
+check("lfsr 2", s.lfsr, 0x7138)
+check("frame kept", s.reversed_frame, 0xC8)
+
+# Pixel 2: lt u = 0xC8 ^ 0x38 = 0xF0, widened to 0x3C3, and
+# st u = 0xC8 ^ 0x71 = 0xB9
+check("lt dither k=10", sm.lt_dither(s, 10), 963)
+check("lt dither k=9", sm.lt_dither(s, 9), 481)
+check("lt dither k=8", sm.lt_dither(s, 8), 240)
 check("lt dither k=4", sm.lt_dither(s, 4), 15)
-check("st dither k=5", sm.st_dither(s, 5), 22)
-check("st dither k=3", sm.st_dither(s, 3), 6)
+check("st dither k=5", sm.st_dither(s, 5), 23)
+check("st dither k=3", sm.st_dither(s, 3), 5)
+check("st dither k=1", sm.st_dither(s, 1), 1)
 check("step -35", sm.step(-40, 5, 4), -3)
 
 # ----------------------------------------------------------------------------
@@ -113,17 +127,32 @@ check("tie counted", stats["lt tie"], 1)
 check("average +5", sum(sm.step(5, d, 10) for d in range(1024)), 5)
 check("average -5", sum(sm.step(-5, d, 10) for d in range(1024)), -5)
 
-# In frame 1 the first pixels with s[9:0] >= 1019 are 56 and 57 (s = 0x4FFB,
-# then 0x93FD)
-s = sm.lfsr_seed(1)
+
+def pixel_2(number):
+    return sm.lfsr_next(sm.lfsr_next(sm.lfsr_seed(number)))
+
+
+# At pixel 2, u = r ^ 0x38. Over frames 0 to 255 the long-term d at k = 10 is
+# 0 only where r = 0x38 (frame 28) and 1023 only where r = 0xC7 (frame 227).
+# Over 32 frames in sequence the short-term d at k = 5 takes each value once.
+lt_values = [sm.lt_dither(pixel_2(n), 10) for n in range(256)]
+check("k=10 zero", [n for n in range(256) if lt_values[n] == 0], [28])
+check("k=10 top", [n for n in range(256) if lt_values[n] == 1023], [227])
+check("k=10 distinct", len(set(lt_values)), 256)
+check("k=5 cover",
+      sorted(sm.st_dither(pixel_2(n), 5) for n in range(100, 132)),
+      list(range(32)))
+
+# The mean moves where d >= 1019, so u = 0xFE or 0xFF: r = 0xC6 (frame 99)
+# and r = 0xC7 (frame 227)
 moved = []
-for p in range(60):
+for n in range(256):
     result = sm.update_mixture(modes((1595, 40, 40), (0, 0, 0), (0, 0, 0)),
-                               100, LT, 10, 100, 45, sm.lt_dither(s, 10))
+                               100, LT, 10, 100, 45,
+                               sm.lt_dither(pixel_2(n), 10))
     if result.modes[0].mean != 1595:
-        moved.append((p, result.modes[0].mean))
-    s = sm.lfsr_next(s)
-check("k=10 mean moves", moved, [(56, 1596), (57, 1596)])
+        moved.append((n, result.modes[0].mean))
+check("k=10 mean moves", moved, [(99, 1596), (227, 1596)])
 
 # ----------------------------------------------------------------------------
 # State word
