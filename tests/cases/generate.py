@@ -267,6 +267,7 @@ class Case:
         self.name = name
         self.lt_modes = lt_modes
         self.listed = []          # frames whose tile words are printed
+        self.notes = []           # lines printed after the report
         self.lt_shape = sm.long_term_shape(lt_modes)
         self.rng = random.Random(seed)
         self.frames = []          # (number, settings, intent)
@@ -280,6 +281,12 @@ class Case:
         self.state += beats(number, words, width, height)
         self.frames.append((number, settings, WHOLE))
         self.listed.append(number)
+
+    def add_words(self, number, settings, lumas, words):
+        width, height = settings.width, settings.height
+        self.luma += beats(number, lumas, width, height)
+        self.state += beats(number, words, width, height)
+        self.frames.append((number, settings, WHOLE))
 
     def add(self, number, settings, wild=0.0, early_row=None,
             missing_row=None, state_missing=False, state_early_row=None,
@@ -366,6 +373,131 @@ def write_case(folder, files):
 
 
 # ----------------------------------------------------------------------------
+# Learning chains
+# ----------------------------------------------------------------------------
+
+# Every position of a chain holds a learnt luma 80 background at chain frame
+# 0. The luma steps to 200 at chain frame 2 and stays, and each frame's state
+# words are the model's output for the frame before.
+LEARNT_LONG = [sm.Mode(1280, 20, 60), sm.Mode(0, 0, 0), sm.Mode(0, 0, 0)]
+LEARNT_SHORT = [sm.Mode(320, 5, 30), sm.Mode(0, 0, 0)]
+CHANGE = 2
+
+
+def chain_luma(index):
+    return 80 if index < CHANGE else 200
+
+
+class MixtureSteps:
+    def __init__(self, shape, k, match_level, background_level):
+        self.shape = shape
+        self.k = k
+        self.match_level = match_level
+        self.background_level = background_level
+        self.states = []
+        self.numbers = {}
+        self.steps = {}
+
+    def intern(self, modes):
+        modes = tuple(modes)
+        if modes not in self.numbers:
+            self.numbers[modes] = len(self.states)
+            self.states.append(modes)
+        return self.numbers[modes]
+
+    def step(self, state, luma, dither):
+        key = (state, luma, dither)
+        if key not in self.steps:
+            result = sm.update_mixture(list(self.states[state]), luma,
+                                       self.shape, self.k, self.match_level,
+                                       self.background_level, dither)
+            self.steps[key] = (self.intern(result.modes), result.background)
+        return self.steps[key]
+
+
+# The frames between those kept are run without state words, because a chain
+# through update_pixel would take over a minute. Each mixture of a position
+# moves with its own dither alone, so its states are shared between positions
+# and each update is made once per state, luma and dither. The count follows
+# the two background flags.
+def learning_chain(settings, lt_shape, first, kept):
+    size = settings.width * settings.height
+    long_term = MixtureSteps(lt_shape, settings.lt_shift, settings.lt_match,
+                             settings.lt_background)
+    short_term = MixtureSteps(sm.SHORT_TERM, settings.st_shift,
+                              settings.st_match, settings.st_background)
+    long_states = [long_term.intern(LEARNT_LONG[:lt_shape.modes])] * size
+    short_states = [short_term.intern(LEARNT_SHORT)] * size
+    counts = [0] * size
+    words = {}
+    learnt_from = None
+
+    for index in range(max(kept) + 2):
+        if index in kept or index - 1 in kept:
+            words[index] = [sm.pack_state(counts[p],
+                                          long_term.states[long_states[p]],
+                                          short_term.states[short_states[p]],
+                                          lt_shape)
+                            for p in range(size)]
+        if index > max(kept):
+            break
+
+        luma = chain_luma(index)
+        s = sm.lfsr_seed((first + index) & 0xFF)
+        everywhere = True
+        for p in range(size):
+            long_states[p], lt_background = long_term.step(
+                long_states[p], luma, sm.lt_dither(s, settings.lt_shift))
+            short_states[p], st_background = short_term.step(
+                short_states[p], luma, sm.st_dither(s, settings.st_shift))
+            if not lt_background and st_background:
+                counts[p] = min(255, counts[p] + 1)
+            else:
+                counts[p] = max(0, counts[p] - settings.decay)
+            everywhere = everywhere and lt_background
+            s = sm.lfsr_next(s)
+        if not everywhere:
+            learnt_from = None
+        elif learnt_from is None:
+            learnt_from = index
+    return words, learnt_from
+
+
+# Adds the kept frames of a chain to a case. Each one is run through the
+# model here too, so that the chain's next words can be checked against the
+# model's own output.
+def add_chain(case, settings, first, kept, wanted_codes):
+    words, learnt_from = learning_chain(settings, case.lt_shape, first, kept)
+    size = settings.width * settings.height
+    case.notes.append(
+        "  chain %dx%d lt_shift %d st_shift %d from frame %d: long-term "
+        "background everywhere from chain frame %s"
+        % (settings.width, settings.height, settings.lt_shift,
+           settings.st_shift, first & 0xFF, learnt_from))
+    for index in sorted(kept):
+        number = (first + index) & 0xFF
+        lumas = [chain_luma(index)] * size
+        frame = sm.run_frame(number, list(zip(lumas, words[index])), settings,
+                             case.lt_shape, True)
+        if [beat.data for beat in frame.state_out] != words[index + 1]:
+            raise SystemExit("%s: chain frame %d disagrees with the model"
+                             % (case.name, index))
+        codes = Counter(beat.data & 3 for beat in frame.class_out)
+        wanted = wanted_codes.get(index)
+        if wanted is not None and codes[wanted] != size:
+            raise SystemExit("%s: chain frame %d is not all class %d"
+                             % (case.name, index, wanted))
+        case.add_words(number, settings, lumas, words[index])
+        case.notes.append(
+            "    frame %-3d chain %-3d background %4d  moving %4d  "
+            "candidate %4d  static %4d"
+            % (number, index, codes[0], codes[1], codes[2], codes[3]))
+    if learnt_from is None or learnt_from > max(kept):
+        raise SystemExit("%s: the chain from frame %d does not learn"
+                         % (case.name, first & 0xFF))
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -377,7 +509,32 @@ def case_sustained(lt_modes):
     return case
 
 
+# Chain frame numbers start at 64 and 192, which keeps the kept frames apart
+# from frames 1 to 17 and from each other modulo 256.
+LEARNING_CHAIN = (64, {0, 1, 2, 3, 66, 72, 77, 81, 123, 231, 357},
+                  {81: sm.BACKGROUND, 123: sm.BACKGROUND, 231: sm.BACKGROUND,
+                   357: sm.BACKGROUND})
+SLOW_CHAIN = (192, {2, 210, 345}, {210: sm.STATIC, 345: sm.BACKGROUND})
+
+
 def case_widths(lt_modes):
+    case = settings_frames(lt_modes)
+
+    # The reset settings at 64x17, where the dither of the earlier
+    # specification never let positions 1079 and 1080 learn the change
+    first, kept, wanted = LEARNING_CHAIN
+    add_chain(case, sm.make_settings(64, 17), first, kept, wanted)
+
+    # The slowest rates at 64x54. The earlier dither left positions that
+    # never learn in the long-term mixture and, at 3433, one that never
+    # learns in the short-term mixture.
+    first, kept, wanted = SLOW_CHAIN
+    add_chain(case, sm.make_settings(64, 54, lt_shift=10, st_shift=5), first,
+              kept, wanted)
+    return case
+
+
+def settings_frames(lt_modes):
     case = Case("widths", lt_modes, 202)
     sizes = [(640, 4), (320, 5), (641, 3), (8, 2), (16, 17), (20, 33),
              (33, 18), (30, 2), (8, 2160)]
@@ -553,6 +710,8 @@ def generate(out_dir, lt_modes, quiet=False):
         if not quiet:
             report(case.name, stats, lt_modes)
             list_tiles(case, files)
+            for line in case.notes:
+                print(line)
 
 
 def check(lt_modes):
@@ -574,13 +733,71 @@ def check(lt_modes):
     return 0
 
 
+# Writes a case of some frames of a case in place, in their order, for a run
+# whose errors on the frames before them would hide theirs
+def pick(name, numbers, out_dir):
+    values = {}
+    for file_name in CASE_FILES:
+        with open(os.path.join(HERE, name, file_name)) as handle:
+            values[file_name] = [int(line, 16) for line in handle
+                                 if not line.startswith("//")]
+
+    # input beats from each frame start to the next
+    spans = {}
+    for file_name, data_bits in (("luma_in.hex", sm.LUMA_BITS),
+                                 ("state_in.hex", sm.STATE_BITS)):
+        beats_in = values[file_name]
+        starts = [i for i, value in enumerate(beats_in)
+                  if sm.is_frame_start(sm.int_to_beat(value, data_bits))]
+        for start, end in zip(starts, starts[1:] + [len(beats_in)]):
+            first_beat = sm.int_to_beat(beats_in[start], data_bits)
+            spans[file_name, sm.frame_number(first_beat)] = beats_in[start:end]
+
+    meta = values["meta.hex"]
+    records = [values["frames.hex"][14 * r:14 * r + 14]
+               for r in range(meta[0])]
+    picked = [record for record in records if record[0] in numbers]
+    if sorted(record[0] for record in picked) != sorted(numbers):
+        raise SystemExit("%s does not hold each of frames %s once"
+                         % (name, " ".join(map(str, numbers))))
+
+    out = {file_name: [] for file_name in CASE_FILES}
+    for record in picked:
+        for file_name in ("luma_in.hex", "state_in.hex"):
+            out[file_name] += spans[file_name, record[0]]
+        out["frames.hex"] += record[:8]
+        for slot, file_name in enumerate(("state_exp.hex", "class_exp.hex",
+                                          "tile_exp.hex")):
+            offset, count = record[8 + 2 * slot:10 + 2 * slot]
+            out["frames.hex"] += [len(out[file_name]), count]
+            out[file_name] += values[file_name][offset:offset + count]
+    out["meta.hex"] = [len(picked)] + [len(out[file_name]) for file_name in
+                                       CASE_FILES[2:]] + meta[6:7]
+
+    bits = {"meta.hex": 32, "frames.hex": 32, "luma_in.hex": 18,
+            "state_in.hex": 138, "state_exp.hex": 138, "class_exp.hex": 18,
+            "tile_exp.hex": 74}
+    write_case(os.path.join(out_dir, name),
+               {file_name: (out[file_name], bits[file_name], None)
+                for file_name in CASE_FILES})
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases.")
     parser.add_argument("--lt-modes", type=int, choices=(2, 3), default=3)
     parser.add_argument("--check", action="store_true",
                         help="compare a fresh run with the files in place")
     parser.add_argument("--out", default=HERE)
+    parser.add_argument("--pick", nargs="+", metavar="CASE FRAME",
+                        help="write the listed frames of a case in place "
+                        "into --out as a case of its own")
     args = parser.parse_args()
+    if args.pick:
+        if os.path.abspath(args.out) == HERE:
+            parser.error("--pick needs an --out folder of its own")
+        pick(args.pick[0], [int(number) for number in args.pick[1:]],
+             args.out)
+        return 0
     if args.check:
         return check(args.lt_modes)
     generate(args.out, args.lt_modes)
