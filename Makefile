@@ -36,7 +36,7 @@ include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0 \
-        test-widths-on-frozen
+        test-widths-without-tile-mend test-widths-without-dither-mend
 
 all: gds views
 
@@ -89,26 +89,57 @@ signoff-tall-function: eco2-src
 signoff-hd-function: hd-src
 	signoff run signoff/sod_hd.toml $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/hd_function
 
-# The widths case against the frozen RTL, whose tile macro drops a
-# write-back when two group ends of a class row come three cycles apart: the
-# run must fail on a tile word of frame 12 (19x17 at full rate).
-FROZEN_RTL_BENCH = build/tests/frozen_rtl_bench
+# ----------------------------------------------------------------------------
+# Widths case without one mend
+# ----------------------------------------------------------------------------
 
-test-widths-on-frozen: sod-src
-	@rm -rf $(FROZEN_RTL_BENCH) && mkdir -p $(FROZEN_RTL_BENCH)
+MEND_TESTS = build/tests/mends
+
+# A copy of rtl/ in folder $(1) with every mend but $(2), and the bench built
+# on it
+define bench_without_mend
+	@rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl $(1)/
+	cd $(1) && $(foreach mend,$(filter-out %$(2),$(SOD_MENDS)),patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(mend)) &&) true
+	@test -z "$$(find $(1) -name '*.rej')" || { echo "a mend left rejects"; exit 1; }
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
 	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
-	    -Mdir $(FROZEN_RTL_BENCH)/obj -o ../sod_tb -j 3 \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') tb/models/*.v \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(SOD_SRC)/design.json"))["bench"]["files"]))') \
-	    > $(FROZEN_RTL_BENCH)/build.log 2>&1 || { tail -20 $(FROZEN_RTL_BENCH)/build.log; exit 1; }
-	-$(FROZEN_RTL_BENCH)/sod_tb +test=widths +period_ns=0.9615 > $(FROZEN_RTL_BENCH)/widths.log 2>&1
-	@grep -v -e '^- ' -e '^$$' $(FROZEN_RTL_BENCH)/widths.log | tail -1 | grep -qx 'BENCH FAIL' \
-	    || { echo "FAIL: the widths run passed on the frozen RTL"; exit 1; }
-	@grep -q 'tile_out frame 12 beat 0: expected' $(FROZEN_RTL_BENCH)/widths.log \
+	    -Mdir $(1)/obj -o ../sod_tb -j 3 \
+	    $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' $(1)) \
+	    tb/models/*.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	    > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# Without the tile mend the tile macro drops a write-back when two group ends
+# of a class row come three cycles apart, so the run must fail on a tile word
+# of frame 12 (19x17 at full rate).
+test-widths-without-tile-mend:
+	$(call bench_without_mend,$(MEND_TESTS)/tile,tile_write_hold.patch)
+	-$(MEND_TESTS)/tile/sod_tb +test=widths +period_ns=0.9615 > $(MEND_TESTS)/tile/widths.log 2>&1
+	@grep -v -e '^- ' -e '^$$' $(MEND_TESTS)/tile/widths.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the widths run passed without the tile mend"; exit 1; }
+	@grep -q 'tile_out frame 12 beat 0: expected' $(MEND_TESTS)/tile/widths.log \
 	    || { echo "FAIL: no tile word of frame 12 was refused"; exit 1; }
-	@grep -m2 'tile_out frame 1[2-7]' $(FROZEN_RTL_BENCH)/widths.log | cut -c1-160
-	@echo "PASS: the widths case refuses the frozen RTL"
+	@grep -m2 'tile_out frame 1[2-7]' $(MEND_TESTS)/tile/widths.log | cut -c1-160
+	@echo "PASS: the widths case refuses the RTL without the tile mend"
+
+# Without the dither mend every frame of the widths case is refused, and the
+# errors of frames 1 to 9 fill the list that the bench prints. The run
+# therefore takes the frames of the 64x17 learning chain alone, from a case
+# picked out of the widths case, and must refuse their state words.
+LEARNING_FRAMES = 64 65 66 67 130 136 141 145 187 39 165
+
+test-widths-without-dither-mend:
+	$(call bench_without_mend,$(MEND_TESTS)/dither,dither_frame_order.patch)
+	python3 tests/cases/generate.py --pick widths $(LEARNING_FRAMES) --out $(MEND_TESTS)/dither/tests/cases
+	-cd $(MEND_TESTS)/dither && ./sod_tb +test=widths +period_ns=0.9615 > widths.log 2>&1
+	@grep -v -e '^- ' -e '^$$' $(MEND_TESTS)/dither/widths.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the learning frames passed without the dither mend"; exit 1; }
+	@grep -q -E "state_out frame ($$(echo $(LEARNING_FRAMES) | tr ' ' '|')) beat [0-9]+: expected" \
+	    $(MEND_TESTS)/dither/widths.log || { echo "FAIL: no state word of a learning frame was refused"; exit 1; }
+	@grep -m3 'state_out frame' $(MEND_TESTS)/dither/widths.log | cut -c1-160
+	@echo "PASS: the learning frames refuse the RTL without the dither mend"
 
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
