@@ -228,12 +228,13 @@ A value written outside a field's range (width, height, lt_shift, st_shift)
 is stored as the nearest value in range and reads back so. Unused bits read as
 zero.
 
-With the reset values almost no pixel of a left object is marked static,
-because a pixel that keeps a new value becomes long-term background within
-about 2^lt_shift x ln(63/lt_background) frames (86), before its count
-reaches 120. At about one pixel position in a hundred the dither keeps the
-old mode's weight from falling, and there the count does reach 120. Firmware
-sets static_threshold below that number of frames.
+lt_shift and st_shift set the rate of each mixture. At every pixel position
+a shifted field moves toward its target by 1/2^k of the difference per frame
+on average, while the frame numbers in tuser count up by one (specification
+section 3.1). With the reset values a pixel that keeps a new value becomes
+long-term background within about 2^lt_shift x ln(63/lt_background) frames
+(86), before its count reaches 120, so a left object is not marked static.
+Firmware sets static_threshold below that number of frames.
 
 The registers from GEOMETRY to EDGE are staged. A write to COMMIT with bit 0
 set copies the staged registers into the committed set and sends that set to

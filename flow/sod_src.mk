@@ -7,7 +7,7 @@
 # copy's RTL and the bench and cases in place, which the mends leave alone.
 SOD_SRC     = build/sod/src
 SOD_STAMPS  = build/sod/stamps
-SOD_MENDS   = eco/tile_write_hold.patch
+SOD_MENDS   = eco/tile_write_hold.patch eco/dither_frame_order.patch
 SOD_COPIED  = rtl model tests tb design.json
 RTL_SOURCES = $(sort $(wildcard rtl/*.v rtl/*.sv))
 
