@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-27 18:37:59.978452489 +0000
-+++ b/design.json	2026-12-27 18:38:00.007019260 +0000
+--- a/design.json	2026-12-28 02:19:56.732723762 +0000
++++ b/design.json	2026-12-28 02:19:56.772962369 +0000
 @@ -1,25 +1,25 @@
  {
    "top": "sod_top",
@@ -79,8 +79,8 @@ diff -ruN a/design.json b/design.json
    "platform": "asap7",
    "flow": {
 diff -ruN a/rtl/ahb_slave.v b/rtl/ahb_slave.v
---- a/rtl/ahb_slave.v	2026-12-27 18:37:59.977762799 +0000
-+++ b/rtl/ahb_slave.v	2026-12-27 18:37:59.996060639 +0000
+--- a/rtl/ahb_slave.v	2026-12-28 02:19:56.736010871 +0000
++++ b/rtl/ahb_slave.v	2026-12-28 02:19:56.773447673 +0000
 @@ -43,7 +43,7 @@
      localparam [9:0] ADDR_PERSISTENCE = 10'h00C;
      localparam [9:0] ADDR_EDGE        = 10'h00D;
@@ -111,8 +111,8 @@ diff -ruN a/rtl/ahb_slave.v b/rtl/ahb_slave.v
              st_shift_q             <= 4'd3;
              lt_match_q             <= 8'd100;
 diff -ruN a/rtl/line_buffer.v b/rtl/line_buffer.v
---- a/rtl/line_buffer.v	2026-12-27 18:37:59.977397446 +0000
-+++ b/rtl/line_buffer.v	2026-12-27 18:37:59.995579340 +0000
+--- a/rtl/line_buffer.v	2026-12-28 02:19:56.722064712 +0000
++++ b/rtl/line_buffer.v	2026-12-28 02:19:56.773721025 +0000
 @@ -223,17 +223,17 @@
  
      reg  [4:0]  store0_enable;
@@ -241,7 +241,7 @@ diff -ruN a/rtl/line_buffer.v b/rtl/line_buffer.v
          .ce          (store1_ce[4]),
 diff -ruN a/rtl/sram_128x64.v b/rtl/sram_128x64.v
 --- a/rtl/sram_128x64.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/sram_128x64.v	2026-12-27 18:37:59.995297172 +0000
++++ b/rtl/sram_128x64.v	2026-12-28 02:19:56.774007125 +0000
 @@ -0,0 +1,36 @@
 +// ============================================================================
 +// sram_128x64.v            Wrapper of the 128x64 single-port macro
@@ -280,7 +280,7 @@ diff -ruN a/rtl/sram_128x64.v b/rtl/sram_128x64.v
 +
 +endmodule
 diff -ruN a/rtl/sram_256x64.v b/rtl/sram_256x64.v
---- a/rtl/sram_256x64.v	2026-12-27 18:37:59.978015720 +0000
+--- a/rtl/sram_256x64.v	2026-12-28 02:19:56.723325554 +0000
 +++ b/rtl/sram_256x64.v	1970-01-01 00:00:00.000000000 +0000
 @@ -1,36 +0,0 @@
 -// ============================================================================
@@ -320,8 +320,8 @@ diff -ruN a/rtl/sram_256x64.v b/rtl/sram_256x64.v
 -
 -endmodule
 diff -ruN a/rtl/tile_stats.v b/rtl/tile_stats.v
---- a/rtl/tile_stats.v	2026-12-27 18:37:59.978369460 +0000
-+++ b/rtl/tile_stats.v	2026-12-27 18:37:59.996117117 +0000
+--- a/rtl/tile_stats.v	2026-12-28 02:19:56.723870153 +0000
++++ b/rtl/tile_stats.v	2026-12-28 02:19:56.774374324 +0000
 @@ -206,10 +206,10 @@
  
      reg         ram_enable;
@@ -354,7 +354,7 @@ diff -ruN a/rtl/tile_stats.v b/rtl/tile_stats.v
          .ce          (ram_enable & ~stall),
 diff -ruN a/tb/models/fakeram7_128x64.v b/tb/models/fakeram7_128x64.v
 --- a/tb/models/fakeram7_128x64.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/models/fakeram7_128x64.v	2026-12-27 18:38:00.006530114 +0000
++++ b/tb/models/fakeram7_128x64.v	2026-12-28 02:19:56.774609455 +0000
 @@ -0,0 +1,31 @@
 +// ============================================================================
 +// fakeram7_128x64.v        Behavioural 128x64 single-port RAM
@@ -388,7 +388,7 @@ diff -ruN a/tb/models/fakeram7_128x64.v b/tb/models/fakeram7_128x64.v
 +
 +endmodule
 diff -ruN a/tb/models/fakeram_256x64.v b/tb/models/fakeram_256x64.v
---- a/tb/models/fakeram_256x64.v	2026-12-27 18:37:59.991215699 +0000
+--- a/tb/models/fakeram_256x64.v	2026-12-28 02:19:56.684647928 +0000
 +++ b/tb/models/fakeram_256x64.v	1970-01-01 00:00:00.000000000 +0000
 @@ -1,31 +0,0 @@
 -// ============================================================================
@@ -423,8 +423,8 @@ diff -ruN a/tb/models/fakeram_256x64.v b/tb/models/fakeram_256x64.v
 -
 -endmodule
 diff -ruN a/tb/sod_tb.sv b/tb/sod_tb.sv
---- a/tb/sod_tb.sv	2026-12-27 18:37:59.990828817 +0000
-+++ b/tb/sod_tb.sv	2026-12-27 18:38:00.006895117 +0000
+--- a/tb/sod_tb.sv	2026-12-28 02:19:56.737614221 +0000
++++ b/tb/sod_tb.sv	2026-12-28 02:19:56.775062126 +0000
 @@ -27,7 +27,10 @@
      localparam logic [11:0] PERSISTENCE = 12'h030;
      localparam logic [11:0] EDGE        = 12'h034;
@@ -608,8 +608,8 @@ diff -ruN a/tb/sod_tb.sv b/tb/sod_tb.sv
              "core_reset":   run_core_reset();
              "hclk_reset":   run_hclk_reset();
 diff -ruN a/tb/sod_tb_sram_clock.sv b/tb/sod_tb_sram_clock.sv
---- a/tb/sod_tb_sram_clock.sv	2026-12-27 18:37:59.991423272 +0000
-+++ b/tb/sod_tb_sram_clock.sv	2026-12-27 18:38:00.006437564 +0000
+--- a/tb/sod_tb_sram_clock.sv	2026-12-28 02:19:56.724253431 +0000
++++ b/tb/sod_tb_sram_clock.sv	2026-12-28 02:19:56.775734778 +0000
 @@ -99,7 +99,7 @@
  
  endmodule
@@ -620,9 +620,9 @@ diff -ruN a/tb/sod_tb_sram_clock.sv b/tb/sod_tb_sram_clock.sv
      .ce_in (ce_in)
  );
 diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
---- a/tests/cases/README.rst	2026-12-27 18:37:59.978930880 +0000
-+++ b/tests/cases/README.rst	2026-12-27 18:38:07.441180762 +0000
-@@ -12,40 +12,45 @@
+--- a/tests/cases/README.rst	2026-12-28 02:19:56.739192599 +0000
++++ b/tests/cases/README.rst	2026-12-28 02:20:05.460009911 +0000
+@@ -12,46 +12,51 @@
  Each folder below holds the input beats of a run of frames, the settings of
  every frame and the output that the reference model (model/sod_model.py)
  expects for it. The files are written by tests/cases/generate.py from fixed
@@ -638,7 +638,13 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 -           30x2 and 8x2160, with rates, levels and thresholds changed at
 -           every frame, then frames 10 to 17 at 18x17, 18x20, 19x17, 19x20,
 -           34x33, 34x32, 35x33 and 35x32 with every pixel static
--           (persistence 250, empty modes, static_threshold 1, decay 0)
+-           (persistence 250, empty modes, static_threshold 1, decay 0),
+-           then frames of two chains in which a learnt luma 80 turns to
+-           200 and each frame's state words are the model's output for the
+-           frame before: 64x17 with the reset settings (frames 64 to 67,
+-           130, 136, 141, 145, 187, 39 and 165) and 64x54 at lt_shift 10
+-           and st_shift 5 (frames 194, 146 and 25), by whose last frames
+-           every position has learnt the change
 -commit     320x6, 641x5 and 320x6, with thresholds, rates and width changed
 -           at every frame
 -framing    21 frames numbered 250 to 255, 0 to 5 and 8 to 40: first
@@ -674,7 +680,13 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
 +            30x2 and 8x2160, with rates, levels and thresholds changed at
 +            every frame, then frames 10 to 17 at 18x17, 18x20, 19x17, 19x20,
 +            34x33, 34x32, 35x33 and 35x32 with every pixel static
-+            (persistence 250, empty modes, static_threshold 1, decay 0)
++            (persistence 250, empty modes, static_threshold 1, decay 0),
++            then frames of two chains in which a learnt luma 80 turns to
++            200 and each frame's state words are the model's output for the
++            frame before: 64x17 with the reset settings (frames 64 to 67,
++            130, 136, 141, 145, 187, 39 and 165) and 64x54 at lt_shift 10
++            and st_shift 5 (frames 194, 146 and 25), by whose last frames
++            every position has learnt the change
 +commit      320x6, 641x5 and 320x6, with thresholds, rates and width changed
 +            at every frame
 +framing     21 frames numbered 250 to 255, 0 to 5 and 8 to 40: first
@@ -702,7 +714,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  The state words are built around a scene of luma bands, steps, gradients and
  texture with rectangular objects. Their modes are placed near and far from the
-@@ -75,6 +80,19 @@
+@@ -81,6 +86,19 @@
  In the framing case frame 255 meets state frame 0, so the frame-number
  compare must be taken modulo 256 for the luma stream to be found behind.
  
@@ -722,7 +734,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  2. Files
  ========
  
-@@ -146,7 +164,7 @@
+@@ -152,7 +170,7 @@
  
  The cases are regenerated by ``python3 tests/cases/generate.py``, which needs
  only the Python 3 standard library. The option ``--check`` regenerates into a
@@ -732,8 +744,8 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  writes them elsewhere.
  
 diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
---- a/tests/cases/generate.py	2026-12-27 18:37:59.978999125 +0000
-+++ b/tests/cases/generate.py	2026-12-27 18:38:00.004966345 +0000
+--- a/tests/cases/generate.py	2026-12-28 02:19:56.740011065 +0000
++++ b/tests/cases/generate.py	2026-12-28 02:19:56.776495708 +0000
 @@ -28,6 +28,9 @@
  LT_FIELD_MAX = (1 << 12) - 1
  ST_FIELD_MAX = (1 << 10) - 1
@@ -744,7 +756,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
  
  # ----------------------------------------------------------------------------
  # Scene
-@@ -396,7 +399,7 @@
+@@ -528,7 +531,7 @@
  
  def case_sustained(lt_modes):
      case = Case("sustained", lt_modes, 101)
@@ -753,7 +765,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
      case.add(1, settings)
      case.add(2, settings)
      return case
-@@ -418,7 +421,7 @@
+@@ -575,7 +578,7 @@
          {"lt_shift": 9, "st_shift": 4, "decay": 1, "bg_edge_threshold": 90},
      ]
      for number, ((width, height), variant) in enumerate(zip(sizes, variants), 1):
@@ -762,7 +774,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
  
      # Widths 16n+3 at full rate, and 16n+2 with a pause after pixel 16n, put
      # two tile-column ends of a class row three cycles apart. Heights 16n+1
-@@ -427,31 +430,31 @@
+@@ -584,31 +587,31 @@
      static_sizes = [(18, 17), (18, 20), (19, 17), (19, 20), (34, 33),
                      (34, 32), (35, 33), (35, 32)]
      for number, (width, height) in enumerate(static_sizes, len(sizes) + 1):
@@ -809,7 +821,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
  
      # Frame 255 meets state frame 0, which is ahead only modulo 256.
      case.add(250, settings)
-@@ -468,9 +471,9 @@
+@@ -625,9 +628,9 @@
      case.add(1, settings, state_early_row=1)
      case.add(2, settings)
      case.add(3, settings, state_missing_row=3)
@@ -822,7 +834,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
      case.add(4, other)
  
      # A state row that ends early in the last row leaves the luma stream two
-@@ -491,7 +494,7 @@
+@@ -648,7 +651,7 @@
  
  def case_resets(lt_modes):
      case = Case("resets", lt_modes, 505)
@@ -831,7 +843,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
      for number in range(1, 13):
          case.add(number, settings, wild=0.05 * (number % 3))
      return case
-@@ -501,7 +504,7 @@
+@@ -658,7 +661,7 @@
      case = Case("random", lt_modes, 606)
      rng = random.Random(6060)
      for index in range(6):
@@ -840,7 +852,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
              rng.randint(8, 200), rng.randint(2, 40),
              lt_shift=rng.randint(4, 10), st_shift=rng.randint(1, 5),
              lt_match=rng.randint(0, 255), st_match=rng.randint(0, 255),
-@@ -530,9 +533,9 @@
+@@ -687,9 +690,9 @@
  
  
  def occlusion_settings(hold):
@@ -853,7 +865,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
  
  
  def occlusion_pixels():
-@@ -713,8 +716,8 @@
+@@ -870,8 +873,8 @@
  
  
  def threshold_settings(threshold):
@@ -864,7 +876,7 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
  
  
  def threshold_pixels():
-@@ -821,8 +824,75 @@
+@@ -978,8 +981,75 @@
      return case
  
  
@@ -942,9 +954,9 @@ diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
  
  # ----------------------------------------------------------------------------
 diff -ruN a/tests/model/test_model.py b/tests/model/test_model.py
---- a/tests/model/test_model.py	2026-12-27 18:37:59.990518494 +0000
-+++ b/tests/model/test_model.py	2026-12-27 18:38:00.006203333 +0000
-@@ -359,6 +359,28 @@
+--- a/tests/model/test_model.py	2026-12-28 02:19:56.744329706 +0000
++++ b/tests/model/test_model.py	2026-12-28 02:19:56.777123674 +0000
+@@ -388,6 +388,28 @@
  check("missing tlast next", (results[1].number, results[1].whole), (2, True))
  
  # ----------------------------------------------------------------------------
