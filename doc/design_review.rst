@@ -874,3 +874,37 @@ DR-81  The metal change on the         serious   flow/eco_prl.py lengthens such 
        markers), which the router's              the other side
        LEF does not know
 =====  ==============================  ========  ==============================  ==============================
+
+14. Dither
+==========
+
+The dither of specification section 3.1 was checked at every raster
+position, shift and frame number for the same cause that a defect report
+on a left object showed, and revision 1.4's metal change was laid again on
+the 1.3 layout that the mend gave. The findings are listed in the following
+table.
+
+=====  ==============================  ========  ==============================  ==============================
+ID     Failing case                    Severity  Fix                             Covered by
+=====  ==============================  ========  ==============================  ==============================
+DR-82  The LFSR loaded with {n, ~n}    serious   the LFSR starts from 16'hACE1   frames 64 to 67, 130, 136,
+       made the dither at a position             at every frame and gives a      141, 145, 187, 39, 165, 194,
+       an affine function of the                 position term; each mixture     146 and 25 of the widths case
+       frame number, which missed                XORs a byte of it with the      (two learning chains); make
+       some values at some positions             bit-reversed frame number and   test-widths-without-dither-mend;
+       for every frame number: at                keeps the top k bits, the       tests/model/test_learning.py,
+       64x17, positions 1079 and                 long-term byte widened by its   which the earlier dither fails
+       1080 never learnt a lasting               top two bits for k = 9 and 10   at seven of ten positions;
+       change and stayed static                  (eco/dither_frame_order.patch)  runs/dither_mend.rst
+       (0.59% of positions at
+       lt_shift 8, 2.58% at 10,
+       0.08% of the short-term
+       mixture's at st_shift 5)
+DR-83  On the new 1.3 layout the       serious   where the held wire ends        make test-eco-splice (a wire
+       metal change ran a changed M4             first, the changed wire's low   in the way of the low end is
+       wire 28 nm beside a held wire             end goes back along it to 48    refused); make
+       that ends inside it, and                  nm of run (flow/eco_prl.py)     eco2-drc-windows on the new
+       flow/eco_prl.py measured the                                              layout
+       room from the run's start and
+       stopped the stage
+=====  ==============================  ========  ==============================  ==============================
