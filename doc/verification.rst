@@ -947,10 +947,11 @@ lp (before    the three sets above as one         484 s     980
 the split)
 ============  ==================================  ========  =======  =========  =======  ======
 
-Since release 1.9 the common set also runs ``make test-widths-on-frozen``
-(section 17), which builds the bench on three threads and takes about 80 s,
-and the first step makes release 1.0's mended copy as well. The times in
-the table are from before.
+The common set also runs ``make test-widths-without-tile-mend`` and
+``make test-widths-without-dither-mend`` (sections 17 and 18), each of
+which builds the bench on three threads (109 s and 67 s in one run on a
+loaded machine), and the first step makes release 1.0's mended copy as
+well. The times in the table are from before release 1.9.
 
 The lanes were planned from the times alone: 31 min 8 s of sets at six
 threads on 15 cores. sod_lp's set (8 min 4 s) was split so that its
@@ -1140,17 +1141,19 @@ last two group ends of a class row are three cycles apart at full rate, and
 at 16n+2 a one-cycle pause before the last pixel of a row puts them there.
 The widths run's third pass and the bubbles run bring such pauses at random.
 
-``make test-widths-on-frozen`` builds the bench with the frozen RTL in rtl/
-and requires the widths run to fail on a tile word of frame 12. The first
-refusals are these::
+``make test-widths-without-tile-mend`` builds the bench on a copy of rtl/
+with every mend in eco/ but the tile mend and requires the widths run to
+fail on a tile word of frame 12. The first refusals are these::
 
     ERROR 27114.781 ns cycle 28200 [widths]: tile_out frame 12 beat 0: expected tlast 0 tuser 019
           tdata 00000000000000000000000000000100, got tlast 0 tuser 019 tdat...
     ERROR 27121.511 ns cycle 28207 [widths]: tile_out frame 12 beat 2: expected tlast 0 tuser 000
           tdata 00000000000000000000000000000010, got ...
-    PASS: the widths case refuses the frozen RTL
+    PASS: the widths case refuses the RTL without the tile mend
 
-On the frozen RTL the widths, bubbles and backpressure runs refuse frames
+In the runs of release 1.9 on the frozen RTL (before the dither mend, with
+the case's 17 frames of then), the widths, bubbles and backpressure runs
+refused frames
 12, 13, 16 and 17 (the 16n+3 widths) in their first pass, and the bubbles
 run also frame 10 (18x17 with state bubbles). Each run then ends on the
 watchdog in its second pass, since the bench waits for the refused frame,
@@ -1160,3 +1163,48 @@ frozen RTL outside the tree, failed in that pass at 18x17, 18x20 and 34x33,
 and at 34x32 already in the second pass (gaps after tlast). The nine older
 frames pass on both RTLs. On the mended copy every run passes at every
 level (sign-off's bench check, section 6).
+
+18. Dither
+==========
+
+The dither of specification section 3.1 is checked at three levels. The
+model's own checks (``tests/model/test_model.py``) take their expected
+values from the specification's text: the seed, two LFSR steps, the
+bit-reversed frame number, d of both mixtures at several k, and the
+long-term d at k = 10 reaching 0 and 1023 over 256 frame numbers at one
+pixel. ``tests/model/test_learning.py`` runs single positions from a learnt
+luma 80 background into a lasting luma 200, at the reset settings (64x17,
+positions 1079 and 1080 among them) and at lt_shift 10 and st_shift 5
+(64x54, position 3433 among them), and requires each mixture to hold the
+new value as background from frame 2 + 2^k x ln(Wmax/B) on. Run on a copy
+of the model with release 1.0's dither, it failed at seven of its ten
+positions. Both files run in make model-test.
+
+The widths case holds fourteen frames of two such chains, each frame's
+state words being the model's output for the frame before. At 64x17 with
+the reset settings, frames 64 to 67, 130, 136, 141, 145, 187, 39 and 165 are
+chain frames 0 to 3, 66, 72, 77, 81, 123, 231 and 357. From chain frame 81
+on, every position is long-term background. At 64x54 with lt_shift 10 and
+st_shift 5, frames 194, 146 and 25 are chain frames 2, 210 (every position
+static) and 345 (every position background). The bench checks each frame
+against its given input words, so the frames between those kept are
+checked in the model alone.
+
+``make test-widths-without-dither-mend`` builds the bench on a copy of rtl/
+with every mend but the dither mend. That RTL is refused in every frame of
+the case, and the errors of frames 1 to 9 fill the list that the bench
+prints, so the target runs the eleven frames of the 64x17 chain alone
+(``generate.py --pick``) and requires their state words to be refused::
+
+    ERROR 146.629 ns cycle 152 [widths]: state_out frame 64 beat 0: expected tlast 0 tuser 081
+          tdata 0050014f000010000004014017c00020, got ...
+    PASS: the learning frames refuse the RTL without the dither mend
+
+The run refused three state words in each of the eleven frames, 49 errors
+in all. The bench prints the first three refusals of a stream in a frame,
+so the target shows that the dither differs, not that positions 1079 and
+1080 stay static. That is shown in the model alone, by test_learning.py and
+by ``scripts/dither_sweep.py``, whose runs (every 997th position of a
+3840x2160 frame at every shift, and every position byte and first frame
+number at lt_shift 8) are in runs/dither_mend.rst. The sweep takes some
+minutes and is not part of CI.
