@@ -2126,12 +2126,15 @@ each route DEF beside its release value.
 ===========================
 
 The RTL in ``rtl/`` and the testbench in ``tb/`` are frozen. A mend of the
-RTL is a patch in ``eco/`` (``eco/tile_write_hold.patch``, section 6), and
-every level builds from a copy of the sources with the mends applied.
+RTL is a patch in ``eco/`` (``eco/tile_write_hold.patch``, section 6, and
+``eco/dither_frame_order.patch``, section 3.1), and every level builds from
+a copy of the sources with the mends applied.
 Release 1.0's level reads ``build/sod/src``, whose design description names
 the copy's RTL and the frozen bench and cases. Revision 1.1's copy is made
 from it with the frozen design description, which revision 1.1's patch
-expects, and the later copies follow from that one as before.
+expects, and the later copies follow from that one as before. The patches
+of revisions 1.1 and 1.4 bring case files written by the model before the
+mends, so those copies write every case again with their own generator.
 
 A mend that reaches the netlist changes every layout, so every level is laid
 out again from its copy, and revisions 1.1 and 1.4 are made again as changes
@@ -2139,5 +2142,7 @@ on the new layouts of 1.0 and 1.3. Each level takes its signal pins from its
 released abstract (``views/sod_top.lef``, ``views/tall/sod_top.lef``,
 ``views/hd/sod_top.lef``), so that no LEF changes, and its own hand-off
 views, route DEF and scan chains are new. The widths case of the testbench
-holds frames that the frozen RTL fails (``make test-widths-on-frozen``).
-Release 1.9 is the mend of section 6 at every level.
+holds frames that the RTL without each mend fails (``make
+test-widths-without-tile-mend`` and ``make
+test-widths-without-dither-mend``). Release 1.9 is the mend of section 6
+at every level, and release 1.10 adds the mend of section 3.1.
