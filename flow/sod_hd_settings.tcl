@@ -54,10 +54,13 @@ set keep_port_buffers 1
 # Shift hold stage
 # ----------------------------------------------------------------------------
 
-# Only the scan inputs and reset pins padded in shift, at the margin of the
-# global routes
+# Only the scan inputs and reset pins padded in shift. The margin covers
+# what routing takes off them: on the layout with the dither mend the
+# stage left every end at +15.6 ps or more on global routes, and sign-off
+# found scan_in[3] to u_frame_control.active[24] at -3.5 ps at FF, against
+# a reference pin whose clock arrives 25 ps before the flop's.
 set shift_hold_data_ports 0
-set shift_hold_margin     5.0
+set shift_hold_margin     30.0
 
 # ----------------------------------------------------------------------------
 # Route stage
