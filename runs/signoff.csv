@@ -32,7 +32,7 @@ sod_1g10,power_mw,86.3456
 sod_1g10,setup_slack_ns,0.025109
 sod_1g10,synth_cells,21850
 sod_1g10,timed_endpoints,27156
-sod_1g10,wire_length_um,164331
+sod_1g10,wire_length_um,167758
 sod_eco1,bench_class_latency_cycles,18
 sod_eco1,bench_line_pixels_per_cycle,1
 sod_eco1,bench_state_latency_cycles,13
