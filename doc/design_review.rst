@@ -458,7 +458,7 @@ DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on    
        wire could go undrawn                     lists those windows             (run record of revision 1.4);
                                                                                  the deck's M3 spacing gap is
                                                                                  listed in DR-45
-DR-42  The draft called the change     minor     the function is named by the    the release notes, section 6
+DR-42  The draft called the change     minor     the function is named by the    the release notes, section 7
        revision 1.2, while release               release that brings it:
        1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
        revision 1.1's function                   ID 0x50D0_0003
@@ -818,7 +818,7 @@ DR-77  The check passed when it        serious   every session proves its       
                                                  every mode, corner and group
                                                  of the level
 DR-78  'Committed views unchanged      minor     the bar is sign-off's rebuilt   the release 1.8 record
-       byte for byte' is not shown by            verdict; the release record     (release notes, section 2)
+       byte for byte' is not shown by            verdict; the release record     (release notes, section 3)
        SIGNOFF PASS: sign-off's                  (make release-record,
        rebuilt check passes Liberty              scripts/release_record.py)
        within its tolerance, and                 gives the sha256 of each built

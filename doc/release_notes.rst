@@ -1,12 +1,111 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.9
+.. release_notes.rst        Contents and status of releases 1.0 to 1.10
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.9 (tile macro write-back)
+1. Release 1.10 (dither)
+========================
+
+Release 1.10 mends the dither of both mixtures at every level. Release 1.0
+loaded the dither LFSR with the frame number at each frame's first pixel,
+so the dither at a raster position was an affine function of the frame
+number, and at some positions some dither values never occurred. A field
+within 2^k of its target never moved there, so at those positions a
+lasting change of the scene was never learnt, and the pixel was marked
+static for as long as the change lasted (0.59% of positions at lt_shift 8,
+2.58% at 10; 0.08% of the short-term mixture's at st_shift 5, which were
+never marked static). The LFSR now starts from 16'hACE1 at every frame and
+gives a position term, and each mixture XORs a byte of it with the
+bit-reversed frame number and keeps the top k bits (specification section
+3.1, DR-82). At every position each shifted field moves at its rate on
+average over frames numbered in sequence. The mend is
+``eco/dither_frame_order.patch`` beside the tile mend, and every copy of
+the sources takes it. The reference model and its cases follow it; the
+copies of revisions 1.1 and 1.4 write their cases again with their own
+generator, since their patches bring case files written before the mends.
+
+Every level was laid out again from its copy, and revisions 1.1 and 1.4
+were made again as changes on the new 1.0 and 1.3 layouts. Each level
+keeps its released pins and LEF byte for byte. The ports, registers, IDs,
+latencies and throughput are unchanged, so firmware cannot tell a mended
+part by its ID. The class bytes, tile words and state words of every frame
+differ from those of release 1.9, since the dither differs at every pixel.
+
+The widths case of the testbench gained fourteen frames of two learning
+chains, which the RTL without the mend fails (``make
+test-widths-without-dither-mend``, verification section 18), and the model
+gained a test that every position learns a lasting change
+(``tests/model/test_learning.py``). The model runs of the mend are in the
+run record Dither mended so that every position learns.
+
+What the SoC sees of the release is listed in the following table.
+
+======================  ==================================================
+Seen by                 Release 1.10
+======================  ==================================================
+State words, class      the dither of specification 3.1 at every pixel, so
+bytes, tile words       every position learns a lasting change at the rate
+                        that lt_shift and st_shift set
+Ports, registers, ID,   unchanged at every level
+latency, throughput
+LEF                     unchanged at every level
+Liberty, netlist,       those of the new layouts; the scan chains and scan
+SPEF, GDS, SDC, scan    description of every level are new
+description
+Firmware                unchanged; the rates hold while the frame numbers
+                        in tuser count up by one
+======================  ==================================================
+
+The new layouts are compared with release 1.9's in the following table
+(sign-off slack at SS for setup and at FF for hold, the lower of func and
+shift, power at TT on the sustained workload).
+
+=========  ===================  ===================  ==============  ===============  ============
+Level      Setup, 1.9 to 1.10   Hold, 1.9 to 1.10    Power (mW)      Placed cells     Route DEF
+=========  ===================  ===================  ==============  ===============  ============
+sod        +32.4 to +36.1 ps    +7.3 to +7.3 ps      81.6 to 81.6    25,005 to        eecb84ce...
+                                                                     24,855
+sod_eco1   +32.4 to +35.6 ps    +7.3 to +7.3 ps      81.6 to 81.6    13 added (17)    a9629e76...
+sod_1g10   +21.9 to +20.9 ps    +8.4 to +6.6 ps      86.4 to 86.5    25,507 to        be13b271...
+                                                                     25,625
+sod_lp     +51.9 to +40.8 ps    +7.3 to +7.2 ps      51.2 to 51.4    25,598 to        4db9d2ce...
+                                                                     25,649
+sod_eco2   +51.9 to +40.8 ps    +7.3 to +7.2 ps      51.2 to 51.4    none added       1984a9d1...
+sod_tall   +55.0 to +40.7 ps    +7.5 to +5.7 ps      51.6 to 51.6    25,738 to        a07c7c4c...
+                                                                     25,805
+sod_hd     +45.9 to +39.0 ps    +7.0 to +7.2 ps      51.1 to 51.2    24,737 to        9cc7bd02...
+                                                                     24,933
+=========  ===================  ===================  ==============  ===============  ============
+
+The layouts needed these changes, each in its own commit. Revision 1.4's
+change ran a changed M4 wire 28 nm beside a held wire that ends inside it,
+and ``flow/eco_prl.py`` refused it as too short to lengthen, which stopped
+the stage; the script now lengthens the changed wire's low end back along
+the whole of the held wire (20 nm here, DR-83). sod_hd's scan inputs and
+reset pins are padded to 30 ps of shift hold on global routes, 5 before,
+since sign-off found scan_in[3] to u_frame_control.active[24] at -3.5 ps
+at FF on the first layout. Sign-off's record of the wire length was renewed
+at sod_1g10, which routes 2.09% more wire than before; every other recorded
+figure lies within 2%. Revision 1.1 adds 13 cells and reroutes 70 nets
+through 10 spares (run record Revision 1.1 change on the 1.0 layout), and
+revision 1.4 rewires 24 nets through 10 spares (run record Revision 1.4
+change on the sod_lp layout). No script or patch of an earlier change
+became unneeded: each ran on the new layouts.
+
+Release 1.10 is commit d67270e. Before it, each level was judged alone on
+its layout with ``make signoff-judge-LEVEL`` (sign-off with the release
+bars, the level's own checks and the hand-off SDC check). ``sod_eco1``,
+``sod_eco2``, ``sod_tall`` and ``sod_hd`` gave SIGNOFF PASS and passed every
+own check. ``sod`` and ``sod_lp`` were judged before their timing views were
+committed and failed only sign-off's rebuilt check on those views;
+``sod_1g10`` failed only the record check on the wire length, which was then
+renewed. ``make signoff`` in a clean clone of d67270e, with an empty HOME,
+was started as the release run; its result is not recorded yet.
+
+2. Release 1.9 (tile macro write-back)
 ======================================
 
 Release 1.9 mends the tile statistics at every level. The tile macro has a
@@ -118,16 +217,16 @@ signoff-judge-sod_eco2``: SIGNOFF PASS with the release bars, every own
 check passing, ``make eco2-drc-windows`` with no new marker in the 6 windows
 that changed shapes cross, and the same figures. Its route DEF is 49eb91bb...,
 and its timing views differ from the release run's by 0.01 ps in nine
-values. ``make signoff`` has not run whole since.
+values. ``make signoff`` did not run whole on that commit.
 
-Every open item of release 1.8 stays (section 2) but sod_hd's thin shift
-hold, now +7.0 ps, and those of section 16. The scripts and records of
+Every open item of release 1.8 stays (section 3) but sod_hd's thin shift
+hold, now +7.0 ps, and those of section 17. The scripts and records of
 earlier layouts (the hold trace of sod_hd, runs/hd_hold_trace.rst, and the
 first-route and closure records of each level) describe layouts built at
 their own commits; at 1.9 the same make targets build from the mended
 sources and give other DEFs.
 
-2. Release 1.8 (hand-off constraints by mode and corner)
+3. Release 1.8 (hand-off constraints by mode and corner)
 ========================================================
 
 Release 1.8 is a hand-off change at all seven levels: no layout, RTL,
@@ -162,7 +261,7 @@ add ``make shift-unconstrained`` (integration notes, section 16.2), which
 ``make signoff`` does not run.
 
 What the SoC sees of the release is listed in the following table; what is
-not listed is release 1.7's (section 3) and, for the other levels, their
+not listed is release 1.7's (section 4) and, for the other levels, their
 releases'.
 
 ======================  ==================================================
@@ -265,10 +364,10 @@ The following items stay open on the release:
   say which copies to read (integration notes, section 16.2).
 * The extra DRC draws of sod_hd left 74 of the 165 grid windows of release
   1.7's layout unrun, the same windows as on 1.6's.
-* Every open item of release 1.7 but its DRC draws stays (section 3), and
-  those of section 16.
+* Every open item of release 1.7 but its DRC draws stays (section 4), and
+  those of section 17.
 
-3. Release 1.7 (sod_hd with the SRAM trunk beside the root)
+4. Release 1.7 (sod_hd with the SRAM trunk beside the root)
 ===========================================================
 
 Release 1.7 is a new layout of the level ``sod_hd``, release 1.6's
@@ -300,7 +399,7 @@ passed. Old build folders were removed and the run was started again on
 documents.
 
 What the SoC and its firmware see of the release is listed in the following
-table; what is not listed is release 1.6's (section 4).
+table; what is not listed is release 1.6's (section 5).
 
 ======================  ==================================================
 Seen by                 Release 1.7
@@ -365,13 +464,13 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   of the run record DRC windows drawn on the 1,920-pixel layout were made
   on release 1.6's layout, and none on 1.7's.
-* Every open item of release 1.6 but the SRAM offset stays (section 4),
-  and those of section 16.
+* Every open item of release 1.6 but the SRAM offset stays (section 5),
+  and those of section 17.
 
 Release 1.6's layout (route DEF 5c4addf2) is built by ``make signoff`` at
 its commit, 16a2991.
 
-4. Release 1.6 (1,920-pixel line stores, sod_hd)
+5. Release 1.6 (1,920-pixel line stores, sod_hd)
 ================================================
 
 Release 1.6 is a derivative of the block for a cost-reduced SoC of the
@@ -396,7 +495,7 @@ section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
 two of revision 1.4's records did not start there, since its environment
 lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
 The commits up to 86c73fb change only the documents, CI's list and the
-plan that the rotated-macro case of CI checks; release 1.7 (section 3)
+plan that the rotated-macro case of CI checks; release 1.7 (section 4)
 then gives the level a new layout, and 1.6's is built at 16a2991. What the
 SoC and its firmware see of the release is listed in the following table.
 
@@ -480,9 +579,9 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   left windows unrun (run record DRC windows drawn on the 1,920-pixel
   layout).
-* Every open item of release 1.5 stays (section 5), and those of section 16.
+* Every open item of release 1.5 stays (section 6), and those of section 17.
 
-5. Release 1.5 (derivative for a tall slot, sod_tall)
+6. Release 1.5 (derivative for a tall slot, sod_tall)
 =====================================================
 
 Release 1.5 is a derivative of the block for a second SoC floorplan, which
@@ -566,7 +665,7 @@ The following items stay open on the release:
   channels, mostly bank 4's read data on their way to the band, where the
   plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
   SRAM clock runs up a channel of row 0.
-* Every open item of release 1.4 stays (section 6), and those of section 16.
+* Every open item of release 1.4 stays (section 7), and those of section 17.
 
 The runs behind each level's figures are listed in the following table.
 
@@ -593,7 +692,7 @@ sod_tall    the sign-off run that wrote the ``sod_tall`` rows
             records; ``make signoff`` on d85449b (release 1.5)
 ==========  =================================================================
 
-6. Release 1.4 (revision 1.4, sod_eco2)
+7. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -689,7 +788,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-7. Release 1.3 (low-power implementation, sod_lp)
+8. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -786,7 +885,7 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
@@ -913,8 +1012,8 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-9. Release 1.1
-==============
+10. Release 1.1
+===============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
 functional ECO on the routed database of release 1.0. It adds the firmware
@@ -1029,9 +1128,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 16) stays open.
+release 1.0 (section 17) stays open.
 
-10. Release 1.0
+11. Release 1.0
 ===============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -1092,7 +1191,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-11. Contents
+12. Contents
 ============
 
 The release contains the parts listed in the following table. Build results
@@ -1152,7 +1251,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-12. Rebuilding
+13. Rebuilding
 ==============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -1189,7 +1288,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-13. Changes since the sign-off of a0d934a
+14. Changes since the sign-off of a0d934a
 =========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -1225,7 +1324,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-14. Closed
+15. Closed
 ==========
 
 The work closed for this release is listed in the following table.
@@ -1286,7 +1385,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-15. Figures
+16. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -1360,11 +1459,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-16. Open items
+17. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 10), the floorplan check, the scan shift simulation and the reset X
+(section 11), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 
@@ -1497,4 +1596,18 @@ Full-width case (1.6)          it runs inside the widths run, and its lines
 DRC coverage (1.6)             the draws on the level's layout left windows
                                unrun (run record DRC windows drawn on the
                                1,920-pixel layout).
+IDs (1.9, 1.10)                the IDs are unchanged, so firmware cannot tell
+                               a part with the tile macro or dither mend by
+                               its ID.
+Learning in the bench (1.10)   the bench checks each learning frame against
+                               its given input words, and the target without
+                               the dither mend shows its state words refused,
+                               not positions 1079 and 1080 staying static;
+                               that is shown in the model alone
+                               (Chautauqua-SOD verification, section 18).
+Frame numbering (1.10)         the rates hold on average over frames whose
+                               numbers count up by one; a source that numbers
+                               frames otherwise gets other rates.
+DRC coverage (1.9, 1.10)       no extra DRC draws were run on the layouts of
+                               releases 1.9 and 1.10.
 =============================  ===============================================

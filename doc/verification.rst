@@ -145,9 +145,10 @@ bubbles         widths        Two passes, pattern rotating per frame: random    
                               DMA lagging luma by 1 to 24 cycles at each line.
                               Latency on every beat.
 widths          widths        640, 320, 641, 8, 16, 20, 33, 30 and 8 wide,       DR-6, DR-10,
-                              heights 2 to 33 and one frame of 2160 lines,       DR-79
+                              heights 2 to 33 and one frame of 2160 lines,       DR-79, DR-82
                               then 18, 19, 34 and 35 wide at heights 17, 20,
-                              32 and 33 with every pixel static.
+                              32 and 33 with every pixel static, then 14
+                              frames of two learning chains (64x17 and 64x54).
                               Three passes: lines back to back, then with 1 to
                               3 cycle gaps, then with random one-cycle bubbles
                               on both inputs. Tile words counted per frame.

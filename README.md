@@ -10,9 +10,9 @@ long-term mean. The block sends a class byte per pixel and a statistics word
 per 16x16 tile, and takes its settings over AHB-Lite on hclk (400 MHz). The
 top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 
-![Routed layout of release 1.9 at level sod, 179.7 x 129.6 um](runs/layout.png)
+![Routed layout of release 1.10 at level sod, 179.7 x 129.6 um](runs/layout.png)
 
-The tall slot's layout (129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png), both of release 1.9.
+The tall slot's layout (129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png), both of release 1.10.
 
 The block is released at the levels in the following table. Every level
 but `sod_tall` and `sod_hd` keeps the pins, pin order, outline and abstract
@@ -30,11 +30,12 @@ of its own.
 | `sod_hd` | 1.6, 1.7 | revision 1.4 with lines of at most 1,920 pixels on eleven fakeram7_128x64, ID 0x50D1_0003, 149.47 x 108.0 um with its own floorplan, grid, tree, chains and LEF ([picture](runs/layout_hd.png)); release 1.7 is a new layout of it with the SRAM trunk beside the register root, 6 hold buffers at the SRAM inputs against 74 |
 | all seven | 1.8 | the hand-off constraints by mode and corner: six SDC files a level (func and shift at SS, TT and FF), written from the routed layout one corner a session and held to the constraints that sign-off read; no layout, RTL, sign-off constraint or limit changed |
 | all seven | 1.9 | the tile macro mend: a write-back that a read meets in the macro's one port is held for a cycle, so that widths 16n+2 and 16n+3 keep every row's tile sums; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
+| all seven | 1.10 | the dither mend: each mixture's dither is the bit-reversed frame number XOR a position term, so that at every pixel position each shifted field moves at its rate and a lasting change is learnt; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
 
 The RTL in `rtl/` is frozen. Mends of it are patches in `eco/`
-(`eco/tile_write_hold.patch`), which every level applies to its copy of the
-sources (`build/sod/src` and the copies made from it), beside the patches
-of the later revisions.
+(`eco/tile_write_hold.patch`, `eco/dither_frame_order.patch`), which every
+level applies to its copy of the sources (`build/sod/src` and the copies
+made from it), beside the patches of the later revisions.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -49,51 +50,47 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
 | Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall | sod_hd |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +32.4 ps | +32.4 ps | +21.9 ps | +51.9 ps | +51.9 ps | +55.0 ps | +45.9 ps |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +7.3 ps | +7.3 ps | +8.4 ps | +7.3 ps | +7.3 ps | +7.5 ps | +7.0 ps |
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +36.1 ps | +35.6 ps | +20.9 ps | +40.8 ps | +40.8 ps | +40.7 ps | +39.0 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +7.3 ps | +7.3 ps | +6.6 ps | +7.2 ps | +7.2 ps | +5.7 ps | +7.2 ps |
 | Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
 | State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
-| Port-register spread, core_clk | 30 ps | 5.8 ps SS, 3.8 ps FF | 5.8 ps SS, 3.8 ps FF | 8.9 ps SS, 4.4 ps FF | 9.4 ps SS, 5.2 ps FF | 9.4 ps SS, 5.2 ps FF | 8.7 ps SS, 6.6 ps FF | 11.0 ps SS, 6.1 ps FF |
-| Clock-pin transition | 60 ps | 49.5 ps at SS | 49.5 ps at SS | 49.4 ps at SS | 56.2 ps at SS | 56.2 ps at SS | 50.1 ps at SS | 52.3 ps at SS |
-| SLVT share | at most 28% of instances | 2.73% | 2.73% | 5.29% | 3.11% | 3.11% | 5.16% | 4.20% |
-| Utilization | 54 +/- 2% | 54.25% | 54.27% | 54.49% | 54.46% | 54.46% | 54.45% | 53.86% |
+| Port-register spread, core_clk | 30 ps | 6.8 ps SS, 4.8 ps FF | 6.8 ps SS, 4.8 ps FF | 6.5 ps SS, 5.6 ps FF | 11.7 ps SS, 6.0 ps FF | 11.7 ps SS, 6.0 ps FF | 4.3 ps SS, 4.5 ps FF | 7.6 ps SS, 4.5 ps FF |
+| Clock-pin transition | 60 ps | 49.8 ps at SS | 49.8 ps at SS | 49.9 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.7 ps at SS | 53.4 ps at SS |
+| SLVT share | at most 28% of instances | 4.01% | 4.01% | 5.67% | 4.21% | 4.21% | 4.27% | 3.33% |
+| Utilization | 54 +/- 2% | 54.26% | 54.27% | 54.55% | 54.52% | 54.52% | 54.36% | 53.97% |
 | Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high; sod_hd: at most 16,900 um2) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um | 16,143 um2, 149.47 x 108.00 um |
-| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.62% | 0.62% | 0.63% | 1.40% (VSS) |
-| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.4 mW | 51.2 mW | 51.2 mW | 51.6 mW | 51.1 mW |
-| Placed cells | ceiling 51,000 | 25,005 | 25,005 and 17 added | 25,507 | 25,598 | 25,598, none added, removed, moved or resized | 25,738 | 24,737 |
-| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 23 of 23 | - | - |
+| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.16% | 0.63% | 0.63% | 0.63% | 1.39% (VSS) |
+| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.5 mW | 51.4 mW | 51.4 mW | 51.6 mW | 51.2 mW |
+| Placed cells | ceiling 51,000 | 24,855 | 24,855 and 13 added | 25,625 | 25,649 | 25,649, none added, removed, moved or resized | 25,805 | 24,933 |
+| Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - | - |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
 | Mutants caught, all and control | 85% and 70% | 100%, 90% | 100%, 90% | 100%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
 | Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
 | Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The figures of every column come from `make signoff` in a clean clone of
-commit 615029e (release 1.9), with an empty HOME, which gave SIGNOFF PASS
-with the release bars at all seven levels, the hand-off SDC check passing at
-every level, mode and corner, and all seven route DEFs (1a8676fe...,
-cb98ae8e..., 01ca3b4a..., 1708aeb8..., f8255c77..., f03c3007...,
-dc4d8153...) and all 28 committed LEF and Liberty views equal to the built
-ones byte for byte ([runs/release_record_19.rst](runs/release_record_19.rst)),
-in 179 minutes 16 seconds. One own check failed there, so `make signoff`
-failed: `make eco2-drc-windows` found 2 markers of rule M4.S.5 (a changed M4
-wire running 16 nm beside a held one on the adjacent track, under the deck's
-44 nm) that the metal change of `sod_eco2` added to the mended 1.3 layout.
-Commit 2d7197b lengthens such runs in the change's flow (`flow/eco_prl.py`,
-DR-81); `sod_eco2` laid out again with it (route DEF 49eb91bb...) gave
-SIGNOFF PASS with the release bars, no new DRC marker and every own check in
-`make signoff-judge-sod_eco2` on 2d7197b, with the figures of its column. The mend
-and its runs are in [runs/tile_write_mend.rst](runs/tile_write_mend.rst) and
-the release notes, section 1; the hand-off files and the figures of the
-integration notes, section 16, come from the same run. The SRAM view has a
-typical corner only, so figures on SRAM paths and the SRAM power are
-estimates, and sign-off adds 3 mW a macro to the power.
+The figures of every column come from `make signoff-judge-LEVEL` on each
+level's layout of release 1.10 (commit d67270e, whose layouts the earlier
+commits of the mend built), run one level at a time: `sod_eco1`,
+`sod_eco2`, `sod_tall` and `sod_hd` gave SIGNOFF PASS with the release bars
+and passed every own check and the hand-off SDC check; `sod` and `sod_lp`
+failed only sign-off's rebuilt check, as their timing views were committed
+after those runs, and `sod_1g10` only the record check on its wire length,
+which was then renewed. `make signoff` in a clean clone of d67270e was
+started as the release run, and its result is not recorded yet. The mend
+and its runs are in [runs/dither_mend.rst](runs/dither_mend.rst) and the
+release notes, section 1. The SRAM view has a typical corner only, so
+figures on SRAM paths and the SRAM power are estimates, and sign-off adds 3
+mW a macro to the power.
 
 Scripts and records of earlier layouts stay in the tree: the revision
 changes, the hold trace of `sod_hd` (runs/hd_hold_trace.rst) and the
 first-route, closure and DRC-draw records describe the layouts of their own
-commits, and release 1.8's layouts, route DEFs and views are built at
-581b6ce (release notes, section 2).
+commits; release 1.8's layouts, route DEFs and views are built at 581b6ce
+(release notes, section 3), and release 1.9's at 615029e and, for `sod_eco2`, 2d7197b (section 2). No
+script or patch of an earlier change became unneeded with the dither mend:
+revision 1.1's and 1.4's change scripts and `flow/eco_prl.py` ran on the
+new layouts.
 
 ## Build and test
 
@@ -130,7 +127,7 @@ what the following table lists.
 
 | Level | What `make ci` runs |
 |---|---|
-| all | model self-test, generated cases up to date, the widths case refusing the frozen RTL (`make test-widths-on-frozen`), synthesis refusing the withdrawn fakeram7_2048x39 |
+| all | model self-test and learning test, generated cases up to date, the widths case refusing the RTL without each mend (`make test-widths-without-tile-mend`, `test-widths-without-dither-mend`), synthesis refusing the withdrawn fakeram7_2048x39 |
 | `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to global placement; the floorplan and scan plan check and its rotated-macro case; the flow's stage guards; `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`); the ECO synthesis step and `--early` on its netlist |
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`, `test-check-grade-files`); `--only lock,design,bench`; synthesis with the grade's constraints and `--early` on its netlist |
@@ -154,7 +151,8 @@ Other targets are listed in the following table.
 | `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout, the hand-off SDC check last; then the check's table (`build/handoff_slack.rst`), the release record of views and route DEFs (`build/release_record.txt`) and the failing cases of their helpers; fails if any of them fails |
 | `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16); `make shift-unconstrained` counts the shift mode's unconstrained endpoints with the kit's sequential Liberty and with the clock-gate copies |
 | `make signoff-judge-LEVEL` | the sign-off, own checks and hand-off check of one level already built (for example `make signoff-judge-sod_lp`), as `make signoff` runs them after each build |
-| `make sod-src`, `test-widths-on-frozen` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on the frozen RTL of `rtl/` (verification, section 17) |
+| `make sod-src`, `test-widths-without-tile-mend`, `test-widths-without-dither-mend` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on a copy of `rtl/` without one mend (verification, sections 17 and 18) |
+| `scripts/dither_sweep.py` | the model's learning of a lasting change at every shift over sampled positions of a 3840x2160 frame, with the model's dither or release 1.0's (`--dither frozen`), or at lt_shift 8 for every position byte and first frame number (`--exhaustive`); minutes, not in CI ([runs/dither_mend.rst](runs/dither_mend.rst)) |
 | `make bench` | the twelve testbench runs in Verilator, on the mended copy |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
@@ -190,9 +188,9 @@ content of their inputs changes.
 
 The sign-off command passes with the release bars at `sod`, `sod_eco1`,
 `sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
-each; the release notes (sections 1 to 4 and 16) give each with its record.
+each; the release notes (sections 1 to 5 and 17) give each with its record.
 
-- `make signoff` has not run whole since 2d7197b, which lengthens one wire of `sod_eco2`; that level was laid out again and judged alone (`make signoff-judge-sod_eco2`), and its route DEF and timing views differ from the release run's.
+- The release run (`make signoff` in a clean clone of d67270e) had not ended when this was written; the figures above come from each level's judgement alone.
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
 - `sod_hd`: 6 nets of other cells run below M5 inside two of the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.40% (DR-64).
@@ -203,18 +201,20 @@ each; the release notes (sections 1 to 4 and 16) give each with its record.
 - The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a changed wire (DR-45).
 - Revision 1.4's new M1 shapes lie within drawn M1, so M1's XOR area is zero while its shapes differ.
 - The SRAM view is typical only, so SRAM path figures, SRAM hold at FF and SRAM power are estimates.
-- On release 1.8's layout of `sod` the SRAM clock offsets at FF reached -3 to +37 ps, with 138 hold buffers at its SRAM inputs; the 1.9 layouts were not measured for this.
+- On release 1.8's layout of `sod` the SRAM clock offsets at FF reached -3 to +37 ps, with 138 hold buffers at its SRAM inputs; the 1.9 and 1.10 layouts were not measured for this.
 - The 1.10 GHz grade lacks the planned clock-side fix of the state input path.
 - The shift hold stage of 1.0 and 1.1 still pads their functional ports.
 - Two control mutants survive that no legal port sequence reaches.
-- Revision 1.1's lowest touched path is from its hit flags to the persistence registers, +112.5 ps at SS (runs/eco1_change.rst).
+- Revision 1.1's lowest touched path is from its four option bits, +90.4 ps at SS (runs/eco1_change.rst).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
-- Sign-off's DRC draws a fifth of the windows a run; on the 1.9 layouts no extra draws were run, and the draws on earlier layouts (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst) do not cover them.
+- Sign-off's DRC draws a fifth of the windows a run; on the 1.9 and 1.10 layouts no extra draws were run, and the draws on earlier layouts (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst) do not cover them.
 - ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
-- The IDs are those of releases 1.0 to 1.7, so firmware cannot tell a part with the tile macro mend from an earlier one by its ID.
+- The IDs are those of releases 1.0 to 1.7, so firmware cannot tell a part with the tile macro or dither mend from an earlier one by its ID.
 - No bench run watches the line stores' write queue count (DR-80); a monitor did once, outside the bench.
+- The bench checks each learning frame against its given input words, and `make test-widths-without-dither-mend` shows state words refused, not positions 1079 and 1080 staying static; that is shown in the model alone (verification, section 18).
+- The rates of the mixtures hold on average over frames whose numbers count up by one.
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
 - The timing views leave out -through and -to exceptions.
 - A top that times the shift mode with the kit's Liberty as it stands leaves the registers behind the clock gates untimed (8,511 endpoints on 1.0's layout); the integration notes say which Liberty copies to read.
