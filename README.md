@@ -98,17 +98,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 13 minutes 2 seconds on this machine (15 cores) through
-`.ci/run` in a clean clone of commit d9489b9 (release 1.9 with sod_eco2's
-lengthened wire), alone, with an empty HOME and an emptied environment,
-within the 20 minutes aimed at; the lanes ran 756 s. On 615029e it took 14
-minutes 45 seconds. On 3f435b1 (release 1.8's documents) it took 12 minutes 24
-seconds, and on 365f9fa 12 minutes 41 seconds, with the times below. The longest lane,
-`place-hd` (sod_hd's placement and function, revision 1.4 and the tall
-slot), took 12 minutes 12 seconds; the lanes ran 12 minutes 13 seconds,
-after 28 seconds for the tool check and the first step. The first such run,
-on 3559a52, took 11 minutes 17 seconds. Every set of the table below ran;
-none was left out to meet the aim.
+It passed in 17 minutes 47 seconds on this machine (15 cores) through
+`.ci/run` in a clean clone of commit d67270e (release 1.10), with an empty
+HOME and an emptied environment, within the 20 minutes aimed at, while the
+release run's `make signoff` shared cores 0 to 5 with its `place-sod`
+lane. The lanes ran 954 s: `place-sod` 951 s (the common set 196 s, with
+the two builds of the bench without a mend, then 1.0's placement 288 s,
+revision 1.1 192 s, the low-power proofs 145 s and the grade 130 s),
+`place-hd` 848 s and `function` 823 s. On d9489b9 (release 1.9 with
+sod_eco2's lengthened wire), alone, it took 13 minutes 2 seconds, and on
+615029e 14 minutes 45 seconds. Every set of the table below ran; none was
+left out to meet the aim.
 
 `make ci` first makes the run-time kit and the five level copies alone, then
 runs three lanes side by side, each a make of its own pinned to its cores:
