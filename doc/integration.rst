@@ -961,10 +961,10 @@ session, and a table without every mode, corner and group.
 The worst slacks under the hand-off files are given in the following
 table, in ps, with the largest difference from sign-off's figure of the
 same group at any of the three corners. The table is ``build/handoff_slack.rst``
-of release 1.9's ``make signoff`` in a clean clone of 615029e, written by
+of release 1.10's ``make signoff`` in a clean clone of d67270e, written by
 ``make handoff-table`` from the seven levels' checks, which all passed. Every
 group's figure equals sign-off's to 0.01 ps at every corner, and no group's
-worst slack is below +7.0 ps.
+worst slack is below +6.6 ps.
 
 .. include:: handoff_slack.rst
 
@@ -974,55 +974,55 @@ worst slack is below +7.0 ps.
 Each level's views manifest (``sod_top.sha256``) lists the six files in
 place of the copies of ``sod_common.sdc``, ``sod_func.sdc`` and
 ``sod_shift.sdc`` (``sod``, ``sod_eco1``) or of ``sod_top_func.sdc`` and
-``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.9's
+``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.10's
 ``make signoff``, are the following::
 
     sod:
-        52d03246f9fdd7e3d47d5670673d57953426b9caaea654c2d5a29e5c5ecdfdf9  sod_top_func_FF.sdc
-        90c42aa4f87cd1b5d6eb97ebc72cf0f9768f5246c24c8683b5c2b5e2ced2b06e  sod_top_func_SS.sdc
-        c4da8428b486cd574213a243ac7ee62cc7d25d4084d8fc68bb3e4e44015efa3c  sod_top_func_TT.sdc
-        05f7f9ceac1090392bfd04b21ccf5ec3e63f30d2f0502b6fcaaf1b2f086b84a0  sod_top_shift_FF.sdc
-        56670d006a6b35cc6df1f08da3a9b92b9154786ddfee7f440bec31dc02d8df4a  sod_top_shift_SS.sdc
-        ad7445a7be7c86234cc181b5fc598136c44cb337d5bb8dbf35ec4a7777577a45  sod_top_shift_TT.sdc
+        eae748ca0dc2d2d2e8bd0eea963be1ec820221933d1b895253b1ef39ed18bc0d  sod_top_func_FF.sdc
+        6bec272d6d82b70afc669d6db8395dddf7f7932d5e3053a11a8d2b195f720aca  sod_top_func_SS.sdc
+        6e2726b1ecf2d3e504fd95014dbf53f9160d5e9523badbc6e3c2dc4e417c0350  sod_top_func_TT.sdc
+        410632a9d1a4effa0a86d91b3d31e1e08985e77e86ac72d63f91811a2fa3c9c7  sod_top_shift_FF.sdc
+        1a0eb6d1868ffe354c9ba8b24f843493de763692b228640ad291d41c41d986ce  sod_top_shift_SS.sdc
+        0d2262dc07d60fa6a03f8febebcc7d71029adef83099d878f01ce0e71740f1ed  sod_top_shift_TT.sdc
     sod_eco1:
-        0f97734bbecb13e27541fee6ccedf2b69d8b62356dd3168e0b2fb74cd63584b6  sod_top_func_FF.sdc
-        9b05e3100023efd58d5aeb2db683e1a0e210c8695575b73e0440121053a75011  sod_top_func_SS.sdc
-        e770be5b24921b5dd481184ae03c8d7eea567b0830b1f2ebbc30d03f1a60949f  sod_top_func_TT.sdc
-        8f0feee8a7b38f8686776bf79d8fa90a474c06d484babe31c20c705451cbe962  sod_top_shift_FF.sdc
-        bae3fbf7ea3d4211c3eb23cf445bb6130f94d92dfdfd7668806e7a5043d7feb0  sod_top_shift_SS.sdc
-        b83ed5793ca27ddde4ee42f023cfb451a26cc2c418e79b6fc1927cc0b7bb5f92  sod_top_shift_TT.sdc
+        3b2b0e628d3bb6c94b3cbc14b3b42bc100c9036399e0bed9262b1b95899b0205  sod_top_func_FF.sdc
+        8b80f559f4a3fe59f8bf0fc3084b6b6a47cbc4987500292a6c1e9f4577eb76e9  sod_top_func_SS.sdc
+        5c6c9214a85f3998f9f1aa55107a7ed34cdbaedaec5ecf9d427d49422ed629fa  sod_top_func_TT.sdc
+        e8a1b53661c9d545b3b0f3e1964b197b86606657744e565db07a41165910ebe0  sod_top_shift_FF.sdc
+        66eccf1c80defe8c251ec294511802b536836efb167c737b49b68a941a4f2fd7  sod_top_shift_SS.sdc
+        2d8b4019347c94a0dcf83f3f1f777da3103408119de2c5c5b4aec6ba167d2717  sod_top_shift_TT.sdc
     sod_1g10:
-        21bce1a66533a62b4b9796c04c2aae0d20007c8fa12130e03b7f0fc0a3230199  sod_top_func_FF.sdc
-        9326c350253f6d6466445a42dc1194a8b90dd1718ac2e5f0f942ffbff202baf2  sod_top_func_SS.sdc
-        fa36f9b71562ea2c7976cd938d78f77dd8964a7867033abeccad461e40933864  sod_top_func_TT.sdc
-        07ad34da77f4f1494d4e5d29e7908a9f3cc744c7e7c2c2d75e6664aa8efb8d00  sod_top_shift_FF.sdc
-        616f80e43bebc6bda0291248cdb62407cf00d9a5ab653f4b469a3bb9346a483f  sod_top_shift_SS.sdc
-        81ccf2c452c03ed49747b2cea724d074c83b9d826b5696aa9786dc152c42741c  sod_top_shift_TT.sdc
+        633b5cdc59acca83b7a0313a8e8fb6e6de58550e719199c6c273f39136b1d0cb  sod_top_func_FF.sdc
+        04801919cd72660a6642ae583cbe1553f280adb2d65ac90f6182068eb36f17ec  sod_top_func_SS.sdc
+        72f2200ff280b138455fdeace7f49ac208679e1f2982b5228c16194849fee84e  sod_top_func_TT.sdc
+        9bee335283ca6306b49c40a978fcdf15a5aa40ec9a018984249fdf32322600c3  sod_top_shift_FF.sdc
+        0a4092f084651b6a659d823e64c59431bb226f5cf3d0829af1df501848005796  sod_top_shift_SS.sdc
+        f4d3ec10f0e9dbc9a34e7d201a7ce33cefb83acd4a8ad24a53a20f8d84792050  sod_top_shift_TT.sdc
     sod_lp:
-        50fae3b693f1303a8bed14901d32a5c3553f23c3c60570339d770c85768bbb0b  sod_top_func_FF.sdc
-        91550b3418c5ca8b05b13398d35d5c54bbdcace2d5bd97d8f7e3677766ad3813  sod_top_func_SS.sdc
-        1672c898555dc1193b80c1c3d9e70a9c733b3c5f5e4f3b13fb1374ab9bcb255d  sod_top_func_TT.sdc
-        b11b55e3552a0494204173f057014b86e9ba2755f6da8c327291995034b35a17  sod_top_shift_FF.sdc
-        9bfce53787dd1da4de59040a470c56e05dfaac71d95d18c9a2bc7812b89dd7fa  sod_top_shift_SS.sdc
-        caa00cb89f28318779125a2d9324e45741d774d8b575311d8bb6d59fd85ea113  sod_top_shift_TT.sdc
+        0839a1241affb8f0c70b3bca9dfa5c9b53a5d7eecd4155711c43c568a43e67e6  sod_top_func_FF.sdc
+        628934fdfbb4a235276ed5008a8ce823dd0d20caffab2231a065d6f8b1beb2b9  sod_top_func_SS.sdc
+        fa6ddb92fc283d209a5621f06c5dee558f851454bc1527af3cce1d290aee7ebb  sod_top_func_TT.sdc
+        8df9d878baa375560ac9e63656caa6b1d009612d1a667c23998ab03b0b26860b  sod_top_shift_FF.sdc
+        b9d1805e798f14e3a5825c5c5aa60cf5f728988cf579ccd4edfde068a796533e  sod_top_shift_SS.sdc
+        34d1b409a7b455be02c3fba926e1115c1c128ca60fb84b6d99810c2473f9dd52  sod_top_shift_TT.sdc
     sod_eco2:
-        e69ce355c0fe637338a646c036527570d83bd4d0a8db64d63d53e38adc34a4a0  sod_top_func_FF.sdc
-        345e17220e5cff8a25e6dd523fe6549b3f2d65717a5f2f3ea0aa3d602e8ce635  sod_top_func_SS.sdc
-        503f1da407e62f09ffd79899e8542aa8a187156cea66eb3522c51186a2447925  sod_top_func_TT.sdc
-        7dd5c526c0cdda5c4052c2cf722666fc1c61bbc55203260fb2c49eb81ec803e3  sod_top_shift_FF.sdc
-        f94a123d220e12fba8e30553c37440ea0c71e89f5f057c967ed5095002b0ebd8  sod_top_shift_SS.sdc
-        47c1e5c28f5cff1f31021b8af175f8841d12f73613f39289ff7407df4803d05f  sod_top_shift_TT.sdc
+        9e58ebabcbcd89d59dcfd72064d5097d0b9c0f61b4b623b5b68b726ed84d32fc  sod_top_func_FF.sdc
+        a4a0c49ba246ed19a7edaca894b694a98a119cb64f1d40a925a04596bde269cc  sod_top_func_SS.sdc
+        f1f13c446c4b46ae608aab9f6a0e38bd2f92717b49a3835f2b58dd2c9960e082  sod_top_func_TT.sdc
+        e8b9c82c96b6d8599ebcd293cff8cabec1d7c1e7e7b49ee2571a79c178738830  sod_top_shift_FF.sdc
+        46187487cca16eac24399a53627c39de9e4641812452cad90a1256d6396e054e  sod_top_shift_SS.sdc
+        06f57d30025fbcbaf00990e37150cf14072e2b60f3640a93969f7f93d1c9769c  sod_top_shift_TT.sdc
     sod_tall:
-        f22b0c77fce9e0be5a1b32fed9b59efd0b1aa2a01e514e396eb51d14e2db7646  sod_top_func_FF.sdc
-        d91f2228fb13ce349082f218c77a840f48ed26891e508479c9c083b56255ccdb  sod_top_func_SS.sdc
-        814c1c7b354b7a5347b1a61ee3089fcf5865e1d31f532d504f26517a3f9f0c6d  sod_top_func_TT.sdc
-        646a56499b4b00a08a0c8c11ac4276870e848d401ae35234a7a3411a33d729f1  sod_top_shift_FF.sdc
-        fe3ef05ba276d080c2f8b80c0f827fca66631ef9702537e3985a50431c72ff67  sod_top_shift_SS.sdc
-        2515cca10b36b9942750f60ee9a7eb66db4a7cda982238fa40aec375130898d1  sod_top_shift_TT.sdc
+        ef12882fb0dc2b16dc4a03700c41913ba77c0691cada56f7811413e3573917fe  sod_top_func_FF.sdc
+        11a8cd995162f7fbab70405fc0e25fd7b759c072f0e969a35d4dacb3fe7fe90f  sod_top_func_SS.sdc
+        76aa9be8988f0b65df39664a9f1665f5337095fea69ffb7572166ed7a748eed3  sod_top_func_TT.sdc
+        9e09bfe36e80beb3fd77393b868d8513b861c0b2b89fa10b2b6b53547695eccb  sod_top_shift_FF.sdc
+        e868de8fd507d9accfc84e964fc3359d858fb29cc29f717b0c883e78d09c8c7f  sod_top_shift_SS.sdc
+        b0b58d6b5cd675db1ff0aa17c62b72778a6fab4f6cfb5d5df757d3641f282744  sod_top_shift_TT.sdc
     sod_hd:
-        f6a64679f52bb5cff4503ee0bdb9710034ee54978eae078ccabc3db0a4a82f23  sod_top_func_FF.sdc
-        50e7a1cf8c2008f43ecd85e9da3abe48a303f3e92989e09812400973859a3097  sod_top_func_SS.sdc
-        7a02f9df3ff9e6d102c1995d15f9cf1e6e9cc3abd6361e060c985963ca6d05fb  sod_top_func_TT.sdc
-        4629a48752cdfd5e657b3526429975fd496a812a7cb69f49eaa507c70072fd3a  sod_top_shift_FF.sdc
-        dc157be187bc580cc10cd569cfa860f167f34245f8e732a1a6840a8a70bf8ab8  sod_top_shift_SS.sdc
-        ac3b67c42c4ce8077017a9d753d911653ae993f91a8cd405508b47e1a1a92dad  sod_top_shift_TT.sdc
+        2a51e2e46567e79ba27001b83ed8b0f2e0d585b93c00f7037d1c9358bdd79481  sod_top_func_FF.sdc
+        1045d33d2e4eb81515c7dc99d33ad20ea018f6ffb9b72ef94ce3f07b4c082622  sod_top_func_SS.sdc
+        6fdbe48194798e0ac6888da8c940f6c91c986c402dcfdee0257a6013f9808d67  sod_top_func_TT.sdc
+        d65832593af95dcf8f1c87a92aa8866fc25efc745e7dc056c79c7e80557df911  sod_top_shift_FF.sdc
+        a403498db3ec90264608524cf81d2ddf628b7ec97dfdddd3920c69d1f13cc6ab  sod_top_shift_SS.sdc
+        1be8d87eb94d76ecd85d2c67bc81262312e1aea6cf41ca15f5ff099d8c12a998  sod_top_shift_TT.sdc

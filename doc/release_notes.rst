@@ -102,8 +102,16 @@ bars, the level's own checks and the hand-off SDC check). ``sod_eco1``,
 own check. ``sod`` and ``sod_lp`` were judged before their timing views were
 committed and failed only sign-off's rebuilt check on those views;
 ``sod_1g10`` failed only the record check on the wire length, which was then
-renewed. ``make signoff`` in a clean clone of d67270e, with an empty HOME,
-was started as the release run; its result is not recorded yet.
+renewed.
+
+``make signoff`` in a clean clone of d67270e, with an empty HOME, gave
+SIGNOFF PASS with the release bars at all seven levels, every own check
+passing, the hand-off SDC check passing at every level, mode and corner
+(84 rows, none below +6.6 ps), its failing cases and those of its
+helpers failing as they must, and all seven route DEFs and all 28
+committed LEF and Liberty views equal to the built ones byte for byte
+(run record Release 1.10: built views and route DEFs), in 179 minutes 50
+seconds.
 
 2. Release 1.9 (tile macro write-back)
 ======================================

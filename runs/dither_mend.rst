@@ -153,6 +153,12 @@ Three runs failed on the way, each mended in a commit of its own.
   (167,758 um against 164,331 recorded, 2.09%); the routing check ran
   again with --record.
 
+``make signoff`` in a clean clone of d67270e (release 1.10), with an empty
+HOME, then gave SIGNOFF PASS with the release bars at all seven levels with
+these figures, every own check passing, and all seven route DEFs and
+committed views equal to the built ones, in 179 minutes 50 seconds (release
+notes, section 1).
+
 5. Not run or not shown
 =======================
 

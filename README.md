@@ -69,15 +69,15 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 | Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
 | Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The figures of every column come from `make signoff-judge-LEVEL` on each
-level's layout of release 1.10 (commit d67270e, whose layouts the earlier
-commits of the mend built), run one level at a time: `sod_eco1`,
-`sod_eco2`, `sod_tall` and `sod_hd` gave SIGNOFF PASS with the release bars
-and passed every own check and the hand-off SDC check; `sod` and `sod_lp`
-failed only sign-off's rebuilt check, as their timing views were committed
-after those runs, and `sod_1g10` only the record check on its wire length,
-which was then renewed. `make signoff` in a clean clone of d67270e was
-started as the release run, and its result is not recorded yet. The mend
+The figures of every column come from `make signoff` in a clean clone of
+commit d67270e (release 1.10), with an empty HOME, which gave SIGNOFF PASS
+with the release bars at all seven levels, every own check passing, the
+hand-off SDC check passing at every level, mode and corner, and all seven
+route DEFs and all 28 committed LEF and Liberty views equal to the built
+ones byte for byte ([runs/release_record_110.rst](runs/release_record_110.rst)),
+in 179 minutes 50 seconds. Each level had been judged alone before with the
+same figures (`make signoff-judge-LEVEL`). The hand-off files and the
+figures of the integration notes, section 16, come from the same run. The mend
 and its runs are in [runs/dither_mend.rst](runs/dither_mend.rst) and the
 release notes, section 1. The SRAM view has a typical corner only, so
 figures on SRAM paths and the SRAM power are estimates, and sign-off adds 3
@@ -190,12 +190,11 @@ The sign-off command passes with the release bars at `sod`, `sod_eco1`,
 `sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
 each; the release notes (sections 1 to 5 and 17) give each with its record.
 
-- The release run (`make signoff` in a clean clone of d67270e) had not ended when this was written; the figures above come from each level's judgement alone.
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
-- `sod_hd`: 6 nets of other cells run below M5 inside two of the four paired SRAM pin channels (DR-66).
-- `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.40% (DR-64).
+- `sod_hd`: 8 nets of other cells run below M5 inside three of the four paired SRAM pin channels (DR-66).
+- `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
 - `sod_hd`: the full_width case runs inside the widths run, and its 1,919 and 1,918-pixel lines are not measured for throughput (DR-68).
-- `sod_tall`: 27 nets of other cells run below M5 inside four SRAM pin channels, which the plan reserves for the pair's nets and SRAM clocks (DR-50).
+- `sod_tall`: 25 nets of other cells run below M5 inside four SRAM pin channels, which the plan reserves for the pair's nets and SRAM clocks (DR-50).
 - On `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd` sign-off counts the u_active_gate test-enable survivor, which only the clock gate monitor outside the bench list kills.
 - The scan_en windows of the gate monitor do not exercise the pipeline gate's test enable (DR-46).
 - The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a changed wire (DR-45).
