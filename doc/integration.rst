@@ -856,18 +856,20 @@ Timing models       views/hd/sod_top_{SS,TT,FF}.lib, written from release
 SDC                 the six SDC files of section 16, one a mode and
                     corner, written from the level's routed layout, with
                     the reference pin of every port delay
-Scan chains         6,285 scan flops in 16 chains (430, 429 and 133 flops),
+Scan chains         6,301 scan flops in 16 chains (432, 431 and 133 flops),
                     restitched along the level's tree, so the chains, the
                     scan description and the test patterns are the level's
                     own and not release 1.3's
 ID fields           variant 0x50D1 (1,920-pixel line stores), revision 3;
                     firmware gates static_threshold 0 on the revision field
-Power, drop         51.14 mW on the sustained workload with 3 mW a macro,
-                    static drop 0.85% (VDD) and 1.40% (VSS) (release 1.9)
-Hold                +7.0 ps (func and shift) at FF inside the block
-                    (release 1.9; release 1.7: +0.5 ps in shift at
+Power, drop         51.15 mW on the sustained workload with 3 mW a macro,
+                    static drop 0.85% (VDD) and 1.39% (VSS) (release 1.10)
+Hold                +7.2 ps (func and shift) at FF inside the block
+                    (release 1.10; release 1.7: +0.5 ps in shift at
                     scan_in[8]), with hold repaired to 8 ps on global
-                    routes at the ends under it, for the level above
+                    routes at the ends under it and the scan inputs and
+                    reset pins padded to 30 ps of shift hold, for the
+                    level above
 ==================  ==========================================================
 
 The block expects the state and luma streams from the west, the class and
