@@ -77,7 +77,8 @@ route DEFs and all 28 committed LEF and Liberty views equal to the built
 ones byte for byte ([runs/release_record_110.rst](runs/release_record_110.rst)),
 in 179 minutes 50 seconds. Each level had been judged alone before with the
 same figures (`make signoff-judge-LEVEL`). The hand-off files and the
-figures of the integration notes, section 16, come from the same run. The mend
+figures of the integration notes, section 16, come from the same run; the
+commits after d67270e change only the documents. The mend
 and its runs are in [runs/dither_mend.rst](runs/dither_mend.rst) and the
 release notes, section 1. The SRAM view has a typical corner only, so
 figures on SRAM paths and the SRAM power are estimates, and sign-off adds 3
