@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# test_learning.py : every position learns a lasting scene change
+# test_learning.py : every position learns a lasting change and both values
+#                    of one that alternates
 # ----------------------------------------------------------------------------
 
 import math
@@ -95,6 +96,80 @@ check_learning("reset settings", sm.make_settings(64, 17), 0,
 check_learning("slowest rates",
                sm.make_settings(64, 54, lt_shift=10, st_shift=5), 192,
                [22, 23, 468, 3433])
+
+# ----------------------------------------------------------------------------
+# Values in turn
+# ----------------------------------------------------------------------------
+
+# Luma 80 over the learnt luma 80 background in frames 0 and 1, then 200 and
+# 80 in turn in runs of the given length. Each of the two modes is matched in
+# half the frames, so its weight moves toward half the unit weight: the mode
+# of 80 falls from 60 toward 32 by 1/2^k of the difference per frame on
+# average, and both values are long-term background once it is at most B.
+# The bound allows the weight three units above its average path.
+def alternation_bound(settings):
+    k, level = settings.lt_shift, settings.lt_background
+    start, half = LEARNT_LONG[0].weight, (LT.unit + 1) // 2
+    return CHANGE + math.ceil((1 << k) * math.log((start - half)
+                                                  / (level - 3 - half)))
+
+
+def check_alternation(name, settings, first, runs):
+    bound = alternation_bound(settings)
+    frames = bound + (2 << settings.lt_shift)
+    size = settings.width * settings.height
+    steps = {}
+
+    def update(modes, luma, shape, k, match, level, dither):
+        key = (modes, luma, shape.name, dither)
+        if key not in steps:
+            result = sm.update_mixture(list(modes), luma, shape, k, match,
+                                       level, dither)
+            steps[key] = (tuple(result.modes), result.background)
+        return steps[key]
+
+    long_term = [tuple(LEARNT_LONG)] * size
+    short_term = [tuple(LEARNT_SHORT)] * size
+    counts = [0] * size
+    last = [0] * size
+    for index in range(frames):
+        if index < CHANGE:
+            luma = 80
+        else:
+            luma = 80 if (index - CHANGE) // runs % 2 else 200
+        s = sm.lfsr_seed((first + index) & 0xFF)
+        for p in range(size):
+            long_term[p], lt_background = update(
+                long_term[p], luma, LT, settings.lt_shift, settings.lt_match,
+                settings.lt_background, sm.lt_dither(s, settings.lt_shift))
+            short_term[p], st_background = update(
+                short_term[p], luma, sm.SHORT_TERM, settings.st_shift,
+                settings.st_match, settings.st_background,
+                sm.st_dither(s, settings.st_shift))
+            if not lt_background and st_background:
+                counts[p] = min(255, counts[p] + 1)
+            else:
+                counts[p] = max(0, counts[p] - settings.decay)
+            if not lt_background or counts[p] >= settings.static_threshold:
+                last[p] = index + 1
+            s = sm.lfsr_next(s)
+    late = [p for p in range(size) if last[p] > bound]
+    print("%s: every class byte 0 from frame %d at %d of %d positions "
+          "(bound %d, %d frames), last at (%d, %d)"
+          % (name, max(last), size - len(late), size, bound, frames,
+             max(range(size), key=last.__getitem__) % settings.width,
+             max(range(size), key=last.__getitem__) // settings.width))
+    if late:
+        failures.append("%s at %d positions, (%d, %d) first"
+                        % (name, len(late), late[0] % settings.width,
+                           late[0] // settings.width))
+
+
+# 64x17 with the reset settings, frame numbers from 230 and 231: luma 200 in
+# the even frames and 80 in the odd ones, then in runs of two and of four.
+check_alternation("runs of 1", sm.make_settings(64, 17), 230, 1)
+check_alternation("runs of 2", sm.make_settings(64, 17), 231, 2)
+check_alternation("runs of 4", sm.make_settings(64, 17), 230, 4)
 
 # ----------------------------------------------------------------------------
 # Result
