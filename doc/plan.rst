@@ -160,32 +160,43 @@ B          lt_background (u0.6)        st_background (u0.5)
 Shifted updates are rounded with a dither, so that every programmable rate
 moves its field on average. The dither of a pixel has a frame term and a
 position term. The frame term r is the frame's 8-bit frame number n from
-tuser, bit-reversed (r[i] = n[7-i]). The position term comes from a 16-bit
-Galois LFSR s, which is loaded with 16'hACE1 at the first pixel of every frame
-and takes the next value at each later pixel of the frame, computed as
-follows.
+tuser times 159, modulo 256 (r = 159 n mod 256; 159 is odd and close to 256
+over the golden ratio). The position term comes from a 16-bit Galois LFSR s,
+which is loaded with 16'hACE1 at the first pixel of every frame and takes the
+next value at each later pixel of the frame, computed as follows.
 
 .. code-block:: text
 
    next(s) = (s >> 1) ^ (s[0] ? 16'hB400 : 16'h0000)
 
 Pixel p of a frame (raster order, p = 0 at the frame start) uses
-s_p = next^p(16'hACE1). Each mixture takes a byte and keeps its top k bits,
-each with its own k:
+s_p = next^p(16'hACE1). Each mixture adds a byte of s_p to r, modulo 256, and
+keeps the top k bits, each with its own k:
 
 .. code-block:: text
 
-   long-term  u = r ^ s_p[7:0]    d = {u, u[7:6]} >> (10 - k)
-   short-term u = r ^ s_p[15:8]   d = u >> (8 - k)
+   long-term  u = (r + s_p[7:0]) mod 256    d = {u, u[7:6]} >> (10 - k)
+   short-term u = (r + s_p[15:8]) mod 256   d = u >> (8 - k)
 
-The same d serves every field of every mode of that mixture. At each
-position u is a one-to-one function of the frame number, so over any 2^k
-frames numbered in sequence (k up to 8) d takes every value from 0 to
-2^k - 1 once, and over any 256 such frames at k = 9 and 10 it takes 256
-values from 0 to 2^k - 1, evenly spread. Every shifted field therefore moves
-toward its target at every position, at 1/2^k of the difference per frame on
-average, exactly for k up to 8 and to within 1/256 of a unit per frame at
-k = 9 and 10.
+The same d serves every field of every mode of that mixture. Since 159 is
+odd, at each position u is a one-to-one function of the frame number, and
+the following hold at every position.
+
+- Over any 256 frames numbered in sequence u takes every value once, so d
+  takes every value from 0 to 2^k - 1 equally often for k up to 8, and 256
+  values from 0 to 2^k - 1, evenly spread, at k = 9 and 10.
+- Over the 2^(8-j) frames of such a run whose numbers share their low j bits
+  (every 2^j-th frame), the top 8 - j bits of u take every value once.
+- Over any 2^k frames numbered in sequence (k up to 8) d takes no value more
+  than twice.
+
+Every shifted field therefore moves toward its target at every position, at
+1/2^k of the difference per frame on average, also where its target changes
+with the low bits of the frame number, as a weight's target does when the
+pixel's value changes every frame or every few frames. The share of frames in
+which a field steps is right to within 1/256 for a target that does not
+depend on the frame number and to within 1/2^(8-j) for one that depends on
+its low j bits.
 
 The rounded shift of a signed difference x is defined as
 ``step(x) = floor((x + d) / 2^k)``, an arithmetic shift right.

@@ -237,32 +237,34 @@ def pack_state(persistence, long_term, short_term, lt_shape):
 # ----------------------------------------------------------------------------
 
 # The position term comes from a 16-bit Galois LFSR that starts from the same
-# seed at every frame; the frame term is the frame number, bit-reversed.
+# seed at every frame; the frame term is the frame number times 159, modulo
+# 256, and each mixture adds a byte of the position term to it.
 DITHER_SEED = 0xACE1
+FRAME_STEP = 0x9F
 
-Dither = namedtuple("Dither", "lfsr reversed_frame")
+Dither = namedtuple("Dither", "lfsr frame_term")
 
 
-def reverse_byte(value):
-    return int("{:08b}".format(value & 0xFF)[::-1], 2)
+def frame_term(number):
+    return (number * FRAME_STEP) & 0xFF
 
 
 def lfsr_seed(number):
-    return Dither(DITHER_SEED, reverse_byte(number))
+    return Dither(DITHER_SEED, frame_term(number))
 
 
 def lfsr_next(s):
     lfsr = (s.lfsr >> 1) ^ (0xB400 if s.lfsr & 1 else 0)
-    return Dither(lfsr, s.reversed_frame)
+    return Dither(lfsr, s.frame_term)
 
 
 def lt_dither(s, k):
-    u = s.reversed_frame ^ (s.lfsr & 0xFF)
+    u = (s.frame_term + (s.lfsr & 0xFF)) & 0xFF
     return ((u << 2) | (u >> 6)) >> (10 - k)
 
 
 def st_dither(s, k):
-    u = s.reversed_frame ^ (s.lfsr >> 8)
+    u = (s.frame_term + (s.lfsr >> 8)) & 0xFF
     return u >> (8 - k)
 
 

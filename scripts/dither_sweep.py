@@ -2,7 +2,8 @@
 # ============================================================================
 # dither_sweep.py          Learning of a lasting change at every shift
 # ============================================================================
-"""dither_sweep.py [--dither model|frozen] [--every N] [--exhaustive]
+"""dither_sweep.py [--dither model|reversed|frozen] [--every N] [--runs R]
+                 [--exhaustive]
 
 A learned luma 80 background (long-term M 1280, V 20, W 60; short-term
 M 320, V 5, W 30) meets a lasting luma 200 from frame 2 on. For every
@@ -11,6 +12,14 @@ position of a 3840x2160 frame is run through the reference model's
 update_mixture until the new value is background, and the positions that
 never get there within 4 x 2^k x ln(Wmax/B) + 512 frames are counted.
 
+--runs R gives luma 200 and 80 in turn from frame 2 on, in runs of R frames
+(R = 1: 200 in frames 2, 4, 6, ...). Each mixture is run for 4 x 2^k + 512
+frames; a position has learnt both values when its last frame in which the
+matched mode is not background comes before the last 2^k frames of the run,
+and the frame after that last one is printed.
+
+--dither reversed uses the dither of release 1.10 (the bit-reversed frame
+number XOR the position byte, top k bits) with the same arithmetic.
 --dither frozen uses the dither of release 1.0 (LFSR loaded with {n, ~n},
 d = s_p[9:0] or s_p[15:11] mod 2^k) with the same arithmetic.
 --exhaustive runs the long-term mixture at lt_shift 8 for every position
@@ -56,9 +65,32 @@ def model_dithers(positions):
         states[q] = s
 
     def dither(q, number, mixture, k):
-        s = states[q]._replace(
-            reversed_frame=sm.lfsr_seed(number).reversed_frame)
+        s = states[q]._replace(frame_term=sm.frame_term(number))
         return sm.lt_dither(s, k) if mixture == "lt" else sm.st_dither(s, k)
+    return dither
+
+
+def reverse_byte(value):
+    return int("{:08b}".format(value & 0xFF)[::-1], 2)
+
+
+def reversed_dithers(positions):
+    """Returns dither(q, n, mixture, k) for the dither of release 1.10: the
+    bit-reversed frame number XOR the byte of the position term."""
+    states = {}
+    s = sm.lfsr_seed(0)
+    at = 0
+    for q in positions:
+        while at < q:
+            s = sm.lfsr_next(s)
+            at += 1
+        states[q] = s.lfsr
+
+    def dither(q, number, mixture, k):
+        if mixture == "lt":
+            u = reverse_byte(number) ^ (states[q] & 0xFF)
+            return ((u << 2) | (u >> 6)) >> (10 - k)
+        return (reverse_byte(number) ^ (states[q] >> 8)) >> (8 - k)
     return dither
 
 
@@ -99,9 +131,24 @@ def learn(modes, shape, k, level, dithers):
     return None
 
 
-def sweep(kind, every):
+def learn_both(modes, shape, k, level, dithers, runs):
+    """Frame from which both values of the alternation are background, or
+    None when a value is foreground in the last 2^k frames."""
+    dithers = list(dithers)
+    settled = 0
+    for frame, d in enumerate(dithers):
+        luma = 80 if frame < 2 or (frame - 2) // runs % 2 else 200
+        result = sm.update_mixture(modes, luma, shape, k, 100, level, d)
+        modes = result.modes
+        if not result.background:
+            settled = frame + 1
+    return settled if settled <= len(dithers) - (1 << k) else None
+
+
+def sweep(kind, every, runs):
     positions = list(range(0, WIDTH * HEIGHT, every))
-    dither = (model_dithers if kind == "model" else frozen_dithers)(positions)
+    dither = {"model": model_dithers, "frozen": frozen_dithers,
+              "reversed": reversed_dithers}[kind](positions)
     failed = False
     print("%-8s %2s  %9s  %6s  %7s  %7s  %6s  %6s" % (
         "mixture", "k", "positions", "frames", "never", "share", "median",
@@ -109,13 +156,19 @@ def sweep(kind, every):
     for mixture, shifts in (("lt", range(4, 11)), ("st", range(1, 6))):
         modes, shape, level, top = START[mixture]
         for k in shifts:
-            frames = int(4 * (1 << k) * math.log(top / level)) + 512
+            if runs:
+                frames = 4 * (1 << k) + 512
+            else:
+                frames = int(4 * (1 << k) * math.log(top / level)) + 512
             learned = []
             never = 0
             for q in positions:
-                frame = learn(modes, shape, k, level,
-                              (dither(q, n & 0xFF, mixture, k)
-                               for n in range(frames)))
+                dithers = (dither(q, n & 0xFF, mixture, k)
+                           for n in range(frames))
+                if runs:
+                    frame = learn_both(modes, shape, k, level, dithers, runs)
+                else:
+                    frame = learn(modes, shape, k, level, dithers)
                 if frame is None:
                     never += 1
                 else:
@@ -138,7 +191,7 @@ def exhaustive():
         for first in range(256):
             dithers = []
             for frame in range(600):
-                s = sm.Dither(byte, sm.reverse_byte(first + frame))
+                s = sm.Dither(byte, sm.frame_term(first + frame))
                 dithers.append(sm.lt_dither(s, 8))
             frame = learn(modes, shape, 8, level, dithers)
             if frame is None:
@@ -153,14 +206,15 @@ def exhaustive():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--dither", choices=("model", "frozen"),
+    parser.add_argument("--dither", choices=("model", "frozen", "reversed"),
                         default="model")
     parser.add_argument("--every", type=int, default=997)
+    parser.add_argument("--runs", type=int, default=0)
     parser.add_argument("--exhaustive", action="store_true")
     args = parser.parse_args()
     if args.exhaustive:
         return 1 if exhaustive() else 0
-    return 1 if sweep(args.dither, args.every) else 0
+    return 1 if sweep(args.dither, args.every, args.runs) else 0
 
 
 if __name__ == "__main__":

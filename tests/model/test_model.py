@@ -30,31 +30,55 @@ def modes(*triples):
 # Dither
 # ----------------------------------------------------------------------------
 
-# Frame 0x13 reverses to 0xC8. The LFSR steps 0xACE1 -> 0xE270 -> 0x7138.
-check("reverse 0x13", sm.reverse_byte(0x13), 0xC8)
-check("reverse 0x01", sm.reverse_byte(0x01), 0x80)
+# Frame 0x13 times 159 is 0xBCD, so its frame term is 0xCD. The LFSR steps
+# 0xACE1 -> 0xE270 -> 0x7138.
+check("frame term 0x13", sm.frame_term(0x13), 0xCD)
+check("frame term 0x01", sm.frame_term(0x01), 0x9F)
+check("frame term 0x00", sm.frame_term(0x00), 0x00)
+check("frame term 0xFF", sm.frame_term(0xFF), 0x61)
 s = sm.lfsr_seed(0x13)
-check("seed", (s.lfsr, s.reversed_frame), (0xACE1, 0xC8))
+check("seed", (s.lfsr, s.frame_term), (0xACE1, 0xCD))
 check("seed other frame", sm.lfsr_seed(0x113).lfsr, 0xACE1)
 
-# Pixel 0: lt u = 0xC8 ^ 0xE1 = 0x29, st u = 0xC8 ^ 0xAC = 0x64
-check("lt dither p0 k=10", sm.lt_dither(s, 10), 0xA4)
-check("st dither p0 k=5", sm.st_dither(s, 5), 12)
+# Pixel 0: lt u = 0xCD + 0xE1 = 0x1AE, kept to 0xAE and widened to 0x2BA;
+# st u = 0xCD + 0xAC = 0x179, kept to 0x79
+check("lt dither p0 k=10", sm.lt_dither(s, 10), 0x2BA)
+check("lt dither p0 k=8", sm.lt_dither(s, 8), 0xAE)
+check("st dither p0 k=5", sm.st_dither(s, 5), 15)
 s = sm.lfsr_next(s)
 check("lfsr 1", s.lfsr, 0xE270)
 s = sm.lfsr_next(s)
 check("lfsr 2", s.lfsr, 0x7138)
-check("frame kept", s.reversed_frame, 0xC8)
+check("frame kept", s.frame_term, 0xCD)
 
-# Pixel 2: lt u = 0xC8 ^ 0x38 = 0xF0, widened to 0x3C3, and
-# st u = 0xC8 ^ 0x71 = 0xB9
-check("lt dither k=10", sm.lt_dither(s, 10), 963)
-check("lt dither k=9", sm.lt_dither(s, 9), 481)
-check("lt dither k=8", sm.lt_dither(s, 8), 240)
-check("lt dither k=4", sm.lt_dither(s, 4), 15)
-check("st dither k=5", sm.st_dither(s, 5), 23)
-check("st dither k=3", sm.st_dither(s, 3), 5)
-check("st dither k=1", sm.st_dither(s, 1), 1)
+# Pixel 2: lt u = 0xCD + 0x38 = 0x105, kept to 0x05 and widened to 0x014;
+# st u = 0xCD + 0x71 = 0x13E, kept to 0x3E
+check("lt dither k=10", sm.lt_dither(s, 10), 20)
+check("lt dither k=9", sm.lt_dither(s, 9), 10)
+check("lt dither k=8", sm.lt_dither(s, 8), 5)
+check("lt dither k=4", sm.lt_dither(s, 4), 0)
+check("st dither k=5", sm.st_dither(s, 5), 7)
+check("st dither k=3", sm.st_dither(s, 3), 1)
+check("st dither k=1", sm.st_dither(s, 1), 0)
+
+# Frame 0xB7, pixel 2: lt u = 0xB7 * 0x9F = 0x71A9 -> 0xA9, 0xA9 + 0x38 =
+# 0xE1; st u = 0xA9 + 0x71 = 0x11A, kept to 0x1A
+s = sm.lfsr_next(sm.lfsr_next(sm.lfsr_seed(0xB7)))
+check("lt dither 0xB7 k=10", sm.lt_dither(s, 10), 0x387)
+check("lt dither 0xB7 k=4", sm.lt_dither(s, 4), 14)
+check("st dither 0xB7 k=5", sm.st_dither(s, 5), 3)
+check("st dither 0xB7 k=1", sm.st_dither(s, 1), 0)
+
+# Over 256 frame numbers the frame term takes every byte once, and over the
+# numbers with the same low j bits its top 8 - j bits take every value once.
+check("frame term one-to-one",
+      sorted(sm.frame_term(n) for n in range(256)), list(range(256)))
+for j in range(1, 8):
+    for low in range(1 << j):
+        tops = sorted(sm.frame_term(low + (m << j)) >> j
+                      for m in range(256 >> j))
+        check("frame term top %d bits, low %d bits %d" % (8 - j, j, low),
+              tops, list(range(256 >> j)))
 check("step -35", sm.step(-40, 5, 4), -3)
 
 # ----------------------------------------------------------------------------
@@ -132,19 +156,24 @@ def pixel_2(number):
     return sm.lfsr_next(sm.lfsr_next(sm.lfsr_seed(number)))
 
 
-# At pixel 2, u = r ^ 0x38. Over frames 0 to 255 the long-term d at k = 10 is
-# 0 only where r = 0x38 (frame 28) and 1023 only where r = 0xC7 (frame 227).
-# Over 32 frames in sequence the short-term d at k = 5 takes each value once.
+# At pixel 2, u = r + 0x38 (mod 256). Over frames 0 to 255 the long-term d at
+# k = 10 is 0 only where r = 0xC8 (frame 56) and 1023 only where r = 0xC7
+# (frame 217). Over the 32 frames from 100 to 348 that share their low three
+# bits the short-term d at k = 5 takes each value once, and over frames 100 to
+# 131 it takes no value more than twice.
 lt_values = [sm.lt_dither(pixel_2(n), 10) for n in range(256)]
-check("k=10 zero", [n for n in range(256) if lt_values[n] == 0], [28])
-check("k=10 top", [n for n in range(256) if lt_values[n] == 1023], [227])
+check("k=10 zero", [n for n in range(256) if lt_values[n] == 0], [56])
+check("k=10 top", [n for n in range(256) if lt_values[n] == 1023], [217])
 check("k=10 distinct", len(set(lt_values)), 256)
-check("k=5 cover",
-      sorted(sm.st_dither(pixel_2(n), 5) for n in range(100, 132)),
+check("k=5 cover, one residue",
+      sorted(sm.st_dither(pixel_2(n & 0xFF), 5) for n in range(100, 356, 8)),
       list(range(32)))
+check("k=5 run of 32",
+      max(Counter(sm.st_dither(pixel_2(n), 5)
+                  for n in range(100, 132)).values()), 2)
 
-# The mean moves where d >= 1019, so u = 0xFE or 0xFF: r = 0xC6 (frame 99)
-# and r = 0xC7 (frame 227)
+# The mean moves where d >= 1019, so u = 0xFE or 0xFF: r = 0xC6 (frame 122)
+# and r = 0xC7 (frame 217)
 moved = []
 for n in range(256):
     result = sm.update_mixture(modes((1595, 40, 40), (0, 0, 0), (0, 0, 0)),
@@ -152,7 +181,7 @@ for n in range(256):
                                sm.lt_dither(pixel_2(n), 10))
     if result.modes[0].mean != 1595:
         moved.append((n, result.modes[0].mean))
-check("k=10 mean moves", moved, [(99, 1596), (227, 1596)])
+check("k=10 mean moves", moved, [(122, 1596), (217, 1596)])
 
 # ----------------------------------------------------------------------------
 # State word
