@@ -262,6 +262,12 @@ def beats(number, values, width, height, early_row=None, missing_row=None):
 # Case assembly
 # ----------------------------------------------------------------------------
 
+# A case fits the bench: at most 64 frames and 65,536 beats of each stream
+# (MAX_FRAMES and DEPTH in tb/sod_tb.sv).
+BENCH_FRAMES = 64
+BENCH_BEATS = 65536
+
+
 class Case:
     def __init__(self, name, lt_modes, seed):
         self.name = name
@@ -310,6 +316,13 @@ class Case:
         self.frames.append((number, settings, intent))
 
     def build(self):
+        if (len(self.frames) > BENCH_FRAMES
+                or max(len(self.luma), len(self.state)) > BENCH_BEATS):
+            raise SystemExit("%s: %d frames and %d beats, more than the "
+                             "bench holds (%d and %d)"
+                             % (self.name, len(self.frames),
+                                max(len(self.luma), len(self.state)),
+                                BENCH_FRAMES, BENCH_BEATS))
         settings_by_number = {number: settings
                               for number, settings, _ in self.frames}
         stats = Counter()
@@ -377,15 +390,18 @@ def write_case(folder, files):
 # ----------------------------------------------------------------------------
 
 # Every position of a chain holds a learnt luma 80 background at chain frame
-# 0. The luma steps to 200 at chain frame 2 and stays, and each frame's state
+# 0. The luma steps to 200 at chain frame 2 and stays, or from chain frame 2
+# on takes 200 and 80 in turn in runs of a few frames, and each frame's state
 # words are the model's output for the frame before.
 LEARNT_LONG = [sm.Mode(1280, 20, 60), sm.Mode(0, 0, 0), sm.Mode(0, 0, 0)]
 LEARNT_SHORT = [sm.Mode(320, 5, 30), sm.Mode(0, 0, 0)]
 CHANGE = 2
 
 
-def chain_luma(index):
-    return 80 if index < CHANGE else 200
+def chain_luma(index, runs):
+    if index < CHANGE:
+        return 80
+    return 80 if runs and (index - CHANGE) // runs % 2 else 200
 
 
 class MixtureSteps:
@@ -420,7 +436,7 @@ class MixtureSteps:
 # moves with its own dither alone, so its states are shared between positions
 # and each update is made once per state, luma and dither. The count follows
 # the two background flags.
-def learning_chain(settings, lt_shape, first, kept):
+def learning_chain(settings, lt_shape, first, kept, runs):
     size = settings.width * settings.height
     long_term = MixtureSteps(lt_shape, settings.lt_shift, settings.lt_match,
                              settings.lt_background)
@@ -442,7 +458,7 @@ def learning_chain(settings, lt_shape, first, kept):
         if index > max(kept):
             break
 
-        luma = chain_luma(index)
+        luma = chain_luma(index, runs)
         s = sm.lfsr_seed((first + index) & 0xFF)
         everywhere = True
         for p in range(size):
@@ -466,17 +482,20 @@ def learning_chain(settings, lt_shape, first, kept):
 # Adds the kept frames of a chain to a case. Each one is run through the
 # model here too, so that the chain's next words can be checked against the
 # model's own output.
-def add_chain(case, settings, first, kept, wanted_codes):
-    words, learnt_from = learning_chain(settings, case.lt_shape, first, kept)
+def add_chain(case, settings, chain):
+    first, kept, wanted_codes, runs = chain
+    words, learnt_from = learning_chain(settings, case.lt_shape, first, kept,
+                                        runs)
     size = settings.width * settings.height
     case.notes.append(
-        "  chain %dx%d lt_shift %d st_shift %d from frame %d: long-term "
+        "  chain %dx%d lt_shift %d st_shift %d from frame %d, %s: long-term "
         "background everywhere from chain frame %s"
         % (settings.width, settings.height, settings.lt_shift,
-           settings.st_shift, first & 0xFF, learnt_from))
+           settings.st_shift, first & 0xFF,
+           "runs of %d" % runs if runs else "lasting", learnt_from))
     for index in sorted(kept):
         number = (first + index) & 0xFF
-        lumas = [chain_luma(index)] * size
+        lumas = [chain_luma(index, runs)] * size
         frame = sm.run_frame(number, list(zip(lumas, words[index])), settings,
                              case.lt_shape, True)
         if [beat.data for beat in frame.state_out] != words[index + 1]:
@@ -509,12 +528,20 @@ def case_sustained(lt_modes):
     return case
 
 
-# Chain frame numbers start at 64 and 192, which keeps the kept frames apart
-# from frames 1 to 17 and from each other modulo 256.
+# Each chain is (first frame number, kept chain frames, class wanted at every
+# position of a kept frame, runs). Chain frame numbers start at 64, 192, 230
+# and 231, which keeps the kept frames apart from frames 1 to 17 and from
+# each other modulo 256.
 LEARNING_CHAIN = (64, {0, 1, 2, 3, 66, 72, 77, 81, 123, 231, 357},
                   {81: sm.BACKGROUND, 123: sm.BACKGROUND, 231: sm.BACKGROUND,
-                   357: sm.BACKGROUND})
-SLOW_CHAIN = (192, {2, 210, 345}, {210: sm.STATIC, 345: sm.BACKGROUND})
+                   357: sm.BACKGROUND}, 0)
+SLOW_CHAIN = (192, {2, 210, 350}, {210: sm.STATIC, 350: sm.BACKGROUND}, 0)
+ALTERNATE_CHAIN = (230, {2, 3, 599, 600, 601},
+                   {599: sm.BACKGROUND, 600: sm.BACKGROUND,
+                    601: sm.BACKGROUND}, 1)
+PAIRS_CHAIN = (231, {4, 5, 589, 590, 591},
+               {589: sm.BACKGROUND, 590: sm.BACKGROUND, 591: sm.BACKGROUND},
+               2)
 
 
 def case_widths(lt_modes):
@@ -522,15 +549,21 @@ def case_widths(lt_modes):
 
     # The reset settings at 64x17, where the dither of the earlier
     # specification never let positions 1079 and 1080 learn the change
-    first, kept, wanted = LEARNING_CHAIN
-    add_chain(case, sm.make_settings(64, 17), first, kept, wanted)
+    add_chain(case, sm.make_settings(64, 17), LEARNING_CHAIN)
 
     # The slowest rates at 64x54. The earlier dither left positions that
     # never learn in the long-term mixture and, at 3433, one that never
     # learns in the short-term mixture.
-    first, kept, wanted = SLOW_CHAIN
-    add_chain(case, sm.make_settings(64, 54, lt_shift=10, st_shift=5), first,
-              kept, wanted)
+    add_chain(case, sm.make_settings(64, 54, lt_shift=10, st_shift=5),
+              SLOW_CHAIN)
+
+    # The reset settings at 64x17 with luma 200 and 80 in turn, each frame
+    # and in pairs of frames. A dither whose top bits follow the frame
+    # number's low bits keeps the value that came second long-term
+    # foreground at many positions (a bit-reversed frame number as the frame
+    # term: 549 of the 1,088 positions and all of them).
+    add_chain(case, sm.make_settings(64, 17), ALTERNATE_CHAIN)
+    add_chain(case, sm.make_settings(64, 17), PAIRS_CHAIN)
     return case
 
 
