@@ -36,7 +36,7 @@ include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0 \
-        test-widths-without-tile-mend test-widths-without-dither-mend
+        test-widths-without-tile-mend test-widths-without-dither-mend test-widths-on-reversed-dither
 
 all: gds views
 
@@ -100,7 +100,7 @@ MEND_TESTS = build/tests/mends
 define bench_without_mend
 	@rm -rf $(1) && mkdir -p $(1)
 	cp -r rtl $(1)/
-	cd $(1) && $(foreach mend,$(filter-out %$(2),$(SOD_MENDS)),patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(mend)) &&) true
+	cd $(1) && $(foreach mend,$(filter-out %$(2),$(SOD_MENDS)) $(3),patch -p1 --no-backup-if-mismatch --forward --batch -s < $(abspath $(mend)) &&) true
 	@test -z "$$(find $(1) -name '*.rej')" || { echo "a mend left rejects"; exit 1; }
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
 	    --x-assign unique --x-initial unique --timescale 1ps/1ps -O1 --top-module sod_tb \
@@ -140,6 +140,26 @@ test-widths-without-dither-mend:
 	    $(MEND_TESTS)/dither/widths.log || { echo "FAIL: no state word of a learning frame was refused"; exit 1; }
 	@grep -m3 'state_out frame' $(MEND_TESTS)/dither/widths.log | cut -c1-160
 	@echo "PASS: the learning frames refuse the RTL without the dither mend"
+
+# The dither of release 1.10 (tests/cases/reversed_dither.patch over the
+# mended RTL) differs from the mended one at every pixel. The run takes the
+# last two frames of each alternation chain of the widths case and must
+# refuse their state words. The bench runs each frame from its given state
+# words, so it shows the dither differing; that the second value of an
+# alternating pixel stays long-term foreground under that dither is shown in
+# the model alone (tests/model/test_learning.py, scripts/dither_sweep.py).
+ALTERNATION_FRAMES = 62 63 53 54
+
+test-widths-on-reversed-dither:
+	$(call bench_without_mend,$(MEND_TESTS)/reversed,no-mend-left-out,tests/cases/reversed_dither.patch)
+	python3 tests/cases/generate.py --pick widths $(ALTERNATION_FRAMES) --out $(MEND_TESTS)/reversed/tests/cases
+	-cd $(MEND_TESTS)/reversed && ./sod_tb +test=widths +period_ns=0.9615 > widths.log 2>&1
+	@grep -v -e '^- ' -e '^$$' $(MEND_TESTS)/reversed/widths.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the alternation frames passed with the dither of release 1.10"; exit 1; }
+	@grep -q -E "state_out frame ($$(echo $(ALTERNATION_FRAMES) | tr ' ' '|')) beat [0-9]+: expected" \
+	    $(MEND_TESTS)/reversed/widths.log || { echo "FAIL: no state word of an alternation frame was refused"; exit 1; }
+	@grep -m3 'state_out frame' $(MEND_TESTS)/reversed/widths.log | cut -c1-160
+	@echo "PASS: the alternation frames refuse the dither of release 1.10"
 
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.
