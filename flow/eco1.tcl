@@ -279,12 +279,22 @@ if {[pin_net [read_register 28] D] ne $id_read} {
 }
 
 # The read enable is the one net that the last cells of read bits 0, 1 and
-# 12 share. Bit 28 holds only ID bits, and synthesis may fold the enable
-# into its last cell inverted.
+# 12 share, taken back through buffers, since the repair may give some of
+# them a buffered copy. Bit 28 holds only ID bits, and synthesis may fold
+# the enable into its last cell inverted.
+proc before_buffers {net} {
+    while {1} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [master_of $driver]]} {
+            return $net
+        }
+        set net [[lindex [input_iterms $driver] 0] getNet]
+    }
+}
 set read_enable {}
 foreach bit {0 1 12} {
     set nets [lsort -unique [lmap iterm [input_iterms [driver_inst [pin_net [read_register $bit] D]]] {
-        [$iterm getNet] getName}]]
+        [before_buffers [$iterm getNet]] getName}]]
     if {$bit == 0} {
         set read_enable $nets
         continue
