@@ -458,7 +458,7 @@ DR-41  Sign-off's DRC draws 47 of the  minor     the kit's deck also runs on    
        wire could go undrawn                     lists those windows             (run record of revision 1.4);
                                                                                  the deck's M3 spacing gap is
                                                                                  listed in DR-45
-DR-42  The draft called the change     minor     the function is named by the    the release notes, section 7
+DR-42  The draft called the change     minor     the function is named by the    the release notes, section 8
        revision 1.2, while release               release that brings it:
        1.2 is the 1.10 GHz grade with            revision 1.4, released as 1.4,
        revision 1.1's function                   ID 0x50D0_0003
@@ -818,7 +818,7 @@ DR-77  The check passed when it        serious   every session proves its       
                                                  every mode, corner and group
                                                  of the level
 DR-78  'Committed views unchanged      minor     the bar is sign-off's rebuilt   the release 1.8 record
-       byte for byte' is not shown by            verdict; the release record     (release notes, section 3)
+       byte for byte' is not shown by            verdict; the release record     (release notes, section 4)
        SIGNOFF PASS: sign-off's                  (make release-record,
        rebuilt check passes Liberty              scripts/release_record.py)
        within its tolerance, and                 gives the sha256 of each built
@@ -881,8 +881,10 @@ DR-81  The metal change on the         serious   flow/eco_prl.py lengthens such 
 The dither of specification section 3.1 was checked at every raster
 position, shift and frame number for the same cause that a defect report
 on a left object showed, and revision 1.4's metal change was laid again on
-the 1.3 layout that the mend gave. The findings are listed in the following
-table.
+the 1.3 layout that the mend gave. A second defect report showed that the
+mended dither's top bits followed the frame number's low bits, and the
+dither was checked again for values that change with the frame number
+(DR-84). The findings are listed in the following table.
 
 =====  ==============================  ========  ==============================  ==============================
 ID     Failing case                    Severity  Fix                             Covered by
@@ -895,9 +897,9 @@ DR-82  The LFSR loaded with {n, ~n}    serious   the LFSR starts from 16'hACE1  
        for every frame number: at                keeps the top k bits, the       tests/model/test_learning.py,
        64x17, positions 1079 and                 long-term byte widened by its   which the earlier dither fails
        1080 never learnt a lasting               top two bits for k = 9 and 10   at seven of ten positions;
-       change and stayed static                  (eco/dither_frame_order.patch)  runs/dither_mend.rst
-       (0.59% of positions at
-       lt_shift 8, 2.58% at 10,
+       change and stayed static                  (eco/dither_frame_order.patch;  runs/dither_mend.rst
+       (0.59% of positions at                    the frame term and the XOR
+       lt_shift 8, 2.58% at 10,                  replaced by DR-84)
        0.08% of the short-term
        mixture's at st_shift 5)
 DR-83  On the new 1.3 layout the       serious   where the held wire ends        make test-eco-splice (a wire
@@ -907,4 +909,16 @@ DR-83  On the new 1.3 layout the       serious   where the held wire ends       
        flow/eco_prl.py measured the                                              layout
        room from the run's start and
        stopped the stage
+DR-84  The bit-reversed frame term     serious   the frame term is 159 n mod     frames 232, 233, 61 to 63, 235,
+       tied the dither's top bits to             256, and each mixture adds its  236 and 52 to 54 of the widths
+       the frame number's low bits,              byte of the position term to    case (two alternation chains);
+       so a weight whose target                  it modulo 256 before keeping    make
+       changed every frame or every              the top k bits                  test-widths-on-reversed-dither;
+       few frames saw part of the                (eco/dither_frame_order.patch)  tests/model/test_learning.py,
+       dither: at 64x17 a pixel                                                  which release 1.10's dither
+       alternating between luma 200                                              fails at 549 and 1,088
+       and 80 each frame kept 200                                                positions;
+       long-term foreground at 549                                               runs/dither_alternation.rst
+       of 1,088 positions, in pairs
+       of frames at all of them
 =====  ==============================  ========  ==============================  ==============================

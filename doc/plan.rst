@@ -2155,5 +2155,7 @@ released abstract (``views/sod_top.lef``, ``views/tall/sod_top.lef``,
 views, route DEF and scan chains are new. The widths case of the testbench
 holds frames that the RTL without each mend fails (``make
 test-widths-without-tile-mend`` and ``make
-test-widths-without-dither-mend``). Release 1.9 is the mend of section 6
-at every level, and release 1.10 adds the mend of section 3.1.
+test-widths-without-dither-mend``), and frames that the dither of release
+1.10 fails (``make test-widths-on-reversed-dither``). Release 1.9 is the
+mend of section 6 at every level, release 1.10 adds a mend of section 3.1,
+and release 1.11 gives section 3.1 its present frame term.

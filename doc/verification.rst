@@ -145,10 +145,11 @@ bubbles         widths        Two passes, pattern rotating per frame: random    
                               DMA lagging luma by 1 to 24 cycles at each line.
                               Latency on every beat.
 widths          widths        640, 320, 641, 8, 16, 20, 33, 30 and 8 wide,       DR-6, DR-10,
-                              heights 2 to 33 and one frame of 2160 lines,       DR-79, DR-82
-                              then 18, 19, 34 and 35 wide at heights 17, 20,
+                              heights 2 to 33 and one frame of 2160 lines,       DR-79, DR-82,
+                              then 18, 19, 34 and 35 wide at heights 17, 20,     DR-84
                               32 and 33 with every pixel static, then 14
-                              frames of two learning chains (64x17 and 64x54).
+                              frames of two learning chains (64x17 and 64x54)
+                              and 10 of two alternation chains (64x17).
                               Three passes: lines back to back, then with 1 to
                               3 cycle gaps, then with random one-cycle bubbles
                               on both inputs. Tile words counted per frame.
@@ -948,10 +949,11 @@ lp (before    the three sets above as one         484 s     980
 the split)
 ============  ==================================  ========  =======  =========  =======  ======
 
-The common set also runs ``make test-widths-without-tile-mend`` and
-``make test-widths-without-dither-mend`` (sections 17 and 18), each of
-which builds the bench on three threads (109 s and 67 s in one run on a
-loaded machine), and the first step makes release 1.0's mended copy as
+The common set also runs ``make test-widths-without-tile-mend``,
+``make test-widths-without-dither-mend`` and ``make
+test-widths-on-reversed-dither`` (sections 17 and 18), each of which builds
+the bench on three threads (109 s and 67 s for the first two in one run on
+a loaded machine), and the first step makes release 1.0's mended copy as
 well. The times in the table are from before release 1.9.
 
 The lanes were planned from the times alone: 31 min 8 s of sets at six
@@ -1170,42 +1172,65 @@ level (sign-off's bench check, section 6).
 
 The dither of specification section 3.1 is checked at three levels. The
 model's own checks (``tests/model/test_model.py``) take their expected
-values from the specification's text: the seed, two LFSR steps, the
-bit-reversed frame number, d of both mixtures at several k, and the
-long-term d at k = 10 reaching 0 and 1023 over 256 frame numbers at one
-pixel. ``tests/model/test_learning.py`` runs single positions from a learnt
-luma 80 background into a lasting luma 200, at the reset settings (64x17,
-positions 1079 and 1080 among them) and at lt_shift 10 and st_shift 5
-(64x54, position 3433 among them), and requires each mixture to hold the
-new value as background from frame 2 + 2^k x ln(Wmax/B) on. Run on a copy
-of the model with release 1.0's dither, it failed at seven of its ten
-positions. Both files run in make model-test.
+values from the specification's text: the seed, two LFSR steps, the frame
+term 159 n mod 256 at four frame numbers, d of both mixtures at several k
+with and without a carry out of the sum, the long-term d at k = 10 reaching
+0 and 1023 over 256 frame numbers at one pixel, and, over all 256 frame
+numbers, the frame term one-to-one and its top 8 - j bits taking every value
+once over the numbers that share their low j bits.
 
-The widths case holds fourteen frames of two such chains, each frame's
-state words being the model's output for the frame before. At 64x17 with
-the reset settings, frames 64 to 67, 130, 136, 141, 145, 187, 39 and 165 are
-chain frames 0 to 3, 66, 72, 77, 81, 123, 231 and 357. From chain frame 81
-on, every position is long-term background. At 64x54 with lt_shift 10 and
-st_shift 5, frames 194, 146 and 25 are chain frames 2, 210 (every position
-static) and 345 (every position background). The bench checks each frame
-against its given input words, so the frames between those kept are
-checked in the model alone.
+``tests/model/test_learning.py`` runs single positions from a learnt luma 80
+background into a lasting luma 200, at the reset settings (64x17, positions
+1079 and 1080 among them) and at lt_shift 10 and st_shift 5 (64x54, position
+3433 among them), and requires each mixture to hold the new value as
+background from frame 2 + 2^k x ln(Wmax/B) on. It then runs every position
+of 64x17 at the reset settings into luma 200 and 80 in turn, each frame
+(frame numbers from 230), in pairs of frames (from 231) and in runs of four
+(from 230), and requires every class byte to be 0 from frame 2 + 2^8 x
+ln(28/10) = 266 on, the weight of the mode of 80 at most three units above
+its average path toward 32. Run on a copy of the model with release 1.0's
+dither, the first part failed at seven of its ten positions; on release
+1.10's model (the bit-reversed frame number XOR the position byte) the
+second part failed at 549 positions (each frame) and at all 1,088 (pairs of
+frames). Both files run in make model-test.
+
+The widths case holds frames of four chains, each frame's state words being
+the model's output for the frame before. At 64x17 with the reset settings,
+frames 64 to 67, 130, 136, 141, 145, 187, 39 and 165 are chain frames 0 to
+3, 66, 72, 77, 81, 123, 231 and 357 of a lasting change; from chain frame
+81 on, every position is long-term background. At 64x54 with lt_shift 10
+and st_shift 5, frames 194, 146 and 30 are chain frames 2, 210 (every
+position static) and 350 (every position background). At 64x17 with the
+reset settings, frames 232, 233 and 61 to 63 are chain frames 2, 3 and 599
+to 601 of luma 200 and 80 each frame, and frames 235, 236 and 52 to 54 chain
+frames 4, 5 and 589 to 591 of the two in pairs of frames; in the last three
+frames of each, every class byte is 0. The generator checks each kept
+frame's class codes and its next words against the model. The bench checks
+each frame against its given input words, so the frames between those kept
+are checked in the model alone.
 
 ``make test-widths-without-dither-mend`` builds the bench on a copy of rtl/
 with every mend but the dither mend. That RTL is refused in every frame of
 the case, and the errors of frames 1 to 9 fill the list that the bench
-prints, so the target runs the eleven frames of the 64x17 chain alone
-(``generate.py --pick``) and requires their state words to be refused::
+prints, so the target runs the eleven frames of the 64x17 lasting chain
+alone (``generate.py --pick``) and requires their state words to be refused.
+``make test-widths-on-reversed-dither`` builds the bench with every mend and
+``tests/cases/reversed_dither.patch`` on top, which puts release 1.10's
+dither back, runs the last two frames of each alternation chain (62, 63, 53
+and 54) alone and requires their state words to be refused::
 
-    ERROR 146.629 ns cycle 152 [widths]: state_out frame 64 beat 0: expected tlast 0 tuser 081
-          tdata 0050014f000010000004014017c00020, got ...
-    PASS: the learning frames refuse the RTL without the dither mend
+    ERROR 147.590 ns cycle 153 [widths]: state_out frame 62 beat 1: expected tlast 0 tuser 000
+          tdata 00500078b20041e000040320062a002f, got ...
+    PASS: the alternation frames refuse the dither of release 1.10
 
-The run refused three state words in each of the eleven frames, 49 errors
-in all. The bench prints the first three refusals of a stream in a frame,
-so the target shows that the dither differs, not that positions 1079 and
-1080 stay static. That is shown in the model alone, by test_learning.py and
-by ``scripts/dither_sweep.py``, whose runs (every 997th position of a
-3840x2160 frame at every shift, and every position byte and first frame
-number at lt_shift 8) are in runs/dither_mend.rst. The sweep takes some
-minutes and is not part of CI.
+It refused three state words in each of the four frames. The bench prints
+the first three refusals of a stream in a frame, so both targets show that
+the dither differs, not that a position stays static or a value stays
+foreground. That is shown in the model alone, by test_learning.py and by
+``scripts/dither_sweep.py``, whose runs (every 997th position of a
+3840x2160 frame at every shift for a lasting change, every 9973rd for
+values in turn in runs of 1, 2, 3, 4 and 8 frames, and every position byte
+and first frame number at lt_shift 8) are in runs/dither_mend.rst and
+runs/dither_alternation.rst. The sweep takes some minutes and is not part of
+CI.
+

@@ -1,0 +1,155 @@
+.. ============================================================================
+.. dither_alternation.rst   Dither whose top bits do not follow the frame
+..                          number's low bits
+.. ============================================================================
+
+====================================================
+Dither mended for values that change with the frame
+====================================================
+
+1. Cause and mend
+=================
+
+Release 1.10 took the frame term of the dither as the bit-reversed frame
+number r and XORed it with a byte of the position term. At every position
+the dither's top bit was therefore n[0] XOR a fixed bit, its next bit n[1]
+XOR another fixed bit, and so on. In the frames of one parity the dither
+lay in one half of its range, in the frames of one residue modulo 4 in one
+quarter. A weight whose target changes with the frame number's low bits,
+as it does when a pixel shows two values in turn every frame or every two
+or four frames, saw only part of the dither for each target. At lt_shift 8
+a weight of 60 that is not matched in the frames whose dither is 128 or
+more never falls there (it falls only when d < W) and rises in the other
+frames only when d >= 252, so the mode of the first value kept W 60 and the
+second value stayed long-term foreground (class code 2) for as long as the
+alternation lasted.
+
+The mend (``eco/dither_frame_order.patch``, specification section 3.1)
+takes the frame term as r = 159 n mod 256 and adds the position byte to it
+modulo 256 instead of XORing it. 159 is odd and close to 256 over the
+golden ratio. Since it is odd, at every position u is one-to-one in the
+frame number; over the frames that share their low j bits, r steps by
+159 x 2^j, so the top 8 - j bits of u take every value once; and over any
+2^k frames in sequence (k up to 8) the top k bits take no value more than
+twice (counted over every position byte and every first frame number). The
+logic is an 8-bit product of the frame number with a constant at each
+frame's first pixel and two 8-bit adders in place of 16 XOR gates; the
+register of the frame term, the LFSR, the widening of the long-term byte and
+the top-k shifters are unchanged.
+
+2. Model runs
+=============
+
+``tests/model/test_learning.py`` runs every position of 64x17 at the reset
+settings from a learnt luma 80 background (long-term M 1280, V 20, W 60;
+short-term M 320, V 5, W 30) into luma 200 and 80 in turn from frame 2 on,
+and requires every class byte to be 0 from frame 266 on (2 + 2^8 x
+ln(28/10): the weight of the mode of 80 at most three units above its
+average path from 60 toward 32, below lt_background 45). Release 1.10's
+model and the mended one gave the results in the following table.
+
+=====================  ==============================  ====================
+Alternation            Release 1.10's dither           Mended dither
+=====================  ==============================  ====================
+each frame, frame      549 of 1,088 positions, (0, 0)  all positions class
+numbers from 230       among them, luma 200 long-term  0 from frame 221
+                       foreground to the last frame
+pairs of frames, from  all 1,088 positions, one value  from frame 243
+231                    long-term foreground to the
+                       last frame
+runs of four, from     class 0 from frame 213          from frame 245
+230
+=====================  ==============================  ====================
+
+``scripts/dither_sweep.py --runs R`` runs one mixture at a time through the
+same alternation in runs of R frames, at every 9973rd raster position of a
+3840x2160 frame (832 positions) and every lt_shift and st_shift, for
+4 x 2^k + 512 frames, and counts a position as failing when the matched mode
+is not background in one of the last 2^k frames. Release 1.10's dither
+(``--dither reversed``) and the mended one gave the results in the following
+table (positions failing at lt_shift 4 to 10; no short-term position
+failed with either dither).
+
+====  ===============================  ==============  =======================
+Runs  Release 1.10, failing            Mended,         Mended, last frame with
+                                       failing         a value foreground,
+                                                       lt_shift 8 / 10
+====  ===============================  ==============  =======================
+1     407 (48.9%) at lt_shift 7 to 10  none            221 / 833
+2     421 (50.6%) at lt_shift 8 to 10  none            243 / 896
+3     not run                          none            239 / 893
+4     832 (100%) at lt_shift 8 to 10   none            245 / 955
+8     not run                          none            214 / 889
+====  ===============================  ==============  =======================
+
+At st_shift 1 with runs of eight the short-term mixture forgets a value
+within the run, so each value is short-term foreground in the first frame
+of its run; the sweep counts that as settled, since it ends before the last
+two frames.
+
+A lasting change, as in the run record Dither mended so that every position
+learns, was run again on the mended model (every 997th position, 8,320
+positions): no position failed to learn at any shift, and the last frames
+are those of the following table, beside those of release 1.10's dither
+from that record.
+
+=======  ==  ==================  ==================
+Mixture  k   Last frame, 1.10    Last frame, mended
+=======  ==  ==================  ==================
+lt       4   6                   6
+lt       5   11                  12
+lt       6   21                  21
+lt       7   41                  43
+lt       8   81                  80
+lt       9   153                 154
+lt       10  305                 315
+st       1   3                   3
+st       2   3                   3
+st       3   4                   4
+st       4   7                   7
+st       5   12                  12
+=======  ==  ==================  ==================
+
+``scripts/dither_sweep.py --exhaustive`` (lt_shift 8, every position byte
+and first frame number, 65,536 runs) learnt the new value between frames 63
+and 80, within the 2^lt_shift x ln(63/lt_background) = 86 frames that the
+interface gives (release 1.10: 62 to 88).
+
+The runs were made with the script as committed in dc1423f, on that
+commit's model.
+
+3. Testbench before and after
+=============================
+
+The widths case gained ten frames of two alternation chains, whose expected
+words come from the mended model: at 64x17 with the reset settings, luma
+200 and 80 each frame (frames 232, 233 and 61 to 63 = chain frames 2, 3 and
+599 to 601) and in pairs of frames (frames 235, 236 and 52 to 54 = chain
+frames 4, 5 and 589 to 591). The generator requires every class byte of the
+last three frames of each chain to be 0. The slow chain's last kept frame
+moved from chain frame 345 to 350 (frame 30): with the mended dither every
+position there is long-term background from chain frame 315 (bound 347),
+and the counts, at 255 by then, fall below static_threshold 120 at 348.
+
+The runs with release 1.10's dither and with the mend are compared in the
+following table.
+
+==========================  ==============================  ===============
+Run                         Release 1.10's dither           Mended
+==========================  ==============================  ===============
+test_learning.py            fails: 549 and 1,088 positions  passes
+                            (section 2)
+make test-widths-on-        three state words refused in    not applicable
+reversed-dither (frames     each of the four frames
+62, 63, 53, 54 alone)
+widths, sustained, commit,  not run                         pass
+framing, random
+==========================  ==============================  ===============
+
+The run with release 1.10's dither builds the bench with
+``tests/cases/reversed_dither.patch`` over the mended RTL. The bench runs
+each frame from its given state words, so it shows the dither differing,
+not the second value staying foreground; that is shown in the model alone
+(section 2). The widths case grew from 53,155 to 64,035 state words (the
+generator now refuses a case above the bench's 65,536), and its run takes
+223,248 core cycles.
