@@ -58,12 +58,12 @@ sod_eco2,core_area_um2,21973.1
 sod_eco2,die_area_um2,23290.7
 sod_eco2,excepted_endpoints,608
 sod_eco2,exceptions,24
-sod_eco2,hold_slack_ns,0.006199
+sod_eco2,hold_slack_ns,0.008963
 sod_eco2,max_delays_ns,13.4615
 sod_eco2,period_ns,0.9615
 sod_eco2,pixel_rate_gpix_s,1.04004
 sod_eco2,power_mw,51.2913
-sod_eco2,setup_slack_ns,0.057659
+sod_eco2,setup_slack_ns,0.036892
 sod_eco2,synth_cells,22031
 sod_eco2,timed_endpoints,27208
 sod_eco2,wire_length_um,166080
@@ -92,12 +92,12 @@ sod_lp,core_area_um2,21973.1
 sod_lp,die_area_um2,23290.7
 sod_lp,excepted_endpoints,608
 sod_lp,exceptions,24
-sod_lp,hold_slack_ns,0.006247
+sod_lp,hold_slack_ns,0.008963
 sod_lp,max_delays_ns,13.4615
 sod_lp,period_ns,0.9615
 sod_lp,pixel_rate_gpix_s,1.04004
 sod_lp,power_mw,51.2906
-sod_lp,setup_slack_ns,0.057394
+sod_lp,setup_slack_ns,0.03722
 sod_lp,synth_cells,22010
 sod_lp,timed_endpoints,27208
 sod_lp,wire_length_um,165947
