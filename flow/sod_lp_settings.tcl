@@ -46,3 +46,9 @@ set hold_rollback_setup 30.0
 
 # Hold repaired to 5 ps on global routes, for the level above
 set route_hold_margin 5.0
+
+# Revision 1.4 is wired on this layout in M1 to M5 alone and reroutes the ID
+# read net, the D net of hrdata bits 28 and 30, on M2 to M5. On the layout of
+# the dither's new frame term that net took a 0.34 um M6 jog, which the
+# change took away, and sign-off's frozen-layer check refused V5 and M6.
+set low_metal_registers {{u_ahb_slave.hrdata_q\[30\]$_SDFF_PP0_}}

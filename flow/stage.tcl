@@ -26,6 +26,7 @@ set hold_setup_margin     0.0
 set route_hold_margin     -0.001
 set route_hold_missed_only 0
 set route_hold_after_design 0
+set low_metal_registers  {}
 set sram_gate_cell        ICGx8DC_ASAP7_75t_L
 set register_root_buffers 0
 set sram_row_buffer       BUFx16f_ASAP7_75t_L
