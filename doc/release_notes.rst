@@ -1,12 +1,91 @@
 .. ============================================================================
-.. release_notes.rst        Contents and status of releases 1.0 to 1.10
+.. release_notes.rst        Contents and status of releases 1.0 to 1.11
 .. ============================================================================
 
 ============================
 Chautauqua-SOD release notes
 ============================
 
-1. Release 1.10 (dither)
+1. Release 1.11 (dither frame term)
+===================================
+
+Release 1.11 mends the dither of both mixtures again at every level. In
+release 1.10 the frame term was the bit-reversed frame number, XORed with
+a byte of the position term, so at every position the dither's top bits
+followed the frame number's low bits: in the frames of one parity the
+dither lay in one half of its range. A weight whose target changes with
+the frame number's low bits, as it does when a pixel shows two values in
+turn every frame or every few frames, saw only part of the dither for each
+target and did not move. At 64x17 with the reset settings, a pixel
+alternating between luma 200 and 80 each frame kept 200 long-term
+foreground (class code 2) at 549 of the 1,088 positions for as long as the
+alternation lasted, and in pairs of frames at all of them. The frame term
+is now 159 n mod 256, and each mixture adds its byte of the position term
+to it modulo 256 before keeping the top k bits (specification section
+3.1, DR-84). At every position a field moves toward its target at its rate
+on average also where the target changes with the frame number's low bits.
+The mend is the new content of ``eco/dither_frame_order.patch``; the
+reference model and its cases follow it.
+
+Every level was laid out again from its copy, and revisions 1.1 and 1.4
+were made again as changes on the new 1.0 and 1.3 layouts. Each level
+keeps its released pins and LEF byte for byte. The ports, registers, IDs,
+latencies and throughput are unchanged, so firmware cannot tell a mended
+part by its ID. The class bytes, tile words and state words of every frame
+differ from those of release 1.10, since the dither differs at every pixel.
+
+The widths case of the testbench gained ten frames of two alternation
+chains, each frame and in pairs of frames, whose expected words come from
+the mended model; ``make test-widths-on-reversed-dither`` builds the bench
+with release 1.10's dither and requires those frames to be refused, and
+the model's learning test runs every position of both alternations
+(verification section 18). The model runs of the mend are in the run record
+Dither mended for values that change with the frame.
+
+What the SoC sees of the release is listed in the following table.
+
+======================  ==================================================
+Seen by                 Release 1.11
+======================  ==================================================
+State words, class      the dither of specification 3.1 at every pixel, so
+bytes, tile words       every position learns a lasting change, and both
+                        values of a pixel that alternates, at the rate that
+                        lt_shift and st_shift set
+Ports, registers, ID,   unchanged at every level
+latency, throughput
+LEF                     unchanged at every level
+Liberty, netlist,       those of the new layouts; the scan chains and scan
+SPEF, GDS, SDC, scan    description of every level are new
+description
+Firmware                unchanged; the rates hold while the frame numbers
+                        in tuser count up by one
+======================  ==================================================
+
+Release 1.11 is not complete. Every level was laid out again from the
+mended sources at 9d32214 and judged alone (``make signoff-judge-LEVEL``):
+``sod_lp``, ``sod_1g10``, ``sod_tall`` and ``sod_hd`` gave SIGNOFF PASS with
+the release bars and passed every own check. ``sod`` failed sign-off's
+record check on setup slack (+11.3 ps against +48.9 recorded, within 19.2
+ps), since its shift hold stage had padded the stream ports and put three
+hold buffers on state_out_tready's path into the state skid; ``sod_eco1``
+failed the same way. ``sod_eco2`` failed the frozen-layer check, since the
+change rerouted the ID read net, which had a 0.34 um M6 jog on the new 1.3
+layout, on M2 to M5 (one VIA56 and its M6 wire gone), and the record check
+on setup slack (+36.9 ps against +57.7). The layouts were changed as
+follows, each in its own commit: ``sod`` pads only its scan inputs and
+reset pins in shift and repairs hold to 8 ps on global routes at the ends
+under it, with hold buffers taken back from paths under 30 ps of setup
+slack (route +33.2 ps setup, +5.2 ps hold at the flow's corners); the
+records of ``sod_lp`` and ``sod_eco2`` were renewed to their new layouts'
+setup slack (+37.2 and +36.9 ps, worst path state_out_tready into the state
+skid through a route-stage hold buffer); and ``sod_lp`` closes M6 to the
+global routes over the ID read net. A ``make signoff`` in a clean clone of
+9d32214 failed at ``sod``'s record check and was stopped. The changed
+layouts were not judged again in full (revision 1.4's frozen-layer check
+alone passed on the new 1.3 layout), and ``make signoff`` on the final
+commit has not been run, so release 1.11 is not signed off.
+
+2. Release 1.10 (dither)
 ========================
 
 Release 1.10 mends the dither of both mixtures at every level. Release 1.0
@@ -21,7 +100,9 @@ never marked static). The LFSR now starts from 16'hACE1 at every frame and
 gives a position term, and each mixture XORs a byte of it with the
 bit-reversed frame number and keeps the top k bits (specification section
 3.1, DR-82). At every position each shifted field moves at its rate on
-average over frames numbered in sequence. The mend is
+average over frames numbered in sequence, where its target does not change
+with the frame number (release 1.11 mends the case where it does). The
+mend is
 ``eco/dither_frame_order.patch`` beside the tile mend, and every copy of
 the sources takes it. The reference model and its cases follow it; the
 copies of revisions 1.1 and 1.4 write their cases again with their own
@@ -113,7 +194,7 @@ committed LEF and Liberty views equal to the built ones byte for byte
 (run record Release 1.10: built views and route DEFs), in 179 minutes 50
 seconds.
 
-2. Release 1.9 (tile macro write-back)
+3. Release 1.9 (tile macro write-back)
 ======================================
 
 Release 1.9 mends the tile statistics at every level. The tile macro has a
@@ -227,14 +308,14 @@ that changed shapes cross, and the same figures. Its route DEF is 49eb91bb...,
 and its timing views differ from the release run's by 0.01 ps in nine
 values. ``make signoff`` did not run whole on that commit.
 
-Every open item of release 1.8 stays (section 3) but sod_hd's thin shift
-hold, now +7.0 ps, and those of section 17. The scripts and records of
+Every open item of release 1.8 stays (section 4) but sod_hd's thin shift
+hold, now +7.0 ps, and those of section 18. The scripts and records of
 earlier layouts (the hold trace of sod_hd, runs/hd_hold_trace.rst, and the
 first-route and closure records of each level) describe layouts built at
 their own commits; at 1.9 the same make targets build from the mended
 sources and give other DEFs.
 
-3. Release 1.8 (hand-off constraints by mode and corner)
+4. Release 1.8 (hand-off constraints by mode and corner)
 ========================================================
 
 Release 1.8 is a hand-off change at all seven levels: no layout, RTL,
@@ -269,7 +350,7 @@ add ``make shift-unconstrained`` (integration notes, section 16.2), which
 ``make signoff`` does not run.
 
 What the SoC sees of the release is listed in the following table; what is
-not listed is release 1.7's (section 4) and, for the other levels, their
+not listed is release 1.7's (section 5) and, for the other levels, their
 releases'.
 
 ======================  ==================================================
@@ -372,10 +453,10 @@ The following items stay open on the release:
   say which copies to read (integration notes, section 16.2).
 * The extra DRC draws of sod_hd left 74 of the 165 grid windows of release
   1.7's layout unrun, the same windows as on 1.6's.
-* Every open item of release 1.7 but its DRC draws stays (section 4), and
-  those of section 17.
+* Every open item of release 1.7 but its DRC draws stays (section 5), and
+  those of section 18.
 
-4. Release 1.7 (sod_hd with the SRAM trunk beside the root)
+5. Release 1.7 (sod_hd with the SRAM trunk beside the root)
 ===========================================================
 
 Release 1.7 is a new layout of the level ``sod_hd``, release 1.6's
@@ -407,7 +488,7 @@ passed. Old build folders were removed and the run was started again on
 documents.
 
 What the SoC and its firmware see of the release is listed in the following
-table; what is not listed is release 1.6's (section 5).
+table; what is not listed is release 1.6's (section 6).
 
 ======================  ==================================================
 Seen by                 Release 1.7
@@ -472,13 +553,13 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   of the run record DRC windows drawn on the 1,920-pixel layout were made
   on release 1.6's layout, and none on 1.7's.
-* Every open item of release 1.6 but the SRAM offset stays (section 5),
-  and those of section 17.
+* Every open item of release 1.6 but the SRAM offset stays (section 6),
+  and those of section 18.
 
 Release 1.6's layout (route DEF 5c4addf2) is built by ``make signoff`` at
 its commit, 16a2991.
 
-5. Release 1.6 (1,920-pixel line stores, sod_hd)
+6. Release 1.6 (1,920-pixel line stores, sod_hd)
 ================================================
 
 Release 1.6 is a derivative of the block for a cost-reduced SoC of the
@@ -503,7 +584,7 @@ section 2). An earlier run on dd9e581 gave the same verdicts and DEFs, but
 two of revision 1.4's records did not start there, since its environment
 lacked PYTHON_EXE; 16a2991 makes them stop with a message in that case.
 The commits up to 86c73fb change only the documents, CI's list and the
-plan that the rotated-macro case of CI checks; release 1.7 (section 4)
+plan that the rotated-macro case of CI checks; release 1.7 (section 5)
 then gives the level a new layout, and 1.6's is built at 16a2991. What the
 SoC and its firmware see of the release is listed in the following table.
 
@@ -587,9 +668,9 @@ The following items stay open on the release:
 * Sign-off's DRC draws 36 of the die's 165 windows a run; the extra draws
   left windows unrun (run record DRC windows drawn on the 1,920-pixel
   layout).
-* Every open item of release 1.5 stays (section 6), and those of section 17.
+* Every open item of release 1.5 stays (section 7), and those of section 18.
 
-6. Release 1.5 (derivative for a tall slot, sod_tall)
+7. Release 1.5 (derivative for a tall slot, sod_tall)
 =====================================================
 
 Release 1.5 is a derivative of the block for a second SoC floorplan, which
@@ -673,7 +754,7 @@ The following items stay open on the release:
   channels, mostly bank 4's read data on their way to the band, where the
   plan allows only the pair's nets and the SRAM clocks (DR-50, DR-56). No
   SRAM clock runs up a channel of row 0.
-* Every open item of release 1.4 stays (section 7), and those of section 17.
+* Every open item of release 1.4 stays (section 8), and those of section 18.
 
 The runs behind each level's figures are listed in the following table.
 
@@ -700,7 +781,7 @@ sod_tall    the sign-off run that wrote the ``sod_tall`` rows
             records; ``make signoff`` on d85449b (release 1.5)
 ==========  =================================================================
 
-7. Release 1.4 (revision 1.4, sod_eco2)
+8. Release 1.4 (revision 1.4, sod_eco2)
 =======================================
 
 Release 1.4 brings revision 1.4 (specification section 20): a
@@ -796,7 +877,7 @@ The following items stay open on the revision:
   the bench copy was made.
 * Every open item of release 1.3 stays.
 
-8. Release 1.3 (low-power implementation, sod_lp)
+9. Release 1.3 (low-power implementation, sod_lp)
 =================================================
 
 Release 1.3 adds a low-power implementation of revision 1.1, the level
@@ -893,8 +974,8 @@ The following items stay open on the level:
   hold are estimates. DRC ran on 47 of the die's 234 windows.
 * Leakage was not reduced by a change of threshold flavour after routing.
 
-9. Release 1.2
-==============
+10. Release 1.2
+===============
 
 Release 1.2 adds the 1.10 GHz speed grade, the level ``sod_1g10``, for SoC
 parts that take seventeen 1080p30 cameras (specification section 18). It is
@@ -1020,7 +1101,7 @@ SRAM paths. The shift hold stage of releases 1.0 and 1.1 still pads their
 functional ports, which is left as released. Every open item of releases 1.1
 and 1.0 stays open.
 
-10. Release 1.1
+11. Release 1.1
 ===============
 
 Release 1.1 is revision 1.1 of the block, the level ``sod_eco1``, made as a
@@ -1136,9 +1217,9 @@ Open for 1.1: the two control mutants of 1.0 still survive. The option path
 from the active set to the decay gate runs about 31 um to the spare group
 and is the lowest of the touched paths (+85.0 ps at SS). The scan chains
 changed length, so test patterns must be made again. Every open item of
-release 1.0 (section 17) stays open.
+release 1.0 (section 18) stays open.
 
-11. Release 1.0
+12. Release 1.0
 ===============
 
 Release 1.0 closes Chautauqua-SOD, the static-object detector pixel pipeline
@@ -1199,7 +1280,7 @@ the sign-off installation's ``sdc.tcl`` for the budget reference. The integratio
 notes give what the top must do about both, and the closure record puts the
 three known risks on record with figures of the final layout.
 
-12. Contents
+13. Contents
 ============
 
 The release contains the parts listed in the following table. Build results
@@ -1259,7 +1340,7 @@ Chautauqua-SOD integration notes, Chautauqua-SOD closure record and these
 notes. The tools that run each step and their versions are given in
 Chautauqua-SOD tools, under ``tools/``.
 
-13. Rebuilding
+14. Rebuilding
 ==============
 
 A rebuild needs the installed tools named in Chautauqua-SOD tools, the
@@ -1296,7 +1377,7 @@ Command                 Result
 build step. A clean build of commit 9f1ee9c to the GDS took 9.5 minutes on
 six pinned threads (run record Whole sign-off of the frozen RTL).
 
-14. Changes since the sign-off of a0d934a
+15. Changes since the sign-off of a0d934a
 =========================================
 
 The whole sign-off of commit a0d934a gave SIGNOFF PASS with 29 checks. The
@@ -1332,7 +1413,7 @@ e45b128    ``make signoff`` builds the views and runs with the release bars
 dbbc87b    figures recorded from the final layout; release commit
 =========  ===================================================================
 
-15. Closed
+16. Closed
 ==========
 
 The work closed for this release is listed in the following table.
@@ -1393,7 +1474,7 @@ register to register              48      0     45      3      0
 total                            386      4    348     34      0
 ===========================  =======  =====  =====  =====  =====
 
-16. Figures
+17. Figures
 ===========
 
 The main figures of the final layout are listed in the following table,
@@ -1467,11 +1548,11 @@ The spread that the sign-off clocks check gives by mode is read from a later
 sign-off run of the same route DEF (sha256 e2d34b2f...), which repeats the
 release run's figures.
 
-17. Open items
+18. Open items
 ==============
 
 The release run closed the items that were open for it: the verdict
-(section 11), the floorplan check, the scan shift simulation and the reset X
+(section 12), the floorplan check, the scan shift simulation and the reset X
 check on the netlist of the final layout, and the two faults that the
 sign-off command plants only at a release.
 
@@ -1604,18 +1685,27 @@ Full-width case (1.6)          it runs inside the widths run, and its lines
 DRC coverage (1.6)             the draws on the level's layout left windows
                                unrun (run record DRC windows drawn on the
                                1,920-pixel layout).
-IDs (1.9, 1.10)                the IDs are unchanged, so firmware cannot tell
-                               a part with the tile macro or dither mend by
+IDs (1.9 to 1.11)              the IDs are unchanged, so firmware cannot tell
+                               a part with the tile macro or dither mends by
                                its ID.
-Learning in the bench (1.10)   the bench checks each learning frame against
-                               its given input words, and the target without
-                               the dither mend shows its state words refused,
-                               not positions 1079 and 1080 staying static;
-                               that is shown in the model alone
-                               (Chautauqua-SOD verification, section 18).
-Frame numbering (1.10)         the rates hold on average over frames whose
+Learning in the bench (1.10,   the bench checks each learning or alternation
+1.11)                          frame against its given input words, and the
+                               targets without the dither mend and with
+                               release 1.10's dither show state words
+                               refused, not a position staying static or a
+                               value staying foreground; that is shown in the
+                               model alone (Chautauqua-SOD verification,
+                               section 18).
+Frame numbering (1.10, 1.11)   the rates hold on average over frames whose
                                numbers count up by one; a source that numbers
                                frames otherwise gets other rates.
-DRC coverage (1.9, 1.10)       no extra DRC draws were run on the layouts of
-                               releases 1.9 and 1.10.
+Dither resolution (1.11)       with an 8-bit frame number a target that
+                               depends on the frame number's low j bits sees
+                               2^(8-j) dither values at a position, so the
+                               share of frames in which it steps is right to
+                               within 1/2^(8-j) (specification section 3.1);
+                               the sweeps sample every 9973rd position for
+                               values in turn.
+DRC coverage (1.9 to 1.11)     no extra DRC draws were run on the layouts of
+                               releases 1.9, 1.10 and 1.11.
 =============================  ===============================================

@@ -153,3 +153,63 @@ not the second value staying foreground; that is shown in the model alone
 (section 2). The widths case grew from 53,155 to 64,035 state words (the
 generator now refuses a case above the bench's 65,536), and its run takes
 223,248 core cycles.
+
+4. Layouts
+==========
+
+Every level was laid out again from its copy with the mend at 9d32214, and
+revisions 1.1 and 1.4 were made again as changes on the new 1.0 and 1.3
+layouts; each LEF stayed the released one byte for byte. Revision 1.1's
+change script stopped first, since the repair had given read bits 1 and 12
+a buffered copy of the read enable, and now finds the enable back through
+buffers (0121161). Each level was then judged alone with ``make
+signoff-judge-LEVEL``, with the results in the following table (before
+their timing views were committed, sod and sod_eco1 also failed sign-off's
+rebuilt check on those views).
+
+=========  =======================================================
+Level      Judgement of the 9d32214 layout
+=========  =======================================================
+sod        SIGNOFF FAIL: record, setup slack +11.3 ps against
+           +48.9 recorded (within 19.2 ps)
+sod_eco1   SIGNOFF FAIL: record, setup slack +11.4 ps against +48.7
+sod_1g10   SIGNOFF PASS, every own check passing
+sod_lp     SIGNOFF PASS, every own check passing (setup +37.2 ps)
+sod_eco2   SIGNOFF FAIL: frozen (V5 and M6: a VIA56 and the M6 jog
+           of the ID read net _19737_ gone), record (setup +36.9 ps
+           against +57.7)
+sod_tall   SIGNOFF PASS, every own check passing
+sod_hd     SIGNOFF PASS, every own check passing
+=========  =======================================================
+
+``make signoff`` in a clean clone of 9d32214 failed at sod's record check
+in the same way and was stopped during sod_eco1's judgement. The causes and
+changes, each in its own commit:
+
+- sod's shift hold stage padded the stream ports as well as the scan
+  inputs, and its dont_touch buffers put three hold buffers on
+  state_out_tready's path into the state skid. sod now pads only the scan
+  inputs and reset pins in shift, and its route stage repairs hold to 8 ps
+  on global routes at the ends under it, taking hold buffers back from
+  paths under 30 ps of setup slack first (6cd3672); without the second
+  part luma_in_tuser[7] kept +0.6 ps of hold at FF. Route at the flow's
+  corners: +33.2 ps setup, +5.2 ps hold.
+- sod_lp's and sod_eco2's worst path is state_out_tready into the state
+  skid through a route-stage hold buffer; their records of setup slack
+  were renewed to +37.2 and +36.9 ps (bb347f4).
+- sod_lp's route stage closes M6 over the ID read net, which revision 1.4
+  rewires on M2 to M5 (c42b17d). On the new 1.3 layout (+37.9 ps setup,
+  +9.2 ps hold at the flow's corners) ``signoff run --only frozen`` on
+  revision 1.4 passed.
+
+5. Not run or not shown
+=======================
+
+- The layouts of sod, sod_eco1, sod_lp and sod_eco2 as changed above were
+  not judged again in full, and ``make signoff`` did not run on the final
+  commit, so release 1.11 is not signed off.
+- The bench shows the dither differing, not a value staying foreground,
+  which only the model runs show (section 3).
+- The sweeps sample every 997th or 9973rd position; the exhaustive run
+  covers lt_shift 8 and a lasting change alone.
+- No extra DRC draws were run on the new layouts.

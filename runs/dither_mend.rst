@@ -157,7 +157,7 @@ Three runs failed on the way, each mended in a commit of its own.
 HOME, then gave SIGNOFF PASS with the release bars at all seven levels with
 these figures, every own check passing, and all seven route DEFs and
 committed views equal to the built ones, in 179 minutes 50 seconds (release
-notes, section 1).
+notes, section 2).
 
 5. Not run or not shown
 =======================

@@ -129,7 +129,7 @@ stage's slew and capacitance repair ahead of its hold repair, the order
 that the tree stage already uses. Only sod_hd sets it. With the default
 the route stage runs as released: sod_hd's 1.6 route DEF rebuilt as
 5c4addf2 at 4d893de, and make signoff rebuilds the six other levels to
-their release builds (release notes, section 4). In the second run the
+their release builds (release notes, section 5). In the second run the
 repair_design step again resized the port buffer (-10.6 ps), and the hold
 repair that follows it found the end among six and inserted HB3xp67
 (``RSZ-0046 Found 6 endpoints with hold violations``, ``RSZ-0032 Inserted
@@ -184,4 +184,4 @@ level's lines of the run's report, ``build/signoff/sod_hd/report.json``)::
     SIGNOFF PASS sod_hd: 31 passed; not applicable: frozen, antenna, levels
 
 with the six other levels' route DEFs equal to their release builds, so
-the layout is release 1.7 of sod_hd (release notes, section 4).
+the layout is release 1.7 of sod_hd (release notes, section 5).

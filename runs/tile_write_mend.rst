@@ -112,7 +112,7 @@ sod_hd      rebuilt (views)                         pass
 
 ``make signoff`` in a clean clone of 615029e then gave SIGNOFF PASS with
 the release bars at all seven levels, the same figures as the judgements,
-and the same route DEFs and views (release notes, section 2). Its one
+and the same route DEFs and views (release notes, section 3). Its one
 failing own check was sod_eco2's DRC-window check, as above: changed net
 _01476_'s M4 wire ended 16 nm past held net1198's on the adjacent track,
 under the deck's 44 nm parallel run (M4.S.5), which the router's LEF lacks.

@@ -10,9 +10,9 @@ long-term mean. The block sends a class byte per pixel and a statistics word
 per 16x16 tile, and takes its settings over AHB-Lite on hclk (400 MHz). The
 top module is `sod_top`, one flat level with eleven fakeram_256x64 macros.
 
-![Routed layout of release 1.10 at level sod, 179.7 x 129.6 um](runs/layout.png)
+![Routed layout of release 1.11 at level sod, 179.7 x 129.6 um](runs/layout.png)
 
-The tall slot's layout (129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png), both of release 1.10.
+The tall slot's layout (129.6 x 179.55 um) is in [runs/layout_tall.png](runs/layout_tall.png), and the 1,920-pixel derivative's (149.47 x 108.0 um) in [runs/layout_hd.png](runs/layout_hd.png), both of release 1.11.
 
 The block is released at the levels in the following table. Every level
 but `sod_tall` and `sod_hd` keeps the pins, pin order, outline and abstract
@@ -31,6 +31,7 @@ of its own.
 | all seven | 1.8 | the hand-off constraints by mode and corner: six SDC files a level (func and shift at SS, TT and FF), written from the routed layout one corner a session and held to the constraints that sign-off read; no layout, RTL, sign-off constraint or limit changed |
 | all seven | 1.9 | the tile macro mend: a write-back that a read meets in the macro's one port is held for a cycle, so that widths 16n+2 and 16n+3 keep every row's tile sums; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
 | all seven | 1.10 | the dither mend: each mixture's dither is the bit-reversed frame number XOR a position term, so that at every pixel position each shifted field moves at its rate and a lasting change is learnt; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
+| all seven | 1.11 | the dither's frame term: the frame number times 159, modulo 256, added to the position term, so that a field also moves at its rate where its target changes with the frame number's low bits, as when a pixel shows two values in turn; every level laid out again, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
 
 The RTL in `rtl/` is frozen. Mends of it are patches in `eco/`
 (`eco/tile_write_hold.patch`, `eco/dither_frame_order.patch`), which every
@@ -42,6 +43,24 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst), the test plan in
 [doc/verification.rst](doc/verification.rst) and the history of each
 release in [doc/release_notes.rst](doc/release_notes.rst).
+
+## Status of release 1.11
+
+Release 1.11, the dither's new frame term (specification section 3.1,
+DR-84), is on main but not signed off. Its model, cases, test targets, RTL
+mend, layouts of all seven levels, views and route DEF values are
+committed. On the layouts of 9d32214 each level was judged alone with
+`make signoff-judge-LEVEL`: `sod_lp`, `sod_1g10`, `sod_tall` and `sod_hd`
+gave SIGNOFF PASS with the release bars and passed every own check; `sod`
+and `sod_eco1` failed sign-off's record check on setup slack (+11.3 ps
+against +48.9 recorded), and `sod_eco2` the frozen-layer check (a VIA56 and
+an M6 jog of the ID read net taken away by the change) and the record
+check. The layouts were then changed (release notes, section 1): `sod`'s
+shift hold and route hold settings, the records of `sod_lp` and `sod_eco2`,
+and M6 closed over the ID read net on `sod_lp`. The changed layouts were
+not judged again, and no `make signoff` ran on the final commit; the run
+on 9d32214 failed at `sod` and was stopped. The run record of the mend is
+[runs/dither_alternation.rst](runs/dither_alternation.rst).
 
 ## Results
 
@@ -69,7 +88,8 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 | Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
 | Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The figures of every column come from `make signoff` in a clean clone of
+The figures of every column are those of release 1.10, not of the sources
+on main: they come from `make signoff` in a clean clone of
 commit d67270e (release 1.10), with an empty HOME, which gave SIGNOFF PASS
 with the release bars at all seven levels, every own check passing, the
 hand-off SDC check passing at every level, mode and corner, and all seven
@@ -77,10 +97,10 @@ route DEFs and all 28 committed LEF and Liberty views equal to the built
 ones byte for byte ([runs/release_record_110.rst](runs/release_record_110.rst)),
 in 179 minutes 50 seconds. Each level had been judged alone before with the
 same figures (`make signoff-judge-LEVEL`). The hand-off files and the
-figures of the integration notes, section 16, come from the same run; the
-commits after d67270e change only the documents. The mend
-and its runs are in [runs/dither_mend.rst](runs/dither_mend.rst) and the
-release notes, section 1. The SRAM view has a typical corner only, so
+figures of the integration notes, section 16, come from the same run.
+Release 1.10's dither mend and its runs are in
+[runs/dither_mend.rst](runs/dither_mend.rst) and the release notes, section
+2. The SRAM view has a typical corner only, so
 figures on SRAM paths and the SRAM power are estimates, and sign-off adds 3
 mW a macro to the power.
 
@@ -88,7 +108,7 @@ Scripts and records of earlier layouts stay in the tree: the revision
 changes, the hold trace of `sod_hd` (runs/hd_hold_trace.rst) and the
 first-route, closure and DRC-draw records describe the layouts of their own
 commits; release 1.8's layouts, route DEFs and views are built at 581b6ce
-(release notes, section 3), and release 1.9's at 615029e and, for `sod_eco2`, 2d7197b (section 2). No
+(release notes, section 4), release 1.9's at 615029e and, for `sod_eco2`, 2d7197b (section 3), and release 1.10's at d67270e (section 2). No
 script or patch of an earlier change became unneeded with the dither mend:
 revision 1.1's and 1.4's change scripts and `flow/eco_prl.py` ran on the
 new layouts.
@@ -128,7 +148,7 @@ what the following table lists.
 
 | Level | What `make ci` runs |
 |---|---|
-| all | model self-test and learning test, generated cases up to date, the widths case refusing the RTL without each mend (`make test-widths-without-tile-mend`, `test-widths-without-dither-mend`), synthesis refusing the withdrawn fakeram7_2048x39 |
+| all | model self-test and learning test, generated cases up to date, the widths case refusing the RTL without each mend and with release 1.10's dither (`make test-widths-without-tile-mend`, `test-widths-without-dither-mend`, `test-widths-on-reversed-dither`), synthesis refusing the withdrawn fakeram7_2048x39 |
 | `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to global placement; the floorplan and scan plan check and its rotated-macro case; the flow's stage guards; `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`); the ECO synthesis step and `--early` on its netlist |
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`, `test-check-grade-files`); `--only lock,design,bench`; synthesis with the grade's constraints and `--early` on its netlist |
@@ -152,8 +172,8 @@ Other targets are listed in the following table.
 | `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout, the hand-off SDC check last; then the check's table (`build/handoff_slack.rst`), the release record of views and route DEFs (`build/release_record.txt`) and the failing cases of their helpers; fails if any of them fails |
 | `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16); `make shift-unconstrained` counts the shift mode's unconstrained endpoints with the kit's sequential Liberty and with the clock-gate copies |
 | `make signoff-judge-LEVEL` | the sign-off, own checks and hand-off check of one level already built (for example `make signoff-judge-sod_lp`), as `make signoff` runs them after each build |
-| `make sod-src`, `test-widths-without-tile-mend`, `test-widths-without-dither-mend` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on a copy of `rtl/` without one mend (verification, sections 17 and 18) |
-| `scripts/dither_sweep.py` | the model's learning of a lasting change at every shift over sampled positions of a 3840x2160 frame, with the model's dither or release 1.0's (`--dither frozen`), or at lt_shift 8 for every position byte and first frame number (`--exhaustive`); minutes, not in CI ([runs/dither_mend.rst](runs/dither_mend.rst)) |
+| `make sod-src`, `test-widths-without-tile-mend`, `test-widths-without-dither-mend`, `test-widths-on-reversed-dither` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on a copy of `rtl/` without one mend or with release 1.10's dither (verification, sections 17 and 18) |
+| `scripts/dither_sweep.py` | the model's learning of a lasting change, or of two values in turn in runs of R frames (`--runs R`), at every shift over sampled positions of a 3840x2160 frame, with the model's dither, release 1.10's (`--dither reversed`) or release 1.0's (`--dither frozen`), or at lt_shift 8 for every position byte and first frame number (`--exhaustive`); minutes, not in CI ([runs/dither_mend.rst](runs/dither_mend.rst), [runs/dither_alternation.rst](runs/dither_alternation.rst)) |
 | `make bench` | the twelve testbench runs in Verilator, on the mended copy |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
@@ -187,10 +207,11 @@ content of their inputs changes.
 
 ## Open items
 
-The sign-off command passes with the release bars at `sod`, `sod_eco1`,
-`sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd`. The items below stay open, one line
-each; the release notes (sections 1 to 5 and 17) give each with its record.
+The sign-off command passed with the release bars at `sod`, `sod_eco1`,
+`sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd` at release 1.10. The items below stay open, one line
+each; the release notes (sections 1 to 6 and 18) give each with its record.
 
+- Release 1.11 is not signed off: the layouts as changed after the judgements of 9d32214 were not judged again, and `make signoff` did not run on the final commit (see Status of release 1.11).
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
 - `sod_hd`: 8 nets of other cells run below M5 inside three of the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
@@ -201,20 +222,20 @@ each; the release notes (sections 1 to 5 and 17) give each with its record.
 - The kit's DRC deck gives no marker for a 200 nm M3 stub 10 nm beside a changed wire (DR-45).
 - Revision 1.4's new M1 shapes lie within drawn M1, so M1's XOR area is zero while its shapes differ.
 - The SRAM view is typical only, so SRAM path figures, SRAM hold at FF and SRAM power are estimates.
-- On release 1.8's layout of `sod` the SRAM clock offsets at FF reached -3 to +37 ps, with 138 hold buffers at its SRAM inputs; the 1.9 and 1.10 layouts were not measured for this.
+- On release 1.8's layout of `sod` the SRAM clock offsets at FF reached -3 to +37 ps, with 138 hold buffers at its SRAM inputs; the 1.9 to 1.11 layouts were not measured for this.
 - The 1.10 GHz grade lacks the planned clock-side fix of the state input path.
 - The shift hold stage of 1.0 and 1.1 still pads their functional ports.
 - Two control mutants survive that no legal port sequence reaches.
 - Revision 1.1's lowest touched path is from its four option bits, +90.4 ps at SS (runs/eco1_change.rst).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
-- Sign-off's DRC draws a fifth of the windows a run; on the 1.9 and 1.10 layouts no extra draws were run, and the draws on earlier layouts (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst) do not cover them.
+- Sign-off's DRC draws a fifth of the windows a run; on the 1.9 to 1.11 layouts no extra draws were run, and the draws on earlier layouts (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst) do not cover them.
 - ASAP7 has no LVS deck: metal is traced to the cell pins and no device is extracted.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
-- The IDs are those of releases 1.0 to 1.7, so firmware cannot tell a part with the tile macro or dither mend from an earlier one by its ID.
+- The IDs are those of releases 1.0 to 1.7, so firmware cannot tell a part with the tile macro or dither mends from an earlier one by its ID.
 - No bench run watches the line stores' write queue count (DR-80); a monitor did once, outside the bench.
-- The bench checks each learning frame against its given input words, and `make test-widths-without-dither-mend` shows state words refused, not positions 1079 and 1080 staying static; that is shown in the model alone (verification, section 18).
-- The rates of the mixtures hold on average over frames whose numbers count up by one.
+- The bench checks each learning or alternation frame against its given input words, and `make test-widths-without-dither-mend` and `test-widths-on-reversed-dither` show state words refused, not a position staying static or a value staying foreground; that is shown in the model alone (verification, section 18).
+- The rates of the mixtures hold on average over frames whose numbers count up by one; with an 8-bit frame number, a target that depends on the frame number's low j bits is stepped in the right share of frames to within 1/2^(8-j) (specification section 3.1).
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
 - The timing views leave out -through and -to exceptions.
 - A top that times the shift mode with the kit's Liberty as it stands leaves the registers behind the clock gates untimed (8,511 endpoints on 1.0's layout); the integration notes say which Liberty copies to read.
