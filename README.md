@@ -119,7 +119,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It passed in 17 minutes 47 seconds on this machine (15 cores) through
+Through `.ci/run` in a clean clone of b78d177 (release 1.11's layouts and
+views), with an empty HOME and an emptied environment, it passed in 27
+minutes 18 seconds (lanes 1,456 s), over the 20 minutes aimed at, while
+four sign-off judgements of single levels ran beside it at the lowest
+priority; it was not timed alone on that commit. Earlier it passed in 17
+minutes 47 seconds on this machine (15 cores) through
 `.ci/run` in a clean clone of commit d67270e (release 1.10), with an empty
 HOME and an emptied environment, within the 20 minutes aimed at, while the
 release run's `make signoff` shared cores 0 to 5 with its `place-sod`
