@@ -58,7 +58,11 @@ an M6 jog of the ID read net taken away by the change) and the record
 check. The layouts were then changed (release notes, section 1): `sod`'s
 shift hold and route hold settings, the records of `sod_lp` and `sod_eco2`,
 and M6 closed over the ID read net on `sod_lp`. The changed layouts were
-not judged again, and no `make signoff` ran on the final commit; the run
+judged again alone at b78d177: `sod`, `sod_eco1` and `sod_lp` gave SIGNOFF
+PASS with the release bars and passed every own check and the hand-off SDC
+check, and `sod_eco2`'s sign-off gave SIGNOFF PASS with its own checks
+still running when this was written. No `make signoff` ran on the final
+commit; the run
 on 9d32214 failed at `sod` and was stopped. The run record of the mend is
 [runs/dither_alternation.rst](runs/dither_alternation.rst).
 
