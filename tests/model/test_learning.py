@@ -171,6 +171,13 @@ check_alternation("runs of 1", sm.make_settings(64, 17), 230, 1)
 check_alternation("runs of 2", sm.make_settings(64, 17), 231, 2)
 check_alternation("runs of 4", sm.make_settings(64, 17), 230, 4)
 
+# 32x9 at lt_shift 10 from frame number 31, in runs of 16 frames. A frame
+# term whose low five bits follow the frame number's (159 n, 159 = -1 modulo
+# 32) keeps one of the two values long-term foreground at 143 of the 288
+# positions.
+check_alternation("runs of 16",
+                  sm.make_settings(32, 9, lt_shift=10, st_shift=3), 31, 16)
+
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
