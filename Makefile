@@ -36,7 +36,8 @@ include flow/ci.mk
 
 .PHONY: all ci model-test cases check-cases signoff-ci signoff-function signoff-eco1-function signoff-1g10-function \
         signoff-lp-function signoff-eco2-function signoff-tall-function signoff-hd-function test-occlusion-on-1.0 \
-        test-widths-without-tile-mend test-widths-without-dither-mend test-widths-on-reversed-dither
+        test-widths-without-tile-mend test-widths-without-dither-mend test-widths-on-reversed-dither \
+        test-widths-on-frame-step-159
 
 all: gds views
 
@@ -160,6 +161,25 @@ test-widths-on-reversed-dither:
 	    $(MEND_TESTS)/reversed/widths.log || { echo "FAIL: no state word of an alternation frame was refused"; exit 1; }
 	@grep -m3 'state_out frame' $(MEND_TESTS)/reversed/widths.log | cut -c1-160
 	@echo "PASS: the alternation frames refuse the dither of release 1.10"
+
+# The frame term 159 n (tests/cases/frame_step_159.patch over the mended
+# RTL), whose low five bits follow the frame number's. The run takes the
+# last three frames of the widths case's chain in runs of 16 frames and must
+# refuse their state words. As above, that a value stays long-term
+# foreground under that frame term is shown in the model alone
+# (tests/model/test_learning.py, scripts/dither_runs.py).
+SIXTEENS_FRAMES = 207 208 209
+
+test-widths-on-frame-step-159:
+	$(call bench_without_mend,$(MEND_TESTS)/step159,no-mend-left-out,tests/cases/frame_step_159.patch)
+	python3 tests/cases/generate.py --pick widths $(SIXTEENS_FRAMES) --out $(MEND_TESTS)/step159/tests/cases
+	-cd $(MEND_TESTS)/step159 && ./sod_tb +test=widths +period_ns=0.9615 > widths.log 2>&1
+	@grep -v -e '^- ' -e '^$$' $(MEND_TESTS)/step159/widths.log | tail -1 | grep -qx 'BENCH FAIL' \
+	    || { echo "FAIL: the frames in runs of 16 passed with the frame term 159 n"; exit 1; }
+	@grep -q -E "state_out frame ($$(echo $(SIXTEENS_FRAMES) | tr ' ' '|')) beat [0-9]+: expected" \
+	    $(MEND_TESTS)/step159/widths.log || { echo "FAIL: no state word of a frame in runs of 16 was refused"; exit 1; }
+	@grep -m3 'state_out frame' $(MEND_TESTS)/step159/widths.log | cut -c1-160
+	@echo "PASS: the frames in runs of 16 refuse the frame term 159 n"
 
 # The patched bench and cases against the 1.0 RTL: the registers run must
 # fail on the ID and on the occlusion case with the option set.

@@ -1,10 +1,10 @@
-Dither: the frame number times 159 plus a position term from an LFSR that
+Dither: the frame number times 79 plus a position term from an LFSR that
 starts from a fixed seed, modulo 256, widened or cut to the top k bits of
 each mixture field.
 
 --- a/rtl/mixture_path.v
 +++ b/rtl/mixture_path.v
-@@ -46,21 +46,47 @@
+@@ -46,21 +46,45 @@
  localparam LT_SUM_BITS = (LT_MODES > 2) ? 7 : 6;
  
  // ============================================================================
@@ -15,19 +15,17 @@ each mixture field.
 -// The first pixel of a frame uses the seed itself, so the register holds the
 -// value for the next pixel and steps only on valid pixels.
 +// The dither of a pixel is the sum, modulo 256, of a frame term and a byte of
-+// a position term. The frame term is the frame number times 159 (an odd
-+// number near 256 over the golden ratio), modulo 256, and the position term
-+// comes from a 16-bit LFSR that starts from the same seed at every frame. At
-+// every position, over any 256 frames numbered in sequence the byte takes
-+// every value once, over the frames whose numbers share their low j bits its
-+// top 8 - j bits take every value once, and over any 2^k frames in sequence
-+// its top k bits take no value more than twice, so each shift moves its field
-+// at its rate also where the target changes with the frame number's low
-+// bits. The first pixel of a frame uses the seed and the frame number itself,
-+// so the registers hold the values for the next pixel and step only on valid
-+// pixels.
++// a position term. The frame term is the frame number times 79, modulo 256,
++// and the position term comes from a 16-bit LFSR that starts from the same
++// seed at every frame. 79 is odd, so at every position the byte takes every
++// value once over any 256 frames numbered in sequence, and of the odd numbers
++// it is one with which each shift moves its field at its rate also where the
++// pixel's value changes with the frame number, in runs of 1 to 128 frames
++// (specification section 3.1). The first pixel of a frame uses the seed and
++// the frame number itself, so the registers hold the values for the next
++// pixel and step only on valid pixels.
 +localparam [15:0] DITHER_SEED = 16'hace1;
-+localparam [7:0]  FRAME_STEP  = 8'h9f;
++localparam [7:0]  FRAME_STEP  = 8'h4f;
 +
  reg  [15:0] dither_state;
 -wire [15:0] dither_now  = join_first ? {join_frame, ~join_frame} : dither_state;
@@ -56,7 +54,7 @@ each mixture field.
  // ============================================================================
  // Side band and persistence count
  // ============================================================================
-@@ -111,7 +137,7 @@
+@@ -111,7 +135,7 @@
      .luma         (join_luma),
      .late_luma    (late_luma),
      .modes        (join_state[119 -: LT_MODES*26]),
@@ -65,7 +63,7 @@ each mixture field.
      .shift        (lt_shift),
      .match_limit  (lt_match),
      .ranked       (lt_ranked),
-@@ -139,7 +165,7 @@
+@@ -139,7 +163,7 @@
      .luma         (join_luma),
      .late_luma    (late_luma),
      .modes        (join_state[41:0]),

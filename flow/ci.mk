@@ -18,10 +18,11 @@ CI_DIR = build/ci
 # ----------------------------------------------------------------------------
 
 # Model self-test, generated cases current, the widths case refusing the
-# RTL without each mend and with the dither of release 1.10, synthesis
+# RTL without each mend, with the dither of release 1.10 and with the frame
+# term 159 n, synthesis
 # refusing the withdrawn macro (in release 1.0's folder)
 CI_PARTS_common = model-test check-cases test-widths-without-tile-mend test-widths-without-dither-mend \
-                  test-widths-on-reversed-dither test-withdrawn-macro
+                  test-widths-on-reversed-dither test-widths-on-frame-step-159 test-withdrawn-macro
 
 # Release 1.0's function, coverage and mutants; the mutant proofs have a
 # wall-clock bound, so this set runs in a lane whose cores nothing else uses.

@@ -237,10 +237,10 @@ def pack_state(persistence, long_term, short_term, lt_shape):
 # ----------------------------------------------------------------------------
 
 # The position term comes from a 16-bit Galois LFSR that starts from the same
-# seed at every frame; the frame term is the frame number times 159, modulo
+# seed at every frame; the frame term is the frame number times 79, modulo
 # 256, and each mixture adds a byte of the position term to it.
 DITHER_SEED = 0xACE1
-FRAME_STEP = 0x9F
+FRAME_STEP = 0x4F
 
 Dither = namedtuple("Dither", "lfsr frame_term")
 

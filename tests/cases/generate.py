@@ -529,19 +529,22 @@ def case_sustained(lt_modes):
 
 
 # Each chain is (first frame number, kept chain frames, class wanted at every
-# position of a kept frame, runs). Chain frame numbers start at 64, 192, 230
-# and 231, which keeps the kept frames apart from frames 1 to 17 and from
+# position of a kept frame, runs). Chain frame numbers start at 64, 192, 230,
+# 231 and 31, which keeps the kept frames apart from frames 1 to 17 and from
 # each other modulo 256.
 LEARNING_CHAIN = (64, {0, 1, 2, 3, 66, 72, 77, 81, 123, 231, 357},
                   {81: sm.BACKGROUND, 123: sm.BACKGROUND, 231: sm.BACKGROUND,
                    357: sm.BACKGROUND}, 0)
-SLOW_CHAIN = (192, {2, 210, 350}, {210: sm.STATIC, 350: sm.BACKGROUND}, 0)
+SLOW_CHAIN = (192, {2, 210, 358}, {210: sm.STATIC, 358: sm.BACKGROUND}, 0)
 ALTERNATE_CHAIN = (230, {2, 3, 599, 600, 601},
                    {599: sm.BACKGROUND, 600: sm.BACKGROUND,
                     601: sm.BACKGROUND}, 1)
 PAIRS_CHAIN = (231, {4, 5, 589, 590, 591},
                {589: sm.BACKGROUND, 590: sm.BACKGROUND, 591: sm.BACKGROUND},
                2)
+SIXTEENS_CHAIN = (31, {2, 3, 2992, 2993, 2994},
+                  {2992: sm.BACKGROUND, 2993: sm.BACKGROUND,
+                   2994: sm.BACKGROUND}, 16)
 
 
 def case_widths(lt_modes):
@@ -564,6 +567,13 @@ def case_widths(lt_modes):
     # term: 549 of the 1,088 positions and all of them).
     add_chain(case, sm.make_settings(64, 17), ALTERNATE_CHAIN)
     add_chain(case, sm.make_settings(64, 17), PAIRS_CHAIN)
+
+    # lt_shift 10 at 32x9 with luma 200 and 80 in turn in runs of 16 frames,
+    # to the last frame of a run of 200 and the first of 80. A frame term
+    # whose low five bits follow the frame number's keeps one of the two
+    # values long-term foreground at many positions (159 n: 143 of the 288).
+    add_chain(case, sm.make_settings(32, 9, lt_shift=10, st_shift=3),
+              SIXTEENS_CHAIN)
     return case
 
 

@@ -30,44 +30,44 @@ def modes(*triples):
 # Dither
 # ----------------------------------------------------------------------------
 
-# Frame 0x13 times 159 is 0xBCD, so its frame term is 0xCD. The LFSR steps
+# Frame 0x13 times 79 is 0x5DD, so its frame term is 0xDD. The LFSR steps
 # 0xACE1 -> 0xE270 -> 0x7138.
-check("frame term 0x13", sm.frame_term(0x13), 0xCD)
-check("frame term 0x01", sm.frame_term(0x01), 0x9F)
+check("frame term 0x13", sm.frame_term(0x13), 0xDD)
+check("frame term 0x01", sm.frame_term(0x01), 0x4F)
 check("frame term 0x00", sm.frame_term(0x00), 0x00)
-check("frame term 0xFF", sm.frame_term(0xFF), 0x61)
+check("frame term 0xFF", sm.frame_term(0xFF), 0xB1)
 s = sm.lfsr_seed(0x13)
-check("seed", (s.lfsr, s.frame_term), (0xACE1, 0xCD))
+check("seed", (s.lfsr, s.frame_term), (0xACE1, 0xDD))
 check("seed other frame", sm.lfsr_seed(0x113).lfsr, 0xACE1)
 
-# Pixel 0: lt u = 0xCD + 0xE1 = 0x1AE, kept to 0xAE and widened to 0x2BA;
-# st u = 0xCD + 0xAC = 0x179, kept to 0x79
-check("lt dither p0 k=10", sm.lt_dither(s, 10), 0x2BA)
-check("lt dither p0 k=8", sm.lt_dither(s, 8), 0xAE)
-check("st dither p0 k=5", sm.st_dither(s, 5), 15)
+# Pixel 0: lt u = 0xDD + 0xE1 = 0x1BE, kept to 0xBE and widened to 0x2FA;
+# st u = 0xDD + 0xAC = 0x189, kept to 0x89
+check("lt dither p0 k=10", sm.lt_dither(s, 10), 0x2FA)
+check("lt dither p0 k=8", sm.lt_dither(s, 8), 0xBE)
+check("st dither p0 k=5", sm.st_dither(s, 5), 17)
 s = sm.lfsr_next(s)
 check("lfsr 1", s.lfsr, 0xE270)
 s = sm.lfsr_next(s)
 check("lfsr 2", s.lfsr, 0x7138)
-check("frame kept", s.frame_term, 0xCD)
+check("frame kept", s.frame_term, 0xDD)
 
-# Pixel 2: lt u = 0xCD + 0x38 = 0x105, kept to 0x05 and widened to 0x014;
-# st u = 0xCD + 0x71 = 0x13E, kept to 0x3E
-check("lt dither k=10", sm.lt_dither(s, 10), 20)
-check("lt dither k=9", sm.lt_dither(s, 9), 10)
-check("lt dither k=8", sm.lt_dither(s, 8), 5)
-check("lt dither k=4", sm.lt_dither(s, 4), 0)
-check("st dither k=5", sm.st_dither(s, 5), 7)
-check("st dither k=3", sm.st_dither(s, 3), 1)
+# Pixel 2: lt u = 0xDD + 0x38 = 0x115, kept to 0x15 and widened to 0x054;
+# st u = 0xDD + 0x71 = 0x14E, kept to 0x4E
+check("lt dither k=10", sm.lt_dither(s, 10), 0x054)
+check("lt dither k=9", sm.lt_dither(s, 9), 0x2A)
+check("lt dither k=8", sm.lt_dither(s, 8), 0x15)
+check("lt dither k=4", sm.lt_dither(s, 4), 1)
+check("st dither k=5", sm.st_dither(s, 5), 9)
+check("st dither k=3", sm.st_dither(s, 3), 2)
 check("st dither k=1", sm.st_dither(s, 1), 0)
 
-# Frame 0xB7, pixel 2: lt u = 0xB7 * 0x9F = 0x71A9 -> 0xA9, 0xA9 + 0x38 =
-# 0xE1; st u = 0xA9 + 0x71 = 0x11A, kept to 0x1A
+# Frame 0xB7, pixel 2: lt u = 0xB7 * 0x4F = 0x3879 -> 0x79, 0x79 + 0x38 =
+# 0xB1, widened to 0x2C6; st u = 0x79 + 0x71 = 0xEA
 s = sm.lfsr_next(sm.lfsr_next(sm.lfsr_seed(0xB7)))
-check("lt dither 0xB7 k=10", sm.lt_dither(s, 10), 0x387)
-check("lt dither 0xB7 k=4", sm.lt_dither(s, 4), 14)
-check("st dither 0xB7 k=5", sm.st_dither(s, 5), 3)
-check("st dither 0xB7 k=1", sm.st_dither(s, 1), 0)
+check("lt dither 0xB7 k=10", sm.lt_dither(s, 10), 0x2C6)
+check("lt dither 0xB7 k=4", sm.lt_dither(s, 4), 11)
+check("st dither 0xB7 k=5", sm.st_dither(s, 5), 29)
+check("st dither 0xB7 k=1", sm.st_dither(s, 1), 1)
 
 # Over 256 frame numbers the frame term takes every byte once, and over the
 # numbers with the same low j bits its top 8 - j bits take every value once.
@@ -157,23 +157,23 @@ def pixel_2(number):
 
 
 # At pixel 2, u = r + 0x38 (mod 256). Over frames 0 to 255 the long-term d at
-# k = 10 is 0 only where r = 0xC8 (frame 56) and 1023 only where r = 0xC7
-# (frame 217). Over the 32 frames from 100 to 348 that share their low three
+# k = 10 is 0 only where r = 0xC8 (frame 184) and 1023 only where r = 0xC7
+# (frame 9). Over the 32 frames from 100 to 348 that share their low three
 # bits the short-term d at k = 5 takes each value once, and over frames 100 to
-# 131 it takes no value more than twice.
+# 131 it takes no value more than three times.
 lt_values = [sm.lt_dither(pixel_2(n), 10) for n in range(256)]
-check("k=10 zero", [n for n in range(256) if lt_values[n] == 0], [56])
-check("k=10 top", [n for n in range(256) if lt_values[n] == 1023], [217])
+check("k=10 zero", [n for n in range(256) if lt_values[n] == 0], [184])
+check("k=10 top", [n for n in range(256) if lt_values[n] == 1023], [9])
 check("k=10 distinct", len(set(lt_values)), 256)
 check("k=5 cover, one residue",
       sorted(sm.st_dither(pixel_2(n & 0xFF), 5) for n in range(100, 356, 8)),
       list(range(32)))
 check("k=5 run of 32",
       max(Counter(sm.st_dither(pixel_2(n), 5)
-                  for n in range(100, 132)).values()), 2)
+                  for n in range(100, 132)).values()), 3)
 
-# The mean moves where d >= 1019, so u = 0xFE or 0xFF: r = 0xC6 (frame 122)
-# and r = 0xC7 (frame 217)
+# The mean moves where d >= 1019, so u = 0xFE or 0xFF: r = 0xC7 (frame 9)
+# and r = 0xC6 (frame 90)
 moved = []
 for n in range(256):
     result = sm.update_mixture(modes((1595, 40, 40), (0, 0, 0), (0, 0, 0)),
@@ -181,7 +181,7 @@ for n in range(256):
                                sm.lt_dither(pixel_2(n), 10))
     if result.modes[0].mean != 1595:
         moved.append((n, result.modes[0].mean))
-check("k=10 mean moves", moved, [(122, 1596), (217, 1596)])
+check("k=10 mean moves", moved, [(9, 1596), (90, 1596)])
 
 # ----------------------------------------------------------------------------
 # State word
