@@ -884,7 +884,10 @@ on a left object showed, and revision 1.4's metal change was laid again on
 the 1.3 layout that the mend gave. A second defect report showed that the
 mended dither's top bits followed the frame number's low bits, and the
 dither was checked again for values that change with the frame number
-(DR-84). The findings are listed in the following table.
+(DR-84). A third showed that the multiplier of the new frame term tied one
+bit of the dither to one bit of the frame number, and the multiplier was
+chosen again over runs of every length from 1 to 128 frames (DR-85). The
+findings are listed in the following table.
 
 =====  ==============================  ========  ==============================  ==============================
 ID     Failing case                    Severity  Fix                             Covered by
@@ -914,11 +917,20 @@ DR-84  The bit-reversed frame term     serious   the frame term is 159 n mod    
        the frame number's low bits,              byte of the position term to    case (two alternation chains);
        so a weight whose target                  it modulo 256 before keeping    make
        changed every frame or every              the top k bits                  test-widths-on-reversed-dither;
-       few frames saw part of the                (eco/dither_frame_order.patch)  tests/model/test_learning.py,
-       dither: at 64x17 a pixel                                                  which release 1.10's dither
-       alternating between luma 200                                              fails at 549 and 1,088
+       few frames saw part of the                (eco/dither_frame_order.patch;  tests/model/test_learning.py,
+       dither: at 64x17 a pixel                  the multiplier replaced by      which release 1.10's dither
+       alternating between luma 200              DR-85)                          fails at 549 and 1,088
        and 80 each frame kept 200                                                positions;
        long-term foreground at 549                                               runs/dither_alternation.rst
        of 1,088 positions, in pairs
        of frames at all of them
+DR-85  159 is -1 modulo 32, so bit 4   serious   the frame term is 79 n mod      frames 33, 34 and 207 to 209 of
+       of the dither byte followed               256, 79 chosen among the odd    the widths case (a chain in
+       bit 4 of the frame number: at             multipliers over runs of 1 to   runs of 16 frames); make
+       32x9 and lt_shift 10, a pixel             128 frames at every shift and   test-widths-on-frame-step-159;
+       showing luma 200 and 80 in                position byte, against a        tests/model/test_learning.py,
+       turn in runs of 16 frames                 dither drawn at random          which 159 fails at 184 of 288
+       kept one of them long-term                (eco/dither_frame_order.patch)  positions; scripts/dither_runs.py;
+       foreground at 143 of the 288                                              runs/dither_alternation.rst
+       positions
 =====  ==============================  ========  ==============================  ==============================

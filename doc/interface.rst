@@ -231,12 +231,14 @@ zero.
 lt_shift and st_shift set the rate of each mixture. At every pixel position
 a shifted field moves toward its target by 1/2^k of the difference per frame
 on average, while the frame numbers in tuser count up by one, also where the
-pixel's value changes every frame or every few frames (specification section
-3.1). A pixel that shows two values in turn learns both as long-term
-background, each mode's weight moving toward half the unit weight. With the reset values a pixel that keeps a new value becomes
-long-term background within about 2^lt_shift x ln(63/lt_background) frames
-(86), before its count reaches 120, so a left object is not marked static.
-Firmware sets static_threshold below that number of frames.
+pixel's value changes with the frame number, in runs of any length from 1 to
+128 frames (specification section 3.1). A pixel that shows two values in
+turn learns both as long-term background, each mode's weight moving toward
+half the unit weight. With the reset values a pixel that keeps a new value
+becomes long-term background within about 2^lt_shift x
+ln(63/lt_background) frames (86), before its count reaches 120, so a left
+object is not marked static. Firmware sets static_threshold below that
+number of frames.
 
 The registers from GEOMETRY to EDGE are staged. A write to COMMIT with bit 0
 set copies the staged registers into the committed set and sends that set to

@@ -160,8 +160,7 @@ B          lt_background (u0.6)        st_background (u0.5)
 Shifted updates are rounded with a dither, so that every programmable rate
 moves its field on average. The dither of a pixel has a frame term and a
 position term. The frame term r is the frame's 8-bit frame number n from
-tuser times 159, modulo 256 (r = 159 n mod 256; 159 is odd and close to 256
-over the golden ratio). The position term comes from a 16-bit Galois LFSR s,
+tuser times 79, modulo 256 (r = 79 n mod 256). The position term comes from a 16-bit Galois LFSR s,
 which is loaded with 16'hACE1 at the first pixel of every frame and takes the
 next value at each later pixel of the frame, computed as follows.
 
@@ -178,7 +177,7 @@ keeps the top k bits, each with its own k:
    long-term  u = (r + s_p[7:0]) mod 256    d = {u, u[7:6]} >> (10 - k)
    short-term u = (r + s_p[15:8]) mod 256   d = u >> (8 - k)
 
-The same d serves every field of every mode of that mixture. Since 159 is
+The same d serves every field of every mode of that mixture. Since 79 is
 odd, at each position u is a one-to-one function of the frame number, and
 the following hold at every position.
 
@@ -188,15 +187,30 @@ the following hold at every position.
 - Over the 2^(8-j) frames of such a run whose numbers share their low j bits
   (every 2^j-th frame), the top 8 - j bits of u take every value once.
 - Over any 2^k frames numbered in sequence (k up to 8) d takes no value more
-  than twice.
+  than twice, but for k = 5, where a value can come three times.
 
 Every shifted field therefore moves toward its target at every position, at
-1/2^k of the difference per frame on average, also where its target changes
-with the low bits of the frame number, as a weight's target does when the
-pixel's value changes every frame or every few frames. The share of frames in
-which a field steps is right to within 1/256 for a target that does not
-depend on the frame number and to within 1/2^(8-j) for one that depends on
-its low j bits.
+1/2^k of the difference per frame on average, where the target does not
+depend on the frame number: the share of frames in which it steps is right
+to within 1/256.
+
+Where the target changes with the frame number, as a weight's target does
+when the pixel shows two values in turn, the multiplier decides how the
+frames in which a field steps split between the two values. 79 is an odd
+multiplier with which both values are learnt at every shift for runs of any
+length from 1 to 128 frames. With luma 200 and 80 in turn in runs of R
+frames over a learnt luma 80, for every R from 1 to 128, every position
+byte, eight first frame numbers, every lt_shift and every st_shift, no run
+length leaves lanes whose matched value is foreground in more than an
+eighth of the last frames where a dither drawn at random in each frame
+leaves none, and the mean share of such frames is within 0.02 of the random
+dither's. With the reset settings at 64x17 both values are long-term
+background at every position by frame 266 for runs of 1, 2 and 4 frames, and
+at 32x9 and lt_shift 10 by frame 1,057 for runs of 16 frames. A lasting
+change is long-term background at lt_shift 8 by frame 79 at every position
+byte and first frame number, within the 86 frames of the interface,
+section 3. The checks behind these figures are listed in the verification
+plan, section 18.
 
 The rounded shift of a signed difference x is defined as
 ``step(x) = floor((x + d) / 2^k)``, an arithmetic shift right.
@@ -2156,6 +2170,7 @@ views, route DEF and scan chains are new. The widths case of the testbench
 holds frames that the RTL without each mend fails (``make
 test-widths-without-tile-mend`` and ``make
 test-widths-without-dither-mend``), and frames that the dither of release
-1.10 fails (``make test-widths-on-reversed-dither``). Release 1.9 is the
+1.10 and the frame term 159 n fail (``make test-widths-on-reversed-dither``
+and ``make test-widths-on-frame-step-159``). Release 1.9 is the
 mend of section 6 at every level, release 1.10 adds a mend of section 3.1,
 and release 1.11 gives section 3.1 its present frame term.

@@ -14,18 +14,20 @@ release 1.10 the frame term was the bit-reversed frame number, XORed with
 a byte of the position term, so at every position the dither's top bits
 followed the frame number's low bits: in the frames of one parity the
 dither lay in one half of its range. A weight whose target changes with
-the frame number's low bits, as it does when a pixel shows two values in
-turn every frame or every few frames, saw only part of the dither for each
-target and did not move. At 64x17 with the reset settings, a pixel
-alternating between luma 200 and 80 each frame kept 200 long-term
-foreground (class code 2) at 549 of the 1,088 positions for as long as the
-alternation lasted, and in pairs of frames at all of them. The frame term
-is now 159 n mod 256, and each mixture adds its byte of the position term
-to it modulo 256 before keeping the top k bits (specification section
-3.1, DR-84). At every position a field moves toward its target at its rate
-on average also where the target changes with the frame number's low bits.
-The mend is the new content of ``eco/dither_frame_order.patch``; the
-reference model and its cases follow it.
+the frame number, as it does when a pixel shows two values in turn, saw
+only part of the dither for each target and did not move. At 64x17 with the
+reset settings, a pixel alternating between luma 200 and 80 each frame kept
+200 long-term foreground (class code 2) at 549 of the 1,088 positions for
+as long as the alternation lasted, and in pairs of frames at all of them.
+The frame term is now 79 n mod 256, and each mixture adds its byte of the
+position term to it modulo 256 before keeping the top k bits
+(specification section 3.1, DR-84, DR-85). With luma 200 and 80 in turn in
+runs of any length from 1 to 128 frames, at every lt_shift and st_shift,
+both values are learnt at every position byte as with a dither drawn at
+random in each frame, and a lasting change is learnt at lt_shift 8 by frame
+79 at every position. The mend is the new content of
+``eco/dither_frame_order.patch``; the reference model and its cases follow
+it.
 
 Every level was laid out again from its copy, and revisions 1.1 and 1.4
 were made again as changes on the new 1.0 and 1.3 layouts. Each level
@@ -34,11 +36,13 @@ latencies and throughput are unchanged, so firmware cannot tell a mended
 part by its ID. The class bytes, tile words and state words of every frame
 differ from those of release 1.10, since the dither differs at every pixel.
 
-The widths case of the testbench gained ten frames of two alternation
-chains, each frame and in pairs of frames, whose expected words come from
-the mended model; ``make test-widths-on-reversed-dither`` builds the bench
-with release 1.10's dither and requires those frames to be refused, and
-the model's learning test runs every position of both alternations
+The widths case of the testbench gained fifteen frames of three
+alternation chains, each frame and in pairs of frames at 64x17 and in runs
+of 16 frames at 32x9 and lt_shift 10, whose expected words come from the
+mended model; ``make test-widths-on-reversed-dither`` and
+``test-widths-on-frame-step-159`` build the bench with release 1.10's dither
+and with the frame term 159 n and require those frames to be refused, and
+the model's learning test runs every position of the alternations
 (verification section 18). The model runs of the mend are in the run record
 Dither mended for values that change with the frame.
 
@@ -49,8 +53,9 @@ Seen by                 Release 1.11
 ======================  ==================================================
 State words, class      the dither of specification 3.1 at every pixel, so
 bytes, tile words       every position learns a lasting change, and both
-                        values of a pixel that alternates, at the rate that
-                        lt_shift and st_shift set
+                        values of a pixel that shows them in turn in runs
+                        of 1 to 128 frames, at the rate that lt_shift and
+                        st_shift set
 Ports, registers, ID,   unchanged at every level
 latency, throughput
 LEF                     unchanged at every level
@@ -61,29 +66,8 @@ Firmware                unchanged; the rates hold while the frame numbers
                         in tuser count up by one
 ======================  ==================================================
 
-Release 1.11 is not complete. Every level was laid out again from the
-mended sources at 9d32214 and judged alone (``make signoff-judge-LEVEL``):
-``sod_lp``, ``sod_1g10``, ``sod_tall`` and ``sod_hd`` gave SIGNOFF PASS with
-the release bars and passed every own check. ``sod`` failed sign-off's
-record check on setup slack (+11.3 ps against +48.9 recorded, within 19.2
-ps), since its shift hold stage had padded the stream ports and put three
-hold buffers on state_out_tready's path into the state skid; ``sod_eco1``
-failed the same way. ``sod_eco2`` failed the frozen-layer check, since the
-change rerouted the ID read net, which had a 0.34 um M6 jog on the new 1.3
-layout, on M2 to M5 (one VIA56 and its M6 wire gone), and the record check
-on setup slack (+36.9 ps against +57.7). The layouts were changed as
-follows, each in its own commit: ``sod`` pads only its scan inputs and
-reset pins in shift and repairs hold to 8 ps on global routes at the ends
-under it, with hold buffers taken back from paths under 30 ps of setup
-slack (route +33.2 ps setup, +5.2 ps hold at the flow's corners); the
-records of ``sod_lp`` and ``sod_eco2`` were renewed to their new layouts'
-setup slack (+37.2 and +36.9 ps, worst path state_out_tready into the state
-skid through a route-stage hold buffer); and ``sod_lp`` closes M6 to the
-global routes over the ID read net. A ``make signoff`` in a clean clone of
-9d32214 failed at ``sod``'s record check and was stopped. The changed
-layouts were not judged again in full (revision 1.4's frozen-layer check
-alone passed on the new 1.3 layout), and ``make signoff`` on the final
-commit has not been run, so release 1.11 is not signed off.
+Release 1.11 is not signed off yet: its layouts are being made, and no
+``make signoff`` has run on its final commit.
 
 2. Release 1.10 (dither)
 ========================

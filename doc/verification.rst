@@ -1173,41 +1173,63 @@ level (sign-off's bench check, section 6).
 The dither of specification section 3.1 is checked at three levels. The
 model's own checks (``tests/model/test_model.py``) take their expected
 values from the specification's text: the seed, two LFSR steps, the frame
-term 159 n mod 256 at four frame numbers, d of both mixtures at several k
+term 79 n mod 256 at four frame numbers, d of both mixtures at several k
 with and without a carry out of the sum, the long-term d at k = 10 reaching
-0 and 1023 over 256 frame numbers at one pixel, and, over all 256 frame
-numbers, the frame term one-to-one and its top 8 - j bits taking every value
-once over the numbers that share their low j bits.
+0 and 1023 over 256 frame numbers at one pixel, the short-term d at k = 5
+taking a value three times over 32 frames in sequence, and, over all 256
+frame numbers, the frame term one-to-one and its top 8 - j bits taking every
+value once over the numbers that share their low j bits.
 
 ``tests/model/test_learning.py`` runs single positions from a learnt luma 80
 background into a lasting luma 200, at the reset settings (64x17, positions
 1079 and 1080 among them) and at lt_shift 10 and st_shift 5 (64x54, position
 3433 among them), and requires each mixture to hold the new value as
 background from frame 2 + 2^k x ln(Wmax/B) on. It then runs every position
-of 64x17 at the reset settings into luma 200 and 80 in turn, each frame
-(frame numbers from 230), in pairs of frames (from 231) and in runs of four
-(from 230), and requires every class byte to be 0 from frame 2 + 2^8 x
-ln(28/10) = 266 on, the weight of the mode of 80 at most three units above
-its average path toward 32. Run on a copy of the model with release 1.0's
-dither, the first part failed at seven of its ten positions; on release
-1.10's model (the bit-reversed frame number XOR the position byte) the
-second part failed at 549 positions (each frame) and at all 1,088 (pairs of
-frames). Both files run in make model-test.
+of a frame into luma 200 and 80 in turn and requires every class byte to be
+0 from frame 2 + 2^k x ln(28/10) on, the weight of the mode of 80 at most
+three units above its average path toward 32: at 64x17 with the reset
+settings each frame (frame numbers from 230), in pairs of frames (from 231)
+and in runs of four (from 230), bound 266, and at 32x9 with lt_shift 10 in
+runs of 16 frames (from 31), bound 1,057. With the frame term 79 n the four
+runs are all background from frames 229, 251, 237 and 1,003. Run on a copy
+of the model with release 1.0's dither, the first part failed at seven of
+its ten positions; with release 1.10's dither (the bit-reversed frame number
+XOR the position byte) the runs of 1 and 2 failed at 549 and 1,088
+positions; with the frame term 159 n the runs of 16 failed at 184 of the 288
+positions. Both files run in make model-test.
 
-The widths case holds frames of four chains, each frame's state words being
+``scripts/dither_runs.py`` runs one mixture a lane, through an array form of
+update_mixture that it first compares with the model on 512 lanes over 2,000
+frames, for every run length from 1 to 128 frames, every position byte,
+eight first frame numbers, lt_shift 4 to 10 and st_shift 1 to 5, with the
+model's frame term and with a dither drawn at random in each frame. It
+fails a run length where lanes whose matched value is foreground in more
+than an eighth of the last frames come with the frame term and not with the
+random dither, or where the frame term's mean share of such frames exceeds
+the random dither's by more than 0.02. On the frame term 159 n it fails at
+runs of 16 and lt_shift 10 (288 of 512 lanes over two first frame numbers).
+Its run on the frame term 79 n, and the runs of ``scripts/dither_sweep.py``
+(every 997th position of a 3840x2160 frame at every shift for a lasting
+change, and every position byte and first frame number at lt_shift 8), are
+in runs/dither_alternation.rst. Both take minutes and are not part of CI.
+
+The widths case holds frames of five chains, each frame's state words being
 the model's output for the frame before. At 64x17 with the reset settings,
 frames 64 to 67, 130, 136, 141, 145, 187, 39 and 165 are chain frames 0 to
 3, 66, 72, 77, 81, 123, 231 and 357 of a lasting change; from chain frame
 81 on, every position is long-term background. At 64x54 with lt_shift 10
-and st_shift 5, frames 194, 146 and 30 are chain frames 2, 210 (every
-position static) and 350 (every position background). At 64x17 with the
+and st_shift 5, frames 194, 146 and 38 are chain frames 2, 210 (every
+position static) and 358 (every position background). At 64x17 with the
 reset settings, frames 232, 233 and 61 to 63 are chain frames 2, 3 and 599
 to 601 of luma 200 and 80 each frame, and frames 235, 236 and 52 to 54 chain
-frames 4, 5 and 589 to 591 of the two in pairs of frames; in the last three
-frames of each, every class byte is 0. The generator checks each kept
-frame's class codes and its next words against the model. The bench checks
-each frame against its given input words, so the frames between those kept
-are checked in the model alone.
+frames 4, 5 and 589 to 591 of the two in pairs of frames. At 32x9 with
+lt_shift 10, frames 33, 34 and 207 to 209 are chain frames 2, 3 and 2,992 to
+2,994 of the two in runs of 16 frames, the last frame of a run of 200 and
+the first two of a run of 80. In the last three frames of each alternation
+chain every class byte is 0. The generator checks each kept frame's class
+codes and its next words against the model. The bench checks each frame
+against its given input words, so the frames between those kept are checked
+in the model alone.
 
 ``make test-widths-without-dither-mend`` builds the bench on a copy of rtl/
 with every mend but the dither mend. That RTL is refused in every frame of
@@ -1216,21 +1238,19 @@ prints, so the target runs the eleven frames of the 64x17 lasting chain
 alone (``generate.py --pick``) and requires their state words to be refused.
 ``make test-widths-on-reversed-dither`` builds the bench with every mend and
 ``tests/cases/reversed_dither.patch`` on top, which puts release 1.10's
-dither back, runs the last two frames of each alternation chain (62, 63, 53
-and 54) alone and requires their state words to be refused::
+dither back, runs the last two frames of the chains of runs of 1 and 2 (62,
+63, 53 and 54) alone and requires their state words to be refused.
+``make test-widths-on-frame-step-159`` does the same with
+``tests/cases/frame_step_159.patch``, the frame term 159 n, on the last three
+frames of the chain of runs of 16 (207 to 209)::
 
-    ERROR 147.590 ns cycle 153 [widths]: state_out frame 62 beat 1: expected tlast 0 tuser 000
-          tdata 00500078b20041e000040320062a002f, got ...
-    PASS: the alternation frames refuse the dither of release 1.10
+    ERROR 146.629 ns cycle 152 [widths]: state_out frame 207 beat 0: expected tlast 0 tuser 19f
+          tdata 00500049320041e000040320078a0024, got ...
+    PASS: the frames in runs of 16 refuse the frame term 159 n
 
-It refused three state words in each of the four frames. The bench prints
-the first three refusals of a stream in a frame, so both targets show that
-the dither differs, not that a position stays static or a value stays
-foreground. That is shown in the model alone, by test_learning.py and by
-``scripts/dither_sweep.py``, whose runs (every 997th position of a
-3840x2160 frame at every shift for a lasting change, every 9973rd for
-values in turn in runs of 1, 2, 3, 4 and 8 frames, and every position byte
-and first frame number at lt_shift 8) are in runs/dither_mend.rst and
-runs/dither_alternation.rst. The sweep takes some minutes and is not part of
-CI.
+It refused three state words in each of frames 207 and 209 and three class
+bytes of frame 207. The bench prints the first three refusals of a stream in
+a frame, so these targets show that the dither differs, not that a position
+stays static or a value stays foreground; that is shown in the model alone,
+by test_learning.py and the two scripts above.
 

@@ -31,7 +31,7 @@ of its own.
 | all seven | 1.8 | the hand-off constraints by mode and corner: six SDC files a level (func and shift at SS, TT and FF), written from the routed layout one corner a session and held to the constraints that sign-off read; no layout, RTL, sign-off constraint or limit changed |
 | all seven | 1.9 | the tile macro mend: a write-back that a read meets in the macro's one port is held for a cycle, so that widths 16n+2 and 16n+3 keep every row's tile sums; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
 | all seven | 1.10 | the dither mend: each mixture's dither is the bit-reversed frame number XOR a position term, so that at every pixel position each shifted field moves at its rate and a lasting change is learnt; every level laid out again from the mended sources, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
-| all seven | 1.11 | the dither's frame term: the frame number times 159, modulo 256, added to the position term, so that a field also moves at its rate where its target changes with the frame number's low bits, as when a pixel shows two values in turn; every level laid out again, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
+| all seven | 1.11 | the dither's frame term: the frame number times 79, modulo 256, added to the position term, so that a field also moves at its rate where its target changes with the frame number, as when a pixel shows two values in turn in runs of 1 to 128 frames; every level laid out again, with its released pins and LEF, revisions 1.1 and 1.4 again as changes on the new 1.0 and 1.3 layouts |
 
 The RTL in `rtl/` is frozen. Mends of it are patches in `eco/`
 (`eco/tile_write_hold.patch`, `eco/dither_frame_order.patch`), which every
@@ -46,24 +46,12 @@ release in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status of release 1.11
 
-Release 1.11, the dither's new frame term (specification section 3.1,
-DR-84), is on main but not signed off. Its model, cases, test targets, RTL
-mend, layouts of all seven levels, views and route DEF values are
-committed. On the layouts of 9d32214 each level was judged alone with
-`make signoff-judge-LEVEL`: `sod_lp`, `sod_1g10`, `sod_tall` and `sod_hd`
-gave SIGNOFF PASS with the release bars and passed every own check; `sod`
-and `sod_eco1` failed sign-off's record check on setup slack (+11.3 ps
-against +48.9 recorded), and `sod_eco2` the frozen-layer check (a VIA56 and
-an M6 jog of the ID read net taken away by the change) and the record
-check. The layouts were then changed (release notes, section 1): `sod`'s
-shift hold and route hold settings, the records of `sod_lp` and `sod_eco2`,
-and M6 closed over the ID read net on `sod_lp`. The changed layouts were
-judged again alone at b78d177: `sod`, `sod_eco1` and `sod_lp` gave SIGNOFF
-PASS with the release bars and passed every own check and the hand-off SDC
-check, and `sod_eco2`'s sign-off gave SIGNOFF PASS with its own checks
-still running when this was written. No `make signoff` ran on the final
-commit; the run
-on 9d32214 failed at `sod` and was stopped. The run record of the mend is
+Release 1.11, the dither's new frame term 79 n mod 256 (specification
+section 3.1, DR-84, DR-85), is on main but not signed off. Its model, cases,
+test targets, RTL mend, layouts of all seven levels, views and route DEF
+values are committed; each level's layout was made from the mended sources.
+Sign-off's slack check alone gave setup slack within the record's 19.2 ps
+at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_hd`. The run record of the mend is
 [runs/dither_alternation.rst](runs/dither_alternation.rst).
 
 ## Results
@@ -157,7 +145,7 @@ what the following table lists.
 
 | Level | What `make ci` runs |
 |---|---|
-| all | model self-test and learning test, generated cases up to date, the widths case refusing the RTL without each mend and with release 1.10's dither (`make test-widths-without-tile-mend`, `test-widths-without-dither-mend`, `test-widths-on-reversed-dither`), synthesis refusing the withdrawn fakeram7_2048x39 |
+| all | model self-test and learning test, generated cases up to date, the widths case refusing the RTL without each mend, with release 1.10's dither and with the frame term 159 n (`make test-widths-without-tile-mend`, `test-widths-without-dither-mend`, `test-widths-on-reversed-dither`, `test-widths-on-frame-step-159`), synthesis refusing the withdrawn fakeram7_2048x39 |
 | `sod` | `signoff run signoff/sod.toml --only lock,design,bench,coverage,mutants`; synthesis to global placement; the floorplan and scan plan check and its rotated-macro case; the flow's stage guards; `signoff run --early` on the placed DEF; placed netlist equal to the RTL |
 | `sod_eco1` | the patched copy; `--only lock,design,bench`; the patched testbench refusing the 1.0 RTL (`make test-occlusion-on-1.0`); the ECO synthesis step and `--early` on its netlist |
 | `sod_1g10` | generated constraints and description current (`make check-grade-files`, `test-check-grade-files`); `--only lock,design,bench`; synthesis with the grade's constraints and `--early` on its netlist |
@@ -181,8 +169,9 @@ Other targets are listed in the following table.
 | `make signoff` | every level from a clean checkout, each to GDS and views with the whole sign-off at the release bars and every own check on its layout, the hand-off SDC check last; then the check's table (`build/handoff_slack.rst`), the release record of views and route DEFs (`build/release_record.txt`) and the failing cases of their helpers; fails if any of them fails |
 | `make handoff-check`, `test-handoff-check` | a level's six hand-off SDC files against its sign-off record (`HANDOFF_LEVEL`, with the level's settings), and the four failing cases: the SS file read at FF, state_in at 725 ps, another level's SPEF, a misspelt group (integration notes, section 16.3; verification, section 16); `make shift-unconstrained` counts the shift mode's unconstrained endpoints with the kit's sequential Liberty and with the clock-gate copies |
 | `make signoff-judge-LEVEL` | the sign-off, own checks and hand-off check of one level already built (for example `make signoff-judge-sod_lp`), as `make signoff` runs them after each build |
-| `make sod-src`, `test-widths-without-tile-mend`, `test-widths-without-dither-mend`, `test-widths-on-reversed-dither` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on a copy of `rtl/` without one mend or with release 1.10's dither (verification, sections 17 and 18) |
+| `make sod-src`, `test-widths-without-tile-mend`, `test-widths-without-dither-mend`, `test-widths-on-reversed-dither`, `test-widths-on-frame-step-159` | release 1.0's copy of the sources with the mends in `eco/` applied, in `build/sod/src`, and the widths run failing on a copy of `rtl/` without one mend, with release 1.10's dither or with the frame term 159 n (verification, sections 17 and 18) |
 | `scripts/dither_sweep.py` | the model's learning of a lasting change, or of two values in turn in runs of R frames (`--runs R`), at every shift over sampled positions of a 3840x2160 frame, with the model's dither, release 1.10's (`--dither reversed`) or release 1.0's (`--dither frozen`), or at lt_shift 8 for every position byte and first frame number (`--exhaustive`); minutes, not in CI ([runs/dither_mend.rst](runs/dither_mend.rst), [runs/dither_alternation.rst](runs/dither_alternation.rst)) |
+| `scripts/dither_runs.py` | the model's learning of two values in turn in runs of every length from 1 to 128 frames, at every shift, position byte and eight first frame numbers, against a dither drawn at random (`--step N` for another multiplier of the frame term); minutes, not in CI ([runs/dither_alternation.rst](runs/dither_alternation.rst)) |
 | `make bench` | the twelve testbench runs in Verilator, on the mended copy |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make reset-xcheck` | four-state run: no control output unknown after reset |
@@ -243,8 +232,8 @@ each; the release notes (sections 1 to 6 and 18) give each with its record.
 - The spare cells have no allowance entry, since the structure check flags nothing on them.
 - The IDs are those of releases 1.0 to 1.7, so firmware cannot tell a part with the tile macro or dither mends from an earlier one by its ID.
 - No bench run watches the line stores' write queue count (DR-80); a monitor did once, outside the bench.
-- The bench checks each learning or alternation frame against its given input words, and `make test-widths-without-dither-mend` and `test-widths-on-reversed-dither` show state words refused, not a position staying static or a value staying foreground; that is shown in the model alone (verification, section 18).
-- The rates of the mixtures hold on average over frames whose numbers count up by one; with an 8-bit frame number, a target that depends on the frame number's low j bits is stepped in the right share of frames to within 1/2^(8-j) (specification section 3.1).
+- The bench checks each learning or alternation frame against its given input words, and `make test-widths-without-dither-mend`, `test-widths-on-reversed-dither` and `test-widths-on-frame-step-159` show state words refused, not a position staying static or a value staying foreground; that is shown in the model alone (verification, section 18).
+- The dither's multiplier was checked with two values in turn in runs of 1 to 128 frames; longer runs, runs of unequal length and more than two values in turn were not swept.
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
 - The timing views leave out -through and -to exceptions.
 - A top that times the shift mode with the kit's Liberty as it stands leaves the registers behind the clock gates untimed (8,511 endpoints on 1.0's layout); the integration notes say which Liberty copies to read.
@@ -268,7 +257,8 @@ The project needs these installed tools:
   lane and times each set;
 - OpenROAD and KLayout for pictures, the GDS merge, the records' sessions
   and the hand-off SDC files and their check, Verilator, Tcl and Python 3.11
-  or later (standard library, `tomllib` for the release record, and KLayout's
+  or later (standard library, `tomllib` for the release record, NumPy for
+  `scripts/dither_runs.py`, and KLayout's
   module under `$PYTHON_EXE` for `scripts/drc_windows.py`,
   `scripts/gds_layers.py`, `scripts/drc_changed_windows.py` and the
   pictures of revision 1.4 and the two derivatives);
