@@ -18,6 +18,12 @@ set pins_from views/sod_top.lef
 # ahb_hwdata[0] and [2] into its trees on the mended netlist
 set keep_port_buffers 1
 
+# Long tree wires buffered by the tree builder, which balances them, as at
+# the later levels. The repeaters placed after the tree put a BUFx3 on one
+# trunk wire of the layout of the frame term 79 n, about 40 ps on the branch
+# of the output skids, and spread the port registers 36.4 ps at SS.
+set cts_buffer_distance 60
+
 # ----------------------------------------------------------------------------
 # Shift hold stage
 # ----------------------------------------------------------------------------
