@@ -200,17 +200,22 @@ frames in which a field steps split between the two values. 79 is an odd
 multiplier with which both values are learnt at every shift for runs of any
 length from 1 to 128 frames. With luma 200 and 80 in turn in runs of R
 frames over a learnt luma 80, for every R from 1 to 128, every position
-byte, eight first frame numbers, every lt_shift and every st_shift, no run
-length leaves lanes whose matched value is foreground in more than an
-eighth of the last frames where a dither drawn at random in each frame
-leaves none, and the mean share of such frames is within 0.02 of the random
-dither's. With the reset settings at 64x17 both values are long-term
-background at every position by frame 266 for runs of 1, 2 and 4 frames, and
-at 32x9 and lt_shift 10 by frame 1,057 for runs of 16 frames. A lasting
-change is long-term background at lt_shift 8 by frame 79 at every position
-byte and first frame number, within the 86 frames of the interface,
-section 3. The checks behind these figures are listed in the verification
-plan, section 18.
+byte, eight first frame numbers and every lt_shift, no position's matched
+value stays long-term foreground in more than an eighth of the last frames,
+where a dither drawn at random in each frame leaves up to 131 of 2,048 so.
+In the short-term mixture the most such positions at one run length are
+672 at st_shift 1 (runs of 7, where a value is short-term foreground in the
+first frame of each run with any dither; random dither 652) and 224 at
+st_shift 5 (random dither 361), and none at st_shift 2 to 4. The mean share
+of foreground frames over the positions is within 0.015 of the random
+dither's at every shift and run length, but at st_shift 3 and runs of 11
+frames, where it is 0.022 above it. With the reset settings at 64x17 both
+values are long-term background at every position by frame 266 for runs of
+1, 2 and 4 frames, and at 32x9 and lt_shift 10 by frame 1,057 for runs of 16
+frames. A lasting change is long-term background at lt_shift 8 by frame 79
+at every position byte and first frame number, within the 86 frames of the
+interface, section 3. The checks behind these figures are listed in the
+verification plan, section 18.
 
 The rounded shift of a signed difference x is defined as
 ``step(x) = floor((x + d) / 2^k)``, an arithmetic shift right.

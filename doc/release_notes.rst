@@ -22,10 +22,11 @@ as long as the alternation lasted, and in pairs of frames at all of them.
 The frame term is now 79 n mod 256, and each mixture adds its byte of the
 position term to it modulo 256 before keeping the top k bits
 (specification section 3.1, DR-84, DR-85). With luma 200 and 80 in turn in
-runs of any length from 1 to 128 frames, at every lt_shift and st_shift,
-both values are learnt at every position byte as with a dither drawn at
-random in each frame, and a lasting change is learnt at lt_shift 8 by frame
-79 at every position. The mend is the new content of
+runs of any length from 1 to 128 frames, at every lt_shift, no position
+byte keeps a value long-term foreground, and a lasting change is learnt at
+lt_shift 8 by frame 79 at every position. In the short-term mixture the
+share of foreground frames is within 0.015 of a dither drawn at random in
+each frame but at st_shift 3 and runs of 11 frames, 0.022 above it. The mend is the new content of
 ``eco/dither_frame_order.patch``; the reference model and its cases follow
 it.
 

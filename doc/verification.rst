@@ -1208,7 +1208,10 @@ than an eighth of the last frames come with the frame term and not with the
 random dither, or where the frame term's mean share of such frames exceeds
 the random dither's by more than 0.02. On the frame term 159 n it fails at
 runs of 16 and lt_shift 10 (288 of 512 lanes over two first frame numbers).
-Its run on the frame term 79 n, and the runs of ``scripts/dither_sweep.py``
+On the frame term 79 n it fails at st_shift 3 and runs of 11 frames, where
+no lane is over an eighth but the mean share is 0.0224 above the random
+dither's; that miss stays. Its run on the frame term 79 n, and the runs of
+``scripts/dither_sweep.py``
 (every 997th position of a 3840x2160 frame at every shift for a lasting
 change, and every position byte and first frame number at lt_shift 8), are
 in runs/dither_alternation.rst. Both take minutes and are not part of CI.

@@ -234,6 +234,7 @@ each; the release notes (sections 1 to 6 and 18) give each with its record.
 - No bench run watches the line stores' write queue count (DR-80); a monitor did once, outside the bench.
 - The bench checks each learning or alternation frame against its given input words, and `make test-widths-without-dither-mend`, `test-widths-on-reversed-dither` and `test-widths-on-frame-step-159` show state words refused, not a position staying static or a value staying foreground; that is shown in the model alone (verification, section 18).
 - The dither's multiplier was checked with two values in turn in runs of 1 to 128 frames; longer runs, runs of unequal length and more than two values in turn were not swept.
+- `scripts/dither_runs.py` fails on the frame term 79 n at st_shift 3 and runs of 11 frames: no position is short-term foreground in more than an eighth of the frames, but the mean share of such frames is 0.0224 above a dither drawn at random, over the check's 0.02 (runs/dither_alternation.rst, section 7).
 - The planned size is corrected from 47,000 to 25,500 placed cells, with no logic added or cut.
 - The timing views leave out -through and -to exceptions.
 - A top that times the shift mode with the kit's Liberty as it stands leaves the registers behind the clock gates untimed (8,511 endpoints on 1.0's layout); the integration notes say which Liberty copies to read.
