@@ -20,17 +20,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQN* 
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # A layout that takes a later change in metal below M6 alone names, in
-# low_metal_registers, the registers whose D nets that change rewires; M6 is
-# closed to the global routes over the box of each such net's pins, 2 um
-# wider on every side, so that the net has no wire at V5 or above for the
-# change to take away.
+# low_metal_registers, the registers whose nets that change rewires, each
+# as its name or as {name pin} (pin D where none is given); M6 is closed to
+# the global routes over the box of each such net's pins, 2 um wider on
+# every side, so that the net has no wire at V5 or above for the change to
+# take away.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach name $low_metal_registers {
+foreach entry $low_metal_registers {
+    lassign $entry name pin
+    if {$pin eq ""} {
+        set pin D
+    }
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
         error "low_metal_registers: no instance $name"
     }
-    set net [[$inst findITerm D] getNet]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "low_metal_registers: no net on $name/$pin"
+    }
+    set net [$iterm getNet]
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -48,7 +57,7 @@ foreach name $low_metal_registers {
                   [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + 2.0}] \
                   [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + 2.0}]]
     set_global_routing_region_adjustment $box -layer M6 -adjustment 1.0
-    puts "route: M6 closed over [$net getName] of $name, $box"
+    puts "route: M6 closed over [$net getName] of $name/$pin, $box"
 }
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/8_congestion.rpt -verbose
 

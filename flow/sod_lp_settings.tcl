@@ -48,7 +48,11 @@ set hold_rollback_setup 30.0
 set route_hold_margin 5.0
 
 # Revision 1.4 is wired on this layout in M1 to M5 alone and reroutes the ID
-# read net, the D net of hrdata bits 28 and 30, on M2 to M5. On the layout of
-# the dither's new frame term that net took a 0.34 um M6 jog, which the
-# change took away, and sign-off's frozen-layer check refused V5 and M6.
-set low_metal_registers {{u_ahb_slave.hrdata_q\[30\]$_SDFF_PP0_}}
+# read net, the D net of hrdata bits 28 and 30, on M2 to M5, and the net of
+# frame_control's active bit 60 (QN), which the static marking gate reads,
+# on M1 to M4. Each took an M6 jog on a layout of the dither's new frame
+# term (0.34 um on the ID read net, 5.4 um on the active bit's net), which
+# the change took away, and sign-off's frozen-layer check and the mask
+# layer check refused V5 and M6.
+set low_metal_registers {{{u_ahb_slave.hrdata_q\[30\]$_SDFF_PP0_}}
+                         {{u_frame_control.active\[60\]$_DFFE_PP_} QN}}
