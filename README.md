@@ -224,7 +224,7 @@ each; the release notes (sections 1 to 6 and 18) give each with its record.
 - The 1.10 GHz grade lacks the planned clock-side fix of the state input path.
 - The shift hold stage of 1.0 and 1.1 still pads their functional ports.
 - Two control mutants survive that no legal port sequence reaches.
-- Revision 1.1's lowest touched path is from its four option bits, +90.4 ps at SS (runs/eco1_change.rst).
+- Revision 1.1's lowest touched path is from its four option bits, +96.1 ps at SS (runs/eco1_change.rst).
 - Scan chains differ between levels, so test patterns are made for each.
 - In the rtl check, some compare points rest on random runs rather than a proof.
 - Sign-off's DRC draws a fifth of the windows a run; on the 1.9 to 1.11 layouts no extra draws were run, and the draws on earlier layouts (runs/drc_draws.rst, runs/tall_drc_draws.rst, runs/hd_drc_draws.rst) do not cover them.
