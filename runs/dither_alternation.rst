@@ -301,3 +301,49 @@ was not changed again.
 
 ``scripts/dither_sweep.py --exhaustive`` (lt_shift 8, every position byte
 and first frame number) learnt a lasting change between frames 60 and 79.
+
+8. Testbench before and after
+=============================
+
+The widths case gained five frames of a chain at 32x9 with lt_shift 10 and
+st_shift 3 from frame number 31, luma 200 and 80 in turn in runs of 16
+frames: frames 33, 34 and 207 to 209 are chain frames 2, 3 and 2,992 to
+2,994, the last frame of a run of 200 and the first two of a run of 80,
+every class byte 0 in the last three. The slow chain's last kept frame
+moved from chain frame 350 to 358 (frame 38): with the frame term 79 n
+every position there is long-term background from chain frame 325 and
+every count below static_threshold 120 from 358. The case holds 46 frames
+and 65,476 state words, within the bench's 64 and 65,536.
+
+``make test-widths-on-frame-step-159`` builds the bench with
+``tests/cases/frame_step_159.patch`` over the mended RTL and runs frames 207
+to 209 alone: it refused three state words in each of frames 207 and 209
+and three class bytes of frame 207, and passed. ``make bench`` passed every
+run on the mended RTL, and ``make test-widths-without-dither-mend`` and
+``test-widths-on-reversed-dither`` passed on the new cases.
+
+9. Layouts
+==========
+
+Every level was laid out from the mended sources in lanes of six threads.
+Sign-off's slack check alone and the project's own checks of each level
+were run on them before the release run, and found two faults, each mended
+in its own commit:
+
+- sod's port registers of core_clk spread 36.4 ps at SS (sod_eco1 36.3),
+  over the 30 ps limit: the repeaters placed after the tree put a BUFx3 on
+  the trunk wire from clkbuf_2_0_0 to clkbuf_3_2_0, about 40 ps on the
+  branch of the output skids. sod now lets the tree builder buffer long
+  wires (cts_buffer_distance 60, as at the other levels; bdb5073): spread
+  5.5 ps SS, 6.1 ps FF.
+- Revision 1.4 rewired net _01473_ (u_frame_control.active[60] QN), which
+  had a 5.4 um M6 wire and two VIA56 on the new 1.3 layout, on M1 to M4,
+  and make eco2-mask-layers refused V5 and M6. sod_lp closes M6 over that
+  net too (ed7f5ea); revision 1.4 then changed M1 to M5 alone and
+  ``signoff run --only frozen`` passed.
+
+The slack check alone then gave setup +45.3 ps (sod), +25.7 ps (sod_1g10),
++46.8 ps (sod_lp), +46.5 ps (sod_eco2), +44.1 ps (sod_tall) and +40.2 ps
+(sod_hd), each within 19.2 ps of runs/signoff.csv (sod_eco1 was not run
+alone), and every own check of every level passed but the hand-off SDC
+check, which needs the level's sign-off record.
