@@ -963,10 +963,10 @@ session, and a table without every mode, corner and group.
 The worst slacks under the hand-off files are given in the following
 table, in ps, with the largest difference from sign-off's figure of the
 same group at any of the three corners. The table is ``build/handoff_slack.rst``
-of release 1.10's ``make signoff`` in a clean clone of d67270e, written by
+of release 1.11's ``make signoff`` in a clean clone of ed7f5ea, written by
 ``make handoff-table`` from the seven levels' checks, which all passed. Every
 group's figure equals sign-off's to 0.01 ps at every corner, and no group's
-worst slack is below +6.6 ps.
+worst slack is below +6.5 ps.
 
 .. include:: handoff_slack.rst
 
@@ -976,55 +976,56 @@ worst slack is below +6.6 ps.
 Each level's views manifest (``sod_top.sha256``) lists the six files in
 place of the copies of ``sod_common.sdc``, ``sod_func.sdc`` and
 ``sod_shift.sdc`` (``sod``, ``sod_eco1``) or of ``sod_top_func.sdc`` and
-``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.10's
+``sod_top_shift.sdc`` (the other levels). Their lines, from release 1.11's
 ``make signoff``, are the following::
 
     sod:
-        eae748ca0dc2d2d2e8bd0eea963be1ec820221933d1b895253b1ef39ed18bc0d  sod_top_func_FF.sdc
-        6bec272d6d82b70afc669d6db8395dddf7f7932d5e3053a11a8d2b195f720aca  sod_top_func_SS.sdc
-        6e2726b1ecf2d3e504fd95014dbf53f9160d5e9523badbc6e3c2dc4e417c0350  sod_top_func_TT.sdc
-        410632a9d1a4effa0a86d91b3d31e1e08985e77e86ac72d63f91811a2fa3c9c7  sod_top_shift_FF.sdc
-        1a0eb6d1868ffe354c9ba8b24f843493de763692b228640ad291d41c41d986ce  sod_top_shift_SS.sdc
-        0d2262dc07d60fa6a03f8febebcc7d71029adef83099d878f01ce0e71740f1ed  sod_top_shift_TT.sdc
+        0219b9fd9c9a40d472569b1436c9f8613b15a17d791ed2900c69a10093e8e12b  sod_top_shift_FF.sdc
+        5281f3800318ee0dfe07ed64ade002c72fa786443f0bc6f32809fad3760189ac  sod_top_shift_TT.sdc
+        80d6795b3a1c602b3f6de14f09f90e6810942abc47e7b4b25489fc731630f000  sod_top_func_SS.sdc
+        900ec140c1de75e9915f2406ea36df48f7b0b324d6b1a71293e2a222007981e5  sod_top_func_FF.sdc
+        c01050063bae84bedd14452b4e8966f2318f32c68a92eda829f1b0e8c43249ff  sod_top_shift_SS.sdc
+        e5fc12b9d1b8e2790cae66afedc592e3a766f6352172e298b97a7f82aebee8b0  sod_top_func_TT.sdc
     sod_eco1:
-        3b2b0e628d3bb6c94b3cbc14b3b42bc100c9036399e0bed9262b1b95899b0205  sod_top_func_FF.sdc
-        8b80f559f4a3fe59f8bf0fc3084b6b6a47cbc4987500292a6c1e9f4577eb76e9  sod_top_func_SS.sdc
-        5c6c9214a85f3998f9f1aa55107a7ed34cdbaedaec5ecf9d427d49422ed629fa  sod_top_func_TT.sdc
-        e8a1b53661c9d545b3b0f3e1964b197b86606657744e565db07a41165910ebe0  sod_top_shift_FF.sdc
-        66eccf1c80defe8c251ec294511802b536836efb167c737b49b68a941a4f2fd7  sod_top_shift_SS.sdc
-        2d8b4019347c94a0dcf83f3f1f777da3103408119de2c5c5b4aec6ba167d2717  sod_top_shift_TT.sdc
+        2884ec9aba9cf792ca8ef792560d33b3a30cf53513f38193fae814f74da35213  sod_top_shift_FF.sdc
+        81f063a9870e5413f3c6afdd7f1b27a7b865e781c3fc9ab319510a2df123d0d1  sod_top_func_TT.sdc
+        83baa05a422247f407ba240234d124fde1cf19d4a029164fe9ea14d008019135  sod_top_shift_SS.sdc
+        a3639d7f14e3dab7f8a341b19594b1c4b05c6c43d59894726d0033b881166e16  sod_top_func_FF.sdc
+        befe26e747aae124d1238dd1a0bcd9402c705b9f1a972e108f5dae95cd23cab8  sod_top_shift_TT.sdc
+        e56ffb1ffdb4ecda248a8bd48c417b5853b7bb33239f4a9968984fb73f713a1d  sod_top_func_SS.sdc
     sod_1g10:
-        633b5cdc59acca83b7a0313a8e8fb6e6de58550e719199c6c273f39136b1d0cb  sod_top_func_FF.sdc
-        04801919cd72660a6642ae583cbe1553f280adb2d65ac90f6182068eb36f17ec  sod_top_func_SS.sdc
-        72f2200ff280b138455fdeace7f49ac208679e1f2982b5228c16194849fee84e  sod_top_func_TT.sdc
-        9bee335283ca6306b49c40a978fcdf15a5aa40ec9a018984249fdf32322600c3  sod_top_shift_FF.sdc
-        0a4092f084651b6a659d823e64c59431bb226f5cf3d0829af1df501848005796  sod_top_shift_SS.sdc
-        f4d3ec10f0e9dbc9a34e7d201a7ce33cefb83acd4a8ad24a53a20f8d84792050  sod_top_shift_TT.sdc
+        028f6c5982a0fe40f4dbeb81ff9ecfe958c3bd95eac40f6f467a1e67f04cc318  sod_top_func_SS.sdc
+        08e8cc81af253e63f0e0f5c267f82080183b31b6e0d9d31ce025d4a066fc1920  sod_top_shift_SS.sdc
+        18ab51a72899f7b8c6989b4a937b7a9077103e0c8151a086b80aa0ed90d5ee7b  sod_top_shift_TT.sdc
+        443187659c9de4392724c83779380344a7537d90dd8035760c974871f2c2a9da  sod_top_func_TT.sdc
+        452f1a864f7fc1a916c1e8b4d142d4d530e4cd3787ae3c354db08b5eafa5a9d2  sod_top_func_FF.sdc
+        4af57621d984ef64d85cb120b5616e47cad4209150cecf09d4fd04b229048d56  sod_top_shift_FF.sdc
     sod_lp:
-        0839a1241affb8f0c70b3bca9dfa5c9b53a5d7eecd4155711c43c568a43e67e6  sod_top_func_FF.sdc
-        628934fdfbb4a235276ed5008a8ce823dd0d20caffab2231a065d6f8b1beb2b9  sod_top_func_SS.sdc
-        fa6ddb92fc283d209a5621f06c5dee558f851454bc1527af3cce1d290aee7ebb  sod_top_func_TT.sdc
-        8df9d878baa375560ac9e63656caa6b1d009612d1a667c23998ab03b0b26860b  sod_top_shift_FF.sdc
-        b9d1805e798f14e3a5825c5c5aa60cf5f728988cf579ccd4edfde068a796533e  sod_top_shift_SS.sdc
-        34d1b409a7b455be02c3fba926e1115c1c128ca60fb84b6d99810c2473f9dd52  sod_top_shift_TT.sdc
+        63b10fefc782c1b4eec3b61a38094cf6ea92fabb5a7d4ec268d2dcb009928e7a  sod_top_func_FF.sdc
+        8545e7a1c681368a07672463ae8a386d43204a3d5b4d4bbeb0da5304dc036ac9  sod_top_func_SS.sdc
+        a46a21431aa9253ff539dc890a4ac8f66c7ba76a2af2d0295739b7683708bba7  sod_top_shift_SS.sdc
+        e79153a88c1dee16c48da1f5a9a13f1d3e94760e10a5b36e540c243d8b96ba1e  sod_top_shift_FF.sdc
+        ecd29dee812411c10deeede4bd5868a685ad79476f9fefb3a9984d583a2a6a24  sod_top_func_TT.sdc
+        ee4d019825a5d1bdc0449aed550b08b8d898de44acaa46d95e15b524723530e5  sod_top_shift_TT.sdc
     sod_eco2:
-        9e58ebabcbcd89d59dcfd72064d5097d0b9c0f61b4b623b5b68b726ed84d32fc  sod_top_func_FF.sdc
-        a4a0c49ba246ed19a7edaca894b694a98a119cb64f1d40a925a04596bde269cc  sod_top_func_SS.sdc
-        f1f13c446c4b46ae608aab9f6a0e38bd2f92717b49a3835f2b58dd2c9960e082  sod_top_func_TT.sdc
-        e8b9c82c96b6d8599ebcd293cff8cabec1d7c1e7e7b49ee2571a79c178738830  sod_top_shift_FF.sdc
-        46187487cca16eac24399a53627c39de9e4641812452cad90a1256d6396e054e  sod_top_shift_SS.sdc
-        06f57d30025fbcbaf00990e37150cf14072e2b60f3640a93969f7f93d1c9769c  sod_top_shift_TT.sdc
+        2642711a8f8f4e83c7a88418e4fa5f384c072dbc078cba72c6606aeebbbe5d60  sod_top_shift_SS.sdc
+        4d0069820886708f74361cffd41bc70e0e270b985311917ebfdc42f1b89afabc  sod_top_func_FF.sdc
+        6dc2551c380f987bd0a8b04f6522ffc8f84b27fbd72ea01405acf5443d7e9f29  sod_top_func_TT.sdc
+        75a134d16e1f70b0b9ec8aa791dda960cf96da1201c9a0afaebdea6107b05a0a  sod_top_func_SS.sdc
+        cb2e1426dcc4dcbaa24f43abdcd464b5dfd9132d9adec926a6115ead579dad15  sod_top_shift_FF.sdc
+        e704c029b730c892d55731cc0386c945fd300a0f5ed72229af83c23afa139e60  sod_top_shift_TT.sdc
     sod_tall:
-        ef12882fb0dc2b16dc4a03700c41913ba77c0691cada56f7811413e3573917fe  sod_top_func_FF.sdc
-        11a8cd995162f7fbab70405fc0e25fd7b759c072f0e969a35d4dacb3fe7fe90f  sod_top_func_SS.sdc
-        76aa9be8988f0b65df39664a9f1665f5337095fea69ffb7572166ed7a748eed3  sod_top_func_TT.sdc
-        9e09bfe36e80beb3fd77393b868d8513b861c0b2b89fa10b2b6b53547695eccb  sod_top_shift_FF.sdc
-        e868de8fd507d9accfc84e964fc3359d858fb29cc29f717b0c883e78d09c8c7f  sod_top_shift_SS.sdc
-        b0b58d6b5cd675db1ff0aa17c62b72778a6fab4f6cfb5d5df757d3641f282744  sod_top_shift_TT.sdc
+        5a5decbaaaf37aea43faa1d33161f0f475642235c16fbdc6b3f463344b901eb6  sod_top_shift_TT.sdc
+        67b75a8d13430660d45acceed286c0d432d14907cdd5e9c3b794bd0b2a5c6acb  sod_top_shift_SS.sdc
+        8d74041a5e52cbb1b387efc1045770d44fa107cecefcc73d42df402946f13863  sod_top_func_SS.sdc
+        9bb3ea7f72c21605f43e88af2514fc0438cc7e19fc9ed26d88099fae560b93b7  sod_top_func_TT.sdc
+        c27eacdc41919e357a25cedc2d4609042ad1943e604cb17f65c99d6ef800381a  sod_top_func_FF.sdc
+        cee183b5ca4666a699ebfda5192d469754ce67916f59db56bb581c41eae1ef79  sod_top_shift_FF.sdc
     sod_hd:
-        2a51e2e46567e79ba27001b83ed8b0f2e0d585b93c00f7037d1c9358bdd79481  sod_top_func_FF.sdc
-        1045d33d2e4eb81515c7dc99d33ad20ea018f6ffb9b72ef94ce3f07b4c082622  sod_top_func_SS.sdc
-        6fdbe48194798e0ac6888da8c940f6c91c986c402dcfdee0257a6013f9808d67  sod_top_func_TT.sdc
-        d65832593af95dcf8f1c87a92aa8866fc25efc745e7dc056c79c7e80557df911  sod_top_shift_FF.sdc
-        a403498db3ec90264608524cf81d2ddf628b7ec97dfdddd3920c69d1f13cc6ab  sod_top_shift_SS.sdc
-        1be8d87eb94d76ecd85d2c67bc81262312e1aea6cf41ca15f5ff099d8c12a998  sod_top_shift_TT.sdc
+        0898b44035d14a743edb0e09ccdac6ff2fe06daf93551d3175eb6a0a0320e966  sod_top_func_FF.sdc
+        34c3c0445809a9a8fb892e314c61f58e6eb27326bea6f86f7ffbd02c12dabad7  sod_top_shift_FF.sdc
+        a2df5447c91d838ab1ab56eca80f6e9ab5823248c8313202b77450e4f0c28bdb  sod_top_func_SS.sdc
+        ae32c8af987bc3d81cd40c6eeb7012b73f62ecdff11af5648988017fa9170a12  sod_top_func_TT.sdc
+        dae555bb0ba48fea0fc2b752b3207393d29bc4ab3ee1c4501956f3338420e2d4  sod_top_shift_TT.sdc
+        e68e88090f3707324055cbac64262726c022b57c48b7eb46629d059cd2a9a7a5  sod_top_shift_SS.sdc
+

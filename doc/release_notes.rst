@@ -67,8 +67,11 @@ Firmware                unchanged; the rates hold while the frame numbers
                         in tuser count up by one
 ======================  ==================================================
 
-Release 1.11 is not signed off yet: its layouts are being made, and no
-``make signoff`` has run on its final commit.
+``make signoff`` in a clean clone of ed7f5ea, with an empty HOME, gave
+SIGNOFF PASS with the release bars at all seven levels, with every own
+check and the hand-off SDC check passing and every route DEF and committed
+view equal to the built one (run record Release 1.11: built views and route
+DEFs), in 209 minutes 14 seconds.
 
 2. Release 1.10 (dither)
 ========================

@@ -46,12 +46,11 @@ release in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status of release 1.11
 
-Release 1.11, the dither's new frame term 79 n mod 256 (specification
-section 3.1, DR-84, DR-85), is on main but not signed off. Its model, cases,
-test targets, RTL mend, layouts of all seven levels, views and route DEF
-values are committed; each level's layout was made from the mended sources.
-Sign-off's slack check alone gave setup slack within the record's 19.2 ps
-at `sod`, `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_hd`. The run record of the mend is
+Release 1.11, the dither's frame term 79 n mod 256 (specification section
+3.1, DR-84, DR-85), is signed off: `make signoff` in a clean clone of
+ed7f5ea gave SIGNOFF PASS with the release bars at all seven levels and
+passed every own check (Results below). Commits after ed7f5ea change
+documents, pictures and records only. The run record of the mend is
 [runs/dither_alternation.rst](runs/dither_alternation.rst).
 
 ## Results
@@ -61,18 +60,18 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 
 | Target | Limit | sod | sod_eco1 | sod_1g10 | sod_lp | sod_eco2 | sod_tall | sod_hd |
 |---|---|---|---|---|---|---|---|---|
-| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +36.1 ps | +35.6 ps | +20.9 ps | +40.8 ps | +40.8 ps | +40.7 ps | +39.0 ps |
-| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +7.3 ps | +7.3 ps | +6.6 ps | +7.2 ps | +7.2 ps | +5.7 ps | +7.2 ps |
+| Setup slack at SS | not negative at 961.5 ps (sod_1g10: 909.0 ps) | +45.3 ps | +43.3 ps | +25.7 ps | +46.8 ps | +46.5 ps | +44.1 ps | +40.2 ps |
+| Hold slack at FF, func and shift | not negative, 8 ps uncertainty | +7.0 ps | +7.1 ps | +7.2 ps | +7.2 ps | +7.4 ps | +6.5 ps | +7.3 ps |
 | Pixel rate | 1.04 Gpix/s (sod_1g10: 1.10) | 1.040 Gpix/s | 1.040 Gpix/s | 1.100 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s | 1.040 Gpix/s |
 | State and class latency | 14 and 20 cycles | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 | 13 and 18 |
-| Port-register spread, core_clk | 30 ps | 6.8 ps SS, 4.8 ps FF | 6.8 ps SS, 4.8 ps FF | 6.5 ps SS, 5.6 ps FF | 11.7 ps SS, 6.0 ps FF | 11.7 ps SS, 6.0 ps FF | 4.3 ps SS, 4.5 ps FF | 7.6 ps SS, 4.5 ps FF |
-| Clock-pin transition | 60 ps | 49.8 ps at SS | 49.8 ps at SS | 49.9 ps at SS | 56.1 ps at SS | 56.1 ps at SS | 49.7 ps at SS | 53.4 ps at SS |
-| SLVT share | at most 28% of instances | 4.01% | 4.01% | 5.67% | 4.21% | 4.21% | 4.27% | 3.33% |
-| Utilization | 54 +/- 2% | 54.26% | 54.27% | 54.55% | 54.52% | 54.52% | 54.36% | 53.97% |
+| Port-register spread, core_clk | 30 ps | 5.5 ps SS, 6.1 ps FF | 5.5 ps SS, 6.1 ps FF | 8.0 ps SS, 4.2 ps FF | 8.3 ps SS, 4.7 ps FF | 8.3 ps SS, 4.7 ps FF | 5.5 ps SS, 5.7 ps FF | 7.2 ps SS, 7.0 ps FF |
+| Clock-pin transition | 60 ps | 49.3 ps at SS | 49.3 ps at SS | 49.4 ps at SS | 56.5 ps at SS | 56.5 ps at SS | 49.7 ps at SS | 52.4 ps at SS |
+| SLVT share | at most 28% of instances | 2.69% | 2.69% | 5.51% | 2.93% | 2.93% | 3.32% | 4.03% |
+| Utilization | 54 +/- 2% | 54.35% | 54.36% | 54.54% | 54.47% | 54.47% | 54.43% | 54.13% |
 | Die area | at most 23,300 um2 (sod_tall: 129.60 um wide, 176.58 to 179.55 high; sod_hd: at most 16,900 um2) | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,291 um2 | 23,270 um2, 129.60 x 179.55 um | 16,143 um2, 149.47 x 108.00 um |
-| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.16% | 0.63% | 0.63% | 0.63% | 1.39% (VSS) |
-| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.6 mW | 81.6 mW | 86.5 mW | 51.4 mW | 51.4 mW | 51.6 mW | 51.2 mW |
-| Placed cells | ceiling 51,000 | 24,855 | 24,855 and 13 added | 25,625 | 25,649 | 25,649, none added, removed, moved or resized | 25,805 | 24,933 |
+| Static IR drop | 3% per rail | 1.09% | 1.09% | 1.15% | 0.63% | 0.63% | 0.63% | 1.40% (VSS) |
+| Power, sustained workload at TT | sod_lp, sod_eco2, sod_tall, sod_hd: at most 60 mW | 81.7 mW | 81.7 mW | 86.3 mW | 51.4 mW | 51.4 mW | 51.5 mW | 51.2 mW |
+| Placed cells | ceiling 51,000 | 25,003 | 25,016, 13 added | 25,700 | 25,455 | 25,455, none added, removed, moved or resized | 25,858 | 25,190 |
 | Nets rerouted by the ECO | sod_eco2: the nets whose pins changed | - | - | - | - | 24 of 24 | - | - |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | clean |
 | Coverage, lines and branches | 90% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% |
@@ -80,17 +79,17 @@ following table. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, with 5% OCV.
 | Scan shift and reset X check | every chain shifts, no control output unknown | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none | 16 chains, 0 mismatches; none |
 | Sign-off with the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 
-The figures of every column are those of release 1.10, not of the sources
-on main: they come from `make signoff` in a clean clone of
-commit d67270e (release 1.10), with an empty HOME, which gave SIGNOFF PASS
-with the release bars at all seven levels, every own check passing, the
-hand-off SDC check passing at every level, mode and corner, and all seven
-route DEFs and all 28 committed LEF and Liberty views equal to the built
-ones byte for byte ([runs/release_record_110.rst](runs/release_record_110.rst)),
-in 179 minutes 50 seconds. Each level had been judged alone before with the
-same figures (`make signoff-judge-LEVEL`). The hand-off files and the
-figures of the integration notes, section 16, come from the same run.
-Release 1.10's dither mend and its runs are in
+The figures of every column are those of release 1.11: they come from
+`make signoff` in a clean clone of commit ed7f5ea (release 1.11), with an
+empty HOME, which gave SIGNOFF PASS with the release bars at all seven
+levels, every own check passing, the hand-off SDC check passing at every
+level, mode and corner, and all seven route DEFs and all 28 committed LEF
+and Liberty views equal to the built ones byte for byte
+([runs/release_record_111.rst](runs/release_record_111.rst)), in 209 minutes 14 seconds.
+The hand-off files and the figures of the integration notes, section 16,
+come from the same run. Release 1.11's dither mend and its runs are in
+[runs/dither_alternation.rst](runs/dither_alternation.rst) and the release
+notes, section 1. Release 1.10's dither mend and its runs are in
 [runs/dither_mend.rst](runs/dither_mend.rst) and the release notes, section
 2. The SRAM view has a typical corner only, so
 figures on SRAM paths and the SRAM power are estimates, and sign-off adds 3
@@ -111,11 +110,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-Through `.ci/run` in a clean clone of b78d177 (release 1.11's layouts and
-views), with an empty HOME and an emptied environment, it passed in 27
-minutes 18 seconds (lanes 1,456 s), over the 20 minutes aimed at, while
-four sign-off judgements of single levels ran beside it at the lowest
-priority; it was not timed alone on that commit. Earlier it passed in 17
+Through `.ci/run` in a clean clone of ed7f5ea (release 1.11), with an
+empty HOME and an emptied environment, it passed in 24 minutes 13 seconds
+(lanes 1,275 s), over the 20 minutes aimed at, while the release run's
+`make signoff` ran beside it; it was not timed alone on that commit. Earlier it passed in 17
 minutes 47 seconds on this machine (15 cores) through
 `.ci/run` in a clean clone of commit d67270e (release 1.10), with an empty
 HOME and an emptied environment, within the 20 minutes aimed at, while the
@@ -206,10 +204,9 @@ content of their inputs changes.
 ## Open items
 
 The sign-off command passed with the release bars at `sod`, `sod_eco1`,
-`sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd` at release 1.10. The items below stay open, one line
+`sod_1g10`, `sod_lp`, `sod_eco2`, `sod_tall` and `sod_hd` at release 1.11. The items below stay open, one line
 each; the release notes (sections 1 to 6 and 18) give each with its record.
 
-- Release 1.11 is not signed off: the layouts as changed after the judgements of 9d32214 were not judged again, and `make signoff` did not run on the final commit (see Status of release 1.11).
 - The early runs on the synthesized netlists of `sod_eco1`, `sod_1g10`, `sod_lp`, `sod_eco2` and `sod_tall` leave whether the scan exceptions match a path open under 'tool:' rows of `signoff/pending` (verification section 15).
 - `sod_hd`: 8 nets of other cells run below M5 inside three of the four paired SRAM pin channels (DR-66).
 - `sod_hd`: no VSS bump lies over a macro row on the SoC's grid; VSS drops 1.39% (DR-64).
